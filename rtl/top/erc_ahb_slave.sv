@@ -1,0 +1,131 @@
+// AHB-Lite slave and fabric side of the register bridge.
+module erc_ahb_slave (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  output logic        request,
+  output logic        request_write,
+  output logic [9:0]  request_word,
+  output logic [31:0] request_data,
+  input  logic        acknowledge,       // core domain
+  input  logic        response_error,    // core domain, held with acknowledge
+  input  logic [31:0] response_data,     // core domain, held with acknowledge
+  input  logic        core_ready         // core domain level
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DATA,       // first data-phase cycle, write data on the bus
+    HOLD,       // the previous acknowledge has not yet fallen
+    WAIT,       // request raised
+    ERROR       // second cycle of an error response
+  } state_t;
+
+  state_t state;
+  logic   acknowledge_sync;
+  logic   core_ready_sync;
+  logic   selected;
+  logic   misaligned;
+
+  erc_sync #(.WIDTH(2)) u_sync (
+    .clk (clk),
+    .d   ({acknowledge, core_ready}),
+    .q   ({acknowledge_sync, core_ready_sync})
+  );
+
+  assign selected = ahb_hsel && ahb_hready && ahb_htrans[1];
+
+  // ADDRESS PHASE
+  always_ff @(posedge clk) begin
+    if (ahb_hreadyout && selected) begin
+      request_write <= ahb_hwrite;
+      request_word  <= ahb_haddr[11:2];
+    end
+    if (state == DATA) begin
+      request_data <= ahb_hwdata;
+    end
+  end
+
+  // DATA PHASE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= IDLE;
+      request       <= 1'b0;
+      misaligned    <= 1'b0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+    end else begin
+      if (ahb_hreadyout) begin
+        ahb_hresp <= 1'b0;
+        if (selected) begin
+          state         <= DATA;
+          misaligned    <= (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'b00);
+          ahb_hreadyout <= 1'b0;
+        end else begin
+          state <= IDLE;
+        end
+      end else begin
+        case (state)
+          DATA: begin
+            if (misaligned) begin
+              ahb_hresp <= 1'b1;
+              state     <= ERROR;
+            end else if (!acknowledge_sync) begin
+              request <= 1'b1;
+              state   <= WAIT;
+            end else begin
+              state <= HOLD;
+            end
+          end
+          HOLD: begin
+            if (!acknowledge_sync) begin
+              request <= 1'b1;
+              state   <= WAIT;
+            end
+          end
+          WAIT: begin
+            if (acknowledge_sync) begin
+              request <= 1'b0;
+              if (response_error) begin
+                ahb_hresp <= 1'b1;
+                state     <= ERROR;
+              end else begin
+                ahb_hreadyout <= 1'b1;
+                state         <= IDLE;
+              end
+            end
+          end
+          ERROR: begin
+            ahb_hreadyout <= 1'b1;
+          end
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // READ DATA
+  // STATUS bit 0 is taken from the synchronized core state, the rest from the core.
+  always_ff @(posedge clk) begin
+    if (state == WAIT && acknowledge_sync) begin
+      ahb_hrdata <= response_data;
+      if (request_word == 10'h002) begin
+        ahb_hrdata[0] <= core_ready_sync && !response_error;
+      end
+    end
+  end
+
+endmodule

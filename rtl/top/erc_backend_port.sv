@@ -1,0 +1,209 @@
+// East-edge backend port: drop check, fill-table update, verdict wait and bank update.
+module erc_backend_port
+  import erc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                enable,          // every partition reports ready
+
+  input  logic                bk_valid,
+  output logic                bk_ready,
+  input  bk_t                 bk_data,
+
+  output logic                seq_update_valid,
+  output seq_update_t         seq_update_data,
+  input  logic                seq_update_credit,
+  input  logic                verdict_valid,
+  input  verdict_t            verdict_data,
+
+  output logic [BANKS-1:0]    bank_update_valid,
+  output bank_update_t        bank_update_data,
+  input  logic [BANKS-1:0]    bank_update_credit,
+
+  output logic                install_event,
+  output logic                invalidate_event,
+  output logic                drop_event
+);
+
+  localparam int WAIT_W = $clog2(SEQ_UPDATE_DEPTH);
+
+  bk_t                 entries [2];
+  logic [1:0]          count;
+  logic                read_ptr;
+  logic                write_ptr;
+  logic                push;
+  logic                pop;
+  logic [1:0]          count_next;
+  bk_t                 head;
+  logic                head_valid;
+  logic [8:0]          end_block;
+  logic                drop;
+  logic                seq_available;
+  logic                wait_space;
+  logic                forward;
+
+  bank_update_t        waiting [SEQ_UPDATE_DEPTH];
+  logic [1:0]          waiting_bank [SEQ_UPDATE_DEPTH];
+  verdict_t            verdicts [SEQ_UPDATE_DEPTH];
+  logic [SEQ_UPDATE_DEPTH-1:0] decided;
+  logic [WAIT_W-1:0]   wait_write_ptr;
+  logic [WAIT_W-1:0]   wait_read_ptr;
+  logic [WAIT_W-1:0]   verdict_ptr;
+  logic [WAIT_W:0]     wait_count;
+  logic [BANKS-1:0]    bank_available;
+  logic [1:0]          issue_bank;
+  logic                issue;
+  bank_update_t        issue_data;
+
+  // PIN BUFFER
+  assign push       = bk_valid && bk_ready;
+  assign count_next = count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_ptr] <= bk_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count     <= '0;
+      read_ptr  <= 1'b0;
+      write_ptr <= 1'b0;
+      bk_ready  <= 1'b0;
+    end else begin
+      count     <= count_next;
+      read_ptr  <= read_ptr ^ pop;
+      write_ptr <= write_ptr ^ push;
+      bk_ready  <= enable && (count_next != 2'd2);
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head       = entries[read_ptr];
+
+  // DROP CHECK
+  assign end_block = {1'b0, head.start} + {1'b0, head.len_m1};
+  assign drop = (head.reserved != '0)
+             || end_block[8]
+             || (head.tag_valid && (head.fill_tag >= 5'(FILLS)))
+             || (head.op && ((head.slot != '0) || (head.fill_tag != '0) || head.tag_valid));
+
+  erc_credit_counter #(.DEPTH(SEQ_UPDATE_DEPTH)) u_seq_credit (
+    .clk       (clk),
+    .rst       (rst),
+    .take      (forward),
+    .give      (seq_update_credit),
+    .available (seq_available)
+  );
+
+  assign wait_space = wait_count != (WAIT_W + 1)'(SEQ_UPDATE_DEPTH);
+  assign forward    = head_valid && !drop && seq_available && wait_space;
+  assign pop        = forward || (head_valid && drop);
+
+  // FILL-TABLE UPDATE
+  always_ff @(posedge clk) begin
+    if (forward) begin
+      seq_update_data.invalidate <= head.op;
+      seq_update_data.tag_valid  <= head.tag_valid;
+      seq_update_data.fill_tag   <= head.fill_tag;
+      seq_update_data.volume     <= head.volume;
+      seq_update_data.region     <= head.region;
+      seq_update_data.start      <= head.start;
+      seq_update_data.last       <= end_block[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_update_valid <= 1'b0;
+      install_event    <= 1'b0;
+      invalidate_event <= 1'b0;
+      drop_event       <= 1'b0;
+    end else begin
+      seq_update_valid <= forward;
+      install_event    <= forward && !head.op;
+      invalidate_event <= forward && head.op;
+      drop_event       <= head_valid && drop;
+    end
+  end
+
+  // VERDICT WAIT
+  always_ff @(posedge clk) begin
+    if (forward) begin
+      waiting[wait_write_ptr].invalidate <= head.op;
+      waiting[wait_write_ptr].write      <= 1'b0;
+      waiting[wait_write_ptr].token      <= 1'b0;
+      waiting[wait_write_ptr].fill_tag   <= head.fill_tag;
+      waiting[wait_write_ptr].set        <= set_of(head.volume, head.region);
+      waiting[wait_write_ptr].slot       <= head.slot;
+      waiting[wait_write_ptr].len_m1     <= head.len_m1;
+      waiting[wait_write_ptr].start      <= head.start;
+      waiting[wait_write_ptr].region     <= head.region;
+      waiting[wait_write_ptr].volume     <= head.volume;
+      waiting_bank[wait_write_ptr]       <= bank_of(head.volume, head.region);
+    end
+    if (verdict_valid) begin
+      verdicts[verdict_ptr] <= verdict_data;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_update_credit
+    erc_credit_counter #(.DEPTH(UPDATE_DEPTH)) u_credit (
+      .clk       (clk),
+      .rst       (rst),
+      .take      (issue && (issue_bank == 2'(b))),
+      .give      (bank_update_credit[b]),
+      .available (bank_available[b])
+    );
+  end
+
+  assign issue_bank = waiting_bank[wait_read_ptr];
+  assign issue      = decided[wait_read_ptr] && bank_available[issue_bank];
+
+  always_comb begin
+    issue_data       = waiting[wait_read_ptr];
+    issue_data.write = verdicts[wait_read_ptr].write;
+    issue_data.token = verdicts[wait_read_ptr].token;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_write_ptr <= '0;
+      wait_read_ptr  <= '0;
+      verdict_ptr    <= '0;
+      wait_count     <= '0;
+      decided        <= '0;
+    end else begin
+      wait_write_ptr <= wait_write_ptr + WAIT_W'(forward);
+      wait_read_ptr  <= wait_read_ptr + WAIT_W'(issue);
+      verdict_ptr    <= verdict_ptr + WAIT_W'(verdict_valid);
+      wait_count     <= wait_count + (WAIT_W + 1)'(forward) - (WAIT_W + 1)'(issue);
+      for (int i = 0; i < SEQ_UPDATE_DEPTH; i++) begin
+        if (verdict_valid && (verdict_ptr == WAIT_W'(i))) begin
+          decided[i] <= 1'b1;
+        end else if (issue && (wait_read_ptr == WAIT_W'(i))) begin
+          decided[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // BANK UPDATE
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      bank_update_data <= issue_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_update_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_update_valid[b] <= issue && (issue_bank == 2'(b));
+      end
+    end
+  end
+
+endmodule
