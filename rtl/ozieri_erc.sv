@@ -172,6 +172,7 @@ module ozieri_erc
   erc_steer u_steer (
     .clk             (core_clk),
     .rst             (core_rst),
+    .test_mode       (test_mode),
     .head_valid      (cmd_head_valid),
     .head_data       (cmd_head_data),
     .pop             (cmd_pop),
@@ -193,6 +194,7 @@ module ozieri_erc
   erc_order_queue u_order_queue (
     .clk         (core_clk),
     .rst         (core_rst),
+    .test_mode   (test_mode),
     .push        (order_push),
     .push_error  (order_push_error),
     .push_bank_a (order_push_bank_a),
@@ -218,6 +220,7 @@ module ozieri_erc
     erc_beat_buffer u_beat_buffer (
       .clk        (core_clk),
       .rst        (core_rst),
+      .test_mode  (test_mode),
       .in_valid   (bank_beat_valid[b]),
       .in_data    (bank_beat_data[b]),
       .head_valid (beat_head_valid[b]),
@@ -230,6 +233,7 @@ module ozieri_erc
   erc_merge u_merge (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .head_valid   (beat_head_valid),
     .head_data    (beat_head_data),
     .pop          (beat_pop),
@@ -253,6 +257,7 @@ module ozieri_erc
   erc_backend_port u_backend_port (
     .clk                (core_clk),
     .rst                (core_rst),
+    .test_mode          (test_mode),
     .enable             (core_ready),
     .bk_valid           (bk_valid),
     .bk_ready           (bk_ready),
@@ -281,6 +286,7 @@ module ozieri_erc
   erc_desc_port u_desc_port (
     .clk        (core_clk),
     .rst        (core_rst),
+    .test_mode  (test_mode),
     .in_valid   (seq_desc_valid),
     .in_data    (seq_desc_data),
     .in_credit  (seq_desc_credit),

@@ -4,6 +4,7 @@ module erc_backend_port
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_mode,
   input  logic                enable,          // every partition reports ready
 
   input  logic                bk_valid,
@@ -44,6 +45,8 @@ module erc_backend_port
 
   bank_update_t        waiting [SEQ_UPDATE_DEPTH];
   logic [1:0]          waiting_bank [SEQ_UPDATE_DEPTH];
+  logic [7:0]          head_set;
+  logic [1:0]          head_bank;
   verdict_t            verdicts [SEQ_UPDATE_DEPTH];
   logic [SEQ_UPDATE_DEPTH-1:0] decided;
   logic [WAIT_W-1:0]   wait_write_ptr;
@@ -102,16 +105,23 @@ module erc_backend_port
   assign pop        = forward || (head_valid && drop);
 
   // FILL-TABLE UPDATE
-  always_ff @(posedge clk) begin
-    if (forward) begin
-      seq_update_data.invalidate <= head.op;
-      seq_update_data.tag_valid  <= head.tag_valid;
-      seq_update_data.fill_tag   <= head.fill_tag;
-      seq_update_data.volume     <= head.volume;
-      seq_update_data.region     <= head.region;
-      seq_update_data.start      <= head.start;
-      seq_update_data.last       <= end_block[7:0];
-    end
+  logic forward_clk;
+
+  erc_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (forward),
+    .test_enable (test_mode),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    seq_update_data.invalidate <= head.op;
+    seq_update_data.tag_valid  <= head.tag_valid;
+    seq_update_data.fill_tag   <= head.fill_tag;
+    seq_update_data.volume     <= head.volume;
+    seq_update_data.region     <= head.region;
+    seq_update_data.start      <= head.start;
+    seq_update_data.last       <= end_block[7:0];
   end
 
   always_ff @(posedge clk) begin
@@ -129,20 +139,49 @@ module erc_backend_port
   end
 
   // VERDICT WAIT
-  always_ff @(posedge clk) begin
-    if (forward) begin
-      waiting[wait_write_ptr].invalidate <= head.op;
-      waiting[wait_write_ptr].write      <= 1'b0;
-      waiting[wait_write_ptr].token      <= 1'b0;
-      waiting[wait_write_ptr].fill_tag   <= head.fill_tag;
-      waiting[wait_write_ptr].set        <= set_of(head.volume, head.region);
-      waiting[wait_write_ptr].slot       <= head.slot;
-      waiting[wait_write_ptr].len_m1     <= head.len_m1;
-      waiting[wait_write_ptr].start      <= head.start;
-      waiting[wait_write_ptr].region     <= head.region;
-      waiting[wait_write_ptr].volume     <= head.volume;
-      waiting_bank[wait_write_ptr]       <= bank_of(head.volume, head.region);
+  // The verdict supplies the write and token fields when the entry leaves.
+  assign head_set  = set_of(head.volume, head.region);
+  assign head_bank = bank_of(head.volume, head.region);
+
+  for (genvar i = 0; i < SEQ_UPDATE_DEPTH; i++) begin : g_wait
+    logic        wait_clk;
+    logic        entry_invalidate;
+    logic [4:0]  entry_fill_tag;
+    logic [7:0]  entry_set;
+    logic [27:0] entry_slot;
+    logic [7:0]  entry_len_m1;
+    logic [7:0]  entry_start;
+    logic [31:0] entry_region;
+    logic [31:0] entry_volume;
+    logic [1:0]  entry_bank;
+
+    erc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (forward && (wait_write_ptr == WAIT_W'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      entry_invalidate <= head.op;
+      entry_fill_tag   <= head.fill_tag;
+      entry_set        <= head_set;
+      entry_slot       <= head.slot;
+      entry_len_m1     <= head.len_m1;
+      entry_start      <= head.start;
+      entry_region     <= head.region;
+      entry_volume     <= head.volume;
+      entry_bank       <= head_bank;
     end
+
+    assign waiting[i] = '{invalidate: entry_invalidate, write: 1'b0, token: 1'b0,
+                          fill_tag: entry_fill_tag, set: entry_set, slot: entry_slot,
+                          len_m1: entry_len_m1, start: entry_start, region: entry_region,
+                          volume: entry_volume};
+    assign waiting_bank[i] = entry_bank;
+  end
+
+  always_ff @(posedge clk) begin
     if (verdict_valid) begin
       verdicts[verdict_ptr] <= verdict_data;
     end
@@ -190,10 +229,17 @@ module erc_backend_port
   end
 
   // BANK UPDATE
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      bank_update_data <= issue_data;
-    end
+  logic issue_clk;
+
+  erc_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_mode),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    bank_update_data <= issue_data;
   end
 
   always_ff @(posedge clk) begin

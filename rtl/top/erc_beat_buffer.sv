@@ -4,6 +4,7 @@ module erc_beat_buffer
 (
   input  logic  clk,
   input  logic  rst,
+  input  logic  test_mode,
   input  logic  in_valid,
   input  beat_t in_data,
   output logic  head_valid,
@@ -30,10 +31,23 @@ module erc_beat_buffer
   assign push       = in_valid && (stored || !pop);
   assign pop_stored = pop && stored;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_ptr] <= in_data;
+  // One clock gate an entry replaces the load multiplexer of every bit.
+  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_entry
+    logic  entry_clk;
+    beat_t entry;
+
+    erc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_ptr == PTR_W'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= in_data;
     end
+
+    assign entries[i] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module erc_desc_port
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_mode,
 
   input  logic [1:0]       in_valid,
   input  desc_t [1:0]      in_data,
@@ -42,11 +43,25 @@ module erc_desc_port
   assign push     = arrive && (stored || !out_free);
 
   // QUEUE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_valid[write_ptr] <= in_valid;
-      queue_data[write_ptr]  <= in_data;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    logic [1:0]   entry_valid;
+    logic [127:0] entry_data;
+
+    erc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_ptr == PTR_W'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_valid <= in_valid;
+      entry_data  <= in_data;
     end
+
+    assign queue_valid[i] = entry_valid;
+    assign queue_data[i]  = entry_data;
   end
 
   always_ff @(posedge clk) begin

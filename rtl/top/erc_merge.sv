@@ -4,6 +4,7 @@ module erc_merge
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_mode,
 
   input  logic [BANKS-1:0]    head_valid,
   input  beat_t [BANKS-1:0]   head_data,
@@ -173,14 +174,21 @@ module erc_merge
     out_valid = (out.count != 2'd0) || out.done || (|stray_pick);
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      beat_data <= out;
-      for (int b = 0; b < BANKS; b++) begin
-        if (stray_pick[b]) begin
-          beat_data.token_valid <= head_data[b].token_valid;
-          beat_data.token_tag   <= head_data[b].token_tag;
-        end
+  logic out_clk;
+
+  erc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_valid),
+    .test_enable (test_mode),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    beat_data <= out;
+    for (int b = 0; b < BANKS; b++) begin
+      if (stray_pick[b]) begin
+        beat_data.token_valid <= head_data[b].token_valid;
+        beat_data.token_tag   <= head_data[b].token_tag;
       end
     end
   end

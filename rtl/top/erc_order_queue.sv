@@ -4,6 +4,7 @@ module erc_order_queue
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       test_mode,
   input  logic       push,
   input  logic       push_error,
   input  logic [1:0] push_bank_a,
@@ -27,10 +28,22 @@ module erc_order_queue
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W:0]   count;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_ptr] <= {push_error, push_bank_a, push_split, push_bank_b, push_base};
+  for (genvar i = 0; i < CMD_INFO_DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [10:0] entry;
+
+    erc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_ptr == PTR_W'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {push_error, push_bank_a, push_split, push_bank_b, push_base};
     end
+
+    assign entries[i] = entry;
   end
 
   always_ff @(posedge clk) begin

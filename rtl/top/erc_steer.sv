@@ -4,6 +4,7 @@ module erc_steer
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_mode,
 
   input  logic                   head_valid,
   input  cmd_t                   head_data,
@@ -101,26 +102,38 @@ module erc_steer
     assign use_a[b] = fire && !error && (bank_a == 2'(b));
     assign use_b[b] = fire && split && (bank_b == 2'(b));
 
-    always_ff @(posedge clk) begin
-      if (use_a[b]) begin
-        lookup_data[b] <= lookup_a;
-      end else if (use_b[b]) begin
-        lookup_data[b] <= lookup_b;
-      end
+    logic lookup_clk;
+
+    erc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (use_a[b] || use_b[b]),
+      .test_enable (test_mode),
+      .gated_clk   (lookup_clk)
+    );
+
+    always_ff @(posedge lookup_clk) begin
+      lookup_data[b] <= use_a[b] ? lookup_a : lookup_b;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      cmd_info_data.error    <= error;
-      cmd_info_data.cause    <= cause;
-      cmd_info_data.no_alloc <= head_data.no_alloc;
-      cmd_info_data.tag      <= head_data.tag;
-      cmd_info_data.volume   <= head_data.volume;
-      cmd_info_data.region   <= head_data.region;
-      cmd_info_data.first    <= head_data.offset;
-      cmd_info_data.count    <= head_data.count;
-    end
+  logic cmd_info_clk;
+
+  erc_clock_gate u_cmd_info_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (test_mode),
+    .gated_clk   (cmd_info_clk)
+  );
+
+  always_ff @(posedge cmd_info_clk) begin
+    cmd_info_data.error    <= error;
+    cmd_info_data.cause    <= cause;
+    cmd_info_data.no_alloc <= head_data.no_alloc;
+    cmd_info_data.tag      <= head_data.tag;
+    cmd_info_data.volume   <= head_data.volume;
+    cmd_info_data.region   <= head_data.region;
+    cmd_info_data.first    <= head_data.offset;
+    cmd_info_data.count    <= head_data.count;
   end
 
   always_ff @(posedge clk) begin
