@@ -1,0 +1,124 @@
+# TOOL COMMANDS
+# Every run is held to four threads, because the machine is shared.
+TOOL_THREADS ?= 4
+SYNTH        ?= gatesyn
+PNR_EXE      ?= $(shell command -v laypnr)
+PNR          ?= $(PNR_EXE) -threads $(TOOL_THREADS) -no_splash -exit
+SIM          ?= poppy sim --threads $(TOOL_THREADS)
+VERILATE     ?= poppy verilate
+EQUIV        ?= eqcheck
+PYTHON       ?= python3
+
+# LIBRARIES
+# Synthesis maps at the slow corner (SS, 0.63 V, 100 C) in all three flavours; the first file sets
+# the units. SYNTH_VT = L R drops SLVT where its share runs over the limit.
+FLOW_HOME     ?= /opt/orfs/flow
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT      ?= L R SL
+SLOW_LIBS      = $(foreach vt,$(SYNTH_VT),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_, \
+                   AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                   OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib \
+                   SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz))
+ALL_SLOW_LIBS  = $(foreach vt,L R SL,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_, \
+                   AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                   OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib \
+                   SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz))
+
+# Drive strengths below one, the hold buffers (HB*xp67) among them, as in the platform. DFFHQx4 and
+# DFFLQx4 have no scan twin, and scan flops come from the scan step, not from synthesis.
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*
+
+# LEVELS
+# The top is read with its partitions as black boxes; their Liberty views join TOP_PARTITION_LIBS
+# once the partitions are laid out.
+SYNTH_LEVELS        := erc_bank erc_seq ozieri_erc
+erc_bank_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+erc_bank_CLOCKS     := clk
+erc_bank_RESETS     := rst
+erc_seq_MACRO_LIBS  := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+erc_seq_CLOCKS      := clk
+erc_seq_RESETS      := rst
+TOP_PARTITIONS      := erc_bank erc_seq
+TOP_PARTITION_LIBS  ?=
+ozieri_erc_MACRO_LIBS = $(TOP_PARTITION_LIBS)
+ozieri_erc_CLOCKS   := core_clk fabric_clk
+ozieri_erc_RESETS   := core_rst_n fabric_rst_n
+ozieri_erc_BOXES    := $(TOP_PARTITIONS)
+
+level_files = $(shell $(PYTHON) tools/design_files.py $(1) $(if $($(1)_BOXES),--without $($(1)_BOXES)))
+box_stub    = $(if $($(1)_BOXES),build/$(1)/synth/boxes.v)
+
+SYNTH_EFFORT ?= medium
+
+# SYNTHESIS
+# The netlist is built for the functional mode, in which scan_en and test_mode are 0; shift runs at
+# an eighth of the clock. make synth-LEVEL writes build/LEVEL/synth/synth.v, the SDC it was built under, the log and the
+# reports (summary.rpt: cells, area, slack of the estimate, share of each flavour).
+define synth_level
+$(1)_FILES ?= $$(call level_files,$(1))
+
+build/$(1)/synth/synth.v: $$($(1)_FILES) $$(call box_stub,$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p build/$(1)/synth
+	cp constraints/$(1).sdc build/$(1)/synth/$(1).sdc
+	@echo "synthesis of $(1)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_FILES="$$(call box_stub,$(1)) $$($(1)_FILES)" \
+	SYNTH_BLACKBOXES="$$($(1)_BOXES)" SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_SDC=constraints/$(1).sdc SYNTH_RESETS="$$($(1)_RESETS)" \
+	SYNTH_THREADS=$$(TOOL_THREADS) SYNTH_EFFORT=$$(SYNTH_EFFORT) SIGNOFF_MODE=func \
+	$$(SYNTH) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || (tail -20 build/$(1)/synth/synth.log; exit 1)
+	@grep -h 'FLOW-040' build/$(1)/synth/synth.log || true
+	@cat build/$(1)/synth/summary.rpt
+
+synth-$(1): build/$(1)/synth/synth.v
+.PHONY: synth-$(1)
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+.PHONY: synth
+
+# Ports of the partitions for the top's black boxes, taken from their RTL.
+uniq            = $(if $(1),$(firstword $(1)) $(call uniq,$(filter-out $(firstword $(1)),$(1))))
+PARTITION_FILES = $(call uniq,$(foreach partition,$(TOP_PARTITIONS),$($(partition)_FILES)))
+
+build/ozieri_erc/synth/boxes.v: $(PARTITION_FILES) tools/box_stub.py
+	@mkdir -p build/ozieri_erc/synth
+	$(SYNTH) ports $(addprefix --top ,$(TOP_PARTITIONS)) -o build/ozieri_erc/synth/boxes.json $(PARTITION_FILES)
+	$(PYTHON) tools/box_stub.py build/ozieri_erc/synth/boxes.json $@ $(TOP_PARTITIONS)
+
+# EQUIVALENCE
+# make equiv-LEVEL proves build/LEVEL/synth/synth.v against the RTL; make equiv-LEVEL-placed proves
+# the netlist that placement writes (PLACED_NETLIST). The scan outputs are taken off both designs and
+# scan_en and test_mode are held at 0, so scan is compared in functional mode. The checker refuses
+# paths through links and inputs in its own folder, so it runs in the real folder with in/ below.
+EQUIV_BUDGET   ?= 3600
+PLACED_NETLIST  = build/$(1)/place/placed.v
+
+define equiv_run
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(ALL_SLOW_LIBS) $($(1)_MACRO_LIBS)) \
+	  $(addprefix --blackbox ,$($(1)_BOXES)) --remove-port scan_out --findings $(2)/in/ref.findings \
+	  -o $(2)/in/ref.v $(call box_stub,$(1)) $($(1)_FILES) > $(2)/ref.log 2>&1 || (cat $(2)/ref.log; exit 1)
+	$(PYTHON) tools/strip_ports.py $(3) $(2)/in/net.v $(1) scan_out
+	if [ -d build/$(1)/synth/stages ]; then cp -r build/$(1)/synth/stages $(2)/in/stages; fi
+	$(PYTHON) tools/equiv_job.py --top $(1) --libs $(abspath $(ALL_SLOW_LIBS) $($(1)_MACRO_LIBS)) \
+	  --clocks $($(1)_CLOCKS) --hold scan_en test_mode $$([ -d $(2)/in/stages ] && echo --hints) \
+	  --budget $(EQUIV_BUDGET) --threads $(TOOL_THREADS) --output $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log || tail -5 run.log; \
+	  echo "equivalence of $(3): exit $$status"; exit $$status
+endef
+
+define equiv_level
+equiv-$(1): build/$(1)/synth/synth.v
+	$$(call equiv_run,$(1),build/$(1)/equiv/synth,build/$(1)/synth/synth.v)
+
+equiv-$(1)-placed: $$(call PLACED_NETLIST,$(1)) $$(call box_stub,$(1))
+	$$(call equiv_run,$(1),build/$(1)/equiv/placed,$$(call PLACED_NETLIST,$(1)))
+
+.PHONY: equiv-$(1) equiv-$(1)-placed
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_level,$(level))))
+
+equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
+.PHONY: equiv
