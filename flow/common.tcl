@@ -1,0 +1,448 @@
+# KIT
+set platform $::env(PLATFORM_DIR)
+set level    $::env(LEVEL)
+set results  $::env(BUILD_DIR)/$level
+set corners  [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+set_thread_count $::env(LAYOUT_THREADS)
+source [file dirname [info script]]/settings.tcl
+
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list \
+  $platform/lef/fakeram_256x128.lef \
+  $platform/lef/fakeregfile_128x64.lef]
+
+proc corner_libs {corner} {
+  global platform
+  set tag [dict get {slow SS fast FF} $corner]
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      lappend libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+    }
+  }
+  lappend libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+  return $libs
+}
+
+# Hardened partitions used by this level, with their views
+set partitions [dict get {erc_bank {} erc_seq {} ozieri_erc {erc_bank erc_seq}} $level]
+
+proc read_lefs {} {
+  global platform cell_lefs macro_lefs partitions
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach part $partitions {
+    read_lef $::env(BUILD_DIR)/$part/views/abstract.lef
+  }
+}
+
+proc read_libs {} {
+  global partitions corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach part $partitions {
+      read_liberty -corner $corner $::env(BUILD_DIR)/$part/views/$corner.lib
+    }
+  }
+}
+
+# The SRAM views are typical only, so their delays carry a margin on top of the OCV derate
+set ocv_derate  0.05
+set sram_margin 0.10
+
+proc read_constraints {{sdc ""}} {
+  global platform ocv_derate sram_margin
+  read_sdc [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
+  source $platform/setRC.tcl
+  set_timing_derate -late [expr {1.0 + $ocv_derate}]
+  set_timing_derate -early [expr {1.0 - $ocv_derate}]
+  foreach macro {fakeram_256x128 fakeregfile_128x64} {
+    set cells [get_lib_cells -quiet */$macro]
+    if {[llength $cells]} {
+      set_timing_derate -late -cell_delay [expr {(1.0 + $ocv_derate) * (1.0 + $sram_margin)}] $cells
+    }
+  }
+}
+
+# CHECKPOINTS
+proc load_stage {stage} {
+  global results
+  read_libs
+  read_db $results/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global results
+  write_db $results/$stage.odb
+}
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+# GEOMETRY
+set site_name   asap7sc7p5t
+set tap_master  TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set narrow_row  14.0
+
+proc dbu_to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc um_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc site_size {} {
+  global site_name
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} {
+      break
+    }
+  }
+  set tech_dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [list [expr {double([$site getWidth]) / $tech_dbu}] [expr {double([$site getHeight]) / $tech_dbu}]]
+}
+
+proc layer_pitch {name} {
+  set tech [[ord::get_db] getTech]
+  set layer [$tech findLayer $name]
+  return [expr {double([$layer getPitch]) / [$tech getDbUnitsPerMicron]}]
+}
+
+# Length of edge that COUNT pins take on LAYERS, two tracks apart, with some room to spare
+proc pin_span {count layers spread} {
+  set per_um 0.0
+  foreach layer $layers {
+    set per_um [expr {$per_um + 1.0 / (2.0 * [layer_pitch $layer])}]
+  }
+  return [expr {$count * $spread / $per_um}]
+}
+
+proc netlist_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set tech_dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [expr {$area / $tech_dbu / $tech_dbu}]
+}
+
+# Rows too narrow for tapcell, as in macro channels, get one tap at their west end
+proc place_channel_taps {} {
+  global tap_master
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $tap_master]
+  set tapped {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+      lappend tapped [lindex [$inst getLocation] 1],[lindex [$inst getLocation] 0]
+    }
+  }
+  set added 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set covered 0
+    foreach entry $tapped {
+      lassign [split $entry ,] tap_y tap_x
+      if {$tap_y == $y && $tap_x >= [$box xMin] && $tap_x < [$box xMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set tap [odb::dbInst_create $block $master channel_tap_$added]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] $y
+    $tap setPlacementStatus FIXED
+    incr added
+  }
+  puts "channel taps: $added"
+}
+
+# CHECKS
+proc check_constraints {} {
+  global results
+  set path $results/reports/check_setup.rpt
+  file mkdir [file dirname $path]
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $path
+  set in [open $path]
+  set findings [lsearch -all -inline -regexp [split [read $in] \n] {^Warning: There (is|are) }]
+  close $in
+  if {[llength $findings]} {
+    puts [join $findings \n]
+    fail "constraints leave endpoints or clocks unchecked ($path)"
+  }
+}
+
+# Macros must be inside the core, on the manufacturing grid, apart, fixed and never turned by 90 degrees
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set grid  [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  set core  [$block getCoreArea]
+  set boxes {}
+  set misses 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set where [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      puts "illegal macro $name: orientation [$inst getOrient]"
+      incr misses
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      puts "illegal macro $name: status [$inst getPlacementStatus]"
+      incr misses
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "illegal macro $name: outside the core"
+      incr misses
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "illegal macro $name: off the manufacturing grid"
+      incr misses
+    }
+    foreach {other other_box} $boxes {
+      lassign $other_box x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        puts "illegal macro $name: overlaps $other"
+        incr misses
+      }
+    }
+    lappend boxes $name $where
+    puts [format "macro %-40s %-5s %9.3f %9.3f" $name [$inst getOrient] [dbu_to_um [$box xMin]] [dbu_to_um [$box yMin]]]
+  }
+  if {$misses} {
+    fail "$misses macro placement faults"
+  }
+}
+
+proc report_floorplan {path} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set core  [$block getCoreArea]
+  file mkdir [file dirname $path]
+  set out [open $path w]
+  puts $out [format "die  %.3f %.3f %.3f %.3f" {*}[lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {dbu_to_um $v}]]
+  puts $out [format "core %.3f %.3f %.3f %.3f" {*}[lmap v [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {dbu_to_um $v}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $out [format "macro %s %s %.3f %.3f %.3f %.3f" [$inst getName] [$inst getOrient] \
+        {*}[lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {dbu_to_um $v}]]
+    }
+  }
+  close $out
+}
+
+# Least height of at least MINIMUM on the row grid that, with one partition channel, is a whole number of strap pitches
+proc stacked_height {minimum row_h} {
+  global strap_pitch partition_channel
+  set rows [expr {int(ceil($minimum / $row_h - 1e-9))}]
+  while {abs(fmod($rows * $row_h + $partition_channel + 1e-6, $strap_pitch)) > 2e-6} {
+    incr rows
+  }
+  return [expr {$rows * $row_h}]
+}
+
+# First M6 strap at the bottom, as pdngen's offset and net. The middle line of the outline carries a VSS strap
+# and the nets alternate every half pitch, so the pattern is the same after mirroring.
+proc strap_offset {height} {
+  global strap_pitch m6_strap_width
+  set half [expr {$strap_pitch / 2.0}]
+  set steps [expr {int(floor(($height / 2.0 - $m6_strap_width / 2.0) / $half))}]
+  set centre [expr {$height / 2.0 - $steps * $half}]
+  return [list [expr {$centre - $m6_strap_width / 2.0}] [expr {$steps % 2 ? "POWER" : "GROUND"}]]
+}
+
+# Every supply pin of every instance must be on a supply net
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$term getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    fail "$open supply pins are not connected"
+  }
+}
+
+# SCAN
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The scan flop has pins that the plain one lacks, so the instance is made anew under the same name
+proc replace_flop {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL"} {
+      lappend nets [[$term getMTerm] getName] [$term getNet]
+    }
+  }
+  set module [$inst getModule]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $master $name]
+  if {$module ne "NULL" && $module ne [$block getTopModule]} {
+    $module addInst $flop
+  }
+  foreach {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  return $flop
+}
+
+# Chain counts and first scan port bit of each clock domain, from the package
+proc scan_domains {} {
+  global scan_chains
+  set in [open $::env(PACKAGE_FILE)]
+  set text [read $in]
+  close $in
+  set params {}
+  foreach {- name value} [regexp -all -inline {localparam\s+int\s+(\w+)\s*=\s*([^;]+);} $text] {
+    dict set params $name [package_value $params $value]
+  }
+  set domains {}
+  foreach {clock count base} $scan_chains {
+    lappend domains $clock [package_value $params $count] [package_value $params $base]
+  }
+  return $domains
+}
+
+proc package_value {params expression} {
+  regsub -all {\m[A-Z_][A-Z0-9_]*\M} $expression {[dict get $params &]} expression
+  return [expr [subst $expression]]
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Serpentine order: bands of BAND um from south to north, west to east and back
+proc order_by_location {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {int([dbu_to_um $y] / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Connect scan_in to the first flop, each QN to the next SI, and the last QN to scan_out, which the RTL ties low
+proc stitch_chain {insts in_port out_port enable} {
+  set block [ord::get_db_block]
+  set previous [port_net $in_port]
+  foreach inst $insts {
+    [$inst findITerm SE] connect $enable
+    [$inst findITerm SI] connect $previous
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      $qn connect $net
+    }
+    set previous [$qn getNet]
+  }
+
+  set out [$block findBTerm $out_port]
+  set tie [$out getNet]
+  $out disconnect
+  if {$tie ne "NULL"} {
+    remove_tie $tie
+  }
+  $out connect $previous
+}
+
+# Drop a constant net left without loads, with the tie cell that drove it
+proc remove_tie {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return
+    }
+    lappend drivers [$term getInst]
+  }
+  foreach inst $drivers {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# REPORTS
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL* TIE*}
+
+proc report_timing_summary {path} {
+  file mkdir [file dirname $path]
+  set out [open $path w]
+  foreach corner $::corners {
+    puts $out [format "%-5s setup wns %9.1f tns %11.1f  hold wns %9.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner]]
+  }
+  close $out
+  report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 >> $path
+  report_checks -path_delay min -corner fast -digits 1 >> $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+  set in [open $path]
+  puts [string trimright [lindex [split [read $in] \n] 0]]
+  close $in
+}

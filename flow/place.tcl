@@ -1,0 +1,38 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+source $flow_dir/$level/settings.tcl
+load_stage scan
+
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -skip_initial_place -density $place_density -skip_io
+estimate_parasitics -placement
+
+# DESIGN REPAIR
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP REPAIR
+# Hold waits for the clock tree; the ideal clock has no skew to repair against yet.
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+check_supply_pins
+
+# REPORTS
+set reports $results/reports
+estimate_parasitics -placement
+report_timing_summary $reports/place_timing.rpt
+report_design_area
+
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -guide_file $results/place/route.guide
+
+# OUTPUTS
+save_stage place
+write_def $results/place/placed.def
+write_verilog $results/place/placed.v
