@@ -1,0 +1,446 @@
+import argparse
+import bisect
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+
+import odb
+
+# TARGETS
+TAP_REACH = 30.0
+MAX_CHAIN = 400
+CHAIN_BALANCE = 0.10
+MACRO_ORIENTS = {"R0", "MY", "MX", "R180"}
+NOT_COUNTED = ("FILLER", "DECAP")
+
+LEVELS = {
+    "erc_bank": {
+        "utilization": 0.50,
+        "halo": 1.0,
+        "top_layer": "M6",
+        "clock_ports": {"clk": "core_clk"},
+        "pin_rules": [("*", ("bottom", {"M5"}), ("right", {"M4", "M6"}))],
+        "pin_corner": ("right", "bottom"),
+        "pin_reach": 30.0,
+    },
+    "erc_seq": {
+        "utilization": 0.54,
+        "halo": 1.0,
+        "top_layer": "M6",
+        "clock_ports": {"clk": "core_clk"},
+        "pin_rules": [("*", ("bottom", {"M5"}), ("right", {"M4", "M6"}))],
+    },
+    "ozieri_erc": {
+        "halo": 0.0,
+        "top_layer": "M7",
+        "power_layers": {"M8", "M9"},
+        "clock_ports": {"core_clk": "core_clk", "fabric_clk": "fabric_clk"},
+        "pin_rules": [
+            ("cmd_*", ("left", None)),
+            ("desc_*", ("left", None)),
+            ("bk_*", ("right", None)),
+            ("ahb_*", ("top", None)),
+            ("*_clk", ("top", None)),
+            ("*_rst_n", ("top", None)),
+            ("scan_*", ("bottom", None)),
+            ("test_mode", ("bottom", None)),
+        ],
+        "max_channel": 12.0,
+        "reserved_m7": 1.0 / 3.0,
+    },
+}
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'pass' if ok else 'MISS'}  {name:<28} {detail}")
+        if not ok:
+            self.misses += 1
+
+
+def read_settings(flow_dir, level):
+    script = "\n".join([
+        f"source {flow_dir}/settings.tcl",
+        f"source {flow_dir}/{level}/settings.tcl",
+        "foreach name [lsort [info vars]] {",
+        "  if {![array exists $name] && $name ni {argv argv0 argc env tcl_interactive auto_path tcl_library tcl_patchLevel tcl_version tcl_platform errorInfo errorCode}} {",
+        "    puts \"$name\\t[set $name]\"",
+        "  }",
+        "}",
+    ])
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    return dict(line.split("\t", 1) for line in result.stdout.splitlines())
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return tuple(um(block, v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def area_of_union(boxes):
+    xs = sorted({x for b in boxes for x in (b[0], b[2])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((b[1], b[3]) for b in boxes if b[0] <= left and b[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        total += covered * (right - left)
+    return total
+
+
+def clip(box, core):
+    return (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
+
+
+def is_tap(master):
+    return master.getType() == "CORE_WELLTAP"
+
+
+# UTILIZATION AND KEEP-OUTS
+def check_area(report, block, target):
+    core = box_um(block, block.getCoreArea())
+    halo = target["halo"]
+    macros, cells = [], []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        box = box_um(block, inst.getBBox())
+        if master.isBlock():
+            macros.append((inst, box))
+        elif not master.getName().startswith(NOT_COUNTED):
+            cells.append((inst, box, master.getWidth() * master.getHeight()))
+    cell_area = sum(c[2] for c in cells) / block.getDbUnitsPerMicron() ** 2
+    kept = [clip((b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo), core) for _, b in macros]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    free = core_area - area_of_union(kept)
+    if "utilization" in target:
+        util = cell_area / free
+        report.item("utilization", util <= target["utilization"] + 0.005,
+                    f"{100 * util:.1f}% of {free:.0f} um2 free core (cells {cell_area:.0f} um2), target {100 * target['utilization']:.0f}%")
+    else:
+        report.item("utilization", True, f"{100 * cell_area / free:.1f}% of {free:.0f} um2 free core (no target at this level)")
+
+    intruders = []
+    for inst, box, _ in cells:
+        for (macro, mbox), kbox in zip(macros, kept):
+            if box[0] < kbox[2] and kbox[0] < box[2] and box[1] < kbox[3] and kbox[1] < box[3]:
+                intruders.append(f"{inst.getName()} in {macro.getName()}")
+    report.item("keep-outs", not intruders,
+                f"{len(macros)} macros with {halo} um keep-outs" + (f", {len(intruders)} cells inside, e.g. {intruders[0]}" if intruders else ""))
+    return macros, cells
+
+
+# TAPS
+def check_taps(report, block, cells):
+    rows = {}
+    for inst, box, _ in cells:
+        if is_tap(inst.getMaster()):
+            rows.setdefault(round(box[1], 3), []).append((box[0] + box[2]) / 2)
+    for xs in rows.values():
+        xs.sort()
+    height = None
+    for row in block.getRows():
+        site = row.getSite()
+        height = um(block, site.getHeight())
+        break
+
+    def near(y, x):
+        xs = rows.get(round(y, 3), [])
+        i = bisect.bisect_left(xs, x)
+        return any(abs(xs[j] - x) <= TAP_REACH for j in (i - 1, i) if 0 <= j < len(xs))
+
+    far = []
+    for inst, box, _ in cells:
+        if is_tap(inst.getMaster()):
+            continue
+        x, y = (box[0] + box[2]) / 2, round(box[1], 3)
+        below = near(y, x) or near(y - height, x)
+        above = near(y, x) or near(y + height, x)
+        if not (below and above):
+            far.append(inst.getName())
+    report.item("taps", not far,
+                f"{sum(len(v) for v in rows.values())} taps, every cell within {TAP_REACH:.0f} um along both wells"
+                if not far else f"{len(far)} cells beyond {TAP_REACH:.0f} um of a tap, e.g. {far[0]}")
+
+
+# MACROS
+def check_macros(report, block, macros):
+    bad = [f"{inst.getName()} {inst.getOrient()}" for inst, _ in macros if inst.getOrient() not in MACRO_ORIENTS]
+    orients = sorted({inst.getOrient() for inst, _ in macros})
+    report.item("macro orientation", not bad, f"{len(macros)} macros in {'/'.join(orients)}" + (f", turned: {bad}" if bad else ""))
+
+
+# PINS
+def pin_side(block, bterm):
+    die = box_um(block, block.getDieArea())
+    for pin in bterm.getBPins():
+        for shape in pin.getBoxes():
+            box = box_um(block, shape)
+            layer = shape.getTechLayer().getName()
+            sides = []
+            if box[0] <= die[0] + 1e-3:
+                sides.append("left")
+            if box[2] >= die[2] - 1e-3:
+                sides.append("right")
+            if box[1] <= die[1] + 1e-3:
+                sides.append("bottom")
+            if box[3] >= die[3] - 1e-3:
+                sides.append("top")
+            return sides, layer, box
+    return [], None, None
+
+
+def check_pins(report, block, target):
+    die = box_um(block, block.getDieArea())
+    misses, reach = [], 0.0
+    corner = target.get("pin_corner")
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        sides, layer, box = pin_side(block, bterm)
+        rule = next(r for r in target["pin_rules"] if fnmatch.fnmatchcase(name, r[0]))
+        allowed = rule[1:]
+        if not any(side in sides and (layers is None or layer in layers) for side, layers in allowed):
+            misses.append(f"{name} on {'/'.join(sides) or 'no edge'} {layer}")
+            continue
+        if corner:
+            x = die[2] if corner[0] == "right" else die[0]
+            y = die[1] if corner[1] == "bottom" else die[3]
+            cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            reach = max(reach, abs(cx - x) + abs(cy - y))
+    signals = [b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")]
+    detail = f"{len(signals)} ports on their edges and layers"
+    if corner:
+        detail += f", all within {reach:.1f} um of the {corner[1]}-{corner[0]} corner (limit {target['pin_reach']:.0f})"
+    report.item("pin sides", not misses and (not corner or reach <= target["pin_reach"]),
+                detail if not misses else f"{len(misses)} misplaced, e.g. {misses[:3]}")
+
+
+# ROUTING LAYERS
+def layer_number(name):
+    return int(name[1:])
+
+
+def check_layers(report, block, target, settings):
+    top = target["top_layer"]
+    signal = settings.get("signal_layers", "")
+    clock = settings.get("clock_layers", "")
+    highest = [s.split("-")[-1] for s in (signal, clock) if s]
+    ok = bool(highest) and all(layer_number(h) <= layer_number(top) for h in highest)
+    report.item("routing layers", ok, f"signal {signal or 'unset'}, clock {clock or 'unset'}, limit {top}")
+
+    pins_above = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            for shape in pin.getBoxes():
+                if layer_number(shape.getTechLayer().getName()) > layer_number(top):
+                    pins_above.append(bterm.getName())
+    report.item("pin layers", not pins_above, f"no signal pin above {top}" if not pins_above else f"above {top}: {pins_above[:3]}")
+
+    if "power_layers" in target:
+        seen = set()
+        for net in block.getNets():
+            if net.getSigType() in ("POWER", "GROUND"):
+                for swire in net.getSWires():
+                    for wire in swire.getWires():
+                        if not wire.isVia():
+                            seen.add(wire.getTechLayer().getName())
+        need = target["power_layers"]
+        report.item("power layers", need <= seen, f"supply straps on {', '.join(sorted(seen))}; needs {', '.join(sorted(need))}")
+
+
+# SCAN CHAINS
+def clock_root(iterm, seen=0):
+    net = iterm.getNet()
+    if net is None or seen > 64:
+        return None
+    for bterm in net.getBTerms():
+        return bterm.getName()
+    for term in net.getITerms():
+        if term.isOutputSignal():
+            inst = term.getInst()
+            for pin in ("CLK", "A"):
+                source = inst.findITerm(pin)
+                if source is not None and source.getNet() is not None:
+                    return clock_root(source, seen + 1)
+    return None
+
+
+def carries(net, source, inverted=False, depth=0):
+    """True when net is source, or is driven from it through buffers and an even number of inverters."""
+    if net is None or source is None or depth > 32:
+        return False
+    if net.getName() == source.getName():
+        return not inverted
+    for term in net.getITerms():
+        if term.isOutputSignal():
+            inst = term.getInst()
+            name = inst.getMaster().getName()
+            if name.startswith(("BUF", "HB", "INV")):
+                return carries(inst.findITerm("A").getNet(), source, inverted ^ name.startswith("INV"), depth + 1)
+    return False
+
+
+def read_chains(path):
+    chains, current = [], None
+    with open(path) as chain_file:
+        for line in chain_file:
+            if line.startswith("chain "):
+                _, bit, clock, scan_in, scan_out, count = line.split()
+                current = {"bit": int(bit), "clock": clock, "in": scan_in, "out": scan_out, "count": int(count), "flops": []}
+                chains.append(current)
+            elif line.strip():
+                current["flops"].append(line.strip())
+    return chains
+
+
+def find_inst(block, name):
+    inst = block.findInst(name)
+    if inst is None:
+        inst = block.findInst(re.sub(r"([\[\]])", r"\\\1", name))
+    return inst
+
+
+def check_scan(report, block, target, chains_path, settings):
+    if not chains_path or not os.path.exists(chains_path):
+        report.item("scan chains", False, f"no chain list at {chains_path}")
+        return
+    chains = read_chains(chains_path)
+    clock_ports = target["clock_ports"]
+    sync_patterns = settings.get("sync_first_stage", "").split()
+    faults, domains = [], {}
+    listed = set()
+    for chain in chains:
+        if len(chain["flops"]) != chain["count"]:
+            faults.append(f"chain {chain['bit']} lists {len(chain['flops'])} of {chain['count']}")
+        scan_in = block.findBTerm(chain["in"])
+        if scan_in is None:
+            faults.append(f"chain {chain['bit']}: no port {chain['in']}")
+        previous = scan_in.getNet() if scan_in is not None else None
+        enable = block.findBTerm("scan_en")
+        clocks = set()
+        for name in chain["flops"]:
+            inst = find_inst(block, name)
+            if inst is None:
+                faults.append(f"chain {chain['bit']}: no instance {name}")
+                break
+            listed.add(inst.getName())
+            si = inst.findITerm("SI")
+            if si is None or not carries(si.getNet(), previous):
+                faults.append(f"chain {chain['bit']}: {name} SI is not on the previous stage")
+            se = inst.findITerm("SE")
+            if se is None or enable is None or not carries(se.getNet(), enable.getNet()):
+                faults.append(f"chain {chain['bit']}: {name} SE is not on scan_en")
+            clocks.add(clock_ports.get(clock_root(inst.findITerm("CLK")), "unknown"))
+            qn = inst.findITerm("QN")
+            previous = qn.getNet() if qn is not None else None
+        out = block.findBTerm(chain["out"])
+        if out is None or not carries(out.getNet(), previous):
+            faults.append(f"chain {chain['bit']}: {chain['out']} is not driven by the last stage")
+        if len(clocks) != 1 or chain["clock"] not in clocks:
+            faults.append(f"chain {chain['bit']}: clocks {sorted(clocks)} for {chain['clock']}")
+        if chain["flops"] and any(fnmatch.fnmatchcase(chain["flops"][-1], p) for p in sync_patterns):
+            faults.append(f"chain {chain['bit']} ends on a synchronizer's first stage")
+        if chain["count"] > MAX_CHAIN:
+            faults.append(f"chain {chain['bit']} holds {chain['count']} flops")
+        domains.setdefault(chain["clock"], []).append(chain["count"])
+
+    unchained = [i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("SDFH") and i.getName() not in listed]
+    if unchained:
+        faults.append(f"{len(unchained)} scan flops in no chain, e.g. {unchained[0]}")
+    for clock, counts in domains.items():
+        spread = (max(counts) - min(counts)) / max(counts) if max(counts) else 0.0
+        if spread > CHAIN_BALANCE:
+            faults.append(f"{clock} chains differ by {100 * spread:.0f}%")
+    summary = ", ".join(f"{clock}: {len(c)} chains of {min(c)} to {max(c)}" for clock, c in domains.items())
+    report.item("scan chains", not faults and bool(chains), summary if not faults else f"{len(faults)} faults: {faults[:3]}")
+
+
+# TOP CHANNELS AND RESERVED TRACKS
+def check_channels(report, block, target, macros):
+    boxes = [box for _, box in macros]
+    widest = 0.0
+    gaps = []
+    for i, a in enumerate(boxes):
+        for b in boxes[i + 1:]:
+            overlap_y = min(a[3], b[3]) - max(a[1], b[1])
+            overlap_x = min(a[2], b[2]) - max(a[0], b[0])
+            if overlap_y > 0:
+                gap = max(b[0] - a[2], a[0] - b[2])
+                if gap > 0 and not any(c[0] >= min(a[2], b[2]) and c[2] <= max(a[0], b[0]) and c[1] < min(a[3], b[3]) and c[3] > max(a[1], b[1]) for c in boxes):
+                    gaps.append(gap)
+            if overlap_x > 0:
+                gap = max(b[1] - a[3], a[1] - b[3])
+                if gap > 0 and not any(c[1] >= min(a[3], b[3]) and c[3] <= max(a[1], b[1]) and c[0] < min(a[2], b[2]) and c[2] > max(a[0], b[0]) for c in boxes):
+                    gaps.append(gap)
+    widest = max(gaps) if gaps else 0.0
+    report.item("channel widths", bool(gaps) and widest <= target["max_channel"] + 1e-6,
+                f"{len(gaps)} channels, widest {widest:.2f} um (limit {target['max_channel']:.0f})")
+
+    die = box_um(block, block.getDieArea())
+    bands = []
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
+            bands.append(box_um(block, box))
+    covered = sum(b[2] - b[0] for b in bands)
+    inside = all(any(b[0] >= m[0] - 1e-6 and b[2] <= m[2] + 1e-6 for _, m in macros) for b in bands)
+    share = covered / (die[2] - die[0])
+    report.item("reserved M7 tracks", bands and inside and share >= target["reserved_m7"] - 1e-3,
+                f"{len(bands)} bands, {covered:.1f} um of {die[2] - die[0]:.1f} um ({100 * share:.1f}%), over partitions: {inside}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--chains")
+    parser.add_argument("--flow", default="flow")
+    args = parser.parse_args(sys.argv[1:])
+
+    target = LEVELS[args.level]
+    settings = read_settings(args.flow, args.level)
+    db = odb.dbDatabase.create()
+    for lef in args.lef:
+        odb.read_lef(db, lef)
+    odb.read_def(db.getTech(), args.def_file)
+    block = db.getChip().getBlock()
+
+    report = Report()
+    print(f"{args.level}: {args.def_file}")
+    macros, cells = check_area(report, block, target)
+    check_taps(report, block, cells)
+    check_macros(report, block, macros)
+    check_pins(report, block, target)
+    check_layers(report, block, target, settings)
+    check_scan(report, block, target, args.chains, settings)
+    if "max_channel" in target:
+        check_channels(report, block, target, macros)
+    print(f"{args.level}: {report.misses} misses")
+    sys.exit(1 if report.misses else 0)
+
+
+try:
+    main()
+except SystemExit:
+    raise
+except BaseException as error:
+    print(f"MISS  check did not run: {error!r}")
+    sys.exit(2)
