@@ -27,10 +27,7 @@ if {$mode eq "shift"} {
 }
 
 # DRIVERS AND LOADS
-# Timing views are written without the driver, which would count into every arc of the clock pin.
-if {![info exists ::env(ERC_TIMING_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
