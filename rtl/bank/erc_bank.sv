@@ -239,6 +239,7 @@ module erc_bank
   // SCATTER AND GAPS
   logic                  scatter_load;
   logic [MAX_PIECES-1:0] piece_valid;
+  logic                  piece_few;
   logic [WAYS:0][4:0]    gap_offset;
   logic [WAYS:0][5:0]    gap_length;
   logic [WAYS-1:0][4:0]  hit_offset;
@@ -256,6 +257,7 @@ module erc_bank
     .in_slot     (rank_slot),
     .in_span     (rank_span),
     .piece_valid (piece_valid),
+    .piece_few   (piece_few),
     .gap_offset  (gap_offset),
     .gap_length  (gap_length),
     .hit_offset  (hit_offset),
@@ -290,6 +292,7 @@ module erc_bank
     .in_ready      (scatter_ready),
     .load          (scatter_load),
     .piece_valid   (piece_valid),
+    .piece_few     (piece_few),
     .gap_offset    (gap_offset),
     .gap_length    (gap_length),
     .hit_offset    (hit_offset),

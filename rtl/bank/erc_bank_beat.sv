@@ -8,6 +8,7 @@ module erc_bank_beat
   output logic                   in_ready,
   output logic                   load,
   input  logic [MAX_PIECES-1:0]  piece_valid,
+  input  logic                   piece_few,
   input  logic [WAYS:0][4:0]     gap_offset,
   input  logic [WAYS:0][5:0]     gap_length,
   input  logic [WAYS-1:0][4:0]   hit_offset,
@@ -24,6 +25,8 @@ module erc_bank_beat
 );
 
   logic                  held;        // a lookup sits in the scatter register
+  logic                  fresh;       // none of its pieces has gone yet
+  logic                  few_left;    // two pieces or fewer left after a beat
   logic [MAX_PIECES-1:0] sent;
   logic [2:0]            credits;
   logic [7:0]            finished;    // lookups whose last beat has gone
@@ -33,13 +36,25 @@ module erc_bank_beat
   logic [MAX_PIECES-1:0] pick_first;
   logic [MAX_PIECES-1:0] pick_second;
   logic [MAX_PIECES-1:0] after;
+  logic [MAX_PIECES-1:0] left;
   logic                  last_beat;
 
   assign remaining   = piece_valid & ~sent;
   assign pick_first  = remaining & (~remaining + 1'b1);
   assign after       = remaining & ~pick_first;
   assign pick_second = after & (~after + 1'b1);
-  assign last_beat   = ((after & ~pick_second) == '0);
+  assign left        = after & ~pick_second;
+
+  function automatic logic at_most_two(logic [MAX_PIECES-1:0] bits);
+    logic [4:0] ones;
+    ones = '0;
+    for (int n = 0; n < MAX_PIECES; n++)
+      ones = ones + 5'(bits[n]);
+    return ones <= 5'd2;
+  endfunction
+
+  // The last beat is known from registers, because it gates the next SRAM read.
+  assign last_beat = fresh ? piece_few : few_left;
 
   piece_t [MAX_PIECES-1:0] pieces;
 
@@ -99,16 +114,22 @@ module erc_bank_beat
   always_ff @(posedge clk) begin
     if (rst) begin
       held     <= 1'b0;
+      fresh    <= 1'b0;
+      few_left <= 1'b0;
       sent     <= '0;
       credits  <= 3'(BEAT_DEPTH);
       finished <= '0;
     end else begin
       if (in_ready)
         held <= in_valid;
-      if (load)
-        sent <= '0;
-      else if (send && held)
-        sent <= sent | pick_first | pick_second;
+      if (load) begin
+        sent  <= '0;
+        fresh <= 1'b1;
+      end else if (send && held) begin
+        sent     <= sent | pick_first | pick_second;
+        fresh    <= 1'b0;
+        few_left <= at_most_two(left);
+      end
       if (send && !credit)
         credits <= credits - 3'd1;
       else if (credit && !send)

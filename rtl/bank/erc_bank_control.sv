@@ -109,7 +109,7 @@ module erc_bank_control
     if (rst) begin
       phase <= UPDATE_IDLE;
     end else begin
-      unique case (phase)
+      case (phase)
         UPDATE_IDLE:  phase <= update_take ? UPDATE_READ : UPDATE_IDLE;
         UPDATE_READ:  phase <= needs_sram ? UPDATE_CHECK : (update_take ? UPDATE_READ : UPDATE_IDLE);
         UPDATE_CHECK: phase <= UPDATE_WRITE;

@@ -12,6 +12,7 @@ module erc_bank_scatter
   input  logic [WAYS-1:0][27:0]       in_slot,
   input  logic [4:0]                  in_span,
   output logic [MAX_PIECES-1:0]       piece_valid,  // gap k at 2k, hit k at 2k+1
+  output logic                        piece_few,    // two pieces or fewer
   output logic [WAYS:0][4:0]          gap_offset,
   output logic [WAYS:0][5:0]          gap_length,
   output logic [WAYS-1:0][4:0]        hit_offset,
@@ -78,6 +79,14 @@ module erc_bank_scatter
       valid[2 * k + 1] = present[k];
   end
 
+  function automatic logic at_most_two(logic [MAX_PIECES-1:0] bits);
+    logic [4:0] ones;
+    ones = '0;
+    for (int n = 0; n < MAX_PIECES; n++)
+      ones = ones + 5'(bits[n]);
+    return ones <= 5'd2;
+  endfunction
+
   // STAGE REGISTER
   logic stage_clk;
 
@@ -90,6 +99,7 @@ module erc_bank_scatter
 
   always_ff @(posedge stage_clk) begin
     piece_valid <= valid;
+    piece_few   <= at_most_two(valid);
     for (int k = 0; k <= WAYS; k++) begin
       gap_offset[k] <= gap_low[k][4:0];
       gap_length[k] <= gap_high[k] - gap_low[k];
