@@ -1,0 +1,90 @@
+{
+  "top": "erc_seq",
+  "files": [
+    "rtl/erc_pkg.sv",
+    "rtl/common/erc_clock_gate.sv",
+    "rtl/common/erc_sram_lane.sv",
+    "rtl/seq/erc_seq_beat_queue.sv",
+    "rtl/seq/erc_seq_cmd_queue.sv",
+    "rtl/seq/erc_seq_desc_queue.sv",
+    "rtl/seq/erc_seq_fifo.sv",
+    "rtl/seq/erc_seq_fill_table.sv",
+    "rtl/seq/erc_seq_trim.sv",
+    "rtl/seq/erc_seq_trim_unit.sv",
+    "rtl/seq/erc_seq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "erc_tb",
+    "files": [
+      "rtl/common/erc_sync.sv",
+      "rtl/common/erc_reset_sync.sv",
+      "rtl/common/erc_sram_way.sv",
+      "rtl/bank/erc_bank_beat.sv",
+      "rtl/bank/erc_bank_check.sv",
+      "rtl/bank/erc_bank_control.sv",
+      "rtl/bank/erc_bank_fifo.sv",
+      "rtl/bank/erc_bank_rank.sv",
+      "rtl/bank/erc_bank_scatter.sv",
+      "rtl/bank/erc_bank_way_check.sv",
+      "rtl/bank/erc_bank.sv",
+      "rtl/top/erc_ahb_slave.sv",
+      "rtl/top/erc_backend_port.sv",
+      "rtl/top/erc_beat_buffer.sv",
+      "rtl/top/erc_bridge_core.sv",
+      "rtl/top/erc_cmd_port.sv",
+      "rtl/top/erc_counters.sv",
+      "rtl/top/erc_credit_counter.sv",
+      "rtl/top/erc_desc_port.sv",
+      "rtl/top/erc_merge.sv",
+      "rtl/top/erc_order_queue.sv",
+      "rtl/top/erc_regs.sv",
+      "rtl/top/erc_steer.sv",
+      "rtl/ozieri_erc.sv",
+      "tb/erc_tb_pkg.sv",
+      "tb/erc_ref_model.sv",
+      "tb/erc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_seq",
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/erc_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/erc_seq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
