@@ -1,0 +1,42 @@
+# Ozieri-ERC build: synthesis, layout, checks and sign-off of the bank, sequencer and top
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/layout.mk
+
+LEVELS  := erc_bank erc_seq ozieri_erc
+SIGNOFF ?= signoff
+
+.PHONY: all ci signoff signoff-early signoff-function docs clean
+
+all: layout
+
+# SIGN-OFF
+# Each run gets a folder of its own, since a run empties its folder first.
+signoff-function:
+	$(SIGNOFF) run signoff/ozieri_erc.toml --only lock,design,bench --out build/signoff/function
+
+signoff-early-erc_bank: build/erc_bank/place/placed.def
+	$(SIGNOFF) run signoff/erc_bank.toml --early $< --out build/signoff/erc_bank.early
+
+signoff-early-erc_seq: build/erc_seq/place/placed.def
+	$(SIGNOFF) run signoff/erc_seq.toml --early $< --out build/signoff/erc_seq.early
+
+signoff-early-ozieri_erc: build/ozieri_erc/synth/synth.v
+	$(SIGNOFF) run signoff/ozieri_erc.toml --early $< --out build/signoff/ozieri_erc.early
+
+signoff-early: $(addprefix signoff-early-,$(LEVELS))
+
+# CONTINUOUS INTEGRATION
+# Function on RTL, the bank through global placement with its equivalence proof, early sign-off of
+# every level and the layout check with its planted faults.
+ci: signoff-function layout-ci layout-check-erc_bank equiv-erc_bank-placed signoff-early test-layout-check
+
+# DOCUMENTS
+docs:
+	@for file in doc/*.rst; do python3 -m docutils --halt=warning "$$file" /dev/null || exit 1; done
+
+clean:
+	rm -rf build/*
