@@ -37,7 +37,7 @@ proc read_lefs {} {
     read_lef $lef
   }
   foreach part $partitions {
-    read_lef $::env(BUILD_DIR)/$part/views/abstract.lef
+    read_lef $::env(BUILD_DIR)/$part/views/$part.lef
   }
 }
 
@@ -49,7 +49,7 @@ proc read_libs {} {
       read_liberty -corner $corner $lib
     }
     foreach part $partitions {
-      read_liberty -corner $corner $::env(BUILD_DIR)/$part/views/$corner.lib
+      read_liberty -corner $corner $::env(BUILD_DIR)/$part/views/${part}_$corner.lib
     }
   }
 }

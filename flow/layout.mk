@@ -25,7 +25,7 @@ define run_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: the tool settings must name the layout tool"; exit 2; }
 	@mkdir -p $(BUILD_DIR)/$(LEVEL)/logs $(BUILD_DIR)/$(LEVEL)/reports $(BUILD_DIR)/$(LEVEL)/scan $(BUILD_DIR)/$(LEVEL)/place
 	@echo "$(LEVEL): $1"
-	@$(LAYOUT_ENV) $2 $(PNR) -exit -no_splash flow/$1.tcl > $(BUILD_DIR)/$(LEVEL)/logs/$1$3.log 2>&1 \
+	@$(LAYOUT_ENV) $2 $(PNR) flow/$1.tcl > $(BUILD_DIR)/$(LEVEL)/logs/$1$3.log 2>&1 \
 	  || { tail -n 30 $(BUILD_DIR)/$(LEVEL)/logs/$1$3.log; rm -f $@; exit 1; }
 	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BUILD_DIR)/$(LEVEL)/logs/$1$3.log \
 	  || { echo "$(LEVEL): a constraint matches nothing"; rm -f $@; exit 1; }
@@ -58,22 +58,24 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD_DIR)/$(level)/floorplan.odb: $(c
 # PARTITION VIEWS
 VIEW_STAGE ?= place
 
-$(BUILD_DIR)/%/views/abstract.lef $(BUILD_DIR)/%/views/slow.lib: LEVEL = $*
-$(BUILD_DIR)/%/views/abstract.lef $(BUILD_DIR)/%/views/slow.lib &: $(BUILD_DIR)/%/$(VIEW_STAGE).odb flow/views.tcl
-	$(call run_stage,views,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE),_slow)
+define partition_views
+$(BUILD_DIR)/$1/views/$1.lef $(BUILD_DIR)/$1/views/$1_slow.lib $(BUILD_DIR)/$1/views/$1_fast.lib: LEVEL = $1
+$(BUILD_DIR)/$1/views/$1.lef $(BUILD_DIR)/$1/views/$1_slow.lib &: $(BUILD_DIR)/$1/$(VIEW_STAGE).odb flow/views.tcl
+	$$(call run_stage,views,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE),_slow)
+$(BUILD_DIR)/$1/views/$1_fast.lib: $(BUILD_DIR)/$1/$(VIEW_STAGE).odb flow/views.tcl
+	$$(call run_stage,views,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE),_fast)
+views-$1: $(addprefix $(BUILD_DIR)/$1/views/$1,.lef _slow.lib _fast.lib)
+endef
+$(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(part))))
 
-$(BUILD_DIR)/%/views/fast.lib: LEVEL = $*
-$(BUILD_DIR)/%/views/fast.lib: $(BUILD_DIR)/%/$(VIEW_STAGE).odb flow/views.tcl
-	$(call run_stage,views,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE),_fast)
-
-PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(addprefix $(BUILD_DIR)/$(part)/views/,abstract.lef slow.lib fast.lib))
+PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(addprefix $(BUILD_DIR)/$(part)/views/$(part),.lef _slow.lib _fast.lib))
 $(BUILD_DIR)/ozieri_erc/floorplan.odb: $(PARTITION_VIEWS)
 
 # CHECKS AND PICTURES
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-level_lefs = $(KIT_LEFS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/views/abstract.lef))
+level_lefs = $(KIT_LEFS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/views/$(part).lef))
 
 run_layout_check = $(OPENROAD) -python -exit checks/layout_check.py --level $1 --def $2 \
 	$(addprefix --lef ,$(call level_lefs,$1)) --chains $3
@@ -83,7 +85,6 @@ run_layout_check = $(OPENROAD) -python -exit checks/layout_check.py --level $1 -
 	$(addprefix views-,$(PARTITIONS)) layout layout-ci test-layout-check
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(stage).odb)))
-$(foreach part,$(PARTITIONS),$(eval views-$(part): $(addprefix $(BUILD_DIR)/$(part)/views/,abstract.lef slow.lib fast.lib)))
 
 layout-check-%: $(BUILD_DIR)/%/place.odb
 	$(call run_layout_check,$*,$(BUILD_DIR)/$*/place/placed.def,$(BUILD_DIR)/$*/scan/chains.txt)

@@ -30,7 +30,10 @@ estimate_parasitics -placement
 report_timing_summary $reports/place_timing.rpt
 report_design_area
 
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -guide_file $results/place/route.guide
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt -guide_file $results/place/route.guide
+if {[file exists $flow_dir/$level/channels.tcl]} {
+  source $flow_dir/$level/channels.tcl
+}
 
 # OUTPUTS
 save_stage place

@@ -21,7 +21,7 @@ read_db $results/$::env(VIEW_STAGE).odb
 read_constraints $sdc
 estimate_parasitics -placement
 
-write_timing_model -corner $corner -library_name ${level}_$corner $views/$corner.lib
+write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/abstract.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

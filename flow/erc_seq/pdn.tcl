@@ -1,0 +1,25 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+lassign [strap_offset $die_h] m6_offset m6_first
+define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with $m6_first
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset \
+  -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $strap_pitch -offset $m6_offset \
+  -spacing [expr {$strap_pitch / 2.0 - $m6_strap_width}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM GRID
+# The lane queues' supply pins are M4 rails across the macro, reached from the M5 straps above them.
+define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,32 @@
+# FLOORPLAN
+set target_utilization 0.54
+set area_growth        1.15
+set aspect_ratio       [expr {118.0 / 45.0}]
+set macro_master       fakeregfile_128x64
+set macro_halo         1.0
+set lane_channel       10.0
+
+# PINS
+set south_pins  {desc_valid* desc_data* desc_credit}
+set south_layer M5
+set east_layers {M4 M6}
+set pin_spread  1.5
+
+# POWER
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+
+# SCAN
+set scan_chains      {core_clk SEQ_CHAINS 0}
+set scan_exclude     {}
+set sync_first_stage {}
+set max_chain_length 400
+set scan_band        10.0
+
+# PLACEMENT
+set place_density    0.65
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set layer_adjustment 0.25
+set setup_margin     0

@@ -1,0 +1,85 @@
+# OUTLINE
+# Two bank columns east of the sequencer column, split by the central channel; all channels are one
+# partition channel wide.
+lassign [site_size] site_w row_h
+set banks  [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $bank_master"] {get_full_name $cell}]]
+set seq    [get_full_name [get_cells -filter "ref_name == $seq_master"]]
+set bank_w [dbu_to_um [[$db findMaster $bank_master] getWidth]]
+set bank_h [dbu_to_um [[$db findMaster $bank_master] getHeight]]
+set seq_w  [dbu_to_um [[$db findMaster $seq_master] getWidth]]
+set seq_h  [dbu_to_um [[$db findMaster $seq_master] getHeight]]
+
+set column_x [snap_up [expr {$seq_w + $partition_channel}] $site_w]
+set die_w    [snap_up [expr {$column_x + 2 * $bank_w + $partition_channel}] $site_w]
+set die_h    [expr {2 * $bank_h + $partition_channel}]
+puts [format "floorplan: die %.3f x %.3f um" $die_w $die_h]
+if {$seq_h > $die_h} {
+  fail [format "the sequencer (%.1f um) is taller than the two banks with their channel (%.1f um)" $seq_h $die_h]
+}
+initialize_floorplan -site $site_name -die_area "0 0 $die_w $die_h" -core_area "0 0 $die_w $die_h"
+source $platform/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# Banks 0 to 3 go north-west, north-east, south-west and south-east, turned so that each bank's pin
+# corner (south-east when unturned) points at the crossing of the central and column channels.
+set east_x [expr {$column_x + $bank_w + $partition_channel}]
+set north_y [expr {$bank_h + $partition_channel}]
+foreach name $banks place [list "$column_x $north_y R0" "$east_x $north_y MY" "$column_x 0 MX" "$east_x 0 R180"] {
+  lassign $place x y orient
+  place_macro -macro_name $name -location "$x $y" -orientation $orient -exact
+}
+
+# The sequencer's middle strap must land on the same net of the M8 pattern as the banks' middle straps,
+# so it sits within half a strap pitch of the die's middle line.
+set seq_y [expr {$die_h / 2.0 - $seq_h / 2.0}]
+set seq_y [expr {$seq_y - fmod($seq_y + $seq_h / 2.0 - $bank_h / 2.0, $strap_pitch)}]
+set seq_y [expr {max(0.0, $seq_y)}]
+place_macro -macro_name $seq -location "0 $seq_y" -orientation R0 -exact
+
+# RESERVED M7 TRACKS
+# Chip buses cross north to south over the bank columns, so a third of the die's M7 width is blocked
+# there in equal bands, none over a channel.
+set m7 [[$db getTech] findLayer M7]
+set band_w [expr {$die_w * $reserved_m7 / (2 * $bands_per_column)}]
+set bands {}
+foreach left [list $column_x $east_x] {
+  for {set band 0} {$band < $bands_per_column} {incr band} {
+    set centre [expr {$left + ($band + 0.5) * $bank_w / $bands_per_column}]
+    set x0 [snap_down [expr {$centre - $band_w / 2.0}] [layer_pitch M7]]
+    set x1 [snap_up [expr {$centre + $band_w / 2.0}] [layer_pitch M7]]
+    odb::dbObstruction_create $block $m7 [um_to_dbu $x0] 0 [um_to_dbu $x1] [um_to_dbu $die_h]
+    lappend bands $x0 $x1
+  }
+}
+puts "reserved M7 bands: $bands"
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo
+place_channel_taps
+
+# PINS
+# Command and descriptor ports take the west edge beside the top's north-west and south-west regions,
+# the backend port the east end of the central channel, AHB-Lite, clocks and resets the north edge
+# above the north-west region, and scan the south edge below the south-west region.
+set counts {}
+foreach {side patterns} $pin_sides {
+  dict lappend counts $side {*}[lmap port [get_ports $patterns] {get_full_name $port}]
+}
+set west_cmd  [lmap port [get_ports cmd_*] {get_full_name $port}]
+set west_desc [lmap port [get_ports desc_*] {get_full_name $port}]
+set cmd_span  [pin_span [llength $west_cmd] $hor_layers $pin_spread]
+set desc_span [pin_span [llength $west_desc] $hor_layers $pin_spread]
+set_io_pin_constraint -pin_names $west_cmd -region left:[expr {$seq_y + $seq_h}]-[expr {min($die_h, $seq_y + $seq_h + $cmd_span)}]
+set_io_pin_constraint -pin_names $west_desc -region left:[expr {max(0.0, $seq_y - $desc_span)}]-$seq_y
+
+set east [dict get $counts right]
+set east_span [pin_span [llength $east] $hor_layers $pin_spread]
+set_io_pin_constraint -pin_names $east -region right:[expr {$die_h / 2.0 - $east_span / 2.0}]-[expr {$die_h / 2.0 + $east_span / 2.0}]
+
+set north [dict get $counts top]
+set_io_pin_constraint -pin_names $north -region top:0-$column_x
+set south [dict get $counts bottom]
+set_io_pin_constraint -pin_names $south -region bottom:0-$column_x
+
+place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,63 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5/M6 straps serve the top's own rows in the channels and edge regions.
+set bank_h [dbu_to_um [[[ord::get_db] findMaster $bank_master] getHeight]]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset \
+  -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}]
+lassign [strap_offset $bank_h] m6_offset m6_first
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $strap_pitch -offset $m6_offset \
+  -spacing [expr {$strap_pitch / 2.0 - $m6_strap_width}] -starts_with $m6_first
+
+# M7 straps stand only between the reserved bands, so that no via stack blocks a chip bus track.
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend bands [list [dbu_to_um [$box xMin]] [dbu_to_um [$box xMax]]]
+  }
+}
+set edges [concat 0.0 {*}[lsort -real -index 0 $bands] $die_w]
+foreach {x0 x1} $edges {
+  set count [expr {int(floor(($x1 - $x0 - $m7_strap_width) / $m7_strap_pitch))}]
+  if {$count < 1} {
+    continue
+  }
+  set offset [expr {$x0 + ($x1 - $x0 - ($count - 1) * $m7_strap_pitch - $m7_strap_pitch / 2.0 - $m7_strap_width) / 2.0}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset [expr {max(0.0, $offset)}] \
+    -spacing [expr {$m7_strap_pitch / 2.0 - $m7_strap_width}] -number_of_straps [expr {2 * $count}]
+}
+
+# M8 straps lie over the partitions' M6 strap pins, net for net, whichever way a partition is turned.
+lassign [strap_offset $bank_h] m8_centre m8_first
+set m8_offset [expr {$m8_centre + $m6_strap_width / 2.0 - $m8_strap_width / 2.0}]
+if {$m8_offset < 0} {
+  set m8_offset [expr {$m8_offset + $strap_pitch / 2.0}]
+  set m8_first [expr {$m8_first eq "POWER" ? "GROUND" : "POWER"}]
+}
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $strap_pitch -offset $m8_offset \
+  -spacing [expr {$strap_pitch / 2.0 - $m8_strap_width}] -starts_with $m8_first
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 1.0 \
+  -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# Partitions bring their supplies up as M6 strap pins, which the M7 straps join with stacked vias.
+define_pdn_grid -name partitions -macro -cells [list $bank_master $seq_master] -voltage_domains CORE \
+  -halo "$partition_halo $partition_halo $partition_halo $partition_halo"
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen

@@ -1,0 +1,45 @@
+# FLOORPLAN
+set bank_master      erc_bank
+set seq_master       erc_seq
+set partition_halo   1.0
+set reserved_m7      [expr {1.0 / 3.0}]
+set bands_per_column 2
+
+# PINS
+set pin_sides {
+  left   {cmd_*}
+  left   {desc_*}
+  right  {bk_*}
+  top    {ahb_* core_clk fabric_clk core_rst_n fabric_rst_n}
+  bottom {scan_* test_mode}
+}
+set hor_layers  {M4 M6}
+set ver_layers  {M5 M7}
+set pin_spread  1.5
+
+# POWER
+set m7_strap_width  0.544
+set m7_strap_pitch  10.8
+set m8_strap_width  1.6
+set m9_strap_width  1.6
+set m9_strap_pitch  10.8
+set m5_strap_width  0.12
+set m5_strap_pitch  5.4
+set m5_strap_offset 0.3
+
+# SCAN
+set scan_chains {
+  core_clk   TOP_CORE_CHAINS   TOP_CHAIN_BASE
+  fabric_clk TOP_FABRIC_CHAINS {TOP_CHAIN_BASE + TOP_CORE_CHAINS}
+}
+set scan_exclude     {}
+set sync_first_stage {*meta*}
+set max_chain_length 400
+set scan_band        10.0
+
+# PLACEMENT
+set place_density    0.55
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set layer_adjustment 0.25
+set setup_margin     0
