@@ -69,7 +69,7 @@ def read_settings(flow_dir, level):
         f"source {flow_dir}/{level}/settings.tcl",
         "foreach name [lsort [info vars]] {",
         "  if {![array exists $name] && $name ni {argv argv0 argc env tcl_interactive auto_path tcl_library tcl_patchLevel tcl_version tcl_platform errorInfo errorCode}} {",
-        "    puts \"$name\\t[set $name]\"",
+        "    puts \"$name\\t[string map {\\n { }} [set $name]]\"",
         "  }",
         "}",
     ])
