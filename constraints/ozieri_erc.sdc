@@ -84,7 +84,7 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # SCAN PORTS
 # Shift runs slowly, so the tester gets 40% of the period on each side. The last chain is the fabric
 # domain's, after those of the four banks, the sequencer and the top's core logic.
-set fabric_chain [expr {4 * 10 + 12 + 10}]
+set fabric_chain [expr {4 * 10 + 14 + 14}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < $fabric_chain} {incr chain} {

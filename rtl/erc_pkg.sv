@@ -13,8 +13,8 @@ package erc_pkg;
 
   // SCAN CHAINS
   localparam int BANK_CHAINS       = 10;
-  localparam int SEQ_CHAINS        = 12;
-  localparam int TOP_CORE_CHAINS   = 10;
+  localparam int SEQ_CHAINS        = 14;
+  localparam int TOP_CORE_CHAINS   = 14;
   localparam int TOP_FABRIC_CHAINS = 1;
   localparam int SEQ_CHAIN_BASE    = BANKS * BANK_CHAINS;
   localparam int TOP_CHAIN_BASE    = SEQ_CHAIN_BASE + SEQ_CHAINS;
