@@ -1,0 +1,508 @@
+========================
+Ozieri-ERC specification
+========================
+
+Ozieri-ERC is the extent read-cache index of the block-storage DPU, built in
+ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C). A command looks up
+one or two of four index banks, a sequencer trims the misses against the fills
+in flight, and the descriptors leave two per cycle. The interface
+specification gives what is seen at the ports and registers.
+
+The block is hardened at three levels. Cell figures are estimates, and areas
+derived from them are plan figures until the outlines are frozen.
+
+=========  ==============  ======  ==========================  ===========  ==========================
+Level      Module          Placed  Own cells (estimate)        Utilization  Macros
+=========  ==============  ======  ==========================  ===========  ==========================
+bank       ``erc_bank``    4       22,000                      50%          8 x fakeram_256x128
+sequencer  ``erc_seq``     1       18,000                      54%          2 x fakeregfile_128x64
+top        ``ozieri_erc``  1       11,000                      channels     the five partitions
+=========  ==============  ======  ==========================  ===========  ==========================
+
+The top instantiates ``u_bank0`` to ``u_bank3`` and ``u_seq`` without parameter
+overrides, so every size is a constant of ``erc_pkg``. Ways per set (``WAYS``)
+is the sizing parameter, planned 8 and accepted from 6 to 8. SRAMs, clock gates
+and synchronizers are instantiated only through the wrappers
+``erc_sram_way``, ``erc_sram_lane``, ``erc_clock_gate``, ``erc_sync`` and
+``erc_reset_sync``.
+
+
+Data flow and pipeline
+======================
+
+1. The west-edge command buffer takes a command (E0). Steering checks it for
+   errors, splits it at the region boundary, hashes each part to a bank and a
+   set, and loads the lookup registers and the command record (E1).
+2. Each bank reads the set from all eight ways at once, checks and clips every
+   way, ranks the hits by start, scatters them into block order and fills the
+   gaps with miss pieces. It returns up to two pieces a beat.
+3. The hub merges the beats of the command's one or two banks, first region
+   first, pairing the last single piece of one bank with the first piece of the
+   other.
+4. The sequencer trims each miss piece against the fill table, allocates new
+   fills and emits up to two descriptors a cycle through its two lane queues
+   to the west-edge descriptor buffer.
+
+Installs and invalidates enter on the east edge, pass the drop check, visit
+the sequencer's fill table, which returns a verdict, and only then go to their
+bank.
+
+The latency is fixed at 13 cycles (the limit is 16). Edges are counted from the
+command's transfer edge E0.
+
+=====  ===========================================  =================
+Edge   Register                                     Place
+=====  ===========================================  =================
+E1     steering (lookup registers, command record)  hub, west edge
+E2     bank input pin register                      bank
+E3     SRAM samples the address                     bank macros
+E4     way check and clip                           bank pin channels
+E5     rank                                         bank logic band
+E6     scatter and gap fill                         bank logic band
+E7     bank output pin register                     bank
+E8     merge                                        hub
+E9     sequencer input pin register                 sequencer
+E10    trim and allocate                            sequencer
+E11    sequencer output pin register                sequencer
+E12    west-edge descriptor register                top south-west
+E13    first descriptor transfers (desc_ready 1)    port
+=====  ===========================================  =================
+
+Inside the bank E2 to E7 are five edges, inside the sequencer E9 to E11 are two,
+and the lane queues are bypassed when empty. The three spare cycles are kept
+for transport registers that closure may need. Any such register moves every
+later edge by one and changes the latency in the interface specification.
+
+
+Partition links
+===============
+
+Every link between partitions is registered at both ends and uses credits. The
+sender's counter starts at the link's depth after reset, the sender sends only
+with a credit, and the receiver pulses its credit output for one cycle each
+time it frees a buffer entry. No ready signal crosses between partitions.
+
+=============  ===============  =================  ====  ================  =====
+Link           From, to         Payload            Bits  Depth             Value
+=============  ===============  =================  ====  ================  =====
+lookup         hub, bank        ``lookup_t``       88    LOOKUP_DEPTH      4
+update         hub, bank        ``bank_update_t``  124   UPDATE_DEPTH      2
+bank beats     bank, hub        ``beat_t``         89    BEAT_DEPTH        6
+record         top, sequencer   ``cmd_info_t``     99    CMD_INFO_DEPTH    16
+merged beats   hub, sequencer   ``beat_t``         89    SEQ_BEAT_DEPTH    6
+fill update    hub, sequencer   ``seq_update_t``   87    SEQ_UPDATE_DEPTH  4
+verdict        sequencer, hub   ``verdict_t``      2     (wait buffer)     4
+descriptors    sequencer, top   2 x ``desc_t``     128   DESC_DEPTH pairs  5
+=============  ===============  =================  ====  ================  =====
+
+A credit returns four cycles after its use (sender register, receiver pin
+register, credit register, sender's credit register), so a depth of four keeps
+a link at one transfer a cycle. UPDATE_DEPTH of two is enough because a bank
+takes one update per read-modify-write. CMD_INFO_DEPTH covers the records
+between steering and the end of trimming. Verdicts need no credit, because the
+hub's wait buffer holds SEQ_UPDATE_DEPTH updates and every verdict answers one
+of them. The update link to the four banks is one shared payload bus with a
+valid and a credit per bank.
+
+
+Bank
+====
+
+* The lookup pipeline reads all eight ways (E3), and beside each macro a way
+  check tests valid, parity, volume and region and overlap, clips the extent
+  to the request and advances the slot (E4). The rank stage orders the hits by
+  pairwise compares of their 5-bit clipped starts (E5), the scatter stage puts
+  them in block order with the gaps as miss pieces (E6), and the output sends
+  two pieces a beat (E7).
+* Updates have priority at the SRAM port and never wait for the lookup
+  pipeline to drain. An update reads the set, and its write cycle follows with
+  per-way write enables on one shared 128-bit write bus, whose bit 0 is driven
+  per way so that cleared ways get valid 0. The next update reads only after
+  that write.
+* The release token store holds 24 fill tags, one per fill, so it never fills.
+  A token enters after its install's write (at once for an install that does
+  not write) and rides the beat stream after the last piece of every lookup
+  that read the set before it, on a beat with pieces or on a count-0 beat.
+* After reset the bank clears all 256 sets in all ways in parallel, then
+  raises ``ready``. ``parity_error`` pulses once for a lookup whose set held a
+  valid way with bad parity.
+* ``cfg_epoch`` is tied to 0 at the top in the base revision. The base already
+  writes it into every install and ignores the field on lookup, and the ECO
+  adds the compare to each way check.
+
+
+Sequencer
+=========
+
+* The command records (16), merged beats (6) and fill updates (4) each have an
+  input buffer of their link's depth.
+* Fill updates are processed on arrival, one a cycle, and are never stalled by
+  pieces or descriptors. An invalidate marks overlapping fills stale. A tagged
+  install with exactly the fill's key gets the verdict token = not armed (and
+  arms the fill) and write = not stale. Every other update gets write 1 and
+  token 0. Verdicts return in update order.
+* The trim stage takes one step a cycle (E10). It emits at most two descriptors
+  of one command in block order, and it can allocate two fills in one cycle
+  (the last piece of region r and the first of region r + 1). An allocation in
+  one cycle is seen by the next cycle's trim, so the trim and allocate loop
+  closes in one cycle. Tokens are taken in beat order, and a token frees its
+  fill when the fill is valid and armed.
+* The two lane queues are 128 x 64 register files, one per lane, and are
+  bypassed when empty. The output register (E11) sends pairs against the
+  west-edge buffer's credits.
+* ``fill_count`` is the number of valid fills, and ``ready`` rises once the
+  fill table has left reset.
+
+
+Top
+===
+
+* The north-west region holds the west-edge command buffer (two entries,
+  ``cmd_ready`` from a register), the command record register, the AHB-Lite
+  slave, both halves of the register bridge, the registers, the counters and
+  the reset synchronizers. The command record is taken straight from the head
+  of the command buffer and loaded when steering accepts the command, so it
+  goes from the west edge into the sequencer and never enters the central
+  channel.
+* The hub sits around the crossing of the central and column channels. It holds
+  steering (hash, split, lookup registers and their credits), the order queue
+  (CMD_INFO_DEPTH entries recording banks A and B and the base offset
+  256 - first of B's pieces), one beat buffer of BEAT_DEPTH beats per bank, the
+  merge, and the backend path after the drop check. The merge takes A's beats
+  until done, then B's, adds the base to B's offsets, marks done on the
+  command's last piece, forwards one token an output beat after the pieces
+  already sent from that bank, and sends a count-0 done beat for an error
+  command.
+* The east end of the central channel holds the backend port buffer and the
+  drop check. After the check an update goes to the sequencer and waits in the
+  wait buffer for its verdict, then goes to ``bank_of`` of its key with the
+  verdict's write and token bits.
+* The south-west region holds the descriptor buffer (DESC_DEPTH pairs).
+  ``desc_ready`` drives only its pop, right at the pins.
+* ``cmd_ready`` and ``bk_ready`` stay 0 until every bank and the sequencer
+  report ready.
+
+
+Changes from the architecture plan
+==================================
+
+The design departs from the architecture plan in the following points.
+
+* Stale marking. The architecture plan (section Ordering rules, R6) sends an
+  invalidate to the sequencer in order with the lookups. Then an install sent
+  after the invalidate can reach the fill table first and write data fetched
+  before the invalidate. We mark fills stale when the invalidate arrives on the
+  update link, before the verdict of any later install. A flag on lookups
+  between their set read and their trim is not needed, because a fill
+  allocated after the invalidate's arrival is requested after it.
+* Update round trip. Every install and invalidate passes the sequencer before
+  its bank, because the write and token bits of an install depend on the fill's
+  stale and armed state, which only the fill table holds. Bank updates are
+  therefore not on the latency path of lookups.
+* Release key. The architecture plan (R3) keeps the key in the bank's token.
+  We compare the key when the install arrives at the fill table and arm the
+  fill there, so the token carries only the tag and the store holds 24 tags.
+* Command records. The sequencer gets one record per command on a link of its
+  own, straight from the west edge. The merged beat link then carries no
+  command fields and stays at 89 bits, and the record does not load the
+  central channel.
+* Credits. The architecture plan (section Ports) sizes buffers behind
+  registered ready signals. Every partition link uses credits instead, with
+  the depths of ``erc_pkg``, so no ready signal crosses a partition boundary
+  and each buffer size follows from its credit round trip.
+* Reset flops. A reset synchronizer asserts its output asynchronously, so a
+  synchronous reset fed straight from it would change at an untimed moment.
+  Two plain flops follow each synchronizer and drive every synchronous reset,
+  so both assertion and release are timed paths.
+* Flush epoch. The architecture plan (R7) lets software change the epoch when
+  the fill count is zero. That is not enough, and the interface specification
+  gives the procedure.
+* Outlines and channels follow the derivation below, with channels of 44 rows
+  (11.88 um) and the bank's lookup and beat pins on the face toward the column
+  channel.
+
+
+Clocks, resets and modes
+========================
+
+===========  ===========  ============  ==============  =============  ==============================
+Clock        Period       Setup unc.    Hold unc.       Scan shift     Drives
+===========  ===========  ============  ==============  =============  ==============================
+core_clk     1.25 ns      40 ps         10 ps           10 ns          everything but the slave
+fabric_clk   2.5 ns       75 ps         10 ps           10 ns          AHB-Lite slave, bridge half
+===========  ===========  ============  ==============  =============  ==============================
+
+* The clocks are asynchronous. The only crossings are at the top: the bridge's
+  request and acknowledge (two-flop ``erc_sync``, address, data and response
+  held with them), the core-ready level into the fabric domain, and the reset
+  inputs. Crossing paths carry a maximum delay of one core period instead of a
+  false path.
+* Each reset pin enters ``erc_reset_sync`` (asynchronous assertion,
+  synchronous release, bypassed by ``test_mode``), followed by two plain
+  flops. Each partition registers ``rst`` once more at its pin. Datapath flops
+  have no reset and control flops a synchronous one, because no ASAP7 scan flop
+  has an asynchronous reset.
+* The bridge's core half has no reset. It keeps answering while the core is in
+  reset or clearing, with an error and no access, so a core reset returns the
+  handshake to idle without a stale toggle.
+* Modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift`` (both 1,
+  both clocks at 100 MHz, synchronizers bypassed, every clock gate open).
+* ``core_clk`` enters on the north edge above the column channel and runs as a
+  trunk down the column channel to the hub, where it branches to the four bank
+  clock pins at their corners and west along the central channel to the
+  sequencer and the west-edge regions. The top's registers are balanced to the
+  register arrivals inside the partitions, and port budgets count from the
+  mean clock arrival at the port registers. ``fabric_clk`` enters above the
+  north-west region and stays there.
+
+
+Scan and clock gating
+=====================
+
+Full scan covers both domains. Chains hold one clock each and at most 400 flops,
+and the chains of one domain in one level differ by at most 10%. The top wires
+every partition chain to its own ``scan_in`` and ``scan_out`` bit, as the
+interface specification assigns them, and the flow stitches the chains by
+location after the first global placement.
+
+=========  ==========  ===================  ======  =============  ====================
+Level      Domain      Chains (erc_pkg)     Flops   Flops a chain  Chains for 400
+=========  ==========  ===================  ======  =============  ====================
+bank       core_clk    BANK_CHAINS 10       2,969   297            8
+sequencer  core_clk    SEQ_CHAINS 12        4,831   403            13
+top        core_clk    TOP_CORE_CHAINS 10   5,164   517            13
+top        fabric_clk  TOP_FABRIC_CHAINS 1  58      58             1
+=========  ==========  ===================  ======  =============  ====================
+
+The flop counts are those of scan insertion on the current netlists. At these
+counts SEQ_CHAINS and TOP_CORE_CHAINS must rise to 13 each (``SCAN_CHAINS``
+67), or the chains break the 400-flop limit. The large groups of the top are
+the four beat buffers (4 x 6 x 89 flops), the descriptor buffer (5 x 130), the
+link registers and the wait buffer, and of the sequencer the fill table
+(24 x 83), the record buffer (16 x 99) and the beat buffer (6 x 89).
+
+Clock gates are ICG cells behind ``erc_clock_gate``, with the test enable on
+``test_mode``. They gate the buffer entries, link data registers, fill table
+entries and token store entries, which load rarely and make up most of the
+flops.
+
+
+Memories
+========
+
+* Bank: 8 x ``fakeram_256x128`` (16.72 x 84 um, single port, pins on the west
+  edge on M4, obstructions M1 to M4), one per way. Clock to output is about
+  218 ps at SS.
+* Sequencer: 2 x ``fakeregfile_128x64`` (8.36 x 33.6 um, one read and one
+  write port on ``core_clk``), one per lane.
+* The kit's behavioural models OR new data into a word and read X without an
+  enable. Every simulation uses our own models with plain overwrite, whose read
+  output holds while the macro is not enabled.
+* The macro views are typical only. Timing derates them by 10% beyond the 5%
+  OCV, and figures that rest on them are estimates. IR analysis assumes 1.5 mW
+  per 256x128 and 0.8 mW per 128x64.
+* Macros are placed R0 or MY (MX or R180 in mirrored partitions), so that their
+  M4 pins stay on a vertical edge. They are never turned by 90 degrees.
+
+
+Floorplan
+=========
+
+Partitions route on M1 to M6. The top routes signals on M2 to M7 and carries
+power on M8 and M9. Over a partition the top has only M7, so every horizontal
+top wire runs in a channel.
+
+We size with 0.14 um2 a synthesized cell, a plan figure for a scan-heavy ASAP7
+netlist (a scan flop is 0.36 um2 and a two-input gate 0.06 to 0.09 um2), and a
+growth of 1.15 from synthesis to placement for buffers, taps and the clock
+tree. Utilization is cell area over core area less the macros and their 1 um
+keep-outs, as the layout check measures it. The floorplan scripts repeat this
+derivation with the synthesized cell area, so the outlines below change with
+the netlist until they are frozen.
+
+Channels and rows
+-----------------
+
+Every channel between partitions is 44 rows, 11.88 um, the largest whole number
+of rows within the 12 um limit. A bank's height is chosen so that bank height
+plus channel is a multiple of the 5.4 um strap pitch, which puts both bank rows
+on one M8 strap pattern after mirroring. That makes the bank 16 rows more than
+a multiple of 20.
+
+Bank
+----
+
+The eight macros stand in one row along the north edge (R0 shown) in four
+facing pairs, MY then R0, so that each pair's pins face a 12 um pin channel.
+The pairs abut back to back.
+
+* Width: 8 x 16.72 + 4 x 12 = 181.76 um, 181.764 um on the site grid.
+* Macro keep-outs: (8 x 16.72 + 8 x 1) x (84 + 1) = 12,050 um2.
+* Cells: 22,000 x 0.14 x 1.15 = 3,542 um2.
+* Height by area: (3,542 / 0.50 + 12,050) / 181.764 = 105.3 um. Height by
+  plan: 84 + 1 + 16 = 101 um for a 16 um logic band. The larger, rounded up to
+  396 rows, gives 106.92 um.
+* Utilization at the estimate: 3,542 / (181.764 x 106.92 - 12,050) = 48%.
+
+Each pin channel holds the way check and clip of its two macros beside their
+pins. Its rows are 10 um wide between the keep-outs, narrower than 14 um, so
+its taps are placed by script. About 310 wires run vertically in each pin
+channel (the 128-bit write bus, address and enables, the request fields for the
+way check, and the clipped results going down), against 250 M5 and 333 M3
+tracks. The band along the south edge (about 22 um) holds the input buffers,
+rank, scatter, gap fill, output, token store and the update path.
+
+Pins sit at the south-east corner, which faces the hub in every orientation.
+The lookup and beat links, the update link and scan (about 330 pins) are on the
+east face on M4 and M6, within 30 um of the corner. Configuration, status, reset
+and clock (about 14 pins) are on the south face on M5. The east face meets the
+column channel, which carries no long wires, while the central channel carries
+the sequencer's links.
+
+Sequencer
+---------
+
+The two lane queues form a facing pair (MY then R0, with a 10 um channel) at
+the south-west corner, toward the descriptor port.
+
+* Keep-outs counted for the size: (2 x 9.36 + 10) x 34.6 = 994 um2.
+* Cells: 18,000 x 0.14 x 1.15 = 2,898 um2.
+* Area: 2,898 / 0.54 + 994 = 6,360 um2, shaped at the planned 118 : 45, gives
+  49.30 x 129.60 um.
+* Utilization at the estimate: 2,898 / (49.302 x 129.6 - 682) = 51%.
+
+The fill table and trim sit in the middle, the input buffers toward the east
+face. Descriptor pins are on the south face on M5, east of the lane queues.
+Every other pin is on the east face on M4 and M6, centred on the outline's
+middle line, where the central channel meets it. The command record arrives
+there from the north-west region through the west channel.
+
+Top
+---
+
+========================  ================================================
+Place                     Extent (plan)
+========================  ================================================
+sequencer column          x 0 to 49.30, sequencer at y 48.06 to 177.66
+north-west region         above the sequencer, 49.30 x 48.06 um
+south-west region         below the sequencer, 49.30 x 48.06 um
+west channel              x 49.30 to 61.18
+bank 2 (MX), bank 0 (R0)  x 61.18 to 242.95, y 0 to 106.92 and 118.80 to 225.72
+column channel            x 242.95 to 254.83
+banks 3, 1 (R180, MY)     x 254.83 to 436.59, same rows
+central channel           y 106.92 to 118.80, from the west channel to the east edge
+========================  ================================================
+
+* Outline: 49.302 + 11.88 + 2 x 181.764 + 11.88 = 436.59 um wide and
+  2 x 106.92 + 11.88 = 225.72 um high (plan).
+* The sequencer's middle line is kept on the banks' strap pattern, within half
+  a strap pitch of the die's middle line.
+* Bank b is in column b[0] and row b[1], turned R0, MY, MX and R180 so that
+  every bank's pin corner points at the crossing.
+* The north-west and south-west regions are edge regions, not channels.
+
+Channel budgets
+---------------
+
+A net counts once per layer where it crosses the cut. Horizontal cuts have
+247 M4 and 185 M6 tracks (432) for long wires and 329 M2 tracks for local
+wiring. Vertical cuts have 247 M5 and 185 M7 tracks, and 329 M3. The
+cross-sections are taken in the middle of each arm, as the placement report
+measures them.
+
+===================  ======================================================  =====  =====
+Cut                  Wires                                                   Total  Use
+===================  ======================================================  =====  =====
+central, west arm    command fields for steering 80 and accept 1, merged     289    67%
+                     beats 89 + 2, fill updates 87 + 2, verdicts 3,
+                     record credit 1, configuration and status 21,
+                     clock 3
+central, east arm    backend bus 128 + 2, clock 3                            133    31%
+column, north arm    clock trunk 3                                           3      1%
+column, south arm    bank scan chains 80, scan_en, test_mode                 82     19%
+west, north half     command fields 81, command record 99 + 1,               205    47%
+                     configuration and status 21, clock 3
+west, south half     sequencer scan 24, scan_en, test_mode                   26     6%
+===================  ======================================================  =====  =====
+
+* The west arm carries the command fields the hub needs (volume, region,
+  offset, count, error) and not the tag, because the command record leaves
+  from the west edge. With the record formed in the hub, the arm would need
+  about 400 wires, 94% of its long-wire tracks. Configuration and status are
+  the epoch (8), parity inject, reset, four bank ready and four parity error
+  bits, and the three backend counter events.
+* The bank links meet the hub within 30 um of the crossing. There each column
+  arm carries its two banks' links: 2 x 90 lookup, 2 x 91 beat, 124 + 4 update,
+  42 scan and 3 clock, about 535 wires. They run on M5 and M7 in the channel
+  and on M7 over the 27 um of each bank between its inner M7 band and the
+  channel, about 1,280 tracks, 42%.
+* The bank scan pins (bits 39:0) and ``scan_en`` and ``test_mode`` are on the
+  south edge at the column channel's mouth. The other scan pins are below the
+  south-west region.
+* The hub's cells (about 3,500 flops, 1,650 um2) fill the column channel at
+  about 60% and spill into the central channel beside the crossing.
+
+Pins
+----
+
+===============================  =====  ======================================  ================
+Ports                            Edge   Place                                   Layers
+===============================  =====  ======================================  ================
+cmd\_\*                          west   beside the north-west region            M4, M6
+desc\_\*                         west   beside the south-west region            M4, M6
+bk\_\*                           east   centred on the central channel          M4, M6
+ahb\_\*, fabric_clk, resets      north  above the north-west region             M5, M7
+core_clk                         north  above the column channel                M5, M7
+scan, test_mode                  south  column channel mouth, south-west        M5, M7
+===============================  =====  ======================================  ================
+
+Pins are two tracks apart with 1.5 times the room they need. The command port
+(162 pins) then takes 13.3 um of the west edge and the backend port (130) 10.7
+um of the central channel's 11.88 um.
+
+Reserved M7 and power
+---------------------
+
+A third of the top's M7 width (145.5 um of 436.6) is blocked for chip buses
+crossing north to south, in four bands of 36.4 um, two over each bank column
+at a quarter and three quarters of its width. No band lies over a channel,
+and the top needs no vertical wiring there.
+
+* Each partition has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch.
+  Its M6 straps are its power pins, alternating VSS and VDD every half pitch
+  with a VSS strap on the middle line, so the pattern is the same in all four
+  orientations.
+* The top lays M8 straps on the same 5.4 um pattern over the partitions and M9
+  straps at 10.8 um, and joins M8 to the partitions' M6 with stacked vias
+  outside the reserved M7 bands. Bump sites are on M9.
+* The static IR-drop limit of 3% of the rail is shared as 2.0% for the top
+  (M9 to the partition pins) and 1.0% within each partition, because the drops
+  of the levels add.
+
+
+Timing budgets
+==============
+
+The usable period is 1,250 ps less 40 ps of uncertainty, 5% OCV and the
+capture setup, about 1,130 ps at the slow corner. Targets are set for
+placement, with scan flops, clock gates, OCV and uncertainty included.
+
+===============================================  =========================================
+Path                                             Budget
+===============================================  =========================================
+partition pin to first register, last to pin     150 ps (constraints put 1,060 ps outside)
+top transport, hub register to partition         700 ps at placement
+SRAM read, way check, clip, slot, register       900 ps, with 60 ps kept for the epoch compare
+rank                                             800 ps
+trim and allocate loop                           1,000 ps
+command port                                     500 ps outside, in and out
+descriptor port                                  550 ps outside, in and out
+backend port                                     625 ps outside, in and out
+AHB-Lite                                         1,100 ps outside (fabric_clk), in and out
+scan ports in shift                              40% of the period outside, each side
+===============================================  =========================================
+
+Every partition port is registered next to its pin, so partition budgets are
+wire budgets. The way check keeps 60 ps of setup slack and a placement density
+below the bank's average, so that the ECO's epoch compare (about 140 gates a
+bank and 8 flops at the top) fits without moving more than a few neighbours.
