@@ -24,6 +24,13 @@ const
   TOKEN_STORE: true;            -- else tokens take room in the piece stream
   TRIM_NEVER_WAITS: true;       -- else trim waits for a free fill entry
 
+-- CONSUMER
+-- The eager consumer takes a descriptor whenever the backend has room. The
+-- strict one waits until the backend has nothing outstanding, the worst
+-- case of a consumer that waits for installs before taking descriptors.
+const
+  STRICT_CONSUMER: false;
+
 type
   block_t: 0..BLOCKS-1;
   bound_t: 0..BLOCKS;
@@ -369,7 +376,7 @@ end;
 -- a set that is about to change.
 rule "bank performs an update"
   wait_n > 0
-  & (wait_q[0].kind = INVALIDATE | !wait_q[0].token | !stream_full())
+  & (TOKEN_STORE | wait_q[0].kind = INVALIDATE | !wait_q[0].token | !stream_full())
 ==>
 var u: update_rec;
     chosen: bound_t;
@@ -570,12 +577,11 @@ begin
 end;
 
 -- CONSUMER
--- The consumer takes a descriptor only when the backend has room, which
--- is the worst case of a consumer that waits for installs.
 ruleset j: 0..BACKEND_SLOTS-1 do
   rule "consumer takes a descriptor"
     desc_n > 0 & !jobs[j].valid
     & forall k: 0..BACKEND_SLOTS-1 do k < j -> jobs[k].valid endforall
+    & (!STRICT_CONSUMER | forall k: 0..BACKEND_SLOTS-1 do !jobs[k].valid endforall)
   ==>
   var d: desc_rec;
   begin
