@@ -48,8 +48,8 @@ ahb_hresp          out  1      0 OKAY, 1 ERROR
 ahb_hrdata         out  32     read data
 scan_en            in   1      scan shift enable
 test_mode          in   1      test mode, 1 in scan shift
-scan_in            in   63     scan chain inputs
-scan_out           out  63     scan chain outputs
+scan_in            in   69     scan chain inputs
+scan_out           out  69     scan chain outputs
 =================  ===  =====  ==================================================
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. The slave has no
@@ -63,9 +63,9 @@ Bits       Chains                        Clock
 19:10      bank 1                        core_clk
 29:20      bank 2                        core_clk
 39:30      bank 3                        core_clk
-51:40      sequencer (``u_seq``)         core_clk
-61:52      top                           core_clk
-62         top                           fabric_clk
+53:40      sequencer (``u_seq``)         core_clk
+67:54      top                           core_clk
+68         top                           fabric_clk
 =========  ============================  =========================
 
 

@@ -265,21 +265,22 @@ every partition chain to its own ``scan_in`` and ``scan_out`` bit, as the
 interface specification assigns them, and the flow stitches the chains by
 location after the first global placement.
 
-=========  ==========  ===================  ======  =============  ====================
-Level      Domain      Chains (erc_pkg)     Flops   Flops a chain  Chains for 400
-=========  ==========  ===================  ======  =============  ====================
-bank       core_clk    BANK_CHAINS 10       2,969   297            8
-sequencer  core_clk    SEQ_CHAINS 12        4,831   403            13
-top        core_clk    TOP_CORE_CHAINS 10   5,164   517            13
-top        fabric_clk  TOP_FABRIC_CHAINS 1  58      58             1
-=========  ==========  ===================  ======  =============  ====================
+=========  ==========  ===================  ======  =============
+Level      Domain      Chains (erc_pkg)     Flops   Flops a chain
+=========  ==========  ===================  ======  =============
+bank       core_clk    BANK_CHAINS 10       2,969   297
+sequencer  core_clk    SEQ_CHAINS 14        4,831   345
+top        core_clk    TOP_CORE_CHAINS 14   5,164   369
+top        fabric_clk  TOP_FABRIC_CHAINS 1  58      58
+=========  ==========  ===================  ======  =============
 
-The flop counts are those of scan insertion on the current netlists. At these
-counts SEQ_CHAINS and TOP_CORE_CHAINS must rise to 13 each (``SCAN_CHAINS``
-67), or the chains break the 400-flop limit. The large groups of the top are
-the four beat buffers (4 x 6 x 89 flops), the descriptor buffer (5 x 130), the
-link registers and the wait buffer, and of the sequencer the fill table
-(24 x 83), the record buffer (16 x 99) and the beat buffer (6 x 89).
+The flop counts are those of scan insertion on the current netlists. With 12
+sequencer and 10 top chains they would give 403 and 517 flops a chain, so both
+counts are 14 (``SCAN_CHAINS`` 69), which leaves room for 16% more flops in the
+sequencer and 8% in the top. The large groups of the top are the four beat buffers
+(4 x 6 x 89 flops), the descriptor buffer (5 x 130), the link registers and the
+wait buffer, and of the sequencer the fill table (24 x 83), the record buffer
+(16 x 99) and the beat buffer (6 x 89).
 
 Clock gates are ICG cells behind ``erc_clock_gate``, with the test enable on
 ``test_mode``. They gate the buffer entries, link data registers, fill table

@@ -1,0 +1,190 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any design
+work, by reviewers who had no part in it. Each finding below was worked through
+as a concrete case, and the plan was changed as stated. A second review of the
+changed design found five more cases (S1 to S5). The specification, section
+Changes from the architecture plan, gives the resulting design.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The kit's SRAM models OR new data into a word and read X without an
+       enable. After the reset clear every valid bit is still X, an invalidate
+       leaves its way valid, and an install over an old entry stores both keys
+       ORed. The lane register files wrap into ORed words too.
+     - high
+     - Our own models of both macros with plain overwrite, used in every
+       simulation.
+     - bench runs test=mixed and test=desc_stall, on RTL and netlists
+   * - D2
+     - An install reads the set at t and writes at t + 2. An invalidate of the
+       same blocks reads at t + 1 and clears nothing, so the extent stays
+       valid. Two overlapping installs back to back leave two overlapping ways.
+     - high
+     - A bank performs updates one at a time, and the next update reads only
+       after the previous write.
+     - bench run test=races (back-to-back updates), message model
+   * - D3
+     - A read overlapping a fill in flight gives one miss piece that is trimmed
+       in two steps on one lane, so a strided stream runs at half a command a
+       cycle with two descriptors a command.
+     - high
+     - One trim step emits the pending part and the miss part after it on both
+       lanes.
+     - bench run test=workload, held to 999 commands per 1,000 cycles
+   * - D4
+     - With the hub at the west end of the central channel, the four banks'
+       buses (about 660 wires even when shared) pass a channel of 437 long-wire
+       tracks.
+     - high
+     - The hub sits at the crossing, the banks are turned so that their pin
+       corners meet there, and the command record leaves from the west edge.
+       The specification keeps a track budget for every channel cut.
+     - channel usage report of the top's global placement, in runs/
+   * - D5
+     - Fill tag 0 is in flight when the core resets. After the clear tag 0 is
+       allocated for other blocks, and the old install releases the new fill,
+       so tag 0 can be allocated twice.
+     - high
+     - A fill is released only by an install with exactly its key.
+     - bench runs test=core_reset (new fills take old tags first) and
+       test=races (live tag with another key)
+   * - D6
+     - With ``desc_ready`` held low the piece streams fill, a release token
+       has no room, the install cannot finish and ``bk_ready`` falls. A
+       consumer that waits for installs before taking descriptors deadlocks.
+     - high
+     - Each bank keeps release tokens in a store of 24, outside the piece
+       stream. Accepting an install never waits for descriptor space.
+     - bench run test=desc_stall, message model (deadlock)
+   * - D7
+     - A read allocates a fill, an invalidate of its blocks finds no way, and a
+       second read is made pending on the fill, whose install then writes data
+       from before the invalidate.
+     - medium
+     - An invalidate marks overlapping fills stale, and their installs release
+       without writing. Stale marking was later moved to the invalidate's
+       arrival (S1).
+     - bench run test=races (invalidate of a fill in flight), message model
+   * - D8
+     - ``desc_ready`` reaches the sequencer through two registers. With a
+       two-entry buffer, a pair sent while ready has fallen for two cycles is
+       lost.
+     - medium
+     - Every partition link uses credits, and the descriptor buffer holds
+       DESC_DEPTH pairs against its credit round trip.
+     - bench run test=backpressure
+   * - D9
+     - A register write has its request raised when the core resets. The core
+       side leaves reset, sees the request and performs the write during the
+       clear, while the master is told ERROR.
+     - medium
+     - The core half of the bridge answers every request seen in reset or
+       clearing with an error and no access. The fabric half holds its request
+       until the acknowledge, and the core-ready level is a listed crossing.
+     - bench runs test=core_reset and test=fabric_reset
+   * - D10
+     - Count 0 yields no last descriptor and the order queue waits forever.
+       Count 40 overflows the piece offsets. Region 0xFFFFFFFF, offset 250,
+       count 10 reads region 0.
+     - medium
+     - Such commands get one error descriptor and no lookup.
+     - bench run test=malformed
+   * - D11
+     - Software changes the epoch while a fill is in flight. A read is trimmed
+       against that fill and gets data from before the flush, and the fill
+       installs with the new epoch.
+     - medium
+     - A software procedure, revised in S4. The sequencer cannot change in the
+       ECO, because its pins are frozen.
+     - testbench run of the ECO revision covering the flush procedure
+   * - D12
+     - At 40 x 118 um less two macros, 54% leaves 2,245 um2 for cells, and
+       18,000 cells at 0.14 um2 need 2,520 um2.
+     - medium
+     - The outline follows from the cell area and is frozen at RTL freeze
+       (plan 49.3 x 129.6 um, 51%).
+     - utilization check of the layout on the sequencer
+   * - D13
+     - At 175 x 100 um the macro row with 10 um channels takes 173.8 um of
+       the width and leaves no room for keep-outs, and channel rows narrower
+       than 14 um get no taps.
+     - medium
+     - 12 um pin channels, 1 um keep-outs, taps placed by script, and the
+       height from the cell area (plan 181.8 x 106.9 um, 48%).
+     - utilization and tap checks of the layout, sign-off placement check
+   * - D14
+     - The latency table missed the trim register, so the total is 13 cycles,
+       not 12.
+     - low
+     - 13 cycles, with three to spare against the limit of 16.
+     - the reference model's fixed-latency check in every bench run, and
+       bench run test=workload (largest latency, held to 16)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An invalidate travels to the fill table in order with the lookups, so
+       an install sent after it can reach the table first, get write 1 and
+       store data fetched before the invalidate.
+     - high
+     - Stale marking happens when the invalidate arrives on the update link,
+       before the verdict of any later install. A flag on lookups between set
+       read and trim, which was also suggested, is not needed, because a fill
+       allocated after the invalidate's arrival is requested after it.
+     - message model (marking with the pieces fails), bench run test=races
+   * - S2
+     - Data fetched for a miss without a fill tag, or for a miss from before a
+       core reset, is installed after an invalidate of its blocks and restores
+       stale data.
+     - high
+     - A backend rule in the interface specification, section Rules for the
+       backend.
+     - message model (installing untagged data fails)
+   * - S3
+     - A pending descriptor can leave after its fill's install was accepted,
+       and a user that drops the completion at the install waits forever.
+     - medium
+     - The user keeps each tag's completion and slot until a later miss
+       reuses the tag (interface specification, section Rules for the
+       descriptor user).
+     - bench run test=fill_table
+   * - S4
+     - A zero fill count does not make an epoch change safe. Installs without
+       a fill tag are not counted, and a command in flight can allocate a fill
+       after the count was read.
+     - medium
+     - The software procedure in the interface specification, section Flush
+       epoch.
+     - testbench run of the ECO revision covering the flush procedure
+   * - S5
+     - A reset synchronizer asserts its output asynchronously, so synchronous
+       resets fed from it change at an untimed moment.
+     - medium
+     - Two plain flops follow each reset synchronizer and drive every
+       synchronous reset, so assertion and release are both timed.
+     - setup and hold of the reset paths at sign-off, bench runs
+       test=core_reset and test=fabric_reset
