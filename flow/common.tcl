@@ -54,22 +54,11 @@ proc read_libs {} {
   }
 }
 
-# The SRAM views are typical only, so their delays carry a margin on top of the OCV derate
-set ocv_derate  0.05
-set sram_margin 0.10
-
+# The SDC carries the derates, the macros' extra margin among them.
 proc read_constraints {{sdc ""}} {
-  global platform ocv_derate sram_margin
+  global platform
   read_sdc [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
   source $platform/setRC.tcl
-  set_timing_derate -late [expr {1.0 + $ocv_derate}]
-  set_timing_derate -early [expr {1.0 - $ocv_derate}]
-  foreach macro {fakeram_256x128 fakeregfile_128x64} {
-    set cells [get_lib_cells -quiet */$macro]
-    if {[llength $cells]} {
-      set_timing_derate -late -cell_delay [expr {(1.0 + $ocv_derate) * (1.0 + $sram_margin)}] $cells
-    }
-  }
 }
 
 # CHECKPOINTS
