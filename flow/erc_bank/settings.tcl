@@ -1,10 +1,12 @@
 # FLOORPLAN
 set target_utilization 0.50
-set area_growth        1.15
+# Scan, repair, the clock tree and hold buffers took the cell area from 1,984 um2 in the netlist to 2,448
+# at placement, and the tree and hold repair add about 5% more.
+set area_growth        1.30
 set macro_master       fakeram_256x128
 set macro_halo         1.0
 set pin_channel        12.0
-set logic_band         16.0
+set least_band         8.0
 
 # PINS
 set south_pins  {lookup_valid lookup_data* lookup_credit beat_valid beat_data* beat_credit}
