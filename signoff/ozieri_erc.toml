@@ -1,6 +1,11 @@
-include = "signoff/ozieri_erc.limits.toml"
+include = ["signoff/ozieri_erc.limits.toml", "signoff/ozieri_erc.$partitions.toml"]
 design = "designs/ozieri_erc.json"
 patience = 3
+
+# The partitions enter as their placed or routed views; -D partitions=rtl takes them as black boxes
+# with the ports of their RTL, for an early run before their layout exists.
+[vars]
+partitions = "views"
 
 [files]
 synth = "build/ozieri_erc/synth/synth.v"
@@ -15,20 +20,6 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-[[macro]]
-name = "erc_bank"
-lef = "build/erc_bank/views/erc_bank.lef"
-gds = "build/erc_bank/final/final.gds"
-lib = { slow = "build/erc_bank/views/erc_bank_slow.lib", fast = "build/erc_bank/views/erc_bank_fast.lib", typical = "build/erc_bank/views/erc_bank_typical.lib" }
-report = "build/signoff/erc_bank/report.json"
-
-[[macro]]
-name = "erc_seq"
-lef = "build/erc_seq/views/erc_seq.lef"
-gds = "build/erc_seq/final/final.gds"
-lib = { slow = "build/erc_seq/views/erc_seq_slow.lib", fast = "build/erc_seq/views/erc_seq_fast.lib", typical = "build/erc_seq/views/erc_seq_typical.lib" }
-report = "build/signoff/erc_seq/report.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ozieri_erc.sdc"]
@@ -42,3 +33,56 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# The resets assert asynchronously and carry a one-period bound in place of a budget. The tester
+# drives scan and test controls with 40% of the period on each side. In shift mode the functional
+# ports keep their absolute budgets, which the slow shift clock covers many times over.
+[[timing.port]]
+name = "*_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0

@@ -1,0 +1,5 @@
+[[macro]]
+name = "erc_bank"
+
+[[macro]]
+name = "erc_seq"
