@@ -15,18 +15,19 @@ SIGNOFF ?= signoff
 all: layout
 
 # SIGN-OFF
-# Each run gets a folder of its own, since a run empties its folder first.
+# Each run gets a folder of its own, since a run empties its folder first. The bank is judged early
+# on its placed layout, the sequencer and the top on their synthesized netlists.
 signoff-function:
 	$(SIGNOFF) run signoff/ozieri_erc.toml --only lock,design,bench --out build/signoff/function
 
 signoff-early-erc_bank: build/erc_bank/place/placed.def
 	$(SIGNOFF) run signoff/erc_bank.toml --early $< --out build/signoff/erc_bank.early
 
-signoff-early-erc_seq: build/erc_seq/place/placed.def
+signoff-early-erc_seq: build/erc_seq/synth/synth.v
 	$(SIGNOFF) run signoff/erc_seq.toml --early $< --out build/signoff/erc_seq.early
 
 signoff-early-ozieri_erc: build/ozieri_erc/synth/synth.v
-	$(SIGNOFF) run signoff/ozieri_erc.toml --early $< --out build/signoff/ozieri_erc.early
+	$(SIGNOFF) run signoff/ozieri_erc.toml --early $< -D partitions=rtl --out build/signoff/ozieri_erc.early
 
 signoff-early: $(addprefix signoff-early-,$(LEVELS))
 
