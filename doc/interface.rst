@@ -172,7 +172,7 @@ error    bits 2:0 cause bits
 =======  ====================================================================
 
 Slot bits not named above are 0. A command's descriptors are contiguous on the
-port, in block order, and cover each of its blocks exactly once. Commands
+port, in block order, and cover each of its blocks once. Commands
 complete in the order they were accepted.
 
 Lookup result
@@ -216,7 +216,7 @@ following repeats until c passes e.
    emitted with F's tag, and c moves to F end + 1.
 2. Otherwise a miss descriptor for c to min(e, n - 1) is emitted, where n is
    the smallest start of a fill beyond c (256 if there is none). The lowest
-   free fill is allocated for exactly that range and its tag goes into the
+   free fill is allocated for that range and its tag goes into the
    descriptor, and c moves to the end of that range plus 1.
 
 No fill is allocated, and the miss carries no tag, when the command has

@@ -291,10 +291,10 @@ flops.
 Memories
 ========
 
-* Bank: 8 x ``fakeram_256x128`` (16.72 x 84 um, single port, pins on the west
+* Each bank has 8 x ``fakeram_256x128`` (16.72 x 84 um, single port, pins on the west
   edge on M4, obstructions M1 to M4), one per way. Clock to output is about
   218 ps at SS.
-* Sequencer: 2 x ``fakeregfile_128x64`` (8.36 x 33.6 um, one read and one
+* The sequencer has 2 x ``fakeregfile_128x64`` (8.36 x 33.6 um, one read and one
   write port on ``core_clk``), one per lane.
 * The kit's behavioural models OR new data into a word and read X without an
   enable. Every simulation uses our own models with plain overwrite, whose read
@@ -337,13 +337,13 @@ The eight macros stand in one row along the north edge (R0 shown) in four
 facing pairs, MY then R0, so that each pair's pins face a 12 um pin channel.
 The pairs abut back to back.
 
-* Width: 8 x 16.72 + 4 x 12 = 181.76 um, 181.764 um on the site grid.
-* Macro keep-outs: (8 x 16.72 + 8 x 1) x (84 + 1) = 12,050 um2.
-* Cells: 22,000 x 0.14 x 1.15 = 3,542 um2.
-* Height by area: (3,542 / 0.50 + 12,050) / 181.764 = 105.3 um. Height by
-  plan: 84 + 1 + 16 = 101 um for a 16 um logic band. The larger, rounded up to
-  396 rows, gives 106.92 um.
-* Utilization at the estimate: 3,542 / (181.764 x 106.92 - 12,050) = 48%.
+* The width is 8 x 16.72 + 4 x 12 = 181.76 um, 181.764 um on the site grid.
+* The macros with their keep-outs take (8 x 16.72 + 8 x 1) x (84 + 1) = 12,050 um2.
+* The cells take 22,000 x 0.14 x 1.15 = 3,542 um2.
+* The height by area is (3,542 / 0.50 + 12,050) / 181.764 = 105.3 um, and
+  the height by plan is 84 + 1 + 16 = 101 um for a 16 um logic band. The
+  larger, rounded up to 396 rows, gives 106.92 um.
+* Utilization at the estimate is 3,542 / (181.764 x 106.92 - 12,050) = 48%.
 
 Each pin channel holds the way check and clip of its two macros beside their
 pins. Its rows are 10 um wide between the keep-outs, narrower than 14 um, so
@@ -366,11 +366,11 @@ Sequencer
 The two lane queues form a facing pair (MY then R0, with a 10 um channel) at
 the south-west corner, toward the descriptor port.
 
-* Keep-outs counted for the size: (2 x 9.36 + 10) x 34.6 = 994 um2.
-* Cells: 18,000 x 0.14 x 1.15 = 2,898 um2.
-* Area: 2,898 / 0.54 + 994 = 6,360 um2, shaped at the planned 118 : 45, gives
-  49.30 x 129.60 um.
-* Utilization at the estimate: 2,898 / (49.302 x 129.6 - 682) = 51%.
+* The macros, their channel and keep-outs are counted as (2 x 9.36 + 10) x 34.6 = 994 um2.
+* The cells take 18,000 x 0.14 x 1.15 = 2,898 um2.
+* The area of 2,898 / 0.54 + 994 = 6,360 um2, shaped at the planned 118 to
+  45, gives 49.30 x 129.60 um.
+* Utilization at the estimate is 2,898 / (49.302 x 129.6 - 682) = 51%.
 
 The fill table and trim sit in the middle, the input buffers toward the east
 face. Descriptor pins are on the south face on M5, east of the lane queues.
@@ -394,7 +394,7 @@ banks 3, 1 (R180, MY)     x 254.83 to 436.59, same rows
 central channel           y 106.92 to 118.80, from the west channel to the east edge
 ========================  ================================================
 
-* Outline: 49.302 + 11.88 + 2 x 181.764 + 11.88 = 436.59 um wide and
+* The outline is 49.302 + 11.88 + 2 x 181.764 + 11.88 = 436.59 um wide and
   2 x 106.92 + 11.88 = 225.72 um high (plan).
 * The sequencer's middle line is kept on the banks' strap pattern, within half
   a strap pitch of the die's middle line.
