@@ -27,8 +27,10 @@ module erc_seq_trim_unit
   logic [FILLS-1:0]  covering;
   logic [FILLS-1:0]  later;
   logic [FILLS-1:0]  following;
+  logic [FILLS-1:0]  entering;
+  logic [FILLS-1:0]  short_entering;
+  logic [FILLS-1:0]  abutting;
   logic              covered;
-  logic              has_following;
   logic [7:0]        cover_end;
   logic [7:0]        following_start;
   logic [7:0]        following_end;
@@ -44,12 +46,14 @@ module erc_seq_trim_unit
   // PER ENTRY COMPARES
   always_comb begin
     for (int i = 0; i < FILLS; i++) begin
-      start_covered[i] = fill_start[i] <= cursor;
-      end_covered[i]   = fill_end[i] >= cursor;
-      start_within[i]  = fill_start[i] <= last;
-      end_beyond[i]    = fill_end[i] >= last;
-      covering[i]         = active[i] & start_covered[i] & end_covered[i];
-      later[i]         = active[i] & ~start_covered[i];
+      start_covered[i]  = fill_start[i] <= cursor;
+      end_covered[i]    = fill_end[i] >= cursor;
+      start_within[i]   = fill_start[i] <= last;
+      end_beyond[i]     = fill_end[i] >= last;
+      covering[i]       = active[i] & start_covered[i] & end_covered[i];
+      later[i]          = active[i] & ~start_covered[i];
+      entering[i]       = later[i] & start_within[i];
+      short_entering[i] = entering[i] & ~end_beyond[i];
     end
   end
 
@@ -76,12 +80,21 @@ module erc_seq_trim_unit
     end
   end
 
+  // Done flags come from the per-entry compares, not through the following fill.
+  // A fill starts inside the piece exactly when the following one does, and the
+  // following one reaches the last block exactly when no fill inside ends short of it.
+  // A fill abutting the covering one needs no order, since fills never overlap.
+  always_comb begin
+    for (int i = 0; i < FILLS; i++) begin
+      abutting[i] = entering[i] & (fill_start[i] - 8'd1 == cover_end);
+    end
+  end
+
   assign covered                = |covering;
-  assign has_following          = |later;
   assign cover_reaches_last     = |(covering & end_beyond);
-  assign following_within       = |(following & start_within);
-  assign following_reaches_last = |(following & end_beyond);
-  assign adjacent               = has_following & (following_start == cover_end + 8'd1);
+  assign following_within       = |entering;
+  assign following_reaches_last = ~|short_entering;
+  assign adjacent               = |abutting;
   assign before_following       = following_start - 8'd1;
   assign following_clipped      = following_reaches_last ? last : following_end;
 
