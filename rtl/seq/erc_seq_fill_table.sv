@@ -57,6 +57,14 @@ module erc_seq_fill_table
   logic [FILLS-1:0] next_low;
   logic [FILLS-1:0] next_high;
   logic [31:0]      next_region_next;
+  logic [FILLS-1:0] held_low;     // key match, without the last cycle's writes
+  logic [FILLS-1:0] held_high;
+  logic [FILLS-1:0] recent_low;   // written in the last cycle
+  logic [FILLS-1:0] recent_high;
+  logic             advanced;
+  logic             recent_low_low;
+  logic             recent_next_low;
+  logic             recent_low_next;
   logic             same_low_low;
   logic             same_next_low;
   logic             same_low_next;
@@ -151,8 +159,10 @@ module erc_seq_fill_table
   end
 
   // KEY MATCH OF THE COMMAND AT THE TRIM STAGE
-  // The match is computed a cycle early for the next command. Entries written in
-  // the same cycle still hold their old key, so they take the command-to-command compare.
+  // The match is computed a cycle early for the next command. Entries written in a
+  // cycle still hold their old key then, so their match comes from the
+  // command-to-command compare. That correction is applied a cycle later, behind the
+  // match registers, to keep the allocation off their inputs.
   assign next_region_next = next_region + 32'd1;
 
   always_comb begin
@@ -167,22 +177,44 @@ module erc_seq_fill_table
   assign same_low_next = (current_volume == next_volume) & (current_region == next_region_next);
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      recent_low  <= '0;
+      recent_high <= '0;
+    end else begin
+      recent_low  <= written_low;
+      recent_high <= written_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    advanced        <= advance;
+    recent_low_low  <= same_low_low;
+    recent_next_low <= same_next_low;
+    recent_low_next <= same_low_next;
+  end
+
+  always_comb begin
     for (int i = 0; i < FILLS; i++) begin
-      if (advance) begin
-        if (written_low[i]) begin
-          match_low[i]  <= same_low_low;
-          match_high[i] <= same_low_next;
-        end else if (written_high[i]) begin
-          match_low[i]  <= same_next_low;
-          match_high[i] <= same_low_low;
-        end else begin
-          match_low[i]  <= next_low[i];
-          match_high[i] <= next_high[i];
-        end
+      if (recent_low[i]) begin
+        match_low[i]  = ~advanced | recent_low_low;
+        match_high[i] = advanced & recent_low_next;
+      end else if (recent_high[i]) begin
+        match_low[i]  = advanced & recent_next_low;
+        match_high[i] = ~advanced | recent_low_low;
       end else begin
-        match_low[i]  <= written_low[i] | (match_low[i] & ~written_high[i]);
-        match_high[i] <= written_high[i] | (match_high[i] & ~written_low[i]);
+        match_low[i]  = held_low[i];
+        match_high[i] = held_high[i];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      held_low  <= next_low;
+      held_high <= next_high;
+    end else begin
+      held_low  <= match_low;
+      held_high <= match_high;
     end
   end
 
