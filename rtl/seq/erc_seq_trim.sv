@@ -101,7 +101,6 @@ module erc_seq_trim
 
   logic [1:0]                  lane0_kind;
   logic [1:0]                  lane1_kind;
-  logic [7:0]                  lane1_start;
   logic [7:0]                  lane1_end;
   logic [FILL_W-1:0]           lane1_fill;
   logic                        lane1_fill_valid;
@@ -109,10 +108,25 @@ module erc_seq_trim
   logic                        lane1_valid;
   logic [FILL_W-1:0]           lane0_fill;
   logic                        lane0_fill_valid;
-  desc_t                       lane0_desc;
-  desc_t                       lane1_desc;
-  desc_t                       error_desc;
+  logic [7:0]                  lane1_start_base;     // before the step past the first part
+  logic                        lane1_start_bump;
   logic                        pair_clk;
+
+  // raw pair, formatted behind the trim register
+  logic [1:0][1:0]             pair_kind;
+  logic [1:0][7:0]             pair_first;
+  logic [1:0]                  pair_first_bump;
+  logic [1:0][7:0]             pair_final;
+  logic [1:0][FILL_W-1:0]      pair_fill;
+  logic [1:0]                  pair_fill_valid;
+  logic [1:0][27:0]            pair_slot;
+  logic [1:0]                  pair_last;
+  logic [15:0]                 pair_tag;
+  logic [7:0]                  pair_base;
+  logic                        pair_error;
+  logic [5:0]                  pair_count;
+  logic [2:0]                  pair_cause;
+  logic [1:0][7:0]             first_block;
 
   // START ORDER OF THE ENTRIES
   // Compared as stored, in parallel with the cursor compares. Candidate entries share
@@ -250,46 +264,11 @@ module erc_seq_trim
   assign lane1_valid      = ~first_done_a | use_b;
   assign lane1_slot       = use_b ? beat.piece1.slot : slot_a;
   assign lane1_kind       = use_b ? (beat.piece1.hit ? KIND_HIT : first_kind_b) : second_kind_a;
-  assign lane1_start      = use_b ? block1[7:0] : first_end_a + 8'd1;
+  assign lane1_start_base = use_b ? block1[7:0] : first_end_a;
+  assign lane1_start_bump = ~use_b;
   assign lane1_end        = use_b ? first_end_b : second_end_a;
   assign lane1_fill       = use_b ? ((first_kind_b == KIND_MISS) ? tag_b : first_fill_b) : ((second_kind_a == KIND_MISS) ? tag_a : second_fill_a);
   assign lane1_fill_valid = use_b ? ((first_kind_b == KIND_PENDING) | grant_b) : ((second_kind_a == KIND_PENDING) | grant_a);
-
-  always_comb begin
-    lane0_desc = describe(command_tag, command_first, lane0_kind, cursor_a, first_end_a, lane0_fill, lane0_fill_valid, slot_a);
-    lane1_desc = describe(command_tag, command_first, lane1_kind, lane1_start, lane1_end, lane1_fill, lane1_fill_valid, lane1_slot);
-    lane0_desc.last = beat.done & beat_done & ~lane1_valid;
-    lane1_desc.last = beat.done & beat_done;
-
-    error_desc          = '0;
-    error_desc.kind     = KIND_ERROR;
-    error_desc.tag      = command_tag;
-    error_desc.length   = command_count;
-    error_desc.slot     = {25'd0, command_cause};
-    error_desc.last     = 1'b1;
-  end
-
-  function automatic desc_t describe(
-    input logic [15:0]       tag,
-    input logic [7:0]        base,
-    input logic [1:0]        kind,
-    input logic [7:0]        first_block,
-    input logic [7:0]        last_block,
-    input logic [FILL_W-1:0] fill,
-    input logic              fill_valid_bit,
-    input logic [27:0]       hit_slot
-  );
-    desc_t      result;
-    logic [5:0] span;
-    span            = 6'(last_block - first_block);
-    result          = '0;
-    result.kind     = kind;
-    result.tag      = tag;
-    result.offset   = 5'(first_block - base);
-    result.length   = span + 6'd1;
-    result.slot     = (kind == KIND_HIT) ? hit_slot : {22'd0, fill_valid_bit, fill & {FILL_W{fill_valid_bit}}};
-    return result;
-  endfunction
 
   // CURSOR
   always_ff @(posedge clk) begin
@@ -319,6 +298,8 @@ module erc_seq_trim
   end
 
   // TRIM REGISTER
+  // Pieces are held as block positions, and offsets and lengths are formed on the
+  // way to the lane queues, to keep the adders out of the trim cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid  <= 1'b0;
@@ -337,8 +318,42 @@ module erc_seq_trim
   );
 
   always_ff @(posedge pair_clk) begin
-    pair[0] <= command_error ? error_desc : lane0_desc;
-    pair[1] <= lane1_desc;
+    pair_kind       <= {lane1_kind, lane0_kind};
+    pair_first      <= {lane1_start_base, cursor_a};
+    pair_first_bump <= {lane1_start_bump, 1'b0};
+    pair_final      <= {lane1_end, first_end_a};
+    pair_fill       <= {lane1_fill, lane0_fill};
+    pair_fill_valid <= {lane1_fill_valid, lane0_fill_valid};
+    pair_slot       <= {lane1_slot, slot_a};
+    pair_last       <= {beat.done & beat_done, beat.done & beat_done & ~lane1_valid};
+    pair_tag        <= command_tag;
+    pair_base       <= command_first;
+    pair_error      <= command_error;
+    pair_count      <= command_count;
+    pair_cause      <= command_cause;
+  end
+
+  // DESCRIPTORS
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      first_block[lane] = pair_first[lane] + 8'(pair_first_bump[lane]);
+      pair[lane]        = '0;
+      pair[lane].kind   = pair_kind[lane];
+      pair[lane].tag    = pair_tag;
+      pair[lane].offset = 5'(first_block[lane] - pair_base);
+      pair[lane].length = 6'(pair_final[lane] - first_block[lane]) + 6'd1;
+      pair[lane].slot   = (pair_kind[lane] == KIND_HIT) ? pair_slot[lane] : {22'd0, pair_fill_valid[lane], pair_fill[lane] & {FILL_W{pair_fill_valid[lane]}}};
+      pair[lane].last   = pair_last[lane];
+    end
+
+    if (pair_error) begin
+      pair[0]        = '0;
+      pair[0].kind   = KIND_ERROR;
+      pair[0].tag    = pair_tag;
+      pair[0].length = pair_count;
+      pair[0].slot   = {25'd0, pair_cause};
+      pair[0].last   = 1'b1;
+    end
   end
 
 endmodule
