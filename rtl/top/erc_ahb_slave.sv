@@ -5,7 +5,9 @@ module erc_ahb_slave (
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
-  input  logic [1:0]  ahb_htrans,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  ahb_htrans,        // IDLE and BUSY look alike to this slave
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
   input  logic [31:0] ahb_hwdata,
@@ -63,7 +65,7 @@ module erc_ahb_slave (
       state         <= IDLE;
       request       <= 1'b0;
       misaligned    <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
     end else begin
       if (ahb_hreadyout) begin
@@ -77,6 +79,10 @@ module erc_ahb_slave (
         end
       end else begin
         case (state)
+          // Leave reset with the bus held for one cycle, so no transfer is taken while in reset
+          IDLE: begin
+            ahb_hreadyout <= 1'b1;
+          end
           DATA: begin
             if (misaligned) begin
               ahb_hresp <= 1'b1;
