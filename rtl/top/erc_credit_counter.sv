@@ -6,21 +6,24 @@ module erc_credit_counter #(
   input  logic rst,
   input  logic take,       // a transfer spends one credit
   input  logic give,       // the receiver returns one credit
-  output logic available
+  output logic available   // registered, so that it can be sent across the die
 );
 
   localparam int WIDTH = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0] count;
+  logic [WIDTH-1:0] count_next;
+
+  assign count_next = count + WIDTH'(give) - WIDTH'(take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= WIDTH'(DEPTH);
+      count     <= WIDTH'(DEPTH);
+      available <= 1'b1;
     end else begin
-      count <= count + WIDTH'(give) - WIDTH'(take);
+      count     <= count_next;
+      available <= count_next != '0;
     end
   end
-
-  assign available = count != '0;
 
 endmodule

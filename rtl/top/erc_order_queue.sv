@@ -11,7 +11,7 @@ module erc_order_queue
   input  logic       push_split,
   input  logic [1:0] push_bank_b,
   input  logic [4:0] push_base,
-  output logic       space,
+  output logic       space,          // registered, also read by the command port
   output logic       head_valid,
   output logic       head_error,
   output logic [1:0] head_bank_a,
@@ -27,6 +27,7 @@ module erc_order_queue
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W:0]   count;
+  logic [PTR_W:0]   count_next;
 
   for (genvar i = 0; i < CMD_INFO_DEPTH; i++) begin : g_entry
     logic        entry_clk;
@@ -46,19 +47,22 @@ module erc_order_queue
     assign entries[i] = entry;
   end
 
+  assign count_next = count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_ptr  <= '0;
       write_ptr <= '0;
       count     <= '0;
+      space     <= 1'b1;
     end else begin
       read_ptr  <= read_ptr + PTR_W'(pop);
       write_ptr <= write_ptr + PTR_W'(push);
-      count     <= count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+      count     <= count_next;
+      space     <= count_next != (PTR_W + 1)'(CMD_INFO_DEPTH);
     end
   end
 
-  assign space      = count != (PTR_W + 1)'(CMD_INFO_DEPTH);
   assign head_valid = count != '0;
   assign {head_error, head_bank_a, head_split, head_bank_b, head_base} = entries[read_ptr];
 
