@@ -5,7 +5,9 @@ module erc_regs (
   input  logic        access,
   input  logic        write,
   input  logic [9:0]  word,           // haddr[11:2]
-  input  logic [31:0] write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] write_data,     // CTRL keeps two bits
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] read_data,
   input  logic        core_ready,
   input  logic [4:0]  fill_count,
