@@ -89,7 +89,8 @@ build/ozieri_erc/synth/boxes.v: $(PARTITION_FILES) tools/box_stub.py
 # EQUIVALENCE
 # make equiv-LEVEL proves build/LEVEL/synth/synth.v against the RTL; make equiv-LEVEL-placed proves
 # the netlist that placement writes (PLACED_NETLIST). The scan outputs are taken off both designs and
-# scan_en and test_mode are held at 0, so scan is compared in functional mode. The checker refuses
+# scan_en and test_mode are held at 0, so scan is compared in functional mode. Where the reference
+# reports values that the RTL leaves open (x, reads past an end), any value of them passes. The checker refuses
 # paths through links and inputs in its own folder, so it runs in the real folder with in/ below.
 EQUIV_BUDGET   ?= 3600
 PLACED_NETLIST  = build/$(1)/place/placed.v
@@ -103,7 +104,7 @@ define equiv_run
 	if [ -d build/$(1)/synth/stages ]; then cp -r build/$(1)/synth/stages $(2)/in/stages; fi
 	$(PYTHON) tools/equiv_job.py --top $(1) --libs $(abspath $(ALL_SLOW_LIBS) $($(1)_MACRO_LIBS)) \
 	  --clocks $($(1)_CLOCKS) --hold scan_en test_mode $$([ -d $(2)/in/stages ] && echo --hints) \
-	  --budget $(EQUIV_BUDGET) --threads $(TOOL_THREADS) --output $(2)/job.yaml
+	  --findings $(2)/in/ref.findings --budget $(EQUIV_BUDGET) --threads $(TOOL_THREADS) --output $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log || tail -5 run.log; \
 	  echo "equivalence of $(3): exit $$status"; exit $$status
