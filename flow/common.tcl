@@ -313,10 +313,18 @@ proc replace_flop {inst master} {
     }
   }
   set module [$inst getModule]
+  set region [$inst getRegion]
+  set group  [$inst getGroup]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $master $name]
   if {$module ne "NULL" && $module ne [$block getTopModule]} {
     $module addInst $flop
+  }
+  if {$region ne "NULL"} {
+    $region addInst $flop
+  }
+  if {$group ne "NULL"} {
+    $group addInst $flop
   }
   foreach {pin net} $nets {
     [$flop findITerm $pin] connect $net
@@ -416,8 +424,19 @@ proc remove_tie {net} {
   odb::dbNet_destroy $net
 }
 
+# REPAIR
+# Scan flops stay free, so that repair can size the port registers, whose clock-to-output is most of
+# their 150 ps budget. The hold buffers are freed too: port paths must land in a window of about 40 ps
+# between hold and setup, which plain buffers overshoot.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DH* DL* TIE*}
+set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+proc set_repair_cells {} {
+  set_dont_use $::dont_use
+  unset_dont_use $::hold_cells
+}
+
 # REPORTS
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL* TIE*}
 
 proc report_timing_summary {path} {
   file mkdir [file dirname $path]
@@ -434,4 +453,51 @@ proc report_timing_summary {path} {
   set in [open $path]
   puts [string trimright [lindex [split [read $in] \n] 0]]
   close $in
+}
+
+# Insertion delay of each clock at each corner: mean register arrival, then earliest and latest
+proc report_clock_tree {path} {
+  file mkdir [file dirname $path]
+  set out [open $path w]
+  foreach corner $::corners {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      if {![llength [all_registers -clock $name]]} {
+        continue
+      }
+      puts $out [format "%-11s %-5s mean register arrival %7.1f" $name $corner [mean_clock_arrival $name $corner]]
+    }
+  }
+  close $out
+  foreach corner $::corners {
+    report_clock_latency -corner $corner >> $path
+  }
+  set in [open $path]
+  puts [read $in]
+  close $in
+}
+
+proc drc_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set in [open $path]
+  set count [llength [regexp -all -inline -line {^violation type:} [read $in]]]
+  close $in
+  return $count
+}
+
+# Pin slots kept clear of the M5 straps (south edge) and M6 straps (east edge) that the grid will draw:
+# a pin beside a strap end left the router no room to leave it.
+proc strap_exclusions {die_w die_h south_clearance east_clearance} {
+  global strap_pitch m6_strap_width m5_strap_width m5_strap_pitch m5_strap_offset
+  set excludes {}
+  for {set x $m5_strap_offset} {$x < $die_w} {set x [expr {$x + $m5_strap_pitch / 2.0}]} {
+    lappend excludes -exclude bottom:[expr {max(0.0, $x - $south_clearance)}]-[expr {min($die_w, $x + $m5_strap_width + $south_clearance)}]
+  }
+  set y [lindex [strap_offset $die_h] 0]
+  for {} {$y < $die_h} {set y [expr {$y + $strap_pitch / 2.0}]} {
+    lappend excludes -exclude right:[expr {max(0.0, $y - $east_clearance)}]-[expr {min($die_h, $y + $m6_strap_width + $east_clearance)}]
+  }
+  return $excludes
 }

@@ -11,7 +11,7 @@ OPENROAD        ?= openroad
 PACKAGE_FILE    ?= rtl/erc_pkg.sv
 LAYOUT_LEVELS   := erc_bank erc_seq ozieri_erc
 PARTITIONS      := erc_bank erc_seq
-LAYOUT_STAGES   := floorplan pdn scan place
+LAYOUT_STAGES   := floorplan pdn scan place cts grt route final
 
 netlist_of = $(if $(NETLIST_$1),$(NETLIST_$1),$(BUILD_DIR)/$1/synth/synth.v)
 sdc_of     = $(if $(SDC_$1),$(SDC_$1),constraints/$1.sdc)
@@ -23,7 +23,7 @@ LAYOUT_ENV = LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) 
 # Runs a stage; fails on a script error and on any constraint that matched nothing
 define run_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: the tool settings must name the layout tool"; exit 2; }
-	@mkdir -p $(BUILD_DIR)/$(LEVEL)/logs $(BUILD_DIR)/$(LEVEL)/reports $(BUILD_DIR)/$(LEVEL)/scan $(BUILD_DIR)/$(LEVEL)/place
+	@mkdir -p $(addprefix $(BUILD_DIR)/$(LEVEL)/,logs reports scan place route final)
 	@echo "$(LEVEL): $1"
 	@$(LAYOUT_ENV) $2 $(PNR) flow/$1.tcl > $(BUILD_DIR)/$(LEVEL)/logs/$1$3.log 2>&1 \
 	  || { tail -n 30 $(BUILD_DIR)/$(LEVEL)/logs/$1$3.log; rm -f $@; exit 1; }
@@ -50,13 +50,31 @@ $(BUILD_DIR)/%/place.odb: LEVEL = $*
 $(BUILD_DIR)/%/place.odb: $(BUILD_DIR)/%/scan.odb flow/place.tcl
 	$(call run_stage,place)
 
+$(BUILD_DIR)/%/cts.odb: LEVEL = $*
+$(BUILD_DIR)/%/cts.odb: $(BUILD_DIR)/%/place.odb flow/cts.tcl flow/%/settings.tcl $(FLOW_COMMON)
+	$(call run_stage,cts)
+
+$(BUILD_DIR)/%/grt.odb: LEVEL = $*
+$(BUILD_DIR)/%/grt.odb: $(BUILD_DIR)/%/cts.odb flow/grt.tcl
+	$(call run_stage,grt)
+
+$(BUILD_DIR)/%/route.odb: LEVEL = $*
+$(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/grt.odb flow/route.tcl
+	$(call run_stage,route)
+
+$(BUILD_DIR)/%/final.odb: LEVEL = $*
+$(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/route.odb flow/final.tcl
+	$(call run_stage,final)
+
+$(BUILD_DIR)/%/final/final.def $(BUILD_DIR)/%/final/final.v: $(BUILD_DIR)/%/final.odb ;
+
 $(BUILD_DIR)/%/place/placed.v $(BUILD_DIR)/%/place/placed.def $(BUILD_DIR)/%/scan/chains.txt: $(BUILD_DIR)/%/place.odb ;
 
 # Netlist and constraints of each level
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD_DIR)/$(level)/floorplan.odb: $(call netlist_of,$(level)) $(call sdc_of,$(level))))
 
 # PARTITION VIEWS
-VIEW_STAGE ?= place
+VIEW_STAGE ?= final
 
 define partition_views
 $(BUILD_DIR)/$1/views/$1.lef $(BUILD_DIR)/$1/views/$1_slow.lib $(BUILD_DIR)/$1/views/$1_fast.lib: LEVEL = $1
@@ -94,7 +112,39 @@ picture-%: $(BUILD_DIR)/%/place.odb
 	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/place/placed.png \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/logs/picture.log 2>&1
 
-layout: $(addprefix layout-check-,$(LAYOUT_LEVELS))
+layout: $(addprefix layout-check-,$(LAYOUT_LEVELS)) $(addprefix gds-,$(LAYOUT_LEVELS))
+
+# GDS
+# Each level streams its routed DEF with the cells' layouts and, at the top, the partitions' own GDS.
+# The SRAM and register file models have no layout and stay empty cells.
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+level_gds = $(KIT_GDS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/final/final.gds))
+PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+$(BUILD_DIR)/%/final/final.gds: $(BUILD_DIR)/%/final.odb flow/gds.py
+	$(PYTHON_KLAYOUT) flow/gds.py --def $(BUILD_DIR)/$*/final/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(call level_lefs,$*)) $(addprefix --gds ,$(call level_gds,$*)) \
+	  --allow-empty 'fake*' --output $@ > $(BUILD_DIR)/$*/logs/gds.log 2>&1 || { cat $(BUILD_DIR)/$*/logs/gds.log; rm -f $@; exit 1; }
+	@cat $(BUILD_DIR)/$*/logs/gds.log
+
+$(BUILD_DIR)/ozieri_erc/final/final.gds: $(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/final/final.gds)
+
+gds-%: $(BUILD_DIR)/%/final/final.gds ;
+
+# Pictures of the routed layout, full size and small for the README
+final-picture-%: $(BUILD_DIR)/%/final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/$*/final/final.def \
+	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/final/$*.png IMAGE_WIDTH=1600 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/logs/final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/$*/final/final.def \
+	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/final/$*_small.png IMAGE_WIDTH=480 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl >> $(BUILD_DIR)/$*/logs/final_picture.log 2>&1
+
+# Global route congestion over the placement
+grt-picture-%: $(BUILD_DIR)/%/grt.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/$*/route/grt.def \
+	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/route/congestion.png IMAGE_WIDTH=1600 \
+	  CONGESTION=1 $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/logs/grt_picture.log 2>&1
 
 # Continuous integration: the bank through its first global placement and scan stitching
 layout-ci: $(BUILD_DIR)/erc_bank/scan.odb

@@ -9,4 +9,19 @@ foreach lef $::env(EXTRA_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -width 1600 $::env(IMAGE_FILE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+
+# CONGESTION
+# The global route is made again here, with the layers and adjustment of the flow, for the heat map.
+if {[info exists ::env(CONGESTION)]} {
+  source $platform/setRC.tcl
+  set level [[ord::get_db_block] getName]
+  source [file dirname [info script]]/$level/settings.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  global_route -allow_congestion
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_display_controls "Instances/StdCells" visible false
+}
+
+save_image -width $width $::env(IMAGE_FILE)

@@ -3,7 +3,7 @@ source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
 load_stage scan
 
-set_dont_use $dont_use
+set_repair_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
@@ -12,6 +12,8 @@ global_placement -timing_driven -skip_initial_place -density $place_density -ski
 estimate_parasitics -placement
 
 # DESIGN REPAIR
+# Input pins drive their registers straight, so hold repair needs a buffer of its own at each one.
+buffer_ports -inputs
 repair_design
 detailed_placement
 estimate_parasitics -placement
@@ -32,6 +34,8 @@ report_design_area
 
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt -guide_file $results/place/route.guide
 if {[file exists $flow_dir/$level/channels.tcl]} {
+  set guide_file $results/place/route.guide
+  set channel_report $reports/place_channels.rpt
   source $flow_dir/$level/channels.tcl
 }
 

@@ -6,3 +6,21 @@ set m6_strap_width 0.288
 # TOP CHANNELS
 # 44 rows; with a bank height of 16 rows modulo 20, banks stacked across the channel keep the strap pitch.
 set partition_channel 11.88
+
+# MACROS
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+
+# CLOCK TREE
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_max_skew    30
+
+# FILL
+set fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+set physical_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
+
+# ROUTING
+set route_rounds 3

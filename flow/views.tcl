@@ -16,10 +16,20 @@ set out [open $sdc w]
 puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $out
 
+# A view from the built tree carries the partition's own insertion delay in every arc.
+set stage $::env(VIEW_STAGE)
+set ::clock_tree_built [expr {$stage ni {floorplan pdn scan place}}]
 read_libs
-read_db $results/$::env(VIEW_STAGE).odb
+read_db $results/$stage.odb
 read_constraints $sdc
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {

@@ -41,10 +41,11 @@ foreach port [get_ports *] {
     lappend east [get_full_name $port]
   }
 }
-set south_span [pin_span [llength $south] $south_layer $pin_spread]
-set east_span  [pin_span [llength $east] $east_layers $pin_spread]
+set south_span [pin_span [llength $south] $south_layer $south_spread]
+set east_span  [pin_span [llength $east] $east_layers $east_spread]
 puts [format "pins: %d south over %.1f um, %d east over %.1f um" [llength $south] $south_span [llength $east] $east_span]
 
 set_io_pin_constraint -pin_names $south -region bottom:[expr {$die_w - $south_span}]-$die_w
 set_io_pin_constraint -pin_names $east -region right:0-$east_span
-place_pins -hor_layers $east_layers -ver_layers $south_layer -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $east_layers -ver_layers $south_layer -min_distance $pin_tracks -min_distance_in_tracks \
+  {*}[strap_exclusions $die_w $die_h $south_clearance $east_clearance]

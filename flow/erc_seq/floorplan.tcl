@@ -40,12 +40,13 @@ foreach port [get_ports *] {
     lappend east [get_full_name $port]
   }
 }
-set south_span [pin_span [llength $south] $south_layer $pin_spread]
-set east_span  [pin_span [llength $east] $east_layers $pin_spread]
+set south_span [pin_span [llength $south] $south_layer $south_spread]
+set east_span  [pin_span [llength $east] $east_layers $east_spread]
 puts [format "pins: %d south over %.1f um, %d east over %.1f um" [llength $south] $south_span [llength $east] $east_span]
 
 set south_start [expr {$x - $lane_channel + $macro_halo}]
 set_io_pin_constraint -pin_names $south -region bottom:$south_start-[expr {min($south_start + $south_span, $die_w)}]
 set_io_pin_constraint -pin_names $east \
   -region right:[expr {max(0.0, ($die_h - $east_span) / 2)}]-[expr {min($die_h, ($die_h + $east_span) / 2)}]
-place_pins -hor_layers $east_layers -ver_layers $south_layer -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $east_layers -ver_layers $south_layer -min_distance $pin_tracks -min_distance_in_tracks \
+  {*}[strap_exclusions $die_w $die_h $south_clearance $east_clearance]

@@ -10,7 +10,13 @@ set lane_channel       10.0
 set south_pins  {desc_valid* desc_data* desc_credit}
 set south_layer M5
 set east_layers {M4 M6}
-set pin_spread  1.5
+# Pins two tracks apart left the router's escapes from neighbouring pins shorted at the die edge. At
+# three, the M6 straps take a share of the east edge's slots, so that edge gets the longer span.
+set pin_tracks   3
+set south_spread 1.7
+set east_spread  3.3
+set south_clearance 0.05
+set east_clearance  0.2
 
 # POWER
 set m5_strap_width 0.12
@@ -29,4 +35,9 @@ set place_density    0.65
 set signal_layers    M2-M6
 set clock_layers     M4-M6
 set layer_adjustment 0.25
-set setup_margin     0
+set setup_margin   5
+
+# CLOCK TREE AND REPAIR
+# Input pins leave about 20 ps between setup at the slow corner and hold at the fast one, so repair
+# keeps no margin beyond the constraints' own uncertainty.
+set hold_margin      0

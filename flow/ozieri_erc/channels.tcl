@@ -18,7 +18,7 @@ set cuts [list \
   "west north"    y [expr {$north_y + $bank_h / 2}] $seq_w $column_x {M3 M5 M7} \
   "west south"    y [expr {$bank_h / 2}] $seq_w $column_x {M3 M5 M7}]
 
-set guides [open $results/place/route.guide]
+set guides [open $guide_file]
 set crossings {}
 set net ""
 while {[gets $guides line] >= 0} {
@@ -44,7 +44,7 @@ while {[gets $guides line] >= 0} {
 }
 close $guides
 
-set out [open $results/reports/place_channels.rpt w]
+set out [open $channel_report w]
 puts $out [format "%-14s %-5s %6s %6s %6s" channel layer nets tracks usage]
 foreach {name axis at low high layers} $cuts {
   foreach layer $layers {

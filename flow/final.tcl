@@ -1,0 +1,30 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+source $flow_dir/$level/settings.tcl
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set final $results/final
+file mkdir $final
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# OUTPUTS
+# Database and DEF are written ahead of extraction, which drops the router's patches.
+save_stage final
+write_db $final/final.odb
+write_def $final/final.def
+write_verilog -remove_cells $physical_cells $final/final.v
+
+# SIGN-OFF TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  write_spef -corner $corner $final/final_$corner.spef
+}
+report_timing_summary $results/reports/final_timing.rpt
+report_clock_tree $results/reports/final_clock.rpt
+report_design_area

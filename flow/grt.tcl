@@ -1,0 +1,35 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+source $flow_dir/$level/settings.tcl
+set ::clock_tree_built 1
+load_stage cts
+
+set_repair_cells
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set reports $results/reports
+
+# FIRST ROUTE AND REPAIR
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_supply_pins
+
+# ROUTE TO JUDGE
+global_route -allow_congestion -verbose -congestion_report_file $reports/grt_congestion.rpt -guide_file $results/route/route.guide
+estimate_parasitics -global_routing
+report_timing_summary $reports/grt_timing.rpt
+report_design_area
+if {[file exists $flow_dir/$level/channels.tcl]} {
+  set guide_file $results/route/route.guide
+  set channel_report $reports/grt_channels.rpt
+  source $flow_dir/$level/channels.tcl
+}
+
+save_stage grt
+write_def $results/route/grt.def
