@@ -58,3 +58,8 @@ input_ns = [0.0, 9.81]
 output_ns = [0.0, 9.81]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -86,3 +86,8 @@ load_ff = 5.0
 name = "*_clk"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
