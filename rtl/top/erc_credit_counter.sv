@@ -12,17 +12,19 @@ module erc_credit_counter #(
   localparam int WIDTH = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0] count;
-  logic [WIDTH-1:0] count_next;
+  logic             available_next;
 
-  assign count_next = count + WIDTH'(give) - WIDTH'(take);
+  // The flag is formed with take last, because take is the late pop decision.
+  // A take never comes without a credit, so an empty counter only refills by give.
+  assign available_next = give || (count > WIDTH'(1)) || ((count == WIDTH'(1)) && !take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count     <= WIDTH'(DEPTH);
       available <= 1'b1;
     end else begin
-      count     <= count_next;
-      available <= count_next != '0;
+      count     <= count + WIDTH'(give) - WIDTH'(take);
+      available <= available_next;
     end
   end
 

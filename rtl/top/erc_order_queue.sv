@@ -27,7 +27,7 @@ module erc_order_queue
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W:0]   count;
-  logic [PTR_W:0]   count_next;
+  logic             space_next;
 
   for (genvar i = 0; i < CMD_INFO_DEPTH; i++) begin : g_entry
     logic        entry_clk;
@@ -47,7 +47,10 @@ module erc_order_queue
     assign entries[i] = entry;
   end
 
-  assign count_next = count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+  // Push and pop are both late, so they enter the flag last. A push never comes
+  // without space and a pop never without an entry.
+  assign space_next = (count < (PTR_W + 1)'(CMD_INFO_DEPTH - 1)) || pop
+                   || ((count == (PTR_W + 1)'(CMD_INFO_DEPTH - 1)) && !push);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,8 +61,8 @@ module erc_order_queue
     end else begin
       read_ptr  <= read_ptr + PTR_W'(pop);
       write_ptr <= write_ptr + PTR_W'(push);
-      count     <= count_next;
-      space     <= count_next != (PTR_W + 1)'(CMD_INFO_DEPTH);
+      count     <= count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+      space     <= space_next;
     end
   end
 
