@@ -27,14 +27,20 @@
     "rtl/top/erc_backend_port.sv",
     "rtl/top/erc_beat_buffer.sv",
     "rtl/top/erc_bridge_core.sv",
+    "rtl/top/erc_cmd_banks.sv",
+    "rtl/top/erc_cmd_info.sv",
     "rtl/top/erc_cmd_port.sv",
+    "rtl/top/erc_core_state.sv",
     "rtl/top/erc_counters.sv",
     "rtl/top/erc_credit_counter.sv",
     "rtl/top/erc_desc_port.sv",
     "rtl/top/erc_merge.sv",
     "rtl/top/erc_order_queue.sv",
+    "rtl/top/erc_port_buffer.sv",
     "rtl/top/erc_regs.sv",
+    "rtl/top/erc_reset_stage.sv",
     "rtl/top/erc_steer.sv",
+    "rtl/top/erc_update_hub.sv",
     "rtl/ozieri_erc.sv"
   ],
   "inc": [],

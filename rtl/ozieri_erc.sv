@@ -32,18 +32,16 @@ module ozieri_erc
 
   input  logic                   scan_en,
   input  logic                   test_mode,
-  input  logic [SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SCAN_CHAINS-1:0] scan_in,   // the top's own chains are stitched by the flow
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   // RESETS
-  // Every synchronous reset comes from the second flop after the synchronizer,
-  // so that both edges of the reset are timed paths.
   logic core_reset_sync;
-  logic core_reset_stage;
   logic core_rst;
   logic fabric_reset_sync;
-  logic fabric_reset_stage;
   logic fabric_rst;
 
   erc_reset_sync u_core_reset_sync (
@@ -53,10 +51,11 @@ module ozieri_erc
     .rst_out   (core_reset_sync)
   );
 
-  always_ff @(posedge core_clk) begin
-    core_reset_stage <= core_reset_sync;
-    core_rst         <= core_reset_stage;
-  end
+  erc_reset_stage u_core_reset_stage (
+    .clk     (core_clk),
+    .rst_in  (core_reset_sync),
+    .rst_out (core_rst)
+  );
 
   erc_reset_sync u_fabric_reset_sync (
     .clk       (fabric_clk),
@@ -65,10 +64,11 @@ module ozieri_erc
     .rst_out   (fabric_reset_sync)
   );
 
-  always_ff @(posedge fabric_clk) begin
-    fabric_reset_stage <= fabric_reset_sync;
-    fabric_rst         <= fabric_reset_stage;
-  end
+  erc_reset_stage u_fabric_reset_stage (
+    .clk     (fabric_clk),
+    .rst_in  (fabric_reset_sync),
+    .rst_out (fabric_rst)
+  );
 
   // PARTITION LINKS
   logic [BANKS-1:0]    lookup_valid;
@@ -103,92 +103,123 @@ module ozieri_erc
   logic                cfg_alloc;
   logic                cfg_parity_inject;
 
-  // CORE STATE
-  logic [BANKS-1:0] bank_ready_q;
-  logic             seq_ready_q;
-  logic             core_ready;
-  logic [4:0]       fill_count;
-  logic [BANKS-1:0] parity_error_q;
-  logic [2:0]       parity_errors;
+  // CORE STATE (north-west edge)
+  logic       core_ready;
+  logic [4:0] fill_count;
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      bank_ready_q   <= '0;
-      seq_ready_q    <= 1'b0;
-      core_ready     <= 1'b0;
-      parity_error_q <= '0;
-    end else begin
-      bank_ready_q   <= bank_ready;
-      seq_ready_q    <= seq_ready;
-      core_ready     <= (&bank_ready_q) && seq_ready_q;
-      parity_error_q <= bank_parity_error;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    fill_count <= seq_fill_count;
-  end
-
-  always_comb begin
-    parity_errors = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      parity_errors = parity_errors + 3'(parity_error_q[b]);
-    end
-  end
+  erc_core_state u_core_state (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .bank_ready     (bank_ready),
+    .seq_ready      (seq_ready),
+    .seq_fill_count (seq_fill_count),
+    .core_ready     (core_ready),
+    .fill_count     (fill_count)
+  );
 
   // COMMAND PATH
-  logic       cmd_head_valid;
-  cmd_t       cmd_head_data;
-  logic       cmd_pop;
-  logic       cmd_accepted;
-  logic       order_space;
-  logic       order_push;
-  logic       order_push_error;
-  logic [1:0] order_push_bank_a;
-  logic       order_push_split;
-  logic [1:0] order_push_bank_b;
-  logic [4:0] order_push_base;
-  logic       order_valid;
-  logic       order_error;
-  logic [1:0] order_bank_a;
-  logic       order_split;
-  logic [1:0] order_bank_b;
-  logic [4:0] order_base;
-  logic       order_pop;
+  // The buffer head and the command record stay at the north-west edge. Only the
+  // fields that steering needs cross the channel to the hub, and both ends take
+  // the pop decision from the same registers.
+  logic             cmd_head_valid;
+  logic [15:0]      cmd_head_tag;
+  logic             cmd_head_no_alloc;
+  logic [5:0]       cmd_head_count;
+  logic [7:0]       cmd_head_offset;
+  logic [31:0]      cmd_head_region;
+  logic [31:0]      cmd_head_volume;
+  logic [2:0]       cmd_head_cause;
+  logic             cmd_head_error;
+  logic             cmd_head_split;
+  logic [7:0]       cmd_head_last;
+  logic             cmd_pop;
+  logic             cmd_accepted;
+  logic             cmd_info_available;
+  logic [BANKS-1:0] lookup_available;
+  logic             order_space;
+  logic             order_push;
+  logic             order_push_error;
+  logic [1:0]       order_push_bank_a;
+  logic             order_push_split;
+  logic [1:0]       order_push_bank_b;
+  logic [4:0]       order_push_base;
+  logic             order_valid;
+  logic             order_error;
+  logic [1:0]       order_bank_a;
+  logic             order_split;
+  logic [1:0]       order_bank_b;
+  logic [4:0]       order_base;
+  logic             order_pop;
 
   erc_cmd_port u_cmd_port (
     .clk        (core_clk),
     .rst        (core_rst),
+    .test_mode  (test_mode),
     .enable     (core_ready),
     .cmd_valid  (cmd_valid),
     .cmd_ready  (cmd_ready),
-    .cmd_data   (cmd_data),
-    .head_valid (cmd_head_valid),
-    .head_data  (cmd_head_data),
-    .pop        (cmd_pop),
-    .accepted   (cmd_accepted)
+    .cmd_data      (cmd_data),
+    .accepted      (cmd_accepted),
+    .head_valid    (cmd_head_valid),
+    .head_tag      (cmd_head_tag),
+    .head_no_alloc (cmd_head_no_alloc),
+    .head_count    (cmd_head_count),
+    .head_offset   (cmd_head_offset),
+    .head_region   (cmd_head_region),
+    .head_volume   (cmd_head_volume),
+    .head_cause    (cmd_head_cause),
+    .head_error    (cmd_head_error),
+    .head_split    (cmd_head_split),
+    .head_last     (cmd_head_last),
+    .pop           (cmd_pop)
+  );
+
+  erc_cmd_info u_cmd_info (
+    .clk                (core_clk),
+    .rst                (core_rst),
+    .test_mode          (test_mode),
+    .head_valid         (cmd_head_valid),
+    .head_tag           (cmd_head_tag),
+    .head_no_alloc      (cmd_head_no_alloc),
+    .head_count         (cmd_head_count),
+    .head_offset        (cmd_head_offset),
+    .head_region        (cmd_head_region),
+    .head_volume        (cmd_head_volume),
+    .head_cause         (cmd_head_cause),
+    .head_error         (cmd_head_error),
+    .head_split         (cmd_head_split),
+    .pop                (cmd_pop),
+    .lookup_available   (lookup_available),
+    .order_space        (order_space),
+    .cmd_info_available (cmd_info_available),
+    .cmd_info_valid     (cmd_info_valid),
+    .cmd_info_data      (cmd_info_data),
+    .cmd_info_credit    (cmd_info_credit)
   );
 
   erc_steer u_steer (
-    .clk             (core_clk),
-    .rst             (core_rst),
-    .test_mode       (test_mode),
-    .head_valid      (cmd_head_valid),
-    .head_data       (cmd_head_data),
-    .pop             (cmd_pop),
-    .lookup_valid    (lookup_valid),
-    .lookup_data     (lookup_data),
-    .lookup_credit   (lookup_credit),
-    .cmd_info_valid  (cmd_info_valid),
-    .cmd_info_data   (cmd_info_data),
-    .cmd_info_credit (cmd_info_credit),
-    .order_space     (order_space),
-    .order_push      (order_push),
-    .order_error     (order_push_error),
-    .order_bank_a    (order_push_bank_a),
-    .order_split     (order_push_split),
-    .order_bank_b    (order_push_bank_b),
-    .order_base      (order_push_base)
+    .clk                (core_clk),
+    .rst                (core_rst),
+    .test_mode          (test_mode),
+    .cmd_valid          (cmd_head_valid),
+    .cmd_error          (cmd_head_error),
+    .cmd_split          (cmd_head_split),
+    .cmd_last           (cmd_head_last),
+    .cmd_offset         (cmd_head_offset),
+    .cmd_region         (cmd_head_region),
+    .cmd_volume         (cmd_head_volume),
+    .cmd_info_available (cmd_info_available),
+    .lookup_valid       (lookup_valid),
+    .lookup_data        (lookup_data),
+    .lookup_credit      (lookup_credit),
+    .lookup_available   (lookup_available),
+    .order_space        (order_space),
+    .order_push         (order_push),
+    .order_error        (order_push_error),
+    .order_bank_a       (order_push_bank_a),
+    .order_split        (order_push_split),
+    .order_bank_b       (order_push_bank_b),
+    .order_base         (order_push_base)
   );
 
   erc_order_queue u_order_queue (
@@ -211,24 +242,58 @@ module ozieri_erc
     .pop         (order_pop)
   );
 
-  // MERGE
+  // MERGE (hub)
   logic [BANKS-1:0]  beat_head_valid;
   beat_t [BANKS-1:0] beat_head_data;
   logic [BANKS-1:0]  beat_pop;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_beat_buffer
-    erc_beat_buffer u_beat_buffer (
-      .clk        (core_clk),
-      .rst        (core_rst),
-      .test_mode  (test_mode),
-      .in_valid   (bank_beat_valid[b]),
-      .in_data    (bank_beat_data[b]),
-      .head_valid (beat_head_valid[b]),
-      .head_data  (beat_head_data[b]),
-      .pop        (beat_pop[b]),
-      .credit     (bank_beat_credit[b])
-    );
-  end
+  erc_beat_buffer u_beat_buffer0 (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .test_mode  (test_mode),
+    .in_valid   (bank_beat_valid[0]),
+    .in_data    (bank_beat_data[0]),
+    .head_valid (beat_head_valid[0]),
+    .head_data  (beat_head_data[0]),
+    .pop        (beat_pop[0]),
+    .credit     (bank_beat_credit[0])
+  );
+
+  erc_beat_buffer u_beat_buffer1 (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .test_mode  (test_mode),
+    .in_valid   (bank_beat_valid[1]),
+    .in_data    (bank_beat_data[1]),
+    .head_valid (beat_head_valid[1]),
+    .head_data  (beat_head_data[1]),
+    .pop        (beat_pop[1]),
+    .credit     (bank_beat_credit[1])
+  );
+
+  erc_beat_buffer u_beat_buffer2 (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .test_mode  (test_mode),
+    .in_valid   (bank_beat_valid[2]),
+    .in_data    (bank_beat_data[2]),
+    .head_valid (beat_head_valid[2]),
+    .head_data  (beat_head_data[2]),
+    .pop        (beat_pop[2]),
+    .credit     (bank_beat_credit[2])
+  );
+
+  erc_beat_buffer u_beat_buffer3 (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .test_mode  (test_mode),
+    .in_valid   (bank_beat_valid[3]),
+    .in_data    (bank_beat_data[3]),
+    .head_valid (beat_head_valid[3]),
+    .head_data  (beat_head_data[3]),
+    .pop        (beat_pop[3]),
+    .credit     (bank_beat_credit[3])
+  );
 
   erc_merge u_merge (
     .clk          (core_clk),
@@ -250,18 +315,42 @@ module ozieri_erc
   );
 
   // BACKEND PATH
-  logic install_event;
-  logic invalidate_event;
-  logic drop_event;
+  // The east edge keeps the pin buffer and the drop check and hands the accepted
+  // operation to the hub, which sends the fill-table update west and keeps the
+  // operation until its verdict returns.
+  logic                    op_valid;
+  logic [$bits(bk_t)-14:0] op_data;
+  logic                    op_seq_available;
+  logic                    op_wait_space;
+  logic                    install_event;
+  logic                    invalidate_event;
+  logic                    drop_event;
 
   erc_backend_port u_backend_port (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .test_mode        (test_mode),
+    .enable           (core_ready),
+    .bk_valid         (bk_valid),
+    .bk_ready         (bk_ready),
+    .bk_data          (bk_data),
+    .op_valid         (op_valid),
+    .op_data          (op_data),
+    .seq_available    (op_seq_available),
+    .wait_space       (op_wait_space),
+    .install_event    (install_event),
+    .invalidate_event (invalidate_event),
+    .drop_event       (drop_event)
+  );
+
+  erc_update_hub u_update_hub (
     .clk                (core_clk),
     .rst                (core_rst),
     .test_mode          (test_mode),
-    .enable             (core_ready),
-    .bk_valid           (bk_valid),
-    .bk_ready           (bk_ready),
-    .bk_data            (bk_data),
+    .op_valid           (op_valid),
+    .op_data            (op_data),
+    .seq_available      (op_seq_available),
+    .wait_space         (op_wait_space),
     .seq_update_valid   (seq_update_valid),
     .seq_update_data    (seq_update_data),
     .seq_update_credit  (seq_update_credit),
@@ -269,19 +358,12 @@ module ozieri_erc
     .verdict_data       (verdict_data),
     .bank_update_valid  (update_valid),
     .bank_update_data   (update_data),
-    .bank_update_credit (update_credit),
-    .install_event      (install_event),
-    .invalidate_event   (invalidate_event),
-    .drop_event         (drop_event)
+    .bank_update_credit (update_credit)
   );
 
-  // DESCRIPTOR PATH
+  // DESCRIPTOR PATH (south-west edge)
   logic [1:0]      sent_valid;
   logic [1:0][1:0] sent_kind;
-  logic [1:0]      sent_hits;
-  logic [1:0]      sent_misses;
-  logic [1:0]      sent_pendings;
-  logic [1:0]      sent_errors;
 
   erc_desc_port u_desc_port (
     .clk        (core_clk),
@@ -297,24 +379,7 @@ module ozieri_erc
     .sent_kind  (sent_kind)
   );
 
-  always_comb begin
-    sent_hits     = '0;
-    sent_misses   = '0;
-    sent_pendings = '0;
-    sent_errors   = '0;
-    for (int lane = 0; lane < 2; lane++) begin
-      if (sent_valid[lane]) begin
-        case (sent_kind[lane])
-          KIND_HIT:     sent_hits     = sent_hits + 2'd1;
-          KIND_MISS:    sent_misses   = sent_misses + 2'd1;
-          KIND_PENDING: sent_pendings = sent_pendings + 2'd1;
-          default:      sent_errors   = sent_errors + 2'd1;
-        endcase
-      end
-    end
-  end
-
-  // REGISTERS AND BRIDGE
+  // REGISTERS AND BRIDGE (north-west edge)
   logic        bridge_request;
   logic        bridge_request_write;
   logic [9:0]  bridge_request_word;
@@ -387,19 +452,17 @@ module ozieri_erc
   );
 
   erc_counters u_counters (
-    .clk        (core_clk),
-    .rst        (core_rst),
-    .command    (cmd_accepted),
-    .hits       (sent_hits),
-    .misses     (sent_misses),
-    .pendings   (sent_pendings),
-    .errors     (sent_errors),
-    .install    (install_event),
-    .invalidate (invalidate_event),
-    .drop       (drop_event),
-    .parity     (parity_errors),
-    .clear      (counter_clear),
-    .values     (counter_values)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .command      (cmd_accepted),
+    .sent_valid   (sent_valid),
+    .sent_kind    (sent_kind),
+    .install      (install_event),
+    .invalidate   (invalidate_event),
+    .drop         (drop_event),
+    .parity_error (bank_parity_error),
+    .clear        (counter_clear),
+    .values       (counter_values)
   );
 
   // PARTITIONS
