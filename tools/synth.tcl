@@ -29,10 +29,11 @@ set_reset_inputs [setting SYNTH_RESETS]
 
 # REGISTERS
 # Registers pair by name with the RTL for the register-by-register check of the netlist, and keep
-# their polarity; equal and constant ones stay too.
+# their polarity; equal and constant ones stay too. Choices whose arms agree keep that value under
+# an unknown select where a four-state run of the cells needs it (the top's ahb_hresp after reset).
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -keep_macros
+set_design_rules -same_polarity -keep_macros -needed_arms
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
