@@ -18,7 +18,7 @@ all: layout
 # Each run gets a folder of its own, since a run empties its folder first. The bank is judged early
 # on its placed layout, the sequencer and the top on their synthesized netlists.
 signoff-function:
-	$(SIGNOFF) run signoff/ozieri_erc.toml --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run signoff/ozieri_erc.toml --only lock,design,bench,mutants --out build/signoff/function
 
 signoff-early-erc_bank: build/erc_bank/place/placed.def
 	$(SIGNOFF) run signoff/erc_bank.toml --early $< --out build/signoff/erc_bank.early
