@@ -81,7 +81,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=mixed +seed=1",
+      "+test=soak +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=races +seed=4",
+      "+test=malformed +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=fabric_reset +seed=7",
+      "+test=desc_stall +seed=8",
+      "+test=parity +seed=9",
+      "+test=registers +seed=10",
+      "+test=workload",
+      "+test=fill_table +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
