@@ -25,6 +25,13 @@ foreach module [optional SYNTH_BLACKBOXES] {
   lappend boxes -blackbox $module
 }
 read_rtl -top $top {*}$boxes {*}[setting SYNTH_FILES]
+
+# Modules that the floorplan fences by name keep their hierarchy in place, so that every cell of
+# theirs carries the instance path.
+set kept [optional SYNTH_KEEP]
+if {[llength $kept]} {
+  set_keep_hierarchy -in_place {*}$kept
+}
 set_reset_inputs [setting SYNTH_RESETS]
 
 # REGISTERS
@@ -37,6 +44,9 @@ set_design_rules -same_polarity -keep_macros -needed_arms
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
+foreach extra [optional SYNTH_EXTRA_SDC] {
+  read_sdc $extra
+}
 # Port budgets count from the registers' mean clock arrival, so the estimate must not add a
 # clock tree in front of the ports: a given latency of zero keeps it out.
 set_clock_latency 0 [all_clocks]
@@ -85,4 +95,8 @@ foreach flavour {L R SL} {
 puts $summary [format "%-18s %d" macros_and_boxes $count(other)]
 close $summary
 
-write_netlist $out/synth.v
+if {[llength $kept]} {
+  write_netlist -flat -paths $out/synth.v
+} else {
+  write_netlist $out/synth.v
+}

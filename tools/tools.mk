@@ -44,6 +44,10 @@ ozieri_erc_MACRO_LIBS = $(TOP_PARTITION_LIBS)
 ozieri_erc_CLOCKS   := core_clk fabric_clk
 ozieri_erc_RESETS   := core_rst_n fabric_rst_n
 ozieri_erc_BOXES    := $(TOP_PARTITIONS)
+ozieri_erc_KEEP     := erc_cmd_port erc_cmd_info erc_steer erc_order_queue erc_beat_buffer erc_merge \
+                       erc_update_hub erc_backend_port erc_desc_port erc_counters erc_regs erc_core_state \
+                       erc_ahb_slave erc_bridge_core
+ozieri_erc_EXTRA_SDC := constraints/ozieri_erc.channels.sdc
 
 level_files = $(shell $(PYTHON) tools/design_files.py $(1) $(if $($(1)_BOXES),--without $($(1)_BOXES)))
 box_stub    = $(if $($(1)_BOXES),build/$(1)/synth/boxes.v)
@@ -57,13 +61,14 @@ SYNTH_EFFORT ?= medium
 define synth_level
 $(1)_FILES ?= $$(call level_files,$(1))
 
-build/$(1)/synth/synth.v: $$($(1)_FILES) $$(call box_stub,$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk
+build/$(1)/synth/synth.v: $$($(1)_FILES) $$(call box_stub,$(1)) constraints/$(1).sdc $$($(1)_EXTRA_SDC) tools/synth.tcl tools/tools.mk
 	@mkdir -p build/$(1)/synth
 	cp constraints/$(1).sdc build/$(1)/synth/$(1).sdc
 	@echo "synthesis of $(1)"
 	@SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_FILES="$$(call box_stub,$(1)) $$($(1)_FILES)" \
 	SYNTH_BLACKBOXES="$$($(1)_BOXES)" SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
 	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_SDC=constraints/$(1).sdc SYNTH_RESETS="$$($(1)_RESETS)" \
+	SYNTH_KEEP="$$($(1)_KEEP)" SYNTH_EXTRA_SDC="$$($(1)_EXTRA_SDC)" \
 	SYNTH_THREADS=$$(TOOL_THREADS) SYNTH_EFFORT=$$(SYNTH_EFFORT) SIGNOFF_MODE=func \
 	$$(SYNTH) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || (tail -20 build/$(1)/synth/synth.log; exit 1)
 	@grep -h 'FLOW-040' build/$(1)/synth/synth.log || true
