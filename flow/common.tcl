@@ -471,6 +471,12 @@ proc report_clock_tree {path} {
   close $out
   foreach corner $::corners {
     report_clock_latency -corner $corner >> $path
+    if {[llength $::partitions]} {
+      set out [open $path a]
+      puts $out "Partition registers by their views' insertion delay, $corner corner"
+      close $out
+      report_clock_latency -corner $corner -include_internal_latency >> $path
+    }
   }
   set in [open $path]
   puts [read $in]
@@ -488,12 +494,13 @@ proc drc_markers {path} {
 }
 
 # Pin slots kept clear of the M5 straps (south edge) and M6 straps (east edge) that the grid will draw:
-# a pin beside a strap end left the router no room to leave it.
+# a pin beside a strap end left the router no room to leave it. West of an M5 strap the pins need twice
+# the room, since the strap's via stack at the edge reaches that way.
 proc strap_exclusions {die_w die_h south_clearance east_clearance} {
   global strap_pitch m6_strap_width m5_strap_width m5_strap_pitch m5_strap_offset
   set excludes {}
   for {set x $m5_strap_offset} {$x < $die_w} {set x [expr {$x + $m5_strap_pitch / 2.0}]} {
-    lappend excludes -exclude bottom:[expr {max(0.0, $x - $south_clearance)}]-[expr {min($die_w, $x + $m5_strap_width + $south_clearance)}]
+    lappend excludes -exclude bottom:[expr {max(0.0, $x - 2.0 * $south_clearance)}]-[expr {min($die_w, $x + $m5_strap_width + $south_clearance)}]
   }
   set y [lindex [strap_offset $die_h] 0]
   for {} {$y < $die_h} {set y [expr {$y + $strap_pitch / 2.0}]} {

@@ -21,9 +21,11 @@ write_def $final/final.def
 write_verilog -remove_cells $physical_cells $final/final.v
 
 # SIGN-OFF TIMING
+# The kit has one set of extraction rules, so both corners read the same parasitics.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/final.spef
 foreach corner $corners {
-  write_spef -corner $corner $final/final_$corner.spef
+  read_spef -corner $corner $final/final.spef
 }
 report_timing_summary $results/reports/final_timing.rpt
 report_clock_tree $results/reports/final_clock.rpt

@@ -42,9 +42,11 @@ def main():
                     macros.add(words[1])
 
     sources = {}
+    libraries = []
     for path in args.gds:
         source = db.Layout()
         source.read(path)
+        libraries.append(source)
         for cell in source.each_cell():
             sources.setdefault(cell.name, cell)
 

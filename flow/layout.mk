@@ -144,7 +144,8 @@ final-picture-%: $(BUILD_DIR)/%/final.odb
 grt-picture-%: $(BUILD_DIR)/%/grt.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/$*/route/grt.def \
 	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/route/congestion.png IMAGE_WIDTH=1600 \
-	  CONGESTION=1 $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/logs/grt_picture.log 2>&1
+	  CONGESTION_REPORT=$(BUILD_DIR)/$*/reports/grt_congestion.rpt $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(BUILD_DIR)/$*/logs/grt_picture.log 2>&1
 
 # Continuous integration: the bank through its first global placement and scan stitching
 layout-ci: $(BUILD_DIR)/erc_bank/scan.odb

@@ -12,16 +12,12 @@ read_def $::env(DEF_FILE)
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
 
 # CONGESTION
-# The global route is made again here, with the layers and adjustment of the flow, for the heat map.
-if {[info exists ::env(CONGESTION)]} {
-  source $platform/setRC.tcl
-  set level [[ord::get_db_block] getName]
-  source [file dirname [info script]]/$level/settings.tcl
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-  global_route -allow_congestion
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  gui::set_display_controls "Instances/StdCells" visible false
+# The router's congestion report has the form of a violation report, so it is shown as markers.
+if {[info exists ::env(CONGESTION_REPORT)]} {
+  set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(CONGESTION_REPORT)]
+  if {[info commands gui::select_marker_category] ne ""} {
+    gui::select_marker_category $markers
+  }
 }
 
-save_image -width $width $::env(IMAGE_FILE)
+save_image -width $width [file normalize $::env(IMAGE_FILE)]

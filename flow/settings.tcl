@@ -16,9 +16,12 @@ set cts_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL 
 set cts_max_skew    30
 
 # FILL
-set fill_cells {
-  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Each threshold flavour has its own implant, so rows take fill of the flavour beside them.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
 }
 set physical_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
 

@@ -26,9 +26,14 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {$stage eq "final"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef -corner $corner $results/final/final.spef
 } else {
   estimate_parasitics -placement
+}
+
+# The insertion delay that the view carries, for the top's tree
+if {$::clock_tree_built} {
+  report_clock_tree $results/reports/views_${corner}_clock.rpt
 }
 
 write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -15,9 +15,9 @@ set east_layers {M4 M6}
 # Pins two tracks apart left the router's escapes from neighbouring pins shorted at the die edge. At
 # three, the M6 straps take a share of the east edge's slots, so that edge gets the longer span.
 set pin_tracks   3
-set south_spread 1.7
+set south_spread 1.72
 set east_spread  3.3
-set south_clearance 0.05
+set south_clearance 0.06
 set east_clearance  0.2
 
 # POWER
