@@ -25,7 +25,7 @@ Port               Dir  Width  Function
 =================  ===  =====  ==================================================
 core_clk           in   1      core clock, 800 MHz
 fabric_clk         in   1      AHB-Lite clock, 400 MHz, asynchronous to core_clk
-core_rst_n         in   1      core reset, active low, asynchronous assertion
+core_rst_n         in   1      core reset, active low, asynchronous assertion, also driven to the backend
 fabric_rst_n       in   1      fabric reset, active low, asynchronous assertion
 cmd_valid          in   1      command valid
 cmd_ready          out  1      command ready
@@ -225,12 +225,25 @@ No fill is allocated, and the miss carries no tag, when the command has
 A fill is released by its install. This is an install with ``tag_valid`` set
 whose ``fill_tag`` names a valid fill with exactly the same volume, region,
 start and end (start + len_m1). The first such install arms the fill. The fill
-is freed once every lookup that read its set before the install's write has
-been trimmed. Until then, later misses on its blocks still become pending
-descriptors with its tag, so a pending descriptor can leave after its install
-was accepted. A fill tag appears in a new miss descriptor only after the
-previous fill with that tag was freed. A second matching install before the
-fill is freed is handled like the first but releases nothing more.
+is freed once every lookup of its bank that read the SRAM before the install's
+write has passed the trim stage. Until then, later misses on its blocks still
+become pending descriptors with its tag, so a pending descriptor can leave
+after its install was accepted. A fill tag appears in a new miss descriptor
+only after the previous fill with that tag was freed. A second matching
+install before the fill is freed is handled like the first but releases
+nothing more.
+
+A released fill is certainly free for a command accepted 32 or more cycles
+after a cycle in which no command was outstanding, when that cycle came 256 or
+more cycles after the install's transfer. The testbench relies on this bound.
+Before it, the entry may or may not be free, depending on the lookups of its
+bank still ahead of the release.
+
+The fill table changes only at clock edges. An allocation, a stale mark or
+arming by an update, and a release by a token in one cycle are seen by the
+trim stage in the next cycle. An update's verdict is taken from the table as it
+was at the start of its cycle, so it does not see an allocation made in the
+same cycle.
 
 An invalidate makes stale every valid fill of its volume and region whose range
 overlaps the invalidated blocks. No command is trimmed against a stale fill, so
@@ -326,12 +339,20 @@ Latency and throughput
 
 Latency is counted in ``core_clk`` rising edges from the edge at which a command
 transfers to the edge at which its first descriptor transfers. It is exactly 13
-for every well-formed command that nothing stalls. This holds for a command
-sent to an idle block with ``desc_ready`` high, and for every command of a
-stream at one command a cycle in which each command yields at most two
-descriptors, ``desc_ready`` stays high and no install or invalidate arrives. An
-error descriptor keeps command order and leaves at most 13 cycles after its
-command on an idle block.
+for every well-formed command that nothing holds back. A command is held back
+by nothing when all of the following hold:
+
+* ``desc_ready`` has stayed 1 since the oldest command still in flight was
+  accepted,
+* every command ahead of it that is still in flight was itself held back by
+  nothing and yields two descriptors or fewer,
+* no install or invalidate for one of its banks was transferred in the 256
+  cycles before it.
+
+A stream at one command a cycle with at most two descriptors a command meets
+these conditions while no update arrives. An error descriptor keeps command
+order and leaves at most 13 cycles after its command under the first two
+conditions.
 
 Under the same conditions the block accepts one command every cycle. The trim
 stage emits at most two descriptors a cycle, all of one command, so a command
@@ -427,6 +448,10 @@ Core reset alone
   only if it took effect before the reset.
 * Fill tags restart. Installs that carry tags issued before the reset are
   handled as in Requests that meet.
+* An install or invalidate in flight is dropped with the rest. A dropped
+  invalidate does no harm, because the index is cleared. Only data fetched
+  before the reset can still be older than it, and the rules for the backend
+  keep that data out of the index.
 
 Fabric reset alone
 ------------------
@@ -466,12 +491,16 @@ Updates of one bank
 
 Invalidate and a fill in flight
   An invalidate marks overlapping fills stale when it arrives at the fill
-  table, which is after its transfer and before the verdict of any later
-  install. A command trimmed after that allocates a new fill, and its miss
-  descriptor leaves after the invalidate was transferred. A command trimmed
-  before it may get a pending descriptor on the old fill. Where a command's
-  trim falls between the invalidate's transfer and its arrival, the order is
-  free.
+  table, before the verdict of any later install. It arrives within 16 cycles
+  of its transfer. A command accepted 16 or more cycles after the transfer is
+  never trimmed against a fill that the invalidate made stale, and allocates a
+  new fill whose miss descriptor leaves after the transfer. A command accepted
+  earlier may get a pending descriptor on the old fill.
+
+Invalidate completion
+  The block gives no completion signal for an invalidate. Until both bounds
+  above have passed, a command can still return the old data, through a hit in
+  the index or a pending descriptor on a fill fetched before the invalidate.
 
 Install and the trims of its fill
   Lookups that read the set before the install's write still get pending
@@ -484,7 +513,8 @@ Fill tags across a core reset
   After a core reset every fill is free. An install that carries a tag from
   before the reset releases a fill only if that tag names a valid fill with
   exactly its key. Otherwise it is written to the index and releases nothing.
-  The backend rules below forbid both.
+  The key match cannot tell a fill from before the reset from a new one, so
+  the rules for the backend forbid both cases.
 
 Malformed and dropped transfers
   Error descriptors keep command order, and dropped backend transfers change
@@ -499,23 +529,42 @@ Rules for the backend
   length. With b the command's offset plus the descriptor's offset, the region
   is the command's region and the start is b when b is at most 255, and they
   are region + 1 and b - 256 otherwise. The install may carry any slot.
-* The backend never installs data fetched for a miss without a fill tag, or for
-  any miss issued before the last core reset. Otherwise an invalidate sent in
-  between cannot protect the index.
+* The backend never installs data fetched for a miss descriptor with slot
+  bit 5 at 0 (full table, ``no_alloc`` or ``alloc_enable`` 0). It returns that
+  data to the reader only. An untagged install is always written, so an
+  invalidate sent between the fetch and the install cannot protect the index.
+* The backend never installs data fetched for a miss descriptor that
+  transferred before ``core_rst_n`` last rose. Such a fill was lost in the
+  reset. After the reset a new fill can get the same tag and key, and the old
+  install would then release it before its own install. Its data may also
+  predate an invalidate that the reset dropped.
+* The chip drives ``core_rst_n`` to the backend as well as to the block, and
+  the backend takes every core reset from it. ``bk_ready`` does not show a
+  reset, because it can also fall without one. It only shows when the block
+  takes backend transfers again.
 * A command accepted up to 256 cycles after an invalidate's transfer may still
   get hits on the invalidated extent. The backend keeps the slot's data until
   every such command has completed.
 
 
+Rules for the host
+==================
+
+* A storage write counts as complete for readers only 256 cycles after the
+  transfer of its invalidate. The host orders the write's completion after
+  that point, because reads accepted earlier can return the old data
+  (Requests that meet, Invalidate completion).
+
+
 Rules for the descriptor user
 =============================
 
-* A pending descriptor may leave after the install of its fill was accepted.
-  The user therefore keeps each fill tag's completion and slot until a later
-  miss descriptor reuses that tag. All pending descriptors for a fill leave
+* A pending descriptor may arrive after the install of its fill was sent.
+  The user therefore keeps each fill tag's completion and slot until a new
+  miss descriptor carries that tag. All pending descriptors for a fill leave
   before the miss descriptor that reuses its tag.
 * At a core reset the user drops every command whose last descriptor has not
-  transferred, and every fill tag.
+  transferred, and forgets every fill tag.
 
 
 Flush epoch (ECO revision)
