@@ -30,9 +30,10 @@ and synchronizers are instantiated only through the wrappers
 Data flow and pipeline
 ======================
 
-1. The west-edge command buffer takes a command (E0). Steering checks it for
-   errors, splits it at the region boundary, hashes each part to a bank and a
-   set, and loads the lookup registers and the command record (E1).
+1. The west-edge command port checks a command for errors and splits it at the
+   region boundary on the pin data, and its buffer takes it (E0). Steering at
+   the hub hashes each part to a bank and a set and loads the lookup registers,
+   while the west edge loads the command record (E1).
 2. Each bank reads the set from all eight ways at once, checks and clips every
    way, ranks the hits by start, scatters them into block order and fills the
    gaps with miss pieces. It returns up to two pieces a beat.
@@ -53,7 +54,7 @@ command's transfer edge E0.
 =====  ===========================================  =================
 Edge   Register                                     Place
 =====  ===========================================  =================
-E1     steering (lookup registers, command record)  hub, west edge
+E1     lookup registers, command record             hub, north-west
 E2     bank input pin register                      bank
 E3     SRAM samples the address                     bank macros
 E4     way check and clip                           bank pin channels
@@ -157,30 +158,77 @@ Sequencer
 Top
 ===
 
-* The north-west region holds the west-edge command buffer (two entries,
-  ``cmd_ready`` from a register), the command record register, the AHB-Lite
-  slave, both halves of the register bridge, the registers, the counters and
-  the reset synchronizers. The command record is taken straight from the head
-  of the command buffer and loaded when steering accepts the command, so it
-  goes from the west edge into the sequencer and never enters the central
-  channel.
-* The hub sits around the crossing of the central and column channels. It holds
-  steering (hash, split, lookup registers and their credits), the order queue
-  (CMD_INFO_DEPTH entries recording banks A and B and the base offset
-  256 - first of B's pieces), one beat buffer of BEAT_DEPTH beats per bank, the
-  merge, and the backend path after the drop check. The merge takes A's beats
-  until done, then B's, adds the base to B's offsets, marks done on the
-  command's last piece, forwards one token an output beat after the pieces
-  already sent from that bank, and sends a count-0 done beat for an error
-  command.
-* The east end of the central channel holds the backend port buffer and the
-  drop check. After the check an update goes to the sequencer and waits in the
-  wait buffer for its verdict, then goes to ``bank_of`` of its key with the
-  verdict's write and token bits.
-* The south-west region holds the descriptor buffer (DESC_DEPTH pairs).
+The top's own logic is placed in four regions, each fenced by the instance
+names of its modules, so that every wide link crosses the central channel once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Region
+     - Place
+     - Instances
+   * - north-west
+     - above the sequencer, by the command and AHB-Lite pins
+     - ``u_cmd_port``, ``u_cmd_info``, ``u_ahb_slave``, ``u_bridge_core``,
+       ``u_regs``, ``u_counters``, ``u_core_state``, the reset synchronizers
+       and their stages
+   * - south-west
+     - below the sequencer, by the descriptor pins
+     - ``u_desc_port``
+   * - hub
+     - the channel crossing and 45 um of each channel arm around it
+     - ``u_steer``, ``u_order_queue``, ``u_beat_buffer0`` to
+       ``u_beat_buffer3``, ``u_merge``, ``u_update_hub``
+   * - east
+     - the last 70 um of the central channel
+     - ``u_backend_port``
+
+* ``u_cmd_port`` holds the two-entry command buffer behind the registered
+  ``cmd_ready``, with the error check and split on the pin data. ``u_cmd_info``
+  loads the command record from the buffer head, so the record goes down the
+  west channel into the sequencer and never enters the central channel.
+* ``u_steer`` hashes the head's key, builds one or two lookups beside the bank
+  pins and pushes the order queue (CMD_INFO_DEPTH entries recording banks A and
+  B and the base offset 256 - first of B's pieces). The merge takes A's beats
+  from its beat buffer until done, then B's, adds the base to B's offsets,
+  marks done on the command's last piece, forwards one token an output beat
+  after the pieces already sent from that bank, and sends a count-0 done beat
+  for an error command.
+* ``u_desc_port`` holds the descriptor buffer (DESC_DEPTH pairs), and
   ``desc_ready`` drives only its pop, right at the pins.
 * ``cmd_ready`` and ``bk_ready`` stay 0 until every bank and the sequencer
   report ready.
+
+The first top placement had steering at the west edge beside the command port.
+The four lookup links and the order queue's traffic then crossed the west half
+of the central channel together with the sequencer's links, 605 nets at 96% of
+the M4 and 90% of the M6 tracks. With steering at the hub, 286 wires cross the
+west half and 123 the east half, counted from the port widths (Channel
+budgets).
+
+The command buffer and its pop are at the west edge, and the lookup credits
+and the order queue at the hub. Each side sends its state across from
+registers: the buffer head (valid, volume, region, offset, last block, error,
+split) and the record credit flag go east, and the four lookup credit flags and
+the order queue's space flag go west. Both ends compute the same pop condition
+from these registers in the same cycle, which needs a head, a record credit,
+order-queue space and a credit for each bank of the command, with the bank
+choice made on both sides. The west pops its buffer and loads the record while
+the hub loads the lookups and the order queue. Every crossing starts and ends
+at a flop, so no path crosses the channel twice in one cycle. Synthesis holds
+back 250 ps on each such path for the wire across half the channel.
+
+The backend path goes from the east edge to the hub, west to the fill table and
+back. ``u_backend_port`` takes a transfer into its pin buffer with the drop
+check on the pin data, and hands the 116-bit operation to ``u_update_hub`` in
+the same way, with the head going west and the hub's update credit and
+wait-buffer space flags coming back. The hub sends the fill-table update west
+to the sequencer and keeps the operation in its wait buffer (SEQ_UPDATE_DEPTH
+entries). When the verdict returns, the hub sends the bank update, with the
+verdict's write and token bits, to ``bank_of`` its key beside the crossing.
+The backend events reach the counters in the north-west region one cycle
+later, registered at the east edge.
 
 
 Changes from the architecture plan
@@ -218,7 +266,7 @@ The design departs from the architecture plan in the following points.
   the fill count is zero. That is not enough, and the interface specification
   gives the procedure.
 * Outlines and channels follow the derivation below, with channels of 44 rows
-  (11.88 um) and the bank's lookup and beat pins on the face toward the column
+  (11.88 um) and the bank's lookup and beat pins on the face toward the central
   channel.
 
 
@@ -269,7 +317,7 @@ location after the first global placement.
 Level      Domain      Chains (erc_pkg)     Flops   Flops a chain
 =========  ==========  ===================  ======  =============
 bank       core_clk    BANK_CHAINS 10       2,969   297
-sequencer  core_clk    SEQ_CHAINS 14        4,831   345
+sequencer  core_clk    SEQ_CHAINS 14        4,831   346
 top        core_clk    TOP_CORE_CHAINS 14   5,164   369
 top        fabric_clk  TOP_FABRIC_CHAINS 1  58      58
 =========  ==========  ===================  ======  =============
@@ -353,12 +401,12 @@ way check, and the clipped results going down), against 250 M5 and 333 M3
 tracks. The band along the south edge (about 22 um) holds the input buffers,
 rank, scatter, gap fill, output, token store and the update path.
 
-Pins sit at the south-east corner, which faces the hub in every orientation.
-The lookup and beat links, the update link and scan (about 330 pins) are on the
-east face on M4 and M6, within 30 um of the corner. Configuration, status, reset
-and clock (about 14 pins) are on the south face on M5. The east face meets the
-column channel, which carries no long wires, while the central channel carries
-the sequencer's links.
+Pins sit near the south-east corner, which faces the hub in every orientation.
+The lookup and beat links (181 pins) are on the south face on M5, which meets
+the central channel. The update link, scan, configuration, status, reset and
+clock (161 pins) are on the east face on M4 and M6, which meets the column
+channel. Pins are three tracks apart and clear of the straps, because pins two
+tracks apart left the router's escapes shorted at the die edge.
 
 Sequencer
 ---------
@@ -414,34 +462,39 @@ measures them.
 ===================  ======================================================  =====  =====
 Cut                  Wires                                                   Total  Use
 ===================  ======================================================  =====  =====
-central, west arm    command fields for steering 80 and accept 1, merged     289    67%
-                     beats 89 + 2, fill updates 87 + 2, verdicts 3,
-                     record credit 1, configuration and status 21,
-                     clock 3
-central, east arm    backend bus 128 + 2, clock 3                            133    31%
+central, west arm    command head 83 and record credit 1, lookup credits     286    66%
+                     4 and order-queue space 1, merged beats 89 + 2, fill
+                     updates 87 + 2, verdicts 3, configuration and
+                     status 9, backend events 3, core ready 1, reset 1
+central, east arm    backend operation 116, update credit and wait           123    28%
+                     space 2, backend events 3, core ready 1, reset 1
 column, north arm    clock trunk 3                                           3      1%
 column, south arm    bank scan chains 80, scan_en, test_mode                 82     19%
-west, north half     command fields 81, command record 99 + 1,               205    47%
-                     configuration and status 21, clock 3
-west, south half     sequencer scan 24, scan_en, test_mode                   26     6%
+west, north half     everything of the central west arm except the           218    50%
+                     sequencer's links (103), command record 99 + 2,
+                     alloc_enable, sequencer ready and fill count 7,
+                     descriptor events 6, test_mode
+west, south half     sequencer scan 28, scan_en, test_mode, descriptor       37     9%
+                     events 6, reset 1
 ===================  ======================================================  =====  =====
 
-* The west arm carries the command fields the hub needs (volume, region,
-  offset, count, error) and not the tag, because the command record leaves
-  from the west edge. With the record formed in the hub, the arm would need
-  about 400 wires, 94% of its long-wire tracks. Configuration and status are
-  the epoch (8), parity inject, reset, four bank ready and four parity error
-  bits, and the three backend counter events.
-* The bank links meet the hub within 30 um of the crossing. There each column
-  arm carries its two banks' links: 2 x 90 lookup, 2 x 91 beat, 124 + 4 update,
-  42 scan and 3 clock, about 535 wires. They run on M5 and M7 in the channel
-  and on M7 over the 27 um of each bank between its inner M7 band and the
-  channel, about 1,280 tracks, 42%.
+* The widths are those of the top's ports between regions, and the clock adds
+  about three wires to each cut. The west arm carries the fields that steering
+  needs and not the tag or count, because the command record leaves from the
+  west edge. Configuration and status are parity inject and four bank ready and
+  four parity error bits (the ECO adds the epoch, 8), the backend events are
+  the install, invalidate and drop counts, and core ready enables the backend
+  port.
+* The bank links meet the hub within 45 um of the crossing, inside its fence.
+  Each arm of the central channel takes the lookup and beat links of the two
+  banks beside it (2 x 90 + 2 x 91 wires), and each arm of the column channel
+  their update links, scan and configuration. Neither crosses the cuts, which
+  lie in the middle of each arm.
 * The bank scan pins (bits 39:0) and ``scan_en`` and ``test_mode`` are on the
   south edge at the column channel's mouth. The other scan pins are below the
   south-west region.
-* The hub's cells (about 3,500 flops, 1,650 um2) fill the column channel at
-  about 60% and spill into the central channel beside the crossing.
+* The hub's cells (about 3,500 flops, 1,650 um2) fill its fence around the
+  crossing.
 
 Pins
 ----
