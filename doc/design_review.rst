@@ -5,8 +5,9 @@ Design review
 The architecture plan was reviewed against the requirements before any design
 work, by reviewers who had no part in it. Each finding below was worked through
 as a concrete case, and the plan was changed as stated. A second review of the
-changed design found five more cases (S1 to S5). The specification, section
-Changes from the architecture plan, gives the resulting design.
+changed design found five more cases (S1 to S5), and the protocol model two
+that changed the interface (M1, M2). The specification, section Changes from
+the architecture plan, gives the resulting design.
 
 First review
 ============
@@ -47,12 +48,14 @@ First review
      - bench run test=workload, held to 999 commands per 1,000 cycles
    * - D4
      - With the hub at the west end of the central channel, the four banks'
-       buses (about 660 wires even when shared) pass a channel of 437 long-wire
+       buses (about 660 wires even when shared) pass a channel of 432 long-wire
        tracks.
      - high
      - The hub sits at the crossing, the banks are turned so that their pin
        corners meet there, and the command record leaves from the west edge.
-       The specification keeps a track budget for every channel cut.
+       The first top placement still had steering at the west edge (605 nets,
+       M4 at 96%), so steering moved to the hub. The specification keeps a
+       track budget for every channel cut.
      - channel usage report of the top's global placement, in runs/
    * - D5
      - Fill tag 0 is in flight when the core resets. After the clear tag 0 is
@@ -110,7 +113,7 @@ First review
      - medium
      - A software procedure, revised in S4. The sequencer cannot change in the
        ECO, because its pins are frozen.
-     - testbench run of the ECO revision covering the flush procedure
+     - not yet covered, pending the ECO revision's testbench
    * - D12
      - At 40 x 118 um less two macros, 54% leaves 2,245 um2 for cells, and
        18,000 cells at 0.14 um2 need 2,520 um2.
@@ -144,47 +147,74 @@ Second review
    * - Case
      - Failing case
      - Severity
-     - Fix
+     - Outcome
      - Covered by
    * - S1
      - An invalidate travels to the fill table in order with the lookups, so
        an install sent after it can reach the table first, get write 1 and
        store data fetched before the invalidate.
      - high
-     - Stale marking happens when the invalidate arrives on the update link,
-       before the verdict of any later install. A flag on lookups between set
-       read and trim, which was also suggested, is not needed, because a fill
-       allocated after the invalidate's arrival is requested after it.
-     - message model (marking with the pieces fails), bench run test=races
+     - Fixed: fills are marked stale when the invalidate arrives on the update
+       link.
+     - model run stale_at_trim (fails without the fix), bench run test=races
    * - S2
      - Data fetched for a miss without a fill tag, or for a miss from before a
        core reset, is installed after an invalidate of its blocks and restores
        stale data.
      - high
-     - A backend rule in the interface specification, section Rules for the
-       backend.
-     - message model (installing untagged data fails)
+     - Settled as a backend rule (interface, Rules for the backend).
+     - model runs install_untagged and install_old (fail without the rule)
    * - S3
      - A pending descriptor can leave after its fill's install was accepted,
        and a user that drops the completion at the install waits forever.
      - medium
-     - The user keeps each tag's completion and slot until a later miss
-       reuses the tag (interface specification, section Rules for the
-       descriptor user).
-     - bench run test=fill_table
+     - Settled in the interface (Rules for the descriptor user).
+     - model run drop_tag (fails without the rule), bench run test=fill_table
    * - S4
      - A zero fill count does not make an epoch change safe. Installs without
        a fill tag are not counted, and a command in flight can allocate a fill
        after the count was read.
      - medium
-     - The software procedure in the interface specification, section Flush
-       epoch.
-     - testbench run of the ECO revision covering the flush procedure
+     - Settled by the software procedure of the ECO revision (interface, Flush
+       epoch).
+     - not yet covered, pending the ECO revision's testbench
    * - S5
      - A reset synchronizer asserts its output asynchronously, so synchronous
        resets fed from it change at an untimed moment.
      - medium
-     - Two plain flops follow each reset synchronizer and drive every
-       synchronous reset, so assertion and release are both timed.
+     - Fixed: two plain flops after each reset synchronizer drive every
+       synchronous reset.
      - setup and hold of the reset paths at sign-off, bench runs
        test=core_reset and test=fabric_reset
+
+Protocol model
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - M1
+     - A fetch is open at a core reset. After the clear the same read gets the
+       same fill tag with the same key, and the old install arms the new fill,
+       writes the index and frees it before its own install. The key match in
+       the release cannot tell the two fills apart.
+     - high
+     - Settled as a backend rule: no install for a miss from before the end of
+       the last core reset, which the backend takes from ``core_rst_n``.
+     - model run install_old, bench run test=core_reset (old installs after
+       the clear, judged by the reference model)
+   * - M2
+     - The block gives no completion for an invalidate, so the host cannot
+       tell when reads stop returning the old data.
+     - medium
+     - Settled in the interface as a bounded window: the fill table within 16
+       cycles of the transfer, the index within 256. The host completes the
+       write after that.
+     - bench run test=races (invalidate of a fill in flight, then a read 16
+       cycles later), version window of the reference model in every run
