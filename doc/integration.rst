@@ -39,6 +39,9 @@ Clocks and resets
   assertion and are synchronized inside. They need no order, and either may be
   asserted alone at any time. The interface specification, section Resets,
   gives what each does. In test mode the synchronizers pass the pins through.
+* The chip drives ``core_rst_n`` to the backend as well, because the backend
+  must know of every core reset (interface specification, section Rules for
+  the backend).
 
 Pins
 ====
@@ -95,11 +98,14 @@ The block's correctness depends on rules kept outside it. The interface
 specification states them.
 
 * The backend answers every tagged miss with an exactly matching install and
-  never installs data of untagged misses or of misses from before a core reset
-  (section Rules for the backend).
-* The user of the descriptors keeps fill completions until a tag is reused and
-  drops outstanding commands at a core reset (section Rules for the descriptor
-  user).
+  never installs data of untagged misses or of misses from before the end of a
+  core reset (section Rules for the backend).
+* The block gives no completion for an invalidate, so the host completes a
+  storage write only after a fixed window from the invalidate's transfer
+  (section Rules for the host).
+* The user of the descriptors keeps fill completions until a tag is reused,
+  and drops outstanding commands and forgets every tag at a core reset (section
+  Rules for the descriptor user).
 * Software gets ERROR on every register access during a core reset and the
   clear after it, and polls until an access answers OKAY (section Registers).
 * In the ECO revision, software changes EPOCH only by the procedure in section
