@@ -360,6 +360,11 @@ that yields more than two descriptors holds the stream for further cycles. An
 install or invalidate takes its bank's SRAM for a read and, when it writes, a
 write cycle, ahead of lookups.
 
+Backend transfers never wait for descriptor space, so ``bk_ready`` keeps
+rising while ``desc_ready`` is held at 0, and a backend that waits for
+descriptors to be taken cannot deadlock the block. A full fill table never
+stalls trimming either, because the miss then leaves without a fill tag.
+
 
 Registers
 =========
