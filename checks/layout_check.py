@@ -292,8 +292,9 @@ def carries(net, source, inverted=False, depth=0):
         if term.isOutputSignal():
             inst = term.getInst()
             name = inst.getMaster().getName()
-            if name.startswith(("BUF", "HB", "INV")):
-                return carries(inst.findITerm("A").getNet(), source, inverted ^ name.startswith("INV"), depth + 1)
+            if name.startswith(("BUF", "HB", "INV", "CKINV")):
+                flips = name.startswith(("INV", "CKINV"))
+                return carries(inst.findITerm("A").getNet(), source, inverted ^ flips, depth + 1)
     return False
 
 
