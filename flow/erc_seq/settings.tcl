@@ -1,6 +1,7 @@
 # FLOORPLAN
 set target_utilization 0.54
-set area_growth        1.15
+# Scan, repair, the tree and hold buffers took the cell area 22% over the netlist on the first route.
+set area_growth        1.25
 set aspect_ratio       [expr {118.0 / 45.0}]
 set macro_master       fakeregfile_128x64
 set macro_halo         1.0
@@ -14,9 +15,9 @@ set east_layers {M4 M6}
 # three, the M6 straps take a share of the east edge's slots, so that edge gets the longer span.
 set pin_tracks   3
 set south_spread 1.7
-set east_spread  3.3
-set south_clearance 0.05
-set east_clearance  0.2
+set east_spread  3.6
+set south_clearance 0.06
+set east_clearance  0.25
 
 # POWER
 set m5_strap_width 0.12
