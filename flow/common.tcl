@@ -426,14 +426,20 @@ proc remove_tie {net} {
 
 # REPAIR
 # Scan flops stay free, so that repair can size the port registers, whose clock-to-output is most of
-# their 150 ps budget. The hold buffers are freed too: port paths must land in a window of about 40 ps
-# between hold and setup, which plain buffers overshoot.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DH* DL* TIE*}
+# their 150 ps budget.
+set dont_use   {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DH* DL* TIE*}
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 proc set_repair_cells {} {
   set_dont_use $::dont_use
+}
+
+# The hold cells are freed for hold repair alone: port paths must land in a window of about 20 ps
+# between hold and setup, which plain buffers overshoot, and as load buffers they are far too weak.
+proc repair_hold {margin} {
   unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }
 
 # REPORTS

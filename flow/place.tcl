@@ -13,7 +13,8 @@ estimate_parasitics -placement
 
 # DESIGN REPAIR
 # Input pins drive their registers straight, so hold repair needs a buffer of its own at each one.
-buffer_ports -inputs
+# The cell is named, since the smallest free buffer is a hold cell too weak for scan_en and resets.
+buffer_ports -inputs -buffer_cell $port_buffer
 repair_design
 detailed_placement
 estimate_parasitics -placement

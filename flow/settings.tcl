@@ -7,6 +7,9 @@ set m6_strap_width 0.288
 # 44 rows; with a bank height of 16 rows modulo 20, banks stacked across the channel keep the strap pitch.
 set partition_channel 11.88
 
+# PLACEMENT
+set port_buffer BUFx4_ASAP7_75t_R
+
 # MACROS
 set macro_masters {fakeram_256x128 fakeregfile_128x64}
 
