@@ -45,12 +45,30 @@ while {[gets $guides line] >= 0} {
 close $guides
 
 set out [open $channel_report w]
-puts $out [format "%-14s %-5s %6s %6s %6s" channel layer nets tracks usage]
+puts $out [format "%-14s %-6s %6s %6s %6s %8s" channel layer nets tracks usage planned]
 foreach {name axis at low high layers} $cuts {
   foreach layer $layers {
     set nets [expr {[dict exists $crossings $name $layer] ? [dict size [dict get $crossings $name $layer]] : 0}]
     set tracks [expr {int(($high - $low) / [layer_pitch $layer])}]
-    puts $out [format "%-14s %-5s %6d %6d %5.0f%%" $name $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
+    puts $out [format "%-14s %-6s %6d %6d %5.0f%%" $name $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
+  }
+
+  # The plan budgets the long wires of each half of the central channel on M4 and M6 together.
+  if {[dict exists $channel_budget $name]} {
+    set both {}
+    set tracks 0
+    foreach layer {M4 M6} {
+      if {[dict exists $crossings $name $layer]} {
+        set both [dict merge $both [dict get $crossings $name $layer]]
+      }
+      incr tracks [expr {int(($high - $low) / [layer_pitch $layer])}]
+    }
+    set planned [dict get $channel_budget $name]
+    puts $out [format "%-14s %-6s %6d %6d %5.0f%% %8d" $name M4+M6 [dict size $both] $tracks \
+      [expr {100.0 * [dict size $both] / $tracks}] $planned]
   }
 }
 close $out
+set in [open $channel_report]
+puts [read $in]
+close $in

@@ -53,6 +53,8 @@ foreach left [list $column_x $east_x] {
 }
 puts "reserved M7 bands: $bands"
 
+source $flow_dir/$level/fences.tcl
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $partition_halo -halo_width_y $partition_halo

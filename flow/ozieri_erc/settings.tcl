@@ -43,3 +43,33 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set layer_adjustment 0.25
 set setup_margin     0
+
+# CLOCK TREE AND REPAIR
+# The partitions' views time their pins without their own on-chip variation, so the top keeps
+# some hold in hand.
+set hold_margin      10
+
+# FENCES
+# Instance prefixes of each region; the hub's arms reach this far along each channel.
+set fences {
+  hub        {u_steer u_order_queue u_merge u_beat_buffer u_update_hub}
+  command    {u_cmd_port u_cmd_info u_ahb_slave u_bridge_core u_regs u_counters u_core_state u_core_reset u_fabric_reset}
+  descriptor {u_desc_port}
+  backend    {u_backend_port}
+}
+set fence_types {
+  hub        INCLUSIVE
+  command    EXCLUSIVE
+  descriptor EXCLUSIVE
+  backend    EXCLUSIVE
+}
+set hub_reach     50.0
+set backend_reach 70.0
+
+# CHANNEL BUDGET
+# Long wires planned across each half of the central channel: command, merged beats and the
+# sequencer update link west, the backend operation east (control bits come on top).
+set channel_budget {
+  "central west" 272
+  "central east" 125
+}

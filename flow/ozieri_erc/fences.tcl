@@ -1,0 +1,51 @@
+# FENCES
+# The hub takes the crossing of the central and column channels and an arm of each channel around it,
+# so that per-bank buses stay at the banks' inner corners. Edge logic keeps to its port: command,
+# configuration and resets north-west, descriptors south-west, backend registers at the east end of
+# the central channel. The rest of each channel stays free for repair and clock buffers. Repair
+# buffers join no region, so the hub lets them in beside its own cells.
+set block    [ord::get_db_block]
+set cross_x0 [expr {$column_x + $bank_w}]
+set cross_x1 $east_x
+set cross_y0 $bank_h
+set cross_y1 $north_y
+set seq_top  [expr {$seq_y + $seq_h + $partition_halo}]
+
+set fence_boxes [dict create \
+  hub [list \
+    [list [expr {$cross_x0 - $hub_reach}] $cross_y0 [expr {$cross_x1 + $hub_reach}] $cross_y1] \
+    [list $cross_x0 [expr {$cross_y0 - $hub_reach}] $cross_x1 [expr {$cross_y1 + $hub_reach}]]] \
+  command [list [list 0.0 $seq_top $seq_w $die_h]] \
+  descriptor [list [list 0.0 0.0 $seq_w [expr {$seq_y - $partition_halo}]]] \
+  backend [list [list [expr {$die_w - $backend_reach}] $cross_y0 $die_w $cross_y1]]]
+
+foreach {name prefixes} $fences {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType [dict get $fence_types $name]
+  foreach box [dict get $fence_boxes $name] {
+    lassign [lmap value $box {um_to_dbu [snap_down $value $site_w]}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![matches_any [$inst getName] [lmap prefix $prefixes {string cat $prefix *}]]} {
+      continue
+    }
+    $region addInst $inst
+    $group addInst $inst
+    incr members
+    set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+  }
+  set room 0.0
+  foreach box [dict get $fence_boxes $name] {
+    lassign $box x0 y0 x1 y1
+    set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set area [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]
+  puts [format "fence %-10s %5d cells, %7.1f um2 in %7.1f um2 (%.0f%%)" $name $members $area $room [expr {100.0 * $area / $room}]]
+  if {!$members} {
+    fail "fence $name holds no instance: the prefixes $prefixes match nothing"
+  }
+}
