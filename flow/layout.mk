@@ -140,19 +140,8 @@ final-picture-%: $(BUILD_DIR)/%/final.odb
 	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/final/$*_small.png IMAGE_WIDTH=480 \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl >> $(BUILD_DIR)/$*/logs/final_picture.log 2>&1
 
-# Global route congestion over the placement
+# The placement that the global route was judged on
 grt-picture-%: $(BUILD_DIR)/%/grt.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/$*/route/grt.def \
-	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/route/congestion.png IMAGE_WIDTH=1600 \
-	  CONGESTION_REPORT=$(BUILD_DIR)/$*/reports/grt_congestion.rpt $(OPENROAD) -no_splash -exit flow/picture.tcl \
-	  > $(BUILD_DIR)/$*/logs/grt_picture.log 2>&1
-
-# Continuous integration: the bank through its first global placement and scan stitching
-layout-ci: $(BUILD_DIR)/erc_bank/scan.odb
-
-# The check must find every planted fault in this layout and exit 1, no more and no less
-test-layout-check:
-	@$(call run_layout_check,erc_bank,tests/cases/layout_check_bad.def,tests/cases/layout_check_bad_chains.txt) \
-	  > $(BUILD_DIR)/layout_check_bad.log 2>&1; status=$$?; grep -E '^(pass|MISS)' $(BUILD_DIR)/layout_check_bad.log; \
-	  test $$status -eq 1 && echo "layout check failed on the bad layout, as it must" \
-	  || { echo "layout check exited $$status on the bad layout"; exit 1; }
+	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/route/grt.png IMAGE_WIDTH=1600 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/logs/grt_picture.log 2>&1

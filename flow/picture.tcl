@@ -11,13 +11,4 @@ foreach lef $::env(EXTRA_LEFS) {
 read_def $::env(DEF_FILE)
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
 
-# CONGESTION
-# The router's congestion report has the form of a violation report, so it is shown as markers.
-if {[info exists ::env(CONGESTION_REPORT)]} {
-  set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(CONGESTION_REPORT)]
-  if {[info commands gui::select_marker_category] ne ""} {
-    gui::select_marker_category $markers
-  }
-}
-
 save_image -width $width [file normalize $::env(IMAGE_FILE)]
