@@ -35,6 +35,8 @@ set outside [at_mean_arrival core_clk]
 
 # LINK PORTS
 # Every port is registered at its pin, so the partition keeps 150 ps of the period for that wire.
+# Every link input is launched by a register at the top, so its earliest arrival is at least that
+# register's clock-to-output at the fast corner (20 ps).
 set budget [expr {$period - 40 - 150}]
 set link_inputs [get_ports {
   rst
@@ -50,7 +52,7 @@ set link_outputs [get_ports {
   ready parity_error
 }]
 set_input_delay {*}$outside -max $budget $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min 20 $link_inputs
 set_output_delay {*}$outside -max $budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 

@@ -92,9 +92,14 @@ for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set scan_budget [expr {0.4 * $core_period}]
-set core_scan_inputs [get_ports [concat $core_scan_in scan_en test_mode]]
+set core_scan_inputs [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+# The layout flow times scan_en and test_mode at the functional period. Their trees span the die,
+# so there they get the whole period; sign-off's shift mode holds them to the tester's 40%.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max [expr {$mode eq "flow" ? 0 : $scan_budget}] $test_controls
+set_input_delay {*}$core_outside -min 0 $test_controls
 set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set fabric_scan_budget [expr {0.4 * $fabric_period}]

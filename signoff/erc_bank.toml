@@ -46,7 +46,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 1.06]
+input_ns = [0.02, 1.06]
 output_ns = [0.0, 1.06]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
@@ -54,7 +54,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 9.81]
+input_ns = [0.02, 9.81]
 output_ns = [0.0, 9.81]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
