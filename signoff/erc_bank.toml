@@ -1,10 +1,14 @@
 include = "signoff/erc_bank.limits.toml"
 design = "designs/erc_bank.json"
 
+# The built level; -D layout=FOLDER judges a copy of it
+[vars]
+layout = "build/erc_bank"
+
 [files]
-synth = "build/erc_bank/synth/synth.v"
-def = "build/erc_bank/final/final.def"
-gds = "build/erc_bank/final/final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/final/final.def"
+gds = "$layout/final/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

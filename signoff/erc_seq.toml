@@ -1,10 +1,14 @@
 include = "signoff/erc_seq.limits.toml"
 design = "designs/erc_seq.json"
 
+# The built level; -D layout=FOLDER judges a copy of it
+[vars]
+layout = "build/erc_seq"
+
 [files]
-synth = "build/erc_seq/synth/synth.v"
-def = "build/erc_seq/final/final.def"
-gds = "build/erc_seq/final/final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/final/final.def"
+gds = "$layout/final/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
