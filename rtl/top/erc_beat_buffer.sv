@@ -1,4 +1,4 @@
-// Hub piece buffer for one bank, bypassed when empty.
+// Hub piece buffer for one bank, with the head in a register and bypassed when empty.
 module erc_beat_buffer
   import erc_pkg::*;
 (
@@ -13,26 +13,52 @@ module erc_beat_buffer
   output logic  credit
 );
 
-  localparam int PTR_W = $clog2(BEAT_DEPTH);
+  // The head register holds the oldest beat, so the merge sees a two-way mux of
+  // registers instead of the read mux. The queue behind it holds one beat fewer.
+  localparam int QUEUE_DEPTH = BEAT_DEPTH - 1;
+  localparam int PTR_W       = $clog2(QUEUE_DEPTH);
 
-  beat_t            entries [BEAT_DEPTH];
+  logic             held;
+  beat_t            held_beat;
+  logic             load;
+  beat_t            load_data;
+  beat_t            entries [QUEUE_DEPTH];
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W:0]   count;
-  logic             stored;
+  logic             queue_empty;
   logic             push;
-  logic             pop_stored;
+  logic             pull;
+  logic [PTR_W:0]   count_hold;
+  logic [PTR_W:0]   count_pop;
 
-  assign stored     = count != '0;
-  assign head_valid = stored || in_valid;
-  assign head_data  = stored ? entries[read_ptr] : in_data;
+  assign head_valid = held || in_valid;
+  assign head_data  = held ? held_beat : in_data;
 
-  // A beat that arrives at an empty buffer and leaves at once is never written.
-  assign push       = in_valid && (stored || !pop);
-  assign pop_stored = pop && stored;
+  // HEAD REGISTER
+  // The queue is empty whenever the head register is.
+  assign queue_empty = count == '0;
+  assign load        = held ? (pop && (!queue_empty || in_valid)) : (in_valid && !pop);
+  assign load_data   = queue_empty ? in_data : entries[read_ptr];
 
-  // One clock gate an entry replaces the load multiplexer of every bit.
-  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_entry
+  logic held_clk;
+
+  erc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_beat <= load_data;
+  end
+
+  // QUEUE BEHIND THE HEAD
+  assign push = in_valid && held && !(pop && queue_empty);
+  assign pull = held && pop && !queue_empty;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic  entry_clk;
     beat_t entry;
 
@@ -50,20 +76,31 @@ module erc_beat_buffer
     assign entries[i] = entry;
   end
 
+  // CONTROL
+  // The pop decision is late, so both outcomes are formed first and pop picks one.
+  assign count_hold = count + (PTR_W + 1)'(in_valid && held);
+  assign count_pop  = count - (PTR_W + 1)'(held && !queue_empty && !in_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      held      <= 1'b0;
       read_ptr  <= '0;
       write_ptr <= '0;
       count     <= '0;
       credit    <= 1'b0;
     end else begin
-      if (pop_stored) begin
-        read_ptr <= (read_ptr == PTR_W'(BEAT_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      if (held) begin
+        held <= !pop || !queue_empty || in_valid;
+      end else begin
+        held <= in_valid && !pop;
+      end
+      if (pull) begin
+        read_ptr <= (read_ptr == PTR_W'(QUEUE_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       if (push) begin
-        write_ptr <= (write_ptr == PTR_W'(BEAT_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        write_ptr <= (write_ptr == PTR_W'(QUEUE_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
-      count  <= count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop_stored);
+      count  <= pop ? count_pop : count_hold;
       credit <= pop;
     end
   end

@@ -23,7 +23,7 @@ module erc_credit_counter #(
       count     <= WIDTH'(DEPTH);
       available <= 1'b1;
     end else begin
-      count     <= count + WIDTH'(give) - WIDTH'(take);
+      count     <= take ? count + WIDTH'(give) - WIDTH'(1) : count + WIDTH'(give);
       available <= available_next;
     end
   end
