@@ -24,7 +24,7 @@ package erc_pkg;
   // Each is the receiver's buffer size and the sender's credit count after reset.
   localparam int LOOKUP_DEPTH     = 4;   // bank lookup input
   localparam int UPDATE_DEPTH     = 2;   // bank update input
-  localparam int BEAT_DEPTH       = 6;   // hub piece buffer, one per bank
+  localparam int BEAT_DEPTH       = 4;   // hub piece buffer, one per bank
   localparam int SEQ_BEAT_DEPTH   = 6;   // sequencer piece input
   localparam int CMD_INFO_DEPTH   = 16;  // sequencer command records
   localparam int SEQ_UPDATE_DEPTH = 4;   // sequencer update input
