@@ -34,8 +34,9 @@ module erc_steer
   logic             banks_ready;
   logic             fire;
   logic [31:0]      next_region;
-  lookup_t          lookup_a;
-  lookup_t          lookup_b;
+  logic [7:0]       set_a;
+  logic [7:0]       set_b;
+  logic [7:0]       last_a;
   logic [BANKS-1:0] use_a;
   logic [BANKS-1:0] use_b;
 
@@ -57,17 +58,9 @@ module erc_steer
   // LOOKUPS
   assign next_region = cmd_region + 32'd1;
 
-  assign lookup_a.set    = set_of(cmd_volume, cmd_region);
-  assign lookup_a.volume = cmd_volume;
-  assign lookup_a.region = cmd_region;
-  assign lookup_a.first  = cmd_offset;
-  assign lookup_a.last   = cmd_split ? 8'hFF : cmd_last;
-
-  assign lookup_b.set    = set_of(cmd_volume, next_region);
-  assign lookup_b.volume = cmd_volume;
-  assign lookup_b.region = next_region;
-  assign lookup_b.first  = 8'h00;
-  assign lookup_b.last   = cmd_last;
+  assign set_a  = set_of(cmd_volume, cmd_region);
+  assign set_b  = set_of(cmd_volume, next_region);
+  assign last_a = cmd_split ? 8'hFF : cmd_last;
 
   // CREDITS
   for (genvar b = 0; b < BANKS; b++) begin : g_lookup_credit
@@ -81,12 +74,32 @@ module erc_steer
   end
 
   // LINK REGISTERS
+  // Both lookups of a command carry the same volume, so one register feeds all four
+  // banks' pins. The other fields keep a register a bank.
+  logic        volume_clk;
+  logic [31:0] volume;
+
+  erc_clock_gate u_volume_gate (
+    .clk         (clk),
+    .enable      (fire && !cmd_error),
+    .test_enable (test_mode),
+    .gated_clk   (volume_clk)
+  );
+
+  always_ff @(posedge volume_clk) begin
+    volume <= cmd_volume;
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_lookup
     logic    lookup_clk;
+    logic    pick_a;
     lookup_t lookup;
 
     assign use_a[b] = fire && !cmd_error && (bank_a == 2'(b));
     assign use_b[b] = fire && cmd_split && (bank_b == 2'(b));
+
+    // The two banks of a split differ, so the data choice can skip the late fire.
+    assign pick_a = bank_a == 2'(b);
 
     erc_clock_gate u_gate (
       .clk         (clk),
@@ -96,9 +109,13 @@ module erc_steer
     );
 
     always_ff @(posedge lookup_clk) begin
-      lookup <= use_a[b] ? lookup_a : lookup_b;
+      lookup.set    <= pick_a ? set_a : set_b;
+      lookup.region <= pick_a ? cmd_region : next_region;
+      lookup.first  <= pick_a ? cmd_offset : 8'h00;
+      lookup.last   <= pick_a ? last_a : cmd_last;
     end
 
+    assign lookup.volume  = volume;
     assign lookup_data[b] = lookup;
   end
 
