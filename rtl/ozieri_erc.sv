@@ -40,9 +40,14 @@ module ozieri_erc
 
   // RESETS
   logic core_reset_sync;
-  logic core_rst;
+  logic core_reset_staged;
   logic fabric_reset_sync;
   logic fabric_rst;
+  logic west_rst;
+  logic south_rst;
+  logic hub_rst;
+  logic east_rst;
+  logic seq_rst;
 
   erc_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -51,10 +56,43 @@ module ozieri_erc
     .rst_out   (core_reset_sync)
   );
 
-  erc_reset_stage u_core_reset_stage (
+  erc_reset_stage #(.STAGES(1)) u_core_reset_stage (
     .clk     (core_clk),
     .rst_in  (core_reset_sync),
-    .rst_out (core_rst)
+    .rst_out (core_reset_staged)
+  );
+
+  // The second reset stage is one register a region, so that every region's reset
+  // net stays local. Every region and the partitions' pins see the same number of
+  // stages, so no port can accept a transfer while the logic behind it is in reset.
+  erc_reset_stage #(.STAGES(1)) u_core_reset_west (
+    .clk     (core_clk),
+    .rst_in  (core_reset_staged),
+    .rst_out (west_rst)
+  );
+
+  erc_reset_stage #(.STAGES(1)) u_desc_port_reset (
+    .clk     (core_clk),
+    .rst_in  (core_reset_staged),
+    .rst_out (south_rst)
+  );
+
+  erc_reset_stage #(.STAGES(1)) u_hub_reset (
+    .clk     (core_clk),
+    .rst_in  (core_reset_staged),
+    .rst_out (hub_rst)
+  );
+
+  erc_reset_stage #(.STAGES(1)) u_backend_port_reset (
+    .clk     (core_clk),
+    .rst_in  (core_reset_staged),
+    .rst_out (east_rst)
+  );
+
+  erc_reset_stage #(.STAGES(1)) u_seq_reset (
+    .clk     (core_clk),
+    .rst_in  (core_reset_staged),
+    .rst_out (seq_rst)
   );
 
   erc_reset_sync u_fabric_reset_sync (
@@ -109,7 +147,7 @@ module ozieri_erc
 
   erc_core_state u_core_state (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (west_rst),
     .bank_ready     (bank_ready),
     .seq_ready      (seq_ready),
     .seq_fill_count (seq_fill_count),
@@ -153,7 +191,7 @@ module ozieri_erc
 
   erc_cmd_port u_cmd_port (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (west_rst),
     .test_mode  (test_mode),
     .enable     (core_ready),
     .cmd_valid  (cmd_valid),
@@ -176,7 +214,7 @@ module ozieri_erc
 
   erc_cmd_info u_cmd_info (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (west_rst),
     .test_mode          (test_mode),
     .head_valid         (cmd_head_valid),
     .head_tag           (cmd_head_tag),
@@ -199,7 +237,7 @@ module ozieri_erc
 
   erc_steer u_steer (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (hub_rst),
     .test_mode          (test_mode),
     .cmd_valid          (cmd_head_valid),
     .cmd_error          (cmd_head_error),
@@ -224,7 +262,7 @@ module ozieri_erc
 
   erc_order_queue u_order_queue (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (hub_rst),
     .test_mode   (test_mode),
     .push        (order_push),
     .push_error  (order_push_error),
@@ -249,7 +287,7 @@ module ozieri_erc
 
   erc_beat_buffer u_beat_buffer0 (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (hub_rst),
     .test_mode  (test_mode),
     .in_valid   (bank_beat_valid[0]),
     .in_data    (bank_beat_data[0]),
@@ -261,7 +299,7 @@ module ozieri_erc
 
   erc_beat_buffer u_beat_buffer1 (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (hub_rst),
     .test_mode  (test_mode),
     .in_valid   (bank_beat_valid[1]),
     .in_data    (bank_beat_data[1]),
@@ -273,7 +311,7 @@ module ozieri_erc
 
   erc_beat_buffer u_beat_buffer2 (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (hub_rst),
     .test_mode  (test_mode),
     .in_valid   (bank_beat_valid[2]),
     .in_data    (bank_beat_data[2]),
@@ -285,7 +323,7 @@ module ozieri_erc
 
   erc_beat_buffer u_beat_buffer3 (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (hub_rst),
     .test_mode  (test_mode),
     .in_valid   (bank_beat_valid[3]),
     .in_data    (bank_beat_data[3]),
@@ -297,7 +335,7 @@ module ozieri_erc
 
   erc_merge u_merge (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (hub_rst),
     .test_mode    (test_mode),
     .head_valid   (beat_head_valid),
     .head_data    (beat_head_data),
@@ -328,7 +366,7 @@ module ozieri_erc
 
   erc_backend_port u_backend_port (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (east_rst),
     .test_mode        (test_mode),
     .enable           (core_ready),
     .bk_valid         (bk_valid),
@@ -345,7 +383,7 @@ module ozieri_erc
 
   erc_update_hub u_update_hub (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (hub_rst),
     .test_mode          (test_mode),
     .op_valid           (op_valid),
     .op_data            (op_data),
@@ -367,7 +405,7 @@ module ozieri_erc
 
   erc_desc_port u_desc_port (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (south_rst),
     .test_mode  (test_mode),
     .in_valid   (seq_desc_valid),
     .in_data    (seq_desc_data),
@@ -437,7 +475,7 @@ module ozieri_erc
 
   erc_regs u_regs (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (west_rst),
     .access            (reg_access),
     .write             (reg_write),
     .word              (reg_word),
@@ -453,7 +491,7 @@ module ozieri_erc
 
   erc_counters u_counters (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (west_rst),
     .command      (cmd_accepted),
     .sent_valid   (sent_valid),
     .sent_kind    (sent_kind),
@@ -468,7 +506,7 @@ module ozieri_erc
   // PARTITIONS
   erc_bank u_bank0 (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (hub_rst),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[0 * BANK_CHAINS +: BANK_CHAINS]),
@@ -490,7 +528,7 @@ module ozieri_erc
 
   erc_bank u_bank1 (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (hub_rst),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[1 * BANK_CHAINS +: BANK_CHAINS]),
@@ -512,7 +550,7 @@ module ozieri_erc
 
   erc_bank u_bank2 (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (hub_rst),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[2 * BANK_CHAINS +: BANK_CHAINS]),
@@ -534,7 +572,7 @@ module ozieri_erc
 
   erc_bank u_bank3 (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (hub_rst),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[3 * BANK_CHAINS +: BANK_CHAINS]),
@@ -556,7 +594,7 @@ module ozieri_erc
 
   erc_seq u_seq (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (seq_rst),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[SEQ_CHAIN_BASE +: SEQ_CHAINS]),
