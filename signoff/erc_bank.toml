@@ -14,6 +14,11 @@ gds = "$layout/final/final.gds"
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# The bench is the top's, so the other partition's macro needs its model too
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/erc_bank.sdc"]
