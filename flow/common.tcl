@@ -489,6 +489,144 @@ proc report_clock_tree {path} {
   close $in
 }
 
+# Legalization keeps every cell out of a fence that it does not belong to, so a repair or clock buffer
+# placed inside one would be moved outside it, up to hundreds of microns away. Such a cell joins the
+# fence it stands in, or else the fence of most of the cells it connects, and then moves to their middle.
+proc adopt_strays {} {
+  set block [ord::get_db_block]
+  set regions [$block getRegions]
+  if {![llength $regions]} {
+    return
+  }
+  set inside 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set home [region_at $regions $x $y]
+    if {$home ne ""} {
+      join_region $block $home $inst
+      incr inside
+      continue
+    }
+    # A cell that drives or loads a partition pin keeps to that pin.
+    set votes {}
+    set peers 0
+    set at_partition 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {[[$peer getMaster] isBlock]} {
+          set at_partition 1
+        }
+        if {$peer eq $inst || [[$peer getMaster] isBlock]} {
+          continue
+        }
+        incr peers
+        set region [$peer getRegion]
+        if {$region ne "NULL"} {
+          dict lappend votes [$region getName] [$peer getLocation]
+        }
+      }
+    }
+    set best ""
+    if {$at_partition} {
+      continue
+    }
+    dict for {name places} $votes {
+      if {2 * [llength $places] > $peers && ($best eq "" || [llength $places] > [llength [dict get $votes $best]])} {
+        set best $name
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach place [dict get $votes $best] {
+      incr sum_x [lindex $place 0]
+      incr sum_y [lindex $place 1]
+    }
+    set count [llength [dict get $votes $best]]
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    join_region $block [$block findRegion $best] $inst
+    incr moved
+  }
+  puts "fences: $inside cells adopted where they stand, $moved moved to the fence of their neighbours"
+}
+
+proc region_at {regions x y} {
+  foreach region $regions {
+    foreach area [$region getBoundaries] {
+      if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+        return $region
+      }
+    }
+  }
+  return ""
+}
+
+proc join_region {block region inst} {
+  $region addInst $inst
+  [$block findGroup [$region getName]] addInst $inst
+}
+
+# CLOCK TREE
+proc clock_of_net {net} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq [$net getName]} {
+        return [get_name $clock]
+      }
+    }
+  }
+  fail "no clock starts on net [$net getName]"
+}
+
+# Late clock arrival at the slow corner, brought back to the mean of early and late
+proc clock_pin_arrival {name} {
+  return [expr {[get_property [get_pins $name] arrival_max_rise] / $::late_derate}]
+}
+
+# Mean clock arrival at the registers of a clock, as clock_pin_arrival gives it
+proc register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise] / $::late_derate}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# Net at the root of the buffers that drive a clock net
+proc clock_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# A partition's mean register arrival behind its clock pin, from its views' clock report
+proc partition_insertion {part corner} {
+  set path $::env(BUILD_DIR)/$part/reports/views_${corner}_clock.rpt
+  set in [open $path]
+  set text [read $in]
+  close $in
+  if {![regexp -line "^\\S+\\s+$corner\\s+mean register arrival\\s+(\\S+)" $text -> value]} {
+    fail "no mean register arrival in $path"
+  }
+  return $value
+}
+
 proc drc_markers {path} {
   if {![file exists $path]} {
     return 0

@@ -36,6 +36,28 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $detached] / 2}] SRAM clock pins detached"
 
+# PARTITION CLOCK PINS
+# The tree builder balances a partition by its latest register, an SRAM, and clocked the top's own
+# registers about 170 ps after the partitions' registers. The partitions leave the clock net too,
+# and each is hung back on the tree where the clock comes its own mean insertion delay early.
+set partition_clocks {}
+set partition_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $partitions} {
+    continue
+  }
+  incr partition_count
+  foreach term [$inst getITerms] {
+    if {[$term isClocked] && [$term getNet] ne "NULL"} {
+      lappend partition_clocks $term [$term getNet]
+      $term disconnect
+    }
+  }
+}
+if {[llength $partition_clocks] != 2 * $partition_count} {
+  fail "every partition must have one clock pin on the tree"
+}
+
 # TREE
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
@@ -73,7 +95,64 @@ foreach {term peers} $detached {
   puts [format "cts: [[$term getInst] getName] on a copy of [$leaf getName], %.1f um from its pin" [dbu_to_um $leaf_distance]]
   incr count
 }
+
+# Each partition pin gets a buffer of its own at the pin, fed from the tree net whose arrival, with
+# that buffer, comes closest to the top's mean register arrival less the partition's own.
+if {[llength $partition_clocks]} {
+  estimate_parasitics -placement
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend drivers $net $driver
+    }
+  }
+  set count 0
+  foreach {term net} $partition_clocks {
+    set clock [clock_of_net $net]
+    set inst [$term getInst]
+    set part [[$inst getMaster] getName]
+    set target [expr {[register_arrival $clock] - [partition_insertion $part slow]}]
+    lassign [$term getAvgXY] - pin_x pin_y
+    set ranked {}
+    foreach {candidate driver} $drivers {
+      if {[clock_root $candidate] ne $net} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [dbu_to_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set arrival [clock_pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      lappend ranked [list [expr {abs($arrival + $partition_buffer_delay + $distance * $partition_wire_delay - $target)}] $candidate]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $partition_clock_buffer] partition_clock_$count]
+    set pin_net [odb::dbNet_create $block partition_clock_$count]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm Y] connect $pin_net
+    $term connect $pin_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set best ""
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 4] {
+      set candidate [lindex $entry 1]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $candidate
+      estimate_parasitics -placement
+      set miss [expr {abs([clock_pin_arrival [$inst getName]/[[$term getMTerm] getName]] / $late_derate - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $candidate]
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $best 1]
+    puts [format "cts: %s on %s, %.1f ps from its aim of %.1f ps" [$inst getName] [[lindex $best 1] getName] [lindex $best 0] $target]
+    incr count
+  }
+}
 global_connect
+adopt_strays
 detailed_placement
 
 # TIMING AGAINST THE TREE
@@ -85,10 +164,12 @@ estimate_parasitics -placement
 report_clock_tree $results/reports/cts_clock.rpt
 
 repair_design
+adopt_strays
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+adopt_strays
 detailed_placement
 check_placement -verbose
 check_supply_pins

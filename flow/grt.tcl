@@ -16,6 +16,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+adopt_strays
 detailed_placement
 check_placement -verbose
 check_supply_pins

@@ -16,12 +16,14 @@ estimate_parasitics -placement
 # The cell is named, since the smallest free buffer is a hold cell too weak for scan_en and resets.
 buffer_ports -inputs -buffer_cell $port_buffer
 repair_design
+adopt_strays
 detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR
 # Hold waits for the clock tree; the ideal clock has no skew to repair against yet.
 repair_timing -setup -setup_margin $setup_margin
+adopt_strays
 detailed_placement
 improve_placement
 check_placement -verbose

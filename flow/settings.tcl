@@ -18,6 +18,13 @@ set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_max_skew    30
 
+# Partition clock pins: the buffer at each pin, its delay and the wire's per micron at the slow corner,
+# and the late derate of the constraints, by which the late arrivals are brought back to the mean.
+set partition_clock_buffer BUFx8_ASAP7_75t_SL
+set partition_buffer_delay 25.0
+set partition_wire_delay   0.3
+set late_derate            1.05
+
 # FILL
 # Each threshold flavour has its own implant, so rows take fill of the flavour beside them.
 set fill_cells {}

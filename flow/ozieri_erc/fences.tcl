@@ -1,9 +1,10 @@
 # FENCES
-# The hub takes the crossing of the central and column channels and an arm of each channel around it,
-# so that per-bank buses stay at the banks' inner corners. Edge logic keeps to its port: command,
-# configuration and resets north-west, descriptors south-west, backend registers at the east end of
-# the central channel. The rest of each channel stays free for repair and clock buffers. Repair
-# buffers join no region, so the hub lets them in beside its own cells.
+# The hub takes the whole column channel and the central channel from well west of the crossing to the
+# backend region. A channel has no horizontal layer over the banks beside it, so the hub's own wiring
+# overflowed where its cells were packed round the crossing, even with the cross-sections in budget.
+# Edge logic keeps to its port: command, configuration and resets north-west, descriptors south-west,
+# backend registers at the east end of the central channel. Repair and clock buffers join no region,
+# so the hub lets them in beside its own cells.
 set block    [ord::get_db_block]
 set cross_x0 [expr {$column_x + $bank_w}]
 set cross_x1 $east_x
@@ -13,8 +14,9 @@ set seq_top  [expr {$seq_y + $seq_h + $partition_halo}]
 
 set fence_boxes [dict create \
   hub [list \
-    [list [expr {$cross_x0 - $hub_reach}] $cross_y0 [expr {$cross_x1 + $hub_reach}] $cross_y1] \
-    [list $cross_x0 [expr {$cross_y0 - $hub_reach}] $cross_x1 [expr {$cross_y1 + $hub_reach}]]] \
+    [list [expr {$cross_x0 - $hub_reach}] $cross_y0 [expr {$die_w - $backend_reach}] $cross_y1] \
+    [list $cross_x0 0.0 $cross_x1 $cross_y0] \
+    [list $cross_x0 $cross_y1 $cross_x1 $die_h]] \
   command [list [list 0.0 $seq_top $seq_w $die_h]] \
   descriptor [list [list 0.0 0.0 $seq_w [expr {$seq_y - $partition_halo}]]] \
   backend [list [list [expr {$die_w - $backend_reach}] $cross_y0 $die_w $cross_y1]]]

@@ -50,7 +50,7 @@ set setup_margin     0
 set hold_margin      10
 
 # FENCES
-# Instance prefixes of each region; the hub's arms reach this far along each channel.
+# Instance prefixes of each region; the hub reaches this far west of the crossing.
 set fences {
   hub        {u_steer u_order_queue u_merge u_beat_buffer u_update_hub}
   command    {u_cmd_port u_cmd_info u_ahb_slave u_bridge_core u_regs u_counters u_core_state u_core_reset u_fabric_reset}
@@ -63,7 +63,7 @@ set fence_types {
   descriptor EXCLUSIVE
   backend    EXCLUSIVE
 }
-set hub_reach     50.0
+set hub_reach     80.0
 set backend_reach 70.0
 
 # CHANNEL BUDGET
