@@ -489,6 +489,20 @@ proc report_clock_tree {path} {
   close $in
 }
 
+# Fences steer global placement alone. Legalization keeps every cell out of a fence that it does not
+# belong to, and repair legalizes each buffer as it inserts it, so the top's hold and load buffers on hub
+# nets were set down at the hub's west end, up to 100 um from their pins. The fences go once the cells
+# stand in them.
+proc release_fences {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Legalization keeps every cell out of a fence that it does not belong to, so a repair or clock buffer
 # placed inside one would be moved outside it, up to hundreds of microns away. Such a cell joins the
 # fence it stands in, or else the fence of most of the cells it connects, and then moves to their middle.

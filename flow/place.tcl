@@ -9,6 +9,7 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density -skip_io
+release_fences
 estimate_parasitics -placement
 
 # DESIGN REPAIR

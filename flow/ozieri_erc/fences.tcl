@@ -3,8 +3,8 @@
 # backend region. A channel has no horizontal layer over the banks beside it, so the hub's own wiring
 # overflowed where its cells were packed round the crossing, even with the cross-sections in budget.
 # Edge logic keeps to its port: command, configuration and resets north-west, descriptors south-west,
-# backend registers at the east end of the central channel. Repair and clock buffers join no region,
-# so the hub lets them in beside its own cells.
+# backend registers at the east end of the central channel. The fences hold for global placement
+# alone (release_fences).
 set block    [ord::get_db_block]
 set cross_x0 [expr {$column_x + $bank_w}]
 set cross_x1 $east_x

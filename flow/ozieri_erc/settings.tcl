@@ -48,11 +48,12 @@ set setup_margin     0
 # The partitions' views time their pins without their own on-chip variation, so the top keeps
 # some hold in hand.
 set hold_margin      10
+set gated_clock_rule 0
 
 # FENCES
 # Instance prefixes of each region; the hub reaches this far west of the crossing.
 set fences {
-  hub        {u_steer u_order_queue u_merge u_beat_buffer u_update_hub}
+  hub        {u_steer u_order_queue u_merge u_beat_buffer u_update_hub u_hub_reset}
   command    {u_cmd_port u_cmd_info u_ahb_slave u_bridge_core u_regs u_counters u_core_state u_core_reset u_fabric_reset}
   descriptor {u_desc_port}
   backend    {u_backend_port}
