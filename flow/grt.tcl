@@ -8,12 +8,15 @@ set_repair_cells
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set reports $results/reports
 
 # GATED CLOCK NETS
 # The tree gives its nets a double-spaced rule. At the top the nets below the hub's clock gates are short
 # and lie in the channel that the hub's own wiring fills, so they take the normal spacing.
-if {[info exists gated_clock_rule] && !$gated_clock_rule} {
+if {!$gated_clock_rule} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && ![llength [[clock_root $net] getBTerms]]} {
       $net setNonDefaultRule NULL
@@ -24,7 +27,9 @@ if {[info exists gated_clock_rule] && !$gated_clock_rule} {
 # FIRST ROUTE AND REPAIR
 global_route -allow_congestion
 estimate_parasitics -global_routing
-repair_design
+if {$global_route_repair} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 adopt_strays

@@ -10,6 +10,9 @@ set reports $results/reports
 # The guides are made again from the repaired placement, as at the end of the last stage.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -verbose
 
 # DETAILED ROUTE

@@ -62,8 +62,9 @@ place_channel_taps
 
 # PINS
 # Command and descriptor ports take the west edge beside the top's north-west and south-west regions,
-# the backend port the east end of the central channel, AHB-Lite, clocks and resets the north edge
-# above the north-west region, and scan the south edge below the south-west region.
+# the backend port the east end of the central channel, AHB-Lite, the fabric clock and the resets the
+# north edge above the north-west region, and scan the south edge below the south-west region and, for
+# the banks' chains, at the column channel.
 set counts {}
 foreach {side patterns} $pin_sides {
   dict lappend counts $side {*}[lmap port [get_ports $patterns] {get_full_name $port}]
@@ -81,7 +82,29 @@ set_io_pin_constraint -pin_names $east -region right:[expr {$die_h / 2.0 - $east
 
 set north [dict get $counts top]
 set_io_pin_constraint -pin_names $north -region top:0-$column_x
-set south [dict get $counts bottom]
+
+# The ports that reach the banks (their chains, scan_en and test_mode) take the south mouth of the column
+# channel, below the banks' scan pins, so that the 80 chain wires run up the column channel and not along
+# the central one.
+set bank_scan {}
+foreach port [dict get $counts bottom] {
+  set net [[$block findBTerm $port] getNet]
+  if {$net ne "NULL" && [lsearch -exact [lmap term [$net getITerms] {[[$term getInst] getMaster] getName}] $bank_master] >= 0} {
+    lappend bank_scan $port
+  }
+}
+set south {}
+foreach port [dict get $counts bottom] {
+  if {$port ni $bank_scan} {
+    lappend south $port
+  }
+}
 set_io_pin_constraint -pin_names $south -region bottom:0-$column_x
+set_io_pin_constraint -pin_names $bank_scan -region bottom:[expr {$column_x + $bank_w}]-$east_x
+
+# The core clock enters at the north end of the column channel, 100 um from the banks' clock pins at the
+# crossing. A bank's registers are clocked some 220 ps (slow) behind its pin, so the pins are clocked
+# early, and from the north-west corner they were 60 ps late.
+set_io_pin_constraint -pin_names core_clk -region top:[expr {$column_x + $bank_w}]-$east_x
 
 place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks

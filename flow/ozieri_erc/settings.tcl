@@ -10,7 +10,7 @@ set pin_sides {
   left   {cmd_*}
   left   {desc_*}
   right  {bk_*}
-  top    {ahb_* core_clk fabric_clk core_rst_n fabric_rst_n}
+  top    {ahb_* fabric_clk core_rst_n fabric_rst_n}
   bottom {scan_* test_mode}
 }
 set hor_layers  {M4 M6}
@@ -44,11 +44,19 @@ set clock_layers     M4-M7
 set layer_adjustment 0.25
 set setup_margin     0
 
+# GLOBAL ROUTE
+# The upper layers carry the channels' long straight wires, with the pins on M2 and M3, so global route
+# leaves them less in reserve than the rows' 25%. Design repair on the routes buffered 6,439 nets, nearly
+# all for sharper edges over the partitions against 5 slew violations, and cost 40 ps of setup, so the
+# routes get timing repair alone.
+set route_layer_adjustments {M4-M7 0.1}
+set global_route_repair 0
+set gated_clock_rule    0
+
 # CLOCK TREE AND REPAIR
 # The partitions' views time their pins without their own on-chip variation, so the top keeps
 # some hold in hand.
 set hold_margin      10
-set gated_clock_rule 0
 
 # FENCES
 # Instance prefixes of each region; the hub reaches this far west of the crossing.
