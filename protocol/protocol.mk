@@ -32,8 +32,7 @@ protocol_expect_tokens_in_stream := deadlock
 protocol_expect_trim_waits       := deadlock
 
 .PHONY: model
-model: $(addprefix $(PROTOCOL_BUILD)/,$(addsuffix .pass,$(PROTOCOL_RUNS))) \
-       $(addprefix $(PIPELINE_BUILD)/,$(addsuffix .pass,$(PIPELINE_RUNS)))
+model: $(addprefix $(PROTOCOL_BUILD)/,$(addsuffix .pass,$(PROTOCOL_RUNS)))
 	@echo "model: $(words $(PROTOCOL_RUNS) $(PIPELINE_RUNS)) runs as expected"
 
 # A time-out, a crash or an unexpected report fails the run.
@@ -66,6 +65,8 @@ PIPELINE_MODEL := protocol/erc_pipeline.m
 PIPELINE_RUNS  := base drain stalled plain \
                   read_before_write_install read_before_write_invalidate \
                   token_early stale_late alloc_late tokens_in_stream
+
+model: $(addprefix $(PIPELINE_BUILD)/,$(addsuffix .pass,$(PIPELINE_RUNS)))
 
 pipeline_set_base                         := CHECK_DRAIN=false
 pipeline_set_drain                        := LINE=1
