@@ -88,7 +88,7 @@ Link           From, to         Payload            Bits  Depth             Value
 =============  ===============  =================  ====  ================  =====
 lookup         hub, bank        ``lookup_t``       88    LOOKUP_DEPTH      4
 update         hub, bank        ``bank_update_t``  124   UPDATE_DEPTH      2
-bank beats     bank, hub        ``beat_t``         89    BEAT_DEPTH        6
+bank beats     bank, hub        ``beat_t``         89    BEAT_DEPTH        4
 record         top, sequencer   ``cmd_info_t``     99    CMD_INFO_DEPTH    16
 merged beats   hub, sequencer   ``beat_t``         89    SEQ_BEAT_DEPTH    6
 fill update    hub, sequencer   ``seq_update_t``   87    SEQ_UPDATE_DEPTH  4
@@ -98,12 +98,19 @@ descriptors    sequencer, top   2 x ``desc_t``     128   DESC_DEPTH pairs  5
 
 A credit returns four cycles after its use (sender register, receiver pin
 register, credit register, sender's credit register), so a depth of four keeps
-a link at one transfer a cycle. UPDATE_DEPTH of two is enough because a bank
-takes one update per read-modify-write. CMD_INFO_DEPTH covers the records
+a link at one transfer a cycle. On the bank beat link, a beat loaded into the
+bank's output register at edge t is popped at the hub in the cycle it arrives,
+the hub's credit register loads at t + 1, the bank's pin register at t + 2 and
+its credit counter at t + 3, so the credit serves the beat loaded at t + 4.
+UPDATE_DEPTH of two is enough because a bank takes one update per
+read-modify-write. CMD_INFO_DEPTH covers the records
 between steering and the end of trimming. Verdicts need no credit, because the
 hub's wait buffer holds SEQ_UPDATE_DEPTH updates and every verdict answers one
 of them. The update link to the four banks is one shared payload bus with a
-valid and a credit per bank.
+valid and a credit per bank. The four lookup links share one volume register,
+because both lookups of a command carry the same volume, and keep set, region,
+first and last in a register a bank, so every bank pin is still fed straight
+from a register.
 
 
 Bank
@@ -160,6 +167,8 @@ Top
 
 The top's own logic is placed in four regions, each fenced by the instance
 names of its modules, so that every wide link crosses the central channel once.
+The core reset's second stage is placed in each region (Clocks, resets and
+modes).
 
 .. list-table::
    :header-rows: 1
@@ -171,18 +180,29 @@ names of its modules, so that every wide link crosses the central channel once.
    * - north-west
      - above the sequencer, by the command and AHB-Lite pins
      - ``u_cmd_port``, ``u_cmd_info``, ``u_ahb_slave``, ``u_bridge_core``,
-       ``u_regs``, ``u_counters``, ``u_core_state``, the reset synchronizers
-       and their stages
+       ``u_regs``, ``u_counters``, ``u_core_state``, ``u_core_reset_*``,
+       ``u_fabric_reset_*``
    * - south-west
      - below the sequencer, by the descriptor pins
-     - ``u_desc_port``
+     - ``u_desc_port``, ``u_desc_port_reset``
    * - hub
-     - the channel crossing and 45 um of each channel arm around it
+     - the whole column channel, and the central channel from 80 um west of
+       the crossing to the east region
      - ``u_steer``, ``u_order_queue``, ``u_beat_buffer0`` to
-       ``u_beat_buffer3``, ``u_merge``, ``u_update_hub``
+       ``u_beat_buffer3``, ``u_merge``, ``u_update_hub``, ``u_hub_reset``
    * - east
      - the last 70 um of the central channel
-     - ``u_backend_port``
+     - ``u_backend_port``, ``u_backend_port_reset``
+
+The fences hold for global placement only. The hub's fence is inclusive and
+the edge fences exclusive. Before each legalization a cell that belongs to no
+fence joins the fence it stands in, or else the fence of most of the cells it
+connects, so that repair, port and clock buffers stay beside the logic they
+serve. The hub was first fenced round the crossing, where it packed 1,510 um2
+of cells into 2,658 um2 of channel (57%), and its own wiring overflowed over
+the banks beside it, where the top has no horizontal layer. Its fence now
+holds 1,248 um2 of cells in 4,703 um2 (27%) (run record Top congestion and
+clock balance).
 
 * ``u_cmd_port`` holds the two-entry command buffer behind the registered
   ``cmd_ready``, with the error check and split on the pin data. ``u_cmd_info``
@@ -195,6 +215,11 @@ names of its modules, so that every wide link crosses the central channel once.
   marks done on the command's last piece, forwards one token an output beat
   after the pieces already sent from that bank, and sends a count-0 done beat
   for an error command.
+* Each beat buffer (BEAT_DEPTH beats) and the order queue keep their oldest
+  entry in a head register, so the merge's choice and its pops start at
+  registers and not at read multiplexers. An empty beat buffer is bypassed, so
+  a beat can be merged (E8) in the cycle it arrives. The order queue needs no
+  bypass, because an entry waits seven cycles for the merge.
 * ``u_desc_port`` holds the descriptor buffer (DESC_DEPTH pairs), and
   ``desc_ready`` drives only its pop, right at the pins.
 * ``cmd_ready`` and ``bk_ready`` stay 0 until every bank and the sequencer
@@ -203,7 +228,7 @@ names of its modules, so that every wide link crosses the central channel once.
 The first top placement had steering at the west edge beside the command port.
 The four lookup links and the order queue's traffic then crossed the west half
 of the central channel together with the sequencer's links, 605 nets at 96% of
-the M4 and 90% of the M6 tracks. With steering at the hub, 286 wires cross the
+the M4 and 90% of the M6 tracks. With steering at the hub, 287 wires cross the
 west half and 123 the east half, counted from the port widths (Channel
 budgets).
 
@@ -290,18 +315,40 @@ fabric_clk   2.5 ns       75 ps         10 ps           10 ns          AHB-Lite 
   flops. Each partition registers ``rst`` once more at its pin. Datapath flops
   have no reset and control flops a synchronous one, because no ASAP7 scan flop
   has an asynchronous reset.
+* The core reset's first flop (``u_core_reset_stage``) stays at the north-west
+  edge and feeds five second-stage flops, each driving only its own loads.
+  Every load is then two stages behind the synchronizer, so all regions and
+  partitions assert and release the reset in the same cycle, and no port takes
+  a transfer while the logic behind it is in reset. The only long reset wires
+  are the five single-load paths from the first flop, which are timed.
+
+  ========================  ==========================  ==============================================
+  Second stage              Place                       Drives
+  ========================  ==========================  ==============================================
+  ``u_core_reset_west``     north-west region           command port, record, registers, counters,
+                                                        core state
+  ``u_desc_port_reset``     south-west region           ``u_desc_port``
+  ``u_hub_reset``           hub                         steering, order queue, beat buffers, merge,
+                                                        update hub, ``rst`` of the four banks
+  ``u_backend_port_reset``  east region                 ``u_backend_port``
+  ``u_seq_reset``           beside the sequencer        ``rst`` of the sequencer
+  ========================  ==========================  ==============================================
+
 * The bridge's core half has no reset. It keeps answering while the core is in
   reset or clearing, with an error and no access, so a core reset returns the
   handshake to idle without a stale toggle.
 * Modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift`` (both 1,
   both clocks at 100 MHz, synchronizers bypassed, every clock gate open).
-* ``core_clk`` enters on the north edge above the column channel and runs as a
-  trunk down the column channel to the hub, where it branches to the four bank
-  clock pins at their corners and west along the central channel to the
-  sequencer and the west-edge regions. The top's registers are balanced to the
-  register arrivals inside the partitions, and port budgets count from the
-  mean clock arrival at the port registers. ``fabric_clk`` enters above the
-  north-west region and stays there.
+* ``core_clk`` enters on the north edge above the column channel, about
+  100 um from the banks' clock pins at the crossing. Each partition's clock pin
+  is driven by a buffer of its own, fed from the tree net whose arrival is
+  closest to the top's mean register arrival less the partition's own mean
+  insertion delay (about 224 ps in the bank and 154 ps in the sequencer at the
+  slow corner), so the partitions' registers are clocked with the top's. The
+  banks' pins come within 31 ps of that aim, where a pin above the north-west
+  region left them 60 ps late. Port budgets count from the mean clock arrival
+  at the port registers. ``fabric_clk`` enters above the north-west region and
+  stays there.
 
 
 Scan and clock gating
@@ -316,18 +363,19 @@ location after the first global placement.
 =========  ==========  ===================  ======  =============
 Level      Domain      Chains (erc_pkg)     Flops   Flops a chain
 =========  ==========  ===================  ======  =============
-bank       core_clk    BANK_CHAINS 10       2,969   297
-sequencer  core_clk    SEQ_CHAINS 14        4,831   346
-top        core_clk    TOP_CORE_CHAINS 14   5,164   369
-top        fabric_clk  TOP_FABRIC_CHAINS 1  58      58
+bank       core_clk    BANK_CHAINS 10       2,972   298
+sequencer  core_clk    SEQ_CHAINS 14        4,885   349
+top        core_clk    TOP_CORE_CHAINS 14   4,395   314
+top        fabric_clk  TOP_FABRIC_CHAINS 1  88      88
 =========  ==========  ===================  ======  =============
 
 The flop counts are those of scan insertion on the current netlists. With 12
-sequencer and 10 top chains they would give 403 and 517 flops a chain, so both
-counts are 14 (``SCAN_CHAINS`` 69), which leaves room for 16% more flops in the
-sequencer and 8% in the top. The large groups of the top are the four beat buffers
-(4 x 6 x 89 flops), the descriptor buffer (5 x 130), the link registers and the
-wait buffer, and of the sequencer the fill table (24 x 83), the record buffer
+chains the sequencer would have 408 flops a chain, so it has 14, which leaves
+room for 14% more flops. The top got 14 chains when it had 5,164 flops. Since
+the beat buffers shrank and the lookup links share their volume register, it
+would fit in 12 (367 flops a chain). The large groups of the top are the four beat buffers (4 x 4 x 89
+flops), the descriptor buffer (5 x 130), the link registers and the wait
+buffer, and of the sequencer the fill table (24 x 83), the record buffer
 (16 x 99) and the beat buffer (6 x 89).
 
 Clock gates are ICG cells behind ``erc_clock_gate``, with the test enable on
@@ -367,7 +415,9 @@ growth of 1.15 from synthesis to placement for buffers, taps and the clock
 tree. Utilization is cell area over core area less the macros and their 1 um
 keep-outs, as the layout check measures it. The floorplan scripts repeat this
 derivation with the synthesized cell area, so the outlines below change with
-the netlist until they are frozen.
+the netlist until they are frozen. The current layout has a bank of
+181.764 x 96.12 um and a sequencer of 59.67 x 156.60 um (run record Bank and
+sequencer to GDS, first fenced top), which make a top of 446.96 x 204.12 um.
 
 Channels and rows
 -----------------
@@ -462,20 +512,22 @@ measures them.
 ===================  ======================================================  =====  =====
 Cut                  Wires                                                   Total  Use
 ===================  ======================================================  =====  =====
-central, west arm    command head 83 and record credit 1, lookup credits     286    66%
+central, west arm    command head 83 and record credit 1, lookup credits     287    66%
                      4 and order-queue space 1, merged beats 89 + 2, fill
                      updates 87 + 2, verdicts 3, configuration and
-                     status 9, backend events 3, core ready 1, reset 1
+                     status 9, backend events 3, core ready 1, hub and
+                     east resets 2
 central, east arm    backend operation 116, update credit and wait           123    28%
-                     space 2, backend events 3, core ready 1, reset 1
+                     space 2, backend events 3, core ready 1, east reset 1
 column, north arm    clock trunk 3                                           3      1%
 column, south arm    bank scan chains 80, scan_en, test_mode                 82     19%
-west, north half     everything of the central west arm except the           218    50%
-                     sequencer's links (103), command record 99 + 2,
+west, north half     everything of the central west arm except the           221    51%
+                     sequencer's links (104), command record 99 + 2,
                      alloc_enable, sequencer ready and fill count 7,
-                     descriptor events 6, test_mode
+                     descriptor events 6, test_mode, sequencer and
+                     south-west resets 2
 west, south half     sequencer scan 28, scan_en, test_mode, descriptor       37     9%
-                     events 6, reset 1
+                     events 6, south-west reset 1
 ===================  ======================================================  =====  =====
 
 * The widths are those of the top's ports between regions, and the clock adds
@@ -484,17 +536,21 @@ west, south half     sequencer scan 28, scan_en, test_mode, descriptor       37 
   west edge. Configuration and status are parity inject and four bank ready and
   four parity error bits (the ECO adds the epoch, 8), the backend events are
   the install, invalidate and drop counts, and core ready enables the backend
-  port.
-* The bank links meet the hub within 45 um of the crossing, inside its fence.
-  Each arm of the central channel takes the lookup and beat links of the two
-  banks beside it (2 x 90 + 2 x 91 wires), and each arm of the column channel
-  their update links, scan and configuration. Neither crosses the cuts, which
-  lie in the middle of each arm.
-* The bank scan pins (bits 39:0) and ``scan_en`` and ``test_mode`` are on the
-  south edge at the column channel's mouth. The other scan pins are below the
-  south-west region.
-* The hub's cells (about 3,500 flops, 1,650 um2) fill its fence around the
-  crossing.
+  port. The resets are the single wires from the core reset's first flop to
+  the second stages of other regions.
+* The bank pins lie within 30 um of the crossing, inside the hub's fence. Each
+  arm of the central channel takes the lookup and beat links of the two banks
+  beside it (2 x 90 + 2 x 91 wires), and each arm of the column channel their
+  update links, scan and configuration. Neither crosses the cuts, which lie in
+  the middle of each arm.
+* The hub's fence reaches across the central channel's east cut and both
+  column cuts, so the hub's own wiring adds to the channel report there beyond
+  the table's wires between regions.
+* The ports that reach the banks, their chains (``scan_in`` and ``scan_out``
+  bits 39:0), ``scan_en`` and ``test_mode``, are on the south edge at the
+  column channel's mouth, so the 80 chain wires run up the column channel and
+  not along the central one. The other scan pins are below the south-west
+  region.
 
 Pins
 ----
@@ -507,7 +563,8 @@ desc\_\*                         west   beside the south-west region            
 bk\_\*                           east   centred on the central channel          M4, M6
 ahb\_\*, fabric_clk, resets      north  above the north-west region             M5, M7
 core_clk                         north  above the column channel                M5, M7
-scan, test_mode                  south  column channel mouth, south-west        M5, M7
+bank chains, scan_en, test_mode  south  column channel mouth                    M5, M7
+other scan\_\*                   south  below the south-west region             M5, M7
 ===============================  =====  ======================================  ================
 
 Pins are two tracks apart with 1.5 times the room they need. The command port
