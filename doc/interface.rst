@@ -248,9 +248,10 @@ same cycle.
 An invalidate makes stale every valid fill of its volume and region whose range
 overlaps the invalidated blocks. No command is trimmed against a stale fill, so
 later misses on those blocks allocate new fills. The install of a stale fill
-does not write the index, and it frees the fill as above. An install without a
-tag, or whose tag does not name a valid fill with exactly its key, is written to
-the index and releases nothing.
+does not write the index, and its bank sends the release at once instead of
+after a write, because no lookup can be trimmed into a pending descriptor on a
+stale fill. An install without a tag, or whose tag does not name a valid fill
+with exactly its key, is written to the index and releases nothing.
 
 STATUS reports the number of valid fills, stale ones included.
 
