@@ -37,7 +37,8 @@ First review
      - high
      - A bank performs updates one at a time, and the next update reads only
        after the previous write.
-     - bench run test=races (back-to-back updates), message model
+     - bench run test=races (back-to-back updates), message model, pipeline
+       model runs read_before_write_install and read_before_write_invalidate
    * - D3
      - A read overlapping a fill in flight gives one miss piece that is trimmed
        in two steps on one lane, so a strided stream runs at half a command a
@@ -72,7 +73,8 @@ First review
      - high
      - Each bank keeps release tokens in a store of 24, outside the piece
        stream. Accepting an install never waits for descriptor space.
-     - bench run test=desc_stall, message model (deadlock)
+     - bench run test=desc_stall, message model (deadlock), pipeline model
+       run tokens_in_stream
    * - D7
      - A read allocates a fill, an invalidate of its blocks finds no way, and a
        second read is made pending on the fill, whose install then writes data
@@ -81,7 +83,8 @@ First review
      - An invalidate marks overlapping fills stale, and their installs release
        without writing. Stale marking was later moved to the invalidate's
        arrival (S1).
-     - bench run test=races (invalidate of a fill in flight), message model
+     - bench run test=races (invalidate of a fill in flight), message model,
+       pipeline model run stale_late
    * - D8
      - ``desc_ready`` reaches the sequencer through two registers. With a
        two-entry buffer, a pair sent while ready has fallen for two cycles is
@@ -113,7 +116,7 @@ First review
      - medium
      - A software procedure, revised in S4. The sequencer cannot change in the
        ECO, because its pins are frozen.
-     - not yet covered, pending the ECO revision's testbench
+     - not yet covered, the ECO revision's testbench will carry it
    * - D12
      - At 40 x 118 um less two macros, 54% leaves 2,245 um2 for cells, and
        18,000 cells at 0.14 um2 need 2,520 um2.
@@ -156,20 +159,28 @@ Second review
      - high
      - Fixed: fills are marked stale when the invalidate arrives on the update
        link.
-     - model run stale_at_trim (fails without the fix), bench run test=races
+     - model run stale_at_trim (fails without the fix), pipeline model run
+       stale_late (fails with the mark a cycle late), bench runs test=races
+       and test=desc_stall (install behind the invalidate of its fill with
+       the lane queues full)
    * - S2
      - Data fetched for a miss without a fill tag, or for a miss from before a
        core reset, is installed after an invalidate of its blocks and restores
        stale data.
      - high
      - Settled as a backend rule (interface, Rules for the backend).
-     - model runs install_untagged and install_old (fail without the rule)
+     - model runs install_untagged and install_old (fail without the rule),
+       bench run test=races (untagged miss installed after an invalidate, the
+       case the rule forbids)
    * - S3
      - A pending descriptor can leave after its fill's install was accepted,
        and a user that drops the completion at the install waits forever.
      - medium
      - Settled in the interface (Rules for the descriptor user).
-     - model run drop_tag (fails without the rule), bench run test=fill_table
+     - model run drop_tag (fails without the rule), pipeline model run
+       token_early (fails when a release overtakes a lookup that read the set
+       before the install's write, R3), bench run test=fill_table (reads
+       around a fill's install)
    * - S4
      - A zero fill count does not make an epoch change safe. Installs without
        a fill tag are not counted, and a command in flight can allocate a fill
@@ -177,15 +188,17 @@ Second review
      - medium
      - Settled by the software procedure of the ECO revision (interface, Flush
        epoch).
-     - not yet covered, pending the ECO revision's testbench
+     - not yet covered, the ECO revision's testbench will carry it
    * - S5
      - A reset synchronizer asserts its output asynchronously, so synchronous
        resets fed from it change at an untimed moment.
      - medium
      - Fixed: two plain flops after each reset synchronizer drive every
-       synchronous reset.
+       synchronous reset. The core reset's second flop is one a region, so
+       every region leaves reset in the same cycle.
      - setup and hold of the reset paths at sign-off, bench runs
-       test=core_reset and test=fabric_reset
+       test=core_reset (port checks from the fourth edge, first transfers
+       after the clear) and test=fabric_reset
 
 Protocol model
 ==============
