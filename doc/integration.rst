@@ -46,20 +46,22 @@ Clocks and resets
 Pins
 ====
 
-The outline is rectangular, about 437 x 226 um at the plan figures, and is
+The outline is rectangular, 446.96 x 204.12 um in the current layout, and is
 fixed at RTL freeze.
 
-===========================  =====  ==============================  ========  ==============
-Ports                        Edge   Place                           Layers    Outside budget
-===========================  =====  ==============================  ========  ==============
-``cmd_*``                    west   north end                       M4, M6    500 ps
-``desc_*``                   west   south end                       M4, M6    550 ps
-``bk_*``                     east   middle                          M4, M6    625 ps
-``ahb_*``                    north  west end                        M5, M7    1,100 ps
-``fabric_clk``, resets       north  west end                        M5, M7
-``core_clk``                 north  above the column channel        M5, M7
-``scan_*``, ``test_mode``    south  column channel and west end     M5, M7
-===========================  =====  ==============================  ========  ==============
+=================================  =====  ==========================  ========  ==============
+Ports                              Edge   Place                       Layers    Outside budget
+=================================  =====  ==========================  ========  ==============
+``cmd_*``                          west   north end                   M4, M6    500 ps
+``desc_*``                         west   south end                   M4, M6    550 ps
+``bk_*``                           east   middle                      M4, M6    625 ps
+``ahb_*``                          north  west end                    M5, M7    1,100 ps
+``fabric_clk``, resets             north  west end                    M5, M7
+``core_clk``                       north  above the column channel    M5, M7
+``scan_in``, ``scan_out`` 39:0     south  column channel mouth        M5, M7
+``scan_en``, ``test_mode``         south  column channel mouth        M5, M7
+other ``scan_in``, ``scan_out``    south  west end                    M5, M7
+=================================  =====  ==========================  ========  ==============
 
 Budgets hold in both directions of a port and count from the mean clock arrival
 at the block's port registers. The constraints assume a BUFx2 driver and 5 fF
