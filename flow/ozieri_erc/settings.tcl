@@ -45,11 +45,11 @@ set layer_adjustment 0.25
 set setup_margin     0
 
 # GLOBAL ROUTE
-# The upper layers carry the channels' long straight wires, with the pins on M2 and M3, so global route
-# leaves them less in reserve than the rows' 25%. Design repair on the routes buffered 6,439 nets, nearly
-# all for sharper edges over the partitions against 5 slew violations, and cost 40 ps of setup, so the
-# routes get timing repair alone.
-set route_layer_adjustments {M4-M7 0.1}
+# The channels' wires are mostly long and straight, so global route leaves less in reserve than the
+# rows' 25%: 15% on M2 and M3, which hold the pins, and 10% above. Design repair on the routes buffered
+# 6,439 nets, nearly all for sharper edges over the partitions against 5 slew violations, and cost 40 ps
+# of setup, so the routes get timing repair alone.
+set route_layer_adjustments {M2-M3 0.15 M4-M7 0.1}
 set global_route_repair 0
 set gated_clock_rule    0
 
