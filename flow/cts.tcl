@@ -62,8 +62,9 @@ foreach {term peers} $detached {
     fail "no leaf of the tree drives the registers of [[$term getInst] getName]"
   }
   set branch [[$leaf findITerm A] getNet]
+  # A netlist can't give a net and an instance one name, so the net is named apart.
   set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_leaf_$count]
-  set net [odb::dbNet_create $block sram_clock_leaf_$count]
+  set net [odb::dbNet_create $block sram_clock_net_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $net
