@@ -424,6 +424,79 @@ proc remove_tie {net} {
   odb::dbNet_destroy $net
 }
 
+# PORT BUFFERS
+proc is_port_buffer {master} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]
+}
+
+# An output that a register or gate drives straight, as scan_out does from the last flop of its chain,
+# gets a buffer of its own next to its pin, which then drives the port alone.
+proc buffer_bare_outputs {master_name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core   [$block getCoreArea]
+  set added  0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_master [[$driver getInst] getMaster]
+    if {[is_port_buffer $driver_master] || [string match TIE* [$driver_master getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master port_buffer_$added]
+    set out [odb::dbNet_create $block port_net_$added]
+    $bterm disconnect
+    $bterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    lassign [$bterm getFirstPinLocation] placed x y
+    if {$placed} {
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    puts "ports: [$bterm getName] buffered from [[$driver getInst] getName]"
+    incr added
+  }
+  puts "ports: $added outputs buffered"
+}
+
+# Every output is driven by a buffer or inverter, and every input but a clock drives only such cells.
+# Tied outputs never switch and need none.
+proc check_port_buffers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      set direction [expr {[$bterm getIoType] eq "OUTPUT" ? [$term isOutputSignal] : [$term isInputSignal]}]
+      if {$direction && ![is_port_buffer $master] && ![string match TIE* [$master getName]]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $bare]} {
+    fail "[llength $bare] ports have no buffer: [lrange $bare 0 9]"
+  }
+}
+
 # REPAIR
 # Scan flops stay free, so that repair can size the port registers, whose clock-to-output is most of
 # their 150 ps budget.

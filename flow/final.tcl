@@ -12,6 +12,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supply_pins
+check_port_buffers
 
 # OUTPUTS
 # Database and DEF are written ahead of extraction, which drops the router's patches.

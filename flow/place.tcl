@@ -26,6 +26,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 check_supply_pins
+check_port_buffers
 
 # REPORTS
 set reports $results/reports

@@ -62,4 +62,8 @@ foreach {clock chains base} [scan_domains] {
 }
 close $chain_file
 
+# OUTPUT BUFFERS
+buffer_bare_outputs $port_buffer
+global_connect
+
 save_stage scan
