@@ -509,9 +509,9 @@ proc set_repair_cells {} {
 
 # The hold cells are freed for hold repair alone: port paths must land in a window of about 20 ps
 # between hold and setup, which plain buffers overshoot, and as load buffers they are far too weak.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $::hold_cells
 }
 

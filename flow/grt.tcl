@@ -16,6 +16,12 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+
+# The SRAMs' inputs have no slew limit, so their write data nets can be slow, and a hold cell hung on
+# one breaks its own input limit. Design repair mends that, and hold repair then pads only the SRAM
+# pins that the faster net now misses.
+repair_design
+repair_hold $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 check_supply_pins
