@@ -32,6 +32,14 @@ if {$global_route_repair} {
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+
+# The SRAMs' inputs have no slew limit, so their write data nets can be slow, and a hold cell hung on
+# one breaks its own input limit. Design repair mends that, and hold repair then pads only the SRAM
+# pins that the faster net now misses. The top has no SRAMs and keeps its long wires unbuffered.
+if {$global_route_repair} {
+  repair_design
+  repair_hold $hold_margin -hold_missed_only
+}
 adopt_strays
 detailed_placement
 check_placement -verbose
