@@ -10,7 +10,8 @@ include protocol/protocol.mk
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
 
-.PHONY: all ci signoff signoff-early signoff-function docs clean
+.PHONY: all ci signoff signoff-early signoff-function docs clean \
+	signoff-erc_bank signoff-erc_seq signoff-ozieri_erc
 
 all: layout
 
@@ -30,6 +31,18 @@ signoff-early-ozieri_erc: build/ozieri_erc/synth/synth.v
 	$(SIGNOFF) run signoff/ozieri_erc.toml --early $< -D partitions=rtl --out build/signoff/ozieri_erc.early
 
 signoff-early: $(addprefix signoff-early-,$(LEVELS))
+
+# Whole runs, partitions first: the top's check of its levels reads their reports.
+signoff-erc_bank: gds-erc_bank layout-check-erc_bank
+	$(SIGNOFF) run signoff/erc_bank.toml --out build/signoff/erc_bank
+
+signoff-erc_seq: gds-erc_seq layout-check-erc_seq
+	$(SIGNOFF) run signoff/erc_seq.toml --out build/signoff/erc_seq
+
+signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc signoff-erc_bank signoff-erc_seq
+	$(SIGNOFF) run signoff/ozieri_erc.toml --out build/signoff/ozieri_erc
+
+signoff: signoff-ozieri_erc
 
 # CONTINUOUS INTEGRATION
 # Function on RTL, the bank through global placement with its equivalence proof, early sign-off of
