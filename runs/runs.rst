@@ -1,0 +1,40 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ps at the slow corner for setup and the fast
+corner for hold, from the flow's own report unless the stage says sign-off. Overflow counts
+global-route gcell edges. Area is the placed standard-cell area or the utilization by the plan's
+definition.
+
+===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
+run   commit     level        stage reached     WNS       TNS        hold    overflow   DRC   area
+===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
+r01   66b44ef    erc_bank     synthesis         +2.3                                          12,202 cells
+r01   66b44ef    erc_seq      synthesis         +9.4                                          24,899 cells
+r01   66b44ef    ozieri_erc   synthesis         +12.2                                         13,712 cells
+r02   af91881    erc_bank     placement         +9.0      0          -11.7   9                38.2%
+r02   af91881    erc_seq      placement         +15.6     0                  9                52.7%
+r02   af91881    ozieri_erc   placement         +35.8     0          +2.8    west 96% M4      22.7%
+r03   bdead31    erc_bank     final, GDS        -2.1      -8.5       -7.8    4          0     46.5%
+r03   bdead31    erc_seq      final, GDS        -1.2      -5.3       -7.4    11         0     50.6%
+r03   bdead31    ozieri_erc   global route      -320      -29,563    -69.6   50,191
+r04   72895d2    erc_bank     final, GDS        +2.1      0          -3.5    0          0
+r04   72895d2    erc_seq      final, GDS        -5.2      -5.6       -2.0    0          0
+r04   72895d2    ozieri_erc   clock tree        +6.3      0          +10.0   10,633 pl
+r04   72895d2    ozieri_erc   global route      -3,583    -1.9e6     -1,810  307,941
+r05   1b02840    ozieri_erc   global route      +79.3     0          +5.1    4,556
+r06   abc6041    erc_bank     sign-off PASS     +6.1      0          +3.5    0          0     2,454.5 um2
+r06   abc6041    erc_seq      sign-off PASS     +5.3      0          +3.2    0          0     4,284.9 um2
+===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
+
+Records
+-------
+
+* ``r01_first_synthesis.rst``: cell counts and the choice of eight ways.
+* ``r02_first_placement.rst``: the top's west channel at 96%, and the move of steering to the hub.
+* ``r03_partitions_to_gds.rst``: bank and sequencer to GDS, the bank's outline, pins at the edge,
+  the first fenced top.
+* ``r04_top_congestion.rst``: the hub's fence, buffers kept in their fences, partition clock pins.
+* ``r05_top_route.rst``: fences released after placement, the clock entry above the column
+  channel, timing-only repair on the routes; the overflow left at the banks' pin fields.
+* ``r06_partition_signoff.rst``: whole sign-off of both partitions, SIGNOFF PASS.
