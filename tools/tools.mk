@@ -9,6 +9,12 @@ VERILATE     ?= poppy verilate
 EQUIV        ?= eqcheck
 PYTHON       ?= python3
 
+# GATE-LEVEL SIMULATION
+# Netlists run on the kit's cell models with their specify blocks off: they hold only zero delays and
+# timing checks. $(call gate_sim,FILE_LIST,TOP) compiles and runs at once.
+GATE_SIM_FLAGS ?= -nospecify --timescale 1ns/10ps
+gate_sim        = $(SIM) $(GATE_SIM_FLAGS) -f $(1) --top $(2)
+
 # LIBRARIES
 # Synthesis maps at the slow corner (SS, 0.63 V, 100 C) in all three flavours; the first file sets
 # the units. SYNTH_VT = L R drops SLVT where its share runs over the limit.
