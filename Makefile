@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/layout.mk
 include protocol/protocol.mk
+include checks/checks.mk
 
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
@@ -46,8 +47,9 @@ signoff: signoff-ozieri_erc
 
 # CONTINUOUS INTEGRATION
 # Function on RTL, the bank through global placement with its equivalence proof, early sign-off of
-# every level and the layout check with its planted faults.
-ci: signoff-function layout-ci layout-check-erc_bank equiv-erc_bank-placed signoff-early test-layout-check
+# every level, the layout check and the scan shift simulation with their planted faults.
+ci: signoff-function layout-ci layout-check-erc_bank equiv-erc_bank-placed signoff-early test-layout-check \
+	scan-shift-erc_bank-placed test-scan-shift
 
 # DOCUMENTS
 docs:

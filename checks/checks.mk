@@ -1,0 +1,90 @@
+# Our own checks on the netlists of each level, run by the simulator of the tool settings (gate_sim).
+
+BUILD_DIR    ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# CELL MODELS
+# The kit models its RVT cells only. LVT and SLVT cells have the same logic, so the models are copied
+# under their names into one file, whose primitives are guarded against a second definition.
+CELL_MODELS     := $(BUILD_DIR)/cells/asap7_cells.v
+KIT_CELL_MODELS  = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+                   $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SRAM_MODELS     := models/fakeram_256x128.v models/fakeregfile_128x64.v
+
+$(CELL_MODELS): $(KIT_CELL_MODELS) checks/checks.mk
+	@mkdir -p $(dir $@)
+	@test -n "$(filter %SEQ_RVT_TT_220101.v,$(KIT_CELL_MODELS))" || { echo "no cell models in $(PLATFORM_DIR)"; exit 1; }
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_CELL_MODELS); done > $@.part
+	mv $@.part $@
+
+# SCAN SHIFT
+# Shift runs with scan_en and test_mode at 1 and every reset inactive. At the top the partitions'
+# chains pass through to the scan ports that the interface specification assigns them; the partitions
+# are their own final netlists, or shift register models with SCAN_PARTITIONS=stub.
+NETLIST         ?=
+SCAN_PARTITIONS ?= netlist
+SCAN_HOLD       := scan_en=1 test_mode=1
+erc_bank_SCAN_HOLD    := rst=0
+erc_seq_SCAN_HOLD     := rst=0
+ozieri_erc_SCAN_HOLD  := core_rst_n=1 fabric_rst_n=1
+ozieri_erc_SCAN_PLACE := u_bank0:erc_bank:0 u_bank1:erc_bank:10 u_bank2:erc_bank:20 u_bank3:erc_bank:30 \
+                         u_seq:erc_seq:40
+PARTITION_NETLIST = $(BUILD_DIR)/$(1)/final/final.v
+scan_netlist      = $(if $(NETLIST),$(NETLIST),$(BUILD_DIR)/$(1)/final/final.v)
+scan_parts        = $(foreach part,$(sort $(foreach place,$($(1)_SCAN_PLACE),$(word 2,$(subst :, ,$(place))))), \
+                      --part $(part) $(call PARTITION_NETLIST,$(part)) $(BUILD_DIR)/$(part)/scan/chains.txt $($(part)_CLOCKS))
+
+# $(call scan_shift,LEVEL,NETLIST,CHAINS,FOLDER,REPORT)
+define scan_shift
+$(PYTHON) checks/scan_shift.py run --top $(1) --netlist $(2) --chains $(3) \
+  $(addprefix --clock ,$($(1)_CLOCKS)) $(addprefix --hold ,$(SCAN_HOLD) $($(1)_SCAN_HOLD)) \
+  $(call scan_parts,$(1)) $(addprefix --place ,$($(1)_SCAN_PLACE)) $(if $(filter stub,$(SCAN_PARTITIONS)),--stub) \
+  --cells $(CELL_MODELS) --models $(SRAM_MODELS) --work $(4) --report $(5) \
+  --sim "$(call gate_sim,$(4)/files.f,scan_shift_tb)"
+endef
+
+scan-shift-%: $(CELL_MODELS)
+	@mkdir -p $(BUILD_DIR)/$*/checks
+	@$(call scan_shift,$*,$(call scan_netlist,$*),$(BUILD_DIR)/$*/scan/chains.txt,$(BUILD_DIR)/$*/checks/scan_shift,$(BUILD_DIR)/$*/checks/scan_shift.rpt)
+
+# The placed netlist, built first where it is missing, as continuous integration has no final one
+scan-shift-%-placed: $(BUILD_DIR)/%/place.odb $(CELL_MODELS)
+	@mkdir -p $(BUILD_DIR)/$*/checks
+	@$(call scan_shift,$*,$(BUILD_DIR)/$*/place/placed.v,$(BUILD_DIR)/$*/scan/chains.txt,$(BUILD_DIR)/$*/checks/scan_shift_placed,$(BUILD_DIR)/$*/checks/scan_shift_placed.rpt)
+
+# PLANTED FAULTS
+# The check must pass on the good case and fail on each fault: two chains' links swapped, a chain
+# stuck at 0 halfway, a clock gate's test enable tied off, and two members listed in the wrong
+# order. test-scan-shift runs the small case in tests/cases, test-scan-shift-LEVEL the level's netlist.
+SCAN_FAULTS         := swap stuck gate order
+SCAN_CASE_NETLIST   := tests/cases/scan_case.v
+SCAN_CASE_CHAINS    := tests/cases/scan_case_chains.txt
+scan_case_CLOCKS    := clk
+scan_case_SCAN_HOLD := rst=0
+
+# $(call scan_faults,LEVEL,NETLIST,CHAINS,FOLDER)
+define scan_faults
+	@rm -rf $(4) && mkdir -p $(4)
+	@$(call scan_shift,$(1),$(2),$(3),$(4)/good,$(4)/good.rpt) > $(4)/good.log \
+	  || { cat $(4)/good.log; echo "test-scan-shift: the good $(1) failed"; exit 1; }
+	@echo "test-scan-shift: good $(1) passes: $$(tail -1 $(4)/good.rpt)"
+	@for fault in $(SCAN_FAULTS); do \
+	  $(PYTHON) checks/scan_shift.py plant --fault $$fault --netlist $(2) --chains $(3) \
+	    --output-netlist $(4)/$$fault.v --output-chains $(4)/$$fault.chains.txt || exit 1; \
+	  if $(call scan_shift,$(1),$(4)/$$fault.v,$(4)/$$fault.chains.txt,$(4)/$$fault,$(4)/$$fault.rpt) > $(4)/$$fault.log; then \
+	    cat $(4)/$$fault.log; echo "test-scan-shift: fault $$fault in $(1) was not found"; exit 1; \
+	  fi; \
+	  if ! tail -1 $(4)/$$fault.rpt 2>/dev/null | grep -q '^FAIL: [0-9]'; then \
+	    cat $(4)/$$fault.log; echo "test-scan-shift: fault $$fault in $(1) did not run"; exit 1; \
+	  fi; \
+	  echo "test-scan-shift: fault $$fault in $(1) fails as it must: $$(tail -1 $(4)/$$fault.rpt)"; \
+	done
+endef
+
+test-scan-shift: $(CELL_MODELS)
+	$(call scan_faults,scan_case,$(SCAN_CASE_NETLIST),$(SCAN_CASE_CHAINS),$(BUILD_DIR)/tests/scan_shift)
+
+test-scan-shift-%: $(CELL_MODELS)
+	$(call scan_faults,$*,$(call scan_netlist,$*),$(BUILD_DIR)/$*/scan/chains.txt,$(BUILD_DIR)/$*/checks/scan_faults)
+
+.PHONY: test-scan-shift
