@@ -383,6 +383,27 @@ Clock gates are ICG cells behind ``erc_clock_gate``, with the test enable on
 entries and token store entries, which load rarely and make up most of the
 flops.
 
+We check the chains of each level's netlist by simulation
+(``make scan-shift-LEVEL``). The netlist runs on the kit's cell models with
+``scan_en`` and ``test_mode`` at 1, the resets inactive and the clocks pulsed
+together, and each chain is sent a 0011 sequence, a walking one, a walking
+zero, random bits and a maximal-length sequence, each longer than the longest
+chain. A chain passes when its ``scan_out`` returns exactly what its
+``scan_in`` was sent, as many cycles later as the chain has listed flops and
+inverted when that count is odd (SDFH has only QN), and when every listed flop
+holds the bits that its place in the listing calls for. At the top the
+partitions are their final netlists behind the ports that the interface
+specification assigns, so their chains are checked through the top's wiring
+(``SCAN_PARTITIONS=stub`` puts shift register models of their chains in their
+place).
+``make test-scan-shift`` shows the check failing on planted faults. Because
+the clocks are pulsed together, the check does not tell which clock a chain is
+on.
+
+The bank's 10 chains and the sequencer's 14 pass on their final netlists, and
+the top's 69 on its placed netlist with the partitions' final netlists, all as
+built at commit 484a515. The top's final netlist has not been checked yet.
+
 
 Memories
 ========

@@ -23,8 +23,9 @@ layouts of commit `abc6041` (`make signoff-erc_bank`, `make signoff-erc_seq`). T
 placed on the partitions' views and globally routed, but its route still overflows on 4,556
 gcell edges at the banks' pin fields by the crossing, so it has no detailed route, GDS or
 sign-off run yet (`runs/r05_top_route.rst`). The flush-epoch ECO has not been started. Our own
-scan shift simulation, four-state simulation, flat timing and IR-share scripts are not written
-yet. Open items stand in `signoff/pending`.
+scan shift simulation passes on every chain of the partitions' final netlists and of the top's
+placed one; our four-state simulation, flat timing and IR-share scripts are not written yet.
+Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -56,6 +57,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make synth-LEVEL` | synthesis of `erc_bank`, `erc_seq` or `ozieri_erc` into `build/LEVEL/synth/` |
 | `make place-LEVEL`, `make final-LEVEL` | layout through placement, or to the final database, GDS and views |
 | `make layout-check-LEVEL` | our own check of utilization, keep-outs, pin sides, macro orientation, layers and scan chains |
+| `make scan-shift-LEVEL` | our own scan shift simulation of every chain of `build/LEVEL/final/final.v` (or `NETLIST=`), report in `build/LEVEL/checks/scan_shift.rpt`; `make test-scan-shift` runs it on planted faults |
 | `make signoff` | every level rebuilt to GDS, its layout check and a whole sign-off run |
 | `make model` | the protocol model (needs `apt-get install rumur`; outside CI) |
 | `make docs` | parses the documents |
@@ -74,7 +76,7 @@ not part of the repository.
 | `constraints/` | SDC for each level, functional and shift modes |
 | `flow/` | the layout scripts, one a stage, and their make rules |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
-| `checks/` | our own layout check |
+| `checks/` | our own layout check and scan shift simulation |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
