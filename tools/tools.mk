@@ -9,6 +9,13 @@ VERILATE     ?= poppy verilate
 EQUIV        ?= eqcheck
 PYTHON       ?= python3
 
+# SIMULATION
+# $(call SIM_RUN,FILELIST,TOP) runs a bench in four states, every register and memory starting
+# unknown. Netlists add SIM_NETLIST, which leaves the cell models' specify blocks out: no delays are
+# annotated, so their zero paths and zero-limit checks would only add work.
+SIM_RUN      = $(SIM) -f $(1) --top $(2) --seed 1
+SIM_NETLIST ?= -nospecify
+
 # LIBRARIES
 # Synthesis maps at the slow corner (SS, 0.63 V, 100 C) in all three flavours; the first file sets
 # the units. SYNTH_VT = L R drops SLVT where its share runs over the limit.
