@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/layout.mk
 include protocol/protocol.mk
+include checks/four_state.mk
 
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
