@@ -61,6 +61,28 @@ proc read_constraints {{sdc ""}} {
   source $platform/setRC.tcl
 }
 
+# NETLIST OUTPUTS
+# A net that bears a port's name without being on that port, as the net ahead of a port buffer does,
+# would be read back from Verilog and SPEF as the port's own net. It is renamed before either is written.
+proc rename_port_named_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net eq "NULL" || $net eq [$bterm getNet]} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ base
+    set name net_$base
+    for {set index 1} {[$block findNet $name] ne "NULL"} {incr index} {
+      set name net_${base}_$index
+    }
+    $net rename $name
+    incr renamed
+  }
+  puts "nets renamed off port names: $renamed"
+}
+
 # CHECKPOINTS
 proc load_stage {stage} {
   global results

@@ -16,6 +16,7 @@ check_port_buffers
 
 # OUTPUTS
 # Database and DEF are written ahead of extraction, which drops the router's patches.
+rename_port_named_nets
 save_stage final
 write_db $final/final.odb
 write_def $final/final.def
