@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/flat_timing.mk
 include protocol/protocol.mk
 
 LEVELS  := erc_bank erc_seq ozieri_erc

@@ -1,0 +1,351 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+
+set corner [lindex $corners 0]
+set mode   $::env(SIGNOFF_MODE)
+set stage  $::env(FLAT_TOP_STAGE)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set top_spef    $::env(FLAT_TOP_SPEF)
+set top_sdc     $::env(SDC_FILE)
+set report_path $::env(FLAT_REPORT)
+set path_count  10
+
+proc part_file {part name} {
+  return $::env(BUILD_DIR)/$part/$name
+}
+
+# INPUTS
+set inputs [list $top_netlist $top_spef $top_sdc]
+foreach part $partitions {
+  lappend inputs [part_file $part final/final.v] [part_file $part final/final.spef] constraints/$part.sdc
+}
+foreach path $inputs {
+  if {![file readable $path]} {
+    fail "missing input $path"
+  }
+}
+file mkdir [file dirname $report_path]
+set report [open $report_path w]
+puts $report "Flat timing of $level, mode $mode, corner $corner"
+puts $report "top stage $stage: $top_netlist with $top_spef"
+if {$stage ne "final"} {
+  puts $report "the top's netlist and parasitics stand in for its final ones: written from $stage.odb, wires estimated"
+}
+puts $report ""
+
+# LIBRARIES AND NETLISTS
+# The partitions enter as their own routed netlists, so only the kit's Liberty is read.
+define_corners $corner
+foreach lib [corner_libs $corner] {
+  read_liberty -corner $corner $lib
+}
+read_verilog $top_netlist
+foreach part $partitions {
+  read_verilog [part_file $part final/final.v]
+}
+if {![link_design -hier -no_black_boxes $level]} {
+  fail "the top does not link with its partitions' netlists"
+}
+
+set instances {}
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {$master in $partitions} {
+    lappend instances [get_full_name $inst] $master
+  }
+}
+foreach part $partitions {
+  if {$part ni [dict values $instances]} {
+    fail "no instance of $part in the top's netlist"
+  }
+}
+
+# PARASITICS
+# Each read's warnings are kept apart. A warning that a net, pin or node of the file is missing from
+# the netlist means part of that file was not read; the sums of nets that several port nets of one
+# file meet in, and capacitors inside one net, are normal.
+set benign_warnings {STA-3280 STA-3493}
+set unread_total 0
+
+proc read_parasitics {label file args} {
+  global report benign_warnings unread_total
+  if {[catch {with_output_to_variable text {read_spef {*}$args $file}} message]} {
+    puts $text
+    fail "read_spef $args $file: $message"
+  }
+  set kinds {}
+  set unread {}
+  foreach line [split $text \n] {
+    if {![regexp {^\[WARNING (STA-\d+)\]\s*(.*)$} $line -> id message]} {
+      continue
+    }
+    dict incr kinds $id
+    if {$id in $benign_warnings} {
+      continue
+    }
+    if {[regexp {net (\S+?)[.,]?(?:\s|$)} $message -> net]} {
+      dict set unread $net 1
+    } else {
+      dict set unread "$id [dict get $kinds $id]" 1
+    }
+  }
+  puts $report [format "%-8s %-48s %6d unread  %s" $label $file [dict size $unread] [join [lsort [dict keys $kinds]] " "]]
+  foreach net [lrange [lsort [dict keys $unread]] 0 9] {
+    puts $report "           not read: $net"
+  }
+  incr unread_total [dict size $unread]
+}
+
+puts $report "PARASITICS"
+read_parasitics top $top_spef
+foreach {inst master} $instances {
+  read_parasitics $inst [part_file $master final/final.spef] -path $inst
+}
+
+# A driver without parasitics counts as unread where its net reaches a load. Unused outputs of
+# adders and flops, and inputs that the logic ignores, have none.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "report_parasitic_annotation gave no counts"
+}
+set loaded {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    fail "report_parasitic_annotation names $name, which is neither pin nor port"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    lappend loaded $name
+  }
+}
+puts $report "drivers without parasitics $unannotated ([llength $loaded] with loads), in part $partial"
+foreach name [lrange $loaded 0 9] {
+  puts $report "           no parasitics: $name"
+}
+incr unread_total [expr {[llength $loaded] + $partial}]
+puts $report "unread nets in all $unread_total"
+puts $report ""
+
+# CONSTRAINTS
+# The top's SDC names no macro, so the extra derate of the SRAMs' and register files' typical-only
+# views is taken from the partitions' own constraints.
+set ::clock_tree_built 1
+read_sdc $top_sdc
+foreach part $partitions {
+  set in [open constraints/$part.sdc]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
+      eval $line
+    }
+  }
+  close $in
+}
+set_propagated_clock [all_clocks]
+
+# The SDC counts port budgets from the register nearest the mean clock arrival, which flat is taken
+# over the partitions' registers too.
+puts $report "PORT BUDGET REFERENCE"
+foreach name {core_outside fabric_outside} {
+  if {[info exists ::$name]} {
+    set words [set ::$name]
+    set at [lsearch $words -reference_pin]
+    if {$at >= 0} {
+      lset words $at+1 [get_full_name [lindex $words $at+1]]
+    }
+    puts $report [format "%-15s %s" $name $words]
+  }
+}
+puts $report ""
+
+# SLACK
+proc slack_figures {check} {
+  set sense [dict get {setup max hold min} $check]
+  return [list [worst_slack -$sense] [total_negative_slack -$sense] [sta::endpoint_violation_count $sense]]
+}
+
+proc path_line {path} {
+  return [format "%9.1f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+proc worst_path {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+  return [lindex $paths 0]
+}
+
+set figures {}
+puts $report "SLACK (ps)"
+puts $report [format "%-6s %9s %11s %10s" check wns tns violating]
+foreach check {setup hold} {
+  lassign [slack_figures $check] wns tns count
+  puts $report [format "%-6s %9.1f %11.1f %10d" $check $wns $tns $count]
+  lappend figures ${check}_wns [format %.1f $wns] ${check}_tns [format %.1f $tns] ${check}_violations $count
+}
+puts $report ""
+
+foreach check {setup hold} {
+  set sense [dict get {setup max hold min} $check]
+  set paths [find_timing_paths -path_delay $sense -slack_max -0.0 -group_path_count 20 -endpoint_path_count 1 \
+    -sort_by_slack]
+  if {[llength $paths]} {
+    puts $report "FAILING $check ENDPOINTS, FIRST 20 (ps)"
+    foreach path [lrange $paths 0 19] {
+      puts $report [path_line $path]
+    }
+    puts $report ""
+  }
+}
+
+set registers [all_registers -cells]
+puts $report "SLACK BY KIND OF PATH (ps)"
+foreach {kind from_to} [list registers [list -from $registers -to $registers] \
+    "from ports" [list -from [all_inputs]] "to ports" [list -to [all_outputs]]] {
+  set row [format "%-11s" $kind]
+  foreach check {setup hold} {
+    set sense [dict get {setup max hold min} $check]
+    set path [worst_path -path_delay $sense {*}$from_to]
+    set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    append row [format "  %s %9s" $check $slack]
+    lappend figures [string map {" " _} $kind]_$check $slack
+  }
+  puts $report $row
+}
+puts $report ""
+
+# CROSSING PATHS
+# A path crosses a boundary where it passes a port of a partition instance.
+set boundary {}
+foreach {inst master} $instances {
+  set pins [get_pins $inst/*]
+  dict set boundary $inst $pins
+}
+set all_boundary [concat {*}[dict values $boundary]]
+
+puts $report "WORST PATHS ACROSS EACH PARTITION BOUNDARY (ps)"
+foreach {inst master} $instances {
+  foreach check {setup hold} {
+    set sense [dict get {setup max hold min} $check]
+    set path [worst_path -path_delay $sense -through [dict get $boundary $inst]]
+    if {$path eq ""} {
+      puts $report [format "%-8s %-5s     none" $inst $check]
+    } else {
+      puts $report [format "%-8s %-5s %s" $inst $check [path_line $path]]
+    }
+  }
+}
+puts $report ""
+
+foreach check {setup hold} {
+  set sense [dict get {setup max hold min} $check]
+  set paths [find_timing_paths -path_delay $sense -through $all_boundary -group_path_count $path_count \
+    -endpoint_path_count 1 -sort_by_slack]
+  puts $report "WORST $check PATHS ACROSS A BOUNDARY (ps)"
+  foreach path [lrange $paths 0 [expr {$path_count - 1}]] {
+    puts $report [path_line $path]
+  }
+  if {[llength $paths]} {
+    lappend figures crossing_${check}_wns [format %.1f [get_property [lindex $paths 0] slack]]
+  }
+  puts $report ""
+}
+
+# INSIDE THE PARTITIONS
+# Paths that start and end on registers or macros of one instance, to set beside the partition alone.
+proc instance_registers {prefix} {
+  set cells {}
+  foreach cell [all_registers -cells] {
+    if {[string match $prefix/* [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+puts $report "INSIDE EACH PARTITION INSTANCE, REGISTER TO REGISTER (ps)"
+foreach {inst master} $instances {
+  set registers [instance_registers $inst]
+  set row [format "%-8s %-9s %6d registers" $inst $master [llength $registers]]
+  foreach check {setup hold} {
+    set sense [dict get {setup max hold min} $check]
+    set path [worst_path -path_delay $sense -from $registers -to $registers]
+    set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    append row [format "  %s %8s" $check $slack]
+    lappend figures inside_${inst}_$check $slack
+  }
+  puts $report $row
+}
+puts $report ""
+
+# FULL PATHS
+close $report
+foreach check {setup hold} {
+  set sense [dict get {setup max hold min} $check]
+  set out [open $report_path a]
+  puts $out "WORST $check PATH OF EACH GROUP"
+  close $out
+  report_checks -path_delay $sense -format full_clock_expanded -digits 1 >> $report_path
+  set out [open $report_path a]
+  puts $out "WORST $check PATH ACROSS A BOUNDARY"
+  close $out
+  report_checks -path_delay $sense -through $all_boundary -format full_clock_expanded -fields {input_pin} \
+    -digits 1 >> $report_path
+}
+
+# PARTITIONS ALONE
+# Each partition is linked again on its own, with its own SDC in the same mode, so that its inside
+# paths can be set beside the flat ones at the same corner and with the same tool.
+set alone {}
+foreach part $partitions {
+  if {![link_design -hier -no_black_boxes $part]} {
+    fail "$part does not link on its own"
+  }
+  if {[catch {read_spef [part_file $part final/final.spef]} message]} {
+    fail "read_spef for $part alone: $message"
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/$part.sdc
+  set_propagated_clock [all_clocks]
+  set registers [all_registers -cells]
+  foreach check {setup hold} {
+    set sense [dict get {setup max hold min} $check]
+    set path [worst_path -path_delay $sense -from $registers -to $registers]
+    dict set alone $part inside_$check [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    dict set alone $part all_$check [format %.1f [worst_slack -$sense]]
+  }
+}
+
+set out [open $report_path a]
+puts $out ""
+puts $out "PARTITIONS ALONE, OWN SDC, SAME MODE AND CORNER (ps)"
+puts $out [format "%-9s %14s %14s %12s %12s" partition "inside setup" "inside hold" "all setup" "all hold"]
+dict for {part values} $alone {
+  puts $out [format "%-9s %14s %14s %12s %12s" $part [dict get $values inside_setup] [dict get $values inside_hold] \
+    [dict get $values all_setup] [dict get $values all_hold]]
+  dict for {name value} $values {
+    lappend figures alone_${part}_$name $value
+  }
+}
+
+# FIGURES
+# One line each, for the summary
+puts $out ""
+puts $out "FIGURES"
+lappend figures unread_nets $unread_total
+foreach {name value} [concat [list mode $mode corner $corner top_stage $stage] $figures] {
+  puts $out [format "%-28s %s" $name $value]
+}
+puts $out "END"
+close $out
