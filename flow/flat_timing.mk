@@ -26,7 +26,7 @@ FLAT_ENV = LEVEL=ozieri_erc BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) 
 	SDC_FILE=$(FLAT_SDC) FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
 
-.PHONY: flat-timing flat-timing-sessions FORCE
+.PHONY: flat-timing flat-timing-sessions test-flat-timing FORCE
 
 # A session that fails leaves its exit status for the summary, so that every session is reported.
 $(FLAT_DIR)/%.exit: FORCE
@@ -55,3 +55,41 @@ flat-timing:
 	  --corners $(FLAT_CORNERS) --max-unread $(FLAT_MAX_UNREAD) \
 	  $(foreach part,$(PARTITIONS),--partition-report $(part) $(BUILD_DIR)/$(part)/reports/final_timing.rpt) \
 	  --top-report $(BUILD_DIR)/ozieri_erc/reports/$(FLAT_TOP_STAGE)_timing.rpt --output $(FLAT_DIR)/summary.rpt
+
+# PLANTED FAULTS
+# The check must fail on a core clock cut from 1250 to 1100 ps, on a partition SPEF that is missing
+# and on one that names 20 nets the netlist lacks. Each runs the functional mode at the slow corner
+# in a folder of its own, the last two on a build folder of links with the sequencer's SPEF changed.
+FLAT_TEST_DIR := $(BUILD_DIR)/ozieri_erc/flat_test
+
+define flat_test_build
+	mkdir -p $1/erc_seq/final $1/ozieri_erc
+	ln -s $(abspath $(BUILD_DIR)/erc_bank) $1/erc_bank
+	ln -s $(abspath $(BUILD_DIR)/erc_seq/final/final.v) $1/erc_seq/final/final.v
+	for entry in $(BUILD_DIR)/ozieri_erc/*; do \
+	  case $$entry in */flat|*/flat_test) ;; *) ln -s $$(realpath $$entry) $1/ozieri_erc/ ;; esac; \
+	done
+endef
+
+flat_test_run = ! $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow $2 > $1.out
+
+test-flat-timing:
+	@rm -rf $(FLAT_TEST_DIR) && mkdir -p $(FLAT_TEST_DIR)/short_clock
+	sed -E 's/\<1250\>/1100/g' $(FLAT_SDC) > $(FLAT_TEST_DIR)/short_clock/ozieri_erc.sdc
+	! cmp -s $(FLAT_SDC) $(FLAT_TEST_DIR)/short_clock/ozieri_erc.sdc
+	$(call flat_test_run,$(FLAT_TEST_DIR)/short_clock,FLAT_DIR=$(FLAT_TEST_DIR)/short_clock FLAT_SDC=$(FLAT_TEST_DIR)/short_clock/ozieri_erc.sdc)
+	grep -q '^flat timing: FAIL' $(FLAT_TEST_DIR)/short_clock/summary.rpt
+	grep -q 'func_slow: setup missed' $(FLAT_TEST_DIR)/short_clock/summary.rpt
+
+	$(call flat_test_build,$(FLAT_TEST_DIR)/missing_spef)
+	$(call flat_test_run,$(FLAT_TEST_DIR)/missing_spef,BUILD_DIR=$(FLAT_TEST_DIR)/missing_spef)
+	grep -q '^flat timing: FAIL' $(FLAT_TEST_DIR)/missing_spef/ozieri_erc/flat/summary.rpt
+	grep -q 'missing input .*erc_seq/final/final.spef' $(FLAT_TEST_DIR)/missing_spef/ozieri_erc/flat/summary.rpt
+
+	$(call flat_test_build,$(FLAT_TEST_DIR)/unread_spef)
+	sed -E 's/^(\*[0-9]+) _000([12][0-9])_$$/\1 lost_\2/' $(BUILD_DIR)/erc_seq/final/final.spef \
+	  > $(FLAT_TEST_DIR)/unread_spef/erc_seq/final/final.spef
+	$(call flat_test_run,$(FLAT_TEST_DIR)/unread_spef,BUILD_DIR=$(FLAT_TEST_DIR)/unread_spef)
+	grep -q '^flat timing: FAIL' $(FLAT_TEST_DIR)/unread_spef/ozieri_erc/flat/summary.rpt
+	grep -Eq 'func_slow: [0-9]+ nets unread or without parasitics' $(FLAT_TEST_DIR)/unread_spef/ozieri_erc/flat/summary.rpt
+	@echo "test-flat-timing: all three planted faults reported FAIL"
