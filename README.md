@@ -23,8 +23,9 @@ layouts of commit `abc6041` (`make signoff-erc_bank`, `make signoff-erc_seq`). T
 placed on the partitions' views and globally routed, but its route still overflows on 4,556
 gcell edges at the banks' pin fields by the crossing, so it has no detailed route, GDS or
 sign-off run yet (`runs/r05_top_route.rst`). The flush-epoch ECO has not been started. Our own
-scan shift simulation, four-state simulation, flat timing and IR-share scripts are not written
-yet. Open items stand in `signoff/pending`.
+scan shift simulation, four-state simulation and IR-share scripts are not written yet. Flat
+timing (`make flat-timing`) has run only on a stand-in for the top, written from its global
+route. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -57,6 +58,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make place-LEVEL`, `make final-LEVEL` | layout through placement, or to the final database, GDS and views |
 | `make layout-check-LEVEL` | our own check of utilization, keep-outs, pin sides, macro orientation, layers and scan chains |
 | `make signoff` | every level rebuilt to GDS, its layout check and a whole sign-off run |
+| `make flat-timing` | the top timed flat on the partitions' routed netlists and SPEF, every mode and corner (see Flat timing in the layout flow's README); `make test-flat-timing` shows it failing on planted faults |
 | `make model` | the protocol model (needs `apt-get install rumur`; outside CI) |
 | `make docs` | parses the documents |
 
@@ -72,7 +74,7 @@ not part of the repository.
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `protocol/` | the Murphi model of the ordering rules |
 | `constraints/` | SDC for each level, functional and shift modes |
-| `flow/` | the layout scripts, one a stage, and their make rules |
+| `flow/` | the layout scripts, one a stage, their make rules and the flat timing check |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
 | `checks/` | our own layout check |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |

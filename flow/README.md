@@ -1,0 +1,32 @@
+# Layout flow
+
+Each level is laid out by one script a stage (`floorplan.tcl` to `final.tcl`), with the
+settings of the level in its own folder and the make rules in `layout.mk`. The layout tool
+is named in `tools/`, and the scripts keep to OpenROAD's commands.
+
+## Flat timing
+
+`make flat-timing` times the top with every partition instance linked to its partition's
+own routed netlist (`build/LEVEL/final/final.v`), not to the abstract views. The top's SPEF
+is read as it is, and each partition's SPEF once for every instance with `read_spef -path`.
+The top's SDC is read in each mode (func, shift), with the macros' extra derate taken from
+the partitions' SDC. Each session loads one corner and reports both setup and hold, and no
+more than two sessions run at once, at 4 threads each. The reports go to
+`build/ozieri_erc/flat/MODE_CORNER.rpt`, and `summary.rpt` sets them beside the levels' own
+timing reports and ends in a PASS or FAIL line. The check reads the build folder as it
+stands and never rebuilds the layout, so it is run after `make final-ozieri_erc`.
+
+The check passes when setup and hold slack are at least 0 in every mode and corner. It
+fails on a missing input, on any error or unexpected warning of the tool, and on more than
+10 nets (`FLAT_MAX_UNREAD`) in a session that the SPEF files leave unread or that reach a
+load without parasitics.
+
+Before the top is routed, `FLAT_TOP_STAGE=grt` (or `cts`) writes a stand-in netlist and SPEF
+from that stage's database, with wires estimated from the global routes (or the
+placement), and the reports name the stage. `make test-flat-timing` runs the check on three
+planted faults (a core clock cut to 1100 ps, a missing sequencer SPEF and 20 of its nets
+renamed) and passes only if each one is reported as FAIL.
+
+Note that the SDC counts port budgets from the register nearest the mean clock arrival.
+Flat, that mean is taken over the partitions' registers as well, so port paths are timed
+against another reference than in the top's own runs on the views.
