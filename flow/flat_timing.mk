@@ -48,7 +48,8 @@ flat-timing:
 	  echo "flat timing: top stand-in from $(FLAT_TOP_STAGE)"; \
 	  rm -f $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF); \
 	  $(FLAT_ENV) timeout $(FLAT_TIMEOUT) $(PNR) flow/flat_top.tcl > $(FLAT_DIR)/top_$(FLAT_TOP_STAGE).log 2>&1 \
-	    || { echo "flat timing: the stand-in failed"; tail -n 5 $(FLAT_DIR)/top_$(FLAT_TOP_STAGE).log; }; \
+	    || { echo "flat timing: the stand-in failed"; tail -n 5 $(FLAT_DIR)/top_$(FLAT_TOP_STAGE).log; \
+	         rm -f $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF); }; \
 	fi
 	@$(MAKE) --no-print-directory -j2 flat-timing-sessions
 	@$(PYTHON) flow/flat_summary.py --folder $(FLAT_DIR) --stage $(FLAT_TOP_STAGE) --modes $(FLAT_MODES) \
