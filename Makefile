@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/flat_timing.mk
 include protocol/protocol.mk
 include checks/checks.mk
 include checks/four_state.mk
