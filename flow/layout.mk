@@ -107,6 +107,17 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage
 layout-check-%: $(BUILD_DIR)/%/place.odb
 	$(call run_layout_check,$*,$(BUILD_DIR)/$*/place/placed.def,$(BUILD_DIR)/$*/scan/chains.txt)
 
+# CI lays the bank out through placement
+layout-ci: $(BUILD_DIR)/erc_bank/place.odb
+
+# The check must find every planted fault in this layout and exit 1, no more and no less
+test-layout-check:
+	@mkdir -p $(BUILD_DIR)
+	@$(call run_layout_check,erc_bank,tests/cases/layout_check_bad.def,tests/cases/layout_check_bad_chains.txt) \
+	  > $(BUILD_DIR)/layout_check_bad.log 2>&1; status=$$?; grep -E '^(pass|MISS)' $(BUILD_DIR)/layout_check_bad.log; \
+	  test $$status -eq 1 && echo "layout check failed on the bad layout, as it must" \
+	  || { echo "layout check exited $$status on the bad layout"; exit 1; }
+
 picture-%: $(BUILD_DIR)/%/place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/$*/place/placed.def \
 	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/place/placed.png \
