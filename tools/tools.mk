@@ -128,3 +128,14 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_level,$(level))))
 
 equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 .PHONY: equiv
+
+# COVERAGE
+# poppy verilate builds no coverage counts (PVCOVER: the file is written without points), so
+# Verilator itself builds the bench for coverage. The C++ is compiled at -O0: the bench's initial
+# block alone is 25 MB of C++, which took 11 minutes to compile at the default level.
+COVER_BUILD    ?= verilator --binary --timing --coverage-line -Wno-fatal -Wno-lint -Wno-style \
+                  -Wno-SPECIFYIGN -j $(TOOL_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" tools/coverage.vlt
+cover_build     = $(COVER_BUILD) --top-module $(1) --Mdir $(2) -o bench $(3)
+COVER_DATA_ARG ?= +verilator+coverage+file+
+COVER_MERGE    ?= verilator_coverage --write
+COVER_ANNOTATE ?= verilator_coverage --annotate-all --annotate-min 1 --annotate
