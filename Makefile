@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/layout.mk
 include protocol/protocol.mk
+include tb/coverage.mk
 
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
@@ -45,9 +46,10 @@ signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc signoff-erc_bank sign
 signoff: signoff-ozieri_erc
 
 # CONTINUOUS INTEGRATION
-# Function on RTL, the bank through global placement with its equivalence proof, early sign-off of
-# every level and the layout check with its planted faults.
-ci: signoff-function layout-ci layout-check-erc_bank equiv-erc_bank-placed signoff-early test-layout-check
+# Function and coverage on RTL, the bank through global placement with its equivalence proof, early
+# sign-off of every level, and the layout and coverage checks with their planted faults.
+ci: signoff-function coverage layout-ci layout-check-erc_bank equiv-erc_bank-placed signoff-early \
+	test-layout-check test-coverage
 
 # DOCUMENTS
 docs:
