@@ -43,6 +43,7 @@ Figures come from the runs named in the last column; `runs/` has their records a
 | latency to first descriptor | <= 16 cycles | | | 13 | bench, test=workload |
 | router DRC | none | 0 | 0 | not routed | sign-off at `abc6041` |
 | cells | about 117,000 and 34 SRAMs | 12,597 x 4 (synthesis) | 24,897 (synthesis) | 12,602 (synthesis) | sign-off at `abc6041`, r01 |
+| RTL coverage | >= 90% of lines and of branches over all bench runs | | | whole RTL: 100% of lines, 99.8% of branches (99.6% and 99.3% without the two exclusions) | `make coverage` at `dce998c` |
 
 ## Building
 
@@ -52,7 +53,8 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 
 | command | what it does |
 |---|---|
-| `make ci` | the continuous-integration set: the bench and mutants on the RTL, the bank through placement with its equivalence proof, early sign-off of every level, the layout check and its planted faults |
+| `make ci` | the continuous-integration set: the bench, mutants and coverage on the RTL, the bank through placement with its equivalence proof, early sign-off of every level, the layout and coverage checks and their planted faults |
+| `make coverage` | line and branch coverage of the RTL by all bench runs, against 90% each, into `build/coverage/` (`summary.rpt`, `uncovered.txt`, `annotated/`) |
 | `make synth-LEVEL` | synthesis of `erc_bank`, `erc_seq` or `ozieri_erc` into `build/LEVEL/synth/` |
 | `make place-LEVEL`, `make final-LEVEL` | layout through placement, or to the final database, GDS and views |
 | `make layout-check-LEVEL` | our own check of utilization, keep-outs, pin sides, macro orientation, layers and scan chains |
@@ -69,7 +71,7 @@ not part of the repository.
 |---|---|
 | `rtl/` | the SystemVerilog, one module a file: `erc_pkg`, `common/` wrappers, `bank/`, `seq/`, `top/` |
 | `models/` | behavioural models of the two SRAMs with plain overwrite, used by every simulation |
-| `tb/` | the self-checking top-level testbench and its reference model |
+| `tb/` | the self-checking top-level testbench, its reference model, and the coverage rules and exclusions |
 | `protocol/` | the Murphi model of the ordering rules |
 | `constraints/` | SDC for each level, functional and shift modes |
 | `flow/` | the layout scripts, one a stage, and their make rules |
