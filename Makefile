@@ -9,6 +9,7 @@ include flow/flat_timing.mk
 include protocol/protocol.mk
 include checks/checks.mk
 include checks/four_state.mk
+include tb/coverage.mk
 
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
@@ -48,10 +49,11 @@ signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc signoff-erc_bank sign
 signoff: signoff-ozieri_erc
 
 # CONTINUOUS INTEGRATION
-# Function on RTL, the bank through global placement with its equivalence proof, early sign-off of
-# every level, the layout check and the scan shift simulation with their planted faults.
-ci: signoff-function layout-ci layout-check-erc_bank equiv-erc_bank-placed signoff-early test-layout-check \
-	scan-shift-erc_bank-placed test-scan-shift
+# Function, coverage and the four-state check on RTL, the bank through global placement with its
+# equivalence proof, early sign-off of every level, and the layout check, scan shift simulation and
+# coverage check with their planted faults.
+ci: signoff-function coverage four-state-rtl layout-ci layout-check-erc_bank equiv-erc_bank-placed \
+	signoff-early test-layout-check scan-shift-erc_bank-placed test-scan-shift test-coverage
 
 # DOCUMENTS
 docs:
