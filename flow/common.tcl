@@ -724,18 +724,21 @@ proc drc_markers {path} {
   return $count
 }
 
-# Pin slots kept clear of the M5 straps (south edge) and M6 straps (east edge) that the grid will draw:
+# Pin slots kept clear of the M5 straps (south edge) and, for M6 pins, the M6 straps (east edge) that the grid will draw:
 # a pin beside a strap end left the router no room to leave it. West of an M5 strap the pins need twice
 # the room, since the strap's via stack at the edge reaches that way.
-proc strap_exclusions {die_w die_h south_clearance east_clearance} {
+proc strap_exclusions {die_w die_h south_clearance east_clearance {east_layers {M4 M6}}} {
   global strap_pitch m6_strap_width m5_strap_width m5_strap_pitch m5_strap_offset
   set excludes {}
   for {set x $m5_strap_offset} {$x < $die_w} {set x [expr {$x + $m5_strap_pitch / 2.0}]} {
     lappend excludes -exclude bottom:[expr {max(0.0, $x - 2.0 * $south_clearance)}]-[expr {min($die_w, $x + $m5_strap_width + $south_clearance)}]
   }
+  if {"M6" ni $east_layers} {
+    return $excludes
+  }
   set y [lindex [strap_offset $die_h] 0]
   for {} {$y < $die_h} {set y [expr {$y + $strap_pitch / 2.0}]} {
-    lappend excludes -exclude right:[expr {max(0.0, $y - $east_clearance)}]-[expr {min($die_h, $y + $m6_strap_width + $east_clearance)}]
+    lappend excludes -exclude right:[expr {max(0.0, $y - $m6_strap_width / 2.0 - $east_clearance)}]-[expr {min($die_h, $y + $m6_strap_width / 2.0 + $east_clearance)}]
   }
   return $excludes
 }

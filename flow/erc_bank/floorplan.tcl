@@ -48,4 +48,4 @@ puts [format "pins: %d south over %.1f um, %d east over %.1f um" [llength $south
 set_io_pin_constraint -pin_names $south -region bottom:[expr {$die_w - $south_span}]-$die_w
 set_io_pin_constraint -pin_names $east -region right:0-$east_span
 place_pins -hor_layers $east_layers -ver_layers $south_layer -min_distance $pin_tracks -min_distance_in_tracks \
-  {*}[strap_exclusions $die_w $die_h $south_clearance $east_clearance]
+  {*}[strap_exclusions $die_w $die_h $south_clearance $east_clearance $east_layers]
