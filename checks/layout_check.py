@@ -21,9 +21,9 @@ LEVELS = {
         "halo": 1.0,
         "top_layer": "M6",
         "clock_ports": {"clk": "core_clk"},
-        "pin_rules": [("*", ("bottom", {"M5"}), ("right", {"M4", "M6"}))],
+        "pin_rules": [("lookup_*", ("bottom", {"M5"})), ("*", ("right", {"M4"}))],
         "pin_corner": ("right", "bottom"),
-        "pin_reach": 30.0,
+        "pin_reach": 55.0,
     },
     "erc_seq": {
         "utilization": 0.54,

@@ -9,14 +9,15 @@ set pin_channel        12.0
 set least_band         8.0
 
 # PINS
-set south_pins  {lookup_valid lookup_data* lookup_credit beat_valid beat_data* beat_credit}
+set south_pins  {lookup_valid lookup_data* lookup_credit}
 set south_layer M5
-set east_layers {M4 M6}
-# Pins two tracks apart left the router's escapes from neighbouring pins shorted at the die edge. At
-# three, the M6 straps take a share of the east edge's slots, so that edge gets the longer span.
+# The banks stand mirrored in y at the top, where the M4 and M6 track grids (offsets 12 and 16 nm) can't
+# both meet a mirrored pin row. The way macro at the east edge blocks M4, so that edge keeps to M6.
+set east_layers {M6}
+# Pins two tracks apart left the router's escapes from neighbouring pins shorted at the die edge.
 set pin_tracks   3
-set south_spread 1.72
-set east_spread  3.3
+set south_spread 2.0
+set east_spread  2.1
 set south_clearance 0.06
 set east_clearance  0.2
 
