@@ -21,7 +21,7 @@ LEVELS = {
         "halo": 1.0,
         "top_layer": "M6",
         "clock_ports": {"clk": "core_clk"},
-        "pin_rules": [("lookup_*", ("bottom", {"M5"})), ("*", ("right", {"M4"}))],
+        "pin_rules": [("lookup_*", ("bottom", {"M5"})), ("*", ("right", {"M6"}))],
         "pin_corner": ("right", "bottom"),
         "pin_reach": 55.0,
     },

@@ -3,8 +3,9 @@
 # backend region. A channel has no horizontal layer over the banks beside it, so the hub's own wiring
 # overflowed where its cells were packed round the crossing, even with the cross-sections in budget.
 # Edge logic keeps to its port: command, configuration and resets north-west, descriptors south-west,
-# backend registers at the east end of the central channel. The fences hold for global placement
-# alone (release_fences).
+# backend registers at the east end of the central channel. Each pair of beat buffers takes the column
+# channel beside its banks' beat pins, and holds it alone, so that the merge stays at the crossing. The
+# fences hold for global placement alone (release_fences).
 set block    [ord::get_db_block]
 set cross_x0 [expr {$column_x + $bank_w}]
 set cross_x1 $east_x
@@ -15,8 +16,10 @@ set seq_top  [expr {$seq_y + $seq_h + $partition_halo}]
 set fence_boxes [dict create \
   hub [list \
     [list [expr {$cross_x0 - $hub_reach}] $cross_y0 [expr {$die_w - $backend_reach}] $cross_y1] \
-    [list $cross_x0 0.0 $cross_x1 $cross_y0] \
-    [list $cross_x0 $cross_y1 $cross_x1 $die_h]] \
+    [list $cross_x0 0.0 $cross_x1 [expr {$cross_y0 - $beat_reach}]] \
+    [list $cross_x0 [expr {$cross_y1 + $beat_reach}] $cross_x1 $die_h]] \
+  beat_north [list [list $cross_x0 $cross_y1 $cross_x1 [expr {$cross_y1 + $beat_reach}]]] \
+  beat_south [list [list $cross_x0 [expr {$cross_y0 - $beat_reach}] $cross_x1 $cross_y0]] \
   command [list [list 0.0 $seq_top $seq_w $die_h]] \
   descriptor [list [list 0.0 0.0 $seq_w [expr {$seq_y - $partition_halo}]]] \
   backend [list [list [expr {$die_w - $backend_reach}] $cross_y0 $die_w $cross_y1]]]

@@ -24,9 +24,11 @@ source $platform/openRoad/make_tracks.tcl
 # corner (south-east when unturned) points at the crossing of the central and column channels.
 set east_x [expr {$column_x + $bank_w + $partition_channel}]
 set north_y [expr {$bank_h + $partition_channel}]
+# place_macro moves each partition by less than a track pitch so that its pins meet the top's tracks;
+# the router finds no access to a pin off its track.
 foreach name $banks place [list "$column_x $north_y R0" "$east_x $north_y MY" "$column_x 0 MX" "$east_x 0 R180"] {
   lassign $place x y orient
-  place_macro -macro_name $name -location "$x $y" -orientation $orient -exact
+  place_macro -macro_name $name -location "$x $y" -orientation $orient
 }
 
 # The sequencer's middle strap must land on the same net of the M8 pattern as the banks' middle straps,
@@ -34,7 +36,7 @@ foreach name $banks place [list "$column_x $north_y R0" "$east_x $north_y MY" "$
 set seq_y [expr {$die_h / 2.0 - $seq_h / 2.0}]
 set seq_y [expr {$seq_y - fmod($seq_y + $seq_h / 2.0 - $bank_h / 2.0, $strap_pitch)}]
 set seq_y [expr {max(0.0, $seq_y)}]
-place_macro -macro_name $seq -location "0 $seq_y" -orientation R0 -exact
+place_macro -macro_name $seq -location "0 $seq_y" -orientation R0
 
 # RESERVED M7 TRACKS
 # Chip buses cross north to south over the bank columns, so a third of the die's M7 width is blocked

@@ -42,7 +42,9 @@ set place_density    0.55
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set layer_adjustment 0.25
-set setup_margin     0
+# A path from the descriptor region to the counters, repaired to no margin before the last global
+# route, came out 6 ps short on it.
+set setup_margin     20
 
 # GLOBAL ROUTE
 # The channels' wires are mostly long and straight, so global route leaves less in reserve than the
@@ -61,18 +63,23 @@ set hold_margin      10
 # FENCES
 # Instance prefixes of each region; the hub reaches this far west of the crossing.
 set fences {
-  hub        {u_steer u_order_queue u_merge u_beat_buffer u_update_hub u_hub_reset}
+  hub        {u_steer u_order_queue u_merge u_update_hub u_hub_reset}
+  beat_north {u_beat_buffer0 u_beat_buffer1}
+  beat_south {u_beat_buffer2 u_beat_buffer3}
   command    {u_cmd_port u_cmd_info u_ahb_slave u_bridge_core u_regs u_counters u_core_state u_core_reset u_fabric_reset}
   descriptor {u_desc_port}
   backend    {u_backend_port}
 }
 set fence_types {
   hub        INCLUSIVE
+  beat_north EXCLUSIVE
+  beat_south EXCLUSIVE
   command    EXCLUSIVE
   descriptor EXCLUSIVE
   backend    EXCLUSIVE
 }
 set hub_reach     80.0
+set beat_reach    70.0
 set backend_reach 70.0
 
 # CHANNEL BUDGET
