@@ -23,7 +23,7 @@ LEVELS = {
         "clock_ports": {"clk": "core_clk"},
         "pin_rules": [("lookup_*", ("bottom", {"M5"})), ("*", ("right", {"M6"}))],
         "pin_corner": ("right", "bottom"),
-        "pin_reach": 55.0,
+        "pin_reach": 70.0,
     },
     "erc_seq": {
         "utilization": 0.54,
