@@ -37,6 +37,28 @@ if {$::clock_tree_built} {
 }
 
 write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
+# The abstract's obstructions reach 23 nm beyond the outline in y, over the pins' ends, so the top's
+# router could only reach a south pin through a via on the pin, inside the block: 1,063 shorts. They
+# are cut back to the outline.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  set width  [dbu_to_um [[[ord::get_db_block] getDieArea] xMax]]
+  set height [dbu_to_um [[[ord::get_db_block] getDieArea] yMax]]
+  set in [open $views/$level.lef]
+  set lines [split [read $in] \n]
+  close $in
+  set obstruction 0
+  set out [open $views/$level.lef w]
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstruction 1
+    } elseif {$obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set line [format "%sRECT  %g %g %g %g ;" $indent [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] \
+        [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set obstruction 0
+    }
+    puts $out $line
+  }
+  close $out
 }
