@@ -16,10 +16,12 @@ foreach {layers adjustment} $route_layer_adjustments {
 global_route -verbose
 
 # DETAILED ROUTE
-# A further call starts from the wires left and clears knots that the first one gave up on.
+# A further call starts from the wires left and clears knots that the first one gave up on. The router
+# rests once two calls end alike, so each call after the first draws its choices from another seed.
 lassign [split $signal_layers -] bottom_layer top_layer
 for {set round 1} {$round <= $route_rounds} {incr round} {
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 \
+    -or_seed [expr {$round - 1}]
   set markers [drc_markers $reports/route_drc.rpt]
   puts "route: round $round leaves $markers violations"
   if {$markers == 0} {
