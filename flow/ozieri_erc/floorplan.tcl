@@ -83,7 +83,7 @@ set east_span [pin_span [llength $east] $hor_layers $pin_spread]
 set_io_pin_constraint -pin_names $east -region right:[expr {$die_h / 2.0 - $east_span / 2.0}]-[expr {$die_h / 2.0 + $east_span / 2.0}]
 
 set north [dict get $counts top]
-set_io_pin_constraint -pin_names $north -region top:0-$column_x
+set_io_pin_constraint -pin_names $north -region top:0-[expr {$column_x - $pin_keepoff}]
 
 # The ports that reach the banks (their chains, scan_en and test_mode) take the south mouth of the column
 # channel, below the banks' scan pins, so that the 80 chain wires run up the column channel and not along
@@ -101,12 +101,25 @@ foreach port [dict get $counts bottom] {
     lappend south $port
   }
 }
-set_io_pin_constraint -pin_names $south -region bottom:0-$column_x
-set_io_pin_constraint -pin_names $bank_scan -region bottom:[expr {$column_x + $bank_w}]-$east_x
+set_io_pin_constraint -pin_names $south -region bottom:0-[expr {$column_x - $pin_keepoff}]
+set_io_pin_constraint -pin_names $bank_scan -region bottom:[expr {$column_x + $bank_w + $pin_keepoff}]-[expr {$east_x - $pin_keepoff}]
 
 # The core clock enters at the north end of the column channel, 100 um from the banks' clock pins at the
 # crossing. A bank's registers are clocked some 220 ps (slow) behind its pin, so the pins are clocked
 # early, and from the north-west corner they were 60 ps late.
-set_io_pin_constraint -pin_names core_clk -region top:[expr {$column_x + $bank_w}]-$east_x
+set_io_pin_constraint -pin_names core_clk -region top:[expr {$column_x + $bank_w + $pin_keepoff}]-[expr {$east_x - $pin_keepoff}]
 
-place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks
+# Pins keep clear of the straps on their own layer, M5 on the north and south edges and M6 on the west
+# and east: pins beside a strap left the router's escapes shorted to it (62 violations).
+set excludes {}
+for {set x $m5_strap_offset} {$x < $die_w} {set x [expr {$x + $m5_strap_pitch / 2.0}]} {
+  set x0 [expr {max(0.0, $x - $m5_strap_width / 2.0 - $m5_pin_clearance)}]
+  set x1 [expr {min($die_w, $x + $m5_strap_width / 2.0 + $m5_pin_clearance)}]
+  lappend excludes -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
+}
+for {set y [lindex [strap_offset $bank_h] 0]} {$y < $die_h} {set y [expr {$y + $strap_pitch / 2.0}]} {
+  set y0 [expr {max(0.0, $y - $m6_strap_width / 2.0 - $m6_pin_clearance)}]
+  set y1 [expr {min($die_h, $y + $m6_strap_width / 2.0 + $m6_pin_clearance)}]
+  lappend excludes -exclude left:$y0-$y1 -exclude right:$y0-$y1
+}
+place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks {*}$excludes

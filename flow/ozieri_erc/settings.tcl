@@ -16,6 +16,11 @@ set pin_sides {
 set hor_layers  {M4 M6}
 set ver_layers  {M5 M7}
 set pin_spread  1.5
+set m5_pin_clearance 0.12
+# Pins at a partition's corner left the router's escapes beside the partition's edge, where five
+# spacing violations stayed.
+set pin_keepoff      2.0
+set m6_pin_clearance 0.2
 
 # POWER
 set m7_strap_width  0.544
