@@ -39,6 +39,6 @@ set layer_adjustment 0.25
 set setup_margin   5
 
 # CLOCK TREE AND REPAIR
-# Input pins leave about 20 ps between setup at the slow corner and hold at the fast one, so repair
-# keeps no margin beyond the constraints' own uncertainty.
-set hold_margin      0
+# Sign-off found a scan input 6 ps short of hold at the fast corner where the flow's own timing had
+# 0.6 ps in hand, so repair keeps 8 ps.
+set hold_margin      8
