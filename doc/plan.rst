@@ -291,8 +291,10 @@ The design departs from the architecture plan in the following points.
   the fill count is zero. That is not enough, and the interface specification
   gives the procedure.
 * Outlines and channels follow the derivation below, with channels of 44 rows
-  (11.88 um) and the bank's lookup and beat pins on the face toward the central
-  channel.
+  (11.88 um). The bank's lookup pins face the central channel and its beat pins
+  join the update link on the face toward the column channel, because the
+  lookup and beat links of four banks overflowed the central channel at the
+  crossing (run r07).
 
 
 Clocks, resets and modes
@@ -451,12 +453,16 @@ way check, and the clipped results going down), against 250 M5 and 333 M3
 tracks. The band along the south edge (about 22 um) holds the input buffers,
 rank, scatter, gap fill, output, token store and the update path.
 
-Pins sit near the south-east corner, which faces the hub in every orientation.
-The lookup and beat links (181 pins) are on the south face on M5, which meets
-the central channel. The update link, scan, configuration, status, reset and
-clock (161 pins) are on the east face on M4 and M6, which meets the column
-channel. Pins are three tracks apart and clear of the straps, because pins two
-tracks apart left the router's escapes shorted at the die edge.
+Pins start at the south-east corner, which faces the hub in every orientation.
+The lookup link (90 pins) is on the south face on M5 within 17 um of the
+corner, and meets the central channel. The beat link, update link, scan,
+configuration, status, reset and clock (252 pins) are on the east face on M6
+within 68 um of the corner, and meet the column channel. The east face uses M6
+alone. The way macro at that edge blocks M4 above 12 um, and in a bank mirrored
+in y a row of pins can't meet both the M4 and the M6 tracks of the top, whose
+offsets differ by 4 nm. Pins are three tracks apart and clear of the straps on
+their own layer, because pins two tracks apart left the router's escapes
+shorted at the die edge.
 
 Sequencer
 ---------
@@ -538,11 +544,13 @@ west, south half     sequencer scan 28, scan_en, test_mode, descriptor       37 
   the install, invalidate and drop counts, and core ready enables the backend
   port. The resets are the single wires from the core reset's first flop to
   the second stages of other regions.
-* The bank pins lie within 30 um of the crossing, inside the hub's fence. Each
-  arm of the central channel takes the lookup and beat links of the two banks
-  beside it (2 x 90 + 2 x 91 wires), and each arm of the column channel their
-  update links, scan and configuration. Neither crosses the cuts, which lie in
-  the middle of each arm.
+* The bank pins lie within 68 um of the crossing. Each arm of the central
+  channel takes the lookup links of the two banks beside it (2 x 90 wires), and
+  each arm of the column channel their beat and update links, scan and
+  configuration. The beat buffers of the two banks stand in that arm, fenced
+  there for global placement and kept free of other logic, so the merge stays
+  at the crossing. Neither link crosses the cuts in the middle of the central
+  channel's arms.
 * The hub's fence reaches across the central channel's east cut and both
   column cuts, so the hub's own wiring adds to the channel report there beyond
   the table's wires between regions.
