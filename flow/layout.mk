@@ -86,6 +86,9 @@ views-$1: $(addprefix $(BUILD_DIR)/$1/views/$1,.lef _slow.lib _fast.lib)
 endef
 $(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(part))))
 
+# The top's own views are for the chip's integration
+$(eval $(call partition_views,ozieri_erc))
+
 PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(addprefix $(BUILD_DIR)/$(part)/views/$(part),.lef _slow.lib _fast.lib))
 $(BUILD_DIR)/ozieri_erc/floorplan.odb: $(PARTITION_VIEWS)
 
@@ -100,7 +103,7 @@ run_layout_check = $(OPENROAD) -python -exit checks/layout_check.py --level $1 -
 
 .PHONY: $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix pdn-,$(LAYOUT_LEVELS)) \
 	$(addprefix scan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) \
-	$(addprefix views-,$(PARTITIONS)) layout layout-ci test-layout-check
+	$(addprefix views-,$(LAYOUT_LEVELS)) layout layout-ci test-layout-check
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(stage).odb)))
 
@@ -123,7 +126,7 @@ picture-%: $(BUILD_DIR)/%/place.odb
 	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/place/placed.png \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/logs/picture.log 2>&1
 
-layout: $(addprefix layout-check-,$(LAYOUT_LEVELS)) $(addprefix gds-,$(LAYOUT_LEVELS))
+layout: $(addprefix layout-check-,$(LAYOUT_LEVELS)) $(addprefix gds-,$(LAYOUT_LEVELS)) $(addprefix views-,$(LAYOUT_LEVELS))
 
 # GDS
 # Each level streams its routed DEF with the cells' layouts and, at the top, the partitions' own GDS.
