@@ -198,7 +198,8 @@ Second review
        every region leaves reset in the same cycle.
      - setup and hold of the reset paths at sign-off, bench runs
        test=core_reset (port checks from the fourth edge, first transfers
-       after the clear) and test=fabric_reset
+       after the clear, a reset between two edges while each bank sends
+       beats) and test=fabric_reset
 
 Protocol model
 ==============
