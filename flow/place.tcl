@@ -12,6 +12,13 @@ global_placement -timing_driven -skip_initial_place -density $place_density -ski
 release_fences
 estimate_parasitics -placement
 
+# TIE CELLS
+# Synthesis gives one tie cell to every pin of a constant, however far apart (at the top, the four
+# banks' eight epoch pins, 630 ps of slew). Each pin gets a tie cell of its own beside it.
+unset_dont_use TIE*
+repair_tie_fanout -separation 0.5
+set_dont_use TIE*
+
 # DESIGN REPAIR
 # Input pins drive their registers straight, so hold repair needs a buffer of its own at each one.
 # The cell is named, since the smallest free buffer is a hold cell too weak for scan_en and resets.
