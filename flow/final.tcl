@@ -2,7 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 set final $results/final
 file mkdir $final

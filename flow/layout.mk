@@ -11,7 +11,7 @@ OPENROAD        ?= openroad
 PACKAGE_FILE    ?= rtl/erc_pkg.sv
 LAYOUT_LEVELS   := erc_bank erc_seq ozieri_erc
 PARTITIONS      := erc_bank erc_seq
-LAYOUT_STAGES   := floorplan pdn scan place cts grt route final
+LAYOUT_STAGES   := floorplan pdn scan place cts grt route eco final
 
 netlist_of = $(if $(NETLIST_$1),$(NETLIST_$1),$(BUILD_DIR)/$1/synth/synth.v)
 sdc_of     = $(if $(SDC_$1),$(SDC_$1),constraints/$1.sdc)
@@ -62,8 +62,12 @@ $(BUILD_DIR)/%/route.odb: LEVEL = $*
 $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/grt.odb flow/route.tcl
 	$(call run_stage,route)
 
+$(BUILD_DIR)/%/eco.odb: LEVEL = $*
+$(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/route.odb flow/eco.tcl
+	$(call run_stage,eco)
+
 $(BUILD_DIR)/%/final.odb: LEVEL = $*
-$(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/route.odb flow/final.tcl
+$(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/eco.odb flow/final.tcl
 	$(call run_stage,final)
 
 $(BUILD_DIR)/%/final/final.def $(BUILD_DIR)/%/final/final.v: $(BUILD_DIR)/%/final.odb ;

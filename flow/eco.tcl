@@ -1,0 +1,84 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+source $flow_dir/$level/settings.tcl
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set reports $results/reports
+set block [ord::get_db_block]
+
+# TIMING ON THE ROUTES
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $results/eco
+write_spef $results/eco/route.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/eco/route.spef
+}
+report_timing_summary $reports/eco_before.rpt
+
+# REPAIR
+# Hold and slew misses that only the extracted routes show are mended with new cells. Cells that were
+# there stay where they are, so only the new ones are legalized and only their nets are routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses slew and $load_misses capacitance limits missed on the routes"
+if {$slew_misses + $load_misses > 0} {
+  repair_design
+}
+repair_hold $hold_margin
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Every net that gained, lost or moved a pin loses its wires and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+puts "eco: [drc_markers $reports/eco_drc.rpt] violations"
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+puts "eco: $antennas antenna violations"
+
+# Timing of the new cells on estimated wires; the final stage extracts the routes again.
+estimate_parasitics -global_routing
+report_timing_summary $reports/eco_after.rpt
+
+save_stage eco
