@@ -43,7 +43,7 @@ signoff-erc_bank: gds-erc_bank layout-check-erc_bank
 signoff-erc_seq: gds-erc_seq layout-check-erc_seq
 	$(SIGNOFF) run signoff/erc_seq.toml --out build/signoff/erc_seq
 
-signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc signoff-erc_bank signoff-erc_seq
+signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc views-erc_bank views-erc_seq signoff-erc_bank signoff-erc_seq
 	$(SIGNOFF) run signoff/ozieri_erc.toml --out build/signoff/ozieri_erc
 
 signoff: signoff-ozieri_erc

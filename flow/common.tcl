@@ -16,7 +16,7 @@ set macro_lefs [list \
 
 proc corner_libs {corner} {
   global platform
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typical TT} $corner]
   set libs {}
   foreach vt {RVT LVT SLVT} {
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {

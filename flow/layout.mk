@@ -86,12 +86,15 @@ $(BUILD_DIR)/$1/views/$1.lef $(BUILD_DIR)/$1/views/$1_slow.lib &: $(BUILD_DIR)/$
 	$$(call run_stage,views,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE),_slow)
 $(BUILD_DIR)/$1/views/$1_fast.lib: $(BUILD_DIR)/$1/$(VIEW_STAGE).odb flow/views.tcl
 	$$(call run_stage,views,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE),_fast)
-views-$1: $(addprefix $(BUILD_DIR)/$1/views/$1,.lef _slow.lib _fast.lib)
+$(BUILD_DIR)/$1/views/$1_typical.lib: $(BUILD_DIR)/$1/$(VIEW_STAGE).odb flow/views.tcl
+	$$(call run_stage,views,CORNERS=typical VIEW_STAGE=$(VIEW_STAGE),_typical)
+views-$1: $(addprefix $(BUILD_DIR)/$1/views/$1,.lef _slow.lib _fast.lib _typical.lib)
 endef
 $(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(part))))
 
 # The top's own views are for the chip's integration
 $(eval $(call partition_views,ozieri_erc))
+$(BUILD_DIR)/ozieri_erc/views/ozieri_erc_typical.lib: $(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/views/$(part)_typical.lib)
 
 PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(addprefix $(BUILD_DIR)/$(part)/views/$(part),.lef _slow.lib _fast.lib))
 $(BUILD_DIR)/ozieri_erc/floorplan.odb: $(PARTITION_VIEWS)
