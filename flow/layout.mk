@@ -81,7 +81,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD_DIR)/$(level)/floorplan.odb: $(c
 VIEW_STAGE ?= final
 
 define partition_views
-$(BUILD_DIR)/$1/views/$1.lef $(BUILD_DIR)/$1/views/$1_slow.lib $(BUILD_DIR)/$1/views/$1_fast.lib: LEVEL = $1
+$(BUILD_DIR)/$1/views/$1.lef $(BUILD_DIR)/$1/views/$1_slow.lib $(BUILD_DIR)/$1/views/$1_fast.lib $(BUILD_DIR)/$1/views/$1_typical.lib: LEVEL = $1
 $(BUILD_DIR)/$1/views/$1.lef $(BUILD_DIR)/$1/views/$1_slow.lib &: $(BUILD_DIR)/$1/$(VIEW_STAGE).odb flow/views.tcl
 	$$(call run_stage,views,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE),_slow)
 $(BUILD_DIR)/$1/views/$1_fast.lib: $(BUILD_DIR)/$1/$(VIEW_STAGE).odb flow/views.tcl
