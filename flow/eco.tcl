@@ -17,11 +17,20 @@ foreach corner $corners {
 report_timing_summary $reports/eco_before.rpt
 
 # REPAIR
-# Hold and slew misses that only the extracted routes show are mended with new cells. Cells that were
-# there stay where they are, so only the new ones are legalized and only their nets are routed again.
+# Hold and slew misses that only the extracted routes show are mended with new cells. Cells that were there stay where they are, so
+# only new and resized ones are legalized and only their nets are routed again.
+proc net_pins {net} {
+  lsort [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 global_route -start_incremental
 set slew_misses [sta::max_slew_violation_count]
@@ -30,9 +39,28 @@ puts "eco: $slew_misses slew and $load_misses capacitance limits missed on the r
 if {$slew_misses + $load_misses > 0} {
   repair_design
 }
+# Hold cells that the routes no longer need in full step down one size where their path is short of
+# setup and has hold to spare: setup repair does not size them.
+set stepped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^HB([1-4])xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/Y]
+  if {[get_property $pin slack_max] >= $setup_margin || [get_property $pin slack_min] < $hold_margin + 10} {
+    continue
+  }
+  set smaller [expr {$size > 1 ? "HB[expr {$size - 1}]xp67_ASAP7_75t_$vt" : "BUFx2_ASAP7_75t_$vt"}]
+  $inst swapMaster [[ord::get_db] findMaster $smaller]
+  incr stepped
+}
+puts "eco: $stepped hold cells stepped down"
+repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -59,8 +87,12 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set touched [$net getName] $net
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
