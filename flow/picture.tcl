@@ -11,4 +11,6 @@ foreach lef $::env(EXTRA_LEFS) {
 read_def $::env(DEF_FILE)
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
 
-save_image -width $width [file normalize $::env(IMAGE_FILE)]
+# The supply grid hides the channels' wiring, so it is left out.
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file normalize $::env(IMAGE_FILE)]
