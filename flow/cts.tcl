@@ -129,7 +129,7 @@ if {[llength $partition_clocks]} {
       lappend ranked [list [expr {abs($arrival + $partition_buffer_delay + $distance * $partition_wire_delay - $target)}] $candidate]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $partition_clock_buffer] partition_clock_$count]
-    set pin_net [odb::dbNet_create $block partition_clock_$count]
+    set pin_net [odb::dbNet_create $block partition_clock_net_$count]
     $pin_net setSigType CLOCK
     [$buffer findITerm Y] connect $pin_net
     $term connect $pin_net

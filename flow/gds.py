@@ -5,6 +5,55 @@ import sys
 import klayout.db as db
 
 
+# DEF orientation: rotation, mirror about the x axis, and the shift in block widths and heights
+ORIENTS = {
+    "N": (0, False, 0, 0),
+    "FN": (180, True, 1, 0),
+    "S": (180, False, 1, 1),
+    "FS": (0, True, 0, 1),
+}
+
+
+def block_sizes(lefs):
+    sizes, macro, block = {}, None, False
+    for path in lefs:
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro, block = words[1], False
+                elif words[:2] == ["CLASS", "BLOCK"]:
+                    block = True
+                elif macro and block and words[:1] == ["SIZE"]:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_components(path):
+    units, components, inside, text = 1000.0, [], False, []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["COMPONENTS"]:
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside:
+                text.extend(words)
+    for record in " ".join(text).split(";"):
+        words = record.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        for place in ("FIXED", "PLACED", "COVER"):
+            if place in words:
+                at = words.index(place)
+                components.append((words[1], words[2], float(words[at + 2]) / units,
+                                   float(words[at + 3]) / units, words[at + 5]))
+    return components
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the cells' own layouts")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -64,6 +113,28 @@ def main():
         print("gds: no layout for " + ", ".join(sorted(set(missing))))
         return 1
 
+    # BLOCKS
+    # The DEF reader turns a mirrored block about its placement point without shifting it back by the
+    # block's size (an MY bank landed 181.8 um west of its place), so blocks are placed again here from
+    # the DEF's components and the LEF sizes.
+    blocks = block_sizes(args.lef)
+    components = def_components(args.def_file)
+    for cell in placed:
+        if cell.name in blocks:
+            for inst in list(top.each_inst()):
+                if inst.cell_index == cell.cell_index():
+                    inst.delete()
+    for name, master, x, y, orient in components:
+        if master not in blocks:
+            continue
+        width, height = blocks[master]
+        if orient not in ORIENTS:
+            print(f"gds: {name} has orientation {orient}, which blocks never take")
+            return 1
+        rotation, mirror, shift_x, shift_y = ORIENTS[orient]
+        trans = db.DCplxTrans(1.0, rotation, mirror, x + shift_x * width, y + shift_y * height)
+        top.insert(db.DCellInstArray(layout.cell(master).cell_index(), trans))
+
     # A partition's copy brings its own copies of the library cells (NAME$1): its instances go back to
     # the one cell of each name.
     for cell in list(layout.each_cell()):
@@ -71,9 +142,15 @@ def main():
         if not mark or not suffix.isdigit() or base not in macros or not layout.has_cell(base):
             continue
         original = layout.cell(base).cell_index()
-        for parent in list(cell.each_parent_inst()):
-            parent.inst().cell_index = original
-        layout.delete_cell(cell.cell_index())
+        copy = cell.cell_index()
+        for parent_index in list(cell.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            for inst in [inst for inst in parent.each_inst() if inst.cell_index == copy]:
+                inst.cell_index = original
+        if not cell.is_top():
+            print(f"gds: {cell.name} is still placed after its instances went to {base}")
+            return 1
+        layout.delete_cell(copy)
 
     layout.cleanup()
     layout.write(args.output)
