@@ -8,8 +8,10 @@ one or two of four index banks, a sequencer trims the misses against the fills
 in flight, and the descriptors leave two per cycle. The interface
 specification gives what is seen at the ports and registers.
 
-The block is hardened at three levels. Cell figures are estimates, and areas
-derived from them are plan figures until the outlines are frozen.
+The block is hardened at three levels. The RTL is frozen at commit ``c0e17fb``
+(Floorplan, Outlines at RTL freeze, gives the outlines). A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in its
+commit. The cell figures in the table are the plan's estimates.
 
 =========  ==============  ======  ==========================  ===========  ==========================
 Level      Module          Placed  Own cells (estimate)        Utilization  Macros
@@ -441,6 +443,37 @@ derivation with the synthesized cell area, so the outlines below change with
 the netlist until they are frozen. The current layout has a bank of
 181.764 x 96.12 um and a sequencer of 59.67 x 156.60 um (run record Bank and
 sequencer to GDS, first fenced top), which make a top of 446.96 x 204.12 um.
+
+Outlines at RTL freeze
+----------------------
+
+The outlines below are the smallest that the floorplan scripts give the frozen
+netlists under the utilization targets, the row rules of the next section and
+the 12 um channel limit. They stand as goals on the die area in each level's
+sign-off configuration. Utilization is the placed cell area over the core less
+the macros and their keep-outs (layout check of run r07).
+
+=========  =====================  ===========  ============  ===========  ======
+Level      Outline (um)           Area (um2)   Cells (um2)   Utilization  Target
+=========  =====================  ===========  ============  ===========  ======
+bank       181.764 x 96.12        17,471       2,469         45.6%        50%
+sequencer  59.67 x 156.6          9,344        4,272         49.3%        54%
+top        446.958 x 204.12       91,233       2,725         channels     12 um
+                                                             11.81-11.90
+=========  =====================  ===========  ============  ===========  ======
+
+* The bank's width is fixed by the macro row. Its height is the smallest that
+  holds the macros, their keep-out and the 8 um logic band, and keeps the bank
+  16 rows more than a multiple of 20 (356 rows). At 50% the height by area
+  would be 93.5 um, and the next row count that keeps the strap pattern (336)
+  gives only 90.72 um.
+* The sequencer's area is its synthesized cell area with the growth allowance
+  of its settings at 54%, shaped to the plan's proportions on an even number of
+  rows. The allowance was larger than the growth that layout gave, so it lands
+  at 49.3%.
+* The top is the sequencer column, two bank columns and three channels of 44
+  rows. The partitions are moved by less than a track pitch to put their pins
+  on the top's tracks, which leaves channels of 11.81 to 11.90 um.
 
 Channels and rows
 -----------------

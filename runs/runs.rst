@@ -14,7 +14,7 @@ r01   66b44ef    erc_seq      synthesis         +9.4                            
 r01   66b44ef    ozieri_erc   synthesis         +12.2                                         13,712 cells
 r02   af91881    erc_bank     placement         +9.0      0          -11.7   9                38.2%
 r02   af91881    erc_seq      placement         +15.6     0                  9                52.7%
-r02   af91881    ozieri_erc   placement         +35.8     0          +2.8    west 96% M4      22.7%
+r02   af91881    ozieri_erc   placement         +35.8     0          +2.8    96% M4                22.7%
 r03   bdead31    erc_bank     final, GDS        -2.1      -8.5       -7.8    4          0     46.5%
 r03   bdead31    erc_seq      final, GDS        -1.2      -5.3       -7.4    11         0     50.6%
 r03   bdead31    ozieri_erc   global route      -320      -29,563    -69.6   50,191
@@ -25,6 +25,11 @@ r04   72895d2    ozieri_erc   global route      -3,583    -1.9e6     -1,810  307
 r05   1b02840    ozieri_erc   global route      +79.3     0          +5.1    4,556
 r06   abc6041    erc_bank     sign-off PASS     +6.1      0          +3.5    0          0     2,454.5 um2
 r06   abc6041    erc_seq      sign-off PASS     +5.3      0          +3.2    0          0     4,284.9 um2
+r07   f0540de    ozieri_erc   global route      +119.6    0          +19.3   2
+r07   f0540de    ozieri_erc   final, GDS        +50.5     0          +12.5   0          0     3,171.2 um2
+r08   f0540de    erc_bank     sign-off PASS     +10.7     0          +4.6    0          0     2,457.6 um2
+r08   f0540de    erc_seq      sign-off PASS     +16.1     0          +8.3    0          0     4,356.8 um2
+r08   f0540de    ozieri_erc   sign-off          +54.1     0          +12.5   0          0     3,171.2 um2
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -38,3 +43,6 @@ Records
 * ``r05_top_route.rst``: fences released after placement, the clock entry above the column
   channel, timing-only repair on the routes; the overflow left at the banks' pin fields.
 * ``r06_partition_signoff.rst``: whole sign-off of both partitions, SIGNOFF PASS.
+* ``r07_top_detailed_route.rst``: the beat link moved to the column channel, partitions on the
+  top's tracks, views cut to the outline, the ECO stage; the top routed clean.
+* ``r08_first_full_signoff.rst``: whole sign-off of every level and the fixes it called for.

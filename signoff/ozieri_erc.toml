@@ -91,3 +91,53 @@ load_ff = 5.0
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# OUTLINE AT RTL FREEZE
+# The outline that the utilization targets and the channel width give (the specification, Floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 91234
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "A transfer starts on htrans[1]; NONSEQ and SEQ are served alike (interface specification, AHB-Lite)"
+
+# CLOCK CROSSINGS AND RESETS
+# Core and fabric clocks are asynchronous; the bridge carries a request and an acknowledge level, each
+# held until the other side answers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_bridge_core.acknowledge", "u_core_state.core_ready"]
+reason = "request and acknowledge levels of the bridge's handshake, and the core-ready level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_data", "u_ahb_slave.request_write", "u_ahb_slave.request_word"]
+reason = "request words held in the fabric domain until acknowledged, taken in the core domain on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.response_error", "u_bridge_core.response_data"]
+reason = "response words held in the core domain until the next request, taken in the fabric domain on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.held", "u_core_reset_sync.meta"]
+reason = "core reset: asynchronous assertion, two-flop release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.held", "u_fabric_reset_sync.meta"]
+reason = "fabric reset: asynchronous assertion, two-flop release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_core_reset_stage.stages", "u_fabric_reset_stage.stages"]
+reason = "the pin reset reaches the first reset stage only through the synchronizer's scan bypass, which test_mode selects; test_mode is 0 in the functional mode"

@@ -9,42 +9,45 @@ installs and invalidates extents on its own port, and an AHB-Lite slave on the f
 holds configuration and counters. The block is built in ASAP7 for 800 MHz at the slow corner
 (SS, 0.63 V, 100 C) and hardened as four banks, a sequencer and a top.
 
-![bank layout](doc/images/erc_bank.png)
+![top layout](doc/images/ozieri_erc_small.png)
 
-The bank (`erc_bank`, 181.8 x 96.1 um): eight SRAMs in facing pairs along the north edge, the
-way checks in the channels between each pair, the rank, scatter and output logic in the south
-band, pins at the south-east corner.
+The top (`ozieri_erc`, 447.0 x 204.1 um), supply grid left out: the sequencer at the west edge,
+the four banks (181.8 x 96.1 um, eight SRAMs each) mirrored about the central channel and the
+column channel, the hub where the two channels cross, and the bands of M7 kept for chip buses
+over the bank columns. Pictures of every level are in `doc/images/` (`make final-picture-LEVEL`).
 
 ## Status
 
-This is the base revision, before RTL freeze. It is **not signed off** as a whole. The bank
-and the sequencer are routed to GDS and each gave SIGNOFF PASS in a whole sign-off run on the
-layouts of commit `abc6041` (`make signoff-erc_bank`, `make signoff-erc_seq`). The top is
-placed on the partitions' views and globally routed, but its route still overflows on 4,556
-gcell edges at the banks' pin fields by the crossing, so it has no detailed route, GDS or
-sign-off run yet (`runs/r05_top_route.rst`). The flush-epoch ECO has not been started. Our own
-scan shift simulation and four-state simulation pass on the partitions' final netlists and the
-top's placed one. Flat timing (`make flat-timing`) has run only on a stand-in for the top, written
-from its global route. Open items stand in `signoff/pending`.
+RTL is frozen at commit `c0e17fb`. All three levels are routed to GDS with no router violation,
+and the bank and the sequencer each give SIGNOFF PASS in a whole sign-off run. The top's
+whole run passes every check but one on the layouts of this revision: `levels`, which asks that
+each partition's GDS be the one its own run judged, is met by running the partitions first, as
+`make signoff` does (run r08). The release run of `make signoff` from a clean checkout is
+recorded below. Flat timing across the hierarchy, the scan shift simulation of all 69 chains and
+the four-state simulation of the control outputs pass on the final netlists. The flush-epoch ECO
+has not been started. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/` has their records and table.
+Figures are sign-off's unless marked; the last column names the run (`runs/`). Runs r07 and r08
+are of the layouts built from commit `f0540de` and its GDS fix.
 
 | target | specification | bank | sequencer | top | run |
 |---|---|---|---|---|---|
-| core clock at SS | 800 MHz, setup slack >= 0 | +6.1 ps (sign-off) | +5.3 ps (sign-off) | +79.3 ps (global route estimate) | sign-off at `abc6041`, r05 |
-| hold | >= 0 at every corner | +3.5 ps (sign-off) | +3.2 ps (sign-off) | +5.1 ps (global route estimate) | sign-off at `abc6041`, r05 |
-| utilization | bank 50%, sequencer 54% | 46.5% | 50.6% | channels 11.88 um (<= 12) | r03, r05 |
-| SLVT share | <= 35% of cells | 7.2% | 10.1% | 2.0% (synthesis) | r03, r01 |
-| routing layers | partitions M1-M6; top to M7, a third of M7 reserved | M2-M6 | M2-M6 | 33.4% of M7 blocked | r03 |
-| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | within 1.0% (sign-off ir check) | within 1.0% (sign-off ir check) | not measured | sign-off at `abc6041` |
-| power (workload) | | 33.6 mW | 14.1 mW | not measured | sign-off at `abc6041` |
+| core clock at SS | 800 MHz, setup slack >= 0 | +10.7 ps | +16.1 ps | +54.1 ps (flat: +35.2 ps) | r08 |
+| hold | >= 0 at every corner | +4.6 ps | +8.3 ps | +12.5 ps (flat: +6.7 ps) | r08 |
+| utilization | bank 50%, sequencer 54% | 45.6% | 49.3% | channels 11.81 to 11.90 um (<= 12) | r07, layout check |
+| outline at RTL freeze | goal on die area | 181.764 x 96.12 um | 59.67 x 156.6 um | 446.958 x 204.12 um | r08 |
+| routing layers | partitions M1-M6; top to M7, a third of M7 reserved | M2-M6 | M2-M6 | M2-M7, 33.4% of M7 blocked | layout check |
+| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.52% | 0.78% | 0.62% | r08 |
+| power (workload) | | 33.5 mW | 14.1 mW | 3.2 mW own cells | r08 |
+| clock skew | | 23.7 ps | 25.7 ps | 53.5 ps | r08 |
+| router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | r08 |
 | throughput | one command a cycle (>= 999 per 1,000) | | | 1,000 per 1,000 | bench, test=workload |
 | latency to first descriptor | <= 16 cycles | | | 13 | bench, test=workload |
-| router DRC | none | 0 | 0 | not routed | sign-off at `abc6041` |
-| cells | about 117,000 and 34 SRAMs | 12,597 x 4 (synthesis) | 24,897 (synthesis) | 12,602 (synthesis) | sign-off at `abc6041`, r01 |
-| RTL coverage | >= 90% of lines and of branches over all bench runs | | | whole RTL: 100% of lines, 99.8% of branches (99.6% and 99.3% without the two exclusions) | `make coverage` at `dce998c` |
+| cells | about 117,000 and 34 SRAMs | 12,597 x 4 (synthesis) | 24,897 (synthesis) | 12,602 (synthesis) | r08 |
+| RTL coverage | >= 90% of lines and of branches over all bench runs | | | 100% of lines, 99.8% of branches (99.6% and 99.3% without the two exclusions) | `make coverage` at `dce998c` |
+| scan | every chain shifts | 10 of 10 | 14 of 14 | 69 of 69 with the partitions inside | `make scan-shift-LEVEL`, r08 |
 
 ## Building
 
@@ -60,7 +63,8 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make place-LEVEL`, `make final-LEVEL` | layout through placement, or to the final database, GDS and views |
 | `make layout-check-LEVEL` | our own check of utilization, keep-outs, pin sides, macro orientation, layers and scan chains |
 | `make scan-shift-LEVEL` | our own scan shift simulation of every chain of `build/LEVEL/final/final.v` (or `NETLIST=`), report in `build/LEVEL/checks/scan_shift.rpt`; `make test-scan-shift` runs it on planted faults |
-| `make signoff` | every level rebuilt to GDS, its layout check and a whole sign-off run |
+| `make signoff` | every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first |
+| `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
 | `make flat-timing` | the top timed flat on the partitions' routed netlists and SPEF, every mode and corner (see Flat timing in the layout flow's README); `make test-flat-timing` shows it failing on planted faults |
 | `make model` | the protocol model (needs `apt-get install rumur`; outside CI) |
 | `make docs` | parses the documents |
@@ -79,7 +83,7 @@ not part of the repository.
 | `constraints/` | SDC for each level, functional and shift modes |
 | `flow/` | the layout scripts, one a stage, their make rules and the flat timing check |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
-| `checks/` | our own layout check and scan shift simulation |
+| `checks/` | our own layout check, scan shift simulation, four-state simulation and the bench runner |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
