@@ -143,6 +143,15 @@ def check_area(report, block, target):
     return macros, cells
 
 
+# THRESHOLD FLAVOURS
+def check_vt(report, cells, limit=0.35):
+    logic = [inst for inst, _, _ in cells if not inst.getMaster().getName().startswith("TAPCELL")]
+    slvt = [inst for inst in logic if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
+    share = len(slvt) / len(logic) if logic else 0.0
+    report.item("SLVT share", bool(logic) and share <= limit,
+                f"{len(slvt)} of {len(logic)} cells ({100 * share:.1f}%), limit {100 * limit:.0f}%")
+
+
 # TAPS
 def check_taps(report, block, cells):
     rows = {}
@@ -427,6 +436,7 @@ def main():
     report = Report()
     print(f"{args.level}: {args.def_file}")
     macros, cells = check_area(report, block, target)
+    check_vt(report, cells)
     check_taps(report, block, cells)
     check_macros(report, block, macros)
     check_pins(report, block, target)
