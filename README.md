@@ -27,6 +27,22 @@ recorded below. Flat timing across the hierarchy, the scan shift simulation of a
 the four-state simulation of the control outputs pass on the final netlists. The flush-epoch ECO
 has not been started. `signoff/pending` is empty.
 
+## Open items and known weaknesses
+
+- The flush-epoch ECO is not built.
+- Hold repair adds about 5,800 hold cells at the top and 1,164 more in its ECO stage. The tree
+  builder does not balance gated against free branches, and the command region's registers are
+  clocked about 60 ps after the mean (run r07).
+- Clock skew and insertion delay are read from the flow's clock reports (the top's core-clock
+  registers, the partitions' own included, arrive between 267 and 364 ps at the slow corner) and
+  judged only through slack; no script of ours bounds them, since the specification states no bound.
+- The crossing of the pin resets into the first reset stage, through the synchronizers' scan bypass,
+  is listed on its reason and not verified by sign-off.
+- The bench's random generator is shared by the test thread and a clocked driver, so the same seed
+  gives different sequences in different simulators.
+- The bank's SRAM inputs see up to 266 ps of slew (``wd_in`` at the slow corner), beyond the last
+  index of the macro's Liberty tables (227 ps), so those SRAM timings are extrapolated.
+
 ## Targets and results
 
 Figures are sign-off's unless marked; the last column names the run (`runs/`). Runs r07 and r08
@@ -38,6 +54,7 @@ are of the layouts built from commit `f0540de` and its GDS fix.
 | hold | >= 0 at every corner | +4.6 ps | +8.3 ps | +12.5 ps (flat: +6.7 ps) | r08 |
 | utilization | bank 50%, sequencer 54% | 45.6% | 49.3% | channels 11.81 to 11.90 um (<= 12) | r07, layout check |
 | outline at RTL freeze | goal on die area | 181.764 x 96.12 um | 59.67 x 156.6 um | 446.958 x 204.12 um | r08 |
+| SLVT share | <= 35% of cells | 6.5% | 12.2% | 4.8% | r07, layout check |
 | routing layers | partitions M1-M6; top to M7, a third of M7 reserved | M2-M6 | M2-M6 | M2-M7, 33.4% of M7 blocked | layout check |
 | static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.52% | 0.78% | 0.62% | r08 |
 | power (workload) | | 33.5 mW | 14.1 mW | 3.2 mW own cells | r08 |
@@ -61,7 +78,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make coverage` | line and branch coverage of the RTL by all bench runs, against 90% each, into `build/coverage/` (`summary.rpt`, `uncovered.txt`, `annotated/`) |
 | `make synth-LEVEL` | synthesis of `erc_bank`, `erc_seq` or `ozieri_erc` into `build/LEVEL/synth/` |
 | `make place-LEVEL`, `make final-LEVEL` | layout through placement, or to the final database, GDS and views |
-| `make layout-check-LEVEL` | our own check of utilization, keep-outs, pin sides, macro orientation, layers and scan chains |
+| `make layout-check-LEVEL` | our own check of utilization, SLVT share, keep-outs, taps, pin sides, macro orientation, layers, channels, reserved M7 tracks and scan chains |
 | `make scan-shift-LEVEL` | our own scan shift simulation of every chain of `build/LEVEL/final/final.v` (or `NETLIST=`), report in `build/LEVEL/checks/scan_shift.rpt`; `make test-scan-shift` runs it on planted faults |
 | `make signoff` | every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
