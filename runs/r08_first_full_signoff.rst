@@ -48,10 +48,14 @@ level      verdict    setup     hold      power     cell area  IR drop clock ske
 ========== ========== ========= ========= ========= ========== ======= ========== ==========
 erc_bank   PASS       +10.7 ps  +4.6 ps   33.5 mW   2,457.6    0.52%   23.7 ps    0
 erc_seq    PASS       +16.1 ps  +8.3 ps   14.1 mW   4,356.8    0.78%   25.7 ps    0
-ozieri_erc see above  +54.1 ps  +12.5 ps  3.2 mW    3,171.2    0.62%   53.5 ps    0
+ozieri_erc see below  +54.1 ps  +12.5 ps  151.4 mW  3,171.2    0.81%   53.5 ps    0
 ========== ========== ========= ========= ========= ========== ======= ========== ==========
 
-Areas are in um2. The top's power and area are its own cells; the partitions enter as views.
+Areas are in um2, the top's of its own cells. The top's power and IR drop include the partitions
+once their own runs have judged their GDS. In the first runs on the working build they had not,
+and the top's figures were of its own cells alone (3.2 mW, 0.62%), which is what the first record
+held; the release run's record check found that, and the record now holds the whole block's
+figure.
 
 Our own checks on the same layouts: flat timing across the hierarchy passes in both modes at both
 corners (setup +35.2 ps slow, hold +6.7 ps fast, the bank's input ports the worst), the scan shift

@@ -46,7 +46,7 @@ ozieri_erc,exceptions,8
 ozieri_erc,hold_slack_ns,0.012534
 ozieri_erc,max_delays_ns,1.25
 ozieri_erc,period_ns,1.25
-ozieri_erc,power_mw,3.16145
+ozieri_erc,power_mw,151.392
 ozieri_erc,setup_slack_ns,0.05414
 ozieri_erc,synth_cells,12597
 ozieri_erc,timed_endpoints,20928

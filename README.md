@@ -56,8 +56,8 @@ are of the layouts built from commit `f0540de` and its GDS fix.
 | outline at RTL freeze | goal on die area | 181.764 x 96.12 um | 59.67 x 156.6 um | 446.958 x 204.12 um | r08 |
 | SLVT share | <= 35% of cells | 6.5% | 12.2% | 4.8% | r07, layout check |
 | routing layers | partitions M1-M6; top to M7, a third of M7 reserved | M2-M6 | M2-M6 | M2-M7, 33.4% of M7 blocked | layout check |
-| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.52% | 0.78% | 0.62% | r08 |
-| power (workload) | | 33.5 mW | 14.1 mW | 3.2 mW own cells | r08 |
+| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.52% | 0.78% | 0.81% | r08 |
+| power (workload) | | 33.5 mW | 14.1 mW | 151.4 mW, the partitions included | r08 |
 | clock skew | | 23.7 ps | 25.7 ps | 53.5 ps | r08 |
 | router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | r08 |
 | throughput | one command a cycle (>= 999 per 1,000) | | | 1,000 per 1,000 | bench, test=workload |
