@@ -14,7 +14,7 @@ include tb/coverage.mk
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
 
-.PHONY: all ci signoff signoff-early signoff-function docs clean \
+.PHONY: all ci signoff own-checks signoff-early signoff-function docs clean \
 	signoff-erc_bank signoff-erc_seq signoff-ozieri_erc
 
 all: layout
@@ -46,7 +46,10 @@ signoff-erc_seq: gds-erc_seq layout-check-erc_seq
 signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc views-erc_bank views-erc_seq signoff-erc_bank signoff-erc_seq
 	$(SIGNOFF) run signoff/ozieri_erc.toml --out build/signoff/ozieri_erc
 
-signoff: signoff-ozieri_erc
+# Our own checks on the final netlists and layouts, which the command does not make
+own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-check
+
+signoff: signoff-ozieri_erc own-checks
 
 # CONTINUOUS INTEGRATION
 # Function, coverage and the four-state check on RTL, the bank through global placement with its

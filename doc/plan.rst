@@ -350,8 +350,11 @@ fabric_clk   2.5 ns       75 ps         10 ps           10 ns          AHB-Lite 
   insertion delay (about 224 ps in the bank and 154 ps in the sequencer at the
   slow corner), so the partitions' registers are clocked with the top's. The
   banks' pins come within 31 ps of that aim, where a pin above the north-west
-  region left them 60 ps late. Port budgets count from the mean clock arrival
-  at the port registers. ``fabric_clk`` enters above the north-west region and
+  region left them 60 ps late. Our clock check (``make clock-check``) holds
+  each partition's registers, at its pin's arrival plus its view's insertion
+  delay, within the 40 ps setup uncertainty of the top's mean register arrival
+  on the routed top. Port budgets count from the mean clock arrival at the port
+  registers. ``fabric_clk`` enters above the north-west region and
   stays there.
 
 

@@ -110,7 +110,7 @@ run_layout_check = $(OPENROAD) -python -exit checks/layout_check.py --level $1 -
 
 .PHONY: $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix pdn-,$(LAYOUT_LEVELS)) \
 	$(addprefix scan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) \
-	$(addprefix views-,$(LAYOUT_LEVELS)) layout layout-ci test-layout-check
+	$(addprefix views-,$(LAYOUT_LEVELS)) layout layout-ci test-layout-check clock-check test-clock-check
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(stage).odb)))
 
@@ -119,6 +119,21 @@ layout-check-%: $(BUILD_DIR)/%/place.odb
 
 # CI lays the bank out through placement
 layout-ci: $(BUILD_DIR)/erc_bank/place.odb
+
+# The partitions' register arrivals against the top's, on the routed top at the slow corner
+clock-check: LEVEL = ozieri_erc
+clock-check: $(BUILD_DIR)/ozieri_erc/final.odb flow/clock_check.tcl
+	$(call run_stage,clock_check,CORNERS=slow)
+	@cat $(BUILD_DIR)/ozieri_erc/checks/clock_check.rpt
+
+# A partition built 100 ps slower than its view says must fail the check
+test-clock-check: LEVEL = ozieri_erc
+test-clock-check: $(BUILD_DIR)/ozieri_erc/final.odb flow/clock_check.tcl
+	@$(LAYOUT_ENV) CORNERS=slow CLOCK_CHECK_OFFSET=100 $(PNR) flow/clock_check.tcl > $(BUILD_DIR)/ozieri_erc/logs/clock_check_bad.log 2>&1; \
+	  status=$$?; grep -h FAIL $(BUILD_DIR)/ozieri_erc/checks/clock_check.rpt; \
+	  test $$status -eq 1 && grep -q "clock check: FAIL" $(BUILD_DIR)/ozieri_erc/checks/clock_check.rpt \
+	  && echo "clock check failed on the offset partitions, as it must" \
+	  || { echo "clock check exited $$status on the offset partitions"; exit 1; }
 
 # The check must find every planted fault in this layout and exit 1, no more and no less
 test-layout-check:

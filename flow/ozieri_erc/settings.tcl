@@ -65,6 +65,9 @@ set gated_clock_rule    0
 # some hold in hand.
 set hold_margin      10
 
+# The partitions' registers are clocked within the setup uncertainty of the top's mean arrival.
+set clock_tolerance  40
+
 # FENCES
 # Instance prefixes of each region; the hub reaches this far west of the crossing.
 set fences {

@@ -33,9 +33,9 @@ has not been started. `signoff/pending` is empty.
 - Hold repair adds about 5,800 hold cells at the top and 1,164 more in its ECO stage. The tree
   builder does not balance gated against free branches, and the command region's registers are
   clocked about 60 ps after the mean (run r07).
-- Clock skew and insertion delay are read from the flow's clock reports (the top's core-clock
-  registers, the partitions' own included, arrive between 267 and 364 ps at the slow corner) and
-  judged only through slack; no script of ours bounds them, since the specification states no bound.
+- Clock skew within a level is judged through slack only, since the specification states no bound.
+  Our clock check holds each partition's register arrival (its pin's arrival plus its own insertion
+  delay) within the 40 ps setup uncertainty of the top's mean; the partitions are 14 to 17 ps early.
 - The crossing of the pin resets into the first reset stage, through the synchronizers' scan bypass,
   is listed on its reason and not verified by sign-off.
 - The bench's random generator is shared by the test thread and a clocked driver, so the same seed
@@ -58,7 +58,7 @@ are of the layouts built from commit `f0540de` and its GDS fix.
 | routing layers | partitions M1-M6; top to M7, a third of M7 reserved | M2-M6 | M2-M6 | M2-M7, 33.4% of M7 blocked | layout check |
 | static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.52% | 0.78% | 0.81% | r08 |
 | power (workload) | | 33.5 mW | 14.1 mW | 151.4 mW, the partitions included | r08 |
-| clock skew | | 23.7 ps | 25.7 ps | 53.5 ps | r08 |
+| clock skew | | 23.7 ps | 25.7 ps | 53.5 ps; partitions' registers 14 to 17 ps before the top's mean (limit 40) | r08, `make clock-check` |
 | router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | r08 |
 | throughput | one command a cycle (>= 999 per 1,000) | | | 1,000 per 1,000 | bench, test=workload |
 | latency to first descriptor | <= 16 cycles | | | 13 | bench, test=workload |
@@ -80,7 +80,8 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make place-LEVEL`, `make final-LEVEL` | layout through placement, or to the final database, GDS and views |
 | `make layout-check-LEVEL` | our own check of utilization, SLVT share, keep-outs, taps, pin sides, macro orientation, layers, channels, reserved M7 tracks and scan chains |
 | `make scan-shift-LEVEL` | our own scan shift simulation of every chain of `build/LEVEL/final/final.v` (or `NETLIST=`), report in `build/LEVEL/checks/scan_shift.rpt`; `make test-scan-shift` runs it on planted faults |
-| `make signoff` | every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first |
+| `make signoff` | every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first, then our own checks (`make own-checks`: flat timing, scan shift, four-state, clock check) |
+| `make clock-check` | our own check of the partitions' register arrivals against the top's at the slow corner; `make test-clock-check` shows it failing on partitions offset by 100 ps |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
 | `make flat-timing` | the top timed flat on the partitions' routed netlists and SPEF, every mode and corner (see Flat timing in the layout flow's README); `make test-flat-timing` shows it failing on planted faults |
 | `make model` | the protocol model (needs `apt-get install rumur`; outside CI) |
