@@ -4,8 +4,16 @@ Whole sign-off of every level
 We ran ``signoff run`` whole on the bank, the sequencer and the top, on layouts rebuilt from
 synthesis with the flow of run r07 and its ECO stage. The partitions' runs gave SIGNOFF PASS. The
 top's first whole run failed on its netlist, its GDS and three configuration items; each was mended
-and judged again as described below. The release run from a clean checkout (``make signoff``) is
-recorded in the README with its commit.
+and judged again as described below. The release run, ``make -j2 signoff`` on a clean checkout of
+``dd54b16``, rebuilt every level from synthesis and gave::
+
+    SIGNOFF PASS erc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS erc_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ozieri_erc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    real    29m7.964s
+
+Its final DEF and netlists are identical to those of the working build that the figures below
+come from.
 
 Failures and fixes
 ------------------
@@ -48,7 +56,7 @@ level      verdict    setup     hold      power     cell area  IR drop clock ske
 ========== ========== ========= ========= ========= ========== ======= ========== ==========
 erc_bank   PASS       +10.7 ps  +4.6 ps   33.5 mW   2,457.6    0.52%   23.7 ps    0
 erc_seq    PASS       +16.1 ps  +8.3 ps   14.1 mW   4,356.8    0.78%   25.7 ps    0
-ozieri_erc see below  +54.1 ps  +12.5 ps  151.4 mW  3,171.2    0.81%   53.5 ps    0
+ozieri_erc PASS       +54.1 ps  +12.5 ps  151.4 mW  3,171.2    0.81%   53.5 ps    0
 ========== ========== ========= ========= ========= ========== ======= ========== ==========
 
 Areas are in um2, the top's of its own cells. The top's power and IR drop include the partitions

@@ -27,9 +27,9 @@ r06   abc6041    erc_bank     sign-off PASS     +6.1      0          +3.5    0  
 r06   abc6041    erc_seq      sign-off PASS     +5.3      0          +3.2    0          0     4,284.9 um2
 r07   f0540de    ozieri_erc   global route      +119.6    0          +19.3   2
 r07   f0540de    ozieri_erc   final, GDS        +50.5     0          +12.5   0          0     3,171.2 um2
-r08   f0540de    erc_bank     sign-off PASS     +10.7     0          +4.6    0          0     2,457.6 um2
-r08   f0540de    erc_seq      sign-off PASS     +16.1     0          +8.3    0          0     4,356.8 um2
-r08   f0540de    ozieri_erc   sign-off          +54.1     0          +12.5   0          0     3,171.2 um2
+r08   dd54b16    erc_bank     sign-off PASS     +10.7     0          +4.6    0          0     2,457.6 um2
+r08   dd54b16    erc_seq      sign-off PASS     +16.1     0          +8.3    0          0     4,356.8 um2
+r08   dd54b16    ozieri_erc   sign-off PASS     +54.1     0          +12.5   0          0     3,171.2 um2
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records

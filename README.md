@@ -18,14 +18,13 @@ over the bank columns. Pictures of every level are in `doc/images/` (`make final
 
 ## Status
 
-RTL is frozen at commit `c0e17fb`. All three levels are routed to GDS with no router violation,
-and the bank and the sequencer each give SIGNOFF PASS in a whole sign-off run. The top's
-whole run passes every check but one on the layouts of this revision: `levels`, which asks that
-each partition's GDS be the one its own run judged, is met by running the partitions first, as
-`make signoff` does (run r08). The release run of `make signoff` from a clean checkout is
-recorded below. Flat timing across the hierarchy, the scan shift simulation of all 69 chains and
-the four-state simulation of the control outputs pass on the final netlists. The flush-epoch ECO
-has not been started. `signoff/pending` is empty.
+RTL is frozen at commit `c0e17fb`. `make signoff` on a clean checkout of commit `dd54b16`
+rebuilt all three levels from synthesis to GDS and views and gave **SIGNOFF PASS** for the bank,
+the sequencer and the top, in 29 minutes (run r08). Every level routes with no router violation.
+Our own checks pass on the same layouts (which a clean checkout rebuilds bit for bit): flat
+timing across the hierarchy, the scan shift simulation of all 69 chains, the four-state
+simulation of the control outputs, the layout check and the clock check. The flush-epoch ECO has
+not been started. `signoff/pending` is empty.
 
 ## Open items and known weaknesses
 
