@@ -44,8 +44,8 @@ not been started. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are sign-off's unless marked; the last column names the run (`runs/`). Runs r07 and r08
-are of the layouts built from commit `f0540de` and its GDS fix.
+Figures are sign-off's unless marked; the last column names the run (`runs/`). Run r08's figures are of
+the layouts that `make signoff` rebuilds from commit `dd54b16`.
 
 | target | specification | bank | sequencer | top | run |
 |---|---|---|---|---|---|
