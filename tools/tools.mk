@@ -152,3 +152,12 @@ cover_build     = $(COVER_BUILD) --top-module $(1) --Mdir $(2) -o bench $(3)
 COVER_DATA_ARG ?= +verilator+coverage+file+
 COVER_MERGE    ?= verilator_coverage --write
 COVER_ANNOTATE ?= verilator_coverage --annotate-all --annotate-min 1 --annotate
+
+# TOOL CHECK
+# CI fails at once when a command that the flow uses is missing.
+REQUIRED_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad verilator yosys
+check-tools:
+	@for tool in $(REQUIRED_COMMANDS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; echo "tools: all found"
+.PHONY: check-tools
