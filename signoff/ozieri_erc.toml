@@ -92,11 +92,6 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# OUTLINE AT RTL FREEZE
-# The outline that the utilization targets and the channel width give (the specification, Floorplan).
-[[goal]]
-figure = "die_area_um2"
-max = 91234
 
 # UNREAD INPUTS
 [[allow]]
