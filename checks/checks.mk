@@ -32,7 +32,7 @@ ozieri_erc_SCAN_PLACE := u_bank0:erc_bank:0 u_bank1:erc_bank:10 u_bank2:erc_bank
 PARTITION_NETLIST = $(BUILD_DIR)/$(1)/final/final.v
 scan_netlist      = $(if $(NETLIST),$(NETLIST),$(BUILD_DIR)/$(1)/final/final.v)
 scan_parts        = $(foreach part,$(sort $(foreach place,$($(1)_SCAN_PLACE),$(word 2,$(subst :, ,$(place))))), \
-                      --part $(part) $(call PARTITION_NETLIST,$(part)) $(BUILD_DIR)/$(part)/scan/chains.txt $($(part)_CLOCKS))
+                      --part $(part) $(call PARTITION_NETLIST,$(part)) $(BUILD_DIR)/$(part)/final/chains.txt $($(part)_CLOCKS))
 
 # $(call scan_shift,LEVEL,NETLIST,CHAINS,FOLDER,REPORT)
 define scan_shift
@@ -45,7 +45,7 @@ endef
 
 scan-shift-%: $(CELL_MODELS)
 	@mkdir -p $(BUILD_DIR)/$*/checks
-	@$(call scan_shift,$*,$(call scan_netlist,$*),$(BUILD_DIR)/$*/scan/chains.txt,$(BUILD_DIR)/$*/checks/scan_shift,$(BUILD_DIR)/$*/checks/scan_shift.rpt)
+	@$(call scan_shift,$*,$(call scan_netlist,$*),$(if $(CHAINS),$(CHAINS),$(BUILD_DIR)/$*/final/chains.txt),$(BUILD_DIR)/$*/checks/scan_shift,$(BUILD_DIR)/$*/checks/scan_shift.rpt)
 
 # The placed netlist, built first where it is missing, as continuous integration has no final one
 scan-shift-%-placed: $(BUILD_DIR)/%/place.odb $(CELL_MODELS)
@@ -85,6 +85,6 @@ test-scan-shift: $(CELL_MODELS)
 	$(call scan_faults,scan_case,$(SCAN_CASE_NETLIST),$(SCAN_CASE_CHAINS),$(BUILD_DIR)/tests/scan_shift)
 
 test-scan-shift-%: $(CELL_MODELS)
-	$(call scan_faults,$*,$(call scan_netlist,$*),$(BUILD_DIR)/$*/scan/chains.txt,$(BUILD_DIR)/$*/checks/scan_faults)
+	$(call scan_faults,$*,$(call scan_netlist,$*),$(BUILD_DIR)/$*/final/chains.txt,$(BUILD_DIR)/$*/checks/scan_faults)
 
 .PHONY: test-scan-shift

@@ -61,6 +61,19 @@ proc read_constraints {{sdc ""}} {
   source $platform/setRC.tcl
 }
 
+# The SRAMs' input pins carry no slew limit, and OpenSTA takes none on a pin, so a level with SRAMs gets
+# its limit on the whole design. Routed stages set it: on placement's wire estimates it doubled the
+# buffers of design repair.
+proc limit_macro_slew {} {
+  global macro_masters macro_slew_limit
+  foreach master $macro_masters {
+    if {[llength [get_cells -quiet -filter "ref_name == $master"]] > 0} {
+      set_max_transition $macro_slew_limit [current_design]
+      break
+    }
+  }
+}
+
 # NETLIST OUTPUTS
 # A net that bears a port's name without being on that port, as the net ahead of a port buffer does,
 # would be read back from Verilog and SPEF as the port's own net. It is renamed before either is written.
@@ -276,24 +289,21 @@ proc report_floorplan {path} {
   close $out
 }
 
-# Least height of at least MINIMUM on the row grid that, with one partition channel, is a whole number of strap pitches
-proc stacked_height {minimum row_h} {
-  global strap_pitch partition_channel
-  set rows [expr {int(ceil($minimum / $row_h - 1e-9))}]
-  while {abs(fmod($rows * $row_h + $partition_channel + 1e-6, $strap_pitch)) > 2e-6} {
-    incr rows
+# Centre line and net of the first M6 strap above the bottom edge (pdngen's offset is the strap's centre
+# line), in a pattern with a VSS line at REFERENCE and nets alternating every half pitch. A partition's own
+# reference lies half a channel below its edge, so that its pattern is symmetric about the middle of the
+# channel it faces, whichever way it is mirrored.
+proc strap_offset {{reference ""} {width ""}} {
+  global strap_pitch m6_strap_width partition_channel
+  if {$reference eq ""} {
+    set reference [expr {-$partition_channel / 2.0}]
   }
-  return [expr {$rows * $row_h}]
-}
-
-# First M6 strap at the bottom, as pdngen's offset and net. The middle line of the outline carries a VSS strap
-# and the nets alternate every half pitch, so the pattern is the same after mirroring.
-proc strap_offset {height} {
-  global strap_pitch m6_strap_width
+  if {$width eq ""} {
+    set width $m6_strap_width
+  }
   set half [expr {$strap_pitch / 2.0}]
-  set steps [expr {int(floor(($height / 2.0 - $m6_strap_width / 2.0) / $half))}]
-  set centre [expr {$height / 2.0 - $steps * $half}]
-  return [list [expr {$centre - $m6_strap_width / 2.0}] [expr {$steps % 2 ? "POWER" : "GROUND"}]]
+  set steps [expr {int(ceil(($width / 2.0 - $reference) / $half - 1e-9))}]
+  return [list [expr {$reference + $steps * $half}] [expr {$steps % 2 ? "POWER" : "GROUND"}]]
 }
 
 # Every supply pin of every instance must be on a supply net
@@ -537,6 +547,39 @@ proc repair_hold {margin args} {
   set_dont_use $::hold_cells
 }
 
+# Constraints again once the routes' parasitics are read: the port budgets count from the register
+# nearest the mean clock arrival, which unloaded wires pick wrongly by up to 6 ps (run r08).
+proc constraints_on_routes {} {
+  read_constraints
+  limit_macro_slew
+  set_propagated_clock [all_clocks]
+}
+
+# A partition whose registers the routed tree clocks early by more than half a buffer's delay gets
+# buffers at its clock pin, so that partition and top registers meet at the top's mean.
+proc partition_clocks_to_mean {} {
+  global partitions partition_clock_buffer partition_buffer_delay
+  set block [ord::get_db_block]
+  set mean [register_arrival core_clk]
+  set added 0
+  foreach inst [$block getInsts] {
+    set part [[$inst getMaster] getName]
+    if {$part ni $partitions} {
+      continue
+    }
+    set pin [$inst getName]/clk
+    set miss [expr {[clock_pin_arrival $pin] + [partition_insertion $part slow] - $mean}]
+    set count [expr {int(round(-$miss / $partition_buffer_delay))}]
+    puts [format "eco: %s clocked %.1f ps from the top's mean, %d buffer(s) added" [$inst getName] $miss [expr {max(0, $count)}]]
+    lassign [[$inst findITerm clk] getAvgXY] - x y
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $partition_clock_buffer -load_pins [list $pin] -location [list [dbu_to_um $x] [dbu_to_um $y]]
+      incr added
+    }
+  }
+  return $added
+}
+
 # REPORTS
 
 proc report_timing_summary {path} {
@@ -758,9 +801,139 @@ proc strap_exclusions {die_w die_h south_clearance east_clearance {east_layers {
   if {"M6" ni $east_layers} {
     return $excludes
   }
-  set y [lindex [strap_offset $die_h] 0]
+  set y [lindex [strap_offset] 0]
   for {} {$y < $die_h} {set y [expr {$y + $strap_pitch / 2.0}]} {
     lappend excludes -exclude right:[expr {max(0.0, $y - $m6_strap_width / 2.0 - $east_clearance)}]-[expr {min($die_h, $y + $m6_strap_width / 2.0 + $east_clearance)}]
   }
   return $excludes
+}
+
+# SCAN CHAINS AFTER THE TREE
+# Loads of NET that lie on a scan path: a member's scan input, a buffer, or the chain's scan-out port
+proc scan_next {net out_port} {
+  foreach term [$net getBTerms] {
+    if {[$term getName] eq $out_port} {
+      return [list port $term]
+    }
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$term getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      return [list member $term]
+    }
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "A" && [$inst findITerm Y] ne "NULL"} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set result [scan_next [[$inst findITerm Y] getNet] $out_port]
+        if {[lindex $result 0] ne "none"} {
+          return [list buffer $term {*}$result]
+        }
+      }
+    }
+  }
+  return none
+}
+
+# Members of each chain in shift order, traced from its scan-in port, as chains.txt lists them
+proc trace_chains {listing} {
+  set block [ord::get_db_block]
+  set chains {}
+  set in [open $listing]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^chain (\S+) (\S+) (\S+) (\S+) (\d+)} $line -> bit clock in_port out_port count]} {
+      lappend chains [list $bit $clock $in_port $out_port $count]
+    }
+  }
+  close $in
+  set traced {}
+  foreach chain $chains {
+    lassign $chain bit clock in_port out_port count
+    set net [[$block findBTerm $in_port] getNet]
+    set members {}
+    while 1 {
+      set step [scan_next $net $out_port]
+      while {[lindex $step 0] eq "buffer"} {
+        set step [lrange $step 2 end]
+      }
+      if {[lindex $step 0] eq "port"} {
+        break
+      }
+      if {[lindex $step 0] ne "member" || [llength $members] > $count} {
+        fail "chain $bit does not reach $out_port after [llength $members] members"
+      }
+      set inst [[lindex $step 1] getInst]
+      lappend members $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {[llength $members] != $count} {
+      fail "chain $bit has [llength $members] members, the listing $count"
+    }
+    lappend traced [list $bit $clock $in_port $out_port $members]
+  }
+  return $traced
+}
+
+proc write_chains {traced path} {
+  set out [open $path w]
+  foreach chain $traced {
+    lassign $chain bit clock in_port out_port members
+    puts $out "chain $bit $clock $in_port $out_port [llength $members]"
+    foreach inst $members {
+      puts $out "  [string map {\\ {}} [$inst getName]]"
+    }
+  }
+  close $out
+}
+
+# Each chain again in the same members, leaf by leaf of the tree, so that shift paths cross between
+# leaves, and so between gated and free branches, as seldom as the chain's length allows.
+proc restitch_by_leaf {traced band} {
+  global sync_first_stage
+  set block [ord::get_db_block]
+  foreach chain $traced {
+    lassign $chain bit clock in_port out_port members
+    set head [[[lindex $members 0] findITerm SI] getNet]
+    set tail [lindex [scan_next [[[lindex $members end] findITerm QN] getNet] $out_port] 1]
+    set leaves {}
+    foreach inst $members {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {leaf insts} $leaves {
+      set x 0.0
+      set y 0.0
+      foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+      }
+      set x [expr {$x / [llength $insts]}]
+      set y [expr {$y / [llength $insts]}]
+      set row [expr {int([dbu_to_um $y] / $band)}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [order_by_location $insts $band]]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lappend order {*}[lindex $entry 2]
+    }
+    if {[matches_any [[lindex $order end] getName] $sync_first_stage]} {
+      set order [lreverse $order]
+    }
+    foreach inst $members {
+      [$inst findITerm SI] disconnect
+    }
+    set previous $head
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    puts "scan: chain $bit restitched over [dict size $leaves] leaves"
+  }
 }

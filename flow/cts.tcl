@@ -156,6 +156,11 @@ global_connect
 adopt_strays
 detailed_placement
 
+# SCAN ORDER
+# Chains placed by location crossed between gated and free leaves at every few members, and each such
+# shift path took hold cells (about 1,100 at the top).
+restitch_by_leaf [trace_chains $results/scan/chains.txt] $scan_band
+
 # TIMING AGAINST THE TREE
 # Port budgets count from the mean register arrival, which the constraints find once the tree is built.
 set ::clock_tree_built 1
@@ -169,7 +174,9 @@ adopt_strays
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+if {"cts" in $hold_repair_stages} {
+  repair_hold $hold_margin
+}
 adopt_strays
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,7 @@ source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
 set ::clock_tree_built 1
 load_stage route
+limit_macro_slew
 set_propagated_clock [all_clocks]
 set reports $results/reports
 set block [ord::get_db_block]
@@ -14,6 +15,7 @@ write_spef $results/eco/route.spef
 foreach corner $corners {
   read_spef -corner $corner $results/eco/route.spef
 }
+constraints_on_routes
 report_timing_summary $reports/eco_before.rpt
 
 # REPAIR
@@ -55,6 +57,7 @@ foreach inst [$block getInsts] {
   incr stepped
 }
 puts "eco: $stepped hold cells stepped down"
+partition_clocks_to_mean
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 foreach inst [$block getInsts] {

@@ -3,6 +3,7 @@ source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
 set ::clock_tree_built 1
 load_stage eco
+limit_macro_slew
 set_propagated_clock [all_clocks]
 set final $results/final
 file mkdir $final
@@ -21,6 +22,7 @@ save_stage final
 write_db $final/final.odb
 write_def $final/final.def
 write_verilog -remove_cells $physical_cells $final/final.v
+write_chains [trace_chains $results/scan/chains.txt] $final/chains.txt
 
 # SIGN-OFF TIMING
 # The kit has one set of extraction rules, so both corners read the same parasitics.
@@ -29,6 +31,7 @@ write_spef $final/final.spef
 foreach corner $corners {
   read_spef -corner $corner $final/final.spef
 }
+constraints_on_routes
 report_timing_summary $results/reports/final_timing.rpt
 report_clock_tree $results/reports/final_clock.rpt
 report_design_area

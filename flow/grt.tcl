@@ -3,6 +3,7 @@ source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
 set ::clock_tree_built 1
 load_stage cts
+limit_macro_slew
 
 set_repair_cells
 set_propagated_clock [all_clocks]
@@ -31,14 +32,18 @@ if {$global_route_repair} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+if {"grt" in $hold_repair_stages} {
+  repair_hold $hold_margin
+}
 
-# The SRAMs' inputs have no slew limit, so their write data nets can be slow, and a hold cell hung on
-# one breaks its own input limit. Design repair mends that, and hold repair then pads only the SRAM
-# pins that the faster net now misses. The top has no SRAMs and keeps its long wires unbuffered.
+# A hold cell hung on an SRAM's write data breaks the slew limit on its input. Design repair mends
+# that, and hold repair then pads only the SRAM pins that the faster net now misses. The top has no
+# SRAMs and keeps its long wires unbuffered.
 if {$global_route_repair} {
   repair_design
-  repair_hold $hold_margin -hold_missed_only
+  if {"grt" in $hold_repair_stages} {
+    repair_hold $hold_margin -hold_missed_only
+  }
 }
 adopt_strays
 detailed_placement

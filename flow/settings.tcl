@@ -12,11 +12,14 @@ set port_buffer BUFx4_ASAP7_75t_R
 
 # MACROS
 set macro_masters {fakeram_256x128 fakeregfile_128x64}
+# The SRAMs' tables end at 227 ps of input slew; the rest is room for sign-off's extraction.
+set macro_slew_limit 200
 
 # CLOCK TREE
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_max_skew    30
+set hold_repair_stages {cts grt eco}
 
 # Partition clock pins: the buffer at each pin, its delay and the wire's per micron at the slow corner,
 # and the late derate of the constraints, by which the late arrivals are brought back to the mean.

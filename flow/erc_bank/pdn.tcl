@@ -5,7 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-lassign [strap_offset $die_h] m6_offset m6_first
+lassign [strap_offset] m6_offset m6_first
 define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with $m6_first
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

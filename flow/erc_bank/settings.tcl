@@ -1,8 +1,7 @@
 # FLOORPLAN
 set target_utilization 0.50
-# Scan, repair, the clock tree and hold buffers took the cell area from 1,984 um2 in the netlist to 2,448
-# at placement, and the tree and hold repair add about 5% more.
-set area_growth        1.30
+# Placed over synthesized cell area of the frozen netlist (run r09), for scan, repair, taps and the tree
+set area_growth        [expr {2460.0 / 2005.9}]
 set macro_master       fakeram_256x128
 set macro_halo         1.0
 set pin_channel        12.0
@@ -40,7 +39,6 @@ set sync_first_stage {}
 set max_chain_length 400
 set scan_band        10.0
 
-# CLOCK TREE AND REPAIR
-# Input pins leave about 20 ps between setup at the slow corner and hold at the fast one, so repair
-# keeps no margin beyond the constraints' own uncertainty.
-set hold_margin      0
+# Flow against sign-off on the r08 layouts: extraction cost 3.6 ps of hold at the input ports, once the
+# constraints are read on the routes.
+set hold_margin      5

@@ -1,16 +1,16 @@
 # OUTLINE
-# The area follows from the utilization target, and the plan's proportions give width and height. An
-# even number of rows keeps the middle strap on the row grid when the top aligns it.
+# The area follows from the utilization target over the plan's column height, so only the width moves.
 lassign [site_size] site_w row_h
 set lanes   [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $macro_master"] {get_full_name $cell}]]
 set master  [$db findMaster $macro_master]
 set macro_w [dbu_to_um [$master getWidth]]
 set macro_h [dbu_to_um [$master getHeight]]
 
-set blocked [expr {([llength $lanes] * ($macro_w + $macro_halo) + $lane_channel) * ($macro_h + $macro_halo)}]
+# The lanes sit in the south-west corner, so the die edges clip their keep-outs on the west and south.
+set blocked [expr {([llength $lanes] * ($macro_w + 2 * $macro_halo) - $macro_halo) * ($macro_h + $macro_halo)}]
 set needed  [expr {$cell_area * $area_growth / $target_utilization + $blocked}]
-set die_w   [snap_up [expr {sqrt($needed / $aspect_ratio)}] $site_w]
-set die_h   [snap_up [expr {$needed / $die_w}] [expr {2 * $row_h}]]
+set die_h   [expr {$column_rows * $row_h}]
+set die_w   [snap_up [expr {$needed / $die_h}] $site_w]
 
 puts [format "floorplan: die %.3f x %.3f um for %.0f um2 of cells and keep-outs" $die_w $die_h $needed]
 initialize_floorplan -site $site_name -die_area "0 0 $die_w $die_h" -core_area "0 0 $die_w $die_h"

@@ -1,8 +1,9 @@
 # FLOORPLAN
 set target_utilization 0.54
-# Scan, repair, the tree and hold buffers took the cell area 22% over the netlist on the first route.
-set area_growth        1.25
-set aspect_ratio       [expr {118.0 / 45.0}]
+# Placed over synthesized cell area of the frozen netlist (run r09), for scan, repair, taps and the tree
+set area_growth        [expr {4255.0 / 3602.7}]
+# The sequencer column's height, 156.6 um, an even number of rows
+set column_rows        580
 set macro_master       fakeregfile_128x64
 set macro_halo         1.0
 set lane_channel       10.0
@@ -38,7 +39,6 @@ set clock_layers     M4-M6
 set layer_adjustment 0.25
 set setup_margin   5
 
-# CLOCK TREE AND REPAIR
-# Sign-off found a scan input 6 ps short of hold at the fast corner where the flow's own timing had
-# 0.6 ps in hand, so repair keeps 8 ps.
-set hold_margin      8
+# Flow against sign-off on the r08 layouts: extraction and the timers cost 2.2 ps of hold at the inputs,
+# once the constraints are read on the routes.
+set hold_margin      4

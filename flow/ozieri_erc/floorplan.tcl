@@ -31,10 +31,12 @@ foreach name $banks place [list "$column_x $north_y R0" "$east_x $north_y MY" "$
   place_macro -macro_name $name -location "$x $y" -orientation $orient
 }
 
-# The sequencer's middle strap must land on the same net of the M8 pattern as the banks' middle straps,
-# so it sits within half a strap pitch of the die's middle line.
+# The partitions' strap patterns have a VSS line half a channel below their edge, and the banks' meet at
+# the central channel's middle. The sequencer, unturned, sits within a strap pitch of the die's middle at
+# an offset that puts its pattern on the same lines of the M8 pattern.
+set strap_reference [expr {$bank_h + $partition_channel / 2.0}]
 set seq_y [expr {$die_h / 2.0 - $seq_h / 2.0}]
-set seq_y [expr {$seq_y - fmod($seq_y + $seq_h / 2.0 - $bank_h / 2.0, $strap_pitch)}]
+set seq_y [expr {$seq_y - fmod($seq_y - $partition_channel / 2.0 - $strap_reference + 100 * $strap_pitch, $strap_pitch)}]
 set seq_y [expr {max(0.0, $seq_y)}]
 place_macro -macro_name $seq -location "0 $seq_y" -orientation R0
 
@@ -117,7 +119,7 @@ for {set x $m5_strap_offset} {$x < $die_w} {set x [expr {$x + $m5_strap_pitch / 
   set x1 [expr {min($die_w, $x + $m5_strap_width / 2.0 + $m5_pin_clearance)}]
   lappend excludes -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
 }
-for {set y [lindex [strap_offset $bank_h] 0]} {$y < $die_h} {set y [expr {$y + $strap_pitch / 2.0}]} {
+for {set y [lindex [strap_offset $strap_reference] 0]} {$y < $die_h} {set y [expr {$y + $strap_pitch / 2.0}]} {
   set y0 [expr {max(0.0, $y - $m6_strap_width / 2.0 - $m6_pin_clearance)}]
   set y1 [expr {min($die_h, $y + $m6_strap_width / 2.0 + $m6_pin_clearance)}]
   lappend excludes -exclude left:$y0-$y1 -exclude right:$y0-$y1

@@ -12,7 +12,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset \
   -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}]
-lassign [strap_offset $bank_h] m6_offset m6_first
+set strap_reference [expr {$bank_h + $partition_channel / 2.0}]
+lassign [strap_offset $strap_reference] m6_offset m6_first
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $strap_pitch -offset $m6_offset \
   -spacing [expr {$strap_pitch / 2.0 - $m6_strap_width}] -starts_with $m6_first
 
@@ -36,12 +37,7 @@ foreach {x0 x1} $edges {
 }
 
 # M8 straps lie over the partitions' M6 strap pins, net for net, whichever way a partition is turned.
-lassign [strap_offset $bank_h] m8_centre m8_first
-set m8_offset [expr {$m8_centre + $m6_strap_width / 2.0 - $m8_strap_width / 2.0}]
-if {$m8_offset < 0} {
-  set m8_offset [expr {$m8_offset + $strap_pitch / 2.0}]
-  set m8_first [expr {$m8_first eq "POWER" ? "GROUND" : "POWER"}]
-}
+lassign [strap_offset $strap_reference $m8_strap_width] m8_offset m8_first
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $strap_pitch -offset $m8_offset \
   -spacing [expr {$strap_pitch / 2.0 - $m8_strap_width}] -starts_with $m8_first
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 1.0 \

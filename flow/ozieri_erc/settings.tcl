@@ -61,9 +61,12 @@ set global_route_repair 0
 set gated_clock_rule    0
 
 # CLOCK TREE AND REPAIR
-# The partitions' views time their pins without their own on-chip variation, so the top keeps
-# some hold in hand.
-set hold_margin      10
+# Flow against sign-off on the r08 layouts: 8.2 ps of hold lost at the input ports and 5.3 ps inside, of
+# which the constraints read on the routes take back the draw of the budgets' reference register.
+set hold_margin      6
+# Estimated clock trunks at global route came out 35 ps slower than extracted, which skewed the hold
+# that repair saw there, so hold is repaired on the extracted routes alone.
+set hold_repair_stages {eco}
 
 # The partitions' registers are clocked within the setup uncertainty of the top's mean arrival.
 set clock_tolerance  40
