@@ -7,7 +7,8 @@ work, by reviewers who had no part in it. Each finding below was worked through
 as a concrete case, and the plan was changed as stated. A second review of the
 changed design found five more cases (S1 to S5), and the protocol model two
 that changed the interface (M1, M2). The specification, section Changes from
-the architecture plan, gives the resulting design.
+the architecture plan, gives the resulting design. The cases of the flush-epoch
+change (E1 to E6) were worked through when its RTL was written.
 
 First review
 ============
@@ -116,7 +117,7 @@ First review
      - medium
      - A software procedure, revised in S4. The sequencer cannot change in the
        ECO, because its pins are frozen.
-     - not yet covered, the ECO revision's testbench will carry it
+     - ECO bench tests (eco/tb.patch)
    * - D12
      - At 40 x 118 um less two macros, 54% leaves 2,245 um2 for cells, and
        18,000 cells at 0.14 um2 need 2,520 um2.
@@ -188,7 +189,7 @@ Second review
      - medium
      - Settled by the software procedure of the ECO revision (interface, Flush
        epoch).
-     - not yet covered, the ECO revision's testbench will carry it
+     - ECO bench tests (eco/tb.patch)
    * - S5
      - A reset synchronizer asserts its output asynchronously, so synchronous
        resets fed from it change at an untimed moment.
@@ -232,3 +233,67 @@ Protocol model
        write after that.
      - bench run test=races (invalidate of a fill in flight, then a read 16
        cycles later), version window of the reference model in every run
+
+ECO revision
+============
+
+The flush epoch changes the bank's way check, the top's registers and the
+wiring between them. D11 and S4 are settled by the software procedure, and the
+cases below by the RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Software flushes by writing EPOCH, but the way check ignores the stored
+       epoch, so every entry written before the change still hits.
+     - high
+     - Each way check compares the entry's epoch with the bank's ``cfg_epoch``
+       register, and a way hits only when they are equal.
+     - ECO bench tests (eco/tb.patch)
+   * - E2
+     - The top keeps the base revision's tie of ``cfg_epoch`` to 0. Installs
+       after a flush write epoch 0 and never hit under the new EPOCH.
+     - high
+     - EPOCH drives the four banks' ``cfg_epoch`` pins, and the bank writes
+       its pin register into every install, as in the base revision.
+     - ECO bench tests (eco/tb.patch)
+   * - E3
+     - The epoch compare placed after the key and overlap check adds a stage
+       to the SRAM read path, which has 900 ps with only 60 ps kept for it.
+     - medium
+     - The compare runs beside the overlap compare and adds one input to the
+       hit's AND. The worst hit path keeps 160 ps before repair (135 ps in the
+       base).
+     - synthesis of the ECO bank (``make synth-eco-erc_bank``), setup at
+       sign-off of the ECO layout (not run yet)
+   * - E4
+     - The way choice and the clearing of an install also require the epoch.
+       An older-epoch way of the same key and blocks is then neither replaced
+       nor cleared, and it hits again if its epoch value comes back.
+     - medium
+     - Update match, free ways and the parity count ignore the epoch, as the
+       interface's Install section states.
+     - ECO bench tests (eco/tb.patch)
+   * - E5
+     - EPOCH is not reset with the core. Software that counts epochs from 0
+       after a core reset later writes the value that EPOCH still holds, and
+       that flush changes nothing, so entries written since the reset keep
+       hitting.
+     - medium
+     - EPOCH is reset by the core reset's west stage, like CTRL, to 0.
+     - ECO bench tests (eco/tb.patch)
+   * - E6
+     - The change adds a pin to a partition, whose pins are frozen with its
+       layout.
+     - high
+     - The compare uses the bank's existing ``cfg_epoch`` pins, and the
+       sequencer does not change.
+     - ``make eco-ports`` (the partitions' ports against the base revision's),
+       which ``make test-eco`` shows failing on an added bank port

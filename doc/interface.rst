@@ -589,7 +589,10 @@ entry written before the change miss. To change it, software must:
 
 A zero fill count alone is not enough, because installs without a fill tag are
 not counted and a command still in flight can allocate a fill after the count
-was read. An install applied after the change writes the new epoch, so its data
-must not predate the flush. Software never reuses an EPOCH value while the
-index may hold entries written with it. A core reset clears every entry and
-returns EPOCH to 0.
+was read.
+
+The new EPOCH reaches every bank before the write's OKAY, so commands and
+installs transferred after the OKAY see it. An install applied after the change
+writes the new epoch, so its data must not predate the flush. Software never
+reuses an EPOCH value while the index may hold entries written with it. A core
+reset clears every entry and returns EPOCH to 0.

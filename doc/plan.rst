@@ -682,3 +682,61 @@ Every partition port is registered next to its pin, so partition budgets are
 wire budgets. The way check keeps 60 ps of setup slack and a placement density
 below the bank's average, so that the ECO's epoch compare (about 140 gates a
 bank and 8 flops at the top) fits without moving more than a few neighbours.
+
+
+ECO revision
+============
+
+The ECO revision adds the flush epoch of the interface specification (section
+Flush epoch). Its RTL is the frozen RTL with one patch, ``eco/rtl.patch``,
+which ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. The sequencer
+does not change, and neither do the port lists of ``erc_bank`` and ``erc_seq``
+(``make eco-ports`` compares the partitions' black-box stubs with the base
+revision's).
+
+* EPOCH is an 8-bit register in ``u_regs`` in the north-west region, beside
+  CTRL. It is written through the bridge like CTRL, reset by the west stage of
+  the core reset, and has no clock gate, so its 8 flops join the region's clock
+  leaves and scan chains. Its bits drive the ``cfg_epoch`` pins of all four
+  banks, where the base revision ties them to 0. The 8 wires run with the
+  configuration wires in the west arm of the central channel.
+* In the bank, ``cfg_epoch`` is registered at the pin as in the base, and that
+  register already feeds the epoch of every install. The ECO also routes it to
+  the eight way checks. Each way check compares the entry's epoch (bits
+  116:109) with it, beside the overlap compare, and the result is one more
+  input of the AND that forms the hit. The update's way choice and clearing
+  and the parity count do not look at the epoch.
+
+We synthesized both revisions with the same rules (``make synth-LEVEL`` and
+``make synth-eco-LEVEL``). The sequencer was not built again, because none of
+its files change.
+
+=====  ========  ======  =========  ==========  ==============
+Level  Revision  Cells   Registers  Area (um2)  Estimate slack
+=====  ========  ======  =========  ==========  ==============
+bank   base      12,605  2,972      13,013.5    +6.5 ps
+bank   ECO       12,156  2,972      12,995.7    +0.7 ps
+top    base      12,602  4,487      2,040.4     +0.1 ps
+top    ECO       12,638  4,495      2,046.6     +5.7 ps
+=====  ========  ======  =========  ==========  ==============
+
+* The top gains 36 cells, 8 of them the EPOCH flops.
+* The bank has no new register and 449 fewer cells. Synthesis restructured
+  the whole bank around the change (349 fewer inverters, for example), so the
+  compare itself is hidden in that difference. The way check synthesized on
+  its own for area grows from 333 to 340 cells, so the compare costs about
+  7 cells a way and 56 a bank, well within the 140 gates that were planned.
+* Timed by synthesis before repair, the worst path into a hit register has
+  135 ps of slack in the base and 160 ps with the compare. It is limited by the
+  overlap's adder, so the compare uses none of the 60 ps kept for it. The
+  slot adjust stays the way check's limiting path.
+* The bank's estimate slack drops from +6.5 to +0.7 ps on the beat output
+  port, and its worst path before repair moves to the rank-to-scatter path
+  (-106.8 ps against -39.1 ps). Neither path is touched by the ECO. Because
+  the new netlist differs in many cells beyond the compare, a layout ECO
+  should add the compare to the base netlist instead of placing the new one.
+
+On the patched RTL the base bench passes 11 of its 12 runs
+(``make bench-eco``). The run test=registers fails, as it must, because it
+expects 0x00C to read 0 after a write, which holds only in the base revision.
+The other runs leave EPOCH at 0, so they show only that equal epochs still hit.
