@@ -23,12 +23,13 @@ rebuilt all three levels from synthesis to GDS and views and gave **SIGNOFF PASS
 the sequencer and the top, in 29 minutes (run r08). Every level routes with no router violation.
 Our own checks pass on the same layouts (which a clean checkout rebuilds bit for bit): flat
 timing across the hierarchy, the scan shift simulation of all 69 chains, the four-state
-simulation of the control outputs, the layout check and the clock check. The flush-epoch ECO has
-not been started. `signoff/pending` is empty.
+simulation of the control outputs, the layout check and the clock check. The flush-epoch ECO is
+a patch to the frozen RTL (`eco/rtl.patch`), synthesized but not laid out. `signoff/pending` is empty.
 
 ## Open items and known weaknesses
 
-- The flush-epoch ECO is not built.
+- The flush-epoch ECO is synthesized only. On its RTL the base bench fails test=registers, which
+  expects 0x00C to read 0 as in the base revision, and its layout and sign-off are not done.
 - Hold repair adds about 5,800 hold cells at the top and 1,164 more in its ECO stage. The tree
   builder does not balance gated against free branches, and the command region's registers are
   clocked about 60 ps after the mean (run r07).
@@ -83,6 +84,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make clock-check` | our own check of the partitions' register arrivals against the top's at the slow corner; `make test-clock-check` shows it failing on partitions offset by 100 ps |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
 | `make flat-timing` | the top timed flat on the partitions' routed netlists and SPEF, every mode and corner (see Flat timing in the layout flow's README); `make test-flat-timing` shows it failing on planted faults |
+| `make eco-rtl`, `make synth-eco-LEVEL`, `make bench-eco` | the ECO revision: `rtl/` with `eco/rtl.patch` applied in `build/eco/rtl`, its synthesis into `build/eco/LEVEL/synth/` for the levels the patch touches, and the bench on it; `make eco-ports` holds the partitions' ports to the base's, `make test-eco` shows the checks failing on planted patches |
 | `make model` | the protocol model (needs `apt-get install rumur`; outside CI) |
 | `make docs` | parses the documents |
 
@@ -105,4 +107,5 @@ not part of the repository.
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
+| `eco/` | the flush-epoch ECO: the patch to `rtl/` and its make rules |
 | `tests/cases/` | inputs that our own checks must reject |
