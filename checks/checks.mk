@@ -1,4 +1,5 @@
-# Our own checks on the netlists of each level, run by the simulator of the tool settings (gate_sim).
+# Our own checks on the netlists and layouts of each level. Netlists run on the simulator of the tool
+# settings (gate_sim), layouts are read in OpenROAD's Python.
 
 BUILD_DIR    ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -88,3 +89,47 @@ test-scan-shift-%: $(CELL_MODELS)
 	$(call scan_faults,$*,$(call scan_netlist,$*),$(BUILD_DIR)/$*/scan/chains.txt,$(BUILD_DIR)/$*/checks/scan_faults)
 
 .PHONY: test-scan-shift
+
+# LAYOUT CHECK
+# CHECK_RUN_DIR is the build folder whose layouts are checked, so that a kept run can be checked where
+# it lies; reports always go to BUILD_DIR. Placement is built first only when the run is our own.
+CHECK_RUN_DIR ?= $(BUILD_DIR)
+check_lefs = $(KIT_LEFS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(CHECK_RUN_DIR)/$(part)/views/$(part).lef))
+run_layout_check = $(OPENROAD) -python -exit checks/layout_check.py --level $1 --def $2 $3
+
+layout-check-%: $(if $(filter $(BUILD_DIR),$(CHECK_RUN_DIR)),$(BUILD_DIR)/%/place.odb)
+	$(call run_layout_check,$*,$(CHECK_RUN_DIR)/$*/place/placed.def,$(addprefix --lef ,$(call check_lefs,$*)) \
+	  --chains $(CHECK_RUN_DIR)/$*/scan/chains.txt)
+
+# PLANTED LAYOUTS
+# Each case names its level, layout and options, then the result that each named item must have, with
+# the spaces in an item's name written as underscores. The first case holds one fault of most items, and
+# the outlines lie half a row inside and one and a half rows outside the sequencer's limit.
+LAYOUT_CASES         := bad outline_fit outline_tall outline_short
+CASE_DIR             := tests/cases
+bad_CASE             := erc_bank $(CASE_DIR)/layout_check_bad.def --chains $(CASE_DIR)/layout_check_bad_chains.txt
+bad_EXPECT           := MISS:utilization MISS:keep-outs MISS:SLVT_share MISS:taps MISS:macro_orientation \
+                        MISS:pin_sides pass:routing_layers pass:pin_layers MISS:scan_chains
+outline_fit_CASE     := erc_seq $(CASE_DIR)/layout_check_outline_fit.def
+outline_fit_EXPECT   := pass:utilization pass:keep-outs
+outline_tall_CASE    := erc_seq $(CASE_DIR)/layout_check_outline_tall.def
+outline_tall_EXPECT  := MISS:utilization pass:keep-outs
+outline_short_CASE   := erc_seq $(CASE_DIR)/layout_check_outline_short.def
+outline_short_EXPECT := MISS:utilization pass:keep-outs
+
+# Every case has misses, so the check must exit 1 on it and give each named item its result
+test-layout-check: $(addprefix test-layout-check-,$(LAYOUT_CASES))
+
+test-layout-check-%:
+	@mkdir -p $(BUILD_DIR)/tests
+	@$(call run_layout_check,$(word 1,$($*_CASE)),$(word 2,$($*_CASE)),$(addprefix --lef ,$(KIT_LEFS)) \
+	  $(wordlist 3,$(words $($*_CASE)),$($*_CASE))) > $(BUILD_DIR)/tests/layout_check_$*.log 2>&1; status=$$?; \
+	  echo "$*:"; grep -E '^(pass|MISS)' $(BUILD_DIR)/tests/layout_check_$*.log | sed 's/^/  /'; \
+	  test $$status -eq 1 || { echo "test-layout-check: $* exited $$status, not 1"; exit 1; }; \
+	  for expect in $($*_EXPECT); do \
+	    line="$${expect%%:*}  $$(echo $${expect#*:} | tr _ ' ')"; \
+	    grep -q "^$$line " $(BUILD_DIR)/tests/layout_check_$*.log || { echo "test-layout-check: $* has no '$$line'"; exit 1; }; \
+	  done; \
+	  echo "test-layout-check: $* gives $(words $($*_EXPECT)) named items their results"
+
+.PHONY: test-layout-check

@@ -110,7 +110,15 @@ def is_tap(master):
     return master.getType() == "CORE_WELLTAP"
 
 
+def row_height(block):
+    for row in block.getRows():
+        return um(block, row.getSite().getHeight())
+    raise ValueError("the layout has no rows")
+
+
 # UTILIZATION AND KEEP-OUTS
+# The outline must lie within one row of the height that gives the target utilization, in both
+# directions. A row across the core adds the core's width times the row height of free area.
 def check_area(report, block, target):
     core = box_um(block, block.getCoreArea())
     halo = target["halo"]
@@ -124,14 +132,19 @@ def check_area(report, block, target):
             cells.append((inst, box, master.getWidth() * master.getHeight()))
     cell_area = sum(c[2] for c in cells) / block.getDbUnitsPerMicron() ** 2
     kept = [clip((b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo), core) for _, b in macros]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    free = core_area - area_of_union(kept)
+    width, height = core[2] - core[0], core[3] - core[1]
+    free = width * height - area_of_union(kept)
+    util = cell_area / free
+    detail = f"{100 * util:.1f}% of {free:.0f} um2 free core (cells {cell_area:.0f} um2)"
     if "utilization" in target:
-        util = cell_area / free
-        report.item("utilization", util <= target["utilization"] + 0.005,
-                    f"{100 * util:.1f}% of {free:.0f} um2 free core (cells {cell_area:.0f} um2), target {100 * target['utilization']:.0f}%")
+        goal = target["utilization"]
+        row = row_height(block)
+        excess = (free - cell_area / goal) / width
+        report.item("utilization", abs(excess) <= row + 1e-6,
+                    f"{detail}, target {100 * goal:.0f}%: height {height:.2f} um against {height - excess:.2f} um, "
+                    f"{excess / row:+.1f} rows (limit 1)")
     else:
-        report.item("utilization", True, f"{100 * cell_area / free:.1f}% of {free:.0f} um2 free core (no target at this level)")
+        report.item("utilization", True, f"{detail} (no target at this level)")
 
     intruders = []
     for inst, box, _ in cells:
@@ -144,12 +157,18 @@ def check_area(report, block, target):
 
 
 # THRESHOLD FLAVOURS
+def drives_clock(inst):
+    return any(term.isOutputSignal() and term.getNet() is not None and term.getNet().getSigType() == "CLOCK"
+               for term in inst.getITerms())
+
+
 def check_vt(report, cells, limit=0.35):
     logic = [inst for inst, _, _ in cells if not inst.getMaster().getName().startswith("TAPCELL")]
     slvt = [inst for inst in logic if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
     share = len(slvt) / len(logic) if logic else 0.0
+    tree = sum(1 for inst in slvt if drives_clock(inst))
     report.item("SLVT share", bool(logic) and share <= limit,
-                f"{len(slvt)} of {len(logic)} cells ({100 * share:.1f}%), limit {100 * limit:.0f}%")
+                f"{len(slvt)} of {len(logic)} cells ({100 * share:.1f}%), {tree} of them on clock nets, limit {100 * limit:.0f}%")
 
 
 # TAPS
@@ -160,11 +179,7 @@ def check_taps(report, block, cells):
             rows.setdefault(round(box[1], 3), []).append((box[0] + box[2]) / 2)
     for xs in rows.values():
         xs.sort()
-    height = None
-    for row in block.getRows():
-        site = row.getSite()
-        height = um(block, site.getHeight())
-        break
+    height = row_height(block)
 
     def near(y, x):
         xs = rows.get(round(y, 3), [])

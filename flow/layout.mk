@@ -105,17 +105,11 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 level_lefs = $(KIT_LEFS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/views/$(part).lef))
 
-run_layout_check = $(OPENROAD) -python -exit checks/layout_check.py --level $1 --def $2 \
-	$(addprefix --lef ,$(call level_lefs,$1)) --chains $3
-
 .PHONY: $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix pdn-,$(LAYOUT_LEVELS)) \
 	$(addprefix scan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) \
-	$(addprefix views-,$(LAYOUT_LEVELS)) layout layout-ci test-layout-check clock-check test-clock-check
+	$(addprefix views-,$(LAYOUT_LEVELS)) layout layout-ci clock-check test-clock-check
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(stage).odb)))
-
-layout-check-%: $(BUILD_DIR)/%/place.odb
-	$(call run_layout_check,$*,$(BUILD_DIR)/$*/place/placed.def,$(BUILD_DIR)/$*/scan/chains.txt)
 
 # CI lays the bank out through placement
 layout-ci: $(BUILD_DIR)/erc_bank/place.odb
@@ -134,14 +128,6 @@ test-clock-check: $(BUILD_DIR)/ozieri_erc/final.odb flow/clock_check.tcl
 	  test $$status -eq 1 && grep -q "clock check: FAIL" $(BUILD_DIR)/ozieri_erc/checks/clock_check.rpt \
 	  && echo "clock check failed on the offset partitions, as it must" \
 	  || { echo "clock check exited $$status on the offset partitions"; exit 1; }
-
-# The check must find every planted fault in this layout and exit 1, no more and no less
-test-layout-check:
-	@mkdir -p $(BUILD_DIR)
-	@$(call run_layout_check,erc_bank,tests/cases/layout_check_bad.def,tests/cases/layout_check_bad_chains.txt) \
-	  > $(BUILD_DIR)/layout_check_bad.log 2>&1; status=$$?; grep -E '^(pass|MISS)' $(BUILD_DIR)/layout_check_bad.log; \
-	  test $$status -eq 1 && echo "layout check failed on the bad layout, as it must" \
-	  || { echo "layout check exited $$status on the bad layout"; exit 1; }
 
 picture-%: $(BUILD_DIR)/%/place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/$*/place/placed.def \
