@@ -103,9 +103,10 @@ layout-check-%: $(if $(filter $(BUILD_DIR),$(CHECK_RUN_DIR)),$(BUILD_DIR)/%/plac
 
 # PLANTED LAYOUTS
 # Each case names its level, layout and options, then the result that each named item must have, with
-# the spaces in an item's name written as underscores. The first case holds one fault of most items, and
-# the outlines lie half a row inside and one and a half rows outside the sequencer's limit.
-LAYOUT_CASES         := bad outline_fit outline_tall outline_short
+# the spaces in an item's name written as underscores. The first case holds one fault of most items, the
+# outlines lie half a row inside and one and a half rows outside the sequencer's limit, and the top has a
+# route over a reserved band and a view with a band open and one with a band closed.
+LAYOUT_CASES         := bad outline_fit outline_tall outline_short bands_open bands_blocked
 CASE_DIR             := tests/cases
 bad_CASE             := erc_bank $(CASE_DIR)/layout_check_bad.def --chains $(CASE_DIR)/layout_check_bad_chains.txt
 bad_EXPECT           := MISS:utilization MISS:keep-outs MISS:SLVT_share MISS:taps MISS:macro_orientation \
@@ -116,6 +117,10 @@ outline_tall_CASE    := erc_seq $(CASE_DIR)/layout_check_outline_tall.def
 outline_tall_EXPECT  := MISS:utilization pass:keep-outs
 outline_short_CASE   := erc_seq $(CASE_DIR)/layout_check_outline_short.def
 outline_short_EXPECT := MISS:utilization pass:keep-outs
+bands_open_CASE      := ozieri_erc $(CASE_DIR)/layout_check_bands.def --view-lef $(CASE_DIR)/layout_check_view_open.lef
+bands_open_EXPECT    := MISS:reserved_M7_open pass:view_M7_bands
+bands_blocked_CASE   := ozieri_erc $(CASE_DIR)/layout_check_bands.def --view-lef $(CASE_DIR)/layout_check_view_blocked.lef
+bands_blocked_EXPECT := MISS:view_M7_bands
 
 # Every case has misses, so the check must exit 1 on it and give each named item its result
 test-layout-check: $(addprefix test-layout-check-,$(LAYOUT_CASES))

@@ -398,6 +398,15 @@ def check_scan(report, block, target, chains_path, settings):
 
 
 # TOP CHANNELS AND RESERVED TRACKS
+def reserved_bands(block):
+    bands = []
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
+            bands.append(box_um(block, box))
+    return sorted(bands)
+
+
 def check_channels(report, block, target, macros):
     boxes = [box for _, box in macros]
     widest = 0.0
@@ -419,16 +428,105 @@ def check_channels(report, block, target, macros):
                 f"{len(gaps)} channels, widest {widest:.2f} um (limit {target['max_channel']:.0f})")
 
     die = box_um(block, block.getDieArea())
-    bands = []
-    for obstruction in block.getObstructions():
-        box = obstruction.getBBox()
-        if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
-            bands.append(box_um(block, box))
+    bands = reserved_bands(block)
     covered = sum(b[2] - b[0] for b in bands)
     inside = all(any(b[0] >= m[0] - 1e-6 and b[2] <= m[2] + 1e-6 for _, m in macros) for b in bands)
     share = covered / (die[2] - die[0])
     report.item("reserved M7 tracks", bands and inside and share >= target["reserved_m7"] - 1e-3,
                 f"{len(bands)} bands, {covered:.1f} um of {die[2] - die[0]:.1f} um ({100 * share:.1f}%), over partitions: {inside}")
+
+
+# M7 IN THE RESERVED BANDS
+# A shape blocks the chip's buses over its whole x-range, so a band stays open only where no M7 wire,
+# via pad or pin lies across it. Vias count when M7 is one of their layers.
+def touches_m7(via):
+    return "M7" in (via.getBottomLayer().getName(), via.getTopLayer().getName())
+
+
+def m7_shapes(block):
+    shapes = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path, segment = odb.dbWirePath(), odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(segment):
+                    shape = segment.shape
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        on_m7 = via is not None and touches_m7(via)
+                    else:
+                        on_m7 = shape.getTechLayer().getName() == "M7"
+                    if on_m7:
+                        shapes.append((net.getName(), box_um(block, shape)))
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    on_m7 = via is not None and touches_m7(via)
+                else:
+                    on_m7 = box.getTechLayer().getName() == "M7"
+                if on_m7:
+                    shapes.append((net.getName(), box_um(block, box)))
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getName() == "M7":
+                    shapes.append((bterm.getName(), box_um(block, box)))
+    return shapes
+
+
+def open_width(bands, boxes):
+    """Width of the bands that no box overlaps, and the boxes that do"""
+    total, inside = 0.0, []
+    for band in bands:
+        spans = []
+        for name, box in boxes:
+            if box[0] < band[2] and band[0] < box[2] and box[1] < band[3] and band[1] < box[3]:
+                spans.append((max(box[0], band[0]), min(box[2], band[2])))
+                inside.append((name, box))
+        blocked, right = 0.0, band[0]
+        for low, high in sorted(spans):
+            if high > right:
+                blocked += high - max(low, right)
+                right = high
+        total += band[2] - band[0] - blocked
+    return total, inside
+
+
+def check_band_shapes(report, block, bands):
+    die = box_um(block, block.getDieArea())
+    reserved = sum(b[2] - b[0] for b in bands)
+    width, inside = open_width(bands, m7_shapes(block))
+    detail = f"{width:.2f} of {reserved:.2f} um open ({100 * width / (die[2] - die[0]):.1f}% of the width)"
+    if inside:
+        name, box = inside[0]
+        detail += f", {len(inside)} M7 shapes inside, e.g. {name} at ({box[0]:.2f}, {box[1]:.2f})"
+    report.item("reserved M7 open", bool(bands) and not inside, detail)
+
+
+def check_view(report, db, level, bands, path):
+    lib = odb.read_lef(db, path)
+    master = lib.findMaster(level) if lib is not None else None
+    if master is None:
+        report.item("view M7 bands", False, f"no macro {level} in {path}")
+        return
+    scale = db.getTech().getDbUnitsPerMicron()
+    x, y = master.getOrigin()
+    boxes = []
+    for box in master.getObstructions():
+        if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
+            edges = (box.xMin() - x, box.yMin() - y, box.xMax() - x, box.yMax() - y)
+            boxes.append(("OBS", tuple(v / scale for v in edges)))
+    reserved = sum(b[2] - b[0] for b in bands)
+    width, inside = open_width(bands, boxes)
+    detail = f"{os.path.basename(path)}: {len(boxes)} M7 obstructions, {width:.2f} of {reserved:.2f} um of the bands open"
+    if inside:
+        box = inside[0][1]
+        detail += f", blocked by ({box[0]:.2f}, {box[1]:.2f}) ({box[2]:.2f}, {box[3]:.2f})"
+    report.item("view M7 bands", bool(bands) and not inside, detail)
 
 
 def main():
@@ -438,9 +536,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--view-lef", help="the level's own LEF view, whose M7 must leave the reserved bands open")
     args = parser.parse_args(sys.argv[1:])
 
     target = LEVELS[args.level]
+    if args.view_lef and "reserved_m7" not in target:
+        parser.error(f"{args.level} has no reserved M7 bands to check its view against")
     settings = read_settings(args.flow, args.level)
     db = odb.dbDatabase.create()
     for lef in args.lef:
@@ -459,6 +560,11 @@ def main():
     check_scan(report, block, target, args.chains, settings)
     if "max_channel" in target:
         check_channels(report, block, target, macros)
+    if "reserved_m7" in target:
+        bands = reserved_bands(block)
+        check_band_shapes(report, block, bands)
+        if args.view_lef:
+            check_view(report, db, args.level, bands, args.view_lef)
     print(f"{args.level}: {report.misses} misses")
     sys.exit(1 if report.misses else 0)
 
