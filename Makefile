@@ -47,9 +47,9 @@ signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc views-erc_bank views-
 	$(SIGNOFF) run signoff/ozieri_erc.toml --out build/signoff/ozieri_erc
 
 # Our own checks on the final netlists and layouts, which the command does not make
-own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-check
+own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-check layout-check-final cell-count
 
-signoff: signoff-ozieri_erc own-checks
+signoff: signoff-ozieri_erc views-ozieri_erc own-checks
 
 # CONTINUOUS INTEGRATION
 # Function, coverage and the four-state check on RTL, the bank through global placement with its

@@ -101,6 +101,27 @@ layout-check-%: $(if $(filter $(BUILD_DIR),$(CHECK_RUN_DIR)),$(BUILD_DIR)/%/plac
 	$(call run_layout_check,$*,$(CHECK_RUN_DIR)/$*/place/placed.def,$(addprefix --lef ,$(call check_lefs,$*)) \
 	  --chains $(CHECK_RUN_DIR)/$*/scan/chains.txt)
 
+# The final layouts are read as they stand, so a missing one fails the check instead of starting the
+# layout. The top's own LEF view must leave the reserved M7 bands open.
+final_view_ozieri_erc = --view-lef $(CHECK_RUN_DIR)/ozieri_erc/views/ozieri_erc.lef
+
+layout-check-final-%:
+	@mkdir -p $(BUILD_DIR)/checks
+	@rm -f $(BUILD_DIR)/checks/layout_check_final_$*.rpt
+	@$(call run_layout_check,$*,$(CHECK_RUN_DIR)/$*/final/final.def,$(addprefix --lef ,$(call check_lefs,$*)) \
+	  --chains $(CHECK_RUN_DIR)/$*/scan/chains.txt $(final_view_$*) --report $(BUILD_DIR)/checks/layout_check_final_$*.rpt) \
+	  > $(BUILD_DIR)/checks/layout_check_final_$*.log 2>&1; status=$$?; \
+	  cat $(BUILD_DIR)/checks/layout_check_final_$*.rpt 2>/dev/null || tail -n 20 $(BUILD_DIR)/checks/layout_check_final_$*.log; \
+	  exit $$status
+
+layout-check-final: $(addprefix layout-check-final-,$(LAYOUT_LEVELS))
+
+# CELL COUNT
+cell-count:
+	@mkdir -p $(BUILD_DIR)/checks
+	$(PYTHON) checks/cell_count.py --top ozieri_erc $(foreach level,$(LAYOUT_LEVELS),--def $(level)=$(CHECK_RUN_DIR)/$(level)/final/final.def) \
+	  --report $(BUILD_DIR)/checks/cell_count.rpt
+
 # PLANTED LAYOUTS
 # Each case names its level, layout and options, then the result that each named item must have, with
 # the spaces in an item's name written as underscores. The first case holds one fault of most items, the
@@ -137,4 +158,4 @@ test-layout-check-%:
 	  done; \
 	  echo "test-layout-check: $* gives $(words $($*_EXPECT)) named items their results"
 
-.PHONY: test-layout-check
+.PHONY: layout-check-final cell-count test-layout-check

@@ -56,9 +56,18 @@ LEVELS = {
 class Report:
     def __init__(self):
         self.misses = 0
+        self.file = None
+
+    def open(self, path):
+        self.file = open(path, "w")
+
+    def line(self, text):
+        print(text)
+        if self.file:
+            print(text, file=self.file, flush=True)
 
     def item(self, name, ok, detail):
-        print(f"{'pass' if ok else 'MISS'}  {name:<28} {detail}")
+        self.line(f"{'pass' if ok else 'MISS'}  {name:<28} {detail}")
         if not ok:
             self.misses += 1
 
@@ -529,7 +538,7 @@ def check_view(report, db, level, bands, path):
     report.item("view M7 bands", bool(bands) and not inside, detail)
 
 
-def main():
+def main(report):
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True)
@@ -537,11 +546,17 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--view-lef", help="the level's own LEF view, whose M7 must leave the reserved bands open")
+    parser.add_argument("--report")
     args = parser.parse_args(sys.argv[1:])
+    if args.report:
+        report.open(args.report)
 
     target = LEVELS[args.level]
     if args.view_lef and "reserved_m7" not in target:
         parser.error(f"{args.level} has no reserved M7 bands to check its view against")
+    for path in [args.def_file, *args.lef, *([args.view_lef] if args.view_lef else [])]:
+        if not os.path.isfile(path):
+            raise FileNotFoundError(f"no file {path}")
     settings = read_settings(args.flow, args.level)
     db = odb.dbDatabase.create()
     for lef in args.lef:
@@ -549,8 +564,7 @@ def main():
     odb.read_def(db.getTech(), args.def_file)
     block = db.getChip().getBlock()
 
-    report = Report()
-    print(f"{args.level}: {args.def_file}")
+    report.line(f"{args.level}: {args.def_file}")
     macros, cells = check_area(report, block, target)
     check_vt(report, cells)
     check_taps(report, block, cells)
@@ -565,14 +579,15 @@ def main():
         check_band_shapes(report, block, bands)
         if args.view_lef:
             check_view(report, db, args.level, bands, args.view_lef)
-    print(f"{args.level}: {report.misses} misses")
+    report.line(f"{args.level}: {report.misses} misses")
     sys.exit(1 if report.misses else 0)
 
 
+report = Report()
 try:
-    main()
+    main(report)
 except SystemExit:
     raise
 except BaseException as error:
-    print(f"MISS  check did not run: {error!r}")
+    report.line(f"MISS  check did not run: {error!r}")
     sys.exit(2)

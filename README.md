@@ -77,9 +77,11 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make coverage` | line and branch coverage of the RTL by all bench runs, against 90% each, into `build/coverage/` (`summary.rpt`, `uncovered.txt`, `annotated/`) |
 | `make synth-LEVEL` | synthesis of `erc_bank`, `erc_seq` or `ozieri_erc` into `build/LEVEL/synth/` |
 | `make place-LEVEL`, `make final-LEVEL` | layout through placement, or to the final database, GDS and views |
-| `make layout-check-LEVEL` | our own check of utilization, SLVT share, keep-outs, taps, pin sides, macro orientation, layers, channels, reserved M7 tracks and scan chains |
+| `make layout-check-LEVEL` | our own check of the placed layout: utilization within one row of the target's height, SLVT share, keep-outs, taps, pin sides, macro orientation, layers, channels, reserved M7 tracks and scan chains (see [checks/README.rst](checks/README.rst)) |
+| `make layout-check-final-LEVEL` | the same check on the final layout, and at the top on its LEF view's M7 bands; `CHECK_RUN_DIR=` reads another run's build folder |
+| `make cell-count` | placed cells of each final layout and the block's total against the planned 117,000, into `build/checks/cell_count.rpt` |
 | `make scan-shift-LEVEL` | our own scan shift simulation of every chain of `build/LEVEL/final/final.v` (or `NETLIST=`), report in `build/LEVEL/checks/scan_shift.rpt`; `make test-scan-shift` runs it on planted faults |
-| `make signoff` | every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first, then our own checks (`make own-checks`: flat timing, scan shift, four-state, clock check) |
+| `make signoff` | every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first, then the top's views and our own checks (`make own-checks`: flat timing, scan shift, four-state, clock check, final layout check, cell count) |
 | `make clock-check` | our own check of the partitions' register arrivals against the top's at the slow corner; `make test-clock-check` shows it failing on partitions offset by 100 ps |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
 | `make flat-timing` | the top timed flat on the partitions' routed netlists and SPEF, every mode and corner (see Flat timing in the layout flow's README); `make test-flat-timing` shows it failing on planted faults |
