@@ -56,9 +56,18 @@ LEVELS = {
 class Report:
     def __init__(self):
         self.misses = 0
+        self.file = None
+
+    def open(self, path):
+        self.file = open(path, "w")
+
+    def line(self, text):
+        print(text)
+        if self.file:
+            print(text, file=self.file, flush=True)
 
     def item(self, name, ok, detail):
-        print(f"{'pass' if ok else 'MISS'}  {name:<28} {detail}")
+        self.line(f"{'pass' if ok else 'MISS'}  {name:<28} {detail}")
         if not ok:
             self.misses += 1
 
@@ -110,7 +119,15 @@ def is_tap(master):
     return master.getType() == "CORE_WELLTAP"
 
 
+def row_height(block):
+    for row in block.getRows():
+        return um(block, row.getSite().getHeight())
+    raise ValueError("the layout has no rows")
+
+
 # UTILIZATION AND KEEP-OUTS
+# The outline must lie within one row of the height that gives the target utilization, in both
+# directions. A row across the core adds the core's width times the row height of free area.
 def check_area(report, block, target):
     core = box_um(block, block.getCoreArea())
     halo = target["halo"]
@@ -124,14 +141,19 @@ def check_area(report, block, target):
             cells.append((inst, box, master.getWidth() * master.getHeight()))
     cell_area = sum(c[2] for c in cells) / block.getDbUnitsPerMicron() ** 2
     kept = [clip((b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo), core) for _, b in macros]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    free = core_area - area_of_union(kept)
+    width, height = core[2] - core[0], core[3] - core[1]
+    free = width * height - area_of_union(kept)
+    util = cell_area / free
+    detail = f"{100 * util:.1f}% of {free:.0f} um2 free core (cells {cell_area:.0f} um2)"
     if "utilization" in target:
-        util = cell_area / free
-        report.item("utilization", util <= target["utilization"] + 0.005,
-                    f"{100 * util:.1f}% of {free:.0f} um2 free core (cells {cell_area:.0f} um2), target {100 * target['utilization']:.0f}%")
+        goal = target["utilization"]
+        row = row_height(block)
+        excess = (free - cell_area / goal) / width
+        report.item("utilization", abs(excess) <= row + 1e-6,
+                    f"{detail}, target {100 * goal:.0f}%: height {height:.2f} um against {height - excess:.2f} um, "
+                    f"{excess / row:+.1f} rows (limit 1)")
     else:
-        report.item("utilization", True, f"{100 * cell_area / free:.1f}% of {free:.0f} um2 free core (no target at this level)")
+        report.item("utilization", True, f"{detail} (no target at this level)")
 
     intruders = []
     for inst, box, _ in cells:
@@ -144,12 +166,18 @@ def check_area(report, block, target):
 
 
 # THRESHOLD FLAVOURS
+def drives_clock(inst):
+    return any(term.isOutputSignal() and term.getNet() is not None and term.getNet().getSigType() == "CLOCK"
+               for term in inst.getITerms())
+
+
 def check_vt(report, cells, limit=0.35):
     logic = [inst for inst, _, _ in cells if not inst.getMaster().getName().startswith("TAPCELL")]
     slvt = [inst for inst in logic if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
     share = len(slvt) / len(logic) if logic else 0.0
+    tree = sum(1 for inst in slvt if drives_clock(inst))
     report.item("SLVT share", bool(logic) and share <= limit,
-                f"{len(slvt)} of {len(logic)} cells ({100 * share:.1f}%), limit {100 * limit:.0f}%")
+                f"{len(slvt)} of {len(logic)} cells ({100 * share:.1f}%), {tree} of them on clock nets, limit {100 * limit:.0f}%")
 
 
 # TAPS
@@ -160,11 +188,7 @@ def check_taps(report, block, cells):
             rows.setdefault(round(box[1], 3), []).append((box[0] + box[2]) / 2)
     for xs in rows.values():
         xs.sort()
-    height = None
-    for row in block.getRows():
-        site = row.getSite()
-        height = um(block, site.getHeight())
-        break
+    height = row_height(block)
 
     def near(y, x):
         xs = rows.get(round(y, 3), [])
@@ -383,6 +407,15 @@ def check_scan(report, block, target, chains_path, settings):
 
 
 # TOP CHANNELS AND RESERVED TRACKS
+def reserved_bands(block):
+    bands = []
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
+            bands.append(box_um(block, box))
+    return sorted(bands)
+
+
 def check_channels(report, block, target, macros):
     boxes = [box for _, box in macros]
     widest = 0.0
@@ -404,11 +437,7 @@ def check_channels(report, block, target, macros):
                 f"{len(gaps)} channels, widest {widest:.2f} um (limit {target['max_channel']:.0f})")
 
     die = box_um(block, block.getDieArea())
-    bands = []
-    for obstruction in block.getObstructions():
-        box = obstruction.getBBox()
-        if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
-            bands.append(box_um(block, box))
+    bands = reserved_bands(block)
     covered = sum(b[2] - b[0] for b in bands)
     inside = all(any(b[0] >= m[0] - 1e-6 and b[2] <= m[2] + 1e-6 for _, m in macros) for b in bands)
     share = covered / (die[2] - die[0])
@@ -416,16 +445,118 @@ def check_channels(report, block, target, macros):
                 f"{len(bands)} bands, {covered:.1f} um of {die[2] - die[0]:.1f} um ({100 * share:.1f}%), over partitions: {inside}")
 
 
-def main():
+# M7 IN THE RESERVED BANDS
+# A shape blocks the chip's buses over its whole x-range, so a band stays open only where no M7 wire,
+# via pad or pin lies across it. Vias count when M7 is one of their layers.
+def touches_m7(via):
+    return "M7" in (via.getBottomLayer().getName(), via.getTopLayer().getName())
+
+
+def m7_shapes(block):
+    shapes = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path, segment = odb.dbWirePath(), odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(segment):
+                    shape = segment.shape
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        on_m7 = via is not None and touches_m7(via)
+                    else:
+                        on_m7 = shape.getTechLayer().getName() == "M7"
+                    if on_m7:
+                        shapes.append((net.getName(), box_um(block, shape)))
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    on_m7 = via is not None and touches_m7(via)
+                else:
+                    on_m7 = box.getTechLayer().getName() == "M7"
+                if on_m7:
+                    shapes.append((net.getName(), box_um(block, box)))
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getName() == "M7":
+                    shapes.append((bterm.getName(), box_um(block, box)))
+    return shapes
+
+
+def open_width(bands, boxes):
+    """Width of the bands that no box overlaps, and the boxes that do"""
+    total, inside = 0.0, []
+    for band in bands:
+        spans = []
+        for name, box in boxes:
+            if box[0] < band[2] and band[0] < box[2] and box[1] < band[3] and band[1] < box[3]:
+                spans.append((max(box[0], band[0]), min(box[2], band[2])))
+                inside.append((name, box))
+        blocked, right = 0.0, band[0]
+        for low, high in sorted(spans):
+            if high > right:
+                blocked += high - max(low, right)
+                right = high
+        total += band[2] - band[0] - blocked
+    return total, inside
+
+
+def check_band_shapes(report, block, bands):
+    die = box_um(block, block.getDieArea())
+    reserved = sum(b[2] - b[0] for b in bands)
+    width, inside = open_width(bands, m7_shapes(block))
+    detail = f"{width:.2f} of {reserved:.2f} um open ({100 * width / (die[2] - die[0]):.1f}% of the width)"
+    if inside:
+        name, box = inside[0]
+        detail += f", {len(inside)} M7 shapes inside, e.g. {name} at ({box[0]:.2f}, {box[1]:.2f})"
+    report.item("reserved M7 open", bool(bands) and not inside, detail)
+
+
+def check_view(report, db, level, bands, path):
+    lib = odb.read_lef(db, path)
+    master = lib.findMaster(level) if lib is not None else None
+    if master is None:
+        report.item("view M7 bands", False, f"no macro {level} in {path}")
+        return
+    scale = db.getTech().getDbUnitsPerMicron()
+    x, y = master.getOrigin()
+    boxes = []
+    for box in master.getObstructions():
+        if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
+            edges = (box.xMin() - x, box.yMin() - y, box.xMax() - x, box.yMax() - y)
+            boxes.append(("OBS", tuple(v / scale for v in edges)))
+    reserved = sum(b[2] - b[0] for b in bands)
+    width, inside = open_width(bands, boxes)
+    detail = f"{os.path.basename(path)}: {len(boxes)} M7 obstructions, {width:.2f} of {reserved:.2f} um of the bands open"
+    if inside:
+        box = inside[0][1]
+        detail += f", blocked by ({box[0]:.2f}, {box[1]:.2f}) ({box[2]:.2f}, {box[3]:.2f})"
+    report.item("view M7 bands", bool(bands) and not inside, detail)
+
+
+def main(report):
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--view-lef", help="the level's own LEF view, whose M7 must leave the reserved bands open")
+    parser.add_argument("--report")
     args = parser.parse_args(sys.argv[1:])
+    if args.report:
+        report.open(args.report)
 
     target = LEVELS[args.level]
+    if args.view_lef and "reserved_m7" not in target:
+        parser.error(f"{args.level} has no reserved M7 bands to check its view against")
+    for path in [args.def_file, *args.lef, *([args.view_lef] if args.view_lef else [])]:
+        if not os.path.isfile(path):
+            raise FileNotFoundError(f"no file {path}")
     settings = read_settings(args.flow, args.level)
     db = odb.dbDatabase.create()
     for lef in args.lef:
@@ -433,8 +564,7 @@ def main():
     odb.read_def(db.getTech(), args.def_file)
     block = db.getChip().getBlock()
 
-    report = Report()
-    print(f"{args.level}: {args.def_file}")
+    report.line(f"{args.level}: {args.def_file}")
     macros, cells = check_area(report, block, target)
     check_vt(report, cells)
     check_taps(report, block, cells)
@@ -444,14 +574,20 @@ def main():
     check_scan(report, block, target, args.chains, settings)
     if "max_channel" in target:
         check_channels(report, block, target, macros)
-    print(f"{args.level}: {report.misses} misses")
+    if "reserved_m7" in target:
+        bands = reserved_bands(block)
+        check_band_shapes(report, block, bands)
+        if args.view_lef:
+            check_view(report, db, args.level, bands, args.view_lef)
+    report.line(f"{args.level}: {report.misses} misses")
     sys.exit(1 if report.misses else 0)
 
 
+report = Report()
 try:
-    main()
+    main(report)
 except SystemExit:
     raise
 except BaseException as error:
-    print(f"MISS  check did not run: {error!r}")
+    report.line(f"MISS  check did not run: {error!r}")
     sys.exit(2)
