@@ -37,24 +37,59 @@ if {$::clock_tree_built} {
 }
 
 write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
+
+# Parts of a rectangle outside another, as {x0 y0 x1 y1} lists
+proc rect_minus {rect cut} {
+  lassign $rect x0 y0 x1 y1
+  lassign $cut cx0 cy0 cx1 cy1
+  if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$cx0 > $x0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
+  if {$cx1 < $x1} { lappend pieces [list $cx1 $y0 $x1 $y1] }
+  set left [expr {max($x0, $cx0)}]
+  set right [expr {min($x1, $cx1)}]
+  if {$cy0 > $y0} { lappend pieces [list $left $y0 $right $cy0] }
+  if {$cy1 < $y1} { lappend pieces [list $left $cy1 $right $y1] }
+  return $pieces
+}
+
 # The abstract's obstructions reach 23 nm beyond the outline in y, over the pins' ends, so the top's
 # router could only reach a south pin through a via on the pin, inside the block: 1,063 shorts. They
-# are cut back to the outline.
+# are cut back to the outline. The abstract also blocks every occupied layer whole, M7 included, so the
+# reserved M7 bands (the level's own M7 obstructions) are cut out of it again for the chip's buses.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  set width  [dbu_to_um [[[ord::get_db_block] getDieArea] xMax]]
-  set height [dbu_to_um [[[ord::get_db_block] getDieArea] yMax]]
+  set block  [ord::get_db_block]
+  set width  [dbu_to_um [[$block getDieArea] xMax]]
+  set height [dbu_to_um [[$block getDieArea] yMax]]
+  set bands {}
+  foreach blockage [$block getObstructions] {
+    set box [$blockage getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+      lappend bands [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {dbu_to_um $value}]
+    }
+  }
+  puts "views: [llength $bands] reserved M7 bands left open"
+
   set in [open $views/$level.lef]
   set lines [split [read $in] \n]
   close $in
   set obstruction 0
   set out [open $views/$level.lef w]
   foreach line $lines {
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
     if {[regexp {^\s*OBS\s*$} $line]} {
       set obstruction 1
     } elseif {$obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-      set line [format "%sRECT  %g %g %g %g ;" $indent [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] \
-        [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+      set pieces [list [list [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] [expr {min($x1, $width)}] [expr {min($y1, $height)}]]]
+      if {$layer eq "M7"} {
+        foreach band $bands {
+          set pieces [concat {*}[lmap piece $pieces {rect_minus $piece $band}]]
+        }
+      }
+      set line [join [lmap piece $pieces {format "%sRECT  %g %g %g %g ;" $indent {*}$piece}] \n]
     } elseif {[regexp {^\s*END\s*$} $line]} {
       set obstruction 0
     }
