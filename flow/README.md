@@ -30,3 +30,32 @@ renamed) and passes only if each one is reported as FAIL.
 Note that the SDC counts port budgets from the register nearest the mean clock arrival.
 Flat, that mean is taken over the partitions' registers as well, so port paths are timed
 against another reference than in the top's own runs on the views.
+
+## Hand-off
+
+`make handoff` gathers what the chip's integration needs into `build/handoff/REVISION/LEVEL/`
+for the bank, the sequencer and the top:
+
+| file | from |
+|---|---|
+| `LEVEL.gds`, `LEVEL.def`, `LEVEL.odb`, `LEVEL.v` | the final stage and the GDS merge |
+| `LEVEL.lef`, `LEVEL_CORNER.lib` | the views, one corner a session (slow, fast, typical) |
+| `LEVEL_CORNER.spef` | `handoff_spef.tcl`, one extraction a corner |
+| `LEVEL_MODE.sdc` | `handoff_sdc.tcl`, for func and shift |
+| `manifest.tsv` | `manifest.py`: name, size and sha256 of every file, which fails on a missing or stray one |
+
+The SDC is the level's constraints as `write_sdc` leaves them after they were read with
+`SIGNOFF_MODE` set, on the routed layout with all three corners and their SPEF loaded. Every
+number is resolved and nothing is sourced, and the port budgets keep the reference register
+that the constraints chose. `handoff_sdc_check.tcl` then reads the file alone in a fresh session
+and fails on any command that is not a constraint (a source line, a variable, an expression),
+or if the slack of any endpoint at any corner, or the list of unconstrained endpoints, differs
+from the session that wrote it. Its reports go to `build/handoff/REVISION/checks/`.
+`make test-handoff-sdc` runs it on `tests/cases/handoff_bad.sdc` and passes only if it fails.
+
+The base revision is the build itself (`build/LEVEL`), and make rebuilds what is out of date.
+The ECO revision comes from `build/eco/LEVEL`, laid out as `build/LEVEL` is: its final
+database, DEF, netlist and SPEF must be there, and its views and GDS are made from them with
+the ECO partitions. `make handoff` takes the ECO revision once `build/eco` exists, and
+`make handoff-eco` (or `HANDOFF_REVISIONS=eco`) stops with the name of the first missing file.
+
