@@ -46,3 +46,5 @@ Records
 * ``r07_top_detailed_route.rst``: the beat link moved to the column channel, partitions on the
   top's tracks, views cut to the outline, the ECO stage; the top routed clean.
 * ``r08_first_full_signoff.rst``: whole sign-off of every level and the fixes it called for.
+* ``congestion_notes.rst``: each congestion and pin access fix of runs r03 to r07, with its figures
+  before and after.
