@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/layout.mk
 include flow/flat_timing.mk
+include flow/correlate.mk
 include protocol/protocol.mk
 include checks/checks.mk
 include checks/four_state.mk

@@ -30,3 +30,24 @@ renamed) and passes only if each one is reported as FAIL.
 Note that the SDC counts port budgets from the register nearest the mean clock arrival.
 Flat, that mean is taken over the partitions' registers as well, so port paths are timed
 against another reference than in the top's own runs on the views.
+
+## Correlation with sign-off
+
+`make correlate-LEVEL` (or `correlate` for all three) times the level's final database again in
+steps, each taking one more thing from a finished sign-off run (`CORRELATE_SIGNOFF`, by default
+`build/signoff`), and sets each step's endpoint slacks against sign-off's own:
+
+| step       | change against the step before                                                 |
+|------------|--------------------------------------------------------------------------------|
+| flow       | none: the flow's SPEF at both corners, no mode, as `final.tcl` times it        |
+| parasitics | sign-off's SPEF for each corner                                                |
+| mode       | the functional mode (`SIGNOFF_MODE=func`)                                      |
+| loaded     | parasitics read ahead of the constraints, so the port budgets' reference register is picked on the extracted wires |
+| sessions   | one corner a session, so that register and the input drivers are each corner's own |
+| libraries  | sign-off's copies of the kit's Liberty files                                   |
+
+What is left between the last step and sign-off is the difference between the two timers. The
+summary (`build/correlate/LEVEL/summary.rpt`) gives each step's worst slack, the worst by kind of
+path (input ports, outputs, scan shift, internal), and each step's change at the endpoints within
+60 ps of setup or 30 ps of hold in the flow, where the margins act. Each step takes a few seconds
+to half a minute, and it reads the build folder and the sign-off run as they stand.
