@@ -46,3 +46,5 @@ Records
 * ``r07_top_detailed_route.rst``: the beat link moved to the column channel, partitions on the
   top's tracks, views cut to the outline, the ECO stage; the top routed clean.
 * ``r08_first_full_signoff.rst``: whole sign-off of every level and the fixes it called for.
+* ``r08_flow_vs_signoff.rst``: the flow's final timing of r08 against sign-off's, term by term, and
+  the hold and setup margins derived from it.
