@@ -48,3 +48,5 @@ Records
 * ``r08_first_full_signoff.rst``: whole sign-off of every level and the fixes it called for.
 * ``congestion_notes.rst``: each congestion and pin access fix of runs r03 to r07, with its figures
   before and after.
+* ``r08_flow_vs_signoff.rst``: the flow's final timing of r08 against sign-off's, term by term, and
+  the hold and setup margins derived from it.
