@@ -937,3 +937,95 @@ proc restitch_by_leaf {traced band} {
     puts "scan: chain $bit restitched over [dict size $leaves] leaves"
   }
 }
+
+# HOLD CELLS BY PATH
+# Each hold cell is counted under the unit that drives its chain and the units and pins that the chain
+# reaches (a partition by its instance, a top unit by its u_ prefix).
+proc hold_unit {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return [$inst getName]
+  }
+  if {[regexp {^(u_[a-z_]+[0-9]*)} [$inst getName] -> unit]} {
+    return $unit
+  }
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName] -> side]} {
+    return "$side buffer"
+  }
+  return other
+}
+
+proc report_hold_cells {path} {
+  set block [ord::get_db_block]
+  set groups {}
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    incr total
+    set source ""
+    set cell $inst
+    while {$source eq ""} {
+      set driver [[[$cell findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        set source input
+      } elseif {[string match hold* [[$driver getInst] getName]]} {
+        set cell [$driver getInst]
+      } else {
+        set source [hold_unit [$driver getInst]]
+      }
+    }
+    set sinks {}
+    set frontier [list $inst]
+    while {[llength $frontier]} {
+      set next {}
+      foreach cell $frontier {
+        set net [[$cell findITerm Y] getNet]
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} {
+            continue
+          }
+          if {[string match hold* [[$term getInst] getName]]} {
+            lappend next [$term getInst]
+          } else {
+            lappend sinks [hold_unit [$term getInst]]/[[$term getMTerm] getName]
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          lappend sinks output
+        }
+      }
+      set frontier $next
+    }
+    dict incr groups "$source -> [join [lsort -unique $sinks] { }]"
+  }
+  set out [open $path w]
+  puts $out "hold cells: $total"
+  foreach entry [lsort -integer -decreasing -index 1 [lmap key [dict keys $groups] {list $key [dict get $groups $key]}]] {
+    puts $out [format "%6d  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  close $out
+}
+
+# Worst slew at the SRAMs' inputs in a one-corner session, against the last index of their tables
+proc report_macro_slew {path corner} {
+  global macro_masters
+  set out [open $path w]
+  foreach master $macro_masters {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master"] -filter "direction == input"]
+    if {![llength $pins]} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts $out [format "%s %s: worst input slew %.1f ps at %s, over %d pins" $corner $master $worst $worst_pin [llength $pins]]
+  }
+  close $out
+}

@@ -62,6 +62,9 @@ if {[llength $partition_clocks] != 2 * $partition_count} {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
+# The partitions' aim below needs the new tree's parasitics: without them it missed by 30 ps (run r10).
+estimate_parasitics -placement
+
 # Each SRAM gets a leaf of its own, a copy of the leaf buffer nearest its clock pin among those that
 # drive its old registers, fed from the same branch and placed at the pin.
 set count 0

@@ -33,5 +33,6 @@ foreach corner $corners {
 }
 constraints_on_routes
 report_timing_summary $results/reports/final_timing.rpt
+report_hold_cells $results/reports/final_hold_cells.rpt
 report_clock_tree $results/reports/final_clock.rpt
 report_design_area

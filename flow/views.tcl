@@ -36,6 +36,8 @@ if {$::clock_tree_built} {
   report_clock_tree $results/reports/views_${corner}_clock.rpt
 }
 
+report_macro_slew $results/reports/views_${corner}_macro_slew.rpt $corner
+
 write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
 
 # Parts of a rectangle outside another, as {x0 y0 x1 y1} lists
