@@ -109,7 +109,7 @@ layout-check-final-%:
 	@mkdir -p $(BUILD_DIR)/checks
 	@rm -f $(BUILD_DIR)/checks/layout_check_final_$*.rpt
 	@$(call run_layout_check,$*,$(CHECK_RUN_DIR)/$*/final/final.def,$(addprefix --lef ,$(call check_lefs,$*)) \
-	  --chains $(CHECK_RUN_DIR)/$*/scan/chains.txt $(final_view_$*) --report $(BUILD_DIR)/checks/layout_check_final_$*.rpt) \
+	  --chains $(CHECK_RUN_DIR)/$*/final/chains.txt --final $(final_view_$*) --report $(BUILD_DIR)/checks/layout_check_final_$*.rpt) \
 	  > $(BUILD_DIR)/checks/layout_check_final_$*.log 2>&1; status=$$?; \
 	  cat $(BUILD_DIR)/checks/layout_check_final_$*.rpt 2>/dev/null || tail -n 20 $(BUILD_DIR)/checks/layout_check_final_$*.log; \
 	  exit $$status

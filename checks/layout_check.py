@@ -128,7 +128,7 @@ def row_height(block):
 # UTILIZATION AND KEEP-OUTS
 # The outline must lie within one row of the height that gives the target utilization, in both
 # directions. A row across the core adds the core's width times the row height of free area.
-def check_area(report, block, target):
+def check_area(report, block, target, final):
     core = box_um(block, block.getCoreArea())
     halo = target["halo"]
     macros, cells = [], []
@@ -145,7 +145,10 @@ def check_area(report, block, target):
     free = width * height - area_of_union(kept)
     util = cell_area / free
     detail = f"{100 * util:.1f}% of {free:.0f} um2 free core (cells {cell_area:.0f} um2)"
-    if "utilization" in target:
+    if "utilization" in target and final:
+        report.item("utilization", True, f"{detail}, target {100 * target['utilization']:.0f}% (measured after "
+                    "the tree and repairs; the outline is held to the target at placement)")
+    elif "utilization" in target:
         goal = target["utilization"]
         row = row_height(block)
         excess = (free - cell_area / goal) / width
@@ -547,6 +550,7 @@ def main(report):
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--view-lef", help="the level's own LEF view, whose M7 must leave the reserved bands open")
     parser.add_argument("--report")
+    parser.add_argument("--final", action="store_true", help="a final layout: utilization is measured, not held")
     args = parser.parse_args(sys.argv[1:])
     if args.report:
         report.open(args.report)
@@ -565,7 +569,7 @@ def main(report):
     block = db.getChip().getBlock()
 
     report.line(f"{args.level}: {args.def_file}")
-    macros, cells = check_area(report, block, target)
+    macros, cells = check_area(report, block, target, args.final)
     check_vt(report, cells)
     check_taps(report, block, cells)
     check_macros(report, block, macros)

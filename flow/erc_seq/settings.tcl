@@ -1,7 +1,8 @@
 # FLOORPLAN
 set target_utilization 0.54
-# Placed over synthesized cell area of the frozen netlist (run r09), for scan, repair, taps and the tree
-set area_growth        [expr {4255.0 / 3602.7}]
+# Placed over synthesized cell area of the frozen netlist (run r10: 4,255 to 4,272 um2 on three widths),
+# for scan, repair, taps and the tree
+set area_growth        [expr {4260.0 / 3602.7}]
 # The sequencer column's height, 156.6 um, an even number of rows
 set column_rows        580
 set macro_master       fakeregfile_128x64
