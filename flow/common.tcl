@@ -543,7 +543,7 @@ proc set_repair_cells {} {
 # between hold and setup, which plain buffers overshoot, and as load buffers they are far too weak.
 proc repair_hold {margin args} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin {*}$args
+  repair_timing -hold -hold_margin $margin -setup_margin $::setup_margin {*}$args
   set_dont_use $::hold_cells
 }
 
@@ -890,6 +890,58 @@ proc write_chains {traced path} {
   close $out
 }
 
+# The first element on the way back from a scan-out port whose input may be moved: buffers that drive
+# only the next element towards the port belong to the chain, and one whose net has other loads does not.
+proc scan_tail {out_port} {
+  set term [[ord::get_db_block] findBTerm $out_port]
+  while 1 {
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || [$inst findITerm A] eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set term [$inst findITerm A]
+  }
+  return $term
+}
+
+# Buffers left driving nothing, as those on shift paths that a new order bypasses, are removed.
+proc remove_dangling_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
 # Each chain again in the same members, leaf by leaf of the tree, so that shift paths cross between
 # leaves, and so between gated and free branches, as seldom as the chain's length allows.
 proc restitch_by_leaf {traced band} {
@@ -898,7 +950,7 @@ proc restitch_by_leaf {traced band} {
   foreach chain $traced {
     lassign $chain bit clock in_port out_port members
     set head [[[lindex $members 0] findITerm SI] getNet]
-    set tail [lindex [scan_next [[[lindex $members end] findITerm QN] getNet] $out_port] 1]
+    set tail [scan_tail $out_port]
     set leaves {}
     foreach inst $members {
       dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst

@@ -163,6 +163,7 @@ detailed_placement
 # Chains placed by location crossed between gated and free leaves at every few members, and each such
 # shift path took hold cells (about 1,100 at the top).
 restitch_by_leaf [trace_chains $results/scan/chains.txt] $scan_band
+puts "scan: [remove_dangling_buffers] buffers left without loads removed"
 
 # TIMING AGAINST THE TREE
 # Port budgets count from the mean register arrival, which the constraints find once the tree is built.

@@ -38,6 +38,8 @@ set place_density    0.65
 set signal_layers    M2-M6
 set clock_layers     M4-M6
 set layer_adjustment 0.25
+# Input ports leave a window of about 20 ps between setup and hold. Hold repair keeps this margin of
+# setup too, since in run r10 it left an input port 0.2 ps short at sign-off.
 set setup_margin   5
 
 # Flow against sign-off on the r08 layouts: extraction and the timers cost 2.2 ps of hold at the inputs,
