@@ -450,42 +450,51 @@ sequencer to GDS, first fenced top), which make a top of 446.96 x 204.12 um.
 Outlines at RTL freeze
 ----------------------
 
-The outlines below are the smallest that the floorplan scripts give the frozen
-netlists under the utilization targets, the row rules of the next section and
-the 12 um channel limit. They stand as goals on the die area in each level's
-sign-off configuration. Utilization is the placed cell area over the core less
-the macros and their keep-outs (layout check of run r07).
+Each partition's outline follows from the placed cell area of the frozen
+netlist at its utilization target. Utilization is the placed cell area, taps
+included, over the core less the macros and their 1 um keep-outs, as the layout
+check measures it at placement. The placed area is measured, not estimated, so
+the growth in each level's settings is the placed over the synthesized area of
+run r10. The outlines are goals on the die area in the specification's limits,
+and the layout check holds each partition within one row of its target.
 
-=========  =====================  ===========  ============  ===========  ======
-Level      Outline (um)           Area (um2)   Cells (um2)   Utilization  Target
-=========  =====================  ===========  ============  ===========  ======
-bank       181.764 x 96.12        17,471       2,469         45.6%        50%
-sequencer  59.67 x 156.6          9,344        4,272         49.3%        54%
-top        446.958 x 204.12       91,233       2,725         channels     12 um
-                                                             11.81-11.90
-=========  =====================  ===========  ============  ===========  ======
+=========  ===================  =========  ==========  ===========  ========  =======
+Level      Outline (um)         Area       Limit       Cells        Keep-out  Target
+                                (um2)      (um2)       (um2)        (um2)
+=========  ===================  =========  ==========  ===========  ========  =======
+bank       181.764 x 93.42      16,980     17,030      2,475        12,050    50%
+sequencer  54.756 x 156.6       8,575      8,760       4,258        682       54%
+top        441.99 x 198.72      87,832     88,410      channels of 11.88 um
+=========  ===================  =========  ==========  ===========  ========  =======
 
-* The bank's width is fixed by the macro row. Its height is the smallest that
-  holds the macros, their keep-out and the 8 um logic band, and keeps the bank
-  16 rows more than a multiple of 20 (356 rows). At 50% the height by area
-  would be 93.5 um, and the next row count that keeps the strap pattern (336)
-  gives only 90.72 um.
-* The sequencer's area is its synthesized cell area with the growth allowance
-  of its settings at 54%, shaped to the plan's proportions on an even number of
-  rows. The allowance was larger than the growth that layout gave, so it lands
-  at 49.3%.
-* The top is the sequencer column, two bank columns and three channels of 44
-  rows. The partitions are moved by less than a track pitch to put their pins
-  on the top's tracks, which leaves channels of 11.81 to 11.90 um.
+* The bank's width is the macro row, 8 x 16.72 um of macros and four 12 um pin
+  channels. Its height is the least whole number of rows that holds 2,460 um2
+  of cells at 50% beside the macros, 346 rows (93.36 um by area). The south
+  logic band is then 9.42 um, above the 8 um the way checks need.
+* The sequencer keeps the plan's column height of 580 rows (156.6 um), and its
+  width follows from 4,260 um2 of cells at 54% beside its two lanes, whose
+  keep-outs the south and west edges clip. Its placed area moved between
+  4,255 and 4,272 um2 as the width changed by a few sites, so the width was
+  taken where the placed area lands within the row rule (+0.5 rows).
+* The top is the sequencer column, two bank columns and channels of 44 rows
+  (11.88 um) between them and between the bank rows.
+* The layout check holds the outline at placement within one row of the
+  height that the target gives for the cells placed there, in both
+  directions. At the final layout it measures utilization again after the
+  tree and hold repair (bank 51.7%, run r10) without the row rule.
 
 Channels and rows
 -----------------
 
 Every channel between partitions is 44 rows, 11.88 um, the largest whole number
-of rows within the 12 um limit. A bank's height is chosen so that bank height
-plus channel is a multiple of the 5.4 um strap pitch, which puts both bank rows
-on one M8 strap pattern after mirroring. That makes the bank 16 rows more than
-a multiple of 20.
+of rows within the 12 um limit. The partitions' M6 strap patterns are anchored
+half a channel below the partition's own edge: a VSS strap line lies 5.94 um
+below the south edge, and the lines alternate VSS and VDD every 2.7 um above
+it, so the first strap is 2.16 um above the edge. At the top the north banks
+stand unturned above the central channel and the south banks mirrored below
+it, so both rows' patterns are symmetric about the channel's middle line and
+share one M8 pattern, whatever the bank's height. The sequencer's pattern is
+put on the same lines by its offset in y.
 
 Bank
 ----
@@ -557,8 +566,8 @@ central channel           y 106.92 to 118.80, from the west channel to the east 
 
 * The outline is 49.302 + 11.88 + 2 x 181.764 + 11.88 = 436.59 um wide and
   2 x 106.92 + 11.88 = 225.72 um high (plan).
-* The sequencer's middle line is kept on the banks' strap pattern, within half
-  a strap pitch of the die's middle line.
+* The sequencer sits within a strap pitch of the die's middle line, at the
+  offset that puts its strap pattern on the banks' M8 lines.
 * Bank b is in column b[0] and row b[1], turned R0, MY, MX and R180 so that
   every bank's pin corner points at the crossing.
 * The north-west and south-west regions are edge regions, not channels.
@@ -646,8 +655,8 @@ and the top needs no vertical wiring there.
 
 * Each partition has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch.
   Its M6 straps are its power pins, alternating VSS and VDD every half pitch
-  with a VSS strap on the middle line, so the pattern is the same in all four
-  orientations.
+  from the anchor of the section Channels and rows, so mirrored partitions
+  meet one M8 pattern.
 * The top lays M8 straps on the same 5.4 um pattern over the partitions and M9
   straps at 10.8 um, and joins M8 to the partitions' M6 with stacked vias
   outside the reserved M7 bands. Bump sites are on M9.
