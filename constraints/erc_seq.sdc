@@ -14,9 +14,11 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The register file has a typical view only, so its delays carry twice the derate of the cells.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+# The register file has a typical view only, so it takes the kit's SS/TT and FF/TT delay ratios times the
+# 5% OCV that this derate replaces, and its setup check grows as the kit flops' setup does.
+set_timing_derate -cell_delay -early 0.66 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.56 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late 1.50 [get_lib_cells */fakeregfile_128x64]
 
 # TEST CONTROLS
 # Shift holds scan_en and test_mode high, the functional mode holds both low.

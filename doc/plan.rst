@@ -416,18 +416,71 @@ Memories
 ========
 
 * Each bank has 8 x ``fakeram_256x128`` (16.72 x 84 um, single port, pins on the west
-  edge on M4, obstructions M1 to M4), one per way. Clock to output is about
-  218 ps at SS.
+  edge on M4, obstructions M1 to M4), one per way. Its view gives 218 ps from
+  clock to output, which the derate below makes 340 ps at SS.
 * The sequencer has 2 x ``fakeregfile_128x64`` (8.36 x 33.6 um, one read and one
   write port on ``core_clk``), one per lane.
 * The kit's behavioural models OR new data into a word and read X without an
   enable. Every simulation uses our own models with plain overwrite, whose read
   output holds while the macro is not enabled.
-* The macro views are typical only. Timing derates them by 10% beyond the 5%
-  OCV, and figures that rest on them are estimates. IR analysis assumes 1.5 mW
-  per 256x128 and 0.8 mW per 128x64.
+* The macro views are typical only, so figures that rest on them are
+  estimates. IR analysis assumes 1.5 mW per 256x128 and 0.8 mW per 128x64.
 * Macros are placed R0 or MY (MX or R180 in mirrored partitions), so that their
   M4 pins stay on a vertical edge. They are never turned by 90 degrees.
+
+Derates of the typical views
+----------------------------
+
+Both macros have a view at TT (0.7 V, 25 C) alone, flat over slew and load:
+218 ps from clock to output, 50 ps of setup and 50 ps of hold. The cells are
+timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), so the constraints scale the
+macros by the ratios that the kit's own cells show between those corners and
+TT. We measure them on the kit's Liberty with OpenSTA (``make macro-derate``)
+at the conditions of the macros' pins on the routed bank of run r08: 35 ps of
+clock slew, 145 ps of input slew (the median), 4 fF on an output net (the
+median) and 51 fF on an input net, which a BUFx6f drives to all eight ways.
+Each ratio is the largest over rise and fall for SS and the smallest for FF.
+The register file's pins see less (56 ps of clock slew, 72 ps of input slew,
+1.1 fF and 12 fF), where the same cells give 1.455, 0.714 and 1.444 for setup,
+so the bank's conditions serve both macros.
+
+==============================  =======  ========  =====  =====
+Arc                             Flavour  TT (ps)   SS/TT  FF/TT
+==============================  =======  ========  =====  =====
+SDFHx1 clock to QN              RVT      75.4      1.486  0.713
+SDFHx1 setup                    RVT      37.2      1.481  0.685
+BUFx2 into 4 fF                 RVT      55.1      1.384  0.713
+BUFx6f into 51 fF               RVT      74.7      1.466  0.702
+SDFHx1 clock to QN              LVT      58.7      1.431  0.739
+SDFHx1 setup                    LVT      27.4      1.494  0.777
+BUFx2 into 4 fF                 LVT      42.4      1.395  0.735
+BUFx6f into 51 fF               LVT      59.7      1.447  0.728
+SDFHx1 clock to QN              SLVT     48.5      1.388  0.768
+SDFHx1 setup                    SLVT     21.4      1.474  0.863
+BUFx2 into 4 fF                 SLVT     36.6      1.364  0.769
+BUFx6f into 51 fF               SLVT     52.7      1.412  0.759
+==============================  =======  ========  =====  =====
+
+* The late delay derate is the largest delay ratio with the 5% OCV on top,
+  1.486 x 1.05, rounded up to 1.56. The early one is the smallest, 0.702 x
+  0.95, rounded down to 0.66. The OCV is folded in because the timer takes a
+  derate on a library cell in place of the design's global one, not on top of
+  it (seen in OpenSTA: 218 ps with 1.05 globally and 1.5 on the cell gave
+  327 ps).
+* Delay derates do not reach timing checks, and the global derates leave the
+  cells' checks as Liberty gives them. The macros' setup check therefore gets
+  ``-cell_check -late 1.50``, the largest setup ratio, with no OCV.
+* The hold check keeps its typical 50 ps. An early check derate is what the
+  timer applies to hold, and one below 1 would shorten it. The kit's flops
+  give no ratio to take instead, since their hold lies within 35 ps of zero at
+  every corner and is negative in RVT.
+* The same factors serve every corner, which is pessimistic for setup at FF
+  and for hold at SS. The SRAM flavour of the kit, which the design does not
+  use, gives 1.561 and 0.696 in the same measurement.
+* On the r08 bank at SS, the read path from the SRAM through the way check
+  to the slot registers keeps 25 ps of setup slack, down from 126 ps with the
+  earlier derates of 1.10 and 0.90, so less than the 60 ps kept for the epoch
+  compare (Timing budgets) remains.
 
 
 Floorplan

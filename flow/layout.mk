@@ -99,6 +99,17 @@ $(BUILD_DIR)/ozieri_erc/views/ozieri_erc_typical.lib: $(foreach part,$(PARTITION
 PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(addprefix $(BUILD_DIR)/$(part)/views/$(part),.lef _slow.lib _fast.lib))
 $(BUILD_DIR)/ozieri_erc/floorplan.odb: $(PARTITION_VIEWS)
 
+# MACRO DERATES
+# The kit's corner ratios behind the derates of the typical-only macros in the partitions' constraints
+STA ?= sta
+
+macro-derate:
+	@mkdir -p $(BUILD_DIR)/derate
+	PLATFORM_DIR=$(PLATFORM_DIR) DERATE_REPORT=$(BUILD_DIR)/derate/macro_derate.rpt \
+	  $(STA) -no_splash -exit flow/macro_derate.tcl > $(BUILD_DIR)/derate/macro_derate.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/derate/macro_derate.log; exit 1; }
+	@cat $(BUILD_DIR)/derate/macro_derate.rpt
+
 # CHECKS AND PICTURES
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -108,7 +119,7 @@ level_lefs = $(KIT_LEFS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITION
 run_layout_check = $(OPENROAD) -python -exit checks/layout_check.py --level $1 --def $2 \
 	$(addprefix --lef ,$(call level_lefs,$1)) --chains $3
 
-.PHONY: $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix pdn-,$(LAYOUT_LEVELS)) \
+.PHONY: macro-derate $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix pdn-,$(LAYOUT_LEVELS)) \
 	$(addprefix scan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) \
 	$(addprefix views-,$(LAYOUT_LEVELS)) layout layout-ci test-layout-check clock-check test-clock-check
 

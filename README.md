@@ -41,6 +41,8 @@ not been started. `signoff/pending` is empty.
   gives different sequences in different simulators.
 - The bank's SRAM inputs see up to 266 ps of slew (``wd_in`` at the slow corner), beyond the last
   index of the macro's Liberty tables (227 ps), so those SRAM timings are extrapolated.
+- The SRAM views are typical only. Their delays and setup are scaled by the kit's own corner ratios
+  (late 1.56, early 0.66, setup 1.50), and their 50 ps hold check is left at its typical value.
 
 ## Targets and results
 
@@ -82,6 +84,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make signoff` | every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first, then our own checks (`make own-checks`: flat timing, scan shift, four-state, clock check) |
 | `make clock-check` | our own check of the partitions' register arrivals against the top's at the slow corner; `make test-clock-check` shows it failing on partitions offset by 100 ps |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
+| `make macro-derate` | the kit's SS/TT and FF/TT ratios behind the derates of the typical-only SRAM views, into `build/derate/` |
 | `make flat-timing` | the top timed flat on the partitions' routed netlists and SPEF, every mode and corner (see Flat timing in the layout flow's README); `make test-flat-timing` shows it failing on planted faults |
 | `make model` | the protocol model (needs `apt-get install rumur`; outside CI) |
 | `make docs` | parses the documents |
