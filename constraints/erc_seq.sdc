@@ -21,9 +21,10 @@ set_timing_derate -cell_delay -late 1.56 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_check -late 1.50 [get_lib_cells */fakeregfile_128x64]
 
 # TEST CONTROLS
-# Shift holds scan_en and test_mode high, the functional mode holds both low.
+# The functional mode holds scan_en and test_mode low. Shift holds only test_mode high, so that scan_en,
+# which switches between shift and capture cycles, is timed at the shift clock.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  set_case_analysis 1 [get_ports test_mode]
 } elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

@@ -32,9 +32,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST CONTROLS
-# Shift holds scan_en and test_mode high, the functional mode holds both low.
+# The functional mode holds scan_en and test_mode low. Shift holds only test_mode high, so that scan_en,
+# which switches between shift and capture cycles, is timed at the shift clock.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  set_case_analysis 1 [get_ports test_mode]
 } elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -96,7 +97,7 @@ set core_scan_inputs [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 # The layout flow times scan_en and test_mode at the functional period. Their trees span the die,
-# so there they get the whole period; sign-off's shift mode holds them to the tester's 40%.
+# so there they get the whole period; sign-off's shift mode holds scan_en to the tester's 40%.
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max [expr {$mode eq "flow" ? 0 : $scan_budget}] $test_controls
 set_input_delay {*}$core_outside -min 0 $test_controls

@@ -343,6 +343,9 @@ fabric_clk   2.5 ns       75 ps         10 ps           10 ns          AHB-Lite 
   handshake to idle without a stale toggle.
 * Modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift`` (both 1,
   both clocks at 100 MHz, synchronizers bypassed, every clock gate open).
+  Sign-off's shift mode holds ``test_mode`` at 1 alone and times ``scan_en``,
+  which switches between shift and capture cycles, as a scan port with 40% of
+  the shift period outside. The layout flow leaves both free.
 * ``core_clk`` enters on the north edge above the column channel, about
   100 um from the banks' clock pins at the crossing. Each partition's clock pin
   is driven by a buffer of its own, fed from the tree net whose arrival is
