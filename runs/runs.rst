@@ -30,6 +30,9 @@ r07   f0540de    ozieri_erc   final, GDS        +50.5     0          +12.5   0  
 r08   dd54b16    erc_bank     sign-off PASS     +10.7     0          +4.6    0          0     2,457.6 um2
 r08   dd54b16    erc_seq      sign-off PASS     +16.1     0          +8.3    0          0     4,356.8 um2
 r08   dd54b16    ozieri_erc   sign-off PASS     +54.1     0          +12.5   0          0     3,171.2 um2
+r09   8194c18    erc_bank     sign-off timing   +10.7                +4.6
+r09   8194c18    erc_seq      sign-off timing   +16.1                +8.3
+r09   8194c18    ozieri_erc   sign-off timing   -3,605               +12.5
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -46,3 +49,6 @@ Records
 * ``r07_top_detailed_route.rst``: the beat link moved to the column channel, partitions on the
   top's tracks, views cut to the outline, the ECO stage; the top routed clean.
 * ``r08_first_full_signoff.rst``: whole sign-off of every level and the fixes it called for.
+* ``r09_macro_derate_scan_enable.rst``: the SRAM derates from the kit's corner ratios and the scan
+  enable timed in shift, judged on the layouts of r08; the fabric chain's enable misses the crossing
+  bound.

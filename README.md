@@ -43,6 +43,9 @@ not been started. `signoff/pending` is empty.
   index of the macro's Liberty tables (227 ps), so those SRAM timings are extrapolated.
 - The SRAM views are typical only. Their delays and setup are scaled by the kit's own corner ratios
   (late 1.56, early 0.66, setup 1.50), and their 50 ps hold check is left at its typical value.
+- In shift, `scan_en` is timed from `core_clk`, and into the fabric chain's 88 flops the crossing bound
+  of 1,250 ps meets its 4,000 ps tester budget: sign-off's setup slack in shift is -3.6 ns there, listed
+  as open (run r09).
 
 ## Targets and results
 
