@@ -1,8 +1,8 @@
 r10: outlines at the frozen goals, SRAM slew and hold at the top
 ===================================================================
 
-Run r09 (commits up to 86ebe62) and r10 (1ba090a, then the sequencer's width
-in the commit after it) laid every level out again on the outlines that the
+Run r10 (commits 86ebe62 to 1ba090a, then the sequencer's width in the commit
+after it) laid every level out again on the outlines that the
 specification's limits now hold as die-area goals. Figures are the flow's own
 final reports unless marked.
 
@@ -51,12 +51,12 @@ the same reports.) The tables end at 227 ps.
 Hold at the top
 ---------------
 
-Experiments a to f on the top, from r09's placement, each changing one thing:
+Experiments a to f on the top, from r10's first placement, each changing one thing:
 
 ===  ====================================================  ==========  ========
 exp  change                                                hold cells  hold ps
 ===  ====================================================  ==========  ========
-r09  as r08's flow, new outlines                           6,901       +13.6
+base as r08's flow, new outlines                           6,901       +13.6
 a    no hold repair at the tree stage                      5,193       +12.5
 c    hold repaired only on the extracted routes (eco)      3,861       +11.7
 d    c, hold margin 3                                      2,189       +4.8

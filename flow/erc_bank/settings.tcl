@@ -1,6 +1,6 @@
 # FLOORPLAN
 set target_utilization 0.50
-# Placed over synthesized cell area of the frozen netlist (run r09), for scan, repair, taps and the tree
+# Placed over synthesized cell area of the frozen netlist (run r10), for scan, repair, taps and the tree
 set area_growth        [expr {2460.0 / 2005.9}]
 set macro_master       fakeram_256x128
 set macro_halo         1.0

@@ -42,6 +42,11 @@ a patch to the frozen RTL (`eco/rtl.patch`), synthesized but not laid out. `sign
   gives different sequences in different simulators.
 - The bank's SRAM inputs see up to 266 ps of slew (``wd_in`` at the slow corner), beyond the last
   index of the macro's Liberty tables (227 ps), so those SRAM timings are extrapolated.
+- The SRAM views are typical only. Their delays and setup are scaled by the kit's own corner ratios
+  (late 1.56, early 0.66, setup 1.50), and their 50 ps hold check is left at its typical value.
+- In shift, `scan_en` is timed from `core_clk`, and into the fabric chain's 88 flops the crossing bound
+  of 1,250 ps meets its 4,000 ps tester budget: sign-off's setup slack in shift is -3.6 ns there, listed
+  as open (run r09).
 
 ## Targets and results
 
@@ -85,6 +90,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make signoff` | every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first, then the top's views and our own checks (`make own-checks`: flat timing, scan shift, four-state, clock check, final layout check, cell count) |
 | `make clock-check` | our own check of the partitions' register arrivals against the top's at the slow corner; `make test-clock-check` shows it failing on partitions offset by 100 ps |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
+| `make macro-derate` | the kit's SS/TT and FF/TT ratios behind the derates of the typical-only SRAM views, into `build/derate/` |
 | `make flat-timing` | the top timed flat on the partitions' routed netlists and SPEF, every mode and corner (see Flat timing in the layout flow's README); `make test-flat-timing` shows it failing on planted faults |
 | `make eco-rtl`, `make synth-eco-LEVEL`, `make bench-eco` | the ECO revision: `rtl/` with `eco/rtl.patch` applied in `build/eco/rtl`, its synthesis into `build/eco/LEVEL/synth/` for the levels the patch touches, and the bench on it; `make eco-ports` holds the partitions' ports to the base's, `make test-eco` shows the checks failing on planted patches |
 | `make handoff` | the views, netlists, SPEF, stand-alone SDC and databases of every level for the chip, under `build/handoff/REVISION/LEVEL/` with a manifest (see Hand-off in the layout flow's README); `make test-handoff-sdc` shows the SDC check failing on a bad file |
