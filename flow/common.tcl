@@ -828,7 +828,7 @@ proc scan_next {net out_port} {
     set inst [$term getInst]
     if {[[$term getMTerm] getName] eq "A" && [$inst findITerm Y] ne "NULL"} {
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set result [scan_next [[$inst findITerm Y] getNet] $out_port]
         if {[lindex $result 0] ne "none"} {
           return [list buffer $term {*}$result]
@@ -907,7 +907,7 @@ proc scan_tail {out_port} {
         incr loads
       }
     }
-    if {$loads != 1 || [$inst findITerm A] eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {$loads != 1 || [$inst findITerm A] eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       break
     }
     set term [$inst findITerm A]
@@ -924,7 +924,7 @@ proc remove_dangling_buffers {} {
     set found 0
     foreach inst [$block getInsts] {
       set output [$inst findITerm Y]
-      if {$output eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {$output eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         continue
       }
       set net [$output getNet]
