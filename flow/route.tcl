@@ -21,12 +21,15 @@ global_route -verbose
 lassign [split $signal_layers -] bottom_layer top_layer
 for {set round 1} {$round <= $route_rounds} {incr round} {
   detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 \
-    -or_seed [expr {$round - 1}]
+    -or_seed [expr {$round - 1}] {*}$route_options
   set markers [drc_markers $reports/route_drc.rpt]
   puts "route: round $round leaves $markers violations"
   if {$markers == 0} {
     break
   }
+}
+if {$markers > 0} {
+  fail "$markers router violations are left after $route_rounds rounds"
 }
 
 # ANTENNAS

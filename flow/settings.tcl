@@ -40,6 +40,7 @@ set physical_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
 
 # ROUTING
 set route_rounds            3
+set route_options           {}
 set gated_clock_rule        1
 set global_route_repair     1
 set route_layer_adjustments {}

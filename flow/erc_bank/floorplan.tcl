@@ -10,7 +10,7 @@ set die_w [snap_up [expr {[llength $macros] * $macro_w + $pairs * $pin_channel}]
 
 # The way checks sit in the pair channels, so the south band is only as tall as the utilization target leaves.
 set blocked [expr {([llength $macros] * $macro_w + $pairs * 2 * $macro_halo) * ($macro_h + $macro_halo)}]
-set by_area [expr {($cell_area * $area_growth / $target_utilization + $blocked) / $die_w}]
+set by_area [expr {($placed_cell_area / $target_utilization + $blocked) / $die_w}]
 set die_h   [snap_up [expr {max($by_area, $macro_h + $macro_halo + $least_band)}] $row_h]
 
 puts [format "floorplan: die %.3f x %.3f um, height by area %.2f, south band %.2f" $die_w $die_h $by_area [expr {$die_h - $macro_h}]]

@@ -1,7 +1,7 @@
 # FLOORPLAN
 set target_utilization 0.50
-# Placed over synthesized cell area of the frozen netlist (run r10), for scan, repair, taps and the tree
-set area_growth        [expr {2460.0 / 2005.9}]
+# Standard-cell area at placement, taps included (layout check, run r11)
+set placed_cell_area   2449.0
 set macro_master       fakeram_256x128
 set macro_halo         1.0
 set pin_channel        12.0

@@ -8,7 +8,7 @@ set macro_h [dbu_to_um [$master getHeight]]
 
 # The lanes sit in the south-west corner, so the die edges clip their keep-outs on the west and south.
 set blocked [expr {([llength $lanes] * ($macro_w + 2 * $macro_halo) - $macro_halo) * ($macro_h + $macro_halo)}]
-set needed  [expr {$cell_area * $area_growth / $target_utilization + $blocked}]
+set needed  [expr {$placed_cell_area / $target_utilization + $blocked}]
 set die_h   [expr {$column_rows * $row_h}]
 set die_w   [snap_up [expr {$needed / $die_h}] $site_w]
 

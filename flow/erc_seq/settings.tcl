@@ -1,8 +1,7 @@
 # FLOORPLAN
 set target_utilization 0.54
-# Placed over synthesized cell area of the frozen netlist (run r10: 4,255 to 4,272 um2 on three widths),
-# for scan, repair, taps and the tree
-set area_growth        [expr {4260.0 / 3602.7}]
+# Standard-cell area at placement, taps included (layout check, runs r10 and r11: 4,251 to 4,272 um2)
+set placed_cell_area   4255.0
 # The sequencer column's height, 156.6 um, an even number of rows
 set column_rows        580
 set macro_master       fakeregfile_128x64
@@ -34,6 +33,13 @@ set max_chain_length 400
 set scan_band        10.0
 
 # PLACEMENT
+# ROUTING
+# The register file's M4 pins are 24 nm squares at its edge, some level with its M4 supply rails 24 nm
+# further in, and the lanes' facing pins share the channel's M4 tracks. On the tracks alone the router
+# reached one pin from past its end and shorted the rail in every round (run r11); wires may leave the
+# tracks here.
+set route_options {-spread_off_track}
+
 set place_density    0.65
 set signal_layers    M2-M6
 set clock_layers     M4-M6
