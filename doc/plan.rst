@@ -509,35 +509,40 @@ Outlines at RTL freeze
 Each partition's outline follows from the placed cell area of the frozen
 netlist at its utilization target. Utilization is the placed cell area, taps
 included, over the core less the macros and their 1 um keep-outs, as the layout
-check measures it at placement. The placed area is measured, not estimated, so
-the growth in each level's settings is the placed over the synthesized area of
-run r10. The outlines are goals on the die area in the specification's limits,
-and the layout check holds each partition within one row of its target.
+check measures it at placement. The placed area is a measured figure, kept in
+each level's settings, and the layout check holds each partition within one
+row of its target. The outlines are goals on the die area in the
+specification's limits.
 
 =========  ===================  =========  ==========  ===========  ========  =======
 Level      Outline (um)         Area       Limit       Cells        Keep-out  Target
                                 (um2)      (um2)       (um2)        (um2)
 =========  ===================  =========  ==========  ===========  ========  =======
-bank       181.764 x 93.42      16,980     17,030      2,475        12,050    50%
-sequencer  54.756 x 156.6       8,575      8,760       4,258        682       54%
+bank       181.764 x 93.42      16,980     17,030      2,470        12,050    50%
+sequencer  54.702 x 156.6       8,566      8,760       4,256        682       54%
 top        441.99 x 198.72      87,832     88,410      channels of 11.88 um
 =========  ===================  =========  ==========  ===========  ========  =======
 
+Cells are those placed in run r11, where the layout check gives -0.2 rows for
+the bank and +0.1 rows for the sequencer.
+
 * The bank's width is the macro row, 8 x 16.72 um of macros and four 12 um pin
-  channels. Its height is the least whole number of rows that holds 2,460 um2
-  of cells at 50% beside the macros, 346 rows (93.36 um by area). The south
+  channels. Its height is the least whole number of rows that holds 2,449 um2
+  of cells at 50% beside the macros, 346 rows (93.24 um by area). The south
   logic band is then 9.42 um, above the 8 um the way checks need.
 * The sequencer keeps the plan's column height of 580 rows (156.6 um), and its
-  width follows from 4,260 um2 of cells at 54% beside its two lanes, whose
+  width follows from 4,255 um2 of cells at 54% beside its two lanes, whose
   keep-outs the south and west edges clip. Its placed area moved between
-  4,255 and 4,272 um2 as the width changed by a few sites, so the width was
-  taken where the placed area lands within the row rule (+0.5 rows).
+  4,251 and 4,272 um2 as the width and netlist changed, and one row of this
+  outline is 14.8 um2 of free area, so the width is taken where that whole
+  range stays within the row rule.
+* The placed areas were measured on the netlist that the SRAM derates of the
+  section Memories give. Synthesis reads the same constraints, and the bank's
+  netlist went from 12,605 to 12,221 cells when they changed.
 * The top is the sequencer column, two bank columns and channels of 44 rows
   (11.88 um) between them and between the bank rows.
-* The layout check holds the outline at placement within one row of the
-  height that the target gives for the cells placed there, in both
-  directions. At the final layout it measures utilization again after the
-  tree and hold repair (bank 51.7%, run r10) without the row rule.
+* At the final layout the check measures utilization again, after the tree
+  and hold repair, without the row rule.
 
 Channels and rows
 -----------------

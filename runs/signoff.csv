@@ -4,35 +4,35 @@ erc_bank,bench_first_descriptor_cycles,13
 erc_bank,bench_requests_per_kcycle,1000
 erc_bank,bench_workload_end_ns,3334
 erc_bank,bench_workload_start_ns,773
-erc_bank,cell_area_um2,2457.58
-erc_bank,core_area_um2,17471.2
-erc_bank,die_area_um2,17471.2
+erc_bank,cell_area_um2,2462.94
+erc_bank,core_area_um2,16980.4
+erc_bank,die_area_um2,16980.4
 erc_bank,excepted_endpoints,0
 erc_bank,exceptions,2
-erc_bank,hold_slack_ns,0.004624
+erc_bank,hold_slack_ns,0.005217
 erc_bank,period_ns,1.25
-erc_bank,power_mw,33.5381
-erc_bank,setup_slack_ns,0.010677
-erc_bank,synth_cells,12597
-erc_bank,timed_endpoints,14302
-erc_bank,wire_length_um,171969
+erc_bank,power_mw,33.6534
+erc_bank,setup_slack_ns,0.001761
+erc_bank,synth_cells,12213
+erc_bank,timed_endpoints,17274
+erc_bank,wire_length_um,202443
 erc_seq,bench_cycles,3230
 erc_seq,bench_first_descriptor_cycles,13
 erc_seq,bench_requests_per_kcycle,1000
 erc_seq,bench_workload_end_ns,3334
 erc_seq,bench_workload_start_ns,773
-erc_seq,cell_area_um2,4356.75
-erc_seq,core_area_um2,9344.32
-erc_seq,die_area_um2,9344.32
+erc_seq,cell_area_um2,4360.21
+erc_seq,core_area_um2,8566.33
+erc_seq,die_area_um2,8566.33
 erc_seq,excepted_endpoints,0
 erc_seq,exceptions,2
-erc_seq,hold_slack_ns,0.008348
+erc_seq,hold_slack_ns,0.005921
 erc_seq,period_ns,1.25
-erc_seq,power_mw,14.0785
-erc_seq,setup_slack_ns,0.016082
-erc_seq,synth_cells,24897
-erc_seq,timed_endpoints,20220
-erc_seq,wire_length_um,198235
+erc_seq,power_mw,14.2179
+erc_seq,setup_slack_ns,0.007486
+erc_seq,synth_cells,24664
+erc_seq,timed_endpoints,25105
+erc_seq,wire_length_um,211601
 ozieri_erc,bench_cycles,3230
 ozieri_erc,bench_first_descriptor_cycles,13
 ozieri_erc,bench_requests_per_kcycle,1000
