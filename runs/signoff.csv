@@ -38,16 +38,16 @@ ozieri_erc,bench_first_descriptor_cycles,13
 ozieri_erc,bench_requests_per_kcycle,1000
 ozieri_erc,bench_workload_end_ns,3334
 ozieri_erc,bench_workload_start_ns,773
-ozieri_erc,cell_area_um2,3171.18
-ozieri_erc,core_area_um2,91233.1
-ozieri_erc,die_area_um2,91233.1
-ozieri_erc,excepted_endpoints,352
+ozieri_erc,cell_area_um2,2801.58
+ozieri_erc,core_area_um2,87832.3
+ozieri_erc,die_area_um2,87832.3
+ozieri_erc,excepted_endpoints,528
 ozieri_erc,exceptions,8
-ozieri_erc,hold_slack_ns,0.012534
+ozieri_erc,hold_slack_ns,0.007361
 ozieri_erc,max_delays_ns,1.25
 ozieri_erc,period_ns,1.25
-ozieri_erc,power_mw,151.392
-ozieri_erc,setup_slack_ns,0.05414
+ozieri_erc,power_mw,151.984
+ozieri_erc,setup_slack_ns,-3.5296
 ozieri_erc,synth_cells,12597
-ozieri_erc,timed_endpoints,20928
-ozieri_erc,wire_length_um,253302
+ozieri_erc,timed_endpoints,25416
+ozieri_erc,wire_length_um,250501
