@@ -890,31 +890,6 @@ proc write_chains {traced path} {
   close $out
 }
 
-# The first element on the way back from a scan-out port whose input may be moved: buffers that drive
-# only the next element towards the port belong to the chain, and one whose net has other loads does not.
-proc scan_tail {out_port} {
-  set term [[ord::get_db_block] findBTerm $out_port]
-  while 1 {
-    set net [$term getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set loads [llength [$net getBTerms]]
-    foreach load [$net getITerms] {
-      if {![$load isOutputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads != 1 || [$inst findITerm A] eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-      break
-    }
-    set term [$inst findITerm A]
-  }
-  return $term
-}
-
 # Buffers left driving nothing, as those on shift paths that a new order bypasses, are removed.
 proc remove_dangling_buffers {} {
   set block [ord::get_db_block]
@@ -943,16 +918,18 @@ proc remove_dangling_buffers {} {
 }
 
 # Each chain again in the same members, leaf by leaf of the tree, so that shift paths cross between
-# leaves, and so between gated and free branches, as seldom as the chain's length allows.
+# leaves, and so between gated and free branches, as seldom as the chain's length allows. The first
+# member takes the old first one's scan input net. The last member stays last, because the way to the
+# scan-out port can start on a repair inverter that functional logic shares, and the chain's polarity
+# would change with a new last member.
 proc restitch_by_leaf {traced band} {
-  global sync_first_stage
   set block [ord::get_db_block]
   foreach chain $traced {
     lassign $chain bit clock in_port out_port members
     set head [[[lindex $members 0] findITerm SI] getNet]
-    set tail [scan_tail $out_port]
+    set last [lindex $members end]
     set leaves {}
-    foreach inst $members {
+    foreach inst [lrange $members 0 end-1] {
       dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
     set keyed {}
@@ -973,9 +950,7 @@ proc restitch_by_leaf {traced band} {
     foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
       lappend order {*}[lindex $entry 2]
     }
-    if {[matches_any [[lindex $order end] getName] $sync_first_stage]} {
-      set order [lreverse $order]
-    }
+    lappend order $last
     foreach inst $members {
       [$inst findITerm SI] disconnect
     }
@@ -984,8 +959,6 @@ proc restitch_by_leaf {traced band} {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    $tail disconnect
-    $tail connect $previous
     puts "scan: chain $bit restitched over [dict size $leaves] leaves"
   }
 }
