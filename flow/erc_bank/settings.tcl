@@ -31,8 +31,9 @@ set signal_layers  M2-M6
 set clock_layers   M4-M6
 set layer_adjustment 0.25
 # Input ports leave a window of about 20 ps between setup and hold. Hold repair keeps this margin of
-# setup too, since in run r10 it left an input port 0.2 ps short at sign-off.
-set setup_margin   5
+# setup too, since in run r10 it left an input port 0.2 ps short at sign-off. At 5 ps, run r12 still
+# left the south lookup ports 1.8 ps short, whose registers the placer draws 60 um from their pins.
+set setup_margin   10
 
 # SCAN
 set scan_chains      {core_clk BANK_CHAINS 0}
