@@ -4,50 +4,50 @@ erc_bank,bench_first_descriptor_cycles,13
 erc_bank,bench_requests_per_kcycle,1000
 erc_bank,bench_workload_end_ns,3334
 erc_bank,bench_workload_start_ns,773
-erc_bank,cell_area_um2,2462.94
+erc_bank,cell_area_um2,2523.74
 erc_bank,core_area_um2,16980.4
 erc_bank,die_area_um2,16980.4
 erc_bank,excepted_endpoints,0
 erc_bank,exceptions,2
-erc_bank,hold_slack_ns,0.005217
+erc_bank,hold_slack_ns,0.00423
 erc_bank,period_ns,1.25
-erc_bank,power_mw,33.6534
-erc_bank,setup_slack_ns,0.001761
+erc_bank,power_mw,33.6994
+erc_bank,setup_slack_ns,0.003895
 erc_bank,synth_cells,12213
 erc_bank,timed_endpoints,17274
-erc_bank,wire_length_um,202443
+erc_bank,wire_length_um,202115
 erc_seq,bench_cycles,3230
 erc_seq,bench_first_descriptor_cycles,13
 erc_seq,bench_requests_per_kcycle,1000
 erc_seq,bench_workload_end_ns,3334
 erc_seq,bench_workload_start_ns,773
-erc_seq,cell_area_um2,4360.21
+erc_seq,cell_area_um2,4361.75
 erc_seq,core_area_um2,8566.33
 erc_seq,die_area_um2,8566.33
 erc_seq,excepted_endpoints,0
 erc_seq,exceptions,2
-erc_seq,hold_slack_ns,0.005921
+erc_seq,hold_slack_ns,0.00521
 erc_seq,period_ns,1.25
-erc_seq,power_mw,14.2179
-erc_seq,setup_slack_ns,0.007486
+erc_seq,power_mw,14.2454
+erc_seq,setup_slack_ns,0.001533
 erc_seq,synth_cells,24664
 erc_seq,timed_endpoints,25105
-erc_seq,wire_length_um,211601
+erc_seq,wire_length_um,210963
 ozieri_erc,bench_cycles,3230
 ozieri_erc,bench_first_descriptor_cycles,13
 ozieri_erc,bench_requests_per_kcycle,1000
 ozieri_erc,bench_workload_end_ns,3334
 ozieri_erc,bench_workload_start_ns,773
-ozieri_erc,cell_area_um2,2801.58
+ozieri_erc,cell_area_um2,2805.16
 ozieri_erc,core_area_um2,87832.3
 ozieri_erc,die_area_um2,87832.3
 ozieri_erc,excepted_endpoints,528
 ozieri_erc,exceptions,8
-ozieri_erc,hold_slack_ns,0.007361
+ozieri_erc,hold_slack_ns,0.008482
 ozieri_erc,max_delays_ns,1.25
 ozieri_erc,period_ns,1.25
-ozieri_erc,power_mw,151.984
-ozieri_erc,setup_slack_ns,-3.5296
+ozieri_erc,power_mw,152.123
+ozieri_erc,setup_slack_ns,-3.57592
 ozieri_erc,synth_cells,12597
 ozieri_erc,timed_endpoints,25416
-ozieri_erc,wire_length_um,250501
+ozieri_erc,wire_length_um,250568
