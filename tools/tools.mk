@@ -71,21 +71,27 @@ SYNTH_EFFORT ?= medium
 # The netlist is built for the functional mode, in which scan_en and test_mode are 0; shift runs at
 # an eighth of the clock. make synth-LEVEL writes build/LEVEL/synth/synth.v, the SDC it was built under, the log and the
 # reports (summary.rpt: cells, area, slack of the estimate, share of each flavour).
-define synth_level
-$(1)_FILES ?= $$(call level_files,$(1))
-
-build/$(1)/synth/synth.v: $$($(1)_FILES) $$(call box_stub,$(1)) constraints/$(1).sdc $$($(1)_EXTRA_SDC) tools/synth.tcl tools/tools.mk
-	@mkdir -p build/$(1)/synth
-	cp constraints/$(1).sdc build/$(1)/synth/$(1).sdc
-	@echo "synthesis of $(1)"
-	@SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_FILES="$$(call box_stub,$(1)) $$($(1)_FILES)" \
+# $(call synth_build,LEVEL,FOLDER,FILES VARIABLE,BOX STUB) is the rule of one netlist, so that another
+# revision of the RTL can be built into a folder of its own.
+define synth_build
+$(2)/synth.v: $$($(3)) $(4) constraints/$(1).sdc $$($(1)_EXTRA_SDC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(2)
+	cp constraints/$(1).sdc $(2)/$(1).sdc
+	@echo "synthesis of $(1) into $(2)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(4) $$($(3))" \
 	SYNTH_BLACKBOXES="$$($(1)_BOXES)" SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
 	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_SDC=constraints/$(1).sdc SYNTH_RESETS="$$($(1)_RESETS)" \
 	SYNTH_KEEP="$$($(1)_KEEP)" SYNTH_EXTRA_SDC="$$($(1)_EXTRA_SDC)" \
 	SYNTH_THREADS=$$(TOOL_THREADS) SYNTH_EFFORT=$$(SYNTH_EFFORT) SIGNOFF_MODE=func \
-	$$(SYNTH) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || (tail -20 build/$(1)/synth/synth.log; exit 1)
-	@grep -h 'FLOW-040' build/$(1)/synth/synth.log || true
-	@cat build/$(1)/synth/summary.rpt
+	$$(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	@grep -h 'FLOW-040' $(2)/synth.log || true
+	@cat $(2)/summary.rpt
+endef
+
+define synth_level
+$(1)_FILES ?= $$(call level_files,$(1))
+
+$(call synth_build,$(1),build/$(1)/synth,$(1)_FILES,$(call box_stub,$(1)))
 
 synth-$(1): build/$(1)/synth/synth.v
 .PHONY: synth-$(1)
@@ -96,13 +102,17 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 .PHONY: synth
 
 # Ports of the partitions for the top's black boxes, taken from their RTL.
+# $(call box_build,STUB,FILES VARIABLE) writes the stub and, beside it, the ports it was made from.
 uniq            = $(if $(1),$(firstword $(1)) $(call uniq,$(filter-out $(firstword $(1)),$(1))))
 PARTITION_FILES = $(call uniq,$(foreach partition,$(TOP_PARTITIONS),$($(partition)_FILES)))
 
-build/ozieri_erc/synth/boxes.v: $(PARTITION_FILES) tools/box_stub.py
-	@mkdir -p build/ozieri_erc/synth
-	$(SYNTH) ports $(addprefix --top ,$(TOP_PARTITIONS)) -o build/ozieri_erc/synth/boxes.json $(PARTITION_FILES)
-	$(PYTHON) tools/box_stub.py build/ozieri_erc/synth/boxes.json $@ $(TOP_PARTITIONS)
+define box_build
+$(1): $$($(2)) tools/box_stub.py
+	@mkdir -p $$(@D)
+	$$(SYNTH) ports $$(addprefix --top ,$$(TOP_PARTITIONS)) -o $$(basename $$@).json $$($(2))
+	$$(PYTHON) tools/box_stub.py $$(basename $$@).json $$@ $$(TOP_PARTITIONS)
+endef
+$(eval $(call box_build,build/ozieri_erc/synth/boxes.v,PARTITION_FILES))
 
 # EQUIVALENCE
 # make equiv-LEVEL proves build/LEVEL/synth/synth.v against the RTL; make equiv-LEVEL-placed proves
