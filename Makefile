@@ -10,6 +10,7 @@ include protocol/protocol.mk
 include checks/checks.mk
 include checks/four_state.mk
 include tb/coverage.mk
+include eco/eco.mk
 
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
