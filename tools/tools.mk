@@ -123,13 +123,16 @@ $(eval $(call box_build,build/ozieri_erc/synth/boxes.v,PARTITION_FILES))
 EQUIV_BUDGET   ?= 3600
 PLACED_NETLIST  = build/$(1)/place/placed.v
 
+# $(call equiv_run,LEVEL,FOLDER,NETLIST,FILES,SYNTHESIS FOLDER,BOX STUB) proves a netlist of another revision of
+# the RTL when the last three are given; they default to the base revision's.
 define equiv_run
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(ALL_SLOW_LIBS) $($(1)_MACRO_LIBS)) \
 	  $(addprefix --blackbox ,$($(1)_BOXES)) --remove-port scan_out --findings $(2)/in/ref.findings \
-	  -o $(2)/in/ref.v $(call box_stub,$(1)) $($(1)_FILES) > $(2)/ref.log 2>&1 || (cat $(2)/ref.log; exit 1)
+	  -o $(2)/in/ref.v $(if $(4),$(6),$(call box_stub,$(1))) $(if $(4),$(4),$($(1)_FILES)) > $(2)/ref.log 2>&1 \
+	  || (cat $(2)/ref.log; exit 1)
 	$(PYTHON) tools/strip_ports.py $(3) $(2)/in/net.v $(1) scan_out
-	if [ -d build/$(1)/synth/stages ]; then cp -r build/$(1)/synth/stages $(2)/in/stages; fi
+	if [ -d $(if $(5),$(5),build/$(1)/synth)/stages ]; then cp -r $(if $(5),$(5),build/$(1)/synth)/stages $(2)/in/stages; fi
 	$(PYTHON) tools/equiv_job.py --top $(1) --libs $(abspath $(ALL_SLOW_LIBS) $($(1)_MACRO_LIBS)) \
 	  --clocks $($(1)_CLOCKS) --hold scan_en test_mode $$([ -d $(2)/in/stages ] && echo --hints) \
 	  --findings $(2)/in/ref.findings --budget $(EQUIV_BUDGET) --threads $(TOOL_THREADS) --output $(2)/job.yaml
