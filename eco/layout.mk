@@ -1,0 +1,109 @@
+# FLUSH-EPOCH LAYOUT
+# Each changed level is patched on its routed base database (build/LEVEL/final.odb) by eco/LEVEL.tcl into
+# build/eco/LEVEL/eco.odb, then filled and written out by the base's final stage. The top is timed on the
+# patched bank's views; the sequencer is the base's, linked into build/eco.
+ECO_LAYOUT_LEVELS := erc_bank ozieri_erc
+ECO_PARTITIONS    := erc_bank
+ECO_KEPT          := $(filter-out $(ECO_PARTITIONS),$(PARTITIONS))
+
+ECO_LAYOUT_ENV = LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) BASE_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(call sdc_of,$(LEVEL)) PACKAGE_FILE=$(ECO_RTL)/erc_pkg.sv \
+	ECO_PATCH=$(ECO_DIR)/$(LEVEL)/eco/cones.patch
+
+# $(call run_eco_stage,SCRIPT,LOG,SETTINGS) runs a script on the patched level, as run_stage does on the base
+define run_eco_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: the tool settings must name the layout tool"; exit 2; }
+	@mkdir -p $(addprefix $(ECO_DIR)/$(LEVEL)/,logs reports eco scan final)
+	@echo "$(LEVEL), flush-epoch revision: $2"
+	@$(ECO_LAYOUT_ENV) $3 $(PNR) $1 > $(ECO_DIR)/$(LEVEL)/logs/$2.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/$(LEVEL)/logs/$2.log; rm -f $@; exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(ECO_DIR)/$(LEVEL)/logs/$2.log \
+	  || { echo "$(LEVEL): a constraint matches nothing"; rm -f $@; exit 1; }
+endef
+
+# CONES
+# The cells that the patched netlist adds, found against the routed netlist: registers, macros and ports
+# pair by name, and the rest by function. The partitions' base views give their pins at the top.
+ECO_CONE_LIBS = $(ALL_SLOW_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+eco_cone_libs = $(ECO_CONE_LIBS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/views/$(part)_slow.lib))
+
+define eco_cones
+$(ECO_DIR)/$1/eco/cones.patch: $(BUILD_DIR)/$1/final/final.v $(ECO_DIR)/$1/synth/synth.v eco/cones.py \
+  $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/views/$(part)_slow.lib))
+	@mkdir -p $$(@D) $(ECO_DIR)/$1/logs
+	@echo "$1, flush-epoch revision: cones"
+	@$(PYTHON) eco/cones.py --base $(BUILD_DIR)/$1/final/final.v --changed $(ECO_DIR)/$1/synth/synth.v \
+	  --lib $(call eco_cone_libs,$1) --hold scan_en=0 test_mode=0 --skip-port scan_out \
+	  --dont-use $(foreach pattern,$(SYNTH_DONT_USE),'$(pattern)') --output $$@ > $(ECO_DIR)/$1/logs/cones.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/$1/logs/cones.log; rm -f $$@; exit 1; }
+	@grep -h -v '^cones: changed' $(ECO_DIR)/$1/logs/cones.log
+endef
+$(foreach level,$(ECO_LAYOUT_LEVELS),$(eval $(call eco_cones,$(level))))
+
+# ECO AND FINAL STAGES
+ECO_VIEW_FILES = $(foreach part,$(ECO_PARTITIONS),$(addprefix $(ECO_DIR)/$(part)/views/$(part),.lef _slow.lib _fast.lib _typical.lib)) \
+	$(foreach part,$(ECO_KEPT),$(addprefix $(BUILD_DIR)/$(part)/views/$(part),.lef _slow.lib _fast.lib _typical.lib))
+
+define eco_level_rules
+$(ECO_DIR)/$1/eco.odb $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.gds: LEVEL = $1
+$(ECO_DIR)/$1/eco.odb: $(BUILD_DIR)/$1/final.odb $(BUILD_DIR)/$1/scan/chains.txt $(ECO_DIR)/$1/eco/cones.patch \
+  eco/$1.tcl eco/procs.tcl $(FLOW_COMMON) $(if $(filter ozieri_erc,$1),$(ECO_VIEW_FILES) | $(addprefix $(ECO_DIR)/,$(ECO_KEPT)))
+	$$(call run_eco_stage,eco/$1.tcl,eco)
+
+$(ECO_DIR)/$1/final.odb: $(ECO_DIR)/$1/eco.odb flow/final.tcl
+	$$(call run_eco_stage,flow/final.tcl,final)
+
+$(ECO_DIR)/$1/final/final.def $(ECO_DIR)/$1/final/final.v $(ECO_DIR)/$1/final/final.spef: $(ECO_DIR)/$1/final.odb ;
+$(ECO_DIR)/$1/scan/chains.txt: $(ECO_DIR)/$1/eco.odb ;
+
+$(ECO_DIR)/$1/final/final.gds: $(ECO_DIR)/$1/final.odb flow/gds.py \
+  $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(ECO_DIR)/$(part)/final/final.gds))
+	$(PYTHON_KLAYOUT) flow/gds.py --def $(ECO_DIR)/$1/final/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $$(addprefix --lef ,$(call eco_level_lefs,$1)) $$(addprefix --gds ,$(call eco_level_gds,$1)) \
+	  --allow-empty 'fake*' --output $$@ > $(ECO_DIR)/$1/logs/gds.log 2>&1 \
+	  || { cat $(ECO_DIR)/$1/logs/gds.log; rm -f $$@; exit 1; }
+	@cat $(ECO_DIR)/$1/logs/gds.log
+
+eco-$1: $(ECO_DIR)/$1/final/final.gds $(if $(filter $(ECO_PARTITIONS),$1),$(addprefix $(ECO_DIR)/$1/views/$1,.lef _slow.lib _fast.lib _typical.lib))
+.PHONY: eco-$1
+endef
+
+eco_level_lefs = $(KIT_LEFS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(ECO_DIR)/$(part)/views/$(part).lef))
+eco_level_gds  = $(KIT_GDS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(ECO_DIR)/$(part)/final/final.gds))
+$(foreach level,$(ECO_LAYOUT_LEVELS),$(eval $(call eco_level_rules,$(level))))
+
+# PARTITION VIEWS
+# One session a corner, as for the base
+define eco_views
+$(ECO_DIR)/$1/views/$1.lef $(ECO_DIR)/$1/views/$1_slow.lib $(ECO_DIR)/$1/views/$1_fast.lib $(ECO_DIR)/$1/views/$1_typical.lib: LEVEL = $1
+$(ECO_DIR)/$1/views/$1.lef $(ECO_DIR)/$1/views/$1_slow.lib &: $(ECO_DIR)/$1/final.odb flow/views.tcl
+	$$(call run_eco_stage,flow/views.tcl,views_slow,CORNERS=slow VIEW_STAGE=final)
+$(ECO_DIR)/$1/views/$1_fast.lib: $(ECO_DIR)/$1/final.odb flow/views.tcl
+	$$(call run_eco_stage,flow/views.tcl,views_fast,CORNERS=fast VIEW_STAGE=final)
+$(ECO_DIR)/$1/views/$1_typical.lib: $(ECO_DIR)/$1/final.odb flow/views.tcl
+	$$(call run_eco_stage,flow/views.tcl,views_typical,CORNERS=typical VIEW_STAGE=final)
+endef
+$(foreach part,$(ECO_PARTITIONS),$(eval $(call eco_views,$(part))))
+
+# A partition that the patch leaves alone is the base's, views, netlist and chains included.
+$(addprefix $(ECO_DIR)/,$(ECO_KEPT)): $(ECO_DIR)/%: | $(BUILD_DIR)/%/final/final.gds
+	@mkdir -p $(ECO_DIR)
+	ln -sfn ../$* $@
+
+# EQUIVALENCE
+# Each patched netlist is proved against the patched RTL, with the hints of its synthesis, as the placed
+# netlist of the base is.
+define eco_equiv
+eco-equiv-$1: $(ECO_DIR)/$1/final/final.v $(ECO_DIR)/$1/synth/synth.v $(call eco_box_stub,$1)
+	$$(call equiv_run,$1,$(ECO_DIR)/$1/equiv,$(ECO_DIR)/$1/final/final.v,$$(eco_$1_FILES),$(ECO_DIR)/$1/synth,$(call eco_box_stub,$1))
+.PHONY: eco-equiv-$1
+endef
+$(foreach level,$(ECO_LAYOUT_LEVELS),$(eval $(call eco_equiv,$(level))))
+
+# SCAN SHIFT
+# The scan shift simulation of the patched levels, through the chains that the ECO wrote (the new
+# registers in theirs) and, at the top, the patched bank's netlist.
+eco-scan-shift-%: $(ECO_DIR)/%/final/final.v $(ECO_DIR)/%/scan/chains.txt | $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) scan-shift-$*
+
+.PHONY: $(addprefix eco-,$(ECO_LAYOUT_LEVELS))
