@@ -61,11 +61,13 @@ puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] p
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   global_route -start_incremental
   set before_repair [snapshot]
+  set held [hold_all_but [touched_nets $before]]
   if {$electrical > 0} {
     repair_design
   }
   repair_timing -setup -setup_margin 0 -skip_cell_moves
   repair_hold 0 -hold_missed_only
+  release $held
   set repaired {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -210,7 +210,8 @@ proc remove_dead_logic {nets} {
 
 # PLACEMENT
 # A new cell stands at the middle of the pins that it joins; a net of many loads counts by its driver alone.
-# Three rounds let chains of new cells settle between the logic at their two ends.
+# A register stands by the logic of its inputs, since its outputs may cross the die. Three rounds let chains
+# of new cells settle between the logic at their two ends.
 proc place_beside {cells} {
   set core [[ord::get_db_block] getCoreArea]
   for {set round 0} {$round < 3} {incr round} {
@@ -218,9 +219,10 @@ proc place_beside {cells} {
       set sum_x 0.0
       set sum_y 0.0
       set count 0
+      set register [[$inst getMaster] isSequential]
       foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || ($register && [$term isOutputSignal])} {
           continue
         }
         set others [lsearch -all -inline -not -exact [$net getITerms] $term]
@@ -377,6 +379,7 @@ proc splice_scan {registers clock chains} {
     set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
+      set best_member $member
       set best_distance $distance
     }
   }
@@ -386,11 +389,11 @@ proc splice_scan {registers clock chains} {
 
   # The loads that the chosen flop's scan output feeds: the next member's SI, or the scan port's buffer.
   set previous [[$best findITerm QN] getNet]
-  set bit [dict get $members [$best getName]]
+  set bit [dict get $members $best_member]
   set index [lsearch -index 0 -exact [lmap chain $chains {list [dict get $chain bit]}] $bit]
   set chain [lindex $chains $index]
   set order [dict get $chain members]
-  set position [lsearch -exact $order [$best getName]]
+  set position [lsearch -exact $order $best_member]
   if {$position < [llength $order] - 1} {
     set onward [list [[$block findInst [lindex $order [expr {$position + 1}]]] findITerm SI]]
   } else {
@@ -407,7 +410,7 @@ proc splice_scan {registers clock chains} {
     }
   }
   if {![llength $onward]} {
-    fail "no onward scan load after [$best getName]"
+    fail "no onward scan load after $best_member"
   }
   set enable [[$best findITerm SE] getNet]
   set added {}
@@ -415,7 +418,7 @@ proc splice_scan {registers clock chains} {
     [$inst findITerm SE] connect $enable
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
-    lappend added [$inst getName]
+    lappend added [string map {\\ {}} [$inst getName]]
   }
   foreach term $onward {
     $term disconnect
@@ -423,12 +426,48 @@ proc splice_scan {registers clock chains} {
   }
   dict set chain members [linsert $order [expr {$position + 1}] {*}$added]
   lset chains $index $chain
-  puts "eco: [llength $added] registers join chain $bit after [$best getName]"
+  puts "eco: [llength $added] registers join chain $bit after $best_member"
   return $chains
 }
 
 proc compare_names {a b} {
   return [string compare [$a getName] [$b getName]]
+}
+
+# REPAIR
+# Repair may change only the nets that the ECO touched and the cells that drive them: everything else is
+# held by dont_touch for the call, since repair judges the whole die by its own estimates.
+proc hold_all_but {nets} {
+  global block
+  set free {}
+  foreach net $nets {
+    dict set free net:[$net getName] 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set free inst:[[$term getInst] getName] 1
+      }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $free inst:[$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $free net:[$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc release {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
 }
 
 # ROUTING

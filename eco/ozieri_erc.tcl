@@ -1,0 +1,102 @@
+set eco_dir  [file dirname [file normalize [info script]]]
+set flow_dir [file dirname $eco_dir]/flow
+source $flow_dir/common.tcl
+source $flow_dir/$level/settings.tcl
+source $eco_dir/procs.tcl
+set ::clock_tree_built 1
+set reports $results/reports
+file mkdir $reports $results/eco
+
+# BASE
+# The routed and filled top of the frozen netlist, timed with the partitions' views of this revision
+read_libs
+read_db $::env(BASE_DIR)/$level/final.odb
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set block [ord::get_db_block]
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+
+# PATCH
+# EPOCH joins the core registers and the read-back of 0x00C; its bits take the place of the banks'
+# tie cells, which go with the rest of the dead logic.
+lassign [apply_patch [read_patch $::env(ECO_PATCH)]] cells registers released
+set removed [remove_dead_logic $released]
+puts "eco: [llength $cells] cells copied, [llength $registers] registers, [llength $removed] dead cells removed"
+
+# PLACEMENT
+place_beside $cells
+
+# CLOCK AND SCAN
+# The new registers hang on the core clock's nearest free leaf and join the nearest core chain.
+foreach inst $registers {
+  [$inst findITerm CLK] connect [free_leaf_near $inst core_clk]
+  puts "eco: [$inst getName] on clock leaf [[[$inst findITerm CLK] getNet] getName]"
+}
+set chains [read_chains $::env(BASE_DIR)/$level/scan/chains.txt]
+if {[llength $registers]} {
+  set chains [splice_scan $registers core_clk $chains]
+}
+write_chains $results/scan/chains.txt $chains
+
+legalize_only $cells
+global_connect
+check_supply_pins
+
+# ROUTING
+reroute [touched_nets $before] $reports eco_route
+
+# TIMING ON THE ROUTES
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco/route.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/eco/route.spef
+}
+report_timing_summary $reports/eco_before.rpt
+report_checks -path_delay max -corner slow -through [get_pins eco_cell_*/Y] -format full_clock_expanded -digits 1 \
+  >> $reports/eco_before.rpt
+
+# REPAIR
+# The epoch bits cross the die to the four banks. Only such misses and those of the new logic are
+# mended, by sizing and buffers beside it, with no margin beyond the base's.
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack  [worst_slack -min -corner fast]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $electrical slew and load misses"
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  global_route -start_incremental
+  set before_repair [snapshot]
+  set held [hold_all_but [touched_nets $before]]
+  if {$electrical > 0} {
+    repair_design
+  }
+  repair_timing -setup -setup_margin 0 -skip_cell_moves
+  repair_hold 0 -hold_missed_only
+  release $held
+  set repaired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists [lindex $before_repair 0] $name]
+        || [lindex [dict get [lindex $before_repair 0] $name] 2] ne [[$inst getMaster] getName]} {
+      lappend repaired $inst
+    }
+  }
+  legalize_only $repaired
+  global_connect
+  reroute [touched_nets $before_repair] $reports eco_repair
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/eco/route.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/eco/route.spef
+  }
+}
+report_timing_summary $reports/eco_after.rpt
+
+report_figures $before $reports/eco_figures.rpt [llength [touched_nets $before]]
+save_stage eco
