@@ -1,0 +1,130 @@
+# FLUSH-EPOCH BENCH
+# eco/tb.patch is applied to a copy of tb/ in build/eco/tb, and that bench runs on the patched RTL in
+# build/eco/rtl: every run of the design description, which leave EPOCH at 0, then the runs of the
+# epoch itself. make eco-bench runs them all, make eco-bench-NAME one of them.
+ECO_DIR      ?= build/eco
+ECO_RTL      ?= $(ECO_DIR)/rtl
+ECO_STAMP    ?= $(ECO_RTL)/.patched
+ECO_DESIGN   := designs/ozieri_erc.json
+ECO_TB_PATCH := eco/tb.patch
+ECO_TB       := $(ECO_DIR)/tb
+ECO_TB_STAMP := $(ECO_TB)/.patched
+ECO_RUNS     := $(ECO_DIR)/tb_runs
+ECO_SECONDS  ?= 120
+ECO_FAULT    := ^BENCH FAIL|(^|\W)Error\b|Assertion failed
+
+# Runs as NAME|PLUSARGS, with commas between the plusargs
+ECO_BASE_RUNS  := $(shell $(PYTHON) -c "import json; d = json.load(open('$(ECO_DESIGN)')); \
+                    print(' '.join(a.split()[0][6:] + '|' + ','.join(a.split()) for a in d['bench']['plusargs']))")
+ECO_EPOCH_RUNS := eco_registers|+test=eco_registers,+seed=20 eco_hit|+test=eco_hit,+seed=21 \
+                  eco_stale|+test=eco_stale,+seed=22 eco_install|+test=eco_install,+seed=23 \
+                  eco_core_reset|+test=eco_core_reset,+seed=24 eco_fabric_reset|+test=eco_fabric_reset,+seed=25 \
+                  eco_procedure|+test=eco_procedure,+seed=26 eco_d11|+test=eco_d11,+seed=27 \
+                  eco_s4|+test=eco_s4,+seed=28
+ECO_PERIOD     := $(shell $(PYTHON) -c "import json; print(json.load(open('$(ECO_DESIGN)'))['clocks'][0]['period_ns'])")
+
+comma     := ,
+eco_name   = $(word 1,$(subst |, ,$(1)))
+eco_args   = $(subst $(comma), ,$(word 2,$(subst |, ,$(1))))
+
+# PATCHED BENCH
+# tb/ is frozen with the base RTL, so the patch must apply exactly, as the RTL's does.
+$(ECO_TB_STAMP): $(ECO_TB_PATCH) $(wildcard tb/*)
+	rm -rf $(ECO_TB) && mkdir -p $(ECO_TB)
+	cp -r tb/. $(ECO_TB)/
+	patch -p1 -d $(ECO_DIR) --fuzz=0 --forward --batch --no-backup-if-mismatch < $(ECO_TB_PATCH) > $(ECO_DIR)/tb_patch.log 2>&1 \
+	  || { cat $(ECO_DIR)/tb_patch.log; echo "$(ECO_TB_PATCH) does not apply to tb/"; exit 1; }
+	@! grep -i 'offset\|fuzz' $(ECO_DIR)/tb_patch.log || { echo "$(ECO_TB_PATCH) does not apply exactly to tb/"; exit 1; }
+	touch $@
+
+# $(call eco_file_list,RTL_FOLDER,LIST) writes the simulator's file list of the bench on that RTL
+eco_file_list = $(PYTHON) -c "import json; d = json.load(open('$(ECO_DESIGN)')); \
+  rtl = [f.replace('rtl/', '$(1)/', 1) for f in d['files']]; \
+  bench = [f.replace('tb/', '$(ECO_TB)/', 1) for f in d['bench']['files']]; \
+  print('\n'.join(['+incdir+$(ECO_TB)', '-v $(COVERAGE_CELLS)'] + '$(wildcard models/*.v)'.split() + rtl + bench))" > $(2)
+
+$(ECO_DIR)/bench.f: $(ECO_STAMP) $(ECO_TB_STAMP) $(ECO_DESIGN) eco/bench.mk
+	$(call eco_file_list,$(ECO_RTL),$@)
+
+# $(call eco_run,NAME,PLUSARGS,LIST,LOG) runs one test and judges its log as sign-off judges a run
+define eco_run
+timeout $(ECO_SECONDS) $(call SIM_RUN,$(3),erc_tb) $(2) +period_ns=$(ECO_PERIOD) > $(4) 2>&1; status=$$?; \
+if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(4) && ! grep -qE '$(ECO_FAULT)' $(4); then \
+  echo "$(1): pass, $$(sed -n 's/^FIGURE cycles //p' $(4)) cycles"; \
+else \
+  echo "$(1): FAIL (exit $$status) $$(grep -m1 -E '$(ECO_FAULT)' $(4) | cut -c1-160)"; false; \
+fi
+endef
+
+define eco_bench_rule
+eco-bench-$(1): $(ECO_DIR)/bench.f
+	@mkdir -p $(ECO_RUNS)
+	@$$(call eco_run,$(1),$(2),$(ECO_DIR)/bench.f,$(ECO_RUNS)/$(1).log)
+
+.PHONY: eco-bench-$(1)
+endef
+$(foreach run,$(ECO_BASE_RUNS) $(ECO_EPOCH_RUNS),$(eval $(call eco_bench_rule,$(call eco_name,$(run)),$(call eco_args,$(run)))))
+
+ECO_BENCH_TARGETS := $(foreach run,$(ECO_BASE_RUNS) $(ECO_EPOCH_RUNS),eco-bench-$(call eco_name,$(run)))
+
+eco-bench: $(ECO_DIR)/bench.f
+	@rm -rf $(ECO_RUNS) && mkdir -p $(ECO_RUNS)
+	@$(MAKE) -k --no-print-directory $(ECO_BENCH_TARGETS) 2>&1 | grep -v '^make' | tee $(ECO_RUNS)/summary.txt; \
+	passed=$$(grep -c ': pass' $(ECO_RUNS)/summary.txt); failed=$$(grep -c ': FAIL' $(ECO_RUNS)/summary.txt); \
+	echo "eco-bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(ECO_BENCH_TARGETS)) ]
+
+# EPOCH CHANGED WITHOUT THE PROCEDURE
+# Design review cases D11 and S4 are settled by the software procedure alone. Their runs with
+# +unsafe write EPOCH as the architecture plan allowed, and each must fail with every message listed
+# for it in the case file, one run a line as NAME;PLUSARGS;PATTERN;PATTERN...
+ECO_UNSAFE := tests/cases/eco_unsafe_epoch.txt
+
+eco-unsafe: $(ECO_DIR)/bench.f $(ECO_UNSAFE)
+	@rm -rf $(ECO_DIR)/unsafe && mkdir -p $(ECO_DIR)/unsafe
+	@grep -v '^#' $(ECO_UNSAFE) | while IFS=';' read -r name args patterns; do \
+	  log=$(ECO_DIR)/unsafe/$$name.log; \
+	  if $(call SIM_RUN,$(ECO_DIR)/bench.f,erc_tb) $$args +period_ns=$(ECO_PERIOD) > $$log 2>&1 \
+	     && grep -qx 'BENCH PASS' $$log; then \
+	    echo "eco-unsafe: $$name passed without the procedure"; exit 1; \
+	  fi; \
+	  echo "$$patterns" | tr ';' '\n' | while read -r pattern; do \
+	    grep -qE "$$pattern" $$log || { echo "eco-unsafe: $$name failed, but without '$$pattern'"; exit 1; }; \
+	  done || exit 1; \
+	  echo "eco-unsafe: $$name fails as it must: $$(grep -c '^BENCH FAIL cycle' $$log) failures, first: $$(grep -m1 '^BENCH FAIL' $$log | cut -c1-140)"; \
+	done
+
+# MUTANTS OF THE EPOCH LOGIC
+# Each patch in tests/cases/eco_mutants/ changes the patched RTL in one place. The epoch runs go first,
+# then the base runs, and the first failure catches the mutant; a mutant that every run passes fails
+# the target. The bench must pass on the RTL without a mutant first.
+ECO_MUTANTS := $(basename $(notdir $(wildcard tests/cases/eco_mutants/*.patch)))
+
+define eco_mutant_rule
+eco-mutant-$(1): $(ECO_STAMP) $(ECO_TB_STAMP) tests/cases/eco_mutants/$(1).patch
+	@rm -rf $(ECO_DIR)/mutants/$(1) && mkdir -p $(ECO_DIR)/mutants/$(1)
+	@cp -r $(ECO_RTL) $(ECO_DIR)/mutants/$(1)/rtl
+	@patch -p1 -d $(ECO_DIR)/mutants/$(1) --fuzz=0 --forward --batch --no-backup-if-mismatch \
+	  < tests/cases/eco_mutants/$(1).patch > $(ECO_DIR)/mutants/$(1)/patch.log 2>&1 \
+	  || { cat $(ECO_DIR)/mutants/$(1)/patch.log; echo "eco-mutant: $(1) does not apply to the patched RTL"; exit 1; }
+	@$$(call eco_file_list,$(ECO_DIR)/mutants/$(1)/rtl,$(ECO_DIR)/mutants/$(1)/bench.f)
+	@for run in $(foreach run,$(ECO_EPOCH_RUNS) $(ECO_BASE_RUNS),'$(run)'); do \
+	  name=$$$${run%%|*}; args=$$$$(echo $$$${run#*|} | tr ',' ' '); \
+	  if ! { $$(call eco_run,$$$$name,$$$$args,$(ECO_DIR)/mutants/$(1)/bench.f,$(ECO_DIR)/mutants/$(1)/$$$$name.log); } \
+	       > $(ECO_DIR)/mutants/$(1)/verdict.txt; then \
+	    echo "eco-mutant: $(1) caught by $$$$(cat $(ECO_DIR)/mutants/$(1)/verdict.txt)"; exit 0; \
+	  fi; \
+	done; echo "eco-mutant: $(1) SURVIVED every run"; exit 1
+
+.PHONY: eco-mutant-$(1)
+endef
+$(foreach mutant,$(ECO_MUTANTS),$(eval $(call eco_mutant_rule,$(mutant))))
+
+eco-mutants: eco-bench
+	@mkdir -p $(ECO_DIR)/mutants
+	@$(MAKE) -k --no-print-directory $(addprefix eco-mutant-,$(ECO_MUTANTS)) 2>&1 | grep -v '^make' \
+	  | tee $(ECO_DIR)/mutants/summary.txt; \
+	caught=$$(grep -c ' caught by ' $(ECO_DIR)/mutants/summary.txt); \
+	echo "eco-mutants: $$caught of $(words $(ECO_MUTANTS)) caught"; [ $$caught -eq $(words $(ECO_MUTANTS)) ]
+
+.PHONY: eco-bench eco-unsafe eco-mutants
