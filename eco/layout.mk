@@ -106,4 +106,15 @@ $(foreach level,$(ECO_LAYOUT_LEVELS),$(eval $(call eco_equiv,$(level))))
 eco-scan-shift-%: $(ECO_DIR)/%/final/final.v $(ECO_DIR)/%/scan/chains.txt | $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) scan-shift-$*
 
-.PHONY: $(addprefix eco-,$(ECO_LAYOUT_LEVELS))
+# SIGN-OFF
+# The bank first: the top's check of its levels reads the bank's report of this revision.
+signoff-eco-erc_bank: eco-erc_bank
+	$(SIGNOFF) run signoff/erc_bank.eco.toml --out build/signoff/erc_bank.eco
+
+signoff-eco-ozieri_erc: eco-ozieri_erc signoff-eco-erc_bank signoff-erc_seq
+	$(SIGNOFF) run signoff/ozieri_erc.eco.toml --out build/signoff/ozieri_erc.eco
+
+# Our own checks of the revision
+eco-checks: $(addprefix eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-scan-shift-,$(ECO_LAYOUT_LEVELS))
+
+.PHONY: $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(addprefix signoff-eco-,$(ECO_LAYOUT_LEVELS)) eco-checks
