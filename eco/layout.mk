@@ -100,6 +100,25 @@ eco-equiv-$1: $(ECO_DIR)/$1/final/final.v $(ECO_DIR)/$1/synth/synth.v $(call eco
 endef
 $(foreach level,$(ECO_LAYOUT_LEVELS),$(eval $(call eco_equiv,$(level))))
 
+# The proof must fail on the revision with the new nets of two rewired register pins crossed, as a
+# patch applied to the wrong pins would leave them; only a proof of difference (exit 1) counts.
+define eco_equiv_fault
+eco-equiv-fault-$1: $(ECO_DIR)/$1/final/final.v $(ECO_DIR)/$1/eco/cones.patch $(call eco_box_stub,$1) eco/plant_fault.py
+	@mkdir -p $(ECO_DIR)/$1/fault
+	$(PYTHON) eco/plant_fault.py --patch $(ECO_DIR)/$1/eco/cones.patch --netlist $(ECO_DIR)/$1/final/final.v \
+	  --output $(ECO_DIR)/$1/fault/crossed.v
+	$$(call equiv_run,$1,$(ECO_DIR)/$1/fault/equiv,$(ECO_DIR)/$1/fault/crossed.v,$$(eco_$1_FILES),$(ECO_DIR)/$1/synth,$(call eco_box_stub,$1))
+
+test-eco-equiv-$1:
+	@$(MAKE) --no-print-directory eco-equiv-fault-$1 > $(ECO_DIR)/$1/fault.log 2>&1; \
+	  grep -h '^plant_fault\|^equivalence of' $(ECO_DIR)/$1/fault.log; \
+	  grep -q 'crossed.v: exit 1$$$$' $(ECO_DIR)/$1/fault.log \
+	  && echo "test-eco-equiv: the crossed $1 fails the proof, as it must" \
+	  || { echo "test-eco-equiv: the crossed $1 was not proved different"; exit 1; }
+.PHONY: eco-equiv-fault-$1 test-eco-equiv-$1
+endef
+$(foreach level,$(ECO_LAYOUT_LEVELS),$(eval $(call eco_equiv_fault,$(level))))
+
 # SCAN SHIFT
 # The scan shift simulation of the patched levels, through the chains that the ECO wrote (the new
 # registers in theirs) and, at the top, the patched bank's netlist.
@@ -115,6 +134,7 @@ signoff-eco-ozieri_erc: eco-ozieri_erc signoff-eco-erc_bank signoff-erc_seq
 	$(SIGNOFF) run signoff/ozieri_erc.eco.toml --out build/signoff/ozieri_erc.eco
 
 # Our own checks of the revision
-eco-checks: $(addprefix eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-scan-shift-,$(ECO_LAYOUT_LEVELS))
+eco-checks: $(addprefix eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-scan-shift-,$(ECO_LAYOUT_LEVELS)) \
+	$(addprefix test-eco-equiv-,$(ECO_LAYOUT_LEVELS))
 
 .PHONY: $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(addprefix signoff-eco-,$(ECO_LAYOUT_LEVELS)) eco-checks
