@@ -14,6 +14,9 @@ proc patch_net {reference} {
     set name [string range $reference 3 end]
     set net [$block findNet $name]
     if {$net eq "NULL"} {
+      set net [$block findNet [escaped $name]]
+    }
+    if {$net eq "NULL"} {
       set bterm [$block findBTerm $name]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         fail "the patch names net $name, which the database lacks"
@@ -62,6 +65,21 @@ proc connect_pin {inst pin reference} {
   }
 }
 
+# The database keeps the brackets of an escaped Verilog name escaped, as in u_regs.cfg_epoch\[0\]; a bus bit
+# of a port keeps them plain.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [escaped $name]]
+  }
+  return $inst
+}
+
 # A register that the patch adds is made as the scan flop of its drive and threshold, under its own name.
 proc scan_master {name} {
   if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
@@ -84,7 +102,7 @@ proc apply_patch {lines} {
     switch [lindex $fields 0] {
       register {
         lassign $fields - name master
-        set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] $name]
+        set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] [escaped $name]]
         if {$inst eq "NULL"} {
           fail "register $name could not be made"
         }
@@ -104,13 +122,17 @@ proc apply_patch {lines} {
       }
       pin {
         lassign $fields - name pin reference
-        connect_pin [$block findInst $name] $pin $reference
+        set inst [find_inst $name]
+        if {$inst eq "NULL"} {
+          fail "the patch connects $name, which the database lacks"
+        }
+        connect_pin $inst $pin $reference
       }
       clock {
       }
       rewire {
         lassign $fields - name pin reference
-        set inst [$block findInst $name]
+        set inst [find_inst $name]
         if {$inst eq "NULL"} {
           fail "the patch rewires $name, which the database lacks"
         }
@@ -299,7 +321,7 @@ proc free_leaf_near {inst clock_port} {
   set best ""
   set best_distance 0
   foreach pin [all_registers -clock $clock_port -clock_pins] {
-    set other [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set other [find_inst [get_full_name [get_cells -of_objects $pin]]]
     if {$other eq "NULL" || $other eq $inst || [[$other getMaster] isBlock]} {
       continue
     }
@@ -371,7 +393,7 @@ proc splice_scan {registers clock chains} {
   set y [expr {$y / [llength $registers]}]
   set best ""
   dict for {member bit} $members {
-    set inst [$block findInst $member]
+    set inst [find_inst $member]
     if {$inst eq "NULL"} {
       continue
     }
@@ -395,7 +417,7 @@ proc splice_scan {registers clock chains} {
   set order [dict get $chain members]
   set position [lsearch -exact $order $best_member]
   if {$position < [llength $order] - 1} {
-    set onward [list [[$block findInst [lindex $order [expr {$position + 1}]]] findITerm SI]]
+    set onward [list [[find_inst [lindex $order [expr {$position + 1}]]] findITerm SI]]
   } else {
     set port_net [[$block findBTerm [dict get $chain scan_out]] getNet]
     set onward {}
