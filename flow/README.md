@@ -30,3 +30,43 @@ renamed) and passes only if each one is reported as FAIL.
 Note that the SDC counts port budgets from the register nearest the mean clock arrival.
 Flat, that mean is taken over the partitions' registers as well, so port paths are timed
 against another reference than in the top's own runs on the views.
+
+## Flush-epoch ECO
+
+The ECO revision is laid out as a patch on each changed level's routed and filled base database
+(`build/LEVEL/final.odb`), never by a new run of the stages above, so that the base stays as it was
+signed off. `make eco-erc_bank` and `make eco-ozieri_erc` build `build/eco/LEVEL/`, and the top is
+timed on the patched bank's views.
+
+No tool computes the functional patch. `eco/cones.py` compares the synthesized netlist of the
+patched RTL with the routed netlist, input pin by input pin of every register, clock gate, macro
+and output port, which pair by name. Each pin is proved equal or different by the solver (z3) on
+the functional mode, with scan held off. For each changed pin it walks the new cone back from the
+pin and stops at every net that the routed netlist already carries, found by simulation and proved
+equal, or equal but inverted. What is left is copied. Registers that the base lacks are copied whole
+under their RTL names.
+
+`eco/LEVEL.tcl` then runs these steps:
+
+* copies the cells and rewires the changed pins, and removes the logic left without loads,
+* places each new cell at the middle of the pins that it joins, and a new register by the logic
+  of its inputs, then legalizes the new cells alone,
+* hangs a new register on the nearest leaf of its clock with no clock gate above it and splices it
+  into the nearest chain of that clock, after one member, writing `scan/chains.txt` anew,
+* routes again only the nets whose pins changed, extracts, and repairs slew, load, setup and hold
+  misses with every cell and net that the ECO did not touch held by dont_touch.
+
+`flow/final.tcl` and `flow/views.tcl` then fill and write the level as for the base.
+
+| figure | bank | top |
+|---|---|---|
+| cells copied | 109 | 68 and 8 registers |
+| cells added, after repair | 113 | 226 |
+| cells removed | 8 (old hit gates) | 72 (32 epoch ties, old read-back) |
+| cells resized, moved | 0, 0 | 20, 5 |
+| nets routed again | 212 | 355 |
+
+Figures are those of the patch on the layouts of run r08, the bank's from sign-off and the top's from
+the ECO's own report (`reports/eco_figures.rpt`), which counts 201 nets for the bank. `make eco-checks` proves each ECO netlist
+against the patched RTL, runs the scan shift simulation through the revised chains, and shows the
+proof failing on a netlist with two rewired pins crossed.
