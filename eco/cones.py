@@ -468,7 +468,6 @@ class Design:
         self.leaf = {}          # net -> (leaf key, inverted)
         self.endpoints = {}     # (kind, instance or port, pin) -> net
         self.constant = {"1'b0": 0, "1'b1": 1}
-        self.loads = {}
         self.join_aliases()
         self.read_ports(hold, skip_ports)
         for name in netlist.instances:
@@ -522,7 +521,6 @@ class Design:
             direction = master.direction(pin)
             if direction == "input":
                 inputs[pin] = net
-                self.loads.setdefault(net, []).append((name, pin))
                 if master.kind != "logic" and not master.is_clock(pin):
                     self.endpoints[("pin", name, pin)] = net
             elif direction == "output":
