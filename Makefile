@@ -14,6 +14,7 @@ include checks/four_state.mk
 include tb/coverage.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/layout.mk
 
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
