@@ -54,7 +54,8 @@ signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc views-erc_bank views-
 # Our own checks on the final netlists and layouts, which the command does not make
 own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-check layout-check-final cell-count
 
-signoff: signoff-ozieri_erc views-ozieri_erc own-checks
+# Both revisions: the base, then the flush-epoch revision built from the base's routed databases
+signoff: signoff-ozieri_erc views-ozieri_erc own-checks signoff-eco-ozieri_erc eco-checks eco-own-checks
 
 # CONTINUOUS INTEGRATION
 # Function, coverage and the four-state check on RTL, the bank through global placement with its

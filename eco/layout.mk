@@ -46,7 +46,7 @@ ECO_VIEW_FILES = $(foreach part,$(ECO_PARTITIONS),$(addprefix $(ECO_DIR)/$(part)
 
 define eco_level_rules
 $(ECO_DIR)/$1/eco.odb $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.gds: LEVEL = $1
-$(ECO_DIR)/$1/eco.odb: $(BUILD_DIR)/$1/final.odb $(BUILD_DIR)/$1/scan/chains.txt $(ECO_DIR)/$1/eco/cones.patch \
+$(ECO_DIR)/$1/eco.odb: $(BUILD_DIR)/$1/final.odb $(BUILD_DIR)/$1/final/chains.txt $(ECO_DIR)/$1/eco/cones.patch \
   eco/$1.tcl eco/procs.tcl $(FLOW_COMMON) $(if $(filter ozieri_erc,$1),$(ECO_VIEW_FILES) | $(addprefix $(ECO_DIR)/,$(ECO_KEPT)))
 	$$(call run_eco_stage,eco/$1.tcl,eco)
 
@@ -83,7 +83,7 @@ $(ECO_DIR)/$1/views/$1_fast.lib: $(ECO_DIR)/$1/final.odb flow/views.tcl
 $(ECO_DIR)/$1/views/$1_typical.lib: $(ECO_DIR)/$1/final.odb flow/views.tcl
 	$$(call run_eco_stage,flow/views.tcl,views_typical,CORNERS=typical VIEW_STAGE=final)
 endef
-$(foreach part,$(ECO_PARTITIONS),$(eval $(call eco_views,$(part))))
+$(foreach level,$(ECO_LAYOUT_LEVELS),$(eval $(call eco_views,$(level))))
 
 # A partition that the patch leaves alone is the base's, views, netlist and chains included.
 $(addprefix $(ECO_DIR)/,$(ECO_KEPT)): $(ECO_DIR)/%: | $(BUILD_DIR)/%/final/final.gds
@@ -127,10 +127,10 @@ eco-scan-shift-%: $(ECO_DIR)/%/final/final.v $(ECO_DIR)/%/scan/chains.txt | $(ad
 
 # SIGN-OFF
 # The bank first: the top's check of its levels reads the bank's report of this revision.
-signoff-eco-erc_bank: eco-erc_bank
+signoff-eco-erc_bank: eco-erc_bank $(ECO_TB_STAMP)
 	$(SIGNOFF) run signoff/erc_bank.eco.toml --out build/signoff/erc_bank.eco
 
-signoff-eco-ozieri_erc: eco-ozieri_erc signoff-eco-erc_bank signoff-erc_seq
+signoff-eco-ozieri_erc: eco-ozieri_erc $(ECO_TB_STAMP) signoff-eco-erc_bank signoff-erc_seq
 	$(SIGNOFF) run signoff/ozieri_erc.eco.toml --out build/signoff/ozieri_erc.eco
 
 # Our own checks of the revision
@@ -138,3 +138,20 @@ eco-checks: $(addprefix eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-scan-sh
 	$(addprefix test-eco-equiv-,$(ECO_LAYOUT_LEVELS))
 
 .PHONY: $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(addprefix signoff-eco-,$(ECO_LAYOUT_LEVELS)) eco-checks
+
+# OUR OWN CHECKS OF THE REVISION
+# Flat timing, the clock check, the final layout check and the four-state simulation, each on the
+# revision's databases, which these sub-makes take as they stand (-o) rather than rebuild.
+ECO_FINALS := $(foreach level,$(ECO_LAYOUT_LEVELS),$(ECO_DIR)/$(level)/final.odb \
+  $(addprefix $(ECO_DIR)/$(level)/final/final,.v .def .spef))
+
+eco-own-checks: $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(ECO_DIR)/ozieri_erc/views/ozieri_erc.lef \
+  | $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_FINALS)) flat-timing clock-check
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) CHECK_RUN_DIR=$(ECO_DIR) \
+	  $(addprefix layout-check-final-,$(ECO_LAYOUT_LEVELS))
+	$(MAKE) --no-print-directory FOUR_STATE_DIR=$(ECO_DIR)/checks \
+	  FOUR_STATE_NETLIST_erc_bank=$(ECO_DIR)/erc_bank/final/final.v \
+	  FOUR_STATE_NETLIST_ozieri_erc=$(ECO_DIR)/ozieri_erc/final/final.v four-state-erc_bank four-state-ozieri_erc
+
+.PHONY: eco-own-checks

@@ -39,7 +39,7 @@ foreach inst $registers {
   [$inst findITerm CLK] connect [free_leaf_near $inst core_clk]
   puts "eco: [$inst getName] on clock leaf [[[$inst findITerm CLK] getNet] getName]"
 }
-set chains [read_chains $::env(BASE_DIR)/$level/scan/chains.txt]
+set chains [read_chains $::env(BASE_DIR)/$level/final/chains.txt]
 if {[llength $registers]} {
   set chains [splice_scan $registers core_clk $chains]
 }

@@ -74,32 +74,7 @@ endef
 $(foreach revision,base eco,$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
 
 # ECO REVISION
-# Its databases are given (the final stage's odb, DEF, netlist and SPEF). Views and GDS are made from
-# them as the flow makes the base's, with the revision's own partitions.
-define eco_level
-$(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.def $(ECO_DIR)/$1/final/final.v $(ECO_DIR)/$1/final/final.spef:
-	@echo "ECO revision: $$@ is missing; its databases go under $(ECO_DIR)/LEVEL as the base's under $(BUILD_DIR)/LEVEL"
-	@exit 1
-
-$(ECO_DIR)/$1/views/$1.lef $(ECO_DIR)/$1/views/$1_slow.lib $(ECO_DIR)/$1/views/$1_fast.lib $(ECO_DIR)/$1/views/$1_typical.lib \
-$(ECO_DIR)/$1/final/final.gds: LEVEL = $1
-$(ECO_DIR)/$1/views/$1.lef $(ECO_DIR)/$1/views/$1_slow.lib $(ECO_DIR)/$1/views/$1_fast.lib $(ECO_DIR)/$1/views/$1_typical.lib \
-$(ECO_DIR)/$1/final/final.gds: BUILD_DIR = $(ECO_DIR)
-$(ECO_DIR)/$1/views/$1.lef $(ECO_DIR)/$1/views/$1_slow.lib &: $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.spef flow/views.tcl
-	$$(call run_stage,views,CORNERS=slow VIEW_STAGE=final,_slow)
-$(ECO_DIR)/$1/views/$1_fast.lib: $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.spef flow/views.tcl
-	$$(call run_stage,views,CORNERS=fast VIEW_STAGE=final,_fast)
-$(ECO_DIR)/$1/views/$1_typical.lib: $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.spef flow/views.tcl
-	$$(call run_stage,views,CORNERS=typical VIEW_STAGE=final,_typical)
-
-$(ECO_DIR)/$1/final/final.gds: $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.def flow/gds.py
-	@mkdir -p $(ECO_DIR)/$1/logs
-	$$(PYTHON_KLAYOUT) flow/gds.py --def $(ECO_DIR)/$1/final/final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $$(addprefix --lef ,$$(call level_lefs,$1)) $$(addprefix --gds ,$$(call level_gds,$1)) \
-	  --allow-empty 'fake*' --output $$@ > $(ECO_DIR)/$1/logs/gds.log 2>&1 || { cat $(ECO_DIR)/$1/logs/gds.log; rm -f $$@; exit 1; }
-endef
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call eco_level,$(level))))
-
+# Its databases, views and GDS are made by the ECO's own rules (eco/layout.mk).
 # The ECO top's views and GDS take the ECO partitions'
 $(foreach corner,slow fast typical,$(eval $(ECO_DIR)/ozieri_erc/views/ozieri_erc_$(corner).lib: \
   $(foreach part,$(PARTITIONS),$(ECO_DIR)/$(part)/views/$(part)_$(corner).lib)))
