@@ -14,7 +14,7 @@ include tb/coverage.mk
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
 
-.PHONY: all ci signoff own-checks signoff-early signoff-function docs clean \
+.PHONY: all ci signoff own-checks signoff-early signoff-function docs clean power-sources \
 	signoff-erc_bank signoff-erc_seq signoff-ozieri_erc
 
 all: layout
@@ -36,14 +36,19 @@ signoff-early-ozieri_erc: build/ozieri_erc/synth/synth.v
 
 signoff-early: $(addprefix signoff-early-,$(LEVELS))
 
+# Feed points of every level's IR check. A partition is fed at the top's via stacks, so its run
+# waits for the routed top.
+power-sources: build/ozieri_erc/final/final.def views-erc_bank views-erc_seq
+	python3 signoff/power_sources.py
+
 # Whole runs, partitions first: the top's check of its levels reads their reports.
-signoff-erc_bank: gds-erc_bank layout-check-erc_bank
+signoff-erc_bank: gds-erc_bank layout-check-erc_bank power-sources
 	$(SIGNOFF) run signoff/erc_bank.toml --out build/signoff/erc_bank
 
-signoff-erc_seq: gds-erc_seq layout-check-erc_seq
+signoff-erc_seq: gds-erc_seq layout-check-erc_seq power-sources
 	$(SIGNOFF) run signoff/erc_seq.toml --out build/signoff/erc_seq
 
-signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc views-erc_bank views-erc_seq signoff-erc_bank signoff-erc_seq
+signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc views-erc_bank views-erc_seq power-sources signoff-erc_bank signoff-erc_seq
 	$(SIGNOFF) run signoff/ozieri_erc.toml --out build/signoff/ozieri_erc
 
 # Our own checks on the final netlists and layouts, which the command does not make

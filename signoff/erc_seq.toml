@@ -1,4 +1,6 @@
-include = "signoff/erc_seq.limits.toml"
+# The partition is fed only at the top's M6-M7 via stacks on its strap pins. signoff/power_sources.py
+# takes them from the routed top into erc_seq.sources.toml.
+include = ["signoff/erc_seq.limits.toml", "signoff/erc_seq.sources.toml"]
 design = "designs/erc_seq.json"
 
 # The built level; -D layout=FOLDER judges a copy of it

@@ -1,4 +1,6 @@
-include = ["signoff/ozieri_erc.limits.toml", "signoff/ozieri_erc.$partitions.toml"]
+# The top is fed at the chip's bumps over it, which signoff/power_sources.py lays onto the M9 straps
+# of the routed top in ozieri_erc.sources.toml.
+include = ["signoff/ozieri_erc.limits.toml", "signoff/ozieri_erc.$partitions.toml", "signoff/ozieri_erc.sources.toml"]
 design = "designs/ozieri_erc.json"
 patience = 3
 
