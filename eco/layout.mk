@@ -145,13 +145,22 @@ eco-checks: $(addprefix eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-scan-sh
 ECO_FINALS := $(foreach level,$(ECO_LAYOUT_LEVELS),$(ECO_DIR)/$(level)/final.odb \
   $(addprefix $(ECO_DIR)/$(level)/final/final,.v .def .spef))
 
-eco-own-checks: $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(ECO_DIR)/ozieri_erc/views/ozieri_erc.lef \
+ECO_OWN_READY := $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(ECO_DIR)/ozieri_erc/views/ozieri_erc.lef \
   | $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
-	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_FINALS)) flat-timing clock-check
+
+eco-flat-timing eco-clock-check: $(ECO_OWN_READY)
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_FINALS)) $(subst eco-,,$@)
+
+eco-layout-check-final: $(ECO_OWN_READY)
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) CHECK_RUN_DIR=$(ECO_DIR) \
 	  $(addprefix layout-check-final-,$(ECO_LAYOUT_LEVELS))
+
+eco-four-state: $(ECO_OWN_READY)
 	$(MAKE) --no-print-directory FOUR_STATE_DIR=$(ECO_DIR)/checks \
 	  FOUR_STATE_NETLIST_erc_bank=$(ECO_DIR)/erc_bank/final/final.v \
 	  FOUR_STATE_NETLIST_ozieri_erc=$(ECO_DIR)/ozieri_erc/final/final.v four-state-erc_bank four-state-ozieri_erc
 
+eco-own-checks: eco-flat-timing eco-clock-check eco-layout-check-final eco-four-state
+
+.PHONY: eco-flat-timing eco-clock-check eco-layout-check-final eco-four-state
 .PHONY: eco-own-checks
