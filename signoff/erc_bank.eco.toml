@@ -1,4 +1,4 @@
-include = "signoff/erc_bank.limits.toml"
+include = ["signoff/erc_bank.limits.toml", "signoff/erc_bank.sources.toml"]
 name = "erc_bank-eco"
 design = "designs/erc_bank.eco.json"
 

@@ -1,4 +1,4 @@
-include = "signoff/ozieri_erc.limits.toml"
+include = ["signoff/ozieri_erc.limits.toml", "signoff/ozieri_erc.sources.toml"]
 name = "ozieri_erc-eco"
 design = "designs/ozieri_erc.eco.json"
 patience = 3
