@@ -16,6 +16,24 @@ erc_bank,setup_slack_ns,0.003895
 erc_bank,synth_cells,12213
 erc_bank,timed_endpoints,17274
 erc_bank,wire_length_um,202115
+erc_bank-eco,bench_cycles,3246
+erc_bank-eco,bench_first_descriptor_cycles,13
+erc_bank-eco,bench_requests_per_kcycle,1000
+erc_bank-eco,bench_workload_end_ns,3334
+erc_bank-eco,bench_workload_start_ns,773
+erc_bank-eco,cell_area_um2,2535.58
+erc_bank-eco,cells_added_or_moved,107
+erc_bank-eco,core_area_um2,16980.4
+erc_bank-eco,die_area_um2,16980.4
+erc_bank-eco,excepted_endpoints,0
+erc_bank-eco,exceptions,2
+erc_bank-eco,hold_slack_ns,0.003544
+erc_bank-eco,period_ns,1.25
+erc_bank-eco,power_mw,33.701
+erc_bank-eco,setup_slack_ns,0.003917
+erc_bank-eco,synth_cells,12244
+erc_bank-eco,timed_endpoints,17274
+erc_bank-eco,wire_length_um,209984
 erc_seq,bench_cycles,3230
 erc_seq,bench_first_descriptor_cycles,13
 erc_seq,bench_requests_per_kcycle,1000

@@ -184,6 +184,21 @@ from = ["fabric_rst_n"]
 to = ["u_fabric_reset_sync.held", "u_fabric_reset_sync.meta"]
 reason = "fabric reset: asynchronous assertion, two-flop release"
 
+# In shift the pins still reach the synchronizers' first stages, now that scan_en is left free there.
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.held", "u_core_reset_sync.meta"]
+reason = "core reset in shift: asynchronous assertion, two-flop release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.held", "u_fabric_reset_sync.meta"]
+reason = "fabric reset in shift: asynchronous assertion, two-flop release"
+
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]

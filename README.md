@@ -11,65 +11,77 @@ holds configuration and counters. The block is built in ASAP7 for 800 MHz at the
 
 ![top layout](doc/images/ozieri_erc_small.png)
 
-The top (`ozieri_erc`, 447.0 x 204.1 um), supply grid left out: the sequencer at the west edge,
-the four banks (181.8 x 96.1 um, eight SRAMs each) mirrored about the central channel and the
+The top (`ozieri_erc`, 441.99 x 198.72 um), supply grid left out: the sequencer at the west edge,
+the four banks (181.764 x 93.42 um, eight SRAMs each) mirrored about the central channel and the
 column channel, the hub where the two channels cross, and the bands of M7 kept for chip buses
 over the bank columns. Pictures of every level are in `doc/images/` (`make final-picture-LEVEL`).
 
 ## Status
 
-RTL is frozen at commit `c0e17fb`. `make signoff` on a clean checkout of commit `dd54b16`
-rebuilt all three levels from synthesis to GDS and views and gave **SIGNOFF PASS** for the bank,
-the sequencer and the top, in 29 minutes (run r08). Every level routes with no router violation.
-Our own checks pass on the same layouts (which a clean checkout rebuilds bit for bit): flat
-timing across the hierarchy, the scan shift simulation of all 69 chains, the four-state
-simulation of the control outputs, the layout check and the clock check. The flush-epoch ECO is
-a patch to the frozen RTL (`eco/rtl.patch`), synthesized but not laid out. `signoff/pending` is empty.
+RTL is frozen at commit `c0e17fb`. Two revisions are built: the base, and the flush-epoch ECO
+revision, which `eco/` derives from the base's routed databases by script (patch to the RTL,
+cones copied into the bank and the top, only touched nets routed again). The figures below are
+from run r12, layouts of commit `fdf171b` and its parents, judged by `signoff run` one level at a
+time in the working build; a release run of `make signoff` on a clean checkout has not been made
+at this commit. Builds are deterministic, so a clean checkout rebuilds the same layouts.
+
+| level | base revision | ECO revision |
+|---|---|---|
+| bank | SIGNOFF OPEN: every check passes but IR drop (1.06% against 1.0%, pending) | SIGNOFF OPEN: the same IR row; frozen, equivalence and every other check pass |
+| sequencer | SIGNOFF OPEN: every check passes but IR drop (1.62% against 1.0%, pending) | the base's (the ECO leaves it alone) |
+| top | SIGNOFF OPEN: every check passes but setup in shift mode (scan_en into the fabric chain, -3.6 ns, pending) | not judged at this commit |
+
+No level is signed off: `signoff/pending` lists what stands open, with its figure and cause.
 
 ## Open items and known weaknesses
 
-- The flush-epoch ECO is synthesized only. On its RTL the base bench fails test=registers, which
-  expects 0x00C to read 0 as in the base revision, and its layout and sign-off are not done.
-- Hold repair adds about 5,800 hold cells at the top and 1,164 more in its ECO stage. The tree
-  builder does not balance gated against free branches, and the command region's registers are
-  clocked about 60 ps after the mean (run r07).
-- Clock skew within a level is judged through slack only, since the specification states no bound.
-  Our clock check holds each partition's register arrival (its pin's arrival plus its own insertion
-  delay) within the 40 ps setup uncertainty of the top's mean; the partitions are 14 to 17 ps early.
-- The crossing of the pin resets into the first reset stage, through the synchronizers' scan bypass,
-  is listed on its reason and not verified by sign-off.
-- The bench's random generator is shared by the test thread and a clocked driver, so the same seed
-  gives different sequences in different simulators.
-- The bank's SRAM inputs see up to 266 ps of slew (``wd_in`` at the slow corner), beyond the last
-  index of the macro's Liberty tables (227 ps), so those SRAM timings are extrapolated.
+- Shift mode times `scan_en` at the shift clock from `core_clk`. Into the fabric chain's 88 flops
+  that path is a core-to-fabric crossing, whose bound of 1,250 ps meets the tester's 4,000 ps
+  budget: -3.6 ns at SS in sign-off and in our flat timing. A false path leaves the crossing
+  unbounded, and timing both clocks as one in shift leaves the bridge's crossings 202 ps short of
+  hold (run r09). A second scan enable for the fabric chain would need an RTL change.
+- IR drop with the supply fed where it enters each level (bumps at 40 um over the top, each
+  partition only at the top's via stacks): the top is within its 2.0%, the bank drops 1.06% and the
+  sequencer 1.62% against their 1.0%. The bank's M6 pins carry the SRAMs' current along to stacks
+  outside the reserved M7 bands; the sequencer's west lane queue hangs on one M5 strap. Denser
+  straps over the SRAMs were not tried.
+- The ECO revision of the top has been built, its netlist proved equal to the patched RTL and its
+  chains shifted, but its whole sign-off has not been run at this commit.
+- The descriptor region is clocked about 25 ps after the top's mean at SS: one long clock wire,
+  whose RC the placement estimates miss (run r10).
 - The SRAM views are typical only. Their delays and setup are scaled by the kit's own corner ratios
   (late 1.56, early 0.66, setup 1.50), and their 50 ps hold check is left at its typical value.
-- In shift, `scan_en` is timed from `core_clk`, and into the fabric chain's 88 flops the crossing bound
-  of 1,250 ps meets its 4,000 ps tester budget: sign-off's setup slack in shift is -3.6 ns there, listed
-  as open (run r09).
+  Figures on SRAM paths are estimates.
+- The pin resets reach the first reset stage through the synchronizers' scan bypass; listed as a
+  crossing of scheme "other" and not verified by sign-off.
+- The bench's random generator is shared by the test thread and a clocked driver, so the same seed
+  gives different sequences in different simulators.
 
 ## Targets and results
 
-Figures are sign-off's unless marked; the last column names the run (`runs/`). Run r08's figures are of
-the layouts that `make signoff` rebuilds from commit `dd54b16`.
+Base revision, run r12 (sign-off's figures unless marked; `runs/`).
 
-| target | specification | bank | sequencer | top | run |
-|---|---|---|---|---|---|
-| core clock at SS | 800 MHz, setup slack >= 0 | +10.7 ps | +16.1 ps | +54.1 ps (flat: +35.2 ps) | r08 |
-| hold | >= 0 at every corner | +4.6 ps | +8.3 ps | +12.5 ps (flat: +6.7 ps) | r08 |
-| utilization | bank 50%, sequencer 54% | 45.6% | 49.3% | channels 11.81 to 11.90 um (<= 12) | r07, layout check |
-| outline at RTL freeze | goal on die area | 181.764 x 96.12 um | 59.67 x 156.6 um | 446.958 x 204.12 um | r08 |
-| SLVT share | <= 35% of cells | 6.5% | 12.2% | 4.8% | r07, layout check |
-| routing layers | partitions M1-M6; top to M7, a third of M7 reserved | M2-M6 | M2-M6 | M2-M7, 33.4% of M7 blocked | layout check |
-| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.52% | 0.78% | 0.81% | r08 |
-| power (workload) | | 33.5 mW | 14.1 mW | 151.4 mW, the partitions included | r08 |
-| clock skew | | 23.7 ps | 25.7 ps | 53.5 ps; partitions' registers 14 to 17 ps before the top's mean (limit 40) | r08, `make clock-check` |
-| router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | r08 |
-| throughput | one command a cycle (>= 999 per 1,000) | | | 1,000 per 1,000 | bench, test=workload |
-| latency to first descriptor | <= 16 cycles | | | 13 | bench, test=workload |
-| cells | about 117,000 and 34 SRAMs | 12,597 x 4 (synthesis) | 24,897 (synthesis) | 12,602 (synthesis) | r08 |
-| RTL coverage | >= 90% of lines and of branches over all bench runs | | | 100% of lines, 99.8% of branches (99.6% and 99.3% without the two exclusions) | `make coverage` at `dce998c` |
-| scan | every chain shifts | 10 of 10 | 14 of 14 | 69 of 69 with the partitions inside | `make scan-shift-LEVEL`, r08 |
+| target | specification | bank | sequencer | top |
+|---|---|---|---|---|
+| core clock at SS | 800 MHz, setup slack >= 0 | +3.9 ps | +1.5 ps | +147.3 ps func; shift -3.6 ns (open) |
+| hold | >= 0 at every corner | +4.2 ps | +5.2 ps | +8.5 ps |
+| outline at RTL freeze | die area goal | 16,980 um2 (<= 17,030) | 8,566 um2 (<= 8,760) | 87,832 um2 (<= 88,410) |
+| utilization at placement | bank 50%, sequencer 54%, within a row | 50.1% (-0.2 rows) | 54.0% (+0.1 rows) | channels 11.88 um |
+| SRAM input slew | within the tables' 227 ps | 132 ps at SS (r10) | | |
+| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 1.06% (open) | 1.62% (open) | within 2.0% |
+| power (workload) | | 33.7 mW | 14.2 mW | 152.1 mW, partitions included |
+| clock skew | | 33.7 ps | | 75.8 ps; partitions' registers -3.4 to +6.7 ps from the top's mean (limit 40, `make clock-check`) |
+| hold cells | | 341 | 737 | 1,359 (6,580 at r08) |
+| router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| throughput | one command a cycle | | | 1,000 per 1,000 (test=workload) |
+| latency to first descriptor | <= 16 cycles | | | 13 |
+| placed cells | about 117,000 and 34 SRAMs | 18,645 x 4 | 30,389 | 20,082; block 125,051 (`make cell-count`) |
+| scan | every chain shifts | 10 of 10 | 14 of 14 | 69 of 69 with the partitions inside |
+
+ECO revision, run r12: bank 107 cells added and 10 removed, none resized or moved, 201 nets routed
+again, sign-off setup and hold as the base's within a few ps; top 239 added, 72 removed, 24
+resized, 5 moved, 367 nets routed again (at most 400 a partition). Both netlists are proved equal
+to the patched RTL, every chain shifts, and the four-state, final layout and clock checks pass.
 
 ## Building
 
