@@ -47,7 +47,7 @@ def read_def(path):
                 stacks[name].append((int(via.group(2)) / units, int(via.group(3)) / units))
                 continue
             wire = re.match(r"M9 (\d+) .*\( (\S+) (\S+) \) \( (\S+) (\S+) \)", segment)
-            if wire and int(wire.group(1)) > 0 and wire.group(2) == wire.group(4):
+            if wire and int(wire.group(1)) > 0 and wire.group(4) in (wire.group(2), "*"):
                 straps[name].append((int(wire.group(2)) / units, int(wire.group(1)) / units))
     return die, instances, stacks, straps
 
@@ -105,13 +105,12 @@ def bump_feeds(die, straps):
     return feeds, bumps, columns, rows
 
 
-def write_sources(path, lines, feeds):
+def write_sources(path, lines, layer, feeds):
     with open(path, "w") as out:
         for line in lines:
             out.write(f"# {line}\n")
         out.write("[power.sources]\n")
         for rail in RAILS:
-            layer = feeds["layer"]
             out.write(f"{rail} = [\n")
             for x, y in feeds[rail]:
                 out.write(f'  ["{layer}", {x:.3f}, {y:.3f}],\n')
@@ -142,22 +141,23 @@ def main():
         if not all(feeds[rail] for rail in RAILS):
             raise SystemExit(f"power_sources: {name} has no via stack on one of its rails")
         counts = ", ".join(f"{copy} {len(copies[copy]['VDD'])} and {len(copies[copy]['VSS'])}" for copy in copies)
-        feeds["layer"] = "M6"
+        reason = "the copy named" if master in chosen else "the copy with the fewest"
         write_sources(f"{args.out}/{master}.sources.toml", [
             generated,
-            f"The top's M6-M7 via stacks on the strap pins of {name}, the copy with the fewest",
+            f"The top's M6-M7 via stacks on the strap pins of {name}, {reason}",
             f"(VDD and VSS stacks: {counts}).",
-        ], feeds)
+        ], "M6", feeds)
         print(f"{master}: {name}, {len(feeds['VDD'])} VDD and {len(feeds['VSS'])} VSS feed points")
 
     feeds, bumps, columns, rows = bump_feeds(die, straps)
-    feeds["layer"] = "M9"
+    if not all(feeds[rail] for rail in RAILS):
+        raise SystemExit("power_sources: no bump of one rail lands on an M9 strap of its net")
     write_sources(f"{args.out}/ozieri_erc.sources.toml", [
         generated,
         f"Bumps at a {BUMP_PITCH:g} um pitch, {columns} x {rows} sites from ({BUMP_PITCH / 2:g}, {BUMP_PITCH / 2:g}) um,"
         f" {bumps['VDD']} VDD and {bumps['VSS']} VSS;",
         f"points every {POINT_STEP:g} um on each M9 strap of the bump's rail under its {PAD_DIAMETER:g} um pad.",
-    ], feeds)
+    ], "M9", feeds)
     print(f"ozieri_erc: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, "
           f"{len(feeds['VDD'])} and {len(feeds['VSS'])} feed points")
 
