@@ -84,6 +84,32 @@ Reserved M7 and power
   The macros are assumed at 1.5 mW per 256x128 (32 of them) and 0.8 mW per
   128x64 (2), 49.6 mW in all.
 
+Supply entry and IR drop
+========================
+
+VDD and VSS enter the block through the chip's flip-chip bumps on its M9
+straps. The block was analysed with copper pillars on a 40 um square array over
+it, the rails alternating like a chessboard, the first site 20 um in from the
+block's south-west corner in both directions, and a 20 um pad on the M9 straps
+of its rail (28 VDD and 27 VSS bumps, about 8 mA each). The specification,
+section Supply entry, derives this array. A chip whose bumps over the block
+are sparser, or placed otherwise, must analyse the block's drop again with its
+own bump map.
+
+The static IR-drop limit of 3% of the rail holds for VDD and VSS alike and is
+counted from the bumps. Because the drops of the levels add, it is shared out
+as follows.
+
+=========  =====  ============================================================
+Level      Share  Counted from, to
+=========  =====  ============================================================
+top        2.0%   the bumps, to the partitions' M6 strap pins and the top's
+                  own cells
+partition  1.0%   the top's M6-M7 via stacks on its strap pins, to its cells
+                  and SRAMs
+block      3.0%   the bumps, to any cell of a partition
+=========  =====  ============================================================
+
 Scan
 ====
 

@@ -655,6 +655,61 @@ and the top needs no vertical wiring there.
   (M9 to the partition pins) and 1.0% within each partition, because the drops
   of the levels add.
 
+Supply entry
+------------
+
+The chip's supply enters the block through flip-chip bumps that land on the
+top's M9 straps. ASAP7 defines no bumps and no thick redistribution layer (its
+Pad layer is as thin as M9), so the bump array below is an assumption of this
+plan. We take copper pillars on a 40 um
+square array, VDD and VSS alternating like a chessboard, with the array aligned
+to the block's south-west corner. Each pillar's 20 um pad joins the M9 straps
+of its rail under it, which are 1.6 um wide at a 10.8 um pitch (VSS at x = 1.0
++ 10.8 k, VDD at 6.4 + 10.8 k), so a pad covers two straps of its rail.
+
+====  ================================  ========================  ======  =============
+Rail  Bump sites (um from the SW        Nearest bump of the rail  Bumps   Current a bump
+      corner), i = 0 to 10, j = 0 to 4
+====  ================================  ========================  ======  =============
+VDD   x = 20 + 40 i, y = 20 + 40 j,     56.6 um diagonally,       28      7.7 mA
+      i + j even                        80 um along x and y
+VSS   the same sites, i + j odd         the same                  27      8.0 mA
+====  ================================  ========================  ======  =============
+
+* The block takes 151.4 mW (run r08), 1.7 W/mm2 over the 443.2 x 199.3 um
+  outline, so each rail carries 216 mA at 0.7 V. A pillar carries far more, so
+  the pitch is set by the drop in the top's straps, which sign-off takes at
+  0.4 ohm a square on M7 to M9.
+* That drop grows with the spacing of a rail's bumps. On the r08 top, with the
+  partitions' power counted, the worst rail dropped 1.28% with the 40 um array,
+  2.00% with a 60 um array and 5.06% with C4 bumps at 130 um, against the top's
+  2.0%. We take 40 um, a fine-pitch copper-pillar array, as the coarsest of
+  these that leaves the top a margin.
+* The 55 sites are the same on the r08 outline (446.96 x 204.12 um). The array
+  is anchored to the block's corner, so it follows a change of outline.
+
+Each partition is fed only where the top's via stacks land on its M6 strap
+pins, at the crossings of the top's M7 straps (0.544 um, 10.8 um a rail) with
+the pins of the same net. The M7 straps stand only between the reserved bands,
+so over a bank a rail has no stack for 54 to 56 um, and the sequencer's first
+VDD stack is 8.4 um in from its west edge. The four banks see two patterns, one
+for each bank column, and a bank is judged with the right column's (u_bank1 and
+u_bank3), which has 180 VDD and 153 VSS stacks against 180 and 170. The
+sequencer has 145 and 174.
+
+On the r08 layouts the top meets its share (1.28%), but the partitions do not:
+the bank drops 1.05% and the sequencer 1.89%, both at SRAMs, against 1.0%.
+Both misses stand as pending items until the grids change.
+
+* In the bank, the rail current crosses a reserved band on the 0.288 um M6
+  pins. With the top's outermost M7 pair of each segment 0.5 um from the band
+  edges, in opposite order on the two sides so that no rail spans more than
+  44.3 um, the bank dropped 0.75% (sign-off with those stacks added as feed
+  points).
+* In the sequencer, each lane queue hangs on a single M5 strap of each rail.
+  A top M7 VDD strap at the west edge takes the west lane queue from 1.89% to
+  1.09%, so the sequencer also needs more M5 over its lane queues.
+
 
 Timing budgets
 ==============
