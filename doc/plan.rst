@@ -520,7 +520,7 @@ Level      Outline (um)         Area       Limit       Cells        Keep-out  Ta
 =========  ===================  =========  ==========  ===========  ========  =======
 bank       181.764 x 93.42      16,980     17,030      2,470        12,050    50%
 sequencer  54.702 x 156.6       8,566      8,760       4,256        682       54%
-top        441.99 x 198.72      87,832     88,410      channels of 11.88 um
+top        441.99 x 198.72      87,832     88,410      2,805                  11.88 um channels
 =========  ===================  =========  ==========  ===========  ========  =======
 
 Cells are those placed in run r11, where the layout check gives -0.2 rows for

@@ -33,6 +33,18 @@ r08   dd54b16    ozieri_erc   sign-off PASS     +54.1     0          +12.5   0  
 r09   8194c18    erc_bank     sign-off timing   +10.7                +4.6
 r09   8194c18    erc_seq      sign-off timing   +16.1                +8.3
 r09   8194c18    ozieri_erc   sign-off timing   -3,605               +12.5
+r10   1ba090a    erc_bank     final, GDS        +0.3      0          +7.7    0          0     50.2%
+r10   1ba090a    erc_seq      final, GDS        +2.9      0          +6.2    0          0     53.9%
+r10   1ba090a    ozieri_erc   final, GDS        +74.9     0          +8.6    0          0     1,790 hold cells
+r11   d9e92e4    erc_bank     sign-off PASS     +1.8      0          +5.2    0          0     50.1%
+r11   d9e92e4    erc_seq      sign-off PASS     +7.5      0          +5.9    0          0     54.0%
+r11   d9e92e4    ozieri_erc   sign-off OPEN     -3,530               +7.4    0          0     shift scan_en open
+r12   30ecf7b    erc_bank     sign-off PASS     +3.9      0          +4.2    0          0     50.1%
+r12   30ecf7b    erc_seq      sign-off PASS     +1.5      0          +5.2    0          0     54.0%
+r12   30ecf7b    ozieri_erc   sign-off OPEN     +147.3    0          +8.5    0          0     1,359 hold cells
+r12   fdf171b    erc_bank     IR at stacks                                                 1.06%
+r12   fdf171b    erc_seq      IR at stacks                                                 1.62%
+r12   abae5a5    bank, ECO    sign-off OPEN     +3.9      0          +3.5    0          0     107 cells added
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -59,3 +71,6 @@ Records
 * ``r10_outlines_and_hold.rst``: every level on the frozen outlines, the SRAM input slew limit, and
   the top's hold cells from 6,580 to 1,790 (hold on the extracted routes, chains restitched by
   leaf, partition clock pins at the mean).
+* ``r12_both_revisions.rst``: the chain restitch's polarity fault, the bank's setup margin, the
+  sequencer's register-file pins, the feed points at the via stacks, and the ECO revision on the
+  base of r12.

@@ -69,3 +69,22 @@ ozieri_erc,setup_slack_ns,-3.57592
 ozieri_erc,synth_cells,12597
 ozieri_erc,timed_endpoints,25416
 ozieri_erc,wire_length_um,250568
+ozieri_erc-eco,bench_cycles,3246
+ozieri_erc-eco,bench_first_descriptor_cycles,13
+ozieri_erc-eco,bench_requests_per_kcycle,1000
+ozieri_erc-eco,bench_workload_end_ns,3334
+ozieri_erc-eco,bench_workload_start_ns,773
+ozieri_erc-eco,cell_area_um2,2822.12
+ozieri_erc-eco,cells_added_or_moved,243
+ozieri_erc-eco,core_area_um2,87832.3
+ozieri_erc-eco,die_area_um2,87832.3
+ozieri_erc-eco,excepted_endpoints,528
+ozieri_erc-eco,exceptions,8
+ozieri_erc-eco,hold_slack_ns,0.008473
+ozieri_erc-eco,max_delays_ns,1.25
+ozieri_erc-eco,period_ns,1.25
+ozieri_erc-eco,power_mw,152.145
+ozieri_erc-eco,setup_slack_ns,-3.57963
+ozieri_erc-eco,synth_cells,12633
+ozieri_erc-eco,timed_endpoints,25520
+ozieri_erc-eco,wire_length_um,258532
