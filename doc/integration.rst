@@ -6,8 +6,11 @@ Ozieri-ERC is delivered as one hard block in ASAP7, in two revisions. The base
 revision has no flush epoch, and the ECO revision adds the EPOCH register at
 0x00C. Both have the same outline, pins, power grid and clock tree, so either
 drops into the same place in the chip. Every figure below names the run it
-comes from. Run r08 is the base revision's layout that passed sign-off, and
-the ECO revision's figures will come from its own run.
+comes from. Run r08 is the base revision's layout that passed sign-off on the
+larger outlines. The outlines then shrank to the goals at RTL freeze (run r12:
+top 441.99 x 198.72 um, bank 181.764 x 93.42 um, sequencer 54.702 x 156.6 um),
+and the pin positions, band positions and insertion delays below have not yet
+been taken again from the r12 layouts.
 
 Views
 =====
