@@ -48,9 +48,17 @@ Level      Added   Removed  Resized  Moved  Nets routed   Sign-off
 =========  ======  =======  =======  =====  ============  ======================
 bank       107     10       0        0      201           +3.9 / +3.5 ps, OPEN on
                                                           the base's IR row
-top        239     72       24       5      367           not finished at this
-                                                          record
+top        239     72       24       5      367           28 checks pass; slack
+                                                          open as the base's
 =========  ======  =======  =======  =====  ============  ======================
+
+The ECO top's run failed its levels check, which read the partitions' runs that had ended FAIL on
+IR before the IR rows were pending:
+
+::
+
+  fail erc_bank: build/signoff/erc_bank.eco/report.json says FAIL
+  fail erc_seq: build/signoff/erc_seq/report.json says FAIL
 
 Both ECO netlists are proved equal to the patched RTL (``make eco-checks``), the proof fails on a
 copy with two register pins crossed, every chain shifts, and the four-state, final layout and
@@ -60,6 +68,6 @@ scan enable, as the base does.
 Not run
 -------
 
-``make signoff`` on a clean checkout of these commits; the whole sign-off of the ECO top; the
+``make signoff`` on a clean checkout of these commits; the ECO top again after the partitions; the
 fixes proposed for the partitions' IR (M7 pairs beside the reserved bands, more M5 straps over the
 register files).

@@ -29,7 +29,7 @@ at this commit. Builds are deterministic, so a clean checkout rebuilds the same 
 |---|---|---|
 | bank | SIGNOFF OPEN: every check passes but IR drop (1.06% against 1.0%, pending) | SIGNOFF OPEN: the same IR row; frozen, equivalence and every other check pass |
 | sequencer | SIGNOFF OPEN: every check passes but IR drop (1.62% against 1.0%, pending) | the base's (the ECO leaves it alone) |
-| top | SIGNOFF OPEN: every check passes but setup in shift mode (scan_en into the fabric chain, -3.6 ns, pending) | not judged at this commit |
+| top | SIGNOFF OPEN: every check passes but setup in shift mode (scan_en into the fabric chain, -3.6 ns, pending) | SIGNOFF FAIL: 28 checks pass, frozen and equivalence among them; slack open as the base's; levels failed, because the partitions' runs it read had ended FAIL on IR before those rows were pending |
 
 No level is signed off: `signoff/pending` lists what stands open, with its figure and cause.
 
@@ -45,8 +45,8 @@ No level is signed off: `signoff/pending` lists what stands open, with its figur
   sequencer 1.62% against their 1.0%. The bank's M6 pins carry the SRAMs' current along to stacks
   outside the reserved M7 bands; the sequencer's west lane queue hangs on one M5 strap. Denser
   straps over the SRAMs were not tried.
-- The ECO revision of the top has been built, its netlist proved equal to the patched RTL and its
-  chains shifted, but its whole sign-off has not been run at this commit.
+- The ECO top's whole sign-off (run r12) failed only its levels check, which read partition runs
+  made before the IR rows were pending; it has not been run again.
 - The descriptor region is clocked about 25 ps after the top's mean at SS: one long clock wire,
   whose RC the placement estimates miss (run r10).
 - The SRAM views are typical only. Their delays and setup are scaled by the kit's own corner ratios
