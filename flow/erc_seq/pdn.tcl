@@ -18,8 +18,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The lane queues' supply pins are M4 rails across the macro, reached from the M5 straps above them.
+# The lane queues' supply pins are M4 rails across the macro. With the core grid's straps, each rail
+# of a lane queue reached M6 through one or two M5 straps, and the lane queue's current crowded into
+# them (1.62% of VDD at the west lane, run r12). The macro grid lays its own M5 straps over the lane
+# queue, each rail every macro_m5_pitch, joined to the M4 rails below and the M6 straps above.
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -pitch $macro_m5_pitch -offset $macro_m5_offset \
+  -spacing [expr {$macro_m5_pitch / 2.0 - $m5_strap_width}]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen

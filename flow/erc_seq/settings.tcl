@@ -24,6 +24,9 @@ set east_clearance  0.25
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
+# M5 straps over the lane queues (8.36 um wide): four of each rail
+set macro_m5_pitch  2.16
+set macro_m5_offset 0.54
 
 # SCAN
 set scan_chains      {core_clk SEQ_CHAINS 0}
@@ -45,8 +48,10 @@ set signal_layers    M2-M6
 set clock_layers     M4-M6
 set layer_adjustment 0.25
 # Input ports leave a window of about 20 ps between setup and hold. Hold repair keeps this margin of
-# setup too, since in run r10 it left an input port 0.2 ps short at sign-off.
-set setup_margin   5
+# setup too, since in run r10 it left an input port 0.2 ps short at sign-off. With the M5 straps over
+# the lane queues (run r13), the eco stage's repair at 5 ps left a clock gate's enable at -1.9 ps and
+# the reroute after it at -4.6; at 10 ps the same stages end at +11.2 and +9.1.
+set setup_margin   10
 
 # Flow against sign-off on the r08 layouts: extraction and the timers cost 2.2 ps of hold at the inputs,
 # once the constraints are read on the routes.

@@ -17,7 +17,12 @@ lassign [strap_offset $strap_reference] m6_offset m6_first
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $strap_pitch -offset $m6_offset \
   -spacing [expr {$strap_pitch / 2.0 - $m6_strap_width}] -starts_with $m6_first
 
-# M7 straps stand only between the reserved bands, so that no via stack blocks a chip bus track.
+# M7 straps stand only between the reserved bands, so that no via stack blocks a chip bus track. Each
+# segment's outermost straps sit half a micron from its ends, and the two nets change places across each
+# band, so that a rail's M6 pins under a band reach a stack of their own net on both sides within about
+# 44 um. The west edge starts with VDD over the sequencer's lane queues. Between the two ends the nets
+# alternate every half pitch; where the series from the two ends meet, one strap fills a gap that
+# would leave a net a pitch and a half apart.
 set bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -26,15 +31,48 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set edges [concat 0.0 {*}[lsort -real -index 0 $bands] $die_w]
+set half_pitch [expr {$m7_strap_pitch / 2.0}]
+proc other_net {net} { return [expr {$net eq "VDD" ? "VSS" : "VDD"}] }
+set m7_straps {}
+set segment 0
 foreach {x0 x1} $edges {
-  set count [expr {int(floor(($x1 - $x0 - $m7_strap_width) / $m7_strap_pitch))}]
-  if {$count < 1} {
+  set first [expr {$segment == 0 ? "VDD" : "VSS"}]
+  set last  "VDD"
+  set left  [expr {$x0 + $m7_edge_clearance + $m7_strap_width / 2.0}]
+  set right [expr {$x1 - $m7_edge_clearance - $m7_strap_width / 2.0}]
+  set intervals [expr {int(floor(($right - $left) / $half_pitch + 1e-9))}]
+  if {$intervals < 1} {
+    incr segment
     continue
   }
-  set offset [expr {$x0 + ($x1 - $x0 - ($count - 1) * $m7_strap_pitch - $m7_strap_pitch / 2.0 - $m7_strap_width) / 2.0}]
-  add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset [expr {max(0.0, $offset)}] \
-    -spacing [expr {$m7_strap_pitch / 2.0 - $m7_strap_width}] -number_of_straps [expr {2 * $count}]
+  set from_left [expr {$intervals / 2}]
+  set from_right [expr {$intervals - $from_left - 1}]
+  set net $first
+  for {set i 0} {$i <= $from_left} {incr i} {
+    lappend m7_straps [list [expr {$left + $i * $half_pitch}] $net]
+    set inner_left $net
+    set net [other_net $net]
+  }
+  set net $last
+  for {set j 0} {$j <= $from_right} {incr j} {
+    lappend m7_straps [list [expr {$right - $j * $half_pitch}] $net]
+    set inner_right $net
+    set net [other_net $net]
+  }
+  set gap_left [expr {$left + $from_left * $half_pitch}]
+  set gap_right [expr {$right - $from_right * $half_pitch}]
+  if {$inner_left eq $inner_right} {
+    lappend m7_straps [list [expr {($gap_left + $gap_right) / 2.0}] [other_net $inner_left]]
+  }
+  incr segment
 }
+# A stripe's offset is its centre line
+foreach strap [lsort -real -index 0 $m7_straps] {
+  lassign $strap x net
+  add_pdn_stripe -grid core -layer M7 -nets $net -width $m7_strap_width -pitch $m7_strap_pitch \
+    -offset $x -number_of_straps 1
+}
+puts "pdn: [llength $m7_straps] M7 straps between the reserved bands: [lsort -real -index 0 $m7_straps]"
 
 # M8 straps lie over the partitions' M6 strap pins, net for net, whichever way a partition is turned.
 lassign [strap_offset $strap_reference $m8_strap_width] m8_offset m8_first

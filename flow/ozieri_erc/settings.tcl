@@ -25,6 +25,8 @@ set m6_pin_clearance 0.2
 # POWER
 set m7_strap_width  0.544
 set m7_strap_pitch  10.8
+# Room between the outermost M7 straps and the reserved bands or the die's edge
+set m7_edge_clearance 0.5
 set m8_strap_width  1.6
 set m9_strap_width  1.6
 set m9_strap_pitch  10.8
