@@ -19,13 +19,17 @@ set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 
 # CLOCK CROSSINGS
-# The clocks are asynchronous. Their only paths are the bridge's request, acknowledge and held words and
-# the core-state level, all synchronized or held until acknowledged, so each gets one core period and
-# no hold check, in place of a false path.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous. Their only register-to-register paths are the bridge's request,
+# acknowledge and held words and the core-state level, all synchronized or held until acknowledged, so
+# each gets one core period and no hold check, in place of a false path. The bound names the registers
+# of each clock rather than the clocks: in shift the tester pulses both clocks at one 10 ns edge and
+# drives scan_en from that edge, so the enable is timed into each clock's registers at that edge.
+set core_registers [all_registers -clock core_clk]
+set fabric_registers [all_registers -clock fabric_clk]
+set_max_delay 1250 -ignore_clock_latency -from $core_registers -to $fabric_registers
+set_max_delay 1250 -ignore_clock_latency -from $fabric_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $fabric_registers
+set_false_path -hold -from $fabric_registers -to $core_registers
 
 # DERATES
 set_timing_derate -early 0.95
