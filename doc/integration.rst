@@ -7,10 +7,9 @@ revision has no flush epoch, and the ECO revision adds the EPOCH register at
 0x00C. Both have the same outline, pins, power grid and clock tree, so either
 drops into the same place in the chip. Every figure below names the run it
 comes from. Run r08 is the base revision's layout that passed sign-off on the
-larger outlines. The outlines then shrank to the goals at RTL freeze (run r12:
-top 441.99 x 198.72 um, bank 181.764 x 93.42 um, sequencer 54.702 x 156.6 um),
-and the pin positions, band positions and insertion delays below have not yet
-been taken again from the r12 layouts.
+larger outlines. Run r13 is the base revision's layout on the outlines fixed at
+RTL freeze (top 441.99 x 198.72 um, bank 181.764 x 93.42 um, sequencer 54.702 x
+156.6 um), built from commit a261125.
 
 Views
 =====
@@ -76,16 +75,20 @@ Estimates from the SRAM models
 ------------------------------
 
 The SRAM (``fakeram_256x128``) and register file (``fakeregfile_128x64``) have
-a typical view only (0.70 V, 25 C), which is read unchanged at every corner.
-The constraints derate their delays by 10%, twice the cells' derate. The
-following figures rest on those views and are estimates:
+a typical view only (0.70 V, 25 C). The constraints scale it to the slow and
+fast corners by the kit's own cell ratios between those corners and typical,
+with the 5% OCV folded in: 1.56 on late and 0.66 on early delays, and 1.50 on
+the setup check. The hold check keeps its typical value. The specification,
+section Derates of the typical views, derives the factors. The following
+figures rest on those views and are estimates:
 
 * the slack of paths into and out of the SRAMs and register files at the slow
   and fast corners,
-* the macros' power, 30.3 mW of the bank's 33.5 mW and 10.5 mW of the
-  sequencer's 14.1 mW, about 132 mW of the block's 151.4 mW (r08),
+* the macros' power, 30.3 mW of the bank's 33.7 mW and 10.5 mW of the
+  sequencer's 14.2 mW (r13), and about 132 mW of the block's 151.4 mW (r08),
 * the IR drop that follows from that power,
-* the latest clock sink of the bank below, which is an SRAM clock pin.
+* the earliest and latest clock sinks of the bank below, which are SRAM clock
+  pins.
 
 The timing models' port arcs pass no SRAM, because every port is registered at
 its pins.
@@ -108,57 +111,63 @@ Clock insertion delay
 ---------------------
 
 The insertion delay of a level is the mean arrival at its registers from its
-clock pin, with macros left out. The earliest and latest sinks follow in
-brackets, the early ones derated by 0.95 and the late ones by 1.05. For the
-top's ``core_clk`` the range includes the partitions' registers, each at its
-clock pin's arrival plus its view's insertion delay. All figures are in ps,
-from the views of run r08.
+clock pin, with macros left out. The earliest and latest clock sinks of the
+rising edge follow in brackets, the earliest with the early derate (0.95) and
+the latest with the late one (1.05), and these include the SRAM and register
+file clock pins. For the top's ``core_clk`` the range includes the partitions'
+sinks, each at its clock pin's arrival plus the shortest or longest clock path
+of its timing model. All figures are in ps, from the views of run r13.
 
 ============  ==========  ======================  ======================  ======================
 Level         Clock       Slow                    Fast                    Typical
 ============  ==========  ======================  ======================  ======================
-erc_bank      clk         165.9 (139.5 to 199.4)  111.2 (90.4 to 130.6)   130.0 (107.3 to 154.6)
-erc_seq       clk         150.9 (127.2 to 177.7)  99.1 (84.1 to 116.4)    117.1 (99.3 to 137.8)
-ozieri_erc    core_clk    291.9 (258.2 to 352.0)  196.6 (173.4 to 252.7)  229.4 (202.4 to 287.2)
-ozieri_erc    fabric_clk  44.3 (39.3 to 48.8)     30.3 (26.8 to 33.5)     35.0 (31.0 to 38.6)
+erc_bank      clk         188.3 (87.8 to 249.3)   126.2 (62.1 to 162.9)   147.5 (70.8 to 193.2)
+erc_seq       clk         152.0 (122.0 to 179.6)  101.4 (80.4 to 122.2)   118.6 (94.5 to 141.8)
+ozieri_erc    core_clk    324.9 (231.6 to 394.5)  230.8 (170.4 to 278.9)  263.2 (191.3 to 316.0)
+ozieri_erc    fabric_clk  50.1 (44.8 to 55.3)     33.4 (29.7 to 37.1)     39.1 (34.8 to 43.2)
 ============  ==========  ======================  ======================  ======================
 
-Our clock check on the routed top of r08 (slow corner) finds each bank's clock
-pin reached at 126.8 to 128.3 ps and the sequencer's at 144.9 ps. With their
-insertion delays added, the partitions' registers are clocked 13.8 to 16.8 ps
-before the mean of the top's own registers, within the 40 ps of setup
-uncertainty.
+In r13 the bank's earliest and latest sinks are both SRAM clock pins, and the
+top's earliest is a bank's.
+
+Our clock check on the routed top of r13 (slow corner) finds each bank's clock
+pin reached at 156.1 to 157.1 ps and the sequencer's at 185.0 ps. With their
+insertion delays added, the banks' registers are clocked 1.7 to 2.7 ps after
+the mean of the top's own registers and the sequencer's 5.8 ps before it,
+within the 40 ps of setup uncertainty.
 
 Pins
 ====
 
-The outline is rectangular, 446.958 x 204.12 um, and is fixed at RTL freeze.
-Positions are the pins' places along their edge in r08, from the south-west
+The outline is rectangular, 441.99 x 198.72 um, and is fixed at RTL freeze.
+Positions are the pins' centres along their edge in r13, from the south-west
 corner.
 
 =================================  =====  ===========================  ========  ==============
 Ports                              Edge   Position (um)                Layers    Outside budget
 =================================  =====  ===========================  ========  ==============
-``cmd_*`` (162)                    west   y 175.6 to 187.8             M4, M6    500 ps
-``desc_*`` (131)                   west   y 8.0 to 17.3                M4, M6    550 ps
-``bk_*`` (130)                     east   y 97.0 to 106.7              M4, M6    625 ps
-``ahb_*`` (86)                     north  x 0.7 to 58.3                M5, M7    1,100 ps
-``fabric_clk``, resets             north  x 47.7 to 60.1               M5, M7
-``core_clk``                       north  x 255.3                      M5
-``scan_in``, ``scan_out`` 39:0     south  x 255.3 to 263.1             M5, M7
-``scan_en``, ``test_mode``         south  x 257.9 to 258.0             M5, M7
-other ``scan_in``, ``scan_out``    south  x 0.7 to 69.5                M5, M7
+``cmd_*`` (162)                    west   y 176.0 to 188.1             M4, M6    500 ps
+``desc_*`` (131)                   west   y 8.3 to 17.8                M4, M6    550 ps
+``bk_*`` (130)                     east   y 94.4 to 104.1              M4, M6    625 ps
+``ahb_*`` (86)                     north  x 0.7 to 52.9                M5, M7    1,100 ps
+``fabric_clk``, resets             north  x 38.9 to 52.4               M5
+``core_clk``                       north  x 250.4                      M5
+``scan_in``, ``scan_out`` 39:0     south  x 250.4 to 258.2             M5, M7
+``scan_en``, ``test_mode``         south  x 252.9                      M5, M7
+other ``scan_in``, ``scan_out``    south  x 0.7 to 64.6                M5, M7
 =================================  =====  ===========================  ========  ==============
 
-The west pins lie above and below the sequencer (y 18.4 to 175.0), the east
-pins in the central channel (y 96.2 to 108.0), and ``core_clk`` and the bank
-chains at the column channel (x 253.3 to 265.2). Budgets hold in both
-directions of a port and count from the mean clock arrival at the block's port
-registers. The constraints assume a BUFx2 driver and 5 fF of load on every
-port. Every port is registered at its pins.
+The west pins lie above and below the sequencer (y 19.0 to 175.6), the east
+pins in the central channel (y 93.5 to 105.3), and ``core_clk``, the test
+controls and the bank chains at the column channel (x 248.4 to 260.2). Budgets
+hold in both directions of a port and count from the mean clock arrival at the
+block's port registers. The constraints assume a BUFx2 driver and 5 fF of load
+on every port. Every port is registered at its pins.
 
 VDD and VSS are the block's power pins, M9 straps 1.6 um wide over the full
-height, each net's 10.8 um apart (41 of VDD and 42 of VSS). The chip's grid connects to them.
+height, each net's 10.8 um apart, with the first VSS strap centred at x 1.0 and
+the first VDD strap at x 6.4 (41 of each in r13). The chip's grid connects to
+them.
 
 The AHB-Lite slave has no ``hburst``, ``hprot`` or ``hmastlock`` input. When
 ``ahb_hready`` comes from an interconnect, the block must not be selected
@@ -169,25 +178,25 @@ Reserved M7 bands
 
 A third of the M7 width is left free for chip buses crossing the block north to
 south, in four bands over the bank columns, one at a quarter and one at three
-quarters of each column's width. Each band is 37.312 um wide (a whole number of
-M7 tracks) and spans the full height.
+quarters of each column's width. Each band is a whole number of M7 tracks wide
+(576 or 577 at the 64 nm pitch) and spans the full height.
 
-======  ==================  ==================
-Band    x (um)              Over
-======  ==================  ==================
-1       98.304 to 135.616   west bank column
-2       189.248 to 226.560  west bank column
-3       291.968 to 329.280  east bank column
-4       382.848 to 420.160  east bank column
-======  ==================  ==================
+======  ==================  ===========  ==================
+Band    x (um)              Width (um)   Over
+======  ==================  ===========  ==================
+1       93.568 to 130.496   36.928       west bank column
+2       184.448 to 221.376  36.928       west bank column
+3       287.232 to 324.096  36.864       east bank column
+4       378.112 to 414.976  36.864       east bank column
+======  ==================  ===========  ==================
 
-The bands take 149.2 um of the 447.0 um width (33.4%). The r08 GDS holds no M7,
-V6 or V7 shape in them and no pin, and the top's LEF blocks M7 only outside
-them. The top's M8 and M9 straps pass above them. The specification, section
+The bands take 147.584 um of the 441.99 um width (33.4%) in r13. The r13 GDS
+holds no M7, V6 or V7 shape in them and no pin, and the top's LEF blocks M7
+only outside them. The top's M8 and M9 straps pass above them. Its M7 supply
+straps stand only between the bands, with the outermost strap of each segment
+0.5 um from the band or the die edge, and VDD and VSS change sides across each
+band (VDD on its west side, VSS on its east). The specification, section
 Reserved M7 and power, sets the share and the places.
-
-Supply entry and IR drop
-========================
 
 Supply entry and IR drop
 ========================
@@ -214,6 +223,20 @@ partition  1.0%   the top's M6-M7 via stacks on its strap pins, to its cells
                   and SRAMs
 block      3.0%   the bumps, to any cell of a partition
 =========  =====  ============================================================
+
+The partitions' sign-off runs of r13 feed each partition at the top's via
+stacks on its strap pins, where the routed top places them, and measure these
+worst static drops.
+
+=========  ===============  ===============  =====
+Level      VDD              VSS              Share
+=========  ===============  ===============  =====
+erc_bank   0.77% (5.42 mV)  0.74% (5.16 mV)  1.0%
+erc_seq    0.48% (3.35 mV)  0.76% (5.32 mV)  1.0%
+=========  ===============  ===============  =====
+
+The bank's worst points are at its SRAMs and the sequencer's at a register
+file (VDD) and at the buffer beside it that drives its clock (VSS).
 
 Scan
 ====
