@@ -85,7 +85,7 @@ figures rest on those views and are estimates:
 * the slack of paths into and out of the SRAMs and register files at the slow
   and fast corners,
 * the macros' power, 30.3 mW of the bank's 33.7 mW and 10.5 mW of the
-  sequencer's 14.2 mW (r13), and about 132 mW of the block's 151.4 mW (r08),
+  sequencer's 14.2 mW, about 132 mW of the block's 152.2 mW (r13),
 * the IR drop that follows from that power,
 * the earliest and latest clock sinks of the bank below, which are SRAM clock
   pins.
@@ -224,19 +224,23 @@ partition  1.0%   the top's M6-M7 via stacks on its strap pins, to its cells
 block      3.0%   the bumps, to any cell of a partition
 =========  =====  ============================================================
 
-The partitions' sign-off runs of r13 feed each partition at the top's via
-stacks on its strap pins, where the routed top places them, and measure these
-worst static drops.
+The sign-off runs of r13 measure these worst static drops. The top is fed at
+the bumps of the array above, and each partition at the top's via stacks on
+its strap pins, where the routed top places them.
 
-=========  ===============  ===============  =====
-Level      VDD              VSS              Share
-=========  ===============  ===============  =====
-erc_bank   0.77% (5.42 mV)  0.74% (5.16 mV)  1.0%
-erc_seq    0.48% (3.35 mV)  0.76% (5.32 mV)  1.0%
-=========  ===============  ===============  =====
+==========  ===============  ===============  =====
+Level       VDD              VSS              Share
+==========  ===============  ===============  =====
+ozieri_erc  1.26% (8.85 mV)  1.40% (9.79 mV)  2.0%
+erc_bank    0.77% (5.42 mV)  0.74% (5.16 mV)  1.0%
+erc_seq     0.48% (3.35 mV)  0.76% (5.32 mV)  1.0%
+==========  ===============  ===============  =====
 
-The bank's worst points are at its SRAMs and the sequencer's at a register
-file (VDD) and at the buffer beside it that drives its clock (VSS).
+The top's worst points lie over the two south banks, the bank's at its SRAMs,
+and the sequencer's at a register file (VDD) and at the buffer beside it that
+drives its clock (VSS). A partition cell therefore sees at most 2.04% on VDD
+and 2.16% on VSS, the sums of the top's and the worse partition's drops,
+within the block's 3.0%.
 
 Scan
 ====
