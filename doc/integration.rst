@@ -75,10 +75,10 @@ Estimates from the SRAM models
 ------------------------------
 
 The SRAM (``fakeram_256x128``) and register file (``fakeregfile_128x64``) have
-a typical view only (0.70 V, 25 C). The constraints scale it to the slow and
-fast corners by the kit's own cell ratios between those corners and typical,
-with the 5% OCV folded in: 1.56 on late and 0.66 on early delays, and 1.50 on
-the setup check. The hold check keeps its typical value. The specification,
+a typical view only (0.70 V, 25 C). The constraints scale their delays to the
+slow and fast corners by the ratios that the kit's own cells show between
+those corners and typical, with the 5% OCV folded in: 1.56 on late and 0.66 on
+early delays, and 1.50 on the setup check. The hold check keeps its typical value. The specification,
 section Derates of the typical views, derives the factors. The following
 figures rest on those views and are estimates:
 
