@@ -18,6 +18,8 @@ include eco/layout.mk
 
 LEVELS  := erc_bank erc_seq ozieri_erc
 SIGNOFF ?= signoff
+# Whole runs take sign-off's release bars with RELEASE=1, once nothing stands pending
+SIGNOFF_RELEASE = $(if $(RELEASE),--release)
 
 .PHONY: all ci signoff own-checks signoff-early signoff-function docs clean power-sources \
 	signoff-erc_bank signoff-erc_seq signoff-ozieri_erc
@@ -48,13 +50,13 @@ power-sources: build/ozieri_erc/final/final.def views-erc_bank views-erc_seq
 
 # Whole runs, partitions first: the top's check of its levels reads their reports.
 signoff-erc_bank: gds-erc_bank layout-check-erc_bank power-sources
-	$(SIGNOFF) run signoff/erc_bank.toml --out build/signoff/erc_bank
+	$(SIGNOFF) run signoff/erc_bank.toml $(SIGNOFF_RELEASE) --out build/signoff/erc_bank
 
 signoff-erc_seq: gds-erc_seq layout-check-erc_seq power-sources
-	$(SIGNOFF) run signoff/erc_seq.toml --out build/signoff/erc_seq
+	$(SIGNOFF) run signoff/erc_seq.toml $(SIGNOFF_RELEASE) --out build/signoff/erc_seq
 
 signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc views-erc_bank views-erc_seq power-sources signoff-erc_bank signoff-erc_seq
-	$(SIGNOFF) run signoff/ozieri_erc.toml --out build/signoff/ozieri_erc
+	$(SIGNOFF) run signoff/ozieri_erc.toml $(SIGNOFF_RELEASE) --out build/signoff/ozieri_erc
 
 # Our own checks on the final netlists and layouts, which the command does not make
 own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-check layout-check-final cell-count
@@ -71,7 +73,7 @@ ci: signoff-function coverage four-state-rtl layout-ci layout-check-erc_bank equ
 
 # DOCUMENTS
 docs:
-	@for file in doc/*.rst; do python3 -m docutils --halt=warning "$$file" /dev/null || exit 1; done
+	@for file in doc/*.rst runs/*.rst; do python3 -m docutils --halt=warning "$$file" /dev/null || exit 1; done
 
 clean:
 	rm -rf build/*

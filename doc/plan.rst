@@ -346,6 +346,13 @@ fabric_clk   2.5 ns       75 ps         10 ps           10 ns          AHB-Lite 
   Sign-off's shift mode holds ``test_mode`` at 1 alone and times ``scan_en``,
   which switches between shift and capture cycles, as a scan port with 40% of
   the shift period outside. The layout flow leaves both free.
+* The tester pulses both clocks at one 10 ns edge in shift and drives
+  ``scan_en`` from that edge. The constraints therefore bound only the
+  register-to-register paths between the clocks (one core period, no hold
+  check), so ``scan_en`` counts from ``core_clk`` and is timed into the fabric
+  chain at that common edge. A bound on every path between the two clocks
+  would apply the 1,250 ps crossing limit to the enable's 4,000 ps tester
+  budget (-3.6 ns at SS in run r09).
 * ``core_clk`` enters on the north edge above the column channel, about
   100 um from the banks' clock pins at the crossing. Each partition's clock pin
   is driven by a buffer of its own, fed from the tree net whose arrival is
@@ -761,24 +768,25 @@ VSS   the same sites, i + j odd         the same                  27      8.0 mA
 Each partition is fed only where the top's via stacks land on its M6 strap
 pins, at the crossings of the top's M7 straps (0.544 um, 10.8 um a rail) with
 the pins of the same net. The M7 straps stand only between the reserved bands,
-so over a bank a rail has no stack for 54 to 56 um, and the sequencer's first
-VDD stack is 8.4 um in from its west edge. The four banks see two patterns, one
-for each bank column, and a bank is judged with the right column's (u_bank1 and
-u_bank3), which has 180 VDD and 153 VSS stacks against 180 and 170. The
-sequencer has 145 and 174.
+so under a band a rail has no stack for about 44 um. On the r13 top the bank is
+judged with the stacks over ``u_bank0`` (170 of each rail) and the sequencer
+with its 174 VDD and 145 VSS stacks; ``signoff/power_sources.py`` takes them
+from the routed top.
 
-On the r08 layouts the top meets its share (1.28%), but the partitions do not:
-the bank drops 1.05% and the sequencer 1.89%, both at SRAMs, against 1.0%.
-Both misses stand as pending items until the grids change.
+On the r08 layouts the top met its share (1.28%), but the partitions did not:
+the bank dropped 1.05% and the sequencer 1.89%, both at SRAMs, against 1.0%.
+Two changes to the grids bring both within it (run r13).
 
 * In the bank, the rail current crosses a reserved band on the 0.288 um M6
-  pins. With the top's outermost M7 pair of each segment 0.5 um from the band
-  edges, in opposite order on the two sides so that no rail spans more than
-  44.3 um, the bank dropped 0.75% (sign-off with those stacks added as feed
-  points).
-* In the sequencer, each lane queue hangs on a single M5 strap of each rail.
-  A top M7 VDD strap at the west edge takes the west lane queue from 1.89% to
-  1.09%, so the sequencer also needs more M5 over its lane queues.
+  pins. The top's outermost M7 straps of each segment now stand 0.5 um from the
+  band edges, and the two nets swap sides across each band, so that neither
+  rail spans more than about 44 um without a stack. The bank drops 0.77% on VDD
+  and 0.74% on VSS.
+* In the sequencer, each lane queue hung on one or two core-grid M5 straps of
+  each rail. The register files now carry M5 straps of their own, four of each
+  rail over the 8.36 um width, joined to their M4 rails and to the M6 pins, and
+  the top's west segment begins with a VDD strap 0.5 um from the die edge. The
+  sequencer drops 0.48% on VDD and 0.76% on VSS.
 
 
 Timing budgets

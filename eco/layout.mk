@@ -128,10 +128,10 @@ eco-scan-shift-%: $(ECO_DIR)/%/final/final.v $(ECO_DIR)/%/scan/chains.txt | $(ad
 # SIGN-OFF
 # The bank first: the top's check of its levels reads the bank's report of this revision.
 signoff-eco-erc_bank: eco-erc_bank $(ECO_TB_STAMP)
-	$(SIGNOFF) run signoff/erc_bank.eco.toml --out build/signoff/erc_bank.eco
+	$(SIGNOFF) run signoff/erc_bank.eco.toml $(SIGNOFF_RELEASE) --out build/signoff/erc_bank.eco
 
 signoff-eco-ozieri_erc: eco-ozieri_erc $(ECO_TB_STAMP) signoff-eco-erc_bank signoff-erc_seq
-	$(SIGNOFF) run signoff/ozieri_erc.eco.toml --out build/signoff/ozieri_erc.eco
+	$(SIGNOFF) run signoff/ozieri_erc.eco.toml $(SIGNOFF_RELEASE) --out build/signoff/ozieri_erc.eco
 
 # Our own checks of the revision
 eco-checks: $(addprefix eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-scan-shift-,$(ECO_LAYOUT_LEVELS)) \

@@ -53,17 +53,17 @@ Hold at the top
 
 Experiments a to f on the top, from r10's first placement, each changing one thing:
 
-===  ====================================================  ==========  ========
-exp  change                                                hold cells  hold ps
-===  ====================================================  ==========  ========
-base as r08's flow, new outlines                           6,901       +13.6
-a    no hold repair at the tree stage                      5,193       +12.5
-c    hold repaired only on the extracted routes (eco)      3,861       +11.7
-d    c, hold margin 3                                      2,189       +4.8
-e    c, margin 6, constraints read on the routes,          2,761       +7.9
-     partition clock pins buffered to the mean
-f    e, chains restitched leaf by leaf after the tree      2,031       +8.5
-===  ====================================================  ==========  ========
+====  ====================================================  ==========  ========
+exp   change                                                hold cells  hold ps
+====  ====================================================  ==========  ========
+base  as r08's flow, new outlines                           6,901       +13.6
+a     no hold repair at the tree stage                      5,193       +12.5
+c     hold repaired only on the extracted routes (eco)      3,861       +11.7
+d     c, hold margin 3                                      2,189       +4.8
+e     c, margin 6, constraints read on the routes,          2,761       +7.9
+      partition clock pins buffered to the mean
+f     e, chains restitched leaf by leaf after the tree      2,031       +8.5
+====  ====================================================  ==========  ========
 
 * Global route priced the clock trunks 35 ps slower than extraction
   (``clkbuf_1_0_0_core_clk`` 83.4 against 48.1 ps at the fast corner), which

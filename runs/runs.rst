@@ -42,9 +42,14 @@ r11   d9e92e4    ozieri_erc   sign-off OPEN     -3,530               +7.4    0  
 r12   30ecf7b    erc_bank     sign-off PASS     +3.9      0          +4.2    0          0     50.1%
 r12   30ecf7b    erc_seq      sign-off PASS     +1.5      0          +5.2    0          0     54.0%
 r12   30ecf7b    ozieri_erc   sign-off OPEN     +147.3    0          +8.5    0          0     1,359 hold cells
-r12   fdf171b    erc_bank     IR at stacks                                                 1.06%
-r12   fdf171b    erc_seq      IR at stacks                                                 1.62%
+r12   fdf171b    erc_bank     IR at stacks                                                    1.06%
+r12   fdf171b    erc_seq      IR at stacks                                                    1.62%
 r12   abae5a5    bank, ECO    sign-off OPEN     +3.9      0          +3.5    0          0     107 cells added
+r13   a261125    erc_bank     sign-off PASS     +3.9      0          +4.2    0          0     IR 0.77%
+r13   a261125    erc_seq      sign-off PASS     +11.9     0          +6.4    0          0     IR 0.76%
+r13   a261125    ozieri_erc   sign-off PASS     +84.7     0          +8.6    0          0     1,522 hold cells
+r13   a261125    bank, ECO    sign-off PASS     +3.9      0          +3.5    0          0     107 cells added
+r13   a261125    top, ECO     sign-off PASS     +85.3     0          +8.4    0          0     257 added, moved
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -74,3 +79,6 @@ Records
 * ``r12_both_revisions.rst``: the chain restitch's polarity fault, the bank's setup margin, the
   sequencer's register-file pins, the feed points at the via stacks, and the ECO revision on the
   base of r12.
+* ``r13_grid_and_scan_enable.rst``: the top's M7 straps beside the reserved bands and the lane
+  queues' own M5 straps (partition IR within 1.0%), the crossing bound on registers (shift-mode
+  scan enable met), every level of both revisions signed off in the working build.

@@ -39,52 +39,52 @@ erc_seq,bench_first_descriptor_cycles,13
 erc_seq,bench_requests_per_kcycle,1000
 erc_seq,bench_workload_end_ns,3334
 erc_seq,bench_workload_start_ns,773
-erc_seq,cell_area_um2,4361.75
+erc_seq,cell_area_um2,4347.62
 erc_seq,core_area_um2,8566.33
 erc_seq,die_area_um2,8566.33
 erc_seq,excepted_endpoints,0
 erc_seq,exceptions,2
-erc_seq,hold_slack_ns,0.00521
+erc_seq,hold_slack_ns,0.006448
 erc_seq,period_ns,1.25
-erc_seq,power_mw,14.2454
-erc_seq,setup_slack_ns,0.001533
+erc_seq,power_mw,14.1975
+erc_seq,setup_slack_ns,0.011944
 erc_seq,synth_cells,24664
 erc_seq,timed_endpoints,25105
-erc_seq,wire_length_um,210963
+erc_seq,wire_length_um,212110
 ozieri_erc,bench_cycles,3230
 ozieri_erc,bench_first_descriptor_cycles,13
 ozieri_erc,bench_requests_per_kcycle,1000
 ozieri_erc,bench_workload_end_ns,3334
 ozieri_erc,bench_workload_start_ns,773
-ozieri_erc,cell_area_um2,2805.16
+ozieri_erc,cell_area_um2,2850.17
 ozieri_erc,core_area_um2,87832.3
 ozieri_erc,die_area_um2,87832.3
-ozieri_erc,excepted_endpoints,528
+ozieri_erc,excepted_endpoints,352
 ozieri_erc,exceptions,8
-ozieri_erc,hold_slack_ns,0.008482
+ozieri_erc,hold_slack_ns,0.008592
 ozieri_erc,max_delays_ns,1.25
 ozieri_erc,period_ns,1.25
-ozieri_erc,power_mw,152.123
-ozieri_erc,setup_slack_ns,-3.57592
+ozieri_erc,power_mw,152.167
+ozieri_erc,setup_slack_ns,0.084686
 ozieri_erc,synth_cells,12597
 ozieri_erc,timed_endpoints,25416
-ozieri_erc,wire_length_um,250568
+ozieri_erc,wire_length_um,251342
 ozieri_erc-eco,bench_cycles,3246
 ozieri_erc-eco,bench_first_descriptor_cycles,13
 ozieri_erc-eco,bench_requests_per_kcycle,1000
 ozieri_erc-eco,bench_workload_end_ns,3334
 ozieri_erc-eco,bench_workload_start_ns,773
-ozieri_erc-eco,cell_area_um2,2822.12
-ozieri_erc-eco,cells_added_or_moved,243
+ozieri_erc-eco,cell_area_um2,2867.46
+ozieri_erc-eco,cells_added_or_moved,257
 ozieri_erc-eco,core_area_um2,87832.3
 ozieri_erc-eco,die_area_um2,87832.3
-ozieri_erc-eco,excepted_endpoints,528
+ozieri_erc-eco,excepted_endpoints,352
 ozieri_erc-eco,exceptions,8
-ozieri_erc-eco,hold_slack_ns,0.008473
+ozieri_erc-eco,hold_slack_ns,0.008382
 ozieri_erc-eco,max_delays_ns,1.25
 ozieri_erc-eco,period_ns,1.25
-ozieri_erc-eco,power_mw,152.145
-ozieri_erc-eco,setup_slack_ns,-3.57963
+ozieri_erc-eco,power_mw,152.193
+ozieri_erc-eco,setup_slack_ns,0.085251
 ozieri_erc-eco,synth_cells,12633
 ozieri_erc-eco,timed_endpoints,25520
-ozieri_erc-eco,wire_length_um,258532
+ozieri_erc-eco,wire_length_um,259379

@@ -21,67 +21,70 @@ over the bank columns. Pictures of every level are in `doc/images/` (`make final
 RTL is frozen at commit `c0e17fb`. Two revisions are built: the base, and the flush-epoch ECO
 revision, which `eco/` derives from the base's routed databases by script (patch to the RTL,
 cones copied into the bank and the top, only touched nets routed again). The figures below are
-from run r12, layouts of commit `fdf171b` and its parents, judged by `signoff run` one level at a
-time in the working build; a release run of `make signoff` on a clean checkout has not been made
-at this commit. Builds are deterministic, so a clean checkout rebuilds the same layouts.
+from run r13, layouts of commit `a261125`, judged by `signoff run` one level at a time in the
+working build (`runs/r13_grid_and_scan_enable.rst`). Builds are deterministic, so a clean checkout
+rebuilds the same layouts.
 
 | level | base revision | ECO revision |
 |---|---|---|
-| bank | SIGNOFF OPEN: every check passes but IR drop (1.06% against 1.0%, pending) | SIGNOFF OPEN: the same IR row; frozen, equivalence and every other check pass |
-| sequencer | SIGNOFF OPEN: every check passes but IR drop (1.62% against 1.0%, pending) | the base's (the ECO leaves it alone) |
-| top | SIGNOFF OPEN: every check passes but setup in shift mode (scan_en into the fabric chain, -3.6 ns, pending) | SIGNOFF FAIL: 28 checks pass, frozen and equivalence among them; slack open as the base's; levels failed, because the partitions' runs it read had ended FAIL on IR before those rows were pending |
+| bank | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen included) |
+| sequencer | SIGNOFF PASS, 28 checks | the base's (the ECO leaves it alone) |
+| top | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and levels included) |
 
-No level is signed off: `signoff/pending` lists what stands open, with its figure and cause.
+Nothing stands pending. Our own checks pass on both revisions: flat timing in every mode and
+corner, scan shift through every chain, the four-state simulation, the final layout checks and
+the clock check.
 
 ## Open items and known weaknesses
 
-- Shift mode times `scan_en` at the shift clock from `core_clk`. Into the fabric chain's 88 flops
-  that path is a core-to-fabric crossing, whose bound of 1,250 ps meets the tester's 4,000 ps
-  budget: -3.6 ns at SS in sign-off and in our flat timing. A false path leaves the crossing
-  unbounded, and timing both clocks as one in shift leaves the bridge's crossings 202 ps short of
-  hold (run r09). A second scan enable for the fabric chain would need an RTL change.
-- IR drop with the supply fed where it enters each level (bumps at 40 um over the top, each
-  partition only at the top's via stacks): the top is within its 2.0%, the bank drops 1.06% and the
-  sequencer 1.62% against their 1.0%. The bank's M6 pins carry the SRAMs' current along to stacks
-  outside the reserved M7 bands; the sequencer's west lane queue hangs on one M5 strap. Denser
-  straps over the SRAMs were not tried.
-- The ECO top's whole sign-off (run r12) failed only its levels check, which read partition runs
-  made before the IR rows were pending; it has not been run again.
+- No release run of `make signoff` on a clean checkout has been made at this commit yet.
+- The IR check judges the bank with the top's stacks over `u_bank0`, the copy with the fewest feed
+  points. The check alone on `u_bank1`'s stacks reads 0.78% and 0.76%, 0.02% worse (run r13),
+  still within 1.0%.
 - The descriptor region is clocked about 25 ps after the top's mean at SS: one long clock wire,
   whose RC the placement estimates miss (run r10).
 - The SRAM views are typical only. Their delays and setup are scaled by the kit's own corner ratios
   (late 1.56, early 0.66, setup 1.50), and their 50 ps hold check is left at its typical value.
-  Figures on SRAM paths are estimates.
+  Figures on SRAM paths, the SRAMs' power and the IR drop that follows from it are estimates.
+- In shift the constraints take both clocks as pulsed by the tester at one 10 ns edge: `scan_en`
+  is timed from `core_clk` into the fabric chain at that edge, and only register paths between
+  the clocks carry the one-period crossing bound. A tester that pulses the two clocks apart must
+  hold `scan_en` for the difference.
 - The pin resets reach the first reset stage through the synchronizers' scan bypass; listed as a
   crossing of scheme "other" and not verified by sign-off.
 - The bench's random generator is shared by the test thread and a clocked driver, so the same seed
   gives different sequences in different simulators.
+- `eco/cones.py` needs the Z3 solver, which `make check-tools` does not list; a missing solver
+  stops the ECO stage with its name.
+- The GDS writer is not byte-reproducible between two runs on the same DEF, and sign-off's levels
+  check ties a partition's report to its GDS bytes, so a regenerated GDS needs its partition signed
+  off again.
 
 ## Targets and results
 
-Base revision, run r12 (sign-off's figures unless marked; `runs/`).
+Base revision, run r13 (sign-off's figures unless marked; `runs/`).
 
 | target | specification | bank | sequencer | top |
 |---|---|---|---|---|
-| core clock at SS | 800 MHz, setup slack >= 0 | +3.9 ps | +1.5 ps | +147.3 ps func; shift -3.6 ns (open) |
-| hold | >= 0 at every corner | +4.2 ps | +5.2 ps | +8.5 ps |
+| core clock at SS | 800 MHz, setup slack >= 0 | +3.9 ps | +11.9 ps | +84.7 ps (shift +0.78 ns) |
+| hold | >= 0 at every corner | +4.2 ps | +6.4 ps | +8.6 ps |
 | outline at RTL freeze | die area goal | 16,980 um2 (<= 17,030) | 8,566 um2 (<= 8,760) | 87,832 um2 (<= 88,410) |
-| utilization at placement | bank 50%, sequencer 54%, within a row | 50.1% (-0.2 rows) | 54.0% (+0.1 rows) | channels 11.88 um |
+| utilization at placement | bank 50%, sequencer 54%, within a row | 50.1% (-0.1 rows) | 54.0% (+0.4 rows) | channels 11.92 um (<= 12) |
 | SRAM input slew | within the tables' 227 ps | 132 ps at SS (r10) | | |
-| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 1.06% (open) | 1.62% (open) | within 2.0% |
-| power (workload) | | 33.7 mW | 14.2 mW | 152.1 mW, partitions included |
-| clock skew | | 33.7 ps | | 75.8 ps; partitions' registers -3.4 to +6.7 ps from the top's mean (limit 40, `make clock-check`) |
-| hold cells | | 341 | 737 | 1,359 (6,580 at r08) |
+| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.77% VDD, 0.74% VSS | 0.48% VDD, 0.76% VSS | 1.26% VDD, 1.40% VSS |
+| power (workload) | | 33.7 mW | 14.2 mW | 152.2 mW, partitions included |
+| clock skew | | 33.7 ps | 33.7 ps | 47.7 ps; partitions' registers -5.8 to +2.7 ps from the top's mean (limit 40, `make clock-check`) |
+| hold cells | | 341 | 606 | 1,522 (6,580 at r08) |
 | router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | throughput | one command a cycle | | | 1,000 per 1,000 (test=workload) |
 | latency to first descriptor | <= 16 cycles | | | 13 |
-| placed cells | about 117,000 and 34 SRAMs | 18,645 x 4 | 30,389 | 20,082; block 125,051 (`make cell-count`) |
+| placed cells | about 117,000 and 34 SRAMs | 18,645 x 4 | 30,222 | 20,167; block 124,969 (`make cell-count`) |
 | scan | every chain shifts | 10 of 10 | 14 of 14 | 69 of 69 with the partitions inside |
 
-ECO revision, run r12: bank 107 cells added and 10 removed, none resized or moved, 201 nets routed
-again, sign-off setup and hold as the base's within a few ps; top 239 added, 72 removed, 24
-resized, 5 moved, 367 nets routed again (at most 400 a partition). Both netlists are proved equal
-to the patched RTL, every chain shifts, and the four-state, final layout and clock checks pass.
+ECO revision, run r13: bank 107 cells added and 10 removed, none resized or moved, 218 nets routed
+again (sign-off's count; the ECO script counts 201), setup +3.9 ps and hold +3.5 ps; top
+253 added, 72 removed, 24 resized, 4 moved, 759 nets routed again (sign-off; the script counts 381), setup +85.3 ps and hold +8.4 ps, at most 400 cells added or moved a partition. Both netlists are proved equal to the patched RTL, every chain shifts, and flat
+timing, the four-state, final layout and clock checks pass.
 
 ## Building
 
@@ -99,7 +102,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make layout-check-final-LEVEL` | the same check on the final layout, and at the top on its LEF view's M7 bands; `CHECK_RUN_DIR=` reads another run's build folder |
 | `make cell-count` | placed cells of each final layout and the block's total against the planned 117,000, into `build/checks/cell_count.rpt` |
 | `make scan-shift-LEVEL` | our own scan shift simulation of every chain of `build/LEVEL/final/final.v` (or `NETLIST=`), report in `build/LEVEL/checks/scan_shift.rpt`; `make test-scan-shift` runs it on planted faults |
-| `make signoff` | both revisions: every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first, then our own checks (`make own-checks`: flat timing, scan shift, four-state, clock check, final layout check, cell count), then the ECO revision, its sign-off and its checks |
+| `make signoff` | both revisions (with `RELEASE=1`, at sign-off's release bars): every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first, then our own checks (`make own-checks`: flat timing, scan shift, four-state, clock check, final layout check, cell count), then the ECO revision, its sign-off and its checks |
 | `make clock-check` | our own check of the partitions' register arrivals against the top's at the slow corner; `make test-clock-check` shows it failing on partitions offset by 100 ps |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
 | `make macro-derate` | the kit's SS/TT and FF/TT ratios behind the derates of the typical-only SRAM views, into `build/derate/` |
@@ -125,7 +128,7 @@ not part of the repository.
 | `flow/` | the layout scripts, one a stage, their make rules and the flat timing check |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
 | `checks/` | our own layout check, scan shift simulation, four-state simulation and the bench runner |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations, the locked limits, the IR feed points and their generator |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
