@@ -37,15 +37,16 @@ LEVEL.odb, LEVEL.def   final databases
 Corners
 -------
 
-=======  =================  ===============  ==============
-Corner   Library set        Top setup (r08)  Top hold (r08)
-=======  =================  ===============  ==============
-slow     SS, 0.63 V, 100 C  +54.1 ps         +32.3 ps
-fast     FF, 0.77 V, 0 C    +333.3 ps        +12.5 ps
-typical  TT, 0.70 V, 25 C   +233.1 ps        +19.0 ps
-=======  =================  ===============  ==============
+=======  =================  ==========  =========  ==========  =========
+Corner   Library set        Top setup   Top hold   ECO setup   ECO hold
+=======  =================  ==========  =========  ==========  =========
+slow     SS, 0.63 V, 100 C  +84.7 ps    +26.0 ps   +85.3 ps    +26.0 ps
+fast     FF, 0.77 V, 0 C    +354.2 ps   +8.6 ps    +354.0 ps   +8.4 ps
+typical  TT, 0.70 V, 25 C   +277.2 ps   +15.8 ps   +276.4 ps   +15.8 ps
+=======  =================  ==========  =========  ==========  =========
 
-Slack is that of the sign-off run in the functional mode. Each timing model is
+Slack is that of the sign-off run in the functional mode (run r13), for the
+base revision and the ECO revision. Each timing model is
 written in a session of its own corner, because with several corners loaded
 the fast model took the slow clock-to-output. The models are written from the
 constraints without their driving cell, with ``scan_en`` and ``test_mode``

@@ -136,3 +136,24 @@ second and third steps together, and the next commit gives 3 violations beside t
 edge vias before the last step, a count the run record leaves out. The sequencer went to 0 the same
 way: the run record gives 8 before, the commit that resized it 4 (``7c36812``). Overflow and slack
 were not recorded for the steps before the last.
+
+Register-file pins of the sequencer
+-----------------------------------
+
+On the frozen outline (runs r11 and r12) the sequencer's routes left violations in every round at
+``u_lane1`` ``rdata_out[32]``. The register file's M4 pins are 24 nm squares at its edge, some level
+with its M4 supply rails 24 nm further in, and the two lanes' facing pins share the channel's M4
+tracks. Kept on the tracks, the router reached that pin from past its end and shorted the rail.
+
+=============================== ============ ============ ============ ============
+sequencer, runs r11 and r12     router       overflow     setup        hold (fast)
+                                violations
+=============================== ============ ============ ============ ============
+wires on the tracks             3            not recorded not recorded not recorded
+M4 blockage over the gap        412          not recorded not recorded not recorded
+vias kept inside the pins       3            not recorded not recorded not recorded
+wires may leave the tracks      0            not recorded +1.5 ps      +5.2 ps
+=============================== ============ ============ ============ ============
+
+The last row is the r12 layout, with sign-off's setup and hold; the other rows give the router's
+report only.

@@ -90,6 +90,25 @@ inside the partitions), scan shift through 10, 14 and 69 chains, the four-state 
 final layout checks (bank 52.8%, sequencer 55.9% after the tree and repairs) and the clock check
 (partitions' registers -5.8 to +2.7 ps from the top's mean of 342.7 ps at SS).
 
+Hold cells
+----------
+
+==========  ======  ======  ======  ===================================================
+Level       r08     r12     r13     largest groups at r13 (``final_hold_cells.rpt``)
+==========  ======  ======  ======  ===================================================
+bank        895     341     341     input buffers to other registers (66), to the rank (53)
+sequencer   1,843   737     606     shift paths in the fill table (131) and the command
+                                    queue (112)
+top         6,580   1,359   1,522   sequencer to the descriptor port (332), input buffers
+                                    to the backend port (185) and command port (192),
+                                    input ports to their buffers (88), banks to their
+                                    beat buffers (325)
+==========  ======  ======  ======  ===================================================
+
+The top's groups are those of run r10 and have its causes: partition outputs straight into top
+registers with only the wire between, and input ports registered at the pin with a minimum input
+delay of 0 from the mean clock. The bank is unchanged since r12.
+
 Not run
 -------
 
