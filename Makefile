@@ -61,8 +61,11 @@ signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc views-erc_bank views-
 # Our own checks on the final netlists and layouts, which the command does not make
 own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-check layout-check-final cell-count
 
-# Both revisions: the base, then the flush-epoch revision built from the base's routed databases
+# Both revisions: the base, then the flush-epoch revision built from the base's routed databases. Our
+# own checks read the build without rebuilding it, so under make -j these steps still run in this
+# order, each with its own steps in parallel.
 signoff: signoff-ozieri_erc views-ozieri_erc own-checks signoff-eco-ozieri_erc eco-checks eco-own-checks
+.NOTPARALLEL: signoff
 
 # CONTINUOUS INTEGRATION
 # Function, coverage and the four-state check on RTL, the bank through global placement with its
