@@ -90,6 +90,13 @@ $(addprefix $(ECO_DIR)/,$(ECO_KEPT)): $(ECO_DIR)/%: | $(BUILD_DIR)/%/final/final
 	@mkdir -p $(ECO_DIR)
 	ln -sfn ../$* $@
 
+# Its layout and views are reached through the link. Without this rule a parallel make would take them
+# for files of the base's stages and look for their databases under build/eco.
+ECO_KEPT_FILES := $(foreach part,$(ECO_KEPT),$(part)/final/final.gds \
+	$(addprefix $(part)/views/$(part),.lef _slow.lib _fast.lib _typical.lib))
+$(addprefix $(ECO_DIR)/,$(ECO_KEPT_FILES)): $(ECO_DIR)/%: $(BUILD_DIR)/% | $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
+	@test -e $@ || { echo "$@: missing behind the link"; exit 1; }
+
 # EQUIVALENCE
 # Each patched netlist is proved against the patched RTL, with the hints of its synthesis, as the placed
 # netlist of the base is.

@@ -31,12 +31,16 @@ read_handoff_layout
 read_sdc $sdc
 report_endpoint_slacks $checks/$name.reloaded.txt
 
-set in [open $checks/${level}_$mode.written.txt]
-set written [split [read $in] \n]
-close $in
-set in [open $checks/$name.reloaded.txt]
-set reloaded [split [read $in] \n]
-close $in
+# The timer's own messages land in the report wherever a session first meets their cause, so they are
+# left out of both lists and counted.
+proc report_lines {path} {
+  set in [open $path]
+  set lines [split [read $in] \n]
+  close $in
+  return [lsearch -all -inline -not -regexp $lines {^\[(WARNING|INFO) [A-Z]+-[0-9]+\]}]
+}
+set written [report_lines $checks/${level}_$mode.written.txt]
+set reloaded [report_lines $checks/$name.reloaded.txt]
 set differ 0
 foreach before $written after $reloaded {
   if {$before ne $after} {
