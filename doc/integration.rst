@@ -9,7 +9,9 @@ drops into the same place in the chip. Every figure below names the run it
 comes from. Run r08 is the base revision's layout that passed sign-off on the
 larger outlines. Run r13 is the base revision's layout on the outlines fixed at
 RTL freeze (top 441.99 x 198.72 um, bank 181.764 x 93.42 um, sequencer 54.702 x
-156.6 um), built from commit a261125.
+156.6 um), built from commit a261125. Run r14 is release 1.0 (commit
+f07deb0), which rebuilt both revisions from a clean checkout into the same
+layouts and figures and signed them off at sign-off's release bars.
 
 Views
 =====
@@ -66,11 +68,11 @@ the clock pin of one register inside the level (``-reference_pin``), the one
 nearest the mean clock arrival at all three corners, so the SDC serves timing
 of the block from its netlist and SPEF. A fresh session that reads the file
 alone gives every endpoint the same slack at every corner as the session that
-wrote it (r08, both modes of all three levels). Sign-off picks the reference
-register at each corner on its own, so the port paths read a few ps apart: the
-top's worst setup at the slow corner is +44.4 ps with the hand-off SDC, +46.8
-ps with the slow corner's own reference, and +54.1 ps at sign-off, whose
-extraction is its own.
+wrote it (run r14, both modes of all three levels in both revisions). Sign-off
+picks the reference register at each corner on its own and extracts on its
+own, so the port paths read a few ps apart: the top's worst setup at the slow
+corner is +76.4 ps with the hand-off SDC and +84.7 ps at sign-off (ECO
+revision +75.7 and +85.3 ps).
 
 Estimates from the SRAM models
 ------------------------------
@@ -276,7 +278,10 @@ The interface specification, section Flush epoch (ECO revision), gives the
 procedure step by step and why a zero fill count is not enough.
 
 ``make handoff-eco`` builds this revision's views under
-``build/handoff/eco/``. It has no run yet, so no figure of it is given here.
+``build/handoff/eco/``, with the same files as the base's. The ECO bank is
+signed off on its own, and the ECO top is timed on its views; the sequencer's
+files are the base's. Release 1.0 built both revisions' hand-off from a clean
+checkout (run r14).
 
 Rules for the backend and software
 ==================================

@@ -50,6 +50,7 @@ r13   a261125    erc_seq      sign-off PASS     +11.9     0          +6.4    0  
 r13   a261125    ozieri_erc   sign-off PASS     +84.7     0          +8.6    0          0     1,522 hold cells
 r13   a261125    bank, ECO    sign-off PASS     +3.9      0          +3.5    0          0     107 cells added
 r13   a261125    top, ECO     sign-off PASS     +85.3     0          +8.4    0          0     257 added, moved
+r14   f07deb0    all five     release PASS      as r13               as r13  0          0     release 1.0
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -82,3 +83,5 @@ Records
 * ``r13_grid_and_scan_enable.rst``: the top's M7 straps beside the reserved bands and the lane
   queues' own M5 straps (partition IR within 1.0%), the crossing bound on registers (shift-mode
   scan enable met), every level of both revisions signed off in the working build.
+* ``r14_release.rst``: release 1.0, both revisions signed off at the release bars from a clean
+  checkout, and the hand-off of both.

@@ -18,18 +18,20 @@ over the bank columns. Pictures of every level are in `doc/images/` (`make final
 
 ## Status
 
-RTL is frozen at commit `c0e17fb`. Two revisions are built: the base, and the flush-epoch ECO
-revision, which `eco/` derives from the base's routed databases by script (patch to the RTL,
-cones copied into the bank and the top, only touched nets routed again). The figures below are
-from run r13, layouts of commit `a261125`, judged by `signoff run` one level at a time in the
-working build (`runs/r13_grid_and_scan_enable.rst`). Builds are deterministic, so a clean checkout
-rebuilds the same layouts.
+Release 1.0 is commit `f07deb0`. Its release run (r14), `make -j2 signoff RELEASE=1` and then
+`make handoff` on a clean checkout with an empty build folder, signed off every level of both
+revisions at sign-off's release bars and built the hand-off of both
+(`runs/r14_release.rst`). RTL is frozen at commit `c0e17fb`. Two revisions are built: the base,
+and the flush-epoch ECO revision, which `eco/` derives from the base's routed databases by script
+(patch to the RTL, cones copied into the bank and the top, only touched nets routed again). The
+figures below are sign-off's from run r13 (layouts of commit `a261125`, `runs/r13_grid_and_scan_enable.rst`);
+the release run rebuilt the same layouts and gave the same figures.
 
-| level | base revision | ECO revision |
+| level (check counts of the release run) | base revision | ECO revision |
 |---|---|---|
-| bank | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen included) |
-| sequencer | SIGNOFF PASS, 28 checks | the base's (the ECO leaves it alone) |
-| top | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and levels included) |
+| bank | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen included) |
+| sequencer | SIGNOFF PASS, 29 checks | the base's (the ECO leaves it alone) |
+| top | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (frozen and levels included) |
 
 Nothing stands pending. Our own checks pass on both revisions: flat timing in every mode and
 corner, scan shift through every chain, the four-state simulation, the final layout checks and
@@ -37,7 +39,6 @@ the clock check.
 
 ## Open items and known weaknesses
 
-- No release run of `make signoff` on a clean checkout has been made at this commit yet.
 - The IR check judges the bank with the top's stacks over `u_bank0`, the copy with the fewest feed
   points. The check alone on `u_bank1`'s stacks reads 0.78% and 0.76%, 0.02% worse (run r13),
   still within 1.0%.
@@ -81,10 +82,23 @@ Base revision, run r13 (sign-off's figures unless marked; `runs/`).
 | placed cells | about 117,000 and 34 SRAMs | 18,645 x 4 | 30,222 | 20,167; block 124,969 (`make cell-count`) |
 | scan | every chain shifts | 10 of 10 | 14 of 14 | 69 of 69 with the partitions inside |
 
-ECO revision, run r13: bank 107 cells added and 10 removed, none resized or moved, 218 nets routed
-again (sign-off's count; the ECO script counts 201), setup +3.9 ps and hold +3.5 ps; top
-253 added, 72 removed, 24 resized, 4 moved, 759 nets routed again (sign-off; the script counts 381), setup +85.3 ps and hold +8.4 ps, at most 400 cells added or moved a partition. Both netlists are proved equal to the patched RTL, every chain shifts, and flat
-timing, the four-state, final layout and clock checks pass.
+ECO revision, run r13 (sign-off's figures; the sequencer is the base's).
+
+| target | specification | bank | top |
+|---|---|---|---|
+| core clock at SS | setup slack >= 0 | +3.9 ps | +85.3 ps (shift +0.74 ns) |
+| hold | >= 0 at every corner | +3.5 ps | +8.4 ps |
+| static IR drop | 1.0% a partition, 2.0% top | 0.77% VDD, 0.74% VSS | 1.26% VDD, 1.40% VSS |
+| power (workload) | | 33.7 mW | 152.2 mW |
+| cells added or moved | at most 400 a partition | 107 added, 0 moved | 253 added, 4 moved |
+| cells removed, resized | recorded | 10, 0 | 72, 24 |
+| nets routed again | recorded | 218 (the script counts 201) | 759 (the script counts 381) |
+| frozen start | pins, outline, clock tree of the base | pass | pass |
+| equivalence | to the patched RTL | proved (`make eco-checks`) | proved |
+| scan | every chain shifts | 10 of 10 | 69 of 69 |
+
+Flat timing, the four-state simulation, the final layout check and the clock check pass on the
+ECO revision too (`make eco-own-checks`).
 
 ## Building
 
