@@ -109,6 +109,20 @@ The top's groups are those of run r10 and have its causes: partition outputs str
 registers with only the wire between, and input ports registered at the pin with a minimum input
 delay of 0 from the mean clock. The bank is unchanged since r12.
 
+SRAM input slew
+---------------
+
+Worst input slew at the macros, from the views' reports (``views_CORNER_macro_slew.rpt``), against
+the tables' last index of 227 ps and the 200 ps limit set on the routed levels:
+
+==========  ======================================  =======  =======  =======
+Level       worst pin                               SS       TT       FF
+==========  ======================================  =======  =======  =======
+bank        ``g_way[0].u_sram.u_ram/wd_in[7]``      140.1    107.5    91.6
+sequencer   ``u_desc_queue.u_lane0.u_macro``        139.5    86.5     59.0
+            ``/waddr_in[5]``
+==========  ======================================  =======  =======  =======
+
 Not run
 -------
 

@@ -71,7 +71,7 @@ Base revision, run r13 (sign-off's figures unless marked; `runs/`).
 | hold | >= 0 at every corner | +4.2 ps | +6.4 ps | +8.6 ps |
 | outline at RTL freeze | die area goal | 16,980 um2 (<= 17,030) | 8,566 um2 (<= 8,760) | 87,832 um2 (<= 88,410) |
 | utilization at placement | bank 50%, sequencer 54%, within a row | 50.1% (-0.1 rows) | 54.0% (+0.4 rows) | channels 11.92 um (<= 12) |
-| SRAM input slew | within the tables' 227 ps | 132 ps at SS (r10) | | |
+| SRAM input slew | within the tables' 227 ps | 140.1 ps at SS | 139.5 ps at SS (register files) | |
 | static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.77% VDD, 0.74% VSS | 0.48% VDD, 0.76% VSS | 1.26% VDD, 1.40% VSS |
 | power (workload) | | 33.7 mW | 14.2 mW | 152.2 mW, partitions included |
 | clock skew | | 33.7 ps | 33.7 ps | 47.7 ps; partitions' registers -5.8 to +2.7 ps from the top's mean (limit 40, `make clock-check`) |
