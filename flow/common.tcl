@@ -899,7 +899,7 @@ proc remove_dangling_buffers {} {
     set found 0
     foreach inst [$block getInsts] {
       set output [$inst findITerm Y]
-      if {$output eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      if {$output eq "NULL" || [$inst isDoNotTouch] || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         continue
       }
       set net [$output getNet]

@@ -47,7 +47,7 @@ $(BUILD_DIR)/%/scan.odb: $(BUILD_DIR)/%/pdn.odb flow/scan.tcl $(PACKAGE_FILE)
 	$(call run_stage,scan)
 
 $(BUILD_DIR)/%/place.odb: LEVEL = $*
-$(BUILD_DIR)/%/place.odb: $(BUILD_DIR)/%/scan.odb flow/place.tcl
+$(BUILD_DIR)/%/place.odb: $(BUILD_DIR)/%/scan.odb flow/place.tcl flow/spares.tcl flow/%/settings.tcl $(FLOW_COMMON)
 	$(call run_stage,place)
 
 $(BUILD_DIR)/%/cts.odb: LEVEL = $*

@@ -16,6 +16,10 @@ estimate_parasitics -placement
 # Synthesis gives one tie cell to every pin of a constant, however far apart (at the top, the four
 # banks' eight epoch pins, 630 ps of slew). Each pin gets a tie cell of its own beside it.
 unset_dont_use TIE*
+
+# SPARE CELLS
+set db [ord::get_db]
+source $flow_dir/spares.tcl
 repair_tie_fanout -separation 0.5
 set_dont_use TIE*
 

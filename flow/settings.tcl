@@ -15,6 +15,23 @@ set macro_masters {fakeram_256x128 fakeregfile_128x64}
 # The SRAMs' tables end at 227 ps of input slew; the rest is room for sign-off's extraction.
 set macro_slew_limit 200
 
+# SPARE CELLS
+# One group holds a change of 20 gates and 2 flops, with one tie cell holding its inputs low. The and-or
+# makes a 2:1 multiplexer with one of the group's inverters.
+set spare_mix {
+  inv   INVx2_ASAP7_75t_R   4
+  buf   BUFx2_ASAP7_75t_R   2
+  nand2 NAND2x1_ASAP7_75t_R 4
+  nor2  NOR2x1_ASAP7_75t_R  4
+  aoi21 AOI21x1_ASAP7_75t_R 2
+  oai21 OAI21x1_ASAP7_75t_R 2
+  xor2  XOR2x1_ASAP7_75t_R  1
+  ao22  AO22x1_ASAP7_75t_R  1
+  sdff  SDFHx1_ASAP7_75t_R  2
+}
+set spare_tie_master  TIELOx1_ASAP7_75t_R
+set spare_sample_step 2.0
+
 # CLOCK TREE
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

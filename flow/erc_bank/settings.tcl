@@ -35,6 +35,10 @@ set layer_adjustment 0.25
 # left the south lookup ports 1.8 ps short, whose registers the placer draws 60 um from their pins.
 set setup_margin   10
 
+# SPARE CELLS
+# Enough groups for every point of the standard-cell area to lie within 50 um of one
+set spare_groups 8
+
 # SCAN
 set scan_chains      {core_clk BANK_CHAINS 0}
 set scan_exclude     {}

@@ -1,7 +1,7 @@
 # FLOORPLAN
 set target_utilization 0.54
-# Standard-cell area at placement, taps included (layout check, runs r10 and r11: 4,251 to 4,272 um2)
-set placed_cell_area   4255.0
+# Standard-cell area at placement, taps and spare cells included (layout check, run r15: 4,286 um2)
+set placed_cell_area   4286.0
 # The sequencer column's height, 156.6 um, an even number of rows
 set column_rows        580
 set macro_master       fakeregfile_128x64
@@ -27,6 +27,10 @@ set m5_strap_offset 0.3
 # M5 straps over the lane queues (8.36 um wide): four of each rail
 set macro_m5_pitch  2.16
 set macro_m5_offset 0.54
+
+# SPARE CELLS
+# Enough groups for every point of the standard-cell area to lie within 50 um of one
+set spare_groups 13
 
 # SCAN
 set scan_chains      {core_clk SEQ_CHAINS 0}

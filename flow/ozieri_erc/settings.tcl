@@ -34,6 +34,10 @@ set m5_strap_width  0.12
 set m5_strap_pitch  5.4
 set m5_strap_offset 0.3
 
+# SPARE CELLS
+# Enough groups for every point of the standard-cell area to lie within 50 um of one
+set spare_groups 11
+
 # SCAN
 set scan_chains {
   core_clk   TOP_CORE_CHAINS   TOP_CHAIN_BASE

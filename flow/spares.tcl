@@ -1,0 +1,180 @@
+# Spare cells for metal-only fixes, placed after global placement in groups spread over the standard-cell
+# area. Every input of a group is tied low by one tie cell of its own, outputs stay open, and the gates and
+# tie nets are kept from optimization. The flops stay free of dont_touch, so that the tree builder takes
+# them as sinks of the nearest register's clock.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# SAMPLES OF THE STANDARD-CELL AREA
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [um_to_dbu 1.0]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set step [um_to_dbu $spare_sample_step]
+set samples {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {([$box yMin] / [$box dy]) % 4} {
+    continue
+  }
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    set free 1
+    foreach area $blocked {
+      lassign $area x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend samples [list $x $y]
+    }
+  }
+}
+if {[llength $samples] < $spare_groups} {
+  fail "only [llength $samples] samples of the standard-cell area for $spare_groups spare groups"
+}
+
+# GROUP CENTRES
+# Farthest-point seeds, then Lloyd's iterations, so that each group serves an equal share of the area.
+proc nearest_centre {centres x y} {
+  set best -1
+  set best_d 0
+  set index 0
+  foreach centre $centres {
+    lassign $centre cx cy
+    set d [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+    if {$best < 0 || $d < $best_d} {
+      set best $index
+      set best_d $d
+    }
+    incr index
+  }
+  return [list $best $best_d]
+}
+
+set sum_x 0
+set sum_y 0
+foreach sample $samples {
+  set sum_x [expr {$sum_x + [lindex $sample 0]}]
+  set sum_y [expr {$sum_y + [lindex $sample 1]}]
+}
+set centres [list [lindex [lsort -real -index 1 [lmap sample $samples {
+  list $sample [expr {hypot([lindex $sample 0] - $sum_x / [llength $samples], [lindex $sample 1] - $sum_y / [llength $samples])}]
+}]] 0 0]]
+while {[llength $centres] < $spare_groups} {
+  set far {}
+  set far_d -1
+  foreach sample $samples {
+    set d [lindex [nearest_centre $centres {*}$sample] 1]
+    if {$d > $far_d} {
+      set far $sample
+      set far_d $d
+    }
+  }
+  lappend centres $far
+}
+for {set round 0} {$round < 20} {incr round} {
+  set sums [lrepeat $spare_groups {0 0 0}]
+  foreach sample $samples {
+    set index [lindex [nearest_centre $centres {*}$sample] 0]
+    lassign [lindex $sums $index] sx sy count
+    lset sums $index [list [expr {$sx + [lindex $sample 0]}] [expr {$sy + [lindex $sample 1]}] [incr count]]
+  }
+  set centres [lmap sum $sums centre $centres {
+    lassign $sum sx sy count
+    expr {$count ? [list [expr {$sx / $count}] [expr {$sy / $count}]] : $centre}
+  }]
+}
+# Each centre moves onto the nearest sample, so that its group starts on a free row.
+set centres [lmap centre $centres {
+  set best {}
+  set best_d -1
+  foreach sample $samples {
+    set d [expr {hypot([lindex $sample 0] - [lindex $centre 0], [lindex $sample 1] - [lindex $centre 1])}]
+    if {$best_d < 0 || $d < $best_d} {
+      set best $sample
+      set best_d $d
+    }
+  }
+  set best
+}]
+
+# CLOCK OF EACH GROUP
+# The nearest register whose clock pin is on a clock port's own net gives the group's clock.
+set clocked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[[$term getMTerm] getSigType] eq "CLOCK" && $net ne "NULL" && [llength [$net getBTerms]]} {
+      set box [$inst getBBox]
+      lappend clocked [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+    }
+  }
+}
+if {![llength $clocked]} {
+  fail "no register on a clock port's net for the spare flops"
+}
+
+# CELLS
+set counts [dict create]
+set created 0
+set group 0
+foreach centre $centres {
+  lassign $centre x y
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] tie_spare_$group]
+  set low [odb::dbNet_create $block spare_low_$group]
+  foreach term [$tie getITerms] {
+    if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+      $term connect $low
+    }
+  }
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+
+  set clock_net [lindex [lsort -real -index 0 [lmap register $clocked {
+    list [expr {hypot([lindex $register 0] - $x, [lindex $register 1] - $y)}] [lindex $register 2]
+  }]] 0 1]
+  set offset [[$tie getMaster] getWidth]
+  foreach {kind master count} $spare_mix {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      dict set counts $kind [expr {$index + 1}]
+      set cell [odb::dbInst_create $block [$db findMaster $master] spare_${kind}_$index]
+      foreach term [$cell getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[$mterm getSigType] eq "CLOCK"} {
+          $term connect $clock_net
+        } elseif {[$mterm getSigType] eq "SIGNAL"} {
+          $term connect $low
+        }
+      }
+      $cell setLocation [expr {$x + $offset}] $y
+      $cell setPlacementStatus PLACED
+      if {![[$cell getMaster] isSequential]} {
+        $cell setDoNotTouch 1
+      }
+      set offset [expr {$offset + [[$cell getMaster] getWidth]}]
+      incr created
+    }
+  }
+  $low setDoNotTouch 1
+  puts [format "spare group %2d at %8.2f %8.2f um on %s" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$clock_net getName]]
+  incr group
+}
+global_connect
+puts "spare cells: $created in $group groups, [llength $samples] samples of the standard-cell area"
