@@ -126,12 +126,15 @@ cell-count:
 # Each case names its level, layout and options, then the result that each named item must have, with
 # the spaces in an item's name written as underscores. The first case holds one fault of most items, the
 # outlines lie half a row inside and one and a half rows outside the sequencer's limit, and the top has a
-# route over a reserved band and a view with a band open and one with a band closed.
-LAYOUT_CASES         := bad outline_fit outline_tall outline_short bands_open bands_blocked
+# route over a reserved band and a view with a band open and one with a band closed. The spare cases are
+# a few spares on a tie-high cell, one of them on the wrong master, and the bank's placed layout of the
+# run with the spares of the west third of its rows taken out.
+LAYOUT_CASES         := bad outline_fit outline_tall outline_short bands_open bands_blocked spares_bad spares_west
 CASE_DIR             := tests/cases
 bad_CASE             := erc_bank $(CASE_DIR)/layout_check_bad.def --chains $(CASE_DIR)/layout_check_bad_chains.txt
 bad_EXPECT           := MISS:utilization MISS:keep-outs MISS:SLVT_share MISS:taps MISS:macro_orientation \
-                        MISS:pin_sides pass:routing_layers pass:pin_layers MISS:scan_chains
+                        MISS:pin_sides pass:routing_layers pass:pin_layers MISS:scan_chains MISS:spare_cells \
+                        MISS:spare_pins MISS:spare_flop_clocks MISS:spare_spread MISS:spare_density
 outline_fit_CASE     := erc_seq $(CASE_DIR)/layout_check_outline_fit.def
 outline_fit_EXPECT   := pass:utilization pass:keep-outs
 outline_tall_CASE    := erc_seq $(CASE_DIR)/layout_check_outline_tall.def
@@ -142,6 +145,10 @@ bands_open_CASE      := ozieri_erc $(CASE_DIR)/layout_check_bands.def --view-lef
 bands_open_EXPECT    := MISS:reserved_M7_open pass:view_M7_bands
 bands_blocked_CASE   := ozieri_erc $(CASE_DIR)/layout_check_bands.def --view-lef $(CASE_DIR)/layout_check_view_blocked.lef
 bands_blocked_EXPECT := MISS:view_M7_bands
+spares_bad_CASE      := erc_bank $(CASE_DIR)/layout_check_spares_bad.def
+spares_bad_EXPECT    := MISS:spare_cells MISS:spare_pins MISS:spare_flop_clocks MISS:spare_spread
+spares_west_CASE     := erc_bank $(BUILD_DIR)/tests/layout_check_spares_west.def --chains $(CHECK_RUN_DIR)/erc_bank/scan/chains.txt
+spares_west_EXPECT   := MISS:spare_spread pass:spare_cells pass:spare_pins pass:spare_flop_clocks pass:scan_chains
 
 # Every case has misses, so the check must exit 1 on it and give each named item its result
 test-layout-check: $(addprefix test-layout-check-,$(LAYOUT_CASES))
@@ -157,5 +164,11 @@ test-layout-check-%:
 	    grep -q "^$$line " $(BUILD_DIR)/tests/layout_check_$*.log || { echo "test-layout-check: $* has no '$$line'"; exit 1; }; \
 	  done; \
 	  echo "test-layout-check: $* gives $(words $($*_EXPECT)) named items their results"
+
+test-layout-check-spares_west: $(BUILD_DIR)/tests/layout_check_spares_west.def
+
+$(BUILD_DIR)/tests/layout_check_spares_west.def: $(CHECK_RUN_DIR)/erc_bank/place/placed.def checks/spare_fault.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) checks/spare_fault.py $< $@
 
 .PHONY: layout-check-final cell-count test-layout-check

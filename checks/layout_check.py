@@ -1,6 +1,7 @@
 import argparse
 import bisect
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -14,6 +15,16 @@ MAX_CHAIN = 400
 CHAIN_BALANCE = 0.10
 MACRO_ORIENTS = {"R0", "MY", "MX", "R180"}
 NOT_COUNTED = ("FILLER", "DECAP")
+SPARE_MASTERS = {
+    "inv": "INVx2", "buf": "BUFx2", "nand2": "NAND2x1", "nor2": "NOR2x1", "aoi21": "AOI21x1",
+    "oai21": "OAI21x1", "xor2": "XOR2x1", "ao22": "AO22x1", "sdff": "SDFHx1",
+}
+SPARE_FLOP = "sdff"
+SPARE_REACH = 50.0
+SPARE_GATES = 20        # within the reach of every sample point
+SPARE_FLOPS = 2
+SPARE_STEP = 2.0        # sample pitch along a row, um
+SPARE_ROWS = 4          # every fourth row is sampled
 
 LEVELS = {
     "erc_bank": {
@@ -398,7 +409,10 @@ def check_scan(report, block, target, chains_path, settings):
             faults.append(f"chain {chain['bit']} holds {chain['count']} flops")
         domains.setdefault(chain["clock"], []).append(chain["count"])
 
-    unchained = [i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("SDFH") and i.getName() not in listed]
+    # Spare flops stay out of the chains until an ECO uses them.
+    flops = [i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
+    spares = [name for name in flops if name.startswith("spare_")]
+    unchained = [name for name in flops if name not in listed and not name.startswith("spare_")]
     if unchained:
         faults.append(f"{len(unchained)} scan flops in no chain, e.g. {unchained[0]}")
     for clock, counts in domains.items():
@@ -406,7 +420,162 @@ def check_scan(report, block, target, chains_path, settings):
         if spread > CHAIN_BALANCE:
             faults.append(f"{clock} chains differ by {100 * spread:.0f}%")
     summary = ", ".join(f"{clock}: {len(c)} chains of {min(c)} to {max(c)}" for clock, c in domains.items())
-    report.item("scan chains", not faults and bool(chains), summary if not faults else f"{len(faults)} faults: {faults[:3]}")
+    detail = summary if not faults else f"{len(faults)} faults: {faults[:3]}"
+    report.item("scan chains", not faults and bool(chains), f"{detail}, {len(spares)} spare flops left out")
+
+
+# SPARE CELLS
+# Spares are named spare_TYPE_N and their groups' tie cells tie_spare_G.
+def spare_type(name):
+    match = re.fullmatch(r"spare_([a-z0-9]+)_[0-9]+", name)
+    return match.group(1) if match else None
+
+
+def cell_name(master):
+    return master.getName().split("_ASAP7")[0]
+
+
+def tied_low(iterm):
+    net = iterm.getNet()
+    return net is not None and any(term.isOutputSignal() and cell_name(term.getInst().getMaster()).startswith("TIELO")
+                                   for term in net.getITerms())
+
+
+def centre(block, inst):
+    box = box_um(block, inst.getBBox())
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_spares(report, block, target, cells):
+    spares, ties, faults = {}, [], []
+    for inst, _, _ in cells:
+        name = inst.getName()
+        if name.startswith("tie_spare_"):
+            ties.append(inst)
+        elif name.startswith("spare_"):
+            kind = spare_type(name)
+            if kind not in SPARE_MASTERS:
+                faults.append(f"{name} is of no spare type")
+            elif cell_name(inst.getMaster()) != SPARE_MASTERS[kind]:
+                faults.append(f"{name} is {inst.getMaster().getName()}")
+            spares.setdefault(kind, []).append(inst)
+    missing = [kind for kind in SPARE_MASTERS if kind not in spares]
+    if missing:
+        faults.insert(0, f"no {', '.join(missing)}")
+
+    logic = [(inst, area) for inst, _, area in cells if not is_tap(inst.getMaster())]
+    count = sum(len(insts) for insts in spares.values())
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for insts in spares.values() for inst in insts)
+    share = count / len(logic) if logic else 0.0
+    area_share = area / sum(a for _, a in logic) if logic else 0.0
+    kinds = ", ".join(f"{kind} {len(spares[kind])} {'/'.join(sorted({cell_name(i.getMaster()) for i in spares[kind]}))}"
+                      for kind in SPARE_MASTERS if kind in spares)
+    tie_masters = "/".join(sorted({cell_name(inst.getMaster()) for inst in ties}))
+    detail = (f"{count} spares, {100 * share:.2f}% of {len(logic)} cells other than taps ({100 * area_share:.2f}% of "
+              f"their area): {kinds or 'none'}; {len(ties)} tie cells" + (f" {tie_masters}" if ties else ""))
+    report.item("spare cells", not faults, detail if not faults else f"{len(faults)} faults: {faults[:3]}; {detail}")
+
+    # Inputs held low and outputs open, the clock pin of a flop apart
+    loose, driving, tied, clocks = [], [], 0, {}
+    for insts in spares.values():
+        for inst in insts:
+            for term in inst.getITerms():
+                mterm = term.getMTerm()
+                if mterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if mterm.getIoType() == "INPUT" and mterm.getSigType() == "CLOCK":
+                    port = clock_root(term)
+                    clocks.setdefault(target["clock_ports"].get(port, f"{port or 'no port'} (not a clock port)"), []).append(inst.getName())
+                elif mterm.getIoType() == "INPUT":
+                    if tied_low(term):
+                        tied += 1
+                    else:
+                        loose.append(f"{inst.getName()}/{mterm.getName()}")
+                elif term.getNet() is not None:
+                    driving.append(f"{inst.getName()}/{mterm.getName()} on {term.getNet().getName()}")
+    faults = [f"{len(loose)} inputs not tied low, e.g. {loose[0]}"] if loose else []
+    if driving:
+        faults.append(f"{len(driving)} outputs connected, e.g. {driving[0]}")
+    if not count:
+        faults.append("no spares")
+    detail = f"{tied} inputs on tie-low nets, every output open"
+    report.item("spare pins", not faults, detail if not faults else f"{'; '.join(faults)}; {tied} inputs tied low")
+
+    flops = len(spares.get(SPARE_FLOP, []))
+    stray = {clock: names for clock, names in clocks.items() if clock not in target["clock_ports"].values()}
+    detail = ", ".join(f"{clock} ({len(names)})" for clock, names in sorted(clocks.items()))
+    if stray:
+        detail += f", e.g. {next(iter(stray.values()))[0]}"
+    report.item("spare flop clocks", bool(flops) and not stray,
+                f"{flops} spare flops clocked from {detail}" if flops else "no spare flops")
+    return spares
+
+
+# SPARE SPREAD
+# The standard-cell area is sampled along every fourth row, outside the macros and their keep-outs.
+def spread_samples(block, macros, halo):
+    kept = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for _, b in macros]
+    rows = [box_um(block, row.getBBox()) for row in block.getRows()]
+    levels = sorted({round(box[1], 3) for box in rows})
+    sampled = set(levels[::SPARE_ROWS])
+    samples = []
+    for box in rows:
+        if round(box[1], 3) not in sampled:
+            continue
+        y = (box[1] + box[3]) / 2
+        x = box[0] + SPARE_STEP / 2
+        while x < box[2]:
+            if not any(k[0] <= x <= k[2] and k[1] <= y <= k[3] for k in kept):
+                samples.append((x, y))
+            x += SPARE_STEP
+    return samples
+
+
+def check_spread(report, block, target, macros, spares):
+    samples = spread_samples(block, macros, target["halo"])
+    if not samples:
+        report.item("spare spread", False, "no row sites outside the macros to sample")
+        report.item("spare density", False, "no row sites outside the macros to sample")
+        return
+    kinds = [kind for kind in SPARE_MASTERS if spares.get(kind)]
+    points, ranges = [], {}
+    for kind in kinds:
+        start = len(points)
+        points += [centre(block, inst) for inst in spares[kind]]
+        ranges[kind] = (start, len(points))
+    flops = ranges.get(SPARE_FLOP, (0, 0))
+    farthest = {kind: (0.0, None) for kind in kinds}
+    fewest_gates, fewest_flops = (math.inf, None), (math.inf, None)
+    reach = SPARE_REACH ** 2
+    for x, y in samples:
+        distances = [(px - x) ** 2 + (py - y) ** 2 for px, py in points]
+        for kind, (start, end) in ranges.items():
+            nearest = min(distances[start:end])
+            if nearest > farthest[kind][0]:
+                farthest[kind] = (nearest, (x, y))
+        within = [d <= reach for d in distances]
+        flop_count = sum(within[flops[0]:flops[1]])
+        gate_count = sum(within) - flop_count
+        if gate_count < fewest_gates[0]:
+            fewest_gates = (gate_count, (x, y))
+        if flop_count < fewest_flops[0]:
+            fewest_flops = (flop_count, (x, y))
+
+    def at(point):
+        return f"({point[0]:.1f}, {point[1]:.1f})"
+
+    far = {kind: math.sqrt(distance) for kind, (distance, _) in farthest.items()}
+    missing = [kind for kind in SPARE_MASTERS if kind not in far]
+    reaches = ", ".join([f"{kind} {far[kind]:.1f}" for kind in kinds] + [f"{kind} none" for kind in missing])
+    detail = f"{len(samples)} samples, farthest from a spare (um): {reaches} (limit {SPARE_REACH:.0f})"
+    worst = max(far, key=far.get) if far else None
+    if worst and farthest[worst][1]:
+        detail += f", worst {worst} at {at(farthest[worst][1])}"
+    report.item("spare spread", not missing and far[worst] <= SPARE_REACH, detail)
+
+    report.item("spare density", fewest_gates[0] >= SPARE_GATES and fewest_flops[0] >= SPARE_FLOPS,
+                f"fewest within {SPARE_REACH:.0f} um of a sample: gates {fewest_gates[0]} at {at(fewest_gates[1])}, "
+                f"flops {fewest_flops[0]} at {at(fewest_flops[1])} (at least {SPARE_GATES} and {SPARE_FLOPS})")
 
 
 # TOP CHANNELS AND RESERVED TRACKS
@@ -576,6 +745,8 @@ def main(report):
     check_pins(report, block, target)
     check_layers(report, block, target, settings)
     check_scan(report, block, target, args.chains, settings)
+    spares = check_spares(report, block, target, cells)
+    check_spread(report, block, target, macros, spares)
     if "max_channel" in target:
         check_channels(report, block, target, macros)
     if "reserved_m7" in target:

@@ -176,8 +176,9 @@ def check_members(module, chains, scope, problems, label):
             problems.append(f"{label} chain {chain['bit']}: {len(chain['members'])} members listed for {chain['count']}")
         chain["references"] = found if len(found) == len(chain["members"]) == chain["count"] else None
         chain["unchecked"] = "not checked"
+    # Spare flops stay off the chains; the layout check counts them.
     loose = sorted(name for name, (cell, _, _) in module.instances.items()
-                   if cell.startswith("SDF") and name not in by_member)
+                   if cell.startswith("SDF") and name not in by_member and not name.startswith("spare_"))
     if loose:
         problems.append(f"{label}: {len(loose)} scan flops on no chain, first {loose[0]}")
 

@@ -10,7 +10,43 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF_FILE)
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+set image [file normalize $::env(IMAGE_FILE)]
+file delete $image
 
-# The supply grid hides the channels' wiring, so it is left out.
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [file normalize $::env(IMAGE_FILE)]
+# SPARE GROUPS
+# Each group is labelled above the cells on its tie net, which the routing would otherwise hide.
+set block [ord::get_db_block]
+set labels {}
+foreach inst [$block getInsts] {
+  if {![string match tie_spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box xMax] [$box yMax]] x0 x1 y1
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      foreach load [[$term getNet] getITerms] {
+        set box [[$load getInst] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+  }
+  lappend labels [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns $y1]
+}
+
+# The supply grid hides the channels' wiring, so it is left out. Highlights and labels exist only in
+# the GUI, so the picture is taken inside it, offscreen.
+proc draw_picture {image width labels} {
+  select -name spare_* -type Inst -highlight 4
+  select -name tie_spare_* -type Inst -highlight 4
+  foreach {x y} $labels {
+    add_label -position [list $x $y] -anchor "bottom center" -color white -size 9 spare
+  }
+  save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+}
+gui::show [list draw_picture $image $width $labels] false
+if {![file exists $image]} {
+  error "no picture written to $image"
+}
