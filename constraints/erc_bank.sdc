@@ -33,13 +33,22 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# MACRO INPUT SLEW
+# The macros' tables end at 227 ps of input slew, and 200 ps leaves room for extraction. The timer takes
+# no limit on a pin, so it holds the whole design. The layout flow sets the same limit from global
+# routing on, since on placement's wire estimates it doubled design repair's buffers.
+if {$mode ne "flow"} {
+  set_max_transition 200 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # LINK PORTS
 # Every port is registered at its pin, so the partition keeps 150 ps of the period for that wire.
-# Every link input is launched by a register at the top, so its earliest arrival is at least that
-# register's clock-to-output at the fast corner (20 ps).
+# Link inputs take 20 ps of hold credit. Timed flat at the fast corner, the earliest of them reaches a
+# partition 28 ps after the mean clock of its registers (top skew included), and flat timing fails
+# where one comes earlier than this credit.
 set budget [expr {$period - 40 - 150}]
 set link_inputs [get_ports {
   rst

@@ -34,6 +34,15 @@ set_false_path -hold -from $fabric_registers -to $core_registers
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The partitions' SRAMs and register files keep the derates of their typical-only views, as the
+# partitions' constraints give them. They match no instance on the partitions' abstracts and serve
+# when the top is timed flat on the partitions' netlists.
+set_timing_derate -cell_delay -early 0.66 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.56 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_check -late 1.50 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -early 0.66 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.56 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late 1.50 [get_lib_cells */fakeregfile_128x64]
 
 # TEST CONTROLS
 # The functional mode holds scan_en and test_mode low. Shift holds only test_mode high, so that scan_en,

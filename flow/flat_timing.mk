@@ -10,6 +10,7 @@ FLAT_MAX_UNREAD ?= 10
 FLAT_TIMEOUT    ?= 900
 FLAT_DIR        ?= $(BUILD_DIR)/ozieri_erc/flat
 FLAT_SDC        ?= constraints/ozieri_erc.sdc
+FLAT_PARTITION_SDC_DIR ?= constraints
 
 ifeq ($(FLAT_TOP_STAGE),final)
 FLAT_TOP_NETLIST ?= $(BUILD_DIR)/ozieri_erc/final/final.v
@@ -24,7 +25,7 @@ FLAT_EXITS    := $(addprefix $(FLAT_DIR)/,$(addsuffix .exit,$(FLAT_SESSIONS)))
 
 FLAT_ENV = LEVEL=ozieri_erc BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	SDC_FILE=$(FLAT_SDC) FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SDC_DIR=$(FLAT_PARTITION_SDC_DIR)
 
 .PHONY: flat-timing flat-timing-sessions test-flat-timing FORCE
 
@@ -58,9 +59,11 @@ flat-timing:
 	  --top-report $(BUILD_DIR)/ozieri_erc/reports/$(FLAT_TOP_STAGE)_timing.rpt --output $(FLAT_DIR)/summary.rpt
 
 # PLANTED FAULTS
-# The check must fail on a core clock cut from 1250 to 1100 ps, on a partition SPEF that is missing
-# and on one that names 20 nets the netlist lacks. Each runs the functional mode at the slow corner
-# in a folder of its own, the last two on a build folder of links with the sequencer's SPEF changed.
+# The check must fail on a core clock cut from 1250 to 1100 ps, on a partition SPEF that is missing,
+# on one that names 20 nets the netlist lacks, and on bank constraints that take 60 ps of hold credit
+# at their link inputs. Each runs the functional mode in a folder of its own, the credit at the fast
+# corner and the rest at the slow one, the SPEF cases on a build folder of links with the sequencer's
+# SPEF changed.
 FLAT_TEST_DIR := $(BUILD_DIR)/ozieri_erc/flat_test
 
 define flat_test_build
@@ -93,4 +96,13 @@ test-flat-timing:
 	$(call flat_test_run,$(FLAT_TEST_DIR)/unread_spef,BUILD_DIR=$(FLAT_TEST_DIR)/unread_spef)
 	grep -q '^flat timing: FAIL' $(FLAT_TEST_DIR)/unread_spef/ozieri_erc/flat/summary.rpt
 	grep -Eq 'func_slow: [0-9]+ nets unread or without parasitics' $(FLAT_TEST_DIR)/unread_spef/ozieri_erc/flat/summary.rpt
-	@echo "test-flat-timing: all three planted faults reported FAIL"
+
+	mkdir -p $(FLAT_TEST_DIR)/credit
+	cp constraints/erc_seq.sdc $(FLAT_TEST_DIR)/credit/
+	sed -E 's/-min 20 \$$link_inputs/-min 60 $$link_inputs/' constraints/erc_bank.sdc > $(FLAT_TEST_DIR)/credit/erc_bank.sdc
+	! cmp -s constraints/erc_bank.sdc $(FLAT_TEST_DIR)/credit/erc_bank.sdc
+	! $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=fast FLAT_DIR=$(FLAT_TEST_DIR)/credit \
+	  FLAT_PARTITION_SDC_DIR=$(FLAT_TEST_DIR)/credit > $(FLAT_TEST_DIR)/credit.out
+	grep -q '^flat timing: FAIL' $(FLAT_TEST_DIR)/credit/summary.rpt
+	grep -q 'earliest link input' $(FLAT_TEST_DIR)/credit/summary.rpt
+	@echo "test-flat-timing: all four planted faults reported FAIL"

@@ -9,6 +9,7 @@ set top_spef    $::env(FLAT_TOP_SPEF)
 set top_sdc     $::env(SDC_FILE)
 set report_path $::env(FLAT_REPORT)
 set path_count  10
+set part_sdc_dir $::env(FLAT_PARTITION_SDC_DIR)
 
 proc part_file {part name} {
   return $::env(BUILD_DIR)/$part/$name
@@ -17,7 +18,7 @@ proc part_file {part name} {
 # INPUTS
 set inputs [list $top_netlist $top_spef $top_sdc]
 foreach part $partitions {
-  lappend inputs [part_file $part final/final.v] [part_file $part final/final.spef] constraints/$part.sdc
+  lappend inputs [part_file $part final/final.v] [part_file $part final/final.spef] $part_sdc_dir/$part.sdc
 }
 foreach path $inputs {
   if {![file readable $path]} {
@@ -140,19 +141,9 @@ puts $report "unread nets in all $unread_total"
 puts $report ""
 
 # CONSTRAINTS
-# The top's SDC names no macro, so the extra derate of the SRAMs' and register files' typical-only
-# views is taken from the partitions' own constraints.
+# The top's SDC carries the typical-only macros' derates.
 set ::clock_tree_built 1
 read_sdc $top_sdc
-foreach part $partitions {
-  set in [open constraints/$part.sdc]
-  foreach line [split [read $in] \n] {
-    if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
-      eval $line
-    }
-  }
-  close $in
-}
 set_propagated_clock [all_clocks]
 
 # The SDC counts port budgets from the register nearest the mean clock arrival, which flat is taken
@@ -304,6 +295,86 @@ foreach check {setup hold} {
     -digits 1 >> $report_path
 }
 
+# INPUT HOLD CREDIT
+# Each partition times its link inputs' hold from a minimum input delay after the mean clock arrival at
+# its own registers. Flat, the earliest arrival at the top's driver of each such pin, taken against that
+# mean at the same instance, must be no earlier. A constant pin has no arrival.
+proc claimed_credit {part} {
+  global part_sdc_dir
+  set in [open $part_sdc_dir/$part.sdc]
+  set claims [regexp -all -inline -line {^set_input_delay \{\*\}\$outside -min (\S+) \$link_inputs$} [read $in]]
+  close $in
+  if {[llength $claims] != 2 || ![string is double -strict [lindex $claims 1]]} {
+    fail "$part_sdc_dir/$part.sdc gives no single minimum input delay of its link inputs"
+  }
+  return [lindex $claims 1]
+}
+
+proc earliest {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return ""
+  }
+  set path [sta::vertex_worst_arrival_path $vertex min]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+set short {}
+set out [open $report_path a]
+puts $out ""
+puts $out "INPUT HOLD CREDIT (ps): earliest link input against the mean clock arrival at the instance's registers"
+puts $out [format "%-9s %-10s %10s %10s %8s  %s" instance partition mean earliest credit "pin (driver)"]
+foreach {inst master} $instances {
+  set clock_arrivals {}
+  foreach register [all_registers -cells] {
+    if {![string match $inst/* [get_full_name $register]]} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock == 1"] {
+      set arrival [earliest $clock_pin]
+      if {$arrival ne ""} {
+        lappend clock_arrivals $arrival
+      }
+    }
+  }
+  if {![llength $clock_arrivals]} {
+    fail "no clocked register found in $inst"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$clock_arrivals] / [llength $clock_arrivals]}]
+  set first ""
+  set first_pin ""
+  set constants 0
+  foreach pin [get_pins $inst/* -filter "direction == input"] {
+    set port [string range [get_full_name $pin] [string length $inst/] end]
+    if {[string match scan_* $port] || $port in {clk test_mode}} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1 || [get_property $drivers is_hierarchical]} {
+      fail "[get_full_name $pin] is not driven by one cell of the top"
+    }
+    set arrival [earliest $drivers]
+    if {$arrival eq ""} {
+      incr constants
+    } elseif {$first eq "" || $arrival < $first} {
+      set first $arrival
+      set first_pin "[get_full_name $pin] ([get_full_name $drivers])"
+    }
+  }
+  set claim [claimed_credit $master]
+  set credit [expr {$first eq "" ? "none" : [format %.1f [expr {$first - $mean}]]}]
+  puts $out [format "%-9s %-10s %10.1f %10s %8s  %s, %d pins constant" $inst $master $mean \
+    [expr {$first eq "" ? "none" : [format %.1f $first]}] $credit $first_pin $constants]
+  lappend figures input_credit_$inst $credit
+  if {$credit ne "none" && $credit < $claim} {
+    lappend short "$inst: earliest link input $credit ps after its mean clock, where $master's constraints take $claim"
+  }
+}
+close $out
+
 # PARTITIONS ALONE
 # Each partition is linked again on its own, with its own SDC in the same mode, so that its inside
 # paths can be set beside the flat ones at the same corner and with the same tool.
@@ -316,7 +387,7 @@ foreach part $partitions {
     fail "read_spef for $part alone: $message"
   }
   set ::clock_tree_built 1
-  read_sdc constraints/$part.sdc
+  read_sdc $part_sdc_dir/$part.sdc
   set_propagated_clock [all_clocks]
   set registers [all_registers -cells]
   foreach check {setup hold} {
@@ -349,3 +420,6 @@ foreach {name value} [concat [list mode $mode corner $corner top_stage $stage] $
 }
 puts $out "END"
 close $out
+if {[llength $short]} {
+  fail [join $short "; "]
+}
