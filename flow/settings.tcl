@@ -31,6 +31,7 @@ set spare_mix {
 }
 set spare_tie_master  TIELOx1_ASAP7_75t_R
 set spare_sample_step 2.0
+set spare_reach       50.0
 
 # CLOCK TREE
 set cts_root_buffer BUFx24_ASAP7_75t_SL

@@ -106,8 +106,10 @@ set centres [lmap centre $centres {
   set best
 }]
 
-# CLOCK OF EACH GROUP
-# The nearest register whose clock pin is on a clock port's own net gives the group's clock.
+# CLOCKS OF EACH GROUP
+# Registers whose clock pin is on a clock port's own net give the groups their clocks. A group's flops
+# take in turn the clocks of the registers within its reach, nearest first, so that a group beside
+# logic of two clocks holds a flop of each.
 set clocked {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -143,9 +145,16 @@ foreach centre $centres {
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
 
-  set clock_net [lindex [lsort -real -index 0 [lmap register $clocked {
+  set clock_nets {}
+  foreach register [lsort -real -index 0 [lmap register $clocked {
     list [expr {hypot([lindex $register 0] - $x, [lindex $register 1] - $y)}] [lindex $register 2]
-  }]] 0 1]
+  }]] {
+    lassign $register distance net
+    if {![llength $clock_nets] || ($distance <= $spare_reach * $dbu && $net ni $clock_nets)} {
+      lappend clock_nets $net
+    }
+  }
+  set flops 0
   set offset [[$tie getMaster] getWidth]
   foreach {kind master count} $spare_mix {
     for {set copy 0} {$copy < $count} {incr copy} {
@@ -158,7 +167,8 @@ foreach centre $centres {
           continue
         }
         if {[$mterm getSigType] eq "CLOCK"} {
-          $term connect $clock_net
+          $term connect [lindex $clock_nets [expr {$flops % [llength $clock_nets]}]]
+          incr flops
         } elseif {[$mterm getSigType] eq "SIGNAL"} {
           $term connect $low
         }
@@ -173,7 +183,8 @@ foreach centre $centres {
     }
   }
   $low setDoNotTouch 1
-  puts [format "spare group %2d at %8.2f %8.2f um on %s" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$clock_net getName]]
+  puts [format "spare group %2d at %8.2f %8.2f um on %s" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [join [lmap net [lrange $clock_nets 0 [expr {$flops - 1}]] {$net getName}] ", "]]
   incr group
 }
 global_connect
