@@ -98,8 +98,9 @@ check_lefs = $(KIT_LEFS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITION
 run_layout_check = $(OPENROAD) -python -exit checks/layout_check.py --level $1 --def $2 $3
 
 layout-check-%: $(if $(filter $(BUILD_DIR),$(CHECK_RUN_DIR)),$(BUILD_DIR)/%/place.odb)
+	@mkdir -p $(BUILD_DIR)/checks
 	$(call run_layout_check,$*,$(CHECK_RUN_DIR)/$*/place/placed.def,$(addprefix --lef ,$(call check_lefs,$*)) \
-	  --chains $(CHECK_RUN_DIR)/$*/scan/chains.txt)
+	  --chains $(CHECK_RUN_DIR)/$*/scan/chains.txt --report $(BUILD_DIR)/checks/layout_check_placed_$*.rpt)
 
 # The final layouts are read as they stand, so a missing one fails the check instead of starting the
 # layout. The top's own LEF view must leave the reserved M7 bands open.
