@@ -8,7 +8,9 @@ as a concrete case, and the plan was changed as stated. A second review of the
 changed design found five more cases (S1 to S5), and the protocol model two
 that changed the interface (M1, M2). The specification, section Changes from
 the architecture plan, gives the resulting design. The cases of the flush-epoch
-change (E1 to E6) were worked through when its RTL was written.
+change (E1 to E6) were worked through when its RTL was written. A review of the
+release-1.0 hand-off, read from the files of run r14, found six more (R1 to
+R6), which release 1.1 fixes.
 
 First review
 ============
@@ -297,3 +299,85 @@ cases below by the RTL change.
        sequencer does not change.
      - ``make eco-ports`` (the partitions' ports against the base revision's),
        which ``make test-eco`` shows failing on an added bank port
+
+Release 1.1 review of the hand-off
+==================================
+
+The review read the hand-off, reports and records of release 1.0 (run r14)
+and ran nothing. The constraints, the ECO stage and the documents change for
+release 1.1, and its release run shows each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each partition takes 20 ps of hold credit on every link input, as if
+       the launching top register were clocked at the mean, but the top's
+       registers are clocked up to about 24 ps ahead of it and the bank's
+       ``cfg_epoch`` pins are held by tie cells, so an input can change at
+       the pin earlier than the partition's hold was signed off for.
+     - high
+     - The 20 ps credit is now derived from flat timing at the fast corner,
+       where the earliest link input reaches a bank 28.2 ps and the sequencer
+       56.1 ps after its mean clock (specification, section Timing budgets),
+       and flat timing fails when any instance's earliest link input comes
+       before the credit.
+     - flat timing of each release run (input hold credit table), and
+       ``make test-flat-timing`` with 60 ps planted in the bank's
+       constraints
+   * - R2
+     - The delivered SDCs leave out the SRAM and register-file input slew
+       limit, which the layout flow sets, and the top's SDC leaves out the
+       macro derates, so the chip's block timing of a partition and its flat
+       timing of the top time the typical-only macros at typical speed and
+       their inputs unchecked against the tables.
+     - high
+     - Each partition's SDC carries ``set_max_transition 200`` in both modes,
+       and the top's the macro derates, which apply only when it is timed
+       flat. The integration notes say which SDC serves which timing.
+     - hand-off SDC check and flat timing of the release run, run r15 onward
+   * - R3
+     - The ECO scripts repair only below zero slack with no margin, while the
+       base keeps 10 and 5 ps (bank) and 20 and 6 ps (top) of setup and hold
+       margin, so an ECO that ends at +1 ps in the flow would be accepted
+       unrepaired.
+     - medium
+     - The ECO's repair keeps the base's setup and hold margins.
+     - the ECO runs of the release run, run r15 onward
+   * - R4
+     - Figures of the README and the integration notes have no run behind
+       them or disagree: the ECO top's shift setup, the top's mean clock
+       arrival (324.9 against 342.7 ps), the bank's insertion delay (about
+       224 against 188.3 ps), and targets of the specification that the
+       results tables leave out.
+     - low
+     - Every figure names its run and report, each mean is defined where it
+       is used, the specification takes the measured 188.3 ps, and the
+       tables list every target.
+     - the README check against the release run, run r15 onward
+   * - R5
+     - The integration notes say only that shift runs with ``scan_en`` and
+       ``test_mode`` at 1, while the constraints take both clocks as pulsed
+       at one 10 ns edge and ``scan_en`` as changing after it, so a chip
+       tester may pulse the clocks apart or move ``scan_en`` at the edge
+       outside the timed window.
+     - medium
+     - The integration notes state the phase rule and the ``scan_en`` window
+       with the margins of the shift timing.
+     - the shift timing of the release run, run r15 onward
+   * - R6
+     - Sign-off counts 759 nets routed again at the ECO top against 381
+       changed by the script, and 218 against 201 at the bank, because the
+       ECO frees whole clock-leaf nets for its new flops. The frozen check
+       compares cells, places and sinks, not wires, so base wires can change
+       unseen.
+     - medium
+     - The ECO's reroute is reworked so that the nets routed again are
+       accounted for against the script's changes.
+     - run record r15

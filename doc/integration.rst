@@ -47,8 +47,10 @@ fast     FF, 0.77 V, 0 C    +354.2 ps   +8.6 ps    +354.0 ps   +8.4 ps
 typical  TT, 0.70 V, 25 C   +277.2 ps   +15.8 ps   +276.4 ps   +15.8 ps
 =======  =================  ==========  =========  ==========  =========
 
-Slack is that of the sign-off run in the functional mode (run r13), for the
-base revision and the ECO revision. Each timing model is
+Slack is that of the sign-off run in the functional mode, for the base
+revision and the ECO revision (run r14, the figures of
+``build/signoff/ozieri_erc/report.json`` and ``ozieri_erc.eco/report.json``,
+the same as r13's). Each timing model is
 written in a session of its own corner, because with several corners loaded
 the fast model took the slow clock-to-output. The models are written from the
 constraints without their driving cell, with ``scan_en`` and ``test_mode``
@@ -60,18 +62,76 @@ The SPEF of each corner is extracted in a session of its own. The kit has one
 set of extraction rules, so the three files hold the same values, as in the
 flow's own timing and in sign-off.
 
+Constraints
+-----------
+
 The SDC of each mode is the level's constraints with every value resolved, read
 on the routed layout with all three corners and their SPEF loaded and written
 out again, with no file sourced. Clocks are propagated, times are in ps and
-capacitances in fF. Port budgets are input and output delays that count from
-the clock pin of one register inside the level (``-reference_pin``), the one
-nearest the mean clock arrival at all three corners, so the SDC serves timing
-of the block from its netlist and SPEF. A fresh session that reads the file
-alone gives every endpoint the same slack at every corner as the session that
-wrote it (run r14, both modes of all three levels in both revisions). Sign-off
-picks the reference register at each corner on its own and extracts on its
-own, so the port paths read a few ps apart: the top's worst setup at the slow
-corner is +76.4 ps with the hand-off SDC and +84.7 ps at sign-off (ECO
+capacitances in fF. Each level's SDC is meant for one kind of timing run.
+
+===================  ==========================================  ===========================================
+SDC                  Meant for                                   Carries
+===================  ==========================================  ===========================================
+``erc_bank_MODE``,   block timing of the partition on its own    ``core_clk`` on ``clk`` (1,250 ps in func,
+``erc_seq_MODE``     netlist and SPEF, and of its views          10 ns in shift), 40 ps setup and 10 ps hold
+                                                                 uncertainty, the derates (0.95 early, 1.05
+                                                                 late) and those of its own macro, the
+                                                                 200 ps slew limit, the port budgets, a
+                                                                 BUFx2 driver and 5 fF on every port, and
+                                                                 the mode's case analysis
+``ozieri_erc_MODE``  the top on the partitions' views (block     both clocks (``core_clk`` 1,250 ps and
+                     timing), and flat timing on the netlists    ``fabric_clk`` 2,500 ps in func, both 10 ns
+                     and SPEF of all three levels                in shift), their uncertainty (40 and 75 ps
+                                                                 setup, 10 ps hold), one core period and no
+                                                                 hold check on the paths between the clocks
+                                                                 and from the reset pins, the derates and
+                                                                 the macro derates of both macro views, the
+                                                                 port budgets, the driver and load, and the
+                                                                 mode's case analysis
+===================  ==========================================  ===========================================
+
+* The modes are func (``scan_en`` and ``test_mode`` at 0) and shift
+  (``test_mode`` at 1, ``scan_en`` timed as a port). Section Scan gives the
+  shift timing.
+* The macro derates are those of the typical-only views (section Estimates
+  from the SRAM models): ``-cell_delay -early 0.66``, ``-cell_delay -late
+  1.56`` and ``-cell_check -late 1.50`` on ``*/fakeram_256x128`` (bank) and
+  ``*/fakeregfile_128x64`` (sequencer). In the top's SDC they match no cell
+  when the partitions are their views, whose timing models were written with
+  the partitions' own derates, and they apply to every macro when the top is
+  timed flat on the partitions' netlists and SPEF.
+* The slew limit is ``set_max_transition 200 [current_design]`` in both modes
+  of each partition. It holds the inputs of the SRAMs and register files within
+  their tables (last index 227 ps). The timer cannot set a limit on a macro
+  pin, so it is set on the whole partition. The top's SDC carries none.
+* Port budgets are input and output delays that count from the clock pin of one
+  register inside the level (``-reference_pin``), the one nearest the mean
+  clock arrival at all three corners, so the SDC serves timing of the level
+  from its own netlist and SPEF. A partition's budgets are those of section
+  Timing budgets of the specification, and the top's those of the pins table
+  below.
+
+The reference registers of run r14 are the following (named in each SDC).
+
+==========  ===========  ===========================================================
+Level       Clock        Reference register (base revision)
+==========  ===========  ===========================================================
+erc_bank    core_clk     ``u_lookup_buffer.slots[3][9]`` (ECO revision ``slots[2][0]``)
+erc_seq     core_clk     ``u_fill_table.g_entry[5].region[9]``
+ozieri_erc  core_clk     ``u_merge.beat_data[37]``
+ozieri_erc  fabric_clk   ``u_ahb_slave.ahb_hrdata[17]``
+==========  ===========  ===========================================================
+
+In release 1.0 (run r14) the partitions' SDCs lack the slew limit and the
+top's SDCs lack the macro derates. Release 1.1 adds both.
+
+A fresh session that reads the file alone gives every endpoint the same slack
+at every corner as the session that wrote it (run r14, both modes of all three
+levels in both revisions, ``build/handoff/REVISION/checks/LEVEL_MODE.rpt``).
+Sign-off picks the reference register at each corner on its own and extracts
+on its own, so the port paths read a few ps apart: the top's worst setup at the
+slow corner is +76.4 ps with the hand-off SDC and +84.7 ps at sign-off (ECO
 revision +75.7 and +85.3 ps).
 
 Estimates from the SRAM models
@@ -113,13 +173,18 @@ Clocks and resets
 Clock insertion delay
 ---------------------
 
-The insertion delay of a level is the mean arrival at its registers from its
-clock pin, with macros left out. The earliest and latest clock sinks of the
-rising edge follow in brackets, the earliest with the early derate (0.95) and
-the latest with the late one (1.05), and these include the SRAM and register
-file clock pins. For the top's ``core_clk`` the range includes the partitions'
-sinks, each at its clock pin's arrival plus the shortest or longest clock path
-of its timing model. All figures are in ps, from the views of run r13.
+The insertion delay of a level is the mean arrival of the rising edge at the
+level's own registers from its clock pin, each register taken midway between
+its early and late arrival, with macros, clock gates and (at the top) the
+partitions left out. It is measured in the session that writes each timing
+model, where the clock pin has no driving cell, so it is the delay that the
+model carries. The earliest and latest clock sinks of the rising edge follow
+in brackets, the earliest with the early derate (0.95) and the latest with the
+late one (1.05), and these include the SRAM and register file clock pins. For
+the top's ``core_clk`` the range includes the partitions' sinks, each at its
+clock pin's arrival plus the shortest or longest clock path of its timing
+model. All figures are in ps, from the views' clock reports of run r14
+(``build/LEVEL/reports/views_CORNER_clock.rpt``, the same as r13's).
 
 ============  ==========  ======================  ======================  ======================
 Level         Clock       Slow                    Fast                    Typical
@@ -130,14 +195,26 @@ ozieri_erc    core_clk    324.9 (231.6 to 394.5)  230.8 (170.4 to 278.9)  263.2 
 ozieri_erc    fabric_clk  50.1 (44.8 to 55.3)     33.4 (29.7 to 37.1)     39.1 (34.8 to 43.2)
 ============  ==========  ======================  ======================  ======================
 
-In r13 the bank's earliest and latest sinks are both SRAM clock pins, and the
+In r14 the bank's earliest and latest sinks are both SRAM clock pins, and the
 top's earliest is a bank's.
 
-Our clock check on the routed top of r13 (slow corner) finds each bank's clock
-pin reached at 156.1 to 157.1 ps and the sequencer's at 185.0 ps. With their
-insertion delays added, the banks' registers are clocked 1.7 to 2.7 ps after
-the mean of the top's own registers and the sequencer's 5.8 ps before it,
-within the 40 ps of setup uncertainty.
+Two other means of the top's ``core_clk`` at the slow corner are used
+elsewhere, both taken with the constraints' BUFx2 driving the clock pin and
+both over the top's own 4,397 ``core_clk`` registers (run r14).
+
+* Our clock check takes 342.7 ps, the mean late arrival with the late derate
+  divided out, on the layout flow's SPEF
+  (``build/ozieri_erc/checks/clock_check.rpt``).
+* Sign-off takes 346.4 ps, the mean of the midpoints between early and late
+  arrival, on its own extraction (figure ``clock_arrival_core_clk_func_SS_ns``
+  of ``build/signoff/ozieri_erc/report.json``, and 246.7 ps at the fast
+  corner). Sign-off's port budgets count from the register nearest this mean.
+
+The clock check on the routed top of r14 finds each bank's clock pin reached at
+156.1 to 157.1 ps and the sequencer's at 185.0 ps. With their insertion delays
+from the table above added, the banks' registers are clocked 1.7 to 2.7 ps
+after the check's mean of 342.7 ps and the sequencer's 5.8 ps before it, within
+the 40 ps of setup uncertainty (``build/ozieri_erc/checks/clock_check.rpt``).
 
 Pins
 ====
@@ -253,6 +330,55 @@ The block has 69 chains of at most 400 flops, each on one clock, assigned to
 Ports, shows. Shift runs with ``scan_en`` and ``test_mode`` at 1, which opens
 every clock gate and bypasses the reset synchronizers. In functional mode both
 are 0.
+
+Shift timing
+------------
+
+The shift constraints take ``core_clk`` and ``fabric_clk`` as pulsed by the
+tester together, at one edge every 10 ns, and ``scan_en`` as driven from that
+edge. ``scan_en`` is timed as an input of ``core_clk`` into the registers of
+both clocks at that common edge. Its delays count from the clock pin of the
+top's reference register, the one nearest sign-off's mean ``core_clk`` arrival
+(346.4 ps at the slow corner and 246.7 ps at the fast corner after the edge at
+the pin, run r14, ``build/signoff/ozieri_erc/report.json``). The chip's
+``scan_en`` driver must keep the following rules.
+
+* Both clocks' shift edges reach the block's pins at the same time.
+* ``scan_en`` changes only after that edge, no earlier than the reference
+  register's clock (minimum input delay 0).
+* ``scan_en`` is stable at its pin within 4,000 ps of the reference register's
+  clock (40% of the shift period), and stays stable until the next edge has
+  reached the registers.
+
+Sign-off's shift timing of the top gives these margins on the paths from
+``scan_en`` (run r14, worst slack over the endpoints of each group in
+``build/signoff/ozieri_erc/timing/shift/CORNER/sta.tsv``, with the worst paths
+in ``setup.rpt`` of the same folder). The ECO revision's figures differ by at
+most 5 ps.
+
+===============================  ==========  ==========  ========  ========
+``scan_en`` into                 Setup SS    Setup FF    Hold SS   Hold FF
+===============================  ==========  ==========  ========  ========
+top's ``core_clk`` registers     +5,044.6    +5,447.5    +86.4     +48.3
+partitions' ``scan_en`` pins     +4,959.3    +5,380.0    +378.9    +215.5
+``fabric_clk`` chain             +5,171.8    +5,411.2    +503.6    +360.0
+===============================  ==========  ==========  ========  ========
+
+All figures are in ps. At the partitions' pins sign-off times the partitions
+by their timing models. Our flat timing of run r14, on the partitions'
+netlists and SPEF, gives +4,955.6 ps of setup from ``scan_en`` into a bank
+register at the slow corner and +5,377.9 ps at the fast corner
+(``build/ozieri_erc/flat/shift_slow.rpt`` and ``shift_fast.rpt``). It lists
+no hold figure for ``scan_en`` alone, but every path across a partition
+boundary keeps at least +20.5 ps of hold at the fast corner.
+
+The hold slack is what a tester that does not pulse the clocks together has to
+spend. A ``fabric_clk`` edge that reaches the pin after the ``core_clk`` edge
+takes its lag from the hold of the fabric chain (+360.0 ps at the fast
+corner), and a ``scan_en`` change ahead of the reference register's clock takes
+its lead from the hold of the top's registers (+48.3 ps at the fast corner).
+A ``fabric_clk`` edge ahead of the ``core_clk`` edge takes its lead from the
+fabric chain's setup at the next edge (+5,171.8 ps at the slow corner).
 
 ECO revision
 ============

@@ -357,9 +357,10 @@ fabric_clk   2.5 ns       75 ps         10 ps           10 ns          AHB-Lite 
   100 um from the banks' clock pins at the crossing. Each partition's clock pin
   is driven by a buffer of its own, fed from the tree net whose arrival is
   closest to the top's mean register arrival less the partition's own mean
-  insertion delay (about 224 ps in the bank and 154 ps in the sequencer at the
-  slow corner), so the partitions' registers are clocked with the top's. The
-  banks' pins come within 31 ps of that aim, where a pin above the north-west
+  insertion delay (188.3 ps in the bank and 152.0 ps in the sequencer at the
+  slow corner in run r14, from each partition's views' clock report
+  ``views_slow_clock.rpt``, which the flow reads for this aim), so the
+  partitions' registers are clocked with the top's. The banks' pins come within 31 ps of that aim, where a pin above the north-west
   region left them 60 ps late. Our clock check (``make clock-check``) holds
   each partition's registers, at its pin's arrival plus its view's insertion
   delay, within the 40 ps setup uncertainty of the top's mean register arrival
@@ -789,6 +790,71 @@ Two changes to the grids bring both within it (run r13).
   sequencer drops 0.48% on VDD and 0.76% on VSS.
 
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a functional fix found after the
+masks are made can be wired in metal alone. We size them for a change of about
+20 gates and 2 flops inside one unit, such as the bank's way check, the
+sequencer's trim and allocate logic or the top's register block, taken from
+spares within about 50 um of the logic they join. They come in groups, each
+holding exactly that change.
+
+=====  ==========  ==========  =================================================
+Type   Cell        In a group  Use
+=====  ==========  ==========  =================================================
+inv    INVx2       4           inversion, select of a multiplexer
+buf    BUFx2       2           repeater, delay
+nand2  NAND2x1     4           logic
+nor2   NOR2x1      4           logic
+aoi21  AOI21x1     2           logic
+oai21  OAI21x1     2           logic
+xor2   XOR2x1      1           compare, parity
+ao22   AO22x1      1           2:1 multiplexer with one inverter
+sdff   SDFHx1      2           register (scan flop, off the chains)
+=====  ==========  ==========  =================================================
+
+All are RVT cells. A tie-low cell of the group (``tie_spare_G``, net
+``spare_low_G``) holds every input, outputs stay open, and the gates, the tie
+cells and their nets are kept from optimization. A fix cuts the inputs it uses
+off ``spare_low_G`` and joins them to its logic. The instances are named
+``spare_TYPE_N``.
+
+The spare flops hang on the clock before the tree is built, so that the tree
+builder balances them with the other sinks and a fix rewires only their data
+pins. A flop held from optimization would stop the tree builder, and a tied
+clock pin would leave the fix an unbalanced clock branch to draw in metal. Each
+flop of a group takes the clock net of a register within 50 um of it, nearest
+first, so that at the top the two groups beside the fabric registers hold one
+flop of each clock.
+
+The groups are placed right after global placement. The standard-cell area is
+sampled every 2 um along every fourth row, outside the macros and partitions
+and their 1 um keep-outs, and the group centres are the k-means centres of the
+samples, seeded by farthest points. Legalisation then places each group's
+cells around its centre with the rest. The count is about 1% of the level's
+cells, in whole groups, with enough groups that every point of the
+standard-cell area lies within 50 um of a group. That binds at the top, whose
+channels are long and narrow: nine groups left points 46 um from the nearest
+group by the same estimate, before legalisation spreads each group by a few
+microns.
+
+=========  ======  ======  ===================  =================================
+Level      Groups  Spares  Share of cells       Farthest point from a spare type
+=========  ======  ======  ===================  =================================
+bank       8       176     1.13% (0.82% area)   29.2 um
+sequencer  13      286     1.01% (0.77% area)   27.3 um
+top        11      242     1.46% (1.00% area)   45.4 um
+=========  ======  ======  ===================  =================================
+
+The shares count cells other than taps, and the farthest point is the worst
+over the nine types, both from the final layout check of run r15, which also
+finds at least 20 spare gates and 2 spare flops within 50 um of every sample
+point at every level. Utilization counts the spares. The bank and the top keep
+their outlines. The sequencer's placed area rose from 4,255 to 4,286 um2, so
+its width grew from 54.702 to 55.080 um (8,626 um2 against the goal of 8,760).
+The ECO revision adds its own cells, as before, and leaves the spares unused.
+
 Timing budgets
 ==============
 
@@ -812,8 +878,25 @@ scan ports in shift                              40% of the period outside, each
 ===============================================  =========================================
 
 Every partition port is registered next to its pin, so partition budgets are
-wire budgets. The way check keeps 60 ps of setup slack and a placement density
-below the bank's average, so that the ECO's epoch compare (about 140 gates a
+wire budgets.
+
+The minimum input delay of every link input is 20 ps, counted like the
+maximum from the partition's register nearest its mean clock arrival. It used
+to rest on a register of the top launching every link input, which does not
+hold: the top's registers are clocked up to half the top's skew (47.7 ps)
+ahead of their mean, and the bank's ``cfg_epoch`` pins are held by tie cells in
+the base revision. We now take the credit from flat timing at the fast corner,
+which times the top's launching registers with their own clocks and wires.
+The earliest link input reaches a partition pin 28.2 ps after the mean clock of
+that partition's registers in a bank (``u_bank0/lookup_data[40]``) and 56.1 ps
+in the sequencer, on the release-1.0 layouts, with tie-held pins left out since
+they carry no transition. Flat timing reports this figure for every partition
+instance in each mode and corner, and fails when an instance's earliest link
+input comes before the credit that its constraints take (``make
+test-flat-timing`` plants 60 ps in the bank's constraints).
+
+The way check keeps 60 ps of setup slack and a placement density below the
+bank's average, so that the ECO's epoch compare (about 140 gates a
 bank and 8 flops at the top) fits without moving more than a few neighbours.
 
 

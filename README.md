@@ -23,9 +23,10 @@ Release 1.0 is commit `f07deb0`. Its release run (r14), `make -j2 signoff RELEAS
 revisions at sign-off's release bars and built the hand-off of both
 (`runs/r14_release.rst`). RTL is frozen at commit `c0e17fb`. Two revisions are built: the base,
 and the flush-epoch ECO revision, which `eco/` derives from the base's routed databases by script
-(patch to the RTL, cones copied into the bank and the top, only touched nets routed again). The
-figures below are sign-off's from run r13 (layouts of commit `a261125`, `runs/r13_grid_and_scan_enable.rst`);
-the release run rebuilt the same layouts and gave the same figures.
+(patch to the RTL, cones copied into the bank and the top, the nets it changes routed again). The
+figures below are from the reports of the release run r14, which rebuilt the layouts of run r13
+(commit `a261125`, `runs/r13_grid_and_scan_enable.rst`) and gave the same sign-off figures. The
+note under each table names the reports.
 
 | level (check counts of the release run) | base revision | ECO revision |
 |---|---|---|
@@ -63,31 +64,70 @@ the clock check.
 
 ## Targets and results
 
-Base revision, run r13 (sign-off's figures unless marked; `runs/`).
+Base revision, run r14.
 
 | target | specification | bank | sequencer | top |
 |---|---|---|---|---|
-| core clock at SS | 800 MHz, setup slack >= 0 | +3.9 ps | +11.9 ps | +84.7 ps (shift +0.78 ns) |
+| core clock at SS | 800 MHz, setup slack >= 0 | +3.9 ps | +11.9 ps | +84.7 ps (shift +0.74 ns) |
 | hold | >= 0 at every corner | +4.2 ps | +6.4 ps | +8.6 ps |
+| setup and hold uncertainty | core_clk 40 and 10 ps, fabric_clk 75 and 10 ps | 40 and 10 ps | 40 and 10 ps | core_clk 40 and 10 ps, fabric_clk 75 and 10 ps |
+| port budgets, worst setup and hold slack of each group | partitions 150 ps inside, 1,060 ps outside (hold credit 20 ps at link inputs), top cmd 500, desc 550, bk 625, ahb 1,100 ps outside, scan ports 40% of the shift period | lookup +6.4 and +6.0 ps, update +3.9 and +4.2, beat +11.8 and +14.5, cfg +12.2 and +7.7, scan +5,428.1 and +18.4 | cmd_info +12.6 and +12.8 ps, beat +11.9 and +10.4, update +12.2 and +12.5, desc +31.8 and +16.6, verdict +49.0 and +24.1, cfg +31.1 and +21.2, scan +5,487.4 and +16.1 | cmd +84.7 and +28.7 ps, desc +126.6 and +40.0, bk +129.5 and +8.6, ahb +978.5 and +13.8, scan +4,959.3 and +26.3 |
 | outline at RTL freeze | die area goal | 16,980 um2 (<= 17,030) | 8,566 um2 (<= 8,760) | 87,832 um2 (<= 88,410) |
+| outline shape and port sides | rectangle, ports on the edges of the pin plan, bank ports within 70 um of the south-east corner | 181.764 x 93.42 um, 342 ports on their edges, within 67.6 um | 54.702 x 156.6 um, 454 ports on their edges | 441.99 x 198.72 um, 653 ports on their edges |
 | utilization at placement | bank 50%, sequencer 54%, within a row | 50.1% (-0.1 rows) | 54.0% (+0.4 rows) | channels 11.92 um (<= 12) |
+| SLVT share at the final layout | at most 35% of the cells | 9.0% | 14.3% | 3.3% |
+| layers | partitions M1 to M6, top signals M2 to M7, supply M8 and M9 | signals M2 to M6, no pin above M6 | signals M2 to M6, no pin above M6 | signals M2 to M7, no pin above M7, supply straps up to M9 |
+| reserved M7 | a third of the top's width in four bands over the bank columns, open in the LEF view | | | 147.6 of 442.0 um (33.4%), all 147.58 um open in the layout and in the delivered LEF |
 | SRAM input slew | within the tables' 227 ps | 140.1 ps at SS | 139.5 ps at SS (register files) | |
 | static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.77% VDD, 0.74% VSS | 0.48% VDD, 0.76% VSS | 1.26% VDD, 1.40% VSS |
 | power (workload) | | 33.7 mW | 14.2 mW | 152.2 mW, partitions included |
-| clock skew | | 33.7 ps | 33.7 ps | 47.7 ps; partitions' registers -5.8 to +2.7 ps from the top's mean (limit 40, `make clock-check`) |
-| hold cells | | 341 | 606 | 1,522 (6,580 at r08) |
+| clock skew | | 33.7 ps | 33.7 ps | 47.7 ps, partitions' registers -5.8 to +2.7 ps from the top's mean of 342.7 ps (limit 40, `make clock-check`) |
+| hold cells | | 341 | 606 | 1,522 |
 | router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | throughput | one command a cycle | | | 1,000 per 1,000 (test=workload) |
 | latency to first descriptor | <= 16 cycles | | | 13 |
 | placed cells | about 117,000 and 34 SRAMs | 18,645 x 4 | 30,222 | 20,167; block 124,969 (`make cell-count`) |
 | scan | every chain shifts | 10 of 10 | 14 of 14 | 69 of 69 with the partitions inside |
 
-ECO revision, run r13 (sign-off's figures; the sequencer is the base's).
+Where the base figures come from, all in `build/` of run r14:
+
+- Slack, uncertainty, IR drop, power, clock skew, outline size, DRC, LVS, throughput and latency:
+  sign-off's `signoff/LEVEL/report.json` (figures and check items). Setup is the functional mode's
+  at SS, and hold the worst over both modes and the three corners. The top's shift figure is the shift mode's setup at SS
+  (`setup_slack_shift_SS_ns`, path `core_rst_n` into the first reset stage in
+  `signoff/ozieri_erc/timing/shift/SS/setup.rpt`). Uncertainty is what the timer applied in every
+  mode (`sdc` lines of `timing/MODE/CORNER/sta.tsv`).
+- Port groups: sign-off's per-endpoint slacks in `signoff/LEVEL/timing/MODE/CORNER/sta.tsv`, the worst
+  over the three corners of the endpoints whose worst path starts at an input of the group or ends
+  at an output of it, in the functional mode (scan ports in shift). The first figure is setup and
+  the second hold. The single control ports (`rst`, `ready`, `parity_error`, `fill_count`) keep at
+  least +17.3 ps of setup and +13.4 ps of hold.
+- Outline shape: the die is one rectangle, width times height equal to `die_area_um2`.
+- Port sides, SLVT share, layers and the reserved M7: our final layout check,
+  `checks/layout_check_final_LEVEL.rpt` (the top's read with its delivered LEF view). The SLVT
+  share counts every cell but taps, clock tree included, and is lower at placement (bank 8.6%).
+- Utilization at placement: our placement layout check (`make layout-check-LEVEL`), which writes no
+  report file. The figures are its output on r14's `LEVEL/place/placed.def`.
+- SRAM input slew: `LEVEL/reports/views_slow_macro_slew.rpt`. Hold cells:
+  `LEVEL/reports/final_hold_cells.rpt`. Scan: `LEVEL/checks/scan_shift.rpt`.
+- Clock check: `ozieri_erc/checks/clock_check.rpt`. Its mean is that of the late arrival, with the
+  derate divided out, at the top's 4,397 own `core_clk` registers. The views' insertion delay of
+  the top (324.9 ps at SS) is another mean, defined in the integration notes.
+- Placed cells: `checks/cell_count.rpt`, taps included and fill and decap cells left out. Sign-off's
+  `placed_cells` leaves taps out (bank 15,948).
+
+ECO revision, run r14 (the sequencer is the base's).
 
 | target | specification | bank | top |
 |---|---|---|---|
 | core clock at SS | setup slack >= 0 | +3.9 ps | +85.3 ps (shift +0.74 ns) |
 | hold | >= 0 at every corner | +3.5 ps | +8.4 ps |
+| setup and hold uncertainty | as the base | 40 and 10 ps | core_clk 40 and 10 ps, fabric_clk 75 and 10 ps |
+| port budgets, worst setup and hold slack of each group | as the base | lookup +6.1 and +5.7 ps, update +3.9 and +3.5, beat +11.5 and +14.2, cfg +11.7 and +7.6, scan +5,424.8 and +18.6 | cmd +85.3 and +28.5 ps, desc +127.1 and +39.8, bk +130.0 and +8.4, ahb +978.5 and +13.8, scan +4,956.8 and +26.1 |
+| outline shape and port sides | as the base | 181.764 x 93.42 um, 342 ports on their edges, within 67.6 um | 441.99 x 198.72 um, 653 ports on their edges |
+| SLVT share at the final layout | at most 35% of the cells | 8.9% | 3.6% |
+| layers | as the base | signals M2 to M6, no pin above M6 | signals M2 to M7, no pin above M7, supply straps up to M9 |
+| reserved M7 | as the base | | 147.6 of 442.0 um (33.4%), all 147.58 um open in the layout and in the delivered LEF |
 | static IR drop | 1.0% a partition, 2.0% top | 0.77% VDD, 0.74% VSS | 1.26% VDD, 1.40% VSS |
 | power (workload) | | 33.7 mW | 152.2 mW |
 | cells added or moved | at most 400 a partition | 107 added, 0 moved | 253 added, 4 moved |
@@ -96,6 +136,19 @@ ECO revision, run r13 (sign-off's figures; the sequencer is the base's).
 | frozen start | pins, outline, clock tree of the base | pass | pass |
 | equivalence | to the patched RTL | proved (`make eco-checks`) | proved |
 | scan | every chain shifts | 10 of 10 | 69 of 69 |
+
+Where the ECO figures come from, all in `build/` of run r14:
+
+- Slack, uncertainty, IR drop, power, outline size, the cells added, removed, resized and moved, nets
+  routed again and the frozen start: sign-off's `signoff/LEVEL.eco/report.json`. The top's shift
+  figure is `setup_slack_shift_SS_ns` (`signoff/ozieri_erc.eco/timing/shift/SS/setup.rpt`).
+  Port groups as in the base, from `signoff/LEVEL.eco/timing/MODE/CORNER/sta.tsv`. The bank's single
+  control ports keep at least +17.0 ps of setup and +13.1 ps of hold.
+- Nets routed again has two counts: sign-off's figure `nets_rerouted` of its frozen check, and the
+  script's count of the nets whose pins it changed (`eco/LEVEL/reports/eco_figures.rpt`). They
+  differ because the ECO frees whole clock-leaf nets for its new flops (design review, case R6).
+- Port sides, SLVT share, layers and the reserved M7: `eco/checks/layout_check_final_LEVEL.rpt`.
+- Equivalence: `eco/LEVEL/equiv/report.json`. Scan: `eco/LEVEL/checks/scan_shift.rpt`.
 
 Flat timing, the four-state simulation, the final layout check and the clock check pass on the
 ECO revision too (`make eco-own-checks`).
