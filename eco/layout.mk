@@ -47,7 +47,7 @@ ECO_VIEW_FILES = $(foreach part,$(ECO_PARTITIONS),$(addprefix $(ECO_DIR)/$(part)
 define eco_level_rules
 $(ECO_DIR)/$1/eco.odb $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.gds: LEVEL = $1
 $(ECO_DIR)/$1/eco.odb: $(BUILD_DIR)/$1/final.odb $(BUILD_DIR)/$1/final/chains.txt $(ECO_DIR)/$1/eco/cones.patch \
-  eco/$1.tcl eco/procs.tcl $(FLOW_COMMON) $(if $(filter ozieri_erc,$1),$(ECO_VIEW_FILES) | $(addprefix $(ECO_DIR)/,$(ECO_KEPT)))
+  eco/$1.tcl eco/procs.tcl eco/route_held.tcl $(FLOW_COMMON) $(if $(filter ozieri_erc,$1),$(ECO_VIEW_FILES) | $(addprefix $(ECO_DIR)/,$(ECO_KEPT)))
 	$$(call run_eco_stage,eco/$1.tcl,eco)
 
 $(ECO_DIR)/$1/final.odb: $(ECO_DIR)/$1/eco.odb flow/final.tcl

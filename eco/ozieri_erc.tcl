@@ -58,26 +58,27 @@ write_spef $results/eco/route.spef
 foreach corner $corners {
   read_spef -corner $corner $results/eco/route.spef
 }
+constraints_on_routes
 report_timing_summary $reports/eco_before.rpt
 report_checks -path_delay max -corner slow -through [get_pins eco_cell_*/Y] -format full_clock_expanded -digits 1 \
   >> $reports/eco_before.rpt
 
 # REPAIR
 # The epoch bits cross the die to the four banks. Only such misses and those of the new logic are
-# mended, by sizing and buffers beside it, with no margin beyond the base's.
+# mended, by sizing and buffers beside it, to the base's setup and hold margins of the level's settings.
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack  [worst_slack -min -corner fast]
 set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $electrical slew and load misses"
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical > 0} {
   global_route -start_incremental
   set before_repair [snapshot]
   set held [hold_all_but [touched_nets $before]]
   if {$electrical > 0} {
     repair_design
   }
-  repair_timing -setup -setup_margin 0 -skip_cell_moves
-  repair_hold 0 -hold_missed_only
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  repair_hold $hold_margin -hold_missed_only
   release $held
   set repaired {}
   foreach inst [$block getInsts] {
@@ -95,8 +96,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   foreach corner $corners {
     read_spef -corner $corner $results/eco/route.spef
   }
+  constraints_on_routes
 }
 report_timing_summary $reports/eco_after.rpt
 
-report_figures $before $reports/eco_figures.rpt [llength [touched_nets $before]]
+report_figures $before $reports/eco_figures.rpt [rerouted_count $before]
 save_stage eco

@@ -513,14 +513,16 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 
-# Nets that gained, lost or moved a pin lose their wires and are routed again.
+# Nets that gained, lost or moved a pin lose their wires and are routed again. A resized cell's pins
+# move too, and with the other wires held nothing else would mend its nets.
 proc touched_nets {before} {
   global block
   lassign $before cells nets
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells $name] && [lrange [dict get $cells $name] 0 1] eq [$inst getLocation]} {
+    if {[dict exists $cells $name]
+        && [dict get $cells $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
       continue
     }
     foreach term [$inst getITerms] {
@@ -542,6 +544,7 @@ proc touched_nets {before} {
   return [dict values $touched]
 }
 
+# With ECO_HOLD_WIRES=0 the router may also move other nets' wires, the clock trunks among them.
 proc reroute {nets reports tag} {
   global signal_layers
   foreach net $nets {
@@ -551,9 +554,15 @@ proc reroute {nets reports tag} {
     }
   }
   global_route -end_incremental
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $reports/${tag}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -verbose 1
+  set hold [expr {![info exists ::env(ECO_HOLD_WIRES)] || $::env(ECO_HOLD_WIRES)}]
+  if {!$hold || ![route_held [concat $nets [unwired_nets $nets]] $reports $tag]} {
+    if {$hold} {
+      puts "eco: the held route of $tag did not route clean, so the router may move other wires"
+    }
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $reports/${tag}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -verbose 1
+  }
   set markers [drc_markers $reports/${tag}_drc.rpt]
   set antennas [check_antennas -report_file $reports/${tag}_antennas.rpt]
   puts "eco: $tag leaves $markers violations and $antennas antenna violations"
@@ -561,6 +570,16 @@ proc reroute {nets reports tag} {
 }
 
 # FIGURES
+# Nets routed again: those of the patch and repair, and those that the held route freed
+set eco_freed {}
+proc rerouted_count {before} {
+  set names $::eco_freed
+  foreach net [touched_nets $before] {
+    dict set names [$net getName] 1
+  }
+  return [dict size $names]
+}
+
 # Cells added, removed, resized and moved, and nets routed again, against the routed base.
 proc report_figures {before path rerouted} {
   global block
@@ -602,4 +621,201 @@ proc report_figures {before path rerouted} {
   puts $out "nets_rerouted  $rerouted"
   close $out
   puts "eco: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets routed again"
+}
+
+# HELD ROUTES
+# Repair takes the wires off some nets that it changes without moving a pin, and those are routed too.
+proc unwired_nets {nets} {
+  global block
+  set listed {}
+  foreach net $nets {
+    dict set listed [$net getName] 1
+  }
+  set unwired {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {($wire eq "NULL" || ![$wire length]) && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![dict exists $listed [$net getName]]} {
+      lappend unwired $net
+    }
+  }
+  if {[llength $unwired]} {
+    puts "eco: [llength $unwired] nets without wires are routed too: [lrange [lmap net $unwired {$net getName}] 0 9]"
+  }
+  return $unwired
+}
+
+# Every other net keeps its wires: a scratch session routes the given nets around them, and their
+# wiring is then read back. Where held wires shut in pins of the patch's cells or leave violations,
+# the nets over those cells or at those violations are routed too, and the session runs again.
+# Returns 0 if no attempt routed clean, and the caller then routes freely.
+proc route_held {nets reports tag} {
+  global results eco_dir
+  set prefix $results/eco/$tag
+  set out [open ${prefix}_nets.txt w]
+  puts $out [join [lmap net $nets {$net getName}] \n]
+  close $out
+  write_def ${prefix}_patched.def
+  set ::env(HELD_DEF)    ${prefix}_patched.def
+  set ::env(HELD_NETS)   ${prefix}_nets.txt
+  set ::env(HELD_FREE)   ${prefix}_free.txt
+  set ::env(HELD_FREED)  ${prefix}_freed.txt
+  set ::env(HELD_DRC)    $reports/${tag}_drc.rpt
+  set ::env(HELD_ROUTED) ${prefix}_routed.def
+  set free {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set out [open ${prefix}_free.txt w]
+    puts $out [join $free \n]
+    close $out
+    set log ${prefix}_route_$attempt.log
+    file delete ${prefix}_routed.def $reports/${tag}_drc.rpt
+    set failed [catch {exec [info nameofexecutable] -threads $::env(LAYOUT_THREADS) -no_splash -exit \
+      $eco_dir/route_held.tcl >& $log} message]
+    set in [open $log]
+    set found {}
+    foreach {- inst} [regexp -all -inline -line {No access point for (\S+)/[^/\s]+} [read $in]] {
+      lappend found "cell $inst"
+    }
+    close $in
+    if {!$failed && [file exists ${prefix}_routed.def]} {
+      set markers [drc_markers $reports/${tag}_drc.rpt]
+      puts "eco: held route of $tag, attempt $attempt, $markers violations"
+      puts [exec grep {^route_held:} $log]
+      if {!$markers} {
+        break
+      }
+      set in [open $reports/${tag}_drc.rpt]
+      set number {\s*([-0-9.]+)\s*}
+      foreach {- x0 y0 x1 y1} [regexp -all -inline "bbox = \\($number,$number\\) - \\($number,$number\\)" [read $in]] {
+        lappend found "area $x0 $y0 $x1 $y1"
+      }
+      close $in
+    } else {
+      puts "eco: held route of $tag, attempt $attempt failed: [lrange [lsort -unique $found] 0 9]"
+    }
+    set found [lsort -unique $found]
+    set more [lmap item $found {expr {$item in $free ? [continue] : $item}}]
+    if {![llength $more]} {
+      puts "eco: nothing more to free for the held route of $tag"
+      return 0
+    }
+    lappend free {*}$more
+  }
+  if {$attempt > 4} {
+    return 0
+  }
+  set names [lmap net $nets {$net getName}]
+  set in [open ${prefix}_freed.txt]
+  foreach name [lsearch -all -inline -not -exact [split [read $in] \n] {}] {
+    lappend names $name
+    dict set ::eco_freed $name 1
+  }
+  close $in
+  read_net_wires ${prefix}_routed.def $names
+  return 1
+}
+
+# The wiring of the given nets, read from a DEF that the scratch session wrote, is laid into the
+# database path by path, as the DEF reader would.
+proc read_net_wires {path names} {
+  global block
+  set tech [[ord::get_db] getTech]
+  set scale [expr {[$block getDbUnitsPerMicron] / [$block getDefUnits]}]
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set in [open $path]
+  set text [read $in]
+  close $in
+  regexp {\nNETS [0-9]+ ;(.*)\nEND NETS} $text -> body
+  set encoder [odb::new_dbWireEncoder]
+  set found {}
+  set loaded 0
+  foreach statement [split $body ";"] {
+    set tokens [regexp -all -inline {\S+} $statement]
+    if {[lindex $tokens 0] ne "-" || ![dict exists $wanted [lindex $tokens 1]]} {
+      continue
+    }
+    dict set found [lindex $tokens 1] 1
+    set net [$block findNet [lindex $tokens 1]]
+    if {$net eq "NULL"} {
+      fail "routed net [lindex $tokens 1] is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    # The scratch session may route a net under a rule of wider spacing alone; its own rule counts here.
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      set rule ""
+    }
+    set start [lsearch -regexp $tokens {^(ROUTED|FIXED|COVER|NOSHIELD)$}]
+    if {$start < 0} {
+      continue
+    }
+    $encoder begin [odb::dbWire_create $net]
+    set tokens [lrange $tokens [expr {$start + 1}] end]
+    set index 0
+    set layer ""
+    set last {}
+    while {$index < [llength $tokens]} {
+      set token [lindex $tokens $index]
+      if {$token eq "+"} {
+        break
+      }
+      if {$index == 0 || $token eq "NEW"} {
+        if {$token eq "NEW"} {
+          incr index
+        }
+        set layer [$tech findLayer [lindex $tokens $index]]
+        incr index
+        set taper [expr {[lindex $tokens $index] eq "TAPER"}]
+        if {$taper} {
+          incr index
+        }
+        if {$rule ne "" && !$taper} {
+          $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+        } else {
+          $encoder newPath $layer ROUTED
+        }
+        set last {}
+        continue
+      }
+      if {$token eq "("} {
+        set end [lsearch -exact -start $index $tokens ")"]
+        set values [lrange $tokens [expr {$index + 1}] [expr {$end - 1}]]
+        lassign $values x y ext
+        if {$x eq "*"} { set x [lindex $last 0] }
+        if {$y eq "*"} { set y [lindex $last 1] }
+        set last [list $x $y]
+        if {$ext eq ""} {
+          $encoder addPoint [expr {$x * $scale}] [expr {$y * $scale}]
+        } else {
+          $encoder addPoint [expr {$x * $scale}] [expr {$y * $scale}] [expr {$ext * $scale}]
+        }
+        set index [expr {$end + 1}]
+      } elseif {$token eq "RECT"} {
+        lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x0 y0 x1 y1
+        $encoder addRect [expr {$x0 * $scale}] [expr {$y0 * $scale}] [expr {$x1 * $scale}] [expr {$y1 * $scale}]
+        incr index 7
+      } elseif {[$tech findVia $token] ne "NULL"} {
+        $encoder addTechVia [$tech findVia $token]
+        incr index
+      } elseif {[$block findVia $token] ne "NULL"} {
+        $encoder addVia [$block findVia $token]
+        incr index
+      } else {
+        fail "wiring of [$net getName] not understood at $token"
+      }
+    }
+    $encoder end
+    incr loaded
+  }
+  odb::delete_dbWireEncoder $encoder
+  if {[dict size $found] != [dict size $wanted]} {
+    fail "[expr {[dict size $wanted] - [dict size $found]}] of the routed nets are missing from $path"
+  }
+  puts "eco: wiring of $loaded nets read back"
+  return $loaded
 }
