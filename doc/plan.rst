@@ -848,7 +848,7 @@ top        11      242     1.46% (1.00% area)   45.4 um
 =========  ======  ======  ===================  =================================
 
 The shares count cells other than taps, and the farthest point is the worst
-over the nine types, both from the final layout check of run r15, which also
+over the nine types, both from the final layout check of run r16, which also
 finds at least 20 spare gates and 2 spare flops within 50 um of every sample
 point at every level. Utilization counts the spares. The bank and the top keep
 their outlines. The sequencer's placed area rose from 4,255 to 4,286 um2, so
