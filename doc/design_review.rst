@@ -341,7 +341,7 @@ release 1.1, and its release run shows each fix.
      - Each partition's SDC carries ``set_max_transition 200`` in both modes,
        and the top's the macro derates, which apply only when it is timed
        flat. The integration notes say which SDC serves which timing.
-     - hand-off SDC check and flat timing of the release run, run r15 onward
+     - the hand-off SDC check and flat timing of release run r17
    * - R3
      - The ECO scripts repair only below zero slack with no margin, while the
        base keeps 10 and 5 ps (bank) and 20 and 6 ps (top) of setup and hold
@@ -349,7 +349,8 @@ release 1.1, and its release run shows each fix.
        unrepaired.
      - medium
      - The ECO's repair keeps the base's setup and hold margins.
-     - the ECO runs of the release run, run r15 onward
+     - run records r15 and r16 (the margins on the release-1.0 layouts) and the ECO
+       of release run r17
    * - R4
      - Figures of the README and the integration notes have no run behind
        them or disagree: the ECO top's shift setup, the top's mean clock
@@ -360,7 +361,8 @@ release 1.1, and its release run shows each fix.
      - Every figure names its run and report, each mean is defined where it
        is used, the specification takes the measured 188.3 ps, and the
        tables list every target.
-     - the README check against the release run, run r15 onward
+     - the README's figures set against the reports of release run r17
+       (run record r17)
    * - R5
      - The integration notes say only that shift runs with ``scan_en`` and
        ``test_mode`` at 1, while the constraints take both clocks as pulsed
@@ -370,7 +372,7 @@ release 1.1, and its release run shows each fix.
      - medium
      - The integration notes state the phase rule and the ``scan_en`` window
        with the margins of the shift timing.
-     - the shift timing of the release run, run r15 onward
+     - the shift timing of release run r17
    * - R6
      - Sign-off counts 759 nets routed again at the ECO top against 381
        changed by the script, and 218 against 201 at the bank, because the
@@ -378,6 +380,7 @@ release 1.1, and its release run shows each fix.
        compares cells, places and sinks, not wires, so base wires can change
        unseen.
      - medium
-     - The ECO's reroute is reworked so that the nets routed again are
-       accounted for against the script's changes.
-     - run record r15
+     - The ECO's route step holds the wires of every net that the patch
+       does not need, and routes only the patch's nets and those freed
+       where held wires shut in a new cell's pins.
+     - run records r15 and r16

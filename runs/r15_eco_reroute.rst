@@ -44,13 +44,13 @@ Nets routed again
 ECO's, and sorts the changed nets by cause. On the r14 layouts its counts with the removed nets
 equal sign-off's (218 at the bank, 759 at the top):
 
-==========  ====  ============  ===========  ===========  ========  =======
-Level       New   Pins or       Clock leaf   Other        Moved     Removed
-                  cells changed  joined      clock nets   signals
-==========  ====  ============  ===========  ===========  ========  =======
-bank, r14   107   94            0            0            7         10
-top, r14    253   138           1            7            288       72
-==========  ====  ============  ===========  ===========  ========  =======
+==========  ====  ==============  ===========  ===========  ========  =======
+Level       New   Pins or         Clock leaf   Other        Moved     Removed
+                  cells changed   joined       clock nets   signals
+==========  ====  ==============  ===========  ===========  ========  =======
+bank, r14   107   94              0            0            7         10
+top, r14    253   138             1            7            288       72
+==========  ====  ==============  ===========  ===========  ========  =======
 
 At the top the router moved 288 signal nets (mostly on M2 to M5) and 7 clock nets besides the leaf
 that the new registers joined (``clknet_leaf_13_core_clk``), among them the trunk
@@ -82,13 +82,13 @@ Four faults were met on the way:
   trunk shapes by the extra spacing left 127 violations against held neighbours (77 Metal Spacing,
   38 Width Table). The nets routed in the scratch session now take the trunks' rule instead.
 
-==========  ====  ============  ===========  ======  ========  =======  =====
-Level       New   Pins or       Clock leaf   Freed   Moved     Removed  Total
-                  cells changed  joined
-==========  ====  ============  ===========  ======  ========  =======  =====
-bank, held  119   94            0            0       0         10       223
-top, held   246   142           1            128     0         72       589
-==========  ====  ============  ===========  ======  ========  =======  =====
+==========  ====  ==============  ===========  ======  ========  =======  =====
+Level       New   Pins or         Clock leaf   Freed   Moved     Removed  Total
+                  cells changed   joined
+==========  ====  ==============  ===========  ======  ========  =======  =====
+bank, held  119   94              0            0       0         10       223
+top, held   246   142             1            128     0         72       589
+==========  ====  ==============  ===========  ======  ========  =======  =====
 
 The ECO's own figures are 119 cells added, 10 removed, 4 resized and 1 moved with 213 nets routed
 again at the bank, and 246, 72, 26 and 4 with 525 nets at the top (setup -15.6 and -410.1 ps before

@@ -103,8 +103,16 @@ under their RTL names.
   of its inputs, then legalizes the new cells alone,
 * hangs a new register on the nearest leaf of its clock with no clock gate above it and splices it
   into the nearest chain of that clock, after one member, writing `scan/chains.txt` anew,
-* routes again only the nets whose pins changed, extracts, and repairs slew, load, setup and hold
-  misses with every cell and net that the ECO did not touch held by dont_touch.
+* routes again only the nets whose pins changed, with the wires of every other net held: a scratch
+  session reads the patched layout as DEF, makes every other wired net special, routes the patch's
+  nets and hands their wires back. Where held wires shut in a new cell's pins or leave violations,
+  the signal nets there are freed and the session runs again, four times at most, and clock nets
+  are never freed. If no attempt routes clean, the router routes freely (`ECO_HOLD_WIRES=0` chooses
+  that from the start).
+* extracts, reads the constraints again on the routes, and repairs whenever a setup or hold slack
+  is under the level's `setup_margin` or `hold_margin`, or a slew or load limit is missed, to those
+  margins, with every cell and net that the ECO did not touch held by dont_touch. The repaired
+  nets are routed in the same held way.
 
 `flow/final.tcl` and `flow/views.tcl` then fill and write the level as for the base.
 
@@ -117,6 +125,9 @@ under their RTL names.
 | nets routed again | 212 | 355 |
 
 Figures are those of the patch on the layouts of run r08, the bank's from sign-off and the top's from
-the ECO's own report (`reports/eco_figures.rpt`), which counts 201 nets for the bank. `make eco-checks` proves each ECO netlist
+the ECO's own report (`reports/eco_figures.rpt`), which counts 201 nets for the bank. Runs r15 and
+r16 give the held route's figures. `eco/route_diff.py` sorts the nets whose wires differ between two
+final DEFs by cause, and with `--arrivals` compares two lists of clock-pin arrivals written by
+`eco/clock_arrivals.tcl`. `make eco-checks` proves each ECO netlist
 against the patched RTL, runs the scan shift simulation through the revised chains, and shows the
 proof failing on a netlist with two rewired pins crossed.
