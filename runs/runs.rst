@@ -51,6 +51,13 @@ r13   a261125    ozieri_erc   sign-off PASS     +84.7     0          +8.6    0  
 r13   a261125    bank, ECO    sign-off PASS     +3.9      0          +3.5    0          0     107 cells added
 r13   a261125    top, ECO     sign-off PASS     +85.3     0          +8.4    0          0     257 added, moved
 r14   f07deb0    all five     release PASS      as r13               as r13  0          0     release 1.0
+r15   2f83c7d    bank, ECO    final, held route +2.0      0          +4.9    0          0     223 nets routed again
+r15   2f83c7d    top, ECO     final, held route +68.3     0          +9.7    0          0     589 nets routed again
+r16   2f83c7d    erc_bank     sign-off PASS     +3.8      0          +8.1    0          0     176 spares
+r16   2f83c7d    erc_seq      sign-off PASS     +8.3      0          +6.0    0          0     286 spares
+r16   2f83c7d    ozieri_erc   sign-off PASS     +94.5     0          +11.6   0          0     242 spares
+r16   2f83c7d    bank, ECO    sign-off PASS     +4.4      0          +8.1    0          0     123 cells added
+r16   2f83c7d    top, ECO     sign-off PASS     +92.2     0          +6.1    0          0     544 nets routed again
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -85,3 +92,7 @@ Records
   scan enable met), every level of both revisions signed off in the working build.
 * ``r14_release.rst``: release 1.0, both revisions signed off at the release bars from a clean
   checkout, and the hand-off of both.
+* ``r15_eco_reroute.rst``: the ECO's repair margins, the nets that its router moved, and the held
+  route, on the release-1.0 layouts.
+* ``r16_spares_and_handoff.rst``: spare cells in every level, the constraints of the hand-off
+  review, the input hold credit from flat timing, both revisions signed off in the working build.

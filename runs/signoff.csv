@@ -4,71 +4,71 @@ erc_bank,bench_first_descriptor_cycles,13
 erc_bank,bench_requests_per_kcycle,1000
 erc_bank,bench_workload_end_ns,3334
 erc_bank,bench_workload_start_ns,773
-erc_bank,cell_area_um2,2523.74
+erc_bank,cell_area_um2,2508.1
 erc_bank,core_area_um2,16980.4
 erc_bank,die_area_um2,16980.4
 erc_bank,excepted_endpoints,0
 erc_bank,exceptions,2
-erc_bank,hold_slack_ns,0.00423
+erc_bank,hold_slack_ns,0.008067
 erc_bank,period_ns,1.25
-erc_bank,power_mw,33.6994
-erc_bank,setup_slack_ns,0.003895
-erc_bank,synth_cells,12213
+erc_bank,power_mw,33.7167
+erc_bank,setup_slack_ns,0.003759
+erc_bank,synth_cells,12242
 erc_bank,timed_endpoints,17274
-erc_bank,wire_length_um,202115
+erc_bank,wire_length_um,205310
 erc_bank-eco,bench_cycles,3246
 erc_bank-eco,bench_first_descriptor_cycles,13
 erc_bank-eco,bench_requests_per_kcycle,1000
 erc_bank-eco,bench_workload_end_ns,3334
 erc_bank-eco,bench_workload_start_ns,773
-erc_bank-eco,cell_area_um2,2535.58
-erc_bank-eco,cells_added_or_moved,107
+erc_bank-eco,cell_area_um2,2521.04
+erc_bank-eco,cells_added_or_moved,123
 erc_bank-eco,core_area_um2,16980.4
 erc_bank-eco,die_area_um2,16980.4
 erc_bank-eco,excepted_endpoints,0
 erc_bank-eco,exceptions,2
-erc_bank-eco,hold_slack_ns,0.003544
+erc_bank-eco,hold_slack_ns,0.008067
 erc_bank-eco,period_ns,1.25
-erc_bank-eco,power_mw,33.701
-erc_bank-eco,setup_slack_ns,0.003917
-erc_bank-eco,synth_cells,12244
+erc_bank-eco,power_mw,33.7234
+erc_bank-eco,setup_slack_ns,0.004443
+erc_bank-eco,synth_cells,12371
 erc_bank-eco,timed_endpoints,17274
-erc_bank-eco,wire_length_um,209984
+erc_bank-eco,wire_length_um,214639
 erc_seq,bench_cycles,3230
 erc_seq,bench_first_descriptor_cycles,13
 erc_seq,bench_requests_per_kcycle,1000
 erc_seq,bench_workload_end_ns,3334
 erc_seq,bench_workload_start_ns,773
-erc_seq,cell_area_um2,4347.62
-erc_seq,core_area_um2,8566.33
-erc_seq,die_area_um2,8566.33
+erc_seq,cell_area_um2,4316.31
+erc_seq,core_area_um2,8625.53
+erc_seq,die_area_um2,8625.53
 erc_seq,excepted_endpoints,0
 erc_seq,exceptions,2
-erc_seq,hold_slack_ns,0.006448
+erc_seq,hold_slack_ns,0.006022
 erc_seq,period_ns,1.25
-erc_seq,power_mw,14.1975
-erc_seq,setup_slack_ns,0.011944
-erc_seq,synth_cells,24664
+erc_seq,power_mw,14.2234
+erc_seq,setup_slack_ns,0.008283
+erc_seq,synth_cells,24715
 erc_seq,timed_endpoints,25105
-erc_seq,wire_length_um,212110
+erc_seq,wire_length_um,213079
 ozieri_erc,bench_cycles,3230
 ozieri_erc,bench_first_descriptor_cycles,13
 ozieri_erc,bench_requests_per_kcycle,1000
 ozieri_erc,bench_workload_end_ns,3334
 ozieri_erc,bench_workload_start_ns,773
-ozieri_erc,cell_area_um2,2850.17
-ozieri_erc,core_area_um2,87832.3
-ozieri_erc,die_area_um2,87832.3
+ozieri_erc,cell_area_um2,2849.46
+ozieri_erc,core_area_um2,87907.4
+ozieri_erc,die_area_um2,87907.4
 ozieri_erc,excepted_endpoints,352
 ozieri_erc,exceptions,8
-ozieri_erc,hold_slack_ns,0.008592
+ozieri_erc,hold_slack_ns,0.011597
 ozieri_erc,max_delays_ns,1.25
 ozieri_erc,period_ns,1.25
-ozieri_erc,power_mw,152.167
-ozieri_erc,setup_slack_ns,0.084686
+ozieri_erc,power_mw,152.292
+ozieri_erc,setup_slack_ns,0.09446
 ozieri_erc,synth_cells,12597
 ozieri_erc,timed_endpoints,25416
-ozieri_erc,wire_length_um,251342
+ozieri_erc,wire_length_um,252712
 ozieri_erc-eco,bench_cycles,3246
 ozieri_erc-eco,bench_first_descriptor_cycles,13
 ozieri_erc-eco,bench_requests_per_kcycle,1000

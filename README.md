@@ -18,28 +18,41 @@ over the bank columns. Pictures of every level are in `doc/images/` (`make final
 
 ## Status
 
-Release 1.0 is commit `f07deb0`. Its release run (r14), `make -j2 signoff RELEASE=1` and then
-`make handoff` on a clean checkout with an empty build folder, signed off every level of both
-revisions at sign-off's release bars and built the hand-off of both
-(`runs/r14_release.rst`). RTL is frozen at commit `c0e17fb`. Two revisions are built: the base,
-and the flush-epoch ECO revision, which `eco/` derives from the base's routed databases by script
-(patch to the RTL, cones copied into the bank and the top, the nets it changes routed again). The
-figures below are from the reports of the release run r14, which rebuilt the layouts of run r13
-(commit `a261125`, `runs/r13_grid_and_scan_enable.rst`) and gave the same sign-off figures. The
-note under each table names the reports.
+Release 1.1 adds spare cells to every level for metal-only fixes, and corrects what a review of the
+release-1.0 hand-off found (doc/design_review.rst, cases R1 to R6): the partitions' input hold
+credit now rests on flat timing, which fails where a link input comes earlier; the delivered SDCs
+carry the macros' input slew limit and the top's macro derates; the ECO repairs to the base's
+margins and holds the wires of every net that its patch does not need; and the integration notes
+state the shift phase rule for the chip's `scan_en` driver. RTL is frozen at commit `c0e17fb`.
+Release 1.0 stays commit `f07deb0` (run r14, `runs/r14_release.rst`).
 
-| level (check counts of the release run) | base revision | ECO revision |
+Two revisions are built: the base, and the flush-epoch ECO revision, which `eco/` derives from the
+base's routed databases by script (patch to the RTL, cones copied into the bank and the top, only
+the patch's nets routed again). The figures below are sign-off's and our checks' from run r16, the
+working build of the release-1.1 layouts (`runs/r16_spares_and_handoff.rst`). The note under each
+table names the reports.
+
+| level | base revision | ECO revision |
 |---|---|---|
-| bank | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen included) |
-| sequencer | SIGNOFF PASS, 29 checks | the base's (the ECO leaves it alone) |
-| top | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (frozen and levels included) |
+| bank | SIGNOFF PASS | SIGNOFF PASS (frozen included) |
+| sequencer | SIGNOFF PASS | the base's (the ECO leaves it alone) |
+| top | SIGNOFF PASS | SIGNOFF PASS (frozen and levels included) |
 
 Nothing stands pending. Our own checks pass on both revisions: flat timing in every mode and
-corner, scan shift through every chain, the four-state simulation, the final layout checks and
-the clock check.
+corner with the partitions' input hold credit, scan shift through every chain, the four-state
+simulation, the final layout checks with the spare cells, and the clock check.
 
 ## Open items and known weaknesses
 
+- The ECO's held route keeps every other net's wires, but the new wires beside the held clock
+  trunks load them more: the top's clock arrives a median 18.0 ps later at SS (12.3 ps at FF) than
+  in the base, against 1.3 ps with the free route, which moved 288 other nets (runs r15, r16).
+  Blockages beside the trunks left the held route 4,031 violations and were dropped.
+- The partitions' 20 ps input hold credit holds in our top by 3.7 ps (the earliest link input
+  reaches `u_bank2` 23.7 ps after its mean clock at FF, run r16). It is a property of this top,
+  which flat timing checks on every run; a partition used elsewhere needs its own figure.
+- Spare cells are sized for one change of about 20 gates and 2 flops within 50 um; the layout check
+  holds the spread, but a used spare will fail its tie check until the check learns which are used.
 - The IR check judges the bank with the top's stacks over `u_bank0`, the copy with the fewest feed
   points. The check alone on `u_bank1`'s stacks reads 0.78% and 0.76%, 0.02% worse (run r13),
   still within 1.0%.
