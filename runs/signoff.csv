@@ -74,17 +74,17 @@ ozieri_erc-eco,bench_first_descriptor_cycles,13
 ozieri_erc-eco,bench_requests_per_kcycle,1000
 ozieri_erc-eco,bench_workload_end_ns,3334
 ozieri_erc-eco,bench_workload_start_ns,773
-ozieri_erc-eco,cell_area_um2,2867.46
-ozieri_erc-eco,cells_added_or_moved,257
-ozieri_erc-eco,core_area_um2,87832.3
-ozieri_erc-eco,die_area_um2,87832.3
+ozieri_erc-eco,cell_area_um2,2867.49
+ozieri_erc-eco,cells_added_or_moved,242
+ozieri_erc-eco,core_area_um2,87907.4
+ozieri_erc-eco,die_area_um2,87907.4
 ozieri_erc-eco,excepted_endpoints,352
 ozieri_erc-eco,exceptions,8
-ozieri_erc-eco,hold_slack_ns,0.008382
+ozieri_erc-eco,hold_slack_ns,0.006063
 ozieri_erc-eco,max_delays_ns,1.25
 ozieri_erc-eco,period_ns,1.25
-ozieri_erc-eco,power_mw,152.193
-ozieri_erc-eco,setup_slack_ns,0.085251
+ozieri_erc-eco,power_mw,152.359
+ozieri_erc-eco,setup_slack_ns,0.092227
 ozieri_erc-eco,synth_cells,12633
 ozieri_erc-eco,timed_endpoints,25520
-ozieri_erc-eco,wire_length_um,259379
+ozieri_erc-eco,wire_length_um,261835
