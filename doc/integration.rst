@@ -11,7 +11,10 @@ larger outlines. Run r13 is the base revision's layout on the outlines fixed at
 RTL freeze (top 441.99 x 198.72 um, bank 181.764 x 93.42 um, sequencer 54.702 x
 156.6 um), built from commit a261125. Run r14 is release 1.0 (commit
 f07deb0), which rebuilt both revisions from a clean checkout into the same
-layouts and figures and signed them off at sign-off's release bars.
+layouts and figures and signed them off at sign-off's release bars. Run r16 is
+the working build of release 1.1, signed off in both revisions. It adds spare
+cells to every level, which widen the sequencer to 55.080 um and the top to
+442.368 um. The bank keeps its outline, and every height is unchanged.
 
 Views
 =====
@@ -42,15 +45,15 @@ Corners
 =======  =================  ==========  =========  ==========  =========
 Corner   Library set        Top setup   Top hold   ECO setup   ECO hold
 =======  =================  ==========  =========  ==========  =========
-slow     SS, 0.63 V, 100 C  +84.7 ps    +26.0 ps   +85.3 ps    +26.0 ps
-fast     FF, 0.77 V, 0 C    +354.2 ps   +8.6 ps    +354.0 ps   +8.4 ps
-typical  TT, 0.70 V, 25 C   +277.2 ps   +15.8 ps   +276.4 ps   +15.8 ps
+slow     SS, 0.63 V, 100 C  +94.5 ps    +37.2 ps   +92.2 ps    +37.9 ps
+fast     FF, 0.77 V, 0 C    +339.7 ps   +11.6 ps   +337.2 ps   +6.1 ps
+typical  TT, 0.70 V, 25 C   +255.2 ps   +22.3 ps   +253.5 ps   +19.8 ps
 =======  =================  ==========  =========  ==========  =========
 
 Slack is that of the sign-off run in the functional mode, for the base
-revision and the ECO revision (run r14, the figures of
-``build/signoff/ozieri_erc/report.json`` and ``ozieri_erc.eco/report.json``,
-the same as r13's). Each timing model is
+revision and the ECO revision (run r16, the figures of
+``build/signoff/ozieri_erc/report.json`` and ``ozieri_erc.eco/report.json``).
+Each timing model is
 written in a session of its own corner, because with several corners loaded
 the fast model took the slow clock-to-output. The models are written from the
 constraints without their driving cell, with ``scan_en`` and ``test_mode``
@@ -111,8 +114,16 @@ SDC                  Meant for                                   Carries
   from its own netlist and SPEF. A partition's budgets are those of section
   Timing budgets of the specification, and the top's those of the pins table
   below.
+* The partitions' SDC takes 20 ps of hold credit on the link inputs. The
+  credit rests on flat timing of this top, in which the earliest link input
+  reaches ``u_bank2`` 23.7 ps after the mean clock of its registers at the fast
+  corner (run r16, table INPUT HOLD CREDIT of
+  ``build/ozieri_erc/flat/func_fast.rpt``). Block timing of a partition used
+  outside this top needs a credit measured there.
 
-The reference registers of run r14 are the following (named in each SDC).
+The reference registers of run r14, the last build of the hand-off, are the
+following (named in each SDC). Run r16 did not build the hand-off, so this
+table and the check below are release 1.0's.
 
 ==========  ===========  ===========================================================
 Level       Clock        Reference register (base revision)
@@ -130,9 +141,9 @@ A fresh session that reads the file alone gives every endpoint the same slack
 at every corner as the session that wrote it (run r14, both modes of all three
 levels in both revisions, ``build/handoff/REVISION/checks/LEVEL_MODE.rpt``).
 Sign-off picks the reference register at each corner on its own and extracts
-on its own, so the port paths read a few ps apart: the top's worst setup at the
-slow corner is +76.4 ps with the hand-off SDC and +84.7 ps at sign-off (ECO
-revision +75.7 and +85.3 ps).
+on its own, so the port paths read a few ps apart: in r14 the top's worst
+setup at the slow corner is +76.4 ps with the hand-off SDC and +84.7 ps at
+sign-off (ECO revision +75.7 and +85.3 ps).
 
 Estimates from the SRAM models
 ------------------------------
@@ -148,10 +159,10 @@ figures rest on those views and are estimates:
 * the slack of paths into and out of the SRAMs and register files at the slow
   and fast corners,
 * the macros' power, 30.3 mW of the bank's 33.7 mW and 10.5 mW of the
-  sequencer's 14.2 mW, about 132 mW of the block's 152.2 mW (r13),
+  sequencer's 14.2 mW, about 132 mW of the block's 152.3 mW (r16),
 * the IR drop that follows from that power,
-* the earliest and latest clock sinks of the bank below, which are SRAM clock
-  pins.
+* the clock sinks of the bank and the sequencer below that are SRAM or
+  register file clock pins.
 
 The timing models' port arcs pass no SRAM, because every port is registered at
 its pins.
@@ -183,45 +194,48 @@ in brackets, the earliest with the early derate (0.95) and the latest with the
 late one (1.05), and these include the SRAM and register file clock pins. For
 the top's ``core_clk`` the range includes the partitions' sinks, each at its
 clock pin's arrival plus the shortest or longest clock path of its timing
-model. All figures are in ps, from the views' clock reports of run r14
-(``build/LEVEL/reports/views_CORNER_clock.rpt``, the same as r13's).
+model. All figures are in ps, from the views' clock reports of run r16
+(``build/LEVEL/reports/views_CORNER_clock.rpt``).
 
 ============  ==========  ======================  ======================  ======================
 Level         Clock       Slow                    Fast                    Typical
 ============  ==========  ======================  ======================  ======================
-erc_bank      clk         188.3 (87.8 to 249.3)   126.2 (62.1 to 162.9)   147.5 (70.8 to 193.2)
-erc_seq       clk         152.0 (122.0 to 179.6)  101.4 (80.4 to 122.2)   118.6 (94.5 to 141.8)
-ozieri_erc    core_clk    324.9 (231.6 to 394.5)  230.8 (170.4 to 278.9)  263.2 (191.3 to 316.0)
-ozieri_erc    fabric_clk  50.1 (44.8 to 55.3)     33.4 (29.7 to 37.1)     39.1 (34.8 to 43.2)
+erc_bank      clk         184.0 (110.8 to 214.1)  121.4 (73.1 to 148.0)   143.1 (86.5 to 168.2)
+erc_seq       clk         156.6 (133.4 to 186.7)  102.4 (86.2 to 120.5)   121.1 (102.6 to 143.6)
+ozieri_erc    core_clk    281.8 (231.0 to 334.4)  188.6 (158.1 to 234.0)  220.7 (183.4 to 265.9)
+ozieri_erc    fabric_clk  42.5 (38.4 to 46.5)     29.2 (26.3 to 32.1)     33.6 (30.4 to 36.9)
 ============  ==========  ======================  ======================  ======================
 
-In r14 the bank's earliest and latest sinks are both SRAM clock pins, and the
-top's earliest is a bank's.
+In r16 the bank's earliest sink is an SRAM clock pin at every corner, and so
+is its latest at the fast and typical corners (a register at the slow corner).
+The sequencer's latest is a register file clock pin, and the top's earliest is
+a bank's.
 
 Two other means of the top's ``core_clk`` at the slow corner are used
 elsewhere, both taken with the constraints' BUFx2 driving the clock pin and
-both over the top's own 4,397 ``core_clk`` registers (run r14).
+both over the top's own 4,417 ``core_clk`` registers (run r16).
 
-* Our clock check takes 342.7 ps, the mean late arrival with the late derate
+* Our clock check takes 301.9 ps, the mean late arrival with the late derate
   divided out, on the layout flow's SPEF
   (``build/ozieri_erc/checks/clock_check.rpt``).
-* Sign-off takes 346.4 ps, the mean of the midpoints between early and late
+* Sign-off takes 306.9 ps, the mean of the midpoints between early and late
   arrival, on its own extraction (figure ``clock_arrival_core_clk_func_SS_ns``
-  of ``build/signoff/ozieri_erc/report.json``, and 246.7 ps at the fast
+  of ``build/signoff/ozieri_erc/report.json``, and 205.9 ps at the fast
   corner). Sign-off's port budgets count from the register nearest this mean.
 
-The clock check on the routed top of r14 finds each bank's clock pin reached at
-156.1 to 157.1 ps and the sequencer's at 185.0 ps. With their insertion delays
-from the table above added, the banks' registers are clocked 1.7 to 2.7 ps
-after the check's mean of 342.7 ps and the sequencer's 5.8 ps before it, within
+The clock check on the routed top of r16 finds each bank's clock pin reached at
+132.8 to 134.3 ps and the sequencer's at 141.9 ps. With their insertion delays
+from the table above added, the banks' registers are clocked 14.9 to 16.4 ps
+after the check's mean of 301.9 ps and the sequencer's 3.3 ps before it, within
 the 40 ps of setup uncertainty (``build/ozieri_erc/checks/clock_check.rpt``).
 
 Pins
 ====
 
-The outline is rectangular, 441.99 x 198.72 um, and is fixed at RTL freeze.
-Positions are the pins' centres along their edge in r13, from the south-west
-corner.
+The outline is rectangular, 442.368 x 198.72 um in release 1.1. Its height is
+fixed at RTL freeze, and its width grew by 0.378 um with the sequencer's spare
+cells. Positions are the pins' centres along their edge in r16, from the
+south-west corner.
 
 =================================  =====  ===========================  ========  ==============
 Ports                              Edge   Position (um)                Layers    Outside budget
@@ -229,24 +243,24 @@ Ports                              Edge   Position (um)                Layers   
 ``cmd_*`` (162)                    west   y 176.0 to 188.1             M4, M6    500 ps
 ``desc_*`` (131)                   west   y 8.3 to 17.8                M4, M6    550 ps
 ``bk_*`` (130)                     east   y 94.4 to 104.1              M4, M6    625 ps
-``ahb_*`` (86)                     north  x 0.7 to 52.9                M5, M7    1,100 ps
-``fabric_clk``, resets             north  x 38.9 to 52.4               M5
-``core_clk``                       north  x 250.4                      M5
-``scan_in``, ``scan_out`` 39:0     south  x 250.4 to 258.2             M5, M7
-``scan_en``, ``test_mode``         south  x 252.9                      M5, M7
-other ``scan_in``, ``scan_out``    south  x 0.7 to 64.6                M5, M7
+``ahb_*`` (86)                     north  x 0.7 to 53.2                M5, M7    1,100 ps
+``fabric_clk``, resets             north  x 39.0 to 52.9               M5, M7
+``core_clk``                       north  x 250.8                      M5
+``scan_in``, ``scan_out`` 39:0     south  x 250.8 to 258.6             M5, M7
+``scan_en``, ``test_mode``         south  x 253.3                      M5, M7
+other ``scan_in``, ``scan_out``    south  x 0.7 to 64.9                M5, M7
 =================================  =====  ===========================  ========  ==============
 
 The west pins lie above and below the sequencer (y 19.0 to 175.6), the east
 pins in the central channel (y 93.5 to 105.3), and ``core_clk``, the test
-controls and the bank chains at the column channel (x 248.4 to 260.2). Budgets
+controls and the bank chains at the column channel (x 248.7 to 260.6). Budgets
 hold in both directions of a port and count from the mean clock arrival at the
 block's port registers. The constraints assume a BUFx2 driver and 5 fF of load
 on every port. Every port is registered at its pins.
 
 VDD and VSS are the block's power pins, M9 straps 1.6 um wide over the full
 height, each net's 10.8 um apart, with the first VSS strap centred at x 1.0 and
-the first VDD strap at x 6.4 (41 of each in r13). The chip's grid connects to
+the first VDD strap at x 6.4 (41 of each in r16). The chip's grid connects to
 them.
 
 The AHB-Lite slave has no ``hburst``, ``hprot`` or ``hmastlock`` input. When
@@ -259,18 +273,18 @@ Reserved M7 bands
 A third of the M7 width is left free for chip buses crossing the block north to
 south, in four bands over the bank columns, one at a quarter and one at three
 quarters of each column's width. Each band is a whole number of M7 tracks wide
-(576 or 577 at the 64 nm pitch) and spans the full height.
+(577 at the 64 nm pitch in r16) and spans the full height.
 
 ======  ==================  ===========  ==================
 Band    x (um)              Width (um)   Over
 ======  ==================  ===========  ==================
-1       93.568 to 130.496   36.928       west bank column
-2       184.448 to 221.376  36.928       west bank column
-3       287.232 to 324.096  36.864       east bank column
-4       378.112 to 414.976  36.864       east bank column
+1       93.952 to 130.880   36.928       west bank column
+2       184.832 to 221.760  36.928       west bank column
+3       287.552 to 324.480  36.928       east bank column
+4       378.432 to 415.360  36.928       east bank column
 ======  ==================  ===========  ==================
 
-The bands take 147.584 um of the 441.99 um width (33.4%) in r13. The r13 GDS
+The bands take 147.712 um of the 442.368 um width (33.4%) in r16. The r16 GDS
 holds no M7, V6 or V7 shape in them and no pin, and the top's LEF blocks M7
 only outside them. The top's M8 and M9 straps pass above them. Its M7 supply
 straps stand only between the bands, with the outermost strap of each segment
@@ -304,23 +318,23 @@ partition  1.0%   the top's M6-M7 via stacks on its strap pins, to its cells
 block      3.0%   the bumps, to any cell of a partition
 =========  =====  ============================================================
 
-The sign-off runs of r13 measure these worst static drops. The top is fed at
+The sign-off runs of r16 measure these worst static drops. The top is fed at
 the bumps of the array above, and each partition at the top's via stacks on
 its strap pins, where the routed top places them.
 
 ==========  ===============  ===============  =====
 Level       VDD              VSS              Share
 ==========  ===============  ===============  =====
-ozieri_erc  1.26% (8.85 mV)  1.40% (9.79 mV)  2.0%
-erc_bank    0.77% (5.42 mV)  0.74% (5.16 mV)  1.0%
-erc_seq     0.48% (3.35 mV)  0.76% (5.32 mV)  1.0%
+ozieri_erc  1.27% (8.88 mV)  1.40% (9.78 mV)  2.0%
+erc_bank    0.78% (5.43 mV)  0.74% (5.16 mV)  1.0%
+erc_seq     0.48% (3.35 mV)  0.76% (5.29 mV)  1.0%
 ==========  ===============  ===============  =====
 
 The top's worst points lie over the two south banks, the bank's at its SRAMs,
 and the sequencer's at a register file (VDD) and at the buffer beside it that
 drives its clock (VSS). A partition cell therefore sees at most 2.04% on VDD
-and 2.16% on VSS, the sums of the top's and the worse partition's drops,
-within the block's 3.0%.
+and 2.15% on VSS, the sums of the top's and the worse partition's unrounded
+drops, within the block's 3.0%.
 
 Scan
 ====
@@ -339,8 +353,8 @@ tester together, at one edge every 10 ns, and ``scan_en`` as driven from that
 edge. ``scan_en`` is timed as an input of ``core_clk`` into the registers of
 both clocks at that common edge. Its delays count from the clock pin of the
 top's reference register, the one nearest sign-off's mean ``core_clk`` arrival
-(346.4 ps at the slow corner and 246.7 ps at the fast corner after the edge at
-the pin, run r14, ``build/signoff/ozieri_erc/report.json``). The chip's
+(306.9 ps at the slow corner and 205.9 ps at the fast corner after the edge at
+the pin, run r16, ``build/signoff/ozieri_erc/report.json``). The chip's
 ``scan_en`` driver must keep the following rules.
 
 * Both clocks' shift edges reach the block's pins at the same time.
@@ -351,34 +365,34 @@ the pin, run r14, ``build/signoff/ozieri_erc/report.json``). The chip's
   reached the registers.
 
 Sign-off's shift timing of the top gives these margins on the paths from
-``scan_en`` (run r14, worst slack over the endpoints of each group in
+``scan_en`` (run r16, worst slack over the endpoints of each group in
 ``build/signoff/ozieri_erc/timing/shift/CORNER/sta.tsv``, with the worst paths
 in ``setup.rpt`` of the same folder). The ECO revision's figures differ by at
-most 5 ps.
+most 15.1 ps (the ``fabric_clk`` chain's setup at the slow corner).
 
 ===============================  ==========  ==========  ========  ========
 ``scan_en`` into                 Setup SS    Setup FF    Hold SS   Hold FF
 ===============================  ==========  ==========  ========  ========
-top's ``core_clk`` registers     +5,044.6    +5,447.5    +86.4     +48.3
-partitions' ``scan_en`` pins     +4,959.3    +5,380.0    +378.9    +215.5
-``fabric_clk`` chain             +5,171.8    +5,411.2    +503.6    +360.0
+top's ``core_clk`` registers     +5,091.6    +5,509.6    +84.6     +38.5
+partitions' ``scan_en`` pins     +5,011.1    +5,447.0    +300.9    +155.1
+``fabric_clk`` chain             +5,142.8    +5,412.2    +492.8    +335.8
 ===============================  ==========  ==========  ========  ========
 
 All figures are in ps. At the partitions' pins sign-off times the partitions
-by their timing models. Our flat timing of run r14, on the partitions'
-netlists and SPEF, gives +4,955.6 ps of setup from ``scan_en`` into a bank
-register at the slow corner and +5,377.9 ps at the fast corner
+by their timing models. Our flat timing of run r16, on the partitions'
+netlists and SPEF, gives +4,997.2 ps of setup from ``scan_en`` into a bank
+register at the slow corner and +5,435.6 ps at the fast corner
 (``build/ozieri_erc/flat/shift_slow.rpt`` and ``shift_fast.rpt``). It lists
 no hold figure for ``scan_en`` alone, but every path across a partition
-boundary keeps at least +20.5 ps of hold at the fast corner.
+boundary keeps at least +16.6 ps of hold at the fast corner.
 
 The hold slack is what a tester that does not pulse the clocks together has to
 spend. A ``fabric_clk`` edge that reaches the pin after the ``core_clk`` edge
-takes its lag from the hold of the fabric chain (+360.0 ps at the fast
+takes its lag from the hold of the fabric chain (+335.8 ps at the fast
 corner), and a ``scan_en`` change ahead of the reference register's clock takes
-its lead from the hold of the top's registers (+48.3 ps at the fast corner).
+its lead from the hold of the top's registers (+38.5 ps at the fast corner).
 A ``fabric_clk`` edge ahead of the ``core_clk`` edge takes its lead from the
-fabric chain's setup at the next edge (+5,171.8 ps at the slow corner).
+fabric chain's setup at the next edge (+5,142.8 ps at the slow corner).
 
 ECO revision
 ============

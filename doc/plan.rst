@@ -843,7 +843,7 @@ microns.
 Level      Groups  Spares  Share of cells       Farthest point from a spare type
 =========  ======  ======  ===================  =================================
 bank       8       176     1.13% (0.82% area)   29.2 um
-sequencer  13      286     1.01% (0.77% area)   27.3 um
+sequencer  13      286     1.02% (0.78% area)   27.4 um
 top        11      242     1.46% (1.00% area)   45.4 um
 =========  ======  ======  ===================  =================================
 

@@ -11,10 +11,11 @@ holds configuration and counters. The block is built in ASAP7 for 800 MHz at the
 
 ![top layout](doc/images/ozieri_erc_small.png)
 
-The top (`ozieri_erc`, 441.99 x 198.72 um), supply grid left out: the sequencer at the west edge,
+The top (`ozieri_erc`, 442.368 x 198.72 um), supply grid left out: the sequencer at the west edge,
 the four banks (181.764 x 93.42 um, eight SRAMs each) mirrored about the central channel and the
 column channel, the hub where the two channels cross, and the bands of M7 kept for chip buses
-over the bank columns. Pictures of every level are in `doc/images/` (`make final-picture-LEVEL`).
+over the bank columns. The spare cell groups are drawn in red and labelled. Pictures of every level
+are in `doc/images/` (`make final-picture-LEVEL`, run r16).
 
 ## Status
 
@@ -77,32 +78,33 @@ simulation, the final layout checks with the spare cells, and the clock check.
 
 ## Targets and results
 
-Base revision, run r14.
+Base revision, run r16.
 
 | target | specification | bank | sequencer | top |
 |---|---|---|---|---|
-| core clock at SS | 800 MHz, setup slack >= 0 | +3.9 ps | +11.9 ps | +84.7 ps (shift +0.74 ns) |
-| hold | >= 0 at every corner | +4.2 ps | +6.4 ps | +8.6 ps |
+| core clock at SS | 800 MHz, setup slack >= 0 | +3.8 ps | +8.3 ps | +94.5 ps (shift +0.78 ns) |
+| hold | >= 0 at every corner | +8.1 ps | +6.0 ps | +11.6 ps |
 | setup and hold uncertainty | core_clk 40 and 10 ps, fabric_clk 75 and 10 ps | 40 and 10 ps | 40 and 10 ps | core_clk 40 and 10 ps, fabric_clk 75 and 10 ps |
-| port budgets, worst setup and hold slack of each group | partitions 150 ps inside, 1,060 ps outside (hold credit 20 ps at link inputs), top cmd 500, desc 550, bk 625, ahb 1,100 ps outside, scan ports 40% of the shift period | lookup +6.4 and +6.0 ps, update +3.9 and +4.2, beat +11.8 and +14.5, cfg +12.2 and +7.7, scan +5,428.1 and +18.4 | cmd_info +12.6 and +12.8 ps, beat +11.9 and +10.4, update +12.2 and +12.5, desc +31.8 and +16.6, verdict +49.0 and +24.1, cfg +31.1 and +21.2, scan +5,487.4 and +16.1 | cmd +84.7 and +28.7 ps, desc +126.6 and +40.0, bk +129.5 and +8.6, ahb +978.5 and +13.8, scan +4,959.3 and +26.3 |
-| outline at RTL freeze | die area goal | 16,980 um2 (<= 17,030) | 8,566 um2 (<= 8,760) | 87,832 um2 (<= 88,410) |
-| outline shape and port sides | rectangle, ports on the edges of the pin plan, bank ports within 70 um of the south-east corner | 181.764 x 93.42 um, 342 ports on their edges, within 67.6 um | 54.702 x 156.6 um, 454 ports on their edges | 441.99 x 198.72 um, 653 ports on their edges |
-| utilization at placement | bank 50%, sequencer 54%, within a row | 50.1% (-0.1 rows) | 54.0% (+0.4 rows) | channels 11.92 um (<= 12) |
-| SLVT share at the final layout | at most 35% of the cells | 9.0% | 14.3% | 3.3% |
+| port budgets, worst setup and hold slack of each group | partitions 150 ps inside, 1,060 ps outside (hold credit 20 ps at link inputs), top cmd 500, desc 550, bk 625, ahb 1,100 ps outside, scan ports 40% of the shift period | lookup +7.7 and +8.2 ps, update +3.8 and +9.2, beat +25.3 and +13.5, cfg +11.2 and +10.2, scan +5,472.5 and +26.2 | cmd_info +8.9 and +10.5 ps, beat +8.3 and +9.3, update +10.3 and +9.7, desc +24.4 and +17.9, verdict +43.0 and +26.1, cfg +27.8 and +15.4, scan +5,511.4 and +14.7 | cmd +109.4 and +15.6 ps, desc +187.7 and +22.1, bk +94.5 and +14.9, ahb +1,003.3 and +12.7, scan +5,011.1 and +17.3 |
+| outline | die area goal | 16,980 um2 (<= 17,030) | 8,626 um2 (<= 8,760) | 87,907 um2 (<= 88,410) |
+| outline shape and port sides | rectangle, ports on the edges of the pin plan, bank ports within 70 um of the south-east corner | 181.764 x 93.42 um, 342 ports on their edges, within 67.6 um | 55.080 x 156.6 um, 454 ports on their edges | 442.368 x 198.72 um, 653 ports on their edges |
+| utilization at placement | bank 50%, sequencer 54%, within a row | 50.4% (-0.8 rows) | 53.9% (+0.5 rows) | channels 11.88 um (<= 12) |
+| SLVT share at the final layout | at most 35% of the cells | 9.9% | 10.8% | 3.3% |
+| spare cells | about 1% of the cells, every point of the standard-cell area within 50 um of a spare of each type | 176 (1.13%), farthest point 29.2 um | 286 (1.02%), farthest point 27.4 um | 242 (1.46%), farthest point 45.4 um |
 | layers | partitions M1 to M6, top signals M2 to M7, supply M8 and M9 | signals M2 to M6, no pin above M6 | signals M2 to M6, no pin above M6 | signals M2 to M7, no pin above M7, supply straps up to M9 |
-| reserved M7 | a third of the top's width in four bands over the bank columns, open in the LEF view | | | 147.6 of 442.0 um (33.4%), all 147.58 um open in the layout and in the delivered LEF |
-| SRAM input slew | within the tables' 227 ps | 140.1 ps at SS | 139.5 ps at SS (register files) | |
-| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.77% VDD, 0.74% VSS | 0.48% VDD, 0.76% VSS | 1.26% VDD, 1.40% VSS |
-| power (workload) | | 33.7 mW | 14.2 mW | 152.2 mW, partitions included |
-| clock skew | | 33.7 ps | 33.7 ps | 47.7 ps, partitions' registers -5.8 to +2.7 ps from the top's mean of 342.7 ps (limit 40, `make clock-check`) |
-| hold cells | | 341 | 606 | 1,522 |
+| reserved M7 | a third of the top's width in four bands over the bank columns, open in the LEF view | | | 147.7 of 442.4 um (33.4%), all 147.71 um open in the layout and in the delivered LEF |
+| SRAM input slew | within the tables' 227 ps | 154.0 ps at SS | 135.7 ps at SS (register files) | |
+| static IR drop | 3% a rail (2.0% top, 1.0% a partition) | 0.78% VDD, 0.74% VSS | 0.48% VDD, 0.76% VSS | 1.27% VDD, 1.40% VSS |
+| power (workload) | | 33.7 mW | 14.2 mW | 152.3 mW, partitions included |
+| clock skew | | 24.0 ps | 21.2 ps | 26.0 ps, partitions' registers -3.3 to +16.4 ps from the top's mean of 301.9 ps (limit 40, `make clock-check`) |
+| hold cells | | 455 | 600 | 994 |
 | router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | throughput | one command a cycle | | | 1,000 per 1,000 (test=workload) |
 | latency to first descriptor | <= 16 cycles | | | 13 |
-| placed cells | about 117,000 and 34 SRAMs | 18,645 x 4 | 30,222 | 20,167; block 124,969 (`make cell-count`) |
+| placed cells | about 117,000 and 34 SRAMs | 18,205 x 4 | 29,964 | 19,876; block 122,660 (`make cell-count`) |
 | scan | every chain shifts | 10 of 10 | 14 of 14 | 69 of 69 with the partitions inside |
 
-Where the base figures come from, all in `build/` of run r14:
+Where the base figures come from, all in `build/` of run r16:
 
 - Slack, uncertainty, IR drop, power, clock skew, outline size, DRC, LVS, throughput and latency:
   sign-off's `signoff/LEVEL/report.json` (figures and check items). Setup is the functional mode's
@@ -114,53 +116,65 @@ Where the base figures come from, all in `build/` of run r14:
   over the three corners of the endpoints whose worst path starts at an input of the group or ends
   at an output of it, in the functional mode (scan ports in shift). The first figure is setup and
   the second hold. The single control ports (`rst`, `ready`, `parity_error`, `fill_count`) keep at
-  least +17.3 ps of setup and +13.4 ps of hold.
-- Outline shape: the die is one rectangle, width times height equal to `die_area_um2`.
-- Port sides, SLVT share, layers and the reserved M7: our final layout check,
+  least +20.1 ps of setup and +14.0 ps of hold.
+- Outline shape: the die is one rectangle, width times height equal to `die_area_um2`. The
+  sequencer was widened from 54.702 um at RTL freeze to 55.080 um to hold its spare cells, and the
+  top grew with it from 441.99 to 442.368 um. The bank keeps its outline.
+- Port sides, SLVT share, spare cells, layers and the reserved M7: our final layout check,
   `checks/layout_check_final_LEVEL.rpt` (the top's read with its delivered LEF view). The SLVT
-  share counts every cell but taps, clock tree included, and is lower at placement (bank 8.6%).
-- Utilization at placement: our placement layout check (`make layout-check-LEVEL`), which writes no
-  report file. The figures are its output on r14's `LEVEL/place/placed.def`.
+  share counts every cell but taps, clock tree included, and is lower at placement (bank 7.4%).
+  The spare cells are the items `spare cells` (count, and share of the cells other than taps) and
+  `spare spread` (the sample point of the standard-cell area farthest from a spare, worst over the
+  nine types).
+- Utilization at placement: our placement layout check (`make layout-check-LEVEL`) on r16's
+  `LEVEL/place/placed.def`, report `checks/layout_check_placed_LEVEL.rpt`. The top has no
+  utilization target, and its channel width is the final layout check's.
 - SRAM input slew: `LEVEL/reports/views_slow_macro_slew.rpt`. Hold cells:
   `LEVEL/reports/final_hold_cells.rpt`. Scan: `LEVEL/checks/scan_shift.rpt`.
 - Clock check: `ozieri_erc/checks/clock_check.rpt`. Its mean is that of the late arrival, with the
-  derate divided out, at the top's 4,397 own `core_clk` registers. The views' insertion delay of
-  the top (324.9 ps at SS) is another mean, defined in the integration notes.
+  derate divided out, at the top's 4,417 own `core_clk` registers. The views' insertion delay of
+  the top (281.8 ps at SS) is another mean, defined in the integration notes.
 - Placed cells: `checks/cell_count.rpt`, taps included and fill and decap cells left out. Sign-off's
-  `placed_cells` leaves taps out (bank 15,948).
+  `placed_cells` leaves taps out (bank 15,508).
 
-ECO revision, run r14 (the sequencer is the base's).
+ECO revision, run r16 (the sequencer is the base's).
 
 | target | specification | bank | top |
 |---|---|---|---|
-| core clock at SS | setup slack >= 0 | +3.9 ps | +85.3 ps (shift +0.74 ns) |
-| hold | >= 0 at every corner | +3.5 ps | +8.4 ps |
+| core clock at SS | setup slack >= 0 | +4.4 ps | +92.2 ps (shift +0.77 ns) |
+| hold | >= 0 at every corner | +8.1 ps | +6.1 ps |
 | setup and hold uncertainty | as the base | 40 and 10 ps | core_clk 40 and 10 ps, fabric_clk 75 and 10 ps |
-| port budgets, worst setup and hold slack of each group | as the base | lookup +6.1 and +5.7 ps, update +3.9 and +3.5, beat +11.5 and +14.2, cfg +11.7 and +7.6, scan +5,424.8 and +18.6 | cmd +85.3 and +28.5 ps, desc +127.1 and +39.8, bk +130.0 and +8.4, ahb +978.5 and +13.8, scan +4,956.8 and +26.1 |
-| outline shape and port sides | as the base | 181.764 x 93.42 um, 342 ports on their edges, within 67.6 um | 441.99 x 198.72 um, 653 ports on their edges |
-| SLVT share at the final layout | at most 35% of the cells | 8.9% | 3.6% |
+| port budgets, worst setup and hold slack of each group | as the base | lookup +5.7 and +8.5 ps, update +4.4 and +9.7, beat +26.1 and +13.9, cfg +11.6 and +10.6, scan +5,461.2 and +31.3 | cmd +105.4 and +15.2 ps, desc +183.7 and +21.6, bk +92.2 and +14.0, ahb +1,003.3 and +12.7, scan +5,005.2 and +16.8 |
+| outline shape and port sides | as the base | 181.764 x 93.42 um, 342 ports on their edges, within 67.6 um | 442.368 x 198.72 um, 653 ports on their edges |
+| SLVT share at the final layout | at most 35% of the cells | 9.8% | 3.5% |
+| spare cells | the base's, unused | 176 (1.13%), farthest point 29.2 um, unused | 242 (1.45%), farthest point 45.4 um, unused |
 | layers | as the base | signals M2 to M6, no pin above M6 | signals M2 to M7, no pin above M7, supply straps up to M9 |
-| reserved M7 | as the base | | 147.6 of 442.0 um (33.4%), all 147.58 um open in the layout and in the delivered LEF |
-| static IR drop | 1.0% a partition, 2.0% top | 0.77% VDD, 0.74% VSS | 1.26% VDD, 1.40% VSS |
-| power (workload) | | 33.7 mW | 152.2 mW |
-| cells added or moved | at most 400 a partition | 107 added, 0 moved | 253 added, 4 moved |
-| cells removed, resized | recorded | 10, 0 | 72, 24 |
-| nets routed again | recorded | 218 (the script counts 201) | 759 (the script counts 381) |
+| reserved M7 | as the base | | 147.7 of 442.4 um (33.4%), all 147.71 um open in the layout and in the delivered LEF |
+| static IR drop | 1.0% a partition, 2.0% top | 0.78% VDD, 0.74% VSS | 1.27% VDD, 1.40% VSS |
+| power (workload) | | 33.7 mW | 152.4 mW |
+| cells added or moved | at most 400 a partition | 123 added, 0 moved | 238 added, 4 moved |
+| cells removed, resized | recorded | 9, 0 | 72, 26 |
+| nets routed again | recorded | 238 (the script counts 230) | 544 (the script counts 474) |
 | frozen start | pins, outline, clock tree of the base | pass | pass |
 | equivalence | to the patched RTL | proved (`make eco-checks`) | proved |
 | scan | every chain shifts | 10 of 10 | 69 of 69 |
 
-Where the ECO figures come from, all in `build/` of run r14:
+Where the ECO figures come from, all in `build/` of run r16:
 
 - Slack, uncertainty, IR drop, power, outline size, the cells added, removed, resized and moved, nets
   routed again and the frozen start: sign-off's `signoff/LEVEL.eco/report.json`. The top's shift
   figure is `setup_slack_shift_SS_ns` (`signoff/ozieri_erc.eco/timing/shift/SS/setup.rpt`).
   Port groups as in the base, from `signoff/LEVEL.eco/timing/MODE/CORNER/sta.tsv`. The bank's single
-  control ports keep at least +17.0 ps of setup and +13.1 ps of hold.
+  control ports keep at least +21.0 ps of setup and +14.4 ps of hold.
 - Nets routed again has two counts: sign-off's figure `nets_rerouted` of its frozen check, and the
-  script's count of the nets whose pins it changed (`eco/LEVEL/reports/eco_figures.rpt`). They
-  differ because the ECO frees whole clock-leaf nets for its new flops (design review, case R6).
-- Port sides, SLVT share, layers and the reserved M7: `eco/checks/layout_check_final_LEVEL.rpt`.
+  script's count of the nets whose pins it changed (`eco/LEVEL/reports/eco_figures.rpt`). Sign-off's
+  is higher because the held route also frees nets beside the patch, where held wires shut in a new
+  cell's pins or the detailed route left violations, and routes them again (17 at the bank, 42 and
+  49 in the top's two route steps, `eco/LEVEL/logs/eco.log`). The script also counts 5 cells moved
+  at the top, where sign-off finds 4.
+- Port sides, SLVT share, spare cells, layers and the reserved M7:
+  `eco/checks/layout_check_final_LEVEL.rpt`. Its `spare pins` item finds every spare input still on
+  its tie-low net and every output open.
 - Equivalence: `eco/LEVEL/equiv/report.json`. Scan: `eco/LEVEL/checks/scan_shift.rpt`.
 
 Flat timing, the four-state simulation, the final layout check and the clock check pass on the
