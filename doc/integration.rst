@@ -121,25 +121,28 @@ SDC                  Meant for                                   Carries
   ``build/ozieri_erc/flat/func_fast.rpt``). Block timing of a partition used
   outside this top needs a credit measured there.
 
-The reference registers of run r14, the last build of the hand-off, are the
-following (named in each SDC). Run r16 did not build the hand-off, so this
-table and the check below are release 1.0's.
+The reference registers of run r17, the release run of release 1.1, are the
+following (named in each SDC, functional mode).
 
 ==========  ===========  ===========================================================
 Level       Clock        Reference register (base revision)
 ==========  ===========  ===========================================================
-erc_bank    core_clk     ``u_lookup_buffer.slots[3][9]`` (ECO revision ``slots[2][0]``)
-erc_seq     core_clk     ``u_fill_table.g_entry[5].region[9]``
-ozieri_erc  core_clk     ``u_merge.beat_data[37]``
-ozieri_erc  fabric_clk   ``u_ahb_slave.ahb_hrdata[17]``
+erc_bank    core_clk     ``u_scatter.hit_slot[205]`` (ECO revision ``hit_slot[4]``)
+erc_seq     core_clk     ``u_beat_queue.u_fifo.g_entry[0].entry[51]``
+ozieri_erc  core_clk     ``u_update_hub.bank_update_data[2]`` (ECO revision
+                         ``u_cmd_port.u_buffer.spare_data[99]``)
+ozieri_erc  fabric_clk   ``u_ahb_slave.request_word[8]`` (ECO revision
+                         ``u_ahb_slave.u_sync.q[0]``)
 ==========  ===========  ===========================================================
 
 In release 1.0 (run r14) the partitions' SDCs lack the slew limit and the
 top's SDCs lack the macro derates. Release 1.1 adds both.
 
 A fresh session that reads the file alone gives every endpoint the same slack
-at every corner as the session that wrote it (run r14, both modes of all three
-levels in both revisions, ``build/handoff/REVISION/checks/LEVEL_MODE.rpt``).
+at every corner as the session that wrote it (runs r14 and r17, both modes of
+all three levels in both revisions, ``build/handoff/REVISION/checks/LEVEL_MODE.rpt``).
+In r17 the partitions' SDCs carry ``set_max_transition 200`` and the top's the
+macro derates.
 Sign-off picks the reference register at each corner on its own and extracts
 on its own, so the port paths read a few ps apart: in r14 the top's worst
 setup at the slow corner is +76.4 ps with the hand-off SDC and +84.7 ps at
@@ -420,8 +423,8 @@ procedure step by step and why a zero fill count is not enough.
 ``make handoff-eco`` builds this revision's views under
 ``build/handoff/eco/``, with the same files as the base's. The ECO bank is
 signed off on its own, and the ECO top is timed on its views; the sequencer's
-files are the base's. Release 1.0 built both revisions' hand-off from a clean
-checkout (run r14).
+files are the base's. Releases 1.0 and 1.1 built both revisions' hand-off from
+a clean checkout (runs r14 and r17).
 
 Rules for the backend and software
 ==================================

@@ -58,6 +58,7 @@ r16   2f83c7d    erc_seq      sign-off PASS     +8.3      0          +6.0    0  
 r16   2f83c7d    ozieri_erc   sign-off PASS     +94.5     0          +11.6   0          0     242 spares
 r16   2f83c7d    bank, ECO    sign-off PASS     +4.4      0          +8.1    0          0     123 cells added
 r16   2f83c7d    top, ECO     sign-off PASS     +92.2     0          +6.1    0          0     544 nets routed again
+r17   79f46b1    all five     release PASS      as r16               as r16  0          0     release 1.1
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -96,3 +97,5 @@ Records
   route, on the release-1.0 layouts.
 * ``r16_spares_and_handoff.rst``: spare cells in every level, the constraints of the hand-off
   review, the input hold credit from flat timing, both revisions signed off in the working build.
+* ``r17_release.rst``: release 1.1, both revisions signed off at the release bars from a clean
+  checkout, its reports set against r16's, and the hand-off of both.

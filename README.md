@@ -19,6 +19,9 @@ are in `doc/images/` (`make final-picture-LEVEL`, run r16).
 
 ## Status
 
+Release 1.1 is commit `79f46b1`. Its release run (r17), `make -j2 signoff RELEASE=1` and then
+`make handoff` on a clean checkout with an empty build folder, signed off every level of both
+revisions at sign-off's release bars and built the hand-off of both (`runs/r17_release.rst`).
 Release 1.1 adds spare cells to every level for metal-only fixes, and corrects what a review of the
 release-1.0 hand-off found (doc/design_review.rst, cases R1 to R6): the partitions' input hold
 credit now rests on flat timing, which fails where a link input comes earlier; the delivered SDCs
@@ -30,8 +33,9 @@ Release 1.0 stays commit `f07deb0` (run r14, `runs/r14_release.rst`).
 Two revisions are built: the base, and the flush-epoch ECO revision, which `eco/` derives from the
 base's routed databases by script (patch to the RTL, cones copied into the bank and the top, only
 the patch's nets routed again). The figures below are sign-off's and our checks' from run r16, the
-working build of the release-1.1 layouts (`runs/r16_spares_and_handoff.rst`). The note under each
-table names the reports.
+working build of the release-1.1 layouts (`runs/r16_spares_and_handoff.rst`). The release run's
+reports equal r16's in every figure but the simulator's run times and the ECO top's coverage, so
+they are r17's too. The note under each table names the reports.
 
 | level | base revision | ECO revision |
 |---|---|---|
