@@ -289,7 +289,9 @@ Install
 An install writes the index unless it releases a stale fill. It reads the set,
 then in one write cycle writes the new entry into the chosen way and clears the
 valid bit of every other way that holds the same volume and region and overlaps
-the new extent. A way that overlaps only in part is cleared whole.
+the new extent. A way that overlaps only in part is cleared whole. The same
+write clears every other valid way of the set that has bad parity, whatever its
+key (release 1.2 on).
 
 * The chosen way is the lowest way that is invalid, has bad parity, or holds
   the same volume and region and overlaps the new extent.
@@ -300,7 +302,8 @@ the new extent. A way that overlaps only in part is cleared whole.
   parity. With CTRL ``parity_inject`` set, parity bit 0 is written inverted, so
   the entry never hits.
 
-Parity and epoch are not checked when ways are chosen or cleared.
+Epoch is not checked when ways are chosen or cleared, and parity only as
+stated above.
 
 Invalidate
 ----------
@@ -308,7 +311,8 @@ Invalidate
 An invalidate reads the set and clears the valid bit of every valid way with
 the same volume and region whose extent overlaps [start, start + len_m1]. A way
 that overlaps only in part is cleared whole, so its other blocks miss
-afterwards.
+afterwards. The same write clears every valid way of the set that has bad
+parity, whatever its key (release 1.2 on).
 
 Index entry
 -----------
@@ -332,7 +336,13 @@ Bits       Field     Meaning
 Parity leaves out the valid bit, so a way cleared by an update still holds a
 consistent word. A valid way with bad parity never hits. A lookup whose set
 holds one or more valid ways with bad parity, whatever their key, counts once
-in PARITY_COUNT.
+in PARITY_COUNT. The next install or invalidate that writes the set clears
+those ways, so lookups read after its write no longer count them. In releases
+1.0 and 1.1 such a way stayed valid until an install chose it, and every lookup
+of its set counted.
+
+Bits 127:1 of an invalid way are never seen at the ports. An update may write
+them with the word of its own entry, while the valid bit stays 0.
 
 
 Latency and throughput
@@ -395,8 +405,9 @@ Offset   Name              Access    Reset       Fields
   and wrap.
 * Bits not named read 0 and ignore writes. Writes to ID and STATUS are ignored
   and answered OKAY.
-* Every other word address, and 0x00C in the base revision, reads 0 and
-  ignores writes with OKAY.
+* An access to any other word of the slave's 4 KiB window (0x034 to 0xFFC),
+  and to 0x00C in the base revision, gets the ERROR response and does nothing.
+  In releases 1.0 and 1.1 it read 0 and ignored writes with OKAY.
 * Configuration and counters return to their reset values at a core reset.
 
 Counters count events as they pass the ports, and PARITY_COUNT as lookups are
@@ -413,6 +424,9 @@ at a ``fabric_clk`` rising edge. IDLE and BUSY get a zero-wait OKAY.
 
 * A transfer with ``ahb_hsize`` other than 3'b010 or with ``ahb_haddr[1:0]``
   other than 0 gets the two-cycle ERROR response and does nothing.
+* A transfer to a word that the register map does not name gets the same
+  two-cycle ERROR response and does nothing. It never reaches the core, so it
+  is refused in reset and clearing too.
 * Every other transfer holds ``ahb_hreadyout`` at 0 until the core has
   answered. The number of wait states is not fixed.
 * While the core domain is in reset or clearing, the core answers every

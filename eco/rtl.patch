@@ -127,6 +127,21 @@ index e1fbc72..2d1c20d 100644
      .cfg_parity_inject (cfg_parity_inject),
      .ready             (bank_ready[3]),
      .parity_error      (bank_parity_error[3])
+diff --git a/rtl/top/erc_ahb_slave.sv b/rtl/top/erc_ahb_slave.sv
+index 0d37a74..a3d8527 100644
+--- a/rtl/top/erc_ahb_slave.sv
++++ b/rtl/top/erc_ahb_slave.sv
+@@ -62,8 +62,8 @@ module erc_ahb_slave (
+ 
+   // REGISTER MAP
+   // A word that the map does not name is refused in the data phase, as a
+-  // misaligned transfer is, and never reaches the core.
+-  assign unmapped = (request_word > 10'h00C) || (request_word == 10'h003);
++  // misaligned transfer is, and never reaches the core. EPOCH fills 0x00C.
++  assign unmapped = (request_word > 10'h00C);
+ 
+   // DATA PHASE
+   always_ff @(posedge clk) begin
 diff --git a/rtl/top/erc_regs.sv b/rtl/top/erc_regs.sv
 index 121e9d8..6d5dac8 100644
 --- a/rtl/top/erc_regs.sv
