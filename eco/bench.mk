@@ -1,7 +1,8 @@
 # FLUSH-EPOCH BENCH
-# eco/tb.patch is applied to a copy of tb/ in build/eco/tb, and that bench runs on the patched RTL in
-# build/eco/rtl: every run of the design description, which leave EPOCH at 0, then the runs of the
-# epoch itself. make eco-bench runs them all, make eco-bench-NAME one of them.
+# eco/tb.patch is applied to a copy of the fixed base's bench (build/fix/tb) in build/eco/tb, and that
+# bench runs on the patched RTL in build/eco/rtl: every run of the design description, which leave
+# EPOCH at 0, then the runs of the epoch itself. make eco-bench runs them all, make eco-bench-NAME one
+# of them.
 ECO_DIR      ?= build/eco
 ECO_RTL      ?= $(ECO_DIR)/rtl
 ECO_STAMP    ?= $(ECO_RTL)/.patched
@@ -13,9 +14,10 @@ ECO_RUNS     := $(ECO_DIR)/tb_runs
 ECO_SECONDS  ?= 120
 ECO_FAULT    := ^BENCH FAIL|(^|\W)Error\b|Assertion failed
 
-# Runs as NAME|PLUSARGS, with commas between the plusargs
+# Runs as NAME|PLUSARGS, with commas between the plusargs. The base runs take in the fixed base's own.
 ECO_BASE_RUNS  := $(shell $(PYTHON) -c "import json; d = json.load(open('$(ECO_DESIGN)')); \
-                    print(' '.join(a.split()[0][6:] + '|' + ','.join(a.split()) for a in d['bench']['plusargs']))")
+                    print(' '.join(a.split()[0][6:] + '|' + ','.join(a.split()) for a in d['bench']['plusargs']))") \
+                  $(FIX_NEW_RUNS)
 ECO_EPOCH_RUNS := eco_registers|+test=eco_registers,+seed=20 eco_hit|+test=eco_hit,+seed=21 \
                   eco_stale|+test=eco_stale,+seed=22 eco_install|+test=eco_install,+seed=23 \
                   eco_core_reset|+test=eco_core_reset,+seed=24 eco_fabric_reset|+test=eco_fabric_reset,+seed=25 \
@@ -28,13 +30,14 @@ eco_name   = $(word 1,$(subst |, ,$(1)))
 eco_args   = $(subst $(comma), ,$(word 2,$(subst |, ,$(1))))
 
 # PATCHED BENCH
-# tb/ is frozen with the base RTL, so the patch must apply exactly, as the RTL's does.
-$(ECO_TB_STAMP): $(ECO_TB_PATCH) $(wildcard tb/*)
+# The fixed base's bench is frozen with its RTL, so the patch must apply exactly, as the RTL's does.
+$(ECO_TB_STAMP): $(ECO_TB_PATCH) $(FIX_TB_STAMP)
 	rm -rf $(ECO_TB) && mkdir -p $(ECO_TB)
-	cp -r tb/. $(ECO_TB)/
+	cp -r $(FIX_TB)/. $(ECO_TB)/
+	rm -f $(ECO_TB)/.patched
 	patch -p1 -d $(ECO_DIR) --fuzz=0 --forward --batch --no-backup-if-mismatch < $(ECO_TB_PATCH) > $(ECO_DIR)/tb_patch.log 2>&1 \
-	  || { cat $(ECO_DIR)/tb_patch.log; echo "$(ECO_TB_PATCH) does not apply to tb/"; exit 1; }
-	@! grep -i 'offset\|fuzz' $(ECO_DIR)/tb_patch.log || { echo "$(ECO_TB_PATCH) does not apply exactly to tb/"; exit 1; }
+	  || { cat $(ECO_DIR)/tb_patch.log; echo "$(ECO_TB_PATCH) does not apply to the fixed bench"; exit 1; }
+	@! grep -i 'offset\|fuzz' $(ECO_DIR)/tb_patch.log || { echo "$(ECO_TB_PATCH) does not apply exactly to the fixed bench"; exit 1; }
 	touch $@
 
 # $(call eco_file_list,RTL_FOLDER,LIST) writes the simulator's file list of the bench on that RTL
