@@ -55,9 +55,10 @@ scan-shift-%-placed: $(BUILD_DIR)/%/place.odb $(CELL_MODELS)
 
 # PLANTED FAULTS
 # The check must pass on the good case and fail on each fault: two chains' links swapped, a chain
-# stuck at 0 halfway, a clock gate's test enable tied off, and two members listed in the wrong
-# order. test-scan-shift runs the small case in tests/cases, test-scan-shift-LEVEL the level's netlist.
-SCAN_FAULTS         := swap stuck gate order
+# stuck at 0 halfway, a clock gate's test enable tied off, two members listed in the wrong order, and
+# a spare flop's D moved from its tie net onto a register's output. test-scan-shift runs the small
+# case in tests/cases, test-scan-shift-LEVEL the level's netlist.
+SCAN_FAULTS         := swap stuck gate order spare
 SCAN_CASE_NETLIST   := tests/cases/scan_case.v
 SCAN_CASE_CHAINS    := tests/cases/scan_case_chains.txt
 scan_case_CLOCKS    := clk
@@ -103,14 +104,16 @@ layout-check-%: $(if $(filter $(BUILD_DIR),$(CHECK_RUN_DIR)),$(BUILD_DIR)/%/plac
 	  --chains $(CHECK_RUN_DIR)/$*/scan/chains.txt --report $(BUILD_DIR)/checks/layout_check_placed_$*.rpt)
 
 # The final layouts are read as they stand, so a missing one fails the check instead of starting the
-# layout. The top's own LEF view must leave the reserved M7 bands open.
+# layout. The top's own LEF view must leave the reserved M7 bands open. A metal fix names the spares it
+# takes at a level in LEVEL_USED_SPARES, and without it every spare must still be tied and open.
 final_view_ozieri_erc = --view-lef $(CHECK_RUN_DIR)/ozieri_erc/views/ozieri_erc.lef
 
 layout-check-final-%:
 	@mkdir -p $(BUILD_DIR)/checks
 	@rm -f $(BUILD_DIR)/checks/layout_check_final_$*.rpt
 	@$(call run_layout_check,$*,$(CHECK_RUN_DIR)/$*/final/final.def,$(addprefix --lef ,$(call check_lefs,$*)) \
-	  --chains $(CHECK_RUN_DIR)/$*/final/chains.txt --final $(final_view_$*) --report $(BUILD_DIR)/checks/layout_check_final_$*.rpt) \
+	  --chains $(CHECK_RUN_DIR)/$*/final/chains.txt --final $(final_view_$*) $(addprefix --used-spares ,$($*_USED_SPARES)) \
+	  --report $(BUILD_DIR)/checks/layout_check_final_$*.rpt) \
 	  > $(BUILD_DIR)/checks/layout_check_final_$*.log 2>&1; status=$$?; \
 	  cat $(BUILD_DIR)/checks/layout_check_final_$*.rpt 2>/dev/null || tail -n 20 $(BUILD_DIR)/checks/layout_check_final_$*.log; \
 	  exit $$status
@@ -129,8 +132,11 @@ cell-count:
 # outlines lie half a row inside and one and a half rows outside the sequencer's limit, and the top has a
 # route over a reserved band and a view with a band open and one with a band closed. The spare cases are
 # a few spares on a tie-high cell, one of them on the wrong master, and the bank's placed layout of the
-# run with the spares of the west third of its rows taken out.
-LAYOUT_CASES         := bad outline_fit outline_tall outline_short bands_open bands_blocked spares_bad spares_west
+# run with the spares of the west third of its rows taken out. The used-spare cases are one group
+# before and after a planted fix that takes an inverter and a flop, read with the fix's list, without
+# it and with a bad list. The used flop's D is on logic off the chains, so the scan item misses.
+LAYOUT_CASES         := bad outline_fit outline_tall outline_short bands_open bands_blocked spares_bad spares_west \
+                        spares_tied spares_used spares_unlisted spares_tied_used spares_list_bad
 CASE_DIR             := tests/cases
 bad_CASE             := erc_bank $(CASE_DIR)/layout_check_bad.def --chains $(CASE_DIR)/layout_check_bad_chains.txt
 bad_EXPECT           := MISS:utilization MISS:keep-outs MISS:SLVT_share MISS:taps MISS:macro_orientation \
@@ -150,6 +156,20 @@ spares_bad_CASE      := erc_bank $(CASE_DIR)/layout_check_spares_bad.def
 spares_bad_EXPECT    := MISS:spare_cells MISS:spare_pins MISS:spare_flop_clocks MISS:spare_spread
 spares_west_CASE     := erc_bank $(BUILD_DIR)/tests/layout_check_spares_west.def --chains $(CHECK_RUN_DIR)/erc_bank/scan/chains.txt
 spares_west_EXPECT   := MISS:spare_spread pass:spare_cells pass:spare_pins pass:spare_flop_clocks pass:scan_chains
+SPARE_CHAINS         := --chains $(CASE_DIR)/layout_check_spares_chains.txt
+spares_tied_CASE          := erc_bank $(CASE_DIR)/layout_check_spares_tied.def $(SPARE_CHAINS)
+spares_tied_EXPECT        := pass:scan_chains pass:spare_pins pass:spare_flop_clocks
+spares_used_CASE          := erc_bank $(CASE_DIR)/layout_check_spares_used.def $(SPARE_CHAINS) \
+                             --used-spares $(CASE_DIR)/layout_check_used_spares.txt
+spares_used_EXPECT        := MISS:scan_chains pass:spare_pins pass:used_spares pass:spare_flop_clocks
+spares_unlisted_CASE      := erc_bank $(CASE_DIR)/layout_check_spares_used.def $(SPARE_CHAINS)
+spares_unlisted_EXPECT    := MISS:spare_pins MISS:scan_chains
+spares_tied_used_CASE     := erc_bank $(CASE_DIR)/layout_check_spares_tied.def $(SPARE_CHAINS) \
+                             --used-spares $(CASE_DIR)/layout_check_used_spares.txt
+spares_tied_used_EXPECT   := MISS:spare_pins pass:used_spares pass:scan_chains
+spares_list_bad_CASE      := erc_bank $(CASE_DIR)/layout_check_spares_used.def $(SPARE_CHAINS) \
+                             --used-spares $(CASE_DIR)/layout_check_used_spares_bad.txt
+spares_list_bad_EXPECT    := MISS:used_spares pass:spare_pins
 
 # Every case has misses, so the check must exit 1 on it and give each named item its result
 test-layout-check: $(addprefix test-layout-check-,$(LAYOUT_CASES))

@@ -409,12 +409,23 @@ def check_scan(report, block, target, chains_path, settings):
             faults.append(f"chain {chain['bit']} holds {chain['count']} flops")
         domains.setdefault(chain["clock"], []).append(chain["count"])
 
-    # Spare flops stay out of the chains until an ECO uses them.
-    flops = [i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
-    spares = [name for name in flops if name.startswith("spare_")]
-    unchained = [name for name in flops if name not in listed and not name.startswith("spare_")]
+    # A spare flop stays out of the chains only while its D is tied low. Once a fix drives D it holds
+    # state, so it must be scanned like any other register.
+    spares, unchained, working = [], [], []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not inst.getMaster().getName().startswith("SDFH") or name in listed:
+            continue
+        if not name.startswith("spare_"):
+            unchained.append(name)
+        elif tied_low(inst.findITerm("D")):
+            spares.append(name)
+        else:
+            working.append(name)
     if unchained:
         faults.append(f"{len(unchained)} scan flops in no chain, e.g. {unchained[0]}")
+    if working:
+        faults.append(f"{len(working)} spare flops with D off the tie net in no chain, e.g. {working[0]}")
     for clock, counts in domains.items():
         spread = (max(counts) - min(counts)) / max(counts) if max(counts) else 0.0
         if spread > CHAIN_BALANCE:
@@ -435,10 +446,22 @@ def cell_name(master):
     return master.getName().split("_ASAP7")[0]
 
 
-def tied_low(iterm):
-    net = iterm.getNet()
-    return net is not None and any(term.isOutputSignal() and cell_name(term.getInst().getMaster()).startswith("TIELO")
+def driven_by(net, prefix):
+    return net is not None and any(term.isOutputSignal() and cell_name(term.getInst().getMaster()).startswith(prefix)
                                    for term in net.getITerms())
+
+
+def tied_low(iterm):
+    return iterm is not None and driven_by(iterm.getNet(), "TIELO")
+
+
+def driven(net):
+    return any(term.isOutputSignal() for term in net.getITerms()) or bool(net.getBTerms())
+
+
+def loaded(net, inst):
+    return bool(net.getBTerms()) or any(term.isInputSignal() and term.getInst().getId() != inst.getId()
+                                        for term in net.getITerms())
 
 
 def centre(block, inst):
@@ -446,7 +469,41 @@ def centre(block, inst):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def check_spares(report, block, target, cells):
+# USED SPARES
+# A fix lists the spares it takes, one a line: INSTANCE MASTER ROLE, the role running to the end of the line.
+def read_used(path):
+    used, faults = {}, []
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split(None, 2)
+            if len(fields) < 3:
+                faults.append(f"line {number} is not INSTANCE MASTER ROLE")
+            elif fields[0] in used:
+                faults.append(f"{fields[0]} listed twice")
+            else:
+                used[fields[0]] = fields[1]
+    return used, faults
+
+
+def check_used(report, block, spares, used, faults, path):
+    known = {inst.getName(): (kind, inst) for kind, insts in spares.items() for inst in insts}
+    kinds = {}
+    for name, master in used.items():
+        if name not in known:
+            faults.append(f"{name} is no spare" if find_inst(block, name) else f"no instance {name}")
+            continue
+        kind, inst = known[name]
+        if master not in (inst.getMaster().getName(), cell_name(inst.getMaster())):
+            faults.append(f"{name} is {inst.getMaster().getName()}, listed as {master}")
+        kinds[kind] = kinds.get(kind, 0) + 1
+    mix = ", ".join(f"{kind} {kinds[kind]}" for kind in SPARE_MASTERS if kind in kinds)
+    detail = f"{os.path.basename(path)}: {sum(kinds.values())} spares used" + (f" ({mix})" if mix else "")
+    report.item("used spares", not faults, detail if not faults else f"{len(faults)} faults: {faults[:3]}; {detail}")
+
+
+def check_spares(report, block, target, cells, used):
     spares, ties, faults = {}, [], []
     for inst, _, _ in cells:
         name = inst.getName()
@@ -475,30 +532,59 @@ def check_spares(report, block, target, cells):
               f"their area): {kinds or 'none'}; {len(ties)} tie cells" + (f" {tie_masters}" if ties else ""))
     report.item("spare cells", not faults, detail if not faults else f"{len(faults)} faults: {faults[:3]}; {detail}")
 
-    # Inputs held low and outputs open, the clock pin of a flop apart
+    # Inputs held low and outputs open, the clock pin of a flop apart. A used spare takes its inputs
+    # from logic and drives a load, but a used flop keeps SE and SI tied, as it stays off the chains.
     loose, driving, tied, clocks = [], [], 0, {}
+    held, floating, unloaded, wired, taken = [], [], [], 0, 0
     for insts in spares.values():
         for inst in insts:
+            in_use = inst.getName() in used
+            taken += in_use
             for term in inst.getITerms():
                 mterm = term.getMTerm()
+                pin = f"{inst.getName()}/{mterm.getName()}"
+                net = term.getNet()
                 if mterm.getSigType() in ("POWER", "GROUND"):
                     continue
                 if mterm.getIoType() == "INPUT" and mterm.getSigType() == "CLOCK":
                     port = clock_root(term)
                     clocks.setdefault(target["clock_ports"].get(port, f"{port or 'no port'} (not a clock port)"), []).append(inst.getName())
+                elif in_use and mterm.getIoType() == "INPUT" and mterm.getName() in ("SE", "SI"):
+                    if tied_low(term):
+                        tied += 1
+                    else:
+                        loose.append(pin)
+                elif in_use and mterm.getIoType() == "INPUT":
+                    if net is None or not driven(net):
+                        floating.append(pin)
+                    elif driven_by(net, "TIE"):
+                        held.append(pin)
+                    else:
+                        wired += 1
+                elif in_use:
+                    if net is None or not loaded(net, inst):
+                        unloaded.append(pin)
                 elif mterm.getIoType() == "INPUT":
                     if tied_low(term):
                         tied += 1
                     else:
-                        loose.append(f"{inst.getName()}/{mterm.getName()}")
-                elif term.getNet() is not None:
-                    driving.append(f"{inst.getName()}/{mterm.getName()} on {term.getNet().getName()}")
+                        loose.append(pin)
+                elif net is not None:
+                    driving.append(f"{pin} on {net.getName()}")
     faults = [f"{len(loose)} inputs not tied low, e.g. {loose[0]}"] if loose else []
     if driving:
         faults.append(f"{len(driving)} outputs connected, e.g. {driving[0]}")
+    if held:
+        faults.append(f"{len(held)} inputs of used spares on a tie net, e.g. {held[0]}")
+    if floating:
+        faults.append(f"{len(floating)} inputs of used spares undriven, e.g. {floating[0]}")
+    if unloaded:
+        faults.append(f"{len(unloaded)} outputs of used spares without a load, e.g. {unloaded[0]}")
     if not count:
         faults.append("no spares")
     detail = f"{tied} inputs on tie-low nets, every output open"
+    if used:
+        detail = f"{tied} inputs on tie-low nets, unused outputs open; {taken} used spares with {wired} inputs on logic, outputs loaded"
     report.item("spare pins", not faults, detail if not faults else f"{'; '.join(faults)}; {tied} inputs tied low")
 
     flops = len(spares.get(SPARE_FLOP, []))
@@ -531,7 +617,7 @@ def spread_samples(block, macros, halo):
     return samples
 
 
-def check_spread(report, block, target, macros, spares):
+def check_spread(report, block, target, macros, spares, used=0, judged=True):
     samples = spread_samples(block, macros, target["halo"])
     if not samples:
         report.item("spare spread", False, "no row sites outside the macros to sample")
@@ -567,15 +653,19 @@ def check_spread(report, block, target, macros, spares):
     far = {kind: math.sqrt(distance) for kind, (distance, _) in farthest.items()}
     missing = [kind for kind in SPARE_MASTERS if kind not in far]
     reaches = ", ".join([f"{kind} {far[kind]:.1f}" for kind in kinds] + [f"{kind} none" for kind in missing])
-    detail = f"{len(samples)} samples, farthest from a spare (um): {reaches} (limit {SPARE_REACH:.0f})"
+    nearest = f"an unused spare ({used} used)" if used else "a spare"
+    detail = f"{len(samples)} samples, farthest from {nearest} (um): {reaches} (limit {SPARE_REACH:.0f})"
     worst = max(far, key=far.get) if far else None
     if worst and farthest[worst][1]:
         detail += f", worst {worst} at {at(farthest[worst][1])}"
-    report.item("spare spread", not missing and far[worst] <= SPARE_REACH, detail)
+    # A revision that uses spares is held to the rule on its base; what is left is reported.
+    reported = "" if judged else " (reported, not judged: the rule holds on the base layout)"
+    report.item("spare spread", not judged or (not missing and far[worst] <= SPARE_REACH), detail + reported)
 
-    report.item("spare density", fewest_gates[0] >= SPARE_GATES and fewest_flops[0] >= SPARE_FLOPS,
-                f"fewest within {SPARE_REACH:.0f} um of a sample: gates {fewest_gates[0]} at {at(fewest_gates[1])}, "
-                f"flops {fewest_flops[0]} at {at(fewest_flops[1])} (at least {SPARE_GATES} and {SPARE_FLOPS})")
+    density = (f"fewest {'unused spares ' if used else ''}within {SPARE_REACH:.0f} um of a sample: gates {fewest_gates[0]} at {at(fewest_gates[1])}, "
+               f"flops {fewest_flops[0]} at {at(fewest_flops[1])} (at least {SPARE_GATES} and {SPARE_FLOPS})")
+    report.item("spare density", not judged or (fewest_gates[0] >= SPARE_GATES and fewest_flops[0] >= SPARE_FLOPS),
+                density + reported)
 
 
 # TOP CHANNELS AND RESERVED TRACKS
@@ -720,6 +810,7 @@ def main(report):
     parser.add_argument("--view-lef", help="the level's own LEF view, whose M7 must leave the reserved bands open")
     parser.add_argument("--report")
     parser.add_argument("--final", action="store_true", help="a final layout: utilization is measured, not held")
+    parser.add_argument("--used-spares", help="the spares that a fix uses, one INSTANCE MASTER ROLE a line")
     args = parser.parse_args(sys.argv[1:])
     if args.report:
         report.open(args.report)
@@ -727,7 +818,8 @@ def main(report):
     target = LEVELS[args.level]
     if args.view_lef and "reserved_m7" not in target:
         parser.error(f"{args.level} has no reserved M7 bands to check its view against")
-    for path in [args.def_file, *args.lef, *([args.view_lef] if args.view_lef else [])]:
+    for path in [args.def_file, *args.lef, *([args.view_lef] if args.view_lef else []),
+                 *([args.used_spares] if args.used_spares else [])]:
         if not os.path.isfile(path):
             raise FileNotFoundError(f"no file {path}")
     settings = read_settings(args.flow, args.level)
@@ -745,8 +837,13 @@ def main(report):
     check_pins(report, block, target)
     check_layers(report, block, target, settings)
     check_scan(report, block, target, args.chains, settings)
-    spares = check_spares(report, block, target, cells)
-    check_spread(report, block, target, macros, spares)
+    used, used_faults = read_used(args.used_spares) if args.used_spares else ({}, [])
+    spares = check_spares(report, block, target, cells, used)
+    if args.used_spares:
+        check_used(report, block, spares, used, used_faults, args.used_spares)
+    unused = {kind: [inst for inst in insts if inst.getName() not in used] for kind, insts in spares.items()}
+    taken = sum(len(insts) for insts in spares.values()) - sum(len(insts) for insts in unused.values())
+    check_spread(report, block, target, macros, unused, taken, judged=not args.used_spares)
     if "max_channel" in target:
         check_channels(report, block, target, macros)
     if "reserved_m7" in target:

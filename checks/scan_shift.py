@@ -176,11 +176,21 @@ def check_members(module, chains, scope, problems, label):
             problems.append(f"{label} chain {chain['bit']}: {len(chain['members'])} members listed for {chain['count']}")
         chain["references"] = found if len(found) == len(chain["members"]) == chain["count"] else None
         chain["unchecked"] = "not checked"
-    # Spare flops stay off the chains; the layout check counts them.
-    loose = sorted(name for name, (cell, _, _) in module.instances.items()
-                   if cell.startswith("SDF") and name not in by_member and not name.startswith("spare_"))
+    # A spare flop stays off the chains only while its D is tied low, and the layout check counts it.
+    # Once a fix drives D it holds state that shift would never reach.
+    ties = {pins.get("L") for cell, _, pins in module.instances.values() if cell.startswith("TIELO")}
+    loose, working = [], []
+    for name, (cell, _, pins) in sorted(module.instances.items()):
+        if not cell.startswith("SDF") or name in by_member:
+            continue
+        if not name.startswith("spare_"):
+            loose.append(name)
+        elif pins.get("D") not in ties and pins.get("D") != "1'b0":
+            working.append(name)
     if loose:
         problems.append(f"{label}: {len(loose)} scan flops on no chain, first {loose[0]}")
+    if working:
+        problems.append(f"{label}: {len(working)} spare flops with D off the tie net on no chain, first {working[0]}")
 
 
 def build_plan(args):
@@ -576,6 +586,14 @@ def plant(args):
     elif args.fault == "stuck":
         text = connection(text, victim, "SI", "1'b0")
         detail = f"SI of {victim} (chain {chains[0]['bit']}) tied to 0"
+    elif args.fault == "spare":
+        match = re.search(r"\sSDF\w*\s+(spare_\w+)\s*\(", text)
+        if not match:
+            raise CheckError("no spare flop in the netlist")
+        spare = match.group(1)
+        logic = connection(text, victim, "QN")
+        text = connection(text, spare, "D", logic)
+        detail = f"D of spare flop {spare} moved onto {logic}, the output of {victim}"
     else:
         following = first[len(first) // 2 + 1]
         pair = f"  {victim}\n  {following}\n"
@@ -606,7 +624,7 @@ def main():
     check.add_argument("--work", required=True)
     check.add_argument("--report", required=True)
     fault = commands.add_parser("plant")
-    fault.add_argument("--fault", choices=("swap", "stuck", "gate", "order"), required=True)
+    fault.add_argument("--fault", choices=("swap", "stuck", "gate", "order", "spare"), required=True)
     fault.add_argument("--netlist", required=True)
     fault.add_argument("--chains", required=True)
     fault.add_argument("--output-netlist", required=True)

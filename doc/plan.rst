@@ -855,6 +855,17 @@ their outlines. The sequencer's placed area rose from 4,255 to 4,286 um2, so
 its width grew from 54.702 to 55.080 um (8,626 um2 against the goal of 8,760).
 The ECO revision adds its own cells, as before, and leaves the spares unused.
 
+A metal fix lists the spares it takes. The layout check holds each listed
+spare to inputs on logic and a loaded output, keeps the others tied and open,
+and judges spread and density on the spares that are left.
+
+On these masks a used spare flop stays out of scan. Its SE and SI stay tied to
+the group's tie net and only D and QN are wired, so shift neither loads nor
+observes it, and both the layout check and the scan shift check report it as a
+flop on no chain. A spare flop is exempt from the chains only while its D is
+tied. A new base should stitch the spare flops into the chains with D tied, so
+that a fix rewires D alone and the flop stays scanned.
+
 Timing budgets
 ==============
 

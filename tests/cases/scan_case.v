@@ -30,6 +30,7 @@ module scan_case (clk,
  wire count_qn3;
  wire count_d1;
  wire count_d2;
+ wire spare_low_0;
 
  TIELOx1_ASAP7_75t_R tie_enable (.L(enable));
  BUFx4_ASAP7_75t_SL clkbuf_0_clk (.A(clk),
@@ -91,4 +92,9 @@ module scan_case (clk,
     .Y(scan_out[1]));
  INVx1_ASAP7_75t_R output4 (.A(count_qn3),
     .Y(data_out));
+ TIELOx1_ASAP7_75t_R tie_spare_0 (.L(spare_low_0));
+ SDFHx1_ASAP7_75t_R spare_sdff_0 (.CLK(clk_leaf),
+    .D(spare_low_0),
+    .SE(spare_low_0),
+    .SI(spare_low_0));
 endmodule
