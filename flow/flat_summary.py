@@ -13,14 +13,10 @@ EXPECTED_WARNINGS = {"LPN-0068", "ORD-2100", "STA-3366"}
 LEVEL_LINE = re.compile(r"^(slow|fast)\s+setup wns\s+(\S+)\s+tns\s+(\S+)\s+hold wns\s+(\S+)")
 
 
-def read_session(folder, mode, corner, stage, max_unread):
-    name = f"{mode}_{corner}"
-    faults = []
-    exit_file = folder / f"{name}.exit"
-    log_file = folder / f"{name}.log"
-    report_file = folder / f"{name}.rpt"
+def session_faults(name, exit_file, log_file):
     if not exit_file.exists() or not log_file.exists():
-        return None, [f"{name}: the session left no exit status or log"]
+        return [f"{name}: the session left no exit status or log"]
+    faults = []
     status = exit_file.read_text().strip()
     log = log_file.read_text(errors="replace").splitlines()
     if status != "0":
@@ -32,6 +28,17 @@ def read_session(folder, mode, corner, stage, max_unread):
         match = re.match(r"^\[WARNING (\S+)\]", line)
         if match and match.group(1) not in EXPECTED_WARNINGS:
             faults.append(f"{name}: {line.strip()}")
+    return faults
+
+
+def read_session(folder, mode, corner, stage, max_unread):
+    name = f"{mode}_{corner}"
+    exit_file = folder / f"{name}.exit"
+    log_file = folder / f"{name}.log"
+    report_file = folder / f"{name}.rpt"
+    if not exit_file.exists() or not log_file.exists():
+        return None, [f"{name}: the session left no exit status or log"]
+    faults = session_faults(name, exit_file, log_file)
     if not report_file.exists():
         faults.append(f"{name}: no report")
         return None, faults
@@ -70,6 +77,111 @@ def read_session(folder, mode, corner, stage, max_unread):
     return {"figures": figures, "sections": sections}, faults
 
 
+# LINK INPUT HOLD BY ENDPOINT
+def read_link_hold(path, title, fields):
+    """Endpoint rows of a link hold listing, which must open with TITLE and close with its END count.
+    Flat listings also name each instance on a line of its own."""
+    if not path.exists():
+        return None, None, [f"missing report {path}"]
+    lines = path.read_text(errors="replace").splitlines()
+    if not lines or lines[0] != title:
+        return None, None, [f"{path}: first line is not '{title}'"]
+    instances = {}
+    rows = []
+    faults = []
+    end = None
+    for number, line in enumerate(lines[1:], start=2):
+        words = line.split()
+        if end is not None:
+            faults.append(f"{path}:{number}: line after END")
+        elif (match := re.fullmatch(r"END (\d+) endpoints", line)):
+            end = int(match.group(1))
+        elif words and words[0] == "instance" and len(words) == 4 and words[3].isdigit():
+            instances[words[1]] = words[2]
+        elif len(words) == fields and re.fullmatch(r"-?\d+\.\d", words[-2]):
+            rows.append(words)
+        else:
+            faults.append(f"{path}:{number}: unparsed line '{line}'")
+    if end is None:
+        faults.append(f"{path}: truncated, no END line after {len(rows)} endpoints")
+    elif end != len(rows):
+        faults.append(f"{path}: END counts {end} endpoints, the listing has {len(rows)}")
+    return instances, rows, faults
+
+
+def link_hold(folder, mode, corner, partitions):
+    """Flat and alone hold slack of each endpoint inside each partition instance, by instance."""
+    faults = []
+    flat_path = folder / f"{mode}_{corner}.link_hold"
+    instances, flat_rows, found = read_link_hold(flat_path, f"link input hold flat, mode {mode}, corner {corner}", 4)
+    faults += found
+    alone = {}
+    for part in partitions:
+        base = folder / "alone" / part / f"{mode}_{corner}"
+        found = session_faults(f"{part} alone {mode}_{corner}", base.with_suffix(".exit"), base.with_suffix(".log"))
+        _, rows, more = read_link_hold(base.with_suffix(".link_hold"),
+                                       f"link input hold of {part} alone, mode {mode}, corner {corner}", 3)
+        faults += found + more
+        if found or more:
+            continue
+        if not rows:
+            faults.append(f"{part} alone {mode}_{corner}: no endpoint reached from a link input")
+        alone[part] = {endpoint: float(slack) for endpoint, slack, _ in rows}
+    if instances is None:
+        return None, faults
+
+    for part in partitions:
+        if part not in instances.values():
+            faults.append(f"{flat_path}: no instance of {part}")
+    joined = {}
+    for inst, part in instances.items():
+        flat = {endpoint: float(slack) for name, endpoint, slack, _ in flat_rows if name == inst}
+        if part not in alone:
+            joined[inst] = {"partition": part, "rows": [], "alone_only": 0, "flat_only": 0}
+            continue
+        own = alone[part]
+        rows = sorted(((own[endpoint] - slack, endpoint, slack, own[endpoint]) for endpoint, slack in flat.items()
+                       if endpoint in own), key=lambda row: (-row[0], row[1]))
+        flat_only = sorted(set(flat) - set(own))
+        if not flat:
+            faults.append(f"{mode}_{corner} {inst}: no endpoint reached from a link input flat")
+        elif own and not rows:
+            faults.append(f"{mode}_{corner} {inst}: no endpoint matches {part} alone")
+        if own and flat_only:
+            faults.append(f"{mode}_{corner} {inst}: {len(flat_only)} endpoints reached from a link input flat are "
+                          f"not timed from one in {part} alone, first {flat_only[0]}")
+        joined[inst] = {"partition": part, "rows": rows, "alone_only": len(set(own) - set(flat)),
+                        "flat_only": len(flat_only)}
+    return joined, faults
+
+
+def link_hold_lines(mode, corner, joined):
+    """One table row per instance, then a line for the whole mode and every endpoint where the partition
+    alone is more optimistic."""
+    table = []
+    for inst, entry in joined.items():
+        rows = entry["rows"]
+        if not rows:
+            table.append(f"{mode:6} {corner:6} {inst:8} {entry['partition']:9} {0:9d} no endpoint joined")
+            continue
+        optimistic = sum(1 for row in rows if row[0] > 0)
+        worst_flat = min(rows, key=lambda row: row[2])
+        table.append(f"{mode:6} {corner:6} {inst:8} {entry['partition']:9} {len(rows):9d} {entry['alone_only']:10d} "
+                     f"{optimistic:10d} {rows[0][0]:7.1f} {rows[0][1]:32} {worst_flat[2]:7.1f} {worst_flat[1]}")
+    everything = [(inst, row) for inst, entry in joined.items() for row in entry["rows"]]
+    if not everything:
+        return table, [f"{mode} {corner}: no endpoint joined"]
+    optimistic = [(inst, row) for inst, row in everything if row[0] > 0]
+    worst = max(everything, key=lambda item: item[1][0])
+    worst_flat = min(everything, key=lambda item: item[1][2])
+    lines = [f"{mode} {corner}: {len(everything)} endpoints, {len(optimistic)} more optimistic alone, "
+             f"worst alone - flat {worst[1][0]:.1f} at {worst[0]}/{worst[1][1]}, "
+             f"worst flat {worst_flat[1][2]:.1f} at {worst_flat[0]}/{worst_flat[1][1]}"]
+    for inst, (difference, endpoint, flat, alone) in optimistic:
+        lines.append(f"  {inst:8} {endpoint:40} flat {flat:7.1f}  alone {alone:7.1f}  alone - flat {difference:7.1f}")
+    return table, lines
+
+
 def level_figures(path):
     rows = {}
     if path and Path(path).exists():
@@ -89,6 +201,9 @@ def main():
     parser.add_argument("--max-unread", type=int, required=True)
     parser.add_argument("--partition-report", nargs=2, action="append", default=[], metavar=("NAME", "FILE"))
     parser.add_argument("--top-report")
+    parser.add_argument("--partitions", nargs="+", required=True)
+    parser.add_argument("--link-hold-corners", nargs="*", default=[])
+    parser.add_argument("--link-hold-output", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -144,6 +259,33 @@ def main():
                 out.append(f"{mode:6} {corner:6} {part:9} {check:5} {min(flat):11.1f} {float(alone):8.1f} "
                            f"{min(flat) - float(alone):13.1f}")
     out.append("")
+
+    out.append("LINK INPUT HOLD BY ENDPOINT (ps): flat against the partition alone")
+    out.append("Hold slack of each register pin inside an instance on paths from its link inputs, flat and in the")
+    out.append("partition alone with its own SDC. An endpoint timed alone only has a constant input flat.")
+    out.append(f"{'mode':6} {'corner':6} {'instance':8} {'partition':9} {'endpoints':>9} {'alone only':>10} "
+               f"{'optimistic':>10} {'worst alone - flat':40} {'worst flat'}")
+    totals = []
+    detail = ["Link input hold by endpoint, worst alone - flat first (ps)",
+              f"  {'endpoint':40} {'flat':>7} {'alone':>7} {'alone - flat':>12}"]
+    for mode in args.modes:
+        for corner in args.link_hold_corners:
+            joined, found = link_hold(folder, mode, corner, args.partitions)
+            faults += found
+            if joined is None:
+                out.append(f"{mode:6} {corner:6} not joined")
+                continue
+            table, lines = link_hold_lines(mode, corner, joined)
+            out += table
+            totals += lines
+            for inst, entry in joined.items():
+                detail.append(f"{mode} {corner} {inst} ({entry['partition']})")
+                detail += [f"  {endpoint:40} {flat:7.1f} {alone:7.1f} {difference:12.1f}"
+                           for difference, endpoint, flat, alone in entry["rows"]]
+    if not args.link_hold_corners:
+        totals.append("not compared: the run times none of the link hold corners")
+    out += [""] + totals + [""]
+    Path(args.link_hold_output).write_text("\n".join(detail) + "\n")
 
     out.append("AGAINST EACH LEVEL'S OWN TIMING (ps)")
     out.append("The levels' own reports are of the layout flow's constraints (scan controls free); the top's")

@@ -323,6 +323,7 @@ proc earliest {pin} {
 }
 
 set short {}
+set link_pins {}
 set out [open $report_path a]
 puts $out ""
 puts $out "INPUT HOLD CREDIT (ps): earliest link input against the mean clock arrival at the instance's registers"
@@ -352,6 +353,7 @@ foreach {inst master} $instances {
     if {[string match scan_* $port] || $port in {clk test_mode}} {
       continue
     }
+    dict lappend link_pins $inst $pin
     set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $drivers] != 1 || [get_property $drivers is_hierarchical]} {
       fail "[get_full_name $pin] is not driven by one cell of the top"
@@ -374,6 +376,35 @@ foreach {inst master} $instances {
   }
 }
 close $out
+
+# LINK INPUT HOLD BY ENDPOINT
+# The worst hold path of each register or macro pin inside an instance that passes one of its link
+# inputs, to be joined with the same endpoint timed in the partition alone.
+set link_hold_path $::env(FLAT_LINK_HOLD)
+set out [open $link_hold_path.partial w]
+puts $out "link input hold flat, mode $mode, corner $corner"
+set count 0
+foreach {inst master} $instances {
+  set pins [expr {[dict exists $link_pins $inst] ? [dict get $link_pins $inst] : {}}]
+  puts $out "instance $inst $master [llength $pins]"
+  if {![llength $pins]} {
+    continue
+  }
+  set paths [find_timing_paths -path_delay min -through $pins -group_path_count 100000 -endpoint_path_count 1 \
+    -sort_by_slack]
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![string match $inst/* $endpoint]} {
+      continue
+    }
+    puts $out [format "%s %s %.1f %s" $inst [string range $endpoint [string length $inst/] end] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    incr count
+  }
+}
+puts $out "END $count endpoints"
+close $out
+file rename -force $link_hold_path.partial $link_hold_path
 
 # PARTITIONS ALONE
 # Each partition is linked again on its own, with its own SDC in the same mode, so that its inside
