@@ -12,6 +12,10 @@ include protocol/protocol.mk
 include checks/checks.mk
 include checks/four_state.mk
 include tb/coverage.mk
+include fix/fix.mk
+include fix/bench.mk
+include fix/layout.mk
+include fix/start.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/layout.mk
@@ -21,7 +25,7 @@ SIGNOFF ?= signoff
 # Whole runs take sign-off's release bars with RELEASE=1, once nothing stands pending
 SIGNOFF_RELEASE = $(if $(RELEASE),--release)
 
-.PHONY: all ci signoff own-checks signoff-early signoff-function docs clean power-sources \
+.PHONY: all ci signoff own-checks release-checks signoff-early signoff-function docs clean power-sources \
 	signoff-erc_bank signoff-erc_seq signoff-ozieri_erc
 
 all: layout
@@ -61,10 +65,16 @@ signoff-ozieri_erc: gds-ozieri_erc layout-check-ozieri_erc views-erc_bank views-
 # Our own checks on the final netlists and layouts, which the command does not make
 own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-check layout-check-final cell-count
 
-# Both revisions: the base, then the flush-epoch revision built from the base's routed databases. Our
-# own checks read the build without rebuilding it, so under make -j these steps still run in this
-# order, each with its own steps in parallel.
-signoff: signoff-ozieri_erc views-ozieri_erc own-checks signoff-eco-ozieri_erc eco-checks eco-own-checks
+# Release 1.2 delivers two revisions: the fixed base, a metal fix of release 1.1's routed bank and top
+# on their spare cells with release 1.1's sequencer, and the flush-epoch revision laid on the fixed
+# base. The start of the fix is first held to release 1.1's layout. Our own checks read the build
+# without rebuilding it, so under make -j these steps still run in this order, each with its own
+# steps in parallel.
+release-checks: scan-shift-erc_seq layout-check-final-erc_seq fix-cell-count eco-cell-count \
+	test-fix-start test-route-check test-clock-shift
+
+signoff: fix-start signoff-fix-ozieri_erc $(FIX_DIR)/ozieri_erc/views/ozieri_erc.lef fix-own-checks fix-checks \
+	signoff-eco-ozieri_erc eco-checks eco-own-checks release-checks
 .NOTPARALLEL: signoff
 
 # CONTINUOUS INTEGRATION

@@ -3,6 +3,7 @@ set flow_dir [file dirname $eco_dir]/flow
 source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
 source $eco_dir/procs.tcl
+source $eco_dir/settings.tcl
 set ::clock_tree_built 1
 set reports $results/reports
 file mkdir $reports $results/eco
@@ -91,4 +92,5 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical > 
 report_timing_summary $reports/eco_after.rpt
 
 report_figures $before $reports/eco_figures.rpt [rerouted_count $before]
+write_kept_spares $::env(BASE_DIR)/$level/fix/spares_used.txt $results/fix/spares_used.txt
 save_stage eco

@@ -1,12 +1,13 @@
 # FLUSH-EPOCH LAYOUT
-# Each changed level is patched on its routed base database (build/LEVEL/final.odb) by eco/LEVEL.tcl into
+# Each changed level is patched on the fixed base's routed database (build/fix/LEVEL/final.odb) by eco/LEVEL.tcl into
 # build/eco/LEVEL/eco.odb, then filled and written out by the base's final stage. The top is timed on the
 # patched bank's views; the sequencer is the base's, linked into build/eco.
 ECO_LAYOUT_LEVELS := erc_bank ozieri_erc
+ECO_BASE          := $(FIX_DIR)
 ECO_PARTITIONS    := erc_bank
 ECO_KEPT          := $(filter-out $(ECO_PARTITIONS),$(PARTITIONS))
 
-ECO_LAYOUT_ENV = LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) BASE_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+ECO_LAYOUT_ENV = LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(call sdc_of,$(LEVEL)) PACKAGE_FILE=$(ECO_RTL)/erc_pkg.sv \
 	ECO_PATCH=$(ECO_DIR)/$(LEVEL)/eco/cones.patch
 
@@ -25,14 +26,14 @@ endef
 # The cells that the patched netlist adds, found against the routed netlist: registers, macros and ports
 # pair by name, and the rest by function. The partitions' base views give their pins at the top.
 ECO_CONE_LIBS = $(ALL_SLOW_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
-eco_cone_libs = $(ECO_CONE_LIBS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/views/$(part)_slow.lib))
+eco_cone_libs = $(ECO_CONE_LIBS) $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(ECO_BASE)/$(part)/views/$(part)_slow.lib))
 
 define eco_cones
-$(ECO_DIR)/$1/eco/cones.patch: $(BUILD_DIR)/$1/final/final.v $(ECO_DIR)/$1/synth/synth.v eco/cones.py \
-  $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(BUILD_DIR)/$(part)/views/$(part)_slow.lib))
+$(ECO_DIR)/$1/eco/cones.patch: $(ECO_BASE)/$1/final/final.v $(ECO_DIR)/$1/synth/synth.v eco/cones.py \
+  $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(ECO_BASE)/$(part)/views/$(part)_slow.lib))
 	@mkdir -p $$(@D) $(ECO_DIR)/$1/logs
 	@echo "$1, flush-epoch revision: cones"
-	@$(PYTHON) eco/cones.py --base $(BUILD_DIR)/$1/final/final.v --changed $(ECO_DIR)/$1/synth/synth.v \
+	@$(PYTHON) eco/cones.py --base $(ECO_BASE)/$1/final/final.v --changed $(ECO_DIR)/$1/synth/synth.v \
 	  --lib $(call eco_cone_libs,$1) --hold scan_en=0 test_mode=0 --skip-port scan_out \
 	  --dont-use $(foreach pattern,$(SYNTH_DONT_USE),'$(pattern)') --output $$@ > $(ECO_DIR)/$1/logs/cones.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/$1/logs/cones.log; rm -f $$@; exit 1; }
@@ -46,8 +47,8 @@ ECO_VIEW_FILES = $(foreach part,$(ECO_PARTITIONS),$(addprefix $(ECO_DIR)/$(part)
 
 define eco_level_rules
 $(ECO_DIR)/$1/eco.odb $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.gds: LEVEL = $1
-$(ECO_DIR)/$1/eco.odb: $(BUILD_DIR)/$1/final.odb $(BUILD_DIR)/$1/final/chains.txt $(ECO_DIR)/$1/eco/cones.patch \
-  eco/$1.tcl eco/procs.tcl eco/route_held.tcl $(FLOW_COMMON) $(if $(filter ozieri_erc,$1),$(ECO_VIEW_FILES) | $(addprefix $(ECO_DIR)/,$(ECO_KEPT)))
+$(ECO_DIR)/$1/eco.odb: $(ECO_BASE)/$1/final.odb $(ECO_BASE)/$1/final/chains.txt $(ECO_DIR)/$1/eco/cones.patch \
+  eco/$1.tcl eco/procs.tcl eco/settings.tcl eco/route_held.tcl $(FLOW_COMMON) $(if $(filter ozieri_erc,$1),$(ECO_VIEW_FILES) | $(addprefix $(ECO_DIR)/,$(ECO_KEPT)))
 	$$(call run_eco_stage,eco/$1.tcl,eco)
 
 $(ECO_DIR)/$1/final.odb: $(ECO_DIR)/$1/eco.odb flow/final.tcl
@@ -142,7 +143,8 @@ signoff-eco-ozieri_erc: eco-ozieri_erc $(ECO_TB_STAMP) signoff-eco-erc_bank sign
 
 # Our own checks of the revision
 eco-checks: $(addprefix eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-scan-shift-,$(ECO_LAYOUT_LEVELS)) \
-	$(addprefix test-eco-equiv-,$(ECO_LAYOUT_LEVELS))
+	$(addprefix test-eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-route-check-,$(ECO_LAYOUT_LEVELS)) \
+	eco-clock-shift-ozieri_erc
 
 .PHONY: $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(addprefix signoff-eco-,$(ECO_LAYOUT_LEVELS)) eco-checks
 
@@ -160,6 +162,7 @@ eco-flat-timing eco-clock-check: $(ECO_OWN_READY)
 
 eco-layout-check-final: $(ECO_OWN_READY)
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) CHECK_RUN_DIR=$(ECO_DIR) \
+	  $(foreach level,$(ECO_LAYOUT_LEVELS),$(level)_USED_SPARES=$(ECO_DIR)/$(level)/fix/spares_used.txt) \
 	  $(addprefix layout-check-final-,$(ECO_LAYOUT_LEVELS))
 
 eco-four-state: $(ECO_OWN_READY)

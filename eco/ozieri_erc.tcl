@@ -3,6 +3,7 @@ set flow_dir [file dirname $eco_dir]/flow
 source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
 source $eco_dir/procs.tcl
+source $eco_dir/settings.tcl
 set ::clock_tree_built 1
 set reports $results/reports
 file mkdir $reports $results/eco
@@ -34,22 +35,24 @@ puts "eco: [llength $cells] cells copied, [llength $registers] registers, [lleng
 place_beside $cells
 
 # CLOCK AND SCAN
-# The new registers hang on the core clock's nearest free leaf and join the nearest core chain.
-foreach inst $registers {
-  [$inst findITerm CLK] connect [free_leaf_near $inst core_clk]
-  puts "eco: [$inst getName] on clock leaf [[[$inst findITerm CLK] getNet] getName]"
-}
+# The new registers take the nearest spare flops of the core clock, which hang on its leaves already, so
+# that no clock net is routed again, and join the nearest core chain.
+set logic [lmap inst $cells {expr {$inst in $registers ? [continue] : $inst}}]
+set registers [registers_on_spares $registers core_clk]
+set cells [concat $logic $registers]
+place_beside $logic
 set chains [read_chains $::env(BASE_DIR)/$level/final/chains.txt]
 if {[llength $registers]} {
   set chains [splice_scan $registers core_clk $chains]
 }
 write_chains $results/scan/chains.txt $chains
 
-legalize_only $cells
+legalize_only $logic
 global_connect
 check_supply_pins
 
 # ROUTING
+set ::env(HELD_LAYERS) $eco_layers
 reroute [touched_nets $before] $reports eco_route
 
 # TIMING ON THE ROUTES
@@ -101,4 +104,5 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical > 
 report_timing_summary $reports/eco_after.rpt
 
 report_figures $before $reports/eco_figures.rpt [rerouted_count $before]
+write_kept_spares $::env(BASE_DIR)/$level/fix/spares_used.txt $results/fix/spares_used.txt
 save_stage eco

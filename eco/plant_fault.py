@@ -8,6 +8,9 @@ import sys
 def pin_span(text, instance, pin):
     start = text.find("\\%s " % instance)
     if start < 0:
+        match = re.search(r"\s%s\s*\(" % re.escape(instance), text)
+        start = match.start() if match else -1
+    if start < 0:
         sys.exit("plant_fault: no instance %s" % instance)
     end = text.find(";", start)
     match = re.search(r"\.%s\(([^()]*)\)" % re.escape(pin), text[start:end])

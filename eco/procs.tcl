@@ -3,7 +3,7 @@
 # db:NAME (a net of the routed database), new:NAME or const0 and const1.
 proc read_patch {path} {
   set in [open $path]
-  set lines [lsearch -all -inline -not -exact [split [read $in] \n] {}]
+  set lines [lsearch -all -inline -not -regexp [split [read $in] \n] {^(#.*)?$}]
   close $in
   return $lines
 }
@@ -195,6 +195,13 @@ proc remove_dead_logic {nets} {
       if {[$master isBlock] || [$master isSequential]} {
         continue
       }
+      # A spare that a metal fix used is kept from optimization, but goes when the ECO leaves it dead.
+      if {[$inst isDoNotTouch]} {
+        if {![string match spare_* [$inst getName]]} {
+          continue
+        }
+        $inst setDoNotTouch 0
+      }
       set alive 0
       set inputs {}
       foreach term [$inst getITerms] {
@@ -340,6 +347,91 @@ proc free_leaf_near {inst clock_port} {
     fail "no free clock leaf of $clock_port for [$inst getName]"
   }
   return $best
+}
+
+# A new register takes the place of the nearest spare flop that is clocked from the same clock port,
+# under the register's name: its clock pin is already on a leaf, so no clock net is routed again. The
+# spare's tied inputs leave its tie net, and the new instance goes.
+set eco_renamed {}
+proc registers_on_spares {registers clock_port} {
+  global block eco_renamed
+  set root [[$block findBTerm $clock_port] getNet]
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_sdff_* [$inst getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL" && [clock_root $net] eq $root} {
+        lappend free $inst
+      }
+    }
+  }
+  set placed {}
+  foreach inst [lsort -command compare_names $registers] {
+    lassign [inst_centre $inst] x y
+    set best ""
+    set best_distance 0
+    foreach spare [lsort -command compare_names $free] {
+      lassign [inst_centre $spare] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      fail "no spare flop of $clock_port left for [$inst getName]"
+    }
+    if {[[$best getMaster] getName] ne [[$inst getMaster] getName]} {
+      fail "spare [$best getName] is a [[$best getMaster] getName], [$inst getName] a [[$inst getMaster] getName]"
+    }
+    set free [lsearch -all -inline -not -exact $free $best]
+    foreach pin {D SE SI QN} {
+      set term [$best findITerm $pin]
+      set tie [$term getNet]
+      if {$tie ne "NULL"} {
+        set held [$tie isDoNotTouch]
+        $tie setDoNotTouch 0
+        $term disconnect
+        $tie setDoNotTouch $held
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$inst findITerm $pin] disconnect
+        $term connect $net
+      }
+    }
+    set name [$inst getName]
+    set spare_name [$best getName]
+    odb::dbInst_destroy $inst
+    $best rename $name
+    dict set eco_renamed $spare_name $name
+    lappend placed $best
+    puts [format "eco: %s takes spare flop %s, %.1f um from its place, on %s" $name $spare_name \
+      [dbu_to_um $best_distance] [[[$best findITerm CLK] getNet] getName]]
+  }
+  return $placed
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The spares that the fixed base uses and that the ECO kept, for the layout check
+proc write_kept_spares {base_list path} {
+  global block
+  file mkdir [file dirname $path]
+  set out [open $path w]
+  if {[file exists $base_list]} {
+    set in [open $base_list]
+    foreach line [split [read $in] \n] {
+      if {[regexp {^(spare_\S+)\s} $line -> name] && [$block findInst $name] ne "NULL"} {
+        puts $out $line
+      }
+    }
+    close $in
+  }
+  close $out
 }
 
 proc read_chains {path} {
@@ -515,12 +607,32 @@ proc snapshot {} {
 
 # Nets that gained, lost or moved a pin lose their wires and are routed again. A resized cell's pins
 # move too, and with the other wires held nothing else would mend its nets.
+proc renamed_pins {pins} {
+  global eco_renamed
+  if {![dict size $eco_renamed]} {
+    return $pins
+  }
+  lsort [lmap pin $pins {
+    set cut [string last / $pin]
+    set inst [string range $pin 0 [expr {$cut - 1}]]
+    expr {[dict exists $eco_renamed $inst] ? "[dict get $eco_renamed $inst][string range $pin $cut end]" : $pin}
+  }]
+}
+
+# A spare flop renamed to a register counts under its old name.
 proc touched_nets {before} {
-  global block
+  global block eco_renamed
   lassign $before cells nets
+  set renamed {}
+  dict for {old new} $eco_renamed {
+    dict set renamed $new $old
+  }
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $renamed $name]} {
+      set name [dict get $renamed $name]
+    }
     if {[dict exists $cells $name]
         && [dict get $cells $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
       continue
@@ -537,14 +649,15 @@ proc touched_nets {before} {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+    if {![dict exists $nets $name] || [renamed_pins [dict get $nets $name]] ne [net_pins $net]} {
       dict set touched $name $net
     }
   }
   return [dict values $touched]
 }
 
-# With ECO_HOLD_WIRES=0 the router may also move other nets' wires, the clock trunks among them.
+# A held route that fails stops the stage. ECO_FREE_ROUTE=1 asks for the free route by name, in which the
+# router may also move other nets' wires, the clock trunks among them.
 proc reroute {nets reports tag} {
   global signal_layers
   foreach net $nets {
@@ -554,14 +667,13 @@ proc reroute {nets reports tag} {
     }
   }
   global_route -end_incremental
-  set hold [expr {![info exists ::env(ECO_HOLD_WIRES)] || $::env(ECO_HOLD_WIRES)}]
-  if {!$hold || ![route_held [concat $nets [unwired_nets $nets]] $reports $tag]} {
-    if {$hold} {
-      puts "eco: the held route of $tag did not route clean, so the router may move other wires"
-    }
+  if {[info exists ::env(ECO_FREE_ROUTE)] && $::env(ECO_FREE_ROUTE)} {
+    puts "eco: free route of $tag, asked for by ECO_FREE_ROUTE: the router may move other wires"
     lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -output_drc $reports/${tag}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
       -verbose 1
+  } elseif {![route_held [concat $nets [unwired_nets $nets]] $reports $tag]} {
+    fail "the held route of $tag did not route clean; ECO_FREE_ROUTE=1 routes freely, moving other wires"
   }
   set markers [drc_markers $reports/${tag}_drc.rpt]
   set antennas [check_antennas -report_file $reports/${tag}_antennas.rpt]
@@ -663,7 +775,8 @@ proc route_held {nets reports tag} {
   set ::env(HELD_DRC)    $reports/${tag}_drc.rpt
   set ::env(HELD_ROUTED) ${prefix}_routed.def
   set free {}
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set attempts [expr {[info exists ::env(ECO_HELD_ATTEMPTS)] ? $::env(ECO_HELD_ATTEMPTS) : 4}]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set out [open ${prefix}_free.txt w]
     puts $out [join $free \n]
     close $out
@@ -701,7 +814,7 @@ proc route_held {nets reports tag} {
     }
     lappend free {*}$more
   }
-  if {$attempt > 4} {
+  if {$attempt > $attempts} {
     return 0
   }
   set names [lmap net $nets {$net getName}]

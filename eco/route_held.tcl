@@ -157,12 +157,14 @@ if {$trunk_rule ne ""} {
 }
 
 # ROUTE
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-foreach {layers adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
+# A metal fix routes on its own layers, so that the masks above them stay.
+set layers [expr {[info exists ::env(HELD_LAYERS)] ? $::env(HELD_LAYERS) : $signal_layers}]
+set_routing_layers -signal $layers -clock $clock_layers
+set_global_routing_layer_adjustment $layers $layer_adjustment
+foreach {adjusted adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $adjusted $adjustment
 }
 global_route
-lassign [split $signal_layers -] bottom_layer top_layer
+lassign [split $layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(HELD_DRC) -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 write_def $::env(HELD_ROUTED)

@@ -2,10 +2,10 @@ include = ["signoff/erc_bank.limits.toml", "signoff/erc_bank.sources.toml"]
 name = "erc_bank-eco"
 design = "designs/erc_bank.eco.json"
 
-# The flush-epoch revision of the bank, patched on the routed base; -D layout=FOLDER judges a copy of it
+# The flush-epoch revision of the bank, patched on the routed fixed base; -D layout=FOLDER judges a copy of it
 [vars]
 layout = "build/eco/erc_bank"
-base = "build/erc_bank"
+base = "build/fix/erc_bank"
 
 [files]
 synth = "$layout/synth/synth.v"
@@ -36,7 +36,8 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
 # EPOCH RUNS
-# The design's twelve runs are the base revision's on the patched bench; these exercise the epoch.
+# The design's twelve runs are the base revision's on the patched bench; these exercise the epoch and
+# the two fixes of release 1.2, which the revision carries.
 [[extra_bench]]
 top = "erc_tb"
 files = ["build/eco/rtl/common/erc_sync.sv", "build/eco/rtl/common/erc_reset_sync.sv",
@@ -54,10 +55,11 @@ files = ["build/eco/rtl/common/erc_sync.sv", "build/eco/rtl/common/erc_reset_syn
 inc = ["build/eco/tb"]
 plusargs = ["+test=eco_registers +seed=20", "+test=eco_hit +seed=21", "+test=eco_stale +seed=22",
             "+test=eco_install +seed=23", "+test=eco_core_reset +seed=24", "+test=eco_fabric_reset +seed=25",
-            "+test=eco_procedure +seed=26", "+test=eco_d11 +seed=27", "+test=eco_s4 +seed=28"]
+            "+test=eco_procedure +seed=26", "+test=eco_d11 +seed=27", "+test=eco_s4 +seed=28",
+            "+test=fix_scrub +seed=30", "+test=fix_decode +seed=31"]
 
 # FROZEN
-# Pins, pin order, outline and clock tree are the routed base's. Placement is not held: the ECO removes
+# Pins, pin order, outline and clock tree are the routed fixed base's. Placement is not held: the ECO removes
 # the gates of the old hit, whose names follow synthesis, and fill is placed again round the new cells.
 [frozen]
 start = "$base/final/final.def"

@@ -3,11 +3,11 @@ name = "ozieri_erc-eco"
 design = "designs/ozieri_erc.eco.json"
 patience = 3
 
-# The flush-epoch revision of the top, patched on the routed base, with the patched bank's views and
-# the base sequencer's; -D bank_report=FILE takes the bank's run from another folder.
+# The flush-epoch revision of the top, patched on the routed fixed base, with the patched bank's views
+# and the base sequencer's; -D bank_report=FILE takes the bank's run from another folder.
 [vars]
 layout = "build/eco/ozieri_erc"
-base = "build/ozieri_erc"
+base = "build/fix/ozieri_erc"
 bank = "build/eco/erc_bank"
 bank_report = "build/signoff/erc_bank.eco/report.json"
 
@@ -53,24 +53,27 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
 # EPOCH RUNS
-# The design's twelve runs are the base revision's on the patched bench; these exercise the epoch.
+# The design's twelve runs are the base revision's on the patched bench; these exercise the epoch and
+# the two fixes of release 1.2, which the revision carries.
 [[extra_bench]]
 top = "erc_tb"
 files = ["build/eco/tb/erc_tb_pkg.sv", "build/eco/tb/erc_ref_model.sv", "build/eco/tb/erc_tb.sv"]
 inc = ["build/eco/tb"]
 plusargs = ["+test=eco_registers +seed=20", "+test=eco_hit +seed=21", "+test=eco_stale +seed=22",
             "+test=eco_install +seed=23", "+test=eco_core_reset +seed=24", "+test=eco_fabric_reset +seed=25",
-            "+test=eco_procedure +seed=26", "+test=eco_d11 +seed=27", "+test=eco_s4 +seed=28"]
+            "+test=eco_procedure +seed=26", "+test=eco_d11 +seed=27", "+test=eco_s4 +seed=28",
+            "+test=fix_scrub +seed=30", "+test=fix_decode +seed=31"]
 
 # FROZEN
-# Pins, pin order, outline and clock tree are the routed base's, but for the EPOCH flops, which hang on
-# existing leaves of the core clock. Placement is not held: the ECO removes the banks' epoch tie cells and
-# the old read-back gates, whose names follow synthesis, and fill is placed again round the new cells.
+# Pins, pin order, outline and clock tree are the routed fixed base's. The EPOCH flops take the places of
+# spare flops, which hang on leaves of the core clock already, so the tree keeps its nets and sinks but
+# for their names. Placement is not held: the ECO removes the banks' epoch tie cells and the old
+# read-back gates, whose names follow synthesis, and fill is placed again round the new cells.
 [frozen]
 start = "$base/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.cfg_epoch*"]
-reason = "flush-epoch ECO on the routed top: the EPOCH register joins the core registers and drives the banks' epoch pins; its eight flops are new sinks of the core clock tree"
+except = ["u_regs.cfg_epoch*", "spare_sdff_*"]
+reason = "flush-epoch ECO on the routed fixed top: the EPOCH register joins the core registers on eight spare flops of the core clock and drives the banks' epoch pins"
 
 # DISTURBANCE
 [[goal]]
