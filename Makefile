@@ -25,7 +25,7 @@ SIGNOFF ?= signoff
 # Whole runs take sign-off's release bars with RELEASE=1, once nothing stands pending
 SIGNOFF_RELEASE = $(if $(RELEASE),--release)
 
-.PHONY: all ci signoff own-checks release-checks signoff-early signoff-function docs clean power-sources \
+.PHONY: all ci signoff own-checks release-checks signoff-function-fix signoff-early signoff-function docs clean power-sources \
 	signoff-erc_bank signoff-erc_seq signoff-ozieri_erc
 
 all: layout
@@ -35,6 +35,10 @@ all: layout
 # on its placed layout, the sequencer and the top on their synthesized netlists.
 signoff-function:
 	$(SIGNOFF) run signoff/ozieri_erc.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# The fixed RTL of release 1.2, with the runs of its fixes
+signoff-function-fix: $(FIX_STAMP) $(FIX_TB_STAMP)
+	$(SIGNOFF) run signoff/ozieri_erc.fix.toml --only lock,design,bench --out build/signoff/function.fix
 
 signoff-early-erc_bank: build/erc_bank/place/placed.def
 	$(SIGNOFF) run signoff/erc_bank.toml --early $< --out build/signoff/erc_bank.early
@@ -80,9 +84,11 @@ signoff: fix-start signoff-fix-ozieri_erc $(FIX_DIR)/ozieri_erc/views/ozieri_erc
 # CONTINUOUS INTEGRATION
 # Function, coverage and the four-state check on RTL, the bank through global placement with its
 # equivalence proof, early sign-off of every level, and the layout check, scan shift simulation and
-# coverage check with their planted faults.
+# coverage check with their planted faults; the bench of the fixed RTL, its runs failing on the
+# release-1.1 RTL and its mutants, and the route and clock comparisons with their planted cases.
 ci: signoff-function coverage four-state-rtl layout-ci layout-check-erc_bank equiv-erc_bank-placed \
-	signoff-early test-layout-check scan-shift-erc_bank-placed test-scan-shift test-coverage
+	signoff-early test-layout-check scan-shift-erc_bank-placed test-scan-shift test-coverage \
+	signoff-function-fix fix-bench-old fix-mutants test-route-check test-clock-shift
 
 # DOCUMENTS
 docs:

@@ -10,7 +10,8 @@ that changed the interface (M1, M2). The specification, section Changes from
 the architecture plan, gives the resulting design. The cases of the flush-epoch
 change (E1 to E6) were worked through when its RTL was written. A review of the
 release-1.0 hand-off, read from the files of run r14, found six more (R1 to
-R6), which release 1.1 fixes.
+R6), which release 1.1 fixes, and a read-only review of release 1.1 five more
+(R7 to R11), which release 1.2 fixes.
 
 First review
 ============
@@ -384,3 +385,91 @@ release 1.1, and its release run shows each fix.
        does not need, and routes only the patch's nets and those freed
        where held wires shut in a new cell's pins.
      - run records r15 and r16
+
+Release 1.2 review of release 1.1
+=================================
+
+The review read the scripts, reports and documents of release 1.1 (run r17)
+and ran nothing. Release 1.2 fixes each case, and runs r18 (the working
+build) and r19 (the release run) show the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7
+     - When the held route fails, the ECO prints one line and runs a free
+       ``detailed_route``, and nothing compares the routes, so the count of
+       nets routed again comes out too low. The blockage trial of run r16
+       fell back in this way. On a base where the held route fails,
+       ``make signoff`` passes with trunks and other nets moved.
+     - high
+     - A failed held route stops the stage, and ``ECO_FREE_ROUTE=1`` asks
+       for the free route by name. ``eco/route_diff.py --check`` runs in the
+       checks of the fix and of the ECO, and fails on any changed clock net
+       and on any changed net that the script neither routed nor freed.
+     - ``make test-held-route`` (a fix stage allowed no attempt stops),
+       ``make test-route-check`` (a hand-drawn layout with a clock net and a
+       signal net moved fails), and the route checks of runs r18 and r19
+   * - R8
+     - The ECO top's clock arrives a median 18.0 ps later at SS and 12.3 ps
+       at FF than the base's (run r16), its hold fell from +11.6 to
+       +6.1 ps, and the integration notes still say that both revisions
+       drop into the same place. New wires lay beside the held trunks on
+       M5 to M7, and the new EPOCH flops joined a leaf, whose net was
+       routed again.
+     - high
+     - The EPOCH flops take the places of spare flops, which hang on core
+       clock leaves already, so no clock net is routed again. The ECO top
+       routes its nets on M2 to M4, below the trunks, and the fix routes on
+       M2 to M4 too. The clock comparison fails where the median moves by
+       more than 3 ps at SS or FF, and the integration notes give the ECO
+       revision's own insertion delays.
+     - the clock comparisons of runs r18 and r19 (fixed base against
+       release 1.1, ECO top against the fixed base), ``make
+       test-clock-shift`` with a list 4 ps late
+   * - R9
+     - The release-1.1 commit 79f46b1 carries the release-1.0 outline and
+       figures in the README and integration notes. The corrected documents
+       came after it (6e4d6d0, 8234ace).
+     - low
+     - The README names 8234ace as release 1.1's documents over the code
+       of 79f46b1. From release 1.2 on, the commit named as the release
+       holds the documents that the release run's figures were checked
+       against, and the record shows that only documents changed between
+       the built commit and it.
+     - run record r19
+   * - R10
+     - The spare flops have D, SE and SI tied, and both the layout check's
+       scan item and the scan shift check leave out every flop named
+       ``spare_*``, whatever it is connected to. A fix that used a spare
+       flop would put an unscanned state bit into a full-scan block, and
+       both checks would pass.
+     - medium
+     - A spare flop is left out only while its D is tied low. On these masks
+       a used spare flop stays out of scan, and the plan (section Spare
+       cells) says that a new base should stitch the spare flops into the
+       chains with D tied. The metal fix uses no spare flop. The ECO's EPOCH
+       flops, which take spare flops, join the chains.
+     - ``make test-layout-check`` (case ``spares_used``: a used spare flop
+       fails the scan item) and ``make test-scan-shift`` (fault ``spare``)
+   * - R11
+     - Flat timing compares the earliest link input with the mean early
+       clock arrival over every register of the instance, while the
+       constraints count the credit from one reference register, and
+       partition-alone timing sees none of the top tree's spread.
+     - medium
+     - Flat timing also times each partition alone at FF on its own
+       netlist, parasitics and constraints, and lists, endpoint by
+       endpoint, every link-input endpoint whose hold slack alone is more
+       optimistic than flat. The credit cannot change on these masks
+       without hold cells, so any such endpoint is listed in the README and
+       the integration notes for the next base.
+     - flat timing of runs r18 and r19 (link-input hold table), ``make
+       test-flat-timing`` (a cut and a missing listing fail)
+

@@ -853,11 +853,14 @@ finds at least 20 spare gates and 2 spare flops within 50 um of every sample
 point at every level. Utilization counts the spares. The bank and the top keep
 their outlines. The sequencer's placed area rose from 4,255 to 4,286 um2, so
 its width grew from 54.702 to 55.080 um (8,626 um2 against the goal of 8,760).
-The ECO revision adds its own cells, as before, and leaves the spares unused.
+The flush-epoch revision adds its own gates, as before, but its eight EPOCH
+flops take the places of spare flops of the core clock, which hang on leaves
+already, so that no clock net is routed again.
 
 A metal fix lists the spares it takes. The layout check holds each listed
-spare to inputs on logic and a loaded output, keeps the others tied and open,
-and judges spread and density on the spares that are left.
+spare to inputs on logic and a loaded output, and keeps the others tied and
+open. Spread and density are judged on the base and only reported for the
+spares that a revision leaves.
 
 On these masks a used spare flop stays out of scan. Its SE and SI stay tied to
 the group's tie net and only D and QN are wired, so shift neither loads nor
@@ -865,6 +868,27 @@ observes it, and both the layout check and the scan shift check report it as a
 flop on no chain. A spare flop is exempt from the chains only while its D is
 tied. A new base should stitch the spare flops into the chains with D tied, so
 that a fix rewires D alone and the flop stays scanned.
+
+Metal fix of release 1.1
+------------------------
+
+Release 1.2 fixes two faults of release 1.1 in metal only (interface
+specification, sections Install, Invalidate, Index entry and Registers). The
+fix starts from release 1.1's routed databases, held to a digest of run r17's
+layouts, and uses spare cells and existing logic alone.
+
+* Bank, bad-parity scrub: the write enable of way W becomes the old enable or
+  ``update_free[W]``. A NAND2 and an INV beside the ``update_free`` register,
+  whose scan flop drives weakly, form it from the old enable's low net and the
+  register's low output, and a BUF beside the SRAM pins repeats it into the
+  enable term's inverter and the write term's AOI21. That is 24 spares for
+  eight ways.
+* Top, decode errors: a word above 12 or equal to 3 is refused in the data
+  phase. Fifteen spares (NAND2, NOR2, OAI21, INV) decode the registered word
+  and OR it into ``misaligned`` where the data-phase logic reads it.
+
+The fix's nets run on M2 to M4. A net that the patch touches is laid again
+whole, so where it ran higher in release 1.1 those masks are cut too.
 
 Timing budgets
 ==============

@@ -53,6 +53,7 @@ check_supply_pins
 
 # ROUTING
 set ::env(HELD_LAYERS) $eco_layers
+set ::env(HELD_CLOCK_LAYERS) $eco_clock_layers
 reroute [touched_nets $before] $reports eco_route
 
 # TIMING ON THE ROUTES
@@ -69,18 +70,25 @@ report_checks -path_delay max -corner slow -through [get_pins eco_cell_*/Y] -for
 # REPAIR
 # The epoch bits cross the die to the four banks. Only such misses and those of the new logic are
 # mended, by sizing and buffers beside it, to the base's setup and hold margins of the level's settings.
-set setup_slack [worst_slack -max -corner slow]
-set hold_slack  [worst_slack -min -corner fast]
-set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $electrical slew and load misses"
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical > 0} {
+# The repaired nets' routes move the clock and data a little, so repair runs again, three rounds at most.
+# From the second round on, the misses lie on paths that the ECO left alone, and only those are mended.
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_slack [worst_slack -max -corner slow]
+  set hold_slack  [worst_slack -min -corner fast]
+  set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: round $round, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $electrical slew and load misses"
+  if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0} {
+    break
+  }
   global_route -start_incremental
   set before_repair [snapshot]
-  set held [hold_all_but [touched_nets $before]]
+  set held [expr {$round == 1 ? [hold_all_but [touched_nets $before]] : {}}]
   if {$electrical > 0} {
     repair_design
   }
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  if {$round == 1 || $setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  }
   repair_hold $hold_margin -hold_missed_only
   release $held
   set repaired {}
@@ -93,7 +101,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical > 
   }
   legalize_only $repaired
   global_connect
-  reroute [touched_nets $before_repair] $reports eco_repair
+  reroute [touched_nets $before_repair] $reports eco_repair_$round
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/eco/route.spef
   foreach corner $corners {

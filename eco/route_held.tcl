@@ -164,6 +164,38 @@ set_global_routing_layer_adjustment $layers $layer_adjustment
 foreach {adjusted adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $adjusted $adjustment
 }
+if {[info exists ::env(HELD_ADJUSTMENTS)]} {
+  foreach {adjusted adjustment} $::env(HELD_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $adjusted $adjustment
+  }
+}
+
+# CLOCK WIRES KEPT CLEAR
+# On the given layers, the global route leaves no room in the tiles that a held clock wire crosses, so
+# that no routed net runs beside it on its own layer.
+set cleared 0
+if {[info exists ::env(HELD_CLOCK_LAYERS)]} {
+  set margin [um_to_dbu 1.0]
+  set die [$block getDieArea]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $::env(HELD_CLOCK_LAYERS)} {
+          continue
+        }
+        set area [lmap value [list [expr {max([$box xMin] - $margin, [$die xMin])}] \
+          [expr {max([$box yMin] - $margin, [$die yMin])}] [expr {min([$box xMax] + $margin, [$die xMax])}] \
+          [expr {min([$box yMax] + $margin, [$die yMax])}]] {dbu_to_um $value}]
+        set_global_routing_region_adjustment $area -layer [[$box getTechLayer] getName] -adjustment 1.0
+        incr cleared
+      }
+    }
+  }
+  puts "route_held: $cleared clock wire areas kept clear on $::env(HELD_CLOCK_LAYERS)"
+}
 global_route
 lassign [split $layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(HELD_DRC) -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1

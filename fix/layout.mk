@@ -142,7 +142,7 @@ fix-route-check-%: $(FIX_DIR)/%/final/final.def
 	$(call route_check,$*,$(BUILD_DIR)/$*/final/final.def,$<,$(FIX_DIR)/$*/eco,fix_route,$(FIX_DIR)/$*/checks/route_check.rpt)
 
 eco-route-check-%: $(ECO_DIR)/%/final/final.def
-	$(call route_check,$*,$(FIX_DIR)/$*/final/final.def,$<,$(ECO_DIR)/$*/eco,$(if $(wildcard $(ECO_DIR)/$*/eco/eco_repair_nets.txt),eco_route eco_repair,eco_route),$(ECO_DIR)/$*/checks/route_check.rpt)
+	$(call route_check,$*,$(FIX_DIR)/$*/final/final.def,$<,$(ECO_DIR)/$*/eco,$(patsubst %_nets.txt,%,$(notdir $(wildcard $(ECO_DIR)/$*/eco/eco_*_nets.txt))),$(ECO_DIR)/$*/checks/route_check.rpt)
 
 # CLOCK ARRIVALS
 # Late and early arrival at every register clock pin, one corner a session, of a revision's level; the
@@ -161,19 +161,25 @@ endef
 $(foreach dir,$(BUILD_DIR) $(FIX_DIR) $(ECO_DIR),$(foreach level,$(FIX_LAYOUT_LEVELS),$(foreach corner,slow fast, \
   $(eval $(call clock_arrivals,$(dir),$(level),$(corner))))))
 
-# $(call clock_shift,BASE DIR,DIR,LEVEL)
+# $(call clock_shift,BASE DIR,DIR,LEVEL,PENDING KEY) fails on a shift over the limit, unless the miss
+# stands in signoff/pending under the key, where it is printed and left open.
 define clock_shift
-	@for corner in slow fast; do \
+	@status=0; for corner in slow fast; do \
 	  $(PYTHON) eco/route_diff.py --arrivals --limit $(CLOCK_SHIFT_LIMIT) --base $(1)/$(3)/checks/arrivals_$$corner.txt \
-	    --eco $(2)/$(3)/checks/arrivals_$$corner.txt | sed "s/^/$(3) $$corner: /" || exit 1; \
-	done
+	    --eco $(2)/$(3)/checks/arrivals_$$corner.txt > $(2)/$(3)/checks/clock_shift_$$corner.rpt || status=1; \
+	  sed "s/^/$(3) $$corner: /" $(2)/$(3)/checks/clock_shift_$$corner.rpt; \
+	  grep -q '^arrivals: \(PASS\|FAIL\)' $(2)/$(3)/checks/clock_shift_$$corner.rpt || status=2; \
+	done; \
+	if [ $$status -eq 1 ] && grep -q '^$(4)[[:space:]]' signoff/pending 2>/dev/null; then \
+	  echo "$(3): the clock shift is over $(CLOCK_SHIFT_LIMIT) ps and stands open in signoff/pending ($(4))"; status=0; fi; \
+	exit $$status
 endef
 
 fix-clock-shift-%: $(foreach corner,slow fast,$(BUILD_DIR)/%/checks/arrivals_$(corner).txt $(FIX_DIR)/%/checks/arrivals_$(corner).txt)
-	$(call clock_shift,$(BUILD_DIR),$(FIX_DIR),$*)
+	$(call clock_shift,$(BUILD_DIR),$(FIX_DIR),$*,fix_clock_shift)
 
 eco-clock-shift-%: $(foreach corner,slow fast,$(FIX_DIR)/%/checks/arrivals_$(corner).txt $(ECO_DIR)/%/checks/arrivals_$(corner).txt)
-	$(call clock_shift,$(FIX_DIR),$(ECO_DIR),$*)
+	$(call clock_shift,$(FIX_DIR),$(ECO_DIR),$*,eco_clock_shift)
 
 # OUR OWN CHECKS OF THE FIXED BASE
 # As for the flush-epoch revision: each on the revision's databases, taken as they stand (-o). The

@@ -56,12 +56,12 @@ plusargs = ["+test=fix_scrub +seed=30", "+test=fix_decode +seed=31"]
 
 # FROZEN
 # A metal-only fix: every cell, fill included, stays where release 1.1 placed it. The fix's nets are routed
-# on M2 to M4 and reach spare pins on M1, so the masks of M1 to M4 and of V1 to V3 are cut again, and
-# every layer above them is held here.
+# on M2 to M4, but each net that the patch touches is laid again whole, and 10 of them ran on M5 or M6 in
+# release 1.1 (run r18), so every signal mask of the bank, M1 to M6 and V1 to V5, is cut again and no
+# layer is held here.
 [frozen]
 start = "$base/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V4", "M5", "V5", "M6"]
 reason = "metal-only fix of release 1.1 on spare cells: every update also writes the free ways of its set (bad-parity scrub)"
 
 # DISTURBANCE
@@ -83,3 +83,43 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# PORT BUDGETS
+# Every partition port is registered next to its pin, so the partition keeps 150 ps of the usable
+# 1,210 ps and the rest is the top's wire. Scan ports follow the tester's share of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 1.06]
+output_ns = [0.0, 1.06]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 9.81]
+output_ns = [0.0, 9.81]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -83,10 +83,10 @@ to half a minute, and it reads the build folder and the sign-off run as they sta
 
 ## Flush-epoch ECO
 
-The ECO revision is laid out as a patch on each changed level's routed and filled base database
-(`build/LEVEL/final.odb`), never by a new run of the stages above, so that the base stays as it was
-signed off. `make eco-erc_bank` and `make eco-ozieri_erc` build `build/eco/LEVEL/`, and the top is
-timed on the patched bank's views.
+The ECO revision is laid out as a patch on each changed level's routed and filled database of the
+fixed base (`build/fix/LEVEL/final.odb`, see Metal fix below), never by a new run of the stages
+above, so that the base stays as it was signed off. `make eco-erc_bank` and `make eco-ozieri_erc`
+build `build/eco/LEVEL/`, and the top is timed on the patched bank's views.
 
 No tool computes the functional patch. `eco/cones.py` compares the synthesized netlist of the
 patched RTL with the routed netlist, input pin by input pin of every register, clock gate, macro
@@ -101,14 +101,16 @@ under their RTL names.
 * copies the cells and rewires the changed pins, and removes the logic left without loads,
 * places each new cell at the middle of the pins that it joins, and a new register by the logic
   of its inputs, then legalizes the new cells alone,
-* hangs a new register on the nearest leaf of its clock with no clock gate above it and splices it
+* puts a new register in the place of the nearest spare flop of its clock, under the register's
+  name, so that its clock pin is on a leaf already and no clock net is routed again, and splices it
   into the nearest chain of that clock, after one member, writing `scan/chains.txt` anew,
 * routes again only the nets whose pins changed, with the wires of every other net held: a scratch
   session reads the patched layout as DEF, makes every other wired net special, routes the patch's
   nets and hands their wires back. Where held wires shut in a new cell's pins or leave violations,
   the signal nets there are freed and the session runs again, four times at most, and clock nets
-  are never freed. If no attempt routes clean, the router routes freely (`ECO_HOLD_WIRES=0` chooses
-  that from the start).
+  are never freed. If no attempt routes clean, the stage stops; `ECO_FREE_ROUTE=1` asks for the free
+  route, in which the router may move any wire. The top's nets run on M2 to M4, with M5 and M6 held
+  to a tenth of their room (`eco/settings.tcl`), so that they stay off the clock trunks.
 * extracts, reads the constraints again on the routes, and repairs whenever a setup or hold slack
   is under the level's `setup_margin` or `hold_margin`, or a slew or load limit is missed, to those
   margins, with every cell and net that the ECO did not touch held by dont_touch. The repaired
@@ -129,5 +131,32 @@ the ECO's own report (`reports/eco_figures.rpt`), which counts 201 nets for the 
 r16 give the held route's figures. `eco/route_diff.py` sorts the nets whose wires differ between two
 final DEFs by cause, and with `--arrivals` compares two lists of clock-pin arrivals written by
 `eco/clock_arrivals.tcl`. `make eco-checks` proves each ECO netlist
-against the patched RTL, runs the scan shift simulation through the revised chains, and shows the
-proof failing on a netlist with two rewired pins crossed.
+against the patched RTL, runs the scan shift simulation through the revised chains, shows the
+proof failing on a netlist with two rewired pins crossed, fails on a changed clock net or a net
+that the script neither routed nor freed (`make eco-route-check-LEVEL`), and fails where the top's
+clock arrivals move by a median of more than 3 ps at SS or FF against the fixed base
+(`make eco-clock-shift-ozieri_erc`).
+
+## Metal fix
+
+Release 1.2 fixes release 1.1 in metal only. `fix/rtl.patch` is the change to the RTL, and
+`fix/fix.tcl` lays it on each changed level's release-1.1 database (`build/LEVEL/final.odb`) with
+the level's spare cells and its existing logic. `make fix-erc_bank` and `make fix-ozieri_erc` build
+`build/fix/LEVEL/`. The stage
+
+* writes the database it read as DEF and checks it against the digest of run r17's final layout in
+  `fix/start/LEVEL.digest` (`fix/def_digest.py`), and stops on any difference,
+* reads the patch: the bank's is written from its netlist by `fix/bank_patch.py`, the top's is
+  `fix/ozieri_erc.patch`. A `spare` line names a role and a spare type, `pin` lines connect the
+  role's pins, `near` lines say where the role should stand, and `rewire` lines move pins of
+  existing cells. Each role takes the free spare of its type with the least distance to the cells
+  that it joins, in the order of the patch, and its inputs leave the group's tie net,
+* writes the spares used to `fix/spares_used.txt`, which the layout check reads,
+* routes again only the nets whose pins changed, held as for the ECO, on `fix_layers` (M2 to M4,
+  `fix/settings.tcl`), and adds, removes, resizes and moves no cell.
+
+`make fix-checks` proves each fixed netlist against the fixed RTL with its planted fault, runs the
+scan shift, the route comparison against release 1.1 and the clock comparison, and checks the
+start of every level; `make test-held-route` shows the stage stopping when its held route fails.
+A net that the patch touches is laid again whole, so where it ran above M4 in release 1.1 those
+masks change too.
