@@ -2,19 +2,22 @@
 Ozieri-ERC integration
 ======================
 
-Ozieri-ERC is delivered as one hard block in ASAP7, in two revisions. The base
-revision has no flush epoch, and the ECO revision adds the EPOCH register at
-0x00C. Both have the same outline, pins, power grid and clock tree, so either
-drops into the same place in the chip. Every figure below names the run it
-comes from. Run r08 is the base revision's layout that passed sign-off on the
-larger outlines. Run r13 is the base revision's layout on the outlines fixed at
-RTL freeze (top 441.99 x 198.72 um, bank 181.764 x 93.42 um, sequencer 54.702 x
-156.6 um), built from commit a261125. Run r14 is release 1.0 (commit
-f07deb0), which rebuilt both revisions from a clean checkout into the same
-layouts and figures and signed them off at sign-off's release bars. Run r16 is
-the working build of release 1.1, signed off in both revisions. It adds spare
-cells to every level, which widen the sequencer to 55.080 um and the top to
-442.368 um. The bank keeps its outline, and every height is unchanged.
+Ozieri-ERC is delivered as one hard block in ASAP7, in two revisions. From
+release 1.2 the base is the fixed base, a metal fix of release 1.1's bank and
+top (interface specification: bad-parity scrub on every update, and the ERROR
+response on words that the register map does not name), with release 1.1's
+sequencer. The ECO revision adds the EPOCH register at 0x00C and is laid on
+the fixed base. Both revisions have the same outline, pins and power grid, and
+the same clock tree with the same nets and sinks, but the ECO revision's top
+clock arrives later (section Clock insertion delay), so the chip's timing must
+take each revision's own views. Every figure below names the run it comes
+from. Run r14 is release 1.0 (commit f07deb0) and run r17 release 1.1 (commit
+79f46b1, documents 8234ace), each rebuilt from a clean checkout and signed off
+at sign-off's release bars. Run r16 is the working build of release 1.1, whose
+layouts r17 repeated exactly; the fixed base keeps every cell of them. Run r18
+is the working build of release 1.2, and run r19 its release run. Release 1.1
+added spare cells to every level, which widened the sequencer to 55.080 um and
+the top to 442.368 um.
 
 Views
 =====
@@ -410,8 +413,9 @@ Offset   Name    Access  Reset  Fields
 
 Every install writes the current EPOCH into its entry, and a way hits only
 while its epoch equals EPOCH, so a change of EPOCH makes every entry written
-before it miss. A core reset returns EPOCH to 0. In the base revision 0x00C
-reads 0 and ignores writes with OKAY.
+before it miss. A core reset returns EPOCH to 0. In the base revision an
+access to 0x00C gets the ERROR response and does nothing (release 1.2; in
+releases 1.0 and 1.1 it read 0 and ignored writes with OKAY).
 
 Software changes EPOCH only once commands have stopped and drained and the
 backend has delivered every install it owes, with 256 ``core_clk`` cycles to
@@ -420,11 +424,19 @@ never reuses an EPOCH value while the index may hold entries written with it.
 The interface specification, section Flush epoch (ECO revision), gives the
 procedure step by step and why a zero fill count is not enough.
 
-``make handoff-eco`` builds this revision's views under
-``build/handoff/eco/``, with the same files as the base's. The ECO bank is
-signed off on its own, and the ECO top is timed on its views; the sequencer's
-files are the base's. Releases 1.0 and 1.1 built both revisions' hand-off from
-a clean checkout (runs r14 and r17).
+``make handoff`` builds the fixed base's views under ``build/handoff/fixed/``
+and this revision's under ``build/handoff/eco/``, with the same files. The ECO
+bank is signed off on its own, and the ECO top is timed on its views; the
+sequencer's files are release 1.1's. Releases 1.0 and 1.1 built both
+revisions' hand-off from a clean checkout (runs r14 and r17), and release 1.2
+builds the fixed base's and the ECO revision's (run r19).
+
+The ECO's eight EPOCH flops take the places of spare flops of ``core_clk``,
+which hang on leaves of the tree already, so the tree keeps every net and sink
+of the fixed base but for their names. The ECO top's own registers are still
+clocked later than the fixed base's (section Clock insertion delay), because
+the ECO's new wires load the trunks; the chip's timing must use the ECO
+revision's own views for it.
 
 Rules for the backend and software
 ==================================

@@ -57,18 +57,27 @@ report_checks -path_delay max -corner slow -through [get_pins eco_cell_*/Y] -for
 # The epoch registers now feed every way, and their nets break the slew limit. Only such misses and
 # those of the new logic are mended, by sizing and buffers beside it, to the base's setup and hold
 # margins of the level's settings.
-set setup_slack [worst_slack -max -corner slow]
-set hold_slack  [worst_slack -min -corner fast]
-set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $electrical slew and load misses"
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical > 0} {
+# The repaired nets' routes move the clock and data a little, so repair leaves 10% of slew and load in
+# hand and runs again, four rounds at most.
+# From the second round on, a hold miss may lie on a path that the ECO left alone, and its endpoint's net
+# is freed too.
+for {set round 1} {$round <= 4} {incr round} {
+  set setup_slack [worst_slack -max -corner slow]
+  set hold_slack  [worst_slack -min -corner fast]
+  set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: round $round, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $electrical slew and load misses"
+  if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0} {
+    break
+  }
   global_route -start_incremental
   set before_repair [snapshot]
-  set held [hold_all_but [touched_nets $before]]
+  set held [hold_all_but [concat [touched_nets $before] [expr {$round == 1 ? {} : [hold_missed_nets $hold_margin]}]]]
   if {$electrical > 0} {
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
   }
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  if {$round == 1 || $setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  }
   repair_hold $hold_margin -hold_missed_only
   release $held
   set repaired {}
@@ -81,7 +90,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical > 
   }
   legalize_only $repaired
   global_connect
-  reroute [touched_nets $before_repair] $reports eco_repair
+  reroute [touched_nets $before_repair] $reports eco_repair_$round
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/eco/route.spef
   foreach corner $corners {

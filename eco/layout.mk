@@ -49,6 +49,7 @@ define eco_level_rules
 $(ECO_DIR)/$1/eco.odb $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.gds: LEVEL = $1
 $(ECO_DIR)/$1/eco.odb: $(ECO_BASE)/$1/final.odb $(ECO_BASE)/$1/final/chains.txt $(ECO_DIR)/$1/eco/cones.patch \
   eco/$1.tcl eco/procs.tcl eco/settings.tcl eco/route_held.tcl $(FLOW_COMMON) $(if $(filter ozieri_erc,$1),$(ECO_VIEW_FILES) | $(addprefix $(ECO_DIR)/,$(ECO_KEPT)))
+	@rm -f $(ECO_DIR)/$1/eco/*_nets.txt $(ECO_DIR)/$1/eco/*_freed.txt
 	$$(call run_eco_stage,eco/$1.tcl,eco)
 
 $(ECO_DIR)/$1/final.odb: $(ECO_DIR)/$1/eco.odb flow/final.tcl

@@ -70,9 +70,11 @@ report_checks -path_delay max -corner slow -through [get_pins eco_cell_*/Y] -for
 # REPAIR
 # The epoch bits cross the die to the four banks. Only such misses and those of the new logic are
 # mended, by sizing and buffers beside it, to the base's setup and hold margins of the level's settings.
-# The repaired nets' routes move the clock and data a little, so repair runs again, three rounds at most.
-# From the second round on, the misses lie on paths that the ECO left alone, and only those are mended.
-for {set round 1} {$round <= 3} {incr round} {
+# The repaired nets' routes move the clock and data a little, so repair leaves 10% of slew and load in
+# hand and runs again, four rounds at most.
+# From the second round on, a hold miss may lie on a path that the ECO left alone, and its endpoint's net
+# is freed too.
+for {set round 1} {$round <= 4} {incr round} {
   set setup_slack [worst_slack -max -corner slow]
   set hold_slack  [worst_slack -min -corner fast]
   set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -82,9 +84,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -start_incremental
   set before_repair [snapshot]
-  set held [expr {$round == 1 ? [hold_all_but [touched_nets $before]] : {}}]
+  set held [hold_all_but [concat [touched_nets $before] [expr {$round == 1 ? {} : [hold_missed_nets $hold_margin]}]]]
   if {$electrical > 0} {
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
   }
   if {$round == 1 || $setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves

@@ -578,6 +578,25 @@ proc hold_all_but {nets} {
   return $held
 }
 
+# Nets into the endpoints that miss the hold margin at the fast corner
+proc hold_missed_nets {margin} {
+  global block
+  set nets {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set cut [string last / $name]
+    set inst [find_inst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set term [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+  return $nets
+}
+
 proc release {held} {
   foreach object $held {
     $object setDoNotTouch 0
@@ -630,7 +649,7 @@ proc touched_nets {before} {
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $renamed $name]} {
+    if {[dict exists $renamed $name] && ![dict exists $cells $name]} {
       set name [dict get $renamed $name]
     }
     if {[dict exists $cells $name]

@@ -19,45 +19,56 @@ are in `doc/images/` (`make final-picture-LEVEL`, run r16).
 
 ## Status
 
-Release 1.1 is commit `79f46b1`. Its release run (r17), `make -j2 signoff RELEASE=1` and then
-`make handoff` on a clean checkout with an empty build folder, signed off every level of both
-revisions at sign-off's release bars and built the hand-off of both (`runs/r17_release.rst`).
-Release 1.1 adds spare cells to every level for metal-only fixes, and corrects what a review of the
-release-1.0 hand-off found (doc/design_review.rst, cases R1 to R6): the partitions' input hold
-credit now rests on flat timing, which fails where a link input comes earlier; the delivered SDCs
-carry the macros' input slew limit and the top's macro derates; the ECO repairs to the base's
-margins and holds the wires of every net that its patch does not need; and the integration notes
-state the shift phase rule for the chip's `scan_en` driver. RTL is frozen at commit `c0e17fb`.
-Release 1.0 stays commit `f07deb0` (run r14, `runs/r14_release.rst`).
+Release 1.2 fixes two faults of release 1.1 in metal only, on the spare cells and existing logic of
+release 1.1's routed layouts, and lays the flush-epoch revision again on the fixed base:
 
-Two revisions are built: the base, and the flush-epoch ECO revision, which `eco/` derives from the
-base's routed databases by script (patch to the RTL, cones copied into the bank and the top, only
-the patch's nets routed again). The figures below are sign-off's and our checks' from run r16, the
-working build of the release-1.1 layouts (`runs/r16_spares_and_handoff.rst`). The release run's
-reports equal r16's in every figure but the simulator's run times and the ECO top's coverage, so
-they are r17's too. The note under each table names the reports.
+- Bad-parity scrub (bank): every install and invalidate also clears each valid way of its set
+  that has bad parity, so a soft error no longer makes PARITY_COUNT climb at the lookup rate.
+- Decode errors (top): an access to a word of the slave's window that the register map does not
+  name gets the ERROR response and does nothing (0x00C is named in the ECO revision only).
 
-| level | base revision | ECO revision |
+The fixes are `fix/rtl.patch` on the frozen `rtl/` (release 1.1), stated in
+doc/interface.rst. The fixed bank and top are laid by `fix/fix.tcl` on the release-1.1
+databases, which are first held to a digest of release 1.1's layouts, with no cell added,
+removed, resized or moved (Metal fix in the layout flow's README). The sequencer is release
+1.1's. Release 1.2 also corrects what a review of release 1.1 found (doc/design_review.rst,
+cases R7 to R11): a failed held route now stops the ECO, and route and clock comparisons check
+both revisions; the ECO's EPOCH flops take spare flops already on clock leaves; spare flops are
+exempt from scan only while their D is tied; flat timing compares every link-input endpoint with
+the partition timed alone.
+
+| level | fixed base | ECO revision on the fixed base |
 |---|---|---|
-| bank | SIGNOFF PASS | SIGNOFF PASS (frozen included) |
-| sequencer | SIGNOFF PASS | the base's (the ECO leaves it alone) |
-| top | SIGNOFF PASS | SIGNOFF PASS (frozen and levels included) |
+| bank | see below | see below |
+| sequencer | release 1.1's | release 1.1's |
+| top | see below | see below |
 
-Nothing stands pending. Our own checks pass on both revisions: flat timing in every mode and
-corner with the partitions' input hold credit, scan shift through every chain, the four-state
-simulation, the final layout checks with the spare cells, and the clock check.
+Release 1.1 is commit `79f46b1` with its documents in `8234ace` (run r17); release 1.0 is
+`f07deb0` (run r14). RTL is frozen at commit `c0e17fb`; the fixes and the flush epoch are
+patches to it.
 
 ## Open items and known weaknesses
 
-- The ECO's held route keeps every other net's wires, but the new wires beside the held clock
-  trunks load them more: the top's clock arrives a median 18.0 ps later at SS (12.3 ps at FF) than
-  in the base, against 1.3 ps with the free route, which moved 288 other nets (runs r15, r16).
-  Blockages beside the trunks left the held route 4,031 violations and were dropped.
-- The partitions' 20 ps input hold credit holds in our top by 3.7 ps (the earliest link input
-  reaches `u_bank2` 23.7 ps after its mean clock at FF, run r16). It is a property of this top,
-  which flat timing checks on every run; a partition used elsewhere needs its own figure.
-- Spare cells are sized for one change of about 20 gates and 2 flops within 50 um; the layout check
-  holds the spread, but a used spare will fail its tie check until the check learns which are used.
+- Open, in `signoff/pending`: the ECO top's clock arrives a median of about 13 ps later at SS and
+  9 ps at FF than the fixed base's (limit 3 ps, `make eco-clock-shift-ozieri_erc`, run r18). No
+  clock net is routed again any more (the EPOCH flops take spare flops on existing leaves), but the
+  ECO's new wires still load the trunks from the first stage on: `clkbuf_1_0_0_core_clk`'s input
+  slew rose from 62.1 to 73.0 ps at SS. Three attempts left it: routing the ECO's nets on M2 to M6
+  with M5 and M6 at a tenth of their room (+13.2 ps), keeping the global route out of every tile
+  that a clock wire crosses on M4 to M6 (+13.2 ps), and obstructing the tracks beside the trunks
+  (1,641 violations against held wires, no route). Sign-off's clocks and slack pass on the ECO top;
+  the integration notes give the ECO revision's own insertion delays.
+- The bank's metal fix cuts every signal mask (M1 to M6, V1 to V5), not only M1 to M4: the held
+  route lays each net that the patch touches again whole, and 10 of them ran on M5 or M6 in
+  release 1.1 (run r18). The top's fix cuts M1 to M4 and V1 to V3 only.
+- The partitions' 20 ps input hold credit holds in our top by a few ps. Flat timing now compares
+  every link-input endpoint with the partition timed alone at FF and finds none where alone is more
+  optimistic; the closest is `u_bank2/lookup_data_q[40]`, 0.9 ps more pessimistic alone (run r18).
+- The ECO's EPOCH flops take spare flops up to 154 um from the register block, wherever the nearest
+  free spare flop of the core clock stands, and the top's spare flops near its register block are
+  used up by it.
+- Spare spread and density are judged on the base only; after the fix the bank's farthest point
+  from an unused BUF is 80.4 um and the top's from an unused NOR2 65.1 um (limit 50, reported).
 - The IR check judges the bank with the top's stacks over `u_bank0`, the copy with the fewest feed
   points. The check alone on `u_bank1`'s stacks reads 0.78% and 0.76%, 0.02% worse (run r13),
   still within 1.0%.
@@ -82,7 +93,30 @@ simulation, the final layout checks with the spare cells, and the clock check.
 
 ## Targets and results
 
-Base revision, run r16.
+Release 1.2, run r18 (the working build; sign-off's `report.json` of each level, and our checks).
+The fixed base keeps every cell, the outline, pins, grid and clock tree of release 1.1, so the
+release-1.1 table below still gives its outline, utilization, spares, layers, bands and cells.
+
+| target | fixed bank | fixed top | ECO bank | ECO top |
+|---|---|---|---|---|
+| sign-off | PASS | PASS | ECO_BANK_VERDICT | ECO_TOP_VERDICT |
+| core clock at SS, setup slack >= 0 | +4.5 ps | +93.3 ps (shift +0.78 ns) | ECO_BANK_SETUP | ECO_TOP_SETUP |
+| hold >= 0 at every corner | +8.1 ps | +11.6 ps | ECO_BANK_HOLD | ECO_TOP_HOLD |
+| static IR drop (1.0% a partition, 2.0% top) | 0.78% VDD, 0.74% VSS | 1.27% VDD, 1.40% VSS | ECO_BANK_IR | ECO_TOP_IR |
+| power (workload) | 33.7 mW | 152.3 mW | ECO_BANK_POWER | ECO_TOP_POWER |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | ECO_BANK_CELLS | ECO_TOP_CELLS |
+| nets routed again (sign-off) | 46 | 33 | ECO_BANK_NETS | ECO_TOP_NETS |
+| spares used | 24 (8 NAND2, 8 INV, 8 BUF) | 15 (5 NAND2, 7 NOR2, 1 OAI21, 2 INV) | those of the fixed bank | ECO_TOP_SPARES |
+| masks cut again | M1 to M6, V1 to V5 | M1 to M4, V1 to V3 | every layer (new cells) | every layer (new cells) |
+| clock arrivals against the revision below, median at SS and FF | +0.01, +0.01 ps | 0.00, 0.00 ps | ECO_BANK_CLOCK | ECO_TOP_CLOCK (limit 3 ps, open) |
+| equivalence to its RTL, with a planted fault | proved | proved | proved | proved |
+| scan | 10 of 10 chains | 69 of 69 | ECO_BANK_SCAN | ECO_TOP_SCAN |
+
+The fixed base's figures against release 1.1 (run r17): bank setup +3.8 to +4.5 ps, top +94.5 to
++93.3 ps, hold, power and IR drop unchanged to the last digit shown; the run record
+`runs/r18_metal_fix.rst` gives the spares, the nets and the masks.
+
+Release 1.1, base revision, run r16.
 
 | target | specification | bank | sequencer | top |
 |---|---|---|---|---|
@@ -140,49 +174,6 @@ Where the base figures come from, all in `build/` of run r16:
   the top (281.8 ps at SS) is another mean, defined in the integration notes.
 - Placed cells: `checks/cell_count.rpt`, taps included and fill and decap cells left out. Sign-off's
   `placed_cells` leaves taps out (bank 15,508).
-
-ECO revision, run r16 (the sequencer is the base's).
-
-| target | specification | bank | top |
-|---|---|---|---|
-| core clock at SS | setup slack >= 0 | +4.4 ps | +92.2 ps (shift +0.77 ns) |
-| hold | >= 0 at every corner | +8.1 ps | +6.1 ps |
-| setup and hold uncertainty | as the base | 40 and 10 ps | core_clk 40 and 10 ps, fabric_clk 75 and 10 ps |
-| port budgets, worst setup and hold slack of each group | as the base | lookup +5.7 and +8.5 ps, update +4.4 and +9.7, beat +26.1 and +13.9, cfg +11.6 and +10.6, scan +5,461.2 and +31.3 | cmd +105.4 and +15.2 ps, desc +183.7 and +21.6, bk +92.2 and +14.0, ahb +1,003.3 and +12.7, scan +5,005.2 and +16.8 |
-| outline shape and port sides | as the base | 181.764 x 93.42 um, 342 ports on their edges, within 67.6 um | 442.368 x 198.72 um, 653 ports on their edges |
-| SLVT share at the final layout | at most 35% of the cells | 9.8% | 3.5% |
-| spare cells | the base's, unused | 176 (1.13%), farthest point 29.2 um, unused | 242 (1.45%), farthest point 45.4 um, unused |
-| layers | as the base | signals M2 to M6, no pin above M6 | signals M2 to M7, no pin above M7, supply straps up to M9 |
-| reserved M7 | as the base | | 147.7 of 442.4 um (33.4%), all 147.71 um open in the layout and in the delivered LEF |
-| static IR drop | 1.0% a partition, 2.0% top | 0.78% VDD, 0.74% VSS | 1.27% VDD, 1.40% VSS |
-| power (workload) | | 33.7 mW | 152.4 mW |
-| cells added or moved | at most 400 a partition | 123 added, 0 moved | 238 added, 4 moved |
-| cells removed, resized | recorded | 9, 0 | 72, 26 |
-| nets routed again | recorded | 238 (the script counts 230) | 544 (the script counts 474) |
-| frozen start | pins, outline, clock tree of the base | pass | pass |
-| equivalence | to the patched RTL | proved (`make eco-checks`) | proved |
-| scan | every chain shifts | 10 of 10 | 69 of 69 |
-
-Where the ECO figures come from, all in `build/` of run r16:
-
-- Slack, uncertainty, IR drop, power, outline size, the cells added, removed, resized and moved, nets
-  routed again and the frozen start: sign-off's `signoff/LEVEL.eco/report.json`. The top's shift
-  figure is `setup_slack_shift_SS_ns` (`signoff/ozieri_erc.eco/timing/shift/SS/setup.rpt`).
-  Port groups as in the base, from `signoff/LEVEL.eco/timing/MODE/CORNER/sta.tsv`. The bank's single
-  control ports keep at least +21.0 ps of setup and +14.4 ps of hold.
-- Nets routed again has two counts: sign-off's figure `nets_rerouted` of its frozen check, and the
-  script's count of the nets whose pins it changed (`eco/LEVEL/reports/eco_figures.rpt`). Sign-off's
-  is higher because the held route also frees nets beside the patch, where held wires shut in a new
-  cell's pins or the detailed route left violations, and routes them again (17 at the bank, 42 and
-  49 in the top's two route steps, `eco/LEVEL/logs/eco.log`). The script also counts 5 cells moved
-  at the top, where sign-off finds 4.
-- Port sides, SLVT share, spare cells, layers and the reserved M7:
-  `eco/checks/layout_check_final_LEVEL.rpt`. Its `spare pins` item finds every spare input still on
-  its tie-low net and every output open.
-- Equivalence: `eco/LEVEL/equiv/report.json`. Scan: `eco/LEVEL/checks/scan_shift.rpt`.
-
-Flat timing, the four-state simulation, the final layout check and the clock check pass on the
-ECO revision too (`make eco-own-checks`).
 
 ## Building
 
