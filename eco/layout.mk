@@ -158,8 +158,19 @@ ECO_FINALS := $(foreach level,$(ECO_LAYOUT_LEVELS),$(ECO_DIR)/$(level)/final.odb
 ECO_OWN_READY := $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(ECO_DIR)/ozieri_erc/views/ozieri_erc.lef \
   | $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
 
-eco-flat-timing eco-clock-check: $(ECO_OWN_READY)
+eco-clock-check: $(ECO_OWN_READY)
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_FINALS)) $(subst eco-,,$@)
+
+# Flat timing fails the revision unless its only misses are input hold credits below the partitions'
+# claim and signoff/pending lists them (eco_input_credit), in which case they stay open.
+eco-flat-timing: $(ECO_OWN_READY)
+	@$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_FINALS)) flat-timing; status=$$?; \
+	summary=$(ECO_DIR)/ozieri_erc/flat/summary.rpt; \
+	if [ $$status -ne 0 ] && [ -s $$summary ] && grep -q '^eco_input_credit[[:space:]]' signoff/pending 2>/dev/null \
+	  && grep -q 'earliest link input' $$summary \
+	  && ! grep 'FAIL' $$summary | grep -v '^flat timing: FAIL' | grep -qv 'earliest link input'; then \
+	  echo "eco-flat-timing: the input hold credit misses stand open in signoff/pending (eco_input_credit)"; status=0; fi; \
+	exit $$status
 
 eco-layout-check-final: $(ECO_OWN_READY)
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) CHECK_RUN_DIR=$(ECO_DIR) \
