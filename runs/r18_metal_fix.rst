@@ -91,3 +91,52 @@ The IR drop is unchanged to 0.01%. The patch paths keep at least +88 ps of setup
 macro derates and +31 ps of hold at FF in the flow (``fix/LEVEL/reports/fix_routed.rpt``).
 Clock arrivals at every register clock pin (``make fix-clock-shift-LEVEL``): bank median +0.01 ps at
 SS and FF, largest 0.11 ps; top median 0.00 ps, largest 0.26 ps.
+
+The ECO on the fixed base
+-------------------------
+
+The flush-epoch patch now applies to the fixed RTL (it also names 0x00C in the decode), and the
+ECO scripts lay it on the fixed base's databases. Its eight EPOCH flops take spare flops of
+``core_clk`` (``spare_sdff_0``, 1, 10, 11, 14, 15, 16 and 18, renamed to the registers), so no clock
+net is routed again: the route comparison against the fixed base finds no clock net and no other net
+changed outside the routed and freed lists (bank 174 new, 149 patched, 28 freed; top 295 new, 183
+patched, 87 freed). The spares of the fix that the ECO leaves without loads go with the dead logic
+(the top's refusal gates, which the ECO's own decode replaces).
+
+Four faults were met and fixed on the way:
+
+* The top's ECO nets were first routed on M2 to M4 alone, below the trunks, and the global route
+  stopped (``GRT-0029 Pin u_bank0/cfg_epoch[0] does not have geometries below the max routing layer
+  (M4)``): the banks' epoch pins lie on M6.
+* A clock-wire area that ran to the die's edge stopped the global route (``GRT-0067``); areas are
+  now clipped to the die.
+* One round of repair left misses that its own routes made: hold -25.9 ps at FF at the top, on an
+  SI path that the ECO left alone, and seven slew misses up to 256 ps in the bank. Repair now keeps
+  10% of slew and load in hand and runs up to four rounds, later rounds freeing only the nets of
+  hold misses. Freeing the whole design in later rounds instead resized 260 cells of the bank and
+  left -17.6 ps of setup, and was dropped.
+* After the spare flops were renamed, the repair's list of touched nets took them for new cells
+  and routed their clock leaves again; a renamed flop now counts under its new name.
+
+The top's clock still arrives later than the fixed base's (``make eco-clock-shift-ozieri_erc``):
+
+=====================================================  ==================  ==================
+Attempt                                                Median shift, SS    Median shift, FF
+=====================================================  ==================  ==================
+release 1.1 (run r16), all layers                      +18.0 ps            +12.3 ps
+M2 to M6, M5 and M6 at a tenth of their room           +13.2 ps            +8.0 ps
+no room in the tiles of clock wires on M4 to M6        +13.2 ps            +9.0 ps
+obstructed tracks beside the trunks                    no route            1,641 violations
+final (tiles kept clear, four repair rounds)           +11.0 ps            +6.7 ps
+=====================================================  ==================  ==================
+
+The shift starts at the first stage (``clkbuf_1_0_0_core_clk``'s input slew 62.1 to 73.0 ps at SS)
+and grows down the tree. New wires still run on the tracks next to the held trunks on M6 (about
+420 um at one pitch), which neither the trunks' rule on the routed nets nor the global route's
+tiles keep clear. The shift stands open in ``signoff/pending`` (``eco_clock_shift``), with the
+input hold credit that follows from it: flat timing finds ``u_bank2``'s earliest link input 19.9 ps
+after its mean clock at FF against the 20 ps that the bank's constraints claim
+(``eco_input_credit``), while flat hold at those inputs is +11.8 ps. In the ECO revision 16
+link-input endpoints are more optimistic alone than flat, by up to 3.5 ps
+(``u_bank2/lookup_data_q[37]``, flat +15.6 ps); in the fixed base none is. The ECO bank's own clock
+moved +4.9 ps at SS and +3.6 ps at FF (reported, no limit).

@@ -59,6 +59,10 @@ r16   2f83c7d    ozieri_erc   sign-off PASS     +94.5     0          +11.6   0  
 r16   2f83c7d    bank, ECO    sign-off PASS     +4.4      0          +8.1    0          0     123 cells added
 r16   2f83c7d    top, ECO     sign-off PASS     +92.2     0          +6.1    0          0     544 nets routed again
 r17   79f46b1    all five     release PASS      as r16               as r16  0          0     release 1.1
+r18   f98afd4    bank, fixed  sign-off PASS     +4.5      0          +8.1    0          0     24 spares used
+r18   f98afd4    top, fixed   sign-off PASS     +93.3     0          +11.6   0          0     15 spares used
+r18   f98afd4    bank, ECO    sign-off PASS     +5.3      0          +8.1    0          0     174 cells added
+r18   f98afd4    top, ECO     sign-off PASS     +77.0     0          +4.8    0          0     661 nets routed again
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -99,3 +103,6 @@ Records
   review, the input hold credit from flat timing, both revisions signed off in the working build.
 * ``r17_release.rst``: release 1.1, both revisions signed off at the release bars from a clean
   checkout, its reports set against r16's, and the hand-off of both.
+* ``r18_metal_fix.rst``: the metal fix of release 1.1 on its spare cells, the ECO laid on the fixed
+  base, and the attempts at the ECO top's clock shift.
+* ``r19_release.rst``: release 1.2 from a clean checkout.

@@ -21,19 +21,36 @@ erc_bank-eco,bench_first_descriptor_cycles,13
 erc_bank-eco,bench_requests_per_kcycle,1000
 erc_bank-eco,bench_workload_end_ns,3334
 erc_bank-eco,bench_workload_start_ns,773
-erc_bank-eco,cell_area_um2,2521.04
-erc_bank-eco,cells_added_or_moved,123
+erc_bank-eco,cell_area_um2,2525.02
+erc_bank-eco,cells_added_or_moved,174
 erc_bank-eco,core_area_um2,16980.4
 erc_bank-eco,die_area_um2,16980.4
 erc_bank-eco,excepted_endpoints,0
 erc_bank-eco,exceptions,2
-erc_bank-eco,hold_slack_ns,0.008067
+erc_bank-eco,hold_slack_ns,0.008074
 erc_bank-eco,period_ns,1.25
-erc_bank-eco,power_mw,33.7234
-erc_bank-eco,setup_slack_ns,0.004443
-erc_bank-eco,synth_cells,12371
+erc_bank-eco,power_mw,33.7384
+erc_bank-eco,setup_slack_ns,0.005324
+erc_bank-eco,synth_cells,12881
 erc_bank-eco,timed_endpoints,17274
-erc_bank-eco,wire_length_um,214639
+erc_bank-eco,wire_length_um,218776
+erc_bank-fix,bench_cycles,3230
+erc_bank-fix,bench_first_descriptor_cycles,13
+erc_bank-fix,bench_requests_per_kcycle,1000
+erc_bank-fix,bench_workload_end_ns,3334
+erc_bank-fix,bench_workload_start_ns,773
+erc_bank-fix,cell_area_um2,2508.1
+erc_bank-fix,core_area_um2,16980.4
+erc_bank-fix,die_area_um2,16980.4
+erc_bank-fix,excepted_endpoints,0
+erc_bank-fix,exceptions,2
+erc_bank-fix,hold_slack_ns,0.008074
+erc_bank-fix,period_ns,1.25
+erc_bank-fix,power_mw,33.7234
+erc_bank-fix,setup_slack_ns,0.004495
+erc_bank-fix,synth_cells,12725
+erc_bank-fix,timed_endpoints,17274
+erc_bank-fix,wire_length_um,206042
 erc_seq,bench_cycles,3230
 erc_seq,bench_first_descriptor_cycles,13
 erc_seq,bench_requests_per_kcycle,1000
@@ -74,17 +91,35 @@ ozieri_erc-eco,bench_first_descriptor_cycles,13
 ozieri_erc-eco,bench_requests_per_kcycle,1000
 ozieri_erc-eco,bench_workload_end_ns,3334
 ozieri_erc-eco,bench_workload_start_ns,773
-ozieri_erc-eco,cell_area_um2,2867.49
-ozieri_erc-eco,cells_added_or_moved,242
+ozieri_erc-eco,cell_area_um2,2867.05
+ozieri_erc-eco,cells_added_or_moved,300
 ozieri_erc-eco,core_area_um2,87907.4
 ozieri_erc-eco,die_area_um2,87907.4
 ozieri_erc-eco,excepted_endpoints,352
 ozieri_erc-eco,exceptions,8
-ozieri_erc-eco,hold_slack_ns,0.006063
+ozieri_erc-eco,hold_slack_ns,0.004759
 ozieri_erc-eco,max_delays_ns,1.25
 ozieri_erc-eco,period_ns,1.25
-ozieri_erc-eco,power_mw,152.359
-ozieri_erc-eco,setup_slack_ns,0.092227
-ozieri_erc-eco,synth_cells,12633
+ozieri_erc-eco,power_mw,152.408
+ozieri_erc-eco,setup_slack_ns,0.076966
+ozieri_erc-eco,synth_cells,12599
 ozieri_erc-eco,timed_endpoints,25520
-ozieri_erc-eco,wire_length_um,261835
+ozieri_erc-eco,wire_length_um,264303
+ozieri_erc-fix,bench_cycles,3230
+ozieri_erc-fix,bench_first_descriptor_cycles,13
+ozieri_erc-fix,bench_requests_per_kcycle,1000
+ozieri_erc-fix,bench_workload_end_ns,3334
+ozieri_erc-fix,bench_workload_start_ns,773
+ozieri_erc-fix,cell_area_um2,2849.46
+ozieri_erc-fix,core_area_um2,87907.4
+ozieri_erc-fix,die_area_um2,87907.4
+ozieri_erc-fix,excepted_endpoints,352
+ozieri_erc-fix,exceptions,8
+ozieri_erc-fix,hold_slack_ns,0.011597
+ozieri_erc-fix,max_delays_ns,1.25
+ozieri_erc-fix,period_ns,1.25
+ozieri_erc-fix,power_mw,152.319
+ozieri_erc-fix,setup_slack_ns,0.093335
+ozieri_erc-fix,synth_cells,12566
+ozieri_erc-fix,timed_endpoints,25416
+ozieri_erc-fix,wire_length_um,253385

@@ -39,9 +39,16 @@ the partition timed alone.
 
 | level | fixed base | ECO revision on the fixed base |
 |---|---|---|
-| bank | see below | see below |
-| sequencer | release 1.1's | release 1.1's |
-| top | see below | see below |
+| bank | SIGNOFF PASS (frozen: no cell changed, clock tree kept) | SIGNOFF PASS |
+| sequencer | release 1.1's, SIGNOFF PASS | release 1.1's |
+| top | SIGNOFF PASS (frozen: no cell changed, V4 to M9 kept) | SIGNOFF PASS |
+
+These are the working build's runs (r18). Two of our own checks stand open on the ECO revision
+(`signoff/pending`): its top's clock arrives a median +11.0 ps later at SS than the fixed base's,
+against a limit of 3 ps, and with it the bank's input hold credit reads 19.9 against 20 ps in flat
+timing. All our other checks pass on both revisions: the start digest, equivalence with its planted
+fault, route comparison, flat timing, scan shift, four-state simulation, final layout checks with
+the used spares, clock check and cell count.
 
 Release 1.1 is commit `79f46b1` with its documents in `8234ace` (run r17); release 1.0 is
 `f07deb0` (run r14). RTL is frozen at commit `c0e17fb`; the fixes and the flush epoch are
@@ -99,18 +106,18 @@ release-1.1 table below still gives its outline, utilization, spares, layers, ba
 
 | target | fixed bank | fixed top | ECO bank | ECO top |
 |---|---|---|---|---|
-| sign-off | PASS | PASS | ECO_BANK_VERDICT | ECO_TOP_VERDICT |
-| core clock at SS, setup slack >= 0 | +4.5 ps | +93.3 ps (shift +0.78 ns) | ECO_BANK_SETUP | ECO_TOP_SETUP |
-| hold >= 0 at every corner | +8.1 ps | +11.6 ps | ECO_BANK_HOLD | ECO_TOP_HOLD |
-| static IR drop (1.0% a partition, 2.0% top) | 0.78% VDD, 0.74% VSS | 1.27% VDD, 1.40% VSS | ECO_BANK_IR | ECO_TOP_IR |
-| power (workload) | 33.7 mW | 152.3 mW | ECO_BANK_POWER | ECO_TOP_POWER |
-| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | ECO_BANK_CELLS | ECO_TOP_CELLS |
-| nets routed again (sign-off) | 46 | 33 | ECO_BANK_NETS | ECO_TOP_NETS |
-| spares used | 24 (8 NAND2, 8 INV, 8 BUF) | 15 (5 NAND2, 7 NOR2, 1 OAI21, 2 INV) | those of the fixed bank | ECO_TOP_SPARES |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (frozen included) | SIGNOFF PASS (frozen and levels included) |
+| core clock at SS, setup slack >= 0 | +4.5 ps | +93.3 ps (shift +0.78 ns) | +5.3 ps | +77.0 ps (shift +0.77 ns) |
+| hold >= 0 at every corner | +8.1 ps | +11.6 ps | +8.1 ps | +4.8 ps |
+| static IR drop (1.0% a partition, 2.0% top) | 0.78% VDD, 0.74% VSS | 1.27% VDD, 1.40% VSS | 0.78% VDD, 0.74% VSS | 1.27% VDD, 1.40% VSS |
+| power (workload) | 33.7 mW | 152.3 mW | 33.7 mW | 152.4 mW |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 174, 9, 10, 0 (at most 400 added or moved) | 295, 104, 27, 5 (at most 400 added or moved) |
+| nets routed again (sign-off) | 46 | 33 | 360 (the script counts 360) | 661 (the script counts 569; the rest are the nets freed around new cells and at violations) |
+| spares used | 24 (8 NAND2, 8 INV, 8 BUF) | 15 (5 NAND2, 7 NOR2, 1 OAI21, 2 INV) | those of the fixed bank | 8 spare flops for EPOCH; the fix's refusal gates go with the old decode |
 | masks cut again | M1 to M6, V1 to V5 | M1 to M4, V1 to V3 | every layer (new cells) | every layer (new cells) |
-| clock arrivals against the revision below, median at SS and FF | +0.01, +0.01 ps | 0.00, 0.00 ps | ECO_BANK_CLOCK | ECO_TOP_CLOCK (limit 3 ps, open) |
+| clock arrivals against the revision below, median at SS and FF | +0.01, +0.01 ps | 0.00, 0.00 ps | +4.9, +3.6 ps (reported) | +11.0, +6.7 ps (limit 3 ps, open) |
 | equivalence to its RTL, with a planted fault | proved | proved | proved | proved |
-| scan | 10 of 10 chains | 69 of 69 | ECO_BANK_SCAN | ECO_TOP_SCAN |
+| scan | 10 of 10 chains | 69 of 69 | 10 of 10 | 69 of 69 |
 
 The fixed base's figures against release 1.1 (run r17): bank setup +3.8 to +4.5 ps, top +94.5 to
 +93.3 ps, hold, power and IR drop unchanged to the last digit shown; the run record
@@ -183,7 +190,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 
 | command | what it does |
 |---|---|
-| `make ci` | the continuous-integration set: the bench, mutants and coverage on the RTL, the bank through placement with its equivalence proof, early sign-off of every level, the layout and coverage checks and their planted faults |
+| `make ci` | the continuous-integration set: the bench, mutants and coverage on the RTL, the bank through placement with its equivalence proof, early sign-off of every level, the layout and coverage checks and their planted faults, and the fixed RTL's bench, its runs failing on `rtl/`, its mutants and the route and clock comparisons' planted cases |
 | `make coverage` | line and branch coverage of the RTL by all bench runs, against 90% each, into `build/coverage/` (`summary.rpt`, `uncovered.txt`, `annotated/`) |
 | `make synth-LEVEL` | synthesis of `erc_bank`, `erc_seq` or `ozieri_erc` into `build/LEVEL/synth/` |
 | `make place-LEVEL`, `make final-LEVEL` | layout through placement, or to the final database, GDS and views |
@@ -191,13 +198,16 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make layout-check-final-LEVEL` | the same check on the final layout, and at the top on its LEF view's M7 bands; `CHECK_RUN_DIR=` reads another run's build folder |
 | `make cell-count` | placed cells of each final layout and the block's total against the planned 117,000, into `build/checks/cell_count.rpt` |
 | `make scan-shift-LEVEL` | our own scan shift simulation of every chain of `build/LEVEL/final/final.v` (or `NETLIST=`), report in `build/LEVEL/checks/scan_shift.rpt`; `make test-scan-shift` runs it on planted faults |
-| `make signoff` | both revisions (with `RELEASE=1`, at sign-off's release bars): every level rebuilt to GDS and views, its layout check and a whole sign-off run, partitions first, then our own checks (`make own-checks`: flat timing, scan shift, four-state, clock check, final layout check, cell count), then the ECO revision, its sign-off and its checks |
+| `make signoff` | the two revisions of release 1.2 (with `RELEASE=1`, at sign-off's release bars): every level of release 1.1 rebuilt to GDS and held to its digest, the fixed bank and top laid on it and signed off with the sequencer, our checks of the fixed base, then the ECO revision on the fixed base, its sign-off and its checks |
+| `make fix-rtl`, `make fix-bench`, `make fix-bench-old`, `make fix-mutants` | the fixed RTL (`rtl/` with `fix/rtl.patch` in `build/fix/rtl`), its bench with the runs of the two fixes, those runs failing on `rtl/`, and the patch's mutants |
+| `make fix-ozieri_erc`, `make fix-checks`, `make fix-own-checks` | the metal fix laid on release 1.1's databases into `build/fix/` (see Metal fix in the layout flow's README), its start digest, equivalence proofs with a planted fault, scan shift, route and clock comparisons, and our other checks on it; `make signoff-fix-ozieri_erc` signs it off |
+| `make test-fix-start`, `make test-route-check`, `make test-clock-shift`, `make test-held-route` | the start digest, route comparison and clock comparison failing on planted cases, and the fix stage stopping when its held route fails |
 | `make clock-check` | our own check of the partitions' register arrivals against the top's at the slow corner; `make test-clock-check` shows it failing on partitions offset by 100 ps |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
 | `make macro-derate` | the kit's SS/TT and FF/TT ratios behind the derates of the typical-only SRAM views, into `build/derate/` |
 | `make flat-timing` | the top timed flat on the partitions' routed netlists and SPEF, every mode and corner (see Flat timing in the layout flow's README); `make test-flat-timing` shows it failing on planted faults |
-| `make eco-rtl`, `make synth-eco-LEVEL`, `make bench-eco` | the ECO revision: `rtl/` with `eco/rtl.patch` applied in `build/eco/rtl`, its synthesis into `build/eco/LEVEL/synth/` for the levels the patch touches, and the bench on it; `make eco-ports` holds the partitions' ports to the base's, `make test-eco` shows the checks failing on planted patches |
-| `make eco-ozieri_erc`, `make eco-checks`, `make eco-own-checks` | the ECO revision laid onto the base's routed databases into `build/eco/`, its equivalence proofs, scan shift and planted-fault test, and our other checks on it; `make signoff-eco-ozieri_erc` signs it off |
+| `make eco-rtl`, `make synth-eco-LEVEL`, `make bench-eco` | the ECO revision: the fixed RTL with `eco/rtl.patch` applied in `build/eco/rtl`, its synthesis into `build/eco/LEVEL/synth/` for the levels the patch touches, and the bench on it; `make eco-ports` holds the partitions' ports to the base's, `make test-eco` shows the checks failing on planted patches |
+| `make eco-ozieri_erc`, `make eco-checks`, `make eco-own-checks` | the ECO revision laid onto the fixed base's routed databases into `build/eco/`, its equivalence proofs, scan shift and planted-fault test, route and clock comparisons, and our other checks on it; `make signoff-eco-ozieri_erc` signs it off |
 | `make handoff` | the views, netlists, SPEF, stand-alone SDC and databases of every level for the chip, under `build/handoff/REVISION/LEVEL/` with a manifest (see Hand-off in the layout flow's README); `make test-handoff-sdc` shows the SDC check failing on a bad file |
 | `make model` | the protocol model (needs `apt-get install rumur`; outside CI) |
 | `make docs` | parses the documents |
@@ -221,5 +231,6 @@ not part of the repository.
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
-| `eco/` | the flush-epoch ECO: the patch to `rtl/` and its make rules |
+| `eco/` | the flush-epoch ECO: the patch to the fixed RTL, its bench patch and its scripts on the routed databases |
+| `fix/` | the metal fix of release 1.1: the RTL and bench patches, the patch of spare cells, the start digests and the fix stage |
 | `tests/cases/` | inputs that our own checks must reject |
