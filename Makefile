@@ -71,13 +71,13 @@ own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-chec
 
 # Release 1.2 delivers two revisions: the fixed base, a metal fix of release 1.1's routed bank and top
 # on their spare cells with release 1.1's sequencer, and the flush-epoch revision laid on the fixed
-# base. The start of the fix is first held to release 1.1's layout. Our own checks read the build
-# without rebuilding it, so under make -j these steps still run in this order, each with its own
-# steps in parallel.
+# base. Each fix stage first holds its start to release 1.1's layout, and fix-start then holds every
+# level's, the sequencer's too. Our own checks read the build without rebuilding it, so under make -j
+# these steps still run in this order, each with its own steps in parallel.
 release-checks: scan-shift-erc_seq layout-check-final-erc_seq fix-cell-count eco-cell-count \
 	test-fix-start test-route-check test-clock-shift
 
-signoff: fix-start signoff-fix-ozieri_erc $(FIX_DIR)/ozieri_erc/views/ozieri_erc.lef fix-own-checks fix-checks \
+signoff: signoff-fix-ozieri_erc fix-start $(FIX_DIR)/ozieri_erc/views/ozieri_erc.lef fix-own-checks fix-checks \
 	signoff-eco-ozieri_erc eco-checks eco-own-checks release-checks
 .NOTPARALLEL: signoff
 
