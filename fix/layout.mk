@@ -25,6 +25,9 @@ define run_fix_stage
 	  || { echo "$(LEVEL): a constraint matches nothing"; rm -f $@; exit 1; }
 endef
 
+# The base's final stage writes its parasitics with its database.
+$(BUILD_DIR)/%/final/final.spef: $(BUILD_DIR)/%/final.odb ;
+
 $(FIX_DIR)/erc_bank/fix/patch.txt: $(BUILD_DIR)/erc_bank/final/final.v fix/bank_patch.py
 	@mkdir -p $(@D)
 	$(PYTHON) fix/bank_patch.py --netlist $< --output $@
