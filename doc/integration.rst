@@ -121,8 +121,21 @@ SDC                  Meant for                                   Carries
   credit rests on flat timing of this top, in which the earliest link input
   reaches ``u_bank2`` 23.7 ps after the mean clock of its registers at the fast
   corner (run r16, table INPUT HOLD CREDIT of
-  ``build/ozieri_erc/flat/func_fast.rpt``). Block timing of a partition used
-  outside this top needs a credit measured there.
+  ``build/ozieri_erc/flat/func_fast.rpt``), and in the fixed base of release
+  1.2 alike (run r18). Block timing of a partition used outside this top
+  needs a credit measured there.
+* Flat timing also compares each link-input endpoint's hold slack with the
+  partition timed alone at the fast corner (``link_hold.rpt``). In the fixed
+  base no endpoint is more optimistic alone; the closest is
+  ``u_bank2/lookup_data_q[40]``, 0.9 ps more pessimistic alone. In the ECO
+  revision, whose top clock is later (section Clock insertion delay), 16 are,
+  by up to 3.5 ps: ``u_bank2/lookup_data_q`` bits 37, 40 (3.5 ps), 34 (3.1),
+  26, 31 (1.8), 6, 46, 8, 9, 25, 43, 29 and ``u_bank0/lookup_data_q`` bits
+  29 and 33, all with flat hold of +11.8 ps or more, and the earliest link
+  input of ``u_bank2`` reaches it 19.9 ps after its mean clock, below the
+  20 ps credit (open in ``signoff/pending``). The credit cannot change on
+  these masks without hold cells; a next base should take these endpoints
+  into the partitions' constraints (run r18).
 
 The reference registers of run r17, the release run of release 1.1, are the
 following (named in each SDC, functional mode).
@@ -211,6 +224,19 @@ erc_seq       clk         156.6 (133.4 to 186.7)  102.4 (86.2 to 120.5)   121.1 
 ozieri_erc    core_clk    281.8 (231.0 to 334.4)  188.6 (158.1 to 234.0)  220.7 (183.4 to 265.9)
 ozieri_erc    fabric_clk  42.5 (38.4 to 46.5)     29.2 (26.3 to 32.1)     33.6 (30.4 to 36.9)
 ============  ==========  ======================  ======================  ======================
+
+The fixed base of release 1.2 has the same insertion delays to 0.1 ps (run
+r18; the top's ``core_clk`` reads 281.9 ps at the slow corner). The ECO
+revision has its own, later by 4 to 11 ps, because its new wires load the
+tree; its views carry them (run r18, means only):
+
+============  ==========  ======  ======  ========
+Level         Clock       Slow    Fast    Typical
+============  ==========  ======  ======  ========
+erc_bank      clk         188.5   124.7   146.9
+ozieri_erc    core_clk    292.3   195.1   228.5
+ozieri_erc    fabric_clk  42.6    29.3    33.7
+============  ==========  ======  ======  ========
 
 In r16 the bank's earliest sink is an SRAM clock pin at every corner, and so
 is its latest at the fast and typical corners (a register at the slow corner).

@@ -122,10 +122,10 @@ fix-layout: $(addprefix fix-,$(FIX_LAYOUT_LEVELS))
 
 # SIGN-OFF
 # The bank first: the top's check of its levels reads the fixed bank's report.
-signoff-fix-erc_bank: fix-erc_bank $(FIX_TB_STAMP) power-sources
+signoff-fix-erc_bank: fix-erc_bank $(FIX_DIR)/erc_bank/synth/synth.v $(FIX_TB_STAMP) power-sources
 	$(SIGNOFF) run signoff/erc_bank.fix.toml $(SIGNOFF_RELEASE) --out build/signoff/erc_bank.fix
 
-signoff-fix-ozieri_erc: fix-ozieri_erc $(FIX_TB_STAMP) signoff-fix-erc_bank signoff-erc_seq
+signoff-fix-ozieri_erc: fix-ozieri_erc $(FIX_DIR)/ozieri_erc/synth/synth.v $(FIX_TB_STAMP) signoff-fix-erc_bank signoff-erc_seq
 	$(SIGNOFF) run signoff/ozieri_erc.fix.toml $(SIGNOFF_RELEASE) --out build/signoff/ozieri_erc.fix
 
 .PHONY: $(addprefix signoff-fix-,$(FIX_LAYOUT_LEVELS))
