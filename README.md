@@ -43,7 +43,10 @@ the partition timed alone.
 | sequencer | release 1.1's, SIGNOFF PASS | release 1.1's |
 | top | SIGNOFF PASS (frozen: no cell changed, V4 to M9 kept) | SIGNOFF PASS |
 
-These are the working build's runs (r18). Two of our own checks stand open on the ECO revision
+Release 1.2 is the commit that adds run record r19, over the code of 219e6ac: its release run (r19),
+`make -j2 signoff RELEASE=1` and `make handoff` from a clean checkout, signed off every level of both
+revisions at sign-off's release bars with the same figures as the working build (r18) and built the
+hand-off of both. Two of our own checks stand open on the ECO revision
 (`signoff/pending`): its top's clock arrives a median +11.0 ps later at SS than the fixed base's,
 against a limit of 3 ps, and with it the bank's input hold credit reads 19.9 against 20 ps in flat
 timing. All our other checks pass on both revisions: the start digest, equivalence with its planted
