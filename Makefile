@@ -88,7 +88,7 @@ signoff: signoff-fix-ozieri_erc fix-start $(FIX_DIR)/ozieri_erc/views/ozieri_erc
 # release-1.1 RTL and its mutants, and the route and clock comparisons with their planted cases.
 ci: signoff-function coverage four-state-rtl layout-ci layout-check-erc_bank equiv-erc_bank-placed \
 	signoff-early test-layout-check scan-shift-erc_bank-placed test-scan-shift test-coverage \
-	signoff-function-fix fix-bench-old fix-mutants test-route-check test-clock-shift
+	signoff-function-fix fix-bench-old fix-mutants test-mutant-rule test-route-check test-clock-shift
 
 # DOCUMENTS
 docs:

@@ -290,8 +290,8 @@ An install writes the index unless it releases a stale fill. It reads the set,
 then in one write cycle writes the new entry into the chosen way and clears the
 valid bit of every other way that holds the same volume and region and overlaps
 the new extent. A way that overlaps only in part is cleared whole. The same
-write clears every other valid way of the set that has bad parity, whatever its
-key (release 1.2 on).
+write also goes to every other way of the set that is invalid or has bad
+parity, whatever its key, and leaves it invalid (release 1.2 on, Index entry).
 
 * The chosen way is the lowest way that is invalid, has bad parity, or holds
   the same volume and region and overlaps the new extent.
@@ -311,8 +311,9 @@ Invalidate
 An invalidate reads the set and clears the valid bit of every valid way with
 the same volume and region whose extent overlaps [start, start + len_m1]. A way
 that overlaps only in part is cleared whole, so its other blocks miss
-afterwards. The same write clears every valid way of the set that has bad
-parity, whatever its key (release 1.2 on).
+afterwards. The same write also goes to every way of the set that is invalid
+or has bad parity, whatever its key, and leaves it invalid (release 1.2 on). An
+invalidate therefore writes the set even when no way overlaps.
 
 Index entry
 -----------
@@ -333,16 +334,43 @@ Bits       Field     Meaning
 127:117    parity    parity bit i is the XOR of bits j = 1 to 116 with (j - 1) mod 11 = i
 =========  ========  ==========================================================
 
-Parity leaves out the valid bit, so a way cleared by an update still holds a
-consistent word. A valid way with bad parity never hits. A lookup whose set
-holds one or more valid ways with bad parity, whatever their key, counts once
-in PARITY_COUNT. The next install or invalidate that writes the set clears
-those ways, so lookups read after its write no longer count them. In releases
-1.0 and 1.1 such a way stayed valid until an install chose it, and every lookup
-of its set counted.
+Parity leaves out the valid bit. A valid way with bad parity never hits. A
+lookup whose set holds one or more valid ways with bad parity, whatever their
+key, counts once in PARITY_COUNT.
 
-Bits 127:1 of an invalid way are never seen at the ports. An update may write
-them with the word of its own entry, while the valid bit stays 0.
+An install or invalidate writes its set in one cycle. Bits 127:1 are the same
+in every way written, the update's own entry: its volume, region, start and
+len_m1, its slot (0 for an invalidate), the EPOCH value and the parity of
+these, with bit 0 inverted while CTRL ``parity_inject`` is set. Only the valid
+bit differs between the ways.
+
+==============================================  ========================================
+Way of the set                                  Written
+==============================================  ========================================
+chosen way of an install                        valid 1
+valid, same volume and region, overlapping      valid 0
+invalid, or with bad parity, whatever its key   valid 0 (release 1.2 on)
+every other way                                 not written
+==============================================  ========================================
+
+An update can thus write all eight ways. The first install into a set after a
+core reset, for example, writes its entry into way 0 and an invalid entry into
+ways 1 to 7. Every valid way with bad parity is written, invalid unless an
+install chose it for its entry, so the next install or invalidate of the set
+clears those ways, and lookups that read the set after its write no longer
+count them. An install that releases a stale fill does not write the set and
+clears nothing. In releases 1.0 and 1.1 an update wrote only its chosen and
+overlapping ways, so such a way stayed valid until an install chose it or an
+update with its key overlapped it, and every lookup of its set counted.
+
+The writes to invalid ways cannot be seen at the ports or in the registers. A
+lookup, the way choice of later updates and PARITY_COUNT read bits 127:1 of a
+way only while it is valid, and those ways stay invalid. No counter counts
+SRAM writes. The writes fall in the update's write cycle, which releases 1.0
+and 1.1 took as well, even when no way was written, so lookups get the SRAM
+port in the same cycles as before. A lookup of the same set reads wholly
+before or wholly after that cycle, and sees all of the update's write or none
+of it (Requests that meet).
 
 
 Latency and throughput

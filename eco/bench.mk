@@ -99,24 +99,28 @@ eco-unsafe: $(ECO_DIR)/bench.f $(ECO_UNSAFE)
 
 # MUTANTS OF THE EPOCH LOGIC
 # Each patch in tests/cases/eco_mutants/ changes the patched RTL in one place. The epoch runs go first,
-# then the base runs, and the first failure catches the mutant; a mutant that every run passes fails
-# the target. The bench must pass on the RTL without a mutant first.
-ECO_MUTANTS := $(basename $(notdir $(wildcard tests/cases/eco_mutants/*.patch)))
+# then the base runs, and the first run that ends with a failed check of the bench catches the mutant,
+# as for the fix's mutants. A mutant that every run passes fails the target, and so does a run that
+# does not compile, stops or times out. The bench must pass on the RTL without a mutant first.
+ECO_MUTANT_CASES ?= tests/cases/eco_mutants
+ECO_MUTANT_DIR   ?= $(ECO_DIR)/mutants
+ECO_MUTANTS      := $(basename $(notdir $(wildcard $(ECO_MUTANT_CASES)/*.patch)))
 
 define eco_mutant_rule
-eco-mutant-$(1): $(ECO_STAMP) $(ECO_TB_STAMP) tests/cases/eco_mutants/$(1).patch
-	@rm -rf $(ECO_DIR)/mutants/$(1) && mkdir -p $(ECO_DIR)/mutants/$(1)
-	@cp -r $(ECO_RTL) $(ECO_DIR)/mutants/$(1)/rtl
-	@patch -p1 -d $(ECO_DIR)/mutants/$(1) --fuzz=0 --forward --batch --no-backup-if-mismatch \
-	  < tests/cases/eco_mutants/$(1).patch > $(ECO_DIR)/mutants/$(1)/patch.log 2>&1 \
-	  || { cat $(ECO_DIR)/mutants/$(1)/patch.log; echo "eco-mutant: $(1) does not apply to the patched RTL"; exit 1; }
-	@$$(call eco_file_list,$(ECO_DIR)/mutants/$(1)/rtl,$(ECO_DIR)/mutants/$(1)/bench.f)
+eco-mutant-$(1): $(ECO_STAMP) $(ECO_TB_STAMP) $(ECO_MUTANT_CASES)/$(1).patch
+	@rm -rf $(ECO_MUTANT_DIR)/$(1) && mkdir -p $(ECO_MUTANT_DIR)/$(1)
+	@cp -r $(ECO_RTL) $(ECO_MUTANT_DIR)/$(1)/rtl
+	@patch -p1 -d $(ECO_MUTANT_DIR)/$(1) --fuzz=0 --forward --batch --no-backup-if-mismatch \
+	  < $(ECO_MUTANT_CASES)/$(1).patch > $(ECO_MUTANT_DIR)/$(1)/patch.log 2>&1 \
+	  || { cat $(ECO_MUTANT_DIR)/$(1)/patch.log; echo "eco-mutant: $(1) does not apply to the patched RTL"; exit 1; }
+	@$$(call eco_file_list,$(ECO_MUTANT_DIR)/$(1)/rtl,$(ECO_MUTANT_DIR)/$(1)/bench.f)
 	@for run in $(foreach run,$(ECO_EPOCH_RUNS) $(ECO_BASE_RUNS),'$(run)'); do \
-	  name=$$$${run%%|*}; args=$$$$(echo $$$${run#*|} | tr ',' ' '); \
-	  if ! { $$(call eco_run,$$$$name,$$$$args,$(ECO_DIR)/mutants/$(1)/bench.f,$(ECO_DIR)/mutants/$(1)/$$$$name.log); } \
-	       > $(ECO_DIR)/mutants/$(1)/verdict.txt; then \
-	    echo "eco-mutant: $(1) caught by $$$$(cat $(ECO_DIR)/mutants/$(1)/verdict.txt)"; exit 0; \
-	  fi; \
+	  name=$$$${run%%|*}; args=$$$$(echo $$$${run#*|} | tr ',' ' '); log=$(ECO_MUTANT_DIR)/$(1)/$$$$name.log; \
+	  $$(call mutant_run,$$$$name,$$$$args,$(ECO_MUTANT_DIR)/$(1)/bench.f,$$$$log,$(ECO_SECONDS),$(ECO_PERIOD),$(ECO_FAULT)); \
+	  case $$$$outcome in \
+	    caught) echo "eco-mutant: $(1) caught by $$$$detail"; exit 0;; \
+	    broken) echo "eco-mutant: $(1) FAIL, not judged: $$$$detail ($$$$log)"; exit 1;; \
+	  esac; \
 	done; echo "eco-mutant: $(1) SURVIVED every run"; exit 1
 
 .PHONY: eco-mutant-$(1)
@@ -124,10 +128,48 @@ endef
 $(foreach mutant,$(ECO_MUTANTS),$(eval $(call eco_mutant_rule,$(mutant))))
 
 eco-mutants: eco-bench
-	@mkdir -p $(ECO_DIR)/mutants
+	@mkdir -p $(ECO_MUTANT_DIR)
 	@$(MAKE) -k --no-print-directory $(addprefix eco-mutant-,$(ECO_MUTANTS)) 2>&1 | grep -v '^make' \
-	  | tee $(ECO_DIR)/mutants/summary.txt; \
-	caught=$$(grep -c ' caught by ' $(ECO_DIR)/mutants/summary.txt); \
-	echo "eco-mutants: $$caught of $(words $(ECO_MUTANTS)) caught"; [ $$caught -eq $(words $(ECO_MUTANTS)) ]
+	  | tee $(ECO_MUTANT_DIR)/summary.txt; \
+	caught=$$(grep -c ' caught by ' $(ECO_MUTANT_DIR)/summary.txt); \
+	broken=$$(grep -c ' FAIL, not judged: ' $(ECO_MUTANT_DIR)/summary.txt); \
+	echo "eco-mutants: $$caught of $(words $(ECO_MUTANTS)) caught, $$broken not judged"; \
+	[ $$caught -eq $(words $(ECO_MUTANTS)) ]
 
-.PHONY: eco-bench eco-unsafe eco-mutants
+# PLANTED CASES OF THE MUTANT RULES
+# A mutant that does not compile, and one that spins the simulator at the first AHB transfer, must each
+# fail the fix's and the epoch's mutant rule as not judged. Both patches apply to either RTL. The
+# spinning one runs under a short time-out, which the bench never needs on the unchanged RTL.
+MUTANT_RULE_CASES         := tests/cases/mutant_rule
+MUTANT_RULE_compile_error := 120|before the bench started
+MUTANT_RULE_hang          := 20|timed out after 20 s
+
+mutant_rule_case = $(1)) expected='$(MUTANT_RULE_$(1))';;
+
+test-mutant-rule: $(FIX_STAMP) $(FIX_TB_STAMP) $(ECO_STAMP) $(ECO_TB_STAMP)
+	@rm -rf $(FIX_DIR)/mutant_rule $(ECO_DIR)/mutant_rule
+	@mkdir -p $(FIX_DIR)/mutant_rule $(ECO_DIR)/mutant_rule
+	@cases='$(basename $(notdir $(wildcard $(MUTANT_RULE_CASES)/*.patch)))'; \
+	[ -n "$$cases" ] || { echo "test-mutant-rule: no planted case in $(MUTANT_RULE_CASES)"; exit 1; }; \
+	for rule in fix eco; do \
+	  [ $$rule = fix ] && folder=$(FIX_DIR)/mutant_rule || folder=$(ECO_DIR)/mutant_rule; \
+	  for mutant in $$cases; do \
+	    expected=; \
+	    case $$mutant in $(foreach mutant,$(basename $(notdir $(wildcard $(MUTANT_RULE_CASES)/*.patch))),$(call mutant_rule_case,$(mutant))) esac; \
+	    [ -n "$$expected" ] || { echo "test-mutant-rule: no outcome given for $$mutant"; exit 1; }; \
+	    seconds=$${expected%%|*}; message=$${expected#*|}; log=$$folder/$$mutant.txt; \
+	    if $(MAKE) --no-print-directory $$rule-mutant-$$mutant FIX_MUTANT_CASES=$(MUTANT_RULE_CASES) \
+	         ECO_MUTANT_CASES=$(MUTANT_RULE_CASES) FIX_MUTANT_DIR=$$folder ECO_MUTANT_DIR=$$folder \
+	         FIX_SECONDS=$$seconds ECO_SECONDS=$$seconds > $$log 2>&1; then \
+	      cat $$log; echo "test-mutant-rule: the $$rule rule passed $$mutant"; exit 1; \
+	    fi; \
+	    line=$$(grep -m1 "^$$rule-mutant: $$mutant " $$log); \
+	    case "$$line" in \
+	      *" caught by "*) echo "$$line"; echo "test-mutant-rule: the $$rule rule caught $$mutant"; exit 1;; \
+	      *" FAIL, not judged: "*"$$message"*) echo "test-mutant-rule: the $$rule rule refuses $$mutant: $$line";; \
+	      *) cat $$log; echo "test-mutant-rule: the $$rule rule failed $$mutant, but without '$$message'"; exit 1;; \
+	    esac; \
+	  done; \
+	done
+
+.PHONY: eco-bench eco-unsafe eco-mutants test-mutant-rule

@@ -108,27 +108,59 @@ fix-bench-old: $(FIX_OLD_DIR)/bench.f
 
 # MUTANTS OF THE FIX
 # Each patch in tests/cases/fix_mutants/ undoes or bends one term of fix/rtl.patch in the fixed RTL.
-# The new runs go first, then the base runs, and the first failure catches the mutant; a mutant that
-# every run passes fails the target. The bench must pass on the fixed RTL first.
+# The new runs go first, then the base runs, and the first run that ends with a failed check of the
+# bench catches the mutant. A mutant that every run passes fails the target, and so does a run that
+# does not compile, stops or times out, since it judges nothing. The bench must pass on the fixed RTL
+# first.
 FIX_MUTANT_CASES ?= tests/cases/fix_mutants
+FIX_MUTANT_DIR   ?= $(FIX_DIR)/mutants
 FIX_MUTANTS      := $(basename $(notdir $(wildcard $(FIX_MUTANT_CASES)/*.patch)))
+
+# $(call mutant_run,NAME,PLUSARGS,LIST,LOG,SECONDS,PERIOD,FAULT) runs one test on a mutant and sets
+# outcome to pass, caught or broken, and detail to the failed check or to what went wrong. Only the
+# bench's own verdict after a clean exit counts, because every check of the bench reports through
+# fail() as a BENCH FAIL line and leaves the exit status at 0.
+define mutant_run
+timeout $(5) $(call SIM_RUN,$(3),erc_tb) $(2) +period_ns=$(6) > $(4) 2>&1; status=$$?; \
+verdict=$$(grep -xE 'BENCH (PASS|FAIL [0-9]+ errors)' $(4) | tail -1); \
+check=$$(grep -m1 '^BENCH FAIL cycle' $(4) | cut -c1-160); \
+started=$$(grep -c '^test [a-z0-9_]* seed' $(4)); \
+if [ $$status -eq 124 ]; then \
+  outcome=broken; detail="$(1) timed out after $(5) s"; \
+elif [ $$status -ne 0 ] && [ $$started -eq 0 ]; then \
+  outcome=broken; detail="$(1) stopped with exit $$status before the bench started"; \
+elif [ $$status -ne 0 ]; then \
+  outcome=broken; detail="$(1) stopped with exit $$status during the run"; \
+elif [ -z "$$verdict" ]; then \
+  outcome=broken; detail="$(1) ended without the bench's verdict"; \
+elif [ "$$verdict" = "BENCH PASS" ] && grep -qE '$(7)' $(4); then \
+  outcome=broken; detail="$(1) passed its checks, but its log holds: $$(grep -m1 -E '$(7)' $(4) | cut -c1-120)"; \
+elif [ "$$verdict" = "BENCH PASS" ]; then \
+  outcome=pass; detail="$(1)"; \
+elif [ -n "$$check" ]; then \
+  outcome=caught; detail="$(1): $$check"; \
+else \
+  outcome=broken; detail="$(1) ended with '$$verdict' but no failed check"; \
+fi
+endef
 
 define fix_mutant_rule
 fix-mutant-$(1): $(FIX_STAMP) $(FIX_TB_STAMP) $(FIX_MUTANT_CASES)/$(1).patch
-	@rm -rf $(FIX_DIR)/mutants/$(1) && mkdir -p $(FIX_DIR)/mutants/$(1)
-	@cp -r $(FIX_RTL) $(FIX_DIR)/mutants/$(1)/rtl
-	@patch -p1 -d $(FIX_DIR)/mutants/$(1) --fuzz=0 --forward --batch --no-backup-if-mismatch \
-	  < $(FIX_MUTANT_CASES)/$(1).patch > $(FIX_DIR)/mutants/$(1)/patch.log 2>&1 \
-	  || { cat $(FIX_DIR)/mutants/$(1)/patch.log; echo "fix-mutant: $(1) does not apply to the fixed RTL"; exit 1; }
-	@! grep -i 'offset\|fuzz' $(FIX_DIR)/mutants/$(1)/patch.log \
+	@rm -rf $(FIX_MUTANT_DIR)/$(1) && mkdir -p $(FIX_MUTANT_DIR)/$(1)
+	@cp -r $(FIX_RTL) $(FIX_MUTANT_DIR)/$(1)/rtl
+	@patch -p1 -d $(FIX_MUTANT_DIR)/$(1) --fuzz=0 --forward --batch --no-backup-if-mismatch \
+	  < $(FIX_MUTANT_CASES)/$(1).patch > $(FIX_MUTANT_DIR)/$(1)/patch.log 2>&1 \
+	  || { cat $(FIX_MUTANT_DIR)/$(1)/patch.log; echo "fix-mutant: $(1) does not apply to the fixed RTL"; exit 1; }
+	@! grep -i 'offset\|fuzz' $(FIX_MUTANT_DIR)/$(1)/patch.log \
 	  || { echo "fix-mutant: $(1) does not apply exactly to the fixed RTL"; exit 1; }
-	@$$(call fix_file_list,$(FIX_DIR)/mutants/$(1)/rtl,$(FIX_DIR)/mutants/$(1)/bench.f)
+	@$$(call fix_file_list,$(FIX_MUTANT_DIR)/$(1)/rtl,$(FIX_MUTANT_DIR)/$(1)/bench.f)
 	@for run in $(foreach run,$(FIX_NEW_RUNS) $(FIX_BASE_RUNS),'$(run)'); do \
-	  name=$$$${run%%|*}; args=$$$$(echo $$$${run#*|} | tr ',' ' '); \
-	  if ! { $$(call fix_run,$$$$name,$$$$args,$(FIX_DIR)/mutants/$(1)/bench.f,$(FIX_DIR)/mutants/$(1)/$$$$name.log); } \
-	       > $(FIX_DIR)/mutants/$(1)/verdict.txt; then \
-	    echo "fix-mutant: $(1) caught by $$$$(cat $(FIX_DIR)/mutants/$(1)/verdict.txt)"; exit 0; \
-	  fi; \
+	  name=$$$${run%%|*}; args=$$$$(echo $$$${run#*|} | tr ',' ' '); log=$(FIX_MUTANT_DIR)/$(1)/$$$$name.log; \
+	  $$(call mutant_run,$$$$name,$$$$args,$(FIX_MUTANT_DIR)/$(1)/bench.f,$$$$log,$(FIX_SECONDS),$(FIX_PERIOD),$(FIX_FAULT)); \
+	  case $$$$outcome in \
+	    caught) echo "fix-mutant: $(1) caught by $$$$detail"; exit 0;; \
+	    broken) echo "fix-mutant: $(1) FAIL, not judged: $$$$detail ($$$$log)"; exit 1;; \
+	  esac; \
 	done; echo "fix-mutant: $(1) SURVIVED every run"; exit 1
 
 .PHONY: fix-mutant-$(1)
@@ -136,11 +168,13 @@ endef
 $(foreach mutant,$(FIX_MUTANTS),$(eval $(call fix_mutant_rule,$(mutant))))
 
 fix-mutants: fix-bench
-	@mkdir -p $(FIX_DIR)/mutants
+	@mkdir -p $(FIX_MUTANT_DIR)
 	@$(MAKE) -k --no-print-directory $(addprefix fix-mutant-,$(FIX_MUTANTS)) 2>&1 | grep -v '^make' \
-	  | tee $(FIX_DIR)/mutants/summary.txt; \
-	caught=$$(grep -c ' caught by ' $(FIX_DIR)/mutants/summary.txt); \
-	echo "fix-mutants: $$caught of $(words $(FIX_MUTANTS)) caught"; [ $$caught -eq $(words $(FIX_MUTANTS)) ]
+	  | tee $(FIX_MUTANT_DIR)/summary.txt; \
+	caught=$$(grep -c ' caught by ' $(FIX_MUTANT_DIR)/summary.txt); \
+	broken=$$(grep -c ' FAIL, not judged: ' $(FIX_MUTANT_DIR)/summary.txt); \
+	echo "fix-mutants: $$caught of $(words $(FIX_MUTANTS)) caught, $$broken not judged"; \
+	[ $$caught -eq $(words $(FIX_MUTANTS)) ]
 
 # COVERAGE OF THE FIXED RTL
 # The coverage rules of tb/coverage.mk run on a design description of the copies: the fixed RTL, the
