@@ -26,6 +26,14 @@ global_route -start_incremental
 lassign [apply_patch [read_patch $::env(ECO_PATCH)]] cells registers released
 set removed [remove_dead_logic $released]
 puts "eco: [llength $cells] cells copied, [llength $registers] registers, [llength $removed] dead cells removed"
+# The nets that the patch took away, for the route comparison
+set out [open $results/eco/removed_nets.txt w]
+dict for {name pins} [lindex $before 1] {
+  if {[$block findNet $name] eq "NULL"} {
+    puts $out $name
+  }
+}
+close $out
 if {[llength $registers]} {
   fail "the bank's patch adds registers, which this script does not clock or stitch"
 }
@@ -40,6 +48,8 @@ check_supply_pins
 
 # ROUTING
 set touched [touched_nets $before]
+set ::env(HELD_LAYERS) $eco_layers
+set ::env(HELD_CLOCK_KEEPOUT) $eco_clock_layers
 reroute $touched $reports eco_route
 
 # TIMING ON THE ROUTES

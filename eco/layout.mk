@@ -48,7 +48,7 @@ ECO_VIEW_FILES = $(foreach part,$(ECO_PARTITIONS),$(addprefix $(ECO_DIR)/$(part)
 define eco_level_rules
 $(ECO_DIR)/$1/eco.odb $(ECO_DIR)/$1/final.odb $(ECO_DIR)/$1/final/final.gds: LEVEL = $1
 $(ECO_DIR)/$1/eco.odb: $(ECO_BASE)/$1/final.odb $(ECO_BASE)/$1/final/chains.txt $(ECO_DIR)/$1/eco/cones.patch \
-  eco/$1.tcl eco/procs.tcl eco/settings.tcl eco/route_held.tcl $(FLOW_COMMON) $(if $(filter ozieri_erc,$1),$(ECO_VIEW_FILES) | $(addprefix $(ECO_DIR)/,$(ECO_KEPT)))
+  eco/$1.tcl eco/procs.tcl eco/settings.tcl eco/route_held.tcl eco/branch_wire.py $(FLOW_COMMON) $(if $(filter ozieri_erc,$1),$(ECO_VIEW_FILES) | $(addprefix $(ECO_DIR)/,$(ECO_KEPT)))
 	@rm -f $(ECO_DIR)/$1/eco/*_nets.txt $(ECO_DIR)/$1/eco/*_freed.txt
 	$$(call run_eco_stage,eco/$1.tcl,eco)
 
@@ -145,7 +145,7 @@ signoff-eco-ozieri_erc: eco-ozieri_erc $(ECO_TB_STAMP) signoff-eco-erc_bank sign
 # Our own checks of the revision
 eco-checks: $(addprefix eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-scan-shift-,$(ECO_LAYOUT_LEVELS)) \
 	$(addprefix test-eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-route-check-,$(ECO_LAYOUT_LEVELS)) \
-	eco-clock-shift-ozieri_erc
+	$(addprefix eco-clock-shift-,$(ECO_LAYOUT_LEVELS))
 
 .PHONY: $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(addprefix signoff-eco-,$(ECO_LAYOUT_LEVELS)) eco-checks
 
@@ -161,15 +161,14 @@ ECO_OWN_READY := $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(ECO_DIR)/ozieri_erc/vi
 eco-clock-check: $(ECO_OWN_READY)
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_FINALS)) $(subst eco-,,$@)
 
-# Flat timing fails the revision unless its only misses are input hold credits below the partitions'
-# claim and signoff/pending lists them (eco_input_credit), in which case they stay open.
+# Flat timing fails the revision unless its only faults are input hold credits below the partitions'
+# claim, signoff/pending lists them (eco_input_credit), and the largest shortfall is no more than 0.5 ps
+# over the one listed there. Those stay open.
 eco-flat-timing: $(ECO_OWN_READY)
 	@$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_FINALS)) flat-timing; status=$$?; \
-	summary=$(ECO_DIR)/ozieri_erc/flat/summary.rpt; \
-	if [ $$status -ne 0 ] && [ -s $$summary ] && grep -q '^eco_input_credit[[:space:]]' signoff/pending 2>/dev/null \
-	  && grep -q 'earliest link input' $$summary \
-	  && ! grep 'FAIL' $$summary | grep -v '^flat timing: FAIL' | grep -qv 'earliest link input'; then \
-	  echo "eco-flat-timing: the input hold credit misses stand open in signoff/pending (eco_input_credit)"; status=0; fi; \
+	if [ $$status -ne 0 ] && grep -q '^eco_input_credit[[:space:]]' signoff/pending 2>/dev/null \
+	  && $(PYTHON) checks/pending.py --key eco_input_credit --flat-summary $(ECO_DIR)/ozieri_erc/flat/summary.rpt; then \
+	  echo "eco-flat-timing: the input hold credit shortfall stands open in signoff/pending (eco_input_credit)"; status=0; fi; \
 	exit $$status
 
 eco-layout-check-final: $(ECO_OWN_READY)

@@ -40,6 +40,21 @@ place_beside $cells
 set logic [lmap inst $cells {expr {$inst in $registers ? [continue] : $inst}}]
 set registers [registers_on_spares $registers core_clk]
 set cells [concat $logic $registers]
+
+# The nets that the patch took away and the spare flops that it renamed, for the route and clock comparisons
+set out [open $results/eco/removed_nets.txt w]
+dict for {name pins} [lindex $before 1] {
+  if {[$block findNet $name] eq "NULL"} {
+    puts $out $name
+  }
+}
+close $out
+set out [open $results/eco/renamed_cells.txt w]
+dict for {old new} $eco_renamed {
+  puts $out "$old $new"
+}
+close $out
+
 place_beside $logic
 set chains [read_chains $::env(BASE_DIR)/$level/final/chains.txt]
 if {[llength $registers]} {
@@ -53,7 +68,7 @@ check_supply_pins
 
 # ROUTING
 set ::env(HELD_LAYERS) $eco_layers
-set ::env(HELD_CLOCK_LAYERS) $eco_clock_layers
+set ::env(HELD_CLOCK_KEEPOUT) $eco_clock_layers
 reroute [touched_nets $before] $reports eco_route
 
 # TIMING ON THE ROUTES

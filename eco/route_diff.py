@@ -2,6 +2,10 @@ import argparse
 import re
 import sys
 from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from pending import against_listed  # noqa: E402
 
 WIRE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 
@@ -125,27 +129,74 @@ def read_arrivals(path):
     return arrivals
 
 
-# Clock pin arrivals of the same corner, as eco/clock_arrivals.tcl writes them
-def compare_arrivals(base_path, eco_path, count, limit=None):
-    base = read_arrivals(base_path)
-    eco = read_arrivals(eco_path)
-    shifts = sorted(((eco[pin][0] - base[pin][0], eco[pin][1] - base[pin][1], pin) for pin in base if pin in eco),
+def read_renamed(paths):
+    renamed = {}
+    for path in paths:
+        try:
+            with open(path) as stream:
+                for line in stream:
+                    if line.strip():
+                        old, new = line.split()
+                        renamed[old] = new
+        except (OSError, ValueError) as error:
+            sys.exit(f"arrivals: FAIL cannot read the renamed cells {path}: {error}")
+    return renamed
+
+
+# A spare flop that the ECO renamed to a register keeps its clock pin, under the new name, whose
+# brackets the database and the timer may escape differently.
+def revision_pin(pin, renamed, eco, plain):
+    inst, _, port = pin.rpartition("/")
+    if inst not in renamed:
+        return pin if pin in eco else None
+    return plain.get(f"{renamed[inst]}/{port}".replace("\\", ""))
+
+
+# Clock pin arrivals of the same corner, as eco/clock_arrivals.tcl writes them. Every clock pin of the
+# base must be in the revision, and neither the median shift nor that of any single pin may pass its
+# limit, unless the pending file lists the miss and it has not grown.
+def compare_arrivals(args):
+    base = read_arrivals(args.base)
+    eco = read_arrivals(args.eco)
+    renamed = read_renamed(args.renamed)
+    plain = {name.replace("\\", ""): name for name in eco}
+    pairs = {pin: revision_pin(pin, renamed, eco, plain) for pin in base}
+    missing = sorted(pin for pin, other in pairs.items() if other is None)
+    shifts = sorted(((eco[other][0] - base[pin][0], eco[other][1] - base[pin][1], pin, other)
+                     for pin, other in pairs.items() if other is not None),
                     key=lambda shift: -max(abs(shift[0]), abs(shift[1])))
     if not shifts:
-        sys.exit(f"arrivals: FAIL no clock pin of {base_path} in {eco_path}")
+        sys.exit(f"arrivals: FAIL no clock pin of {args.base} in {args.eco}")
     late = sorted(shift[0] for shift in shifts)
     early = sorted(shift[1] for shift in shifts)
     late_median, early_median = late[len(late) // 2], early[len(early) // 2]
-    verdict = ""
-    if limit is not None:
-        verdict = "PASS " if max(abs(late_median), abs(early_median)) <= limit else "FAIL "
-    print(f"arrivals: {verdict}{len(shifts)} clock pins, {len(eco) - len(shifts)} new; late shift median {late_median:+.2f}, "
-          f"early {early_median:+.2f}, largest {max(late, key=abs):+.2f} ps; "
-          f"{sum(1 for shift in shifts if max(map(abs, shift[:2])) > 1.0)} over 1 ps"
-          + (f" (median limit {limit:.1f} ps)" if limit is not None else ""))
-    for late_shift, early_shift, pin in shifts[:count]:
-        print(f"  {late_shift:+7.2f} {early_shift:+7.2f}  {pin} (base {base[pin][0]:.1f})")
-    return verdict != "FAIL "
+    median = max(abs(late_median), abs(early_median))
+    largest = max(abs(shifts[0][0]), abs(shifts[0][1]))
+    over = (args.limit is not None and median > args.limit) or largest > args.pin_limit
+    verdict = "FAIL" if over or missing else "PASS"
+    limits = (f"median {args.limit:.1f}, " if args.limit is not None else "") + f"pin {args.pin_limit:.1f} ps"
+    new = len(eco) - len(shifts)
+    print(f"arrivals: {verdict} {len(shifts)} clock pins, {new} new, {len(missing)} missing; "
+          f"late shift median {late_median:+.2f}, early {early_median:+.2f}, largest {shifts[0][0]:+.2f} "
+          f"{shifts[0][1]:+.2f} ps; {sum(1 for shift in shifts if max(map(abs, shift[:2])) > 1.0)} over 1 ps "
+          f"(limits {limits})")
+    for late_shift, early_shift, pin, other in shifts[:5]:
+        print(f"  {late_shift:+7.2f} {early_shift:+7.2f}  {pin} (base {base[pin][0]:.1f})"
+              + (f" now {other}" if other != pin else ""))
+    for pin in missing[:5]:
+        renamed_to = renamed.get(pin.rpartition("/")[0])
+        print(f"  missing {pin}" + (f" (renamed to {renamed_to}, not found either)" if renamed_to else ""))
+    if missing or not over or not args.pending_key:
+        return verdict == "PASS"
+
+    passed, lines = against_listed(args.pending, args.pending_key,
+                                   {f"{args.corner}_median": median, "largest": largest})
+    if passed is None:
+        return False
+    print("\n".join(lines))
+    if passed:
+        print(f"arrivals: the shift over the limits stands open in {args.pending} ({args.pending_key})")
+    return passed
 
 
 def read_names(paths):
@@ -160,18 +211,21 @@ def read_names(paths):
 
 
 # With --check a changed clock net fails unless allowed by name, and so does a signal net whose wires
-# changed without a cause (moved). New, patched, routed and freed nets pass.
+# changed without a cause (moved) and a net of the base that is gone without the patch's record
+# (removed). New, patched, routed, freed and listed removed nets pass.
 def verdict(classes, clock_allowed):
-    changed = sorted(name for name, label in classes.items() if label.startswith("clock"))
+    changed = sorted(name for name, label in classes.items() if label in ("clock, patched", "clock, moved"))
     clocks = [name for name in changed if name not in clock_allowed]
     moved = sorted(name for name, label in classes.items() if label == "moved")
+    removed = sorted(name for name, label in classes.items() if label in ("removed", "clock, removed"))
     counts = Counter(classes.values())
     passed = f"new {counts['new']}, patched {counts['patched']}, freed {counts['freed']}, " \
-             f"clock allowed {len(changed) - len(clocks)}"
-    if not clocks and not moved:
-        return True, f"route_diff: PASS no clock net changed and no net moved ({passed})"
-    first = ", ".join(f"{name} ({classes[name]})" for name in (clocks + moved)[:5])
-    return False, f"route_diff: FAIL clock nets changed {len(clocks)}, nets moved {len(moved)} ({passed}): {first}"
+             f"removed by the patch {counts['removed, listed']}, clock allowed {len(changed) - len(clocks)}"
+    if not clocks and not moved and not removed:
+        return True, f"route_diff: PASS no clock net changed, no net moved and none removed unlisted ({passed})"
+    first = ", ".join(f"{name} ({classes[name]})" for name in (removed + clocks + moved)[:5])
+    return False, f"route_diff: FAIL nets removed {len(removed)}, clock nets changed {len(clocks)}, " \
+                  f"nets moved {len(moved)} ({passed}): {first}"
 
 
 def main():
@@ -180,16 +234,22 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--arrivals", action="store_true", help="compare clock arrival lists instead of DEFs")
     parser.add_argument("--limit", type=float, help="largest median shift of the arrivals, in ps")
+    parser.add_argument("--pin-limit", type=float, default=10.0, help="largest shift of any clock pin, in ps")
+    parser.add_argument("--renamed", nargs="*", default=[], help="lists of cells renamed by the ECO, OLD NEW a line")
+    parser.add_argument("--pending", default="signoff/pending", help="open misses, KEY and reason a row")
+    parser.add_argument("--pending-key", help="row of the pending file that may hold a shift over the limits open")
+    parser.add_argument("--corner", default="slow", help="corner of the arrivals, which names the listed median")
     parser.add_argument("--list", help="write every changed net with its class")
     parser.add_argument("--freed", nargs="*", default=[],
                         help="lists of held nets that the ECO's held route freed and routed again")
     parser.add_argument("--routed", nargs="*", default=[], help="lists of the nets that the ECO routed")
     parser.add_argument("--clock-allowed", nargs="*", default=[], help="lists of clock nets that may change")
-    parser.add_argument("--check", action="store_true", help="exit 1 on a changed clock net or a moved net")
+    parser.add_argument("--removed", nargs="*", default=[], help="lists of the nets that the patch removed")
+    parser.add_argument("--check", action="store_true", help="exit 1 on a changed clock net, a moved net or an unlisted removed one")
     parser.add_argument("--report", help="write the verdict and the class counts")
     args = parser.parse_args()
     if args.arrivals:
-        if not compare_arrivals(args.base, args.eco, 5, args.limit):
+        if not compare_arrivals(args):
             sys.exit(1)
         return
 
@@ -201,6 +261,7 @@ def main():
     freed = read_names(args.freed)
     routed = read_names(args.routed)
     clock_allowed = read_names(args.clock_allowed)
+    listed_removed = read_names(args.removed)
 
     classes = {}
     for name, (pins, use, wiring) in eco_nets.items():
@@ -219,12 +280,20 @@ def main():
             classes[name] = "freed"
         else:
             classes[name] = "clock, moved" if clock else "moved"
-    removed = [name for name in base_nets if name not in eco_nets and base_nets[name][1] not in ("POWER", "GROUND")]
+    for name, (_, use, _) in base_nets.items():
+        if name in eco_nets or use in ("POWER", "GROUND"):
+            continue
+        if name in listed_removed:
+            classes[name] = "removed, listed"
+        else:
+            classes[name] = "clock, removed" if use == "CLOCK" or name.startswith("clknet") else "removed"
 
     counts = Counter(classes.values())
-    lines = [f"route_diff: {len(classes)} nets with new or changed wiring, {len(removed)} removed, "
+    removed = sum(counts[label] for label in ("removed, listed", "removed", "clock, removed"))
+    lines = [f"route_diff: {len(classes) - removed} nets with new or changed wiring, {removed} removed, "
              f"{len(changed_cells)} cells added, moved or resized"]
-    for label in ("new", "patched", "clock, patched", "freed", "clock, moved", "moved"):
+    for label in ("new", "patched", "clock, patched", "freed", "clock, moved", "moved",
+                  "removed, listed", "removed", "clock, removed"):
         lines.append(f"  {label:15s} {counts.get(label, 0)}")
     passed, line = verdict(classes, clock_allowed)
     print("\n".join(lines + ([line] if args.check else [])))
@@ -235,7 +304,7 @@ def main():
         with open(args.list, "w") as out:
             for name in sorted(classes):
                 base_wiring = base_nets[name][2] if name in base_nets else frozenset()
-                wiring = eco_nets[name][2]
+                wiring = eco_nets[name][2] if name in eco_nets else frozenset()
                 layers = sorted({element.split()[0] for element in base_wiring ^ wiring})
                 print(f"{classes[name]:15s} {name} {len(base_wiring - wiring)} {len(wiring - base_wiring)} "
                       f"{','.join(layers)}", file=out)

@@ -40,7 +40,7 @@ define fix_level_rules
 $(FIX_DIR)/$1/eco.odb $(FIX_DIR)/$1/final.odb $(FIX_DIR)/$1/final/final.gds: LEVEL = $1
 $(FIX_DIR)/$1/eco.odb: $(BUILD_DIR)/$1/final.odb $(BUILD_DIR)/$1/final/final.spef \
   $(BUILD_DIR)/$1/final/chains.txt $(call fix_patch_of,$1) fix/start/$1.digest fix/def_digest.py \
-  fix/fix.tcl fix/procs.tcl fix/settings.tcl eco/procs.tcl eco/route_held.tcl $(FLOW_COMMON) \
+  fix/fix.tcl fix/procs.tcl fix/settings.tcl eco/procs.tcl eco/route_held.tcl eco/branch_wire.py $(FLOW_COMMON) \
   $(if $(filter ozieri_erc,$1),$(FIX_VIEW_FILES) | $(addprefix $(FIX_DIR)/,$(FIX_KEPT)))
 	$$(call run_fix_stage,fix/fix.tcl,fix)
 	@grep -h '^def_digest:' $(FIX_DIR)/$1/logs/fix.log
@@ -132,25 +132,29 @@ signoff-fix-ozieri_erc: fix-ozieri_erc $(FIX_DIR)/ozieri_erc/synth/synth.v $(FIX
 
 # ROUTE COMPARISON
 # Against its start, a fixed layout may change the wires of the nets that its script routed and of
-# none other, clock nets included. The flush-epoch revision is held to the fixed base the same way.
-# $(call route_check,LEVEL,BASE DEF,DEF,LISTS FOLDER,TAG...,REPORT)
+# none other, clock nets included. The flush-epoch revision is held to the fixed base the same way, and
+# may lose only the nets that its patch took away. The fix removes none.
+# $(call route_check,LEVEL,BASE DEF,DEF,LISTS FOLDER,TAG...,REPORT,REMOVED NETS)
 define route_check
 	@mkdir -p $(dir $(6))
 	$(PYTHON) eco/route_diff.py --check --base $(2) --eco $(3) \
 	  --routed $(foreach tag,$(5),$(4)/$(tag)_nets.txt) --freed $(foreach tag,$(5),$(4)/$(tag)_freed.txt) \
-	  --report $(6)
+	  $(if $(7),--removed $(7)) --report $(6)
 endef
 
 fix-route-check-%: $(FIX_DIR)/%/final/final.def
 	$(call route_check,$*,$(BUILD_DIR)/$*/final/final.def,$<,$(FIX_DIR)/$*/eco,fix_route,$(FIX_DIR)/$*/checks/route_check.rpt)
 
 eco-route-check-%: $(ECO_DIR)/%/final/final.def
-	$(call route_check,$*,$(FIX_DIR)/$*/final/final.def,$<,$(ECO_DIR)/$*/eco,$(patsubst %_nets.txt,%,$(notdir $(wildcard $(ECO_DIR)/$*/eco/eco_*_nets.txt))),$(ECO_DIR)/$*/checks/route_check.rpt)
+	$(call route_check,$*,$(FIX_DIR)/$*/final/final.def,$<,$(ECO_DIR)/$*/eco,$(patsubst %_nets.txt,%,$(notdir $(wildcard $(ECO_DIR)/$*/eco/eco_*_nets.txt))),$(ECO_DIR)/$*/checks/route_check.rpt,$(ECO_DIR)/$*/eco/removed_nets.txt)
 
 # CLOCK ARRIVALS
 # Late and early arrival at every register clock pin, one corner a session, of a revision's level; the
-# comparison fails where the median moves by more than CLOCK_SHIFT_LIMIT ps from the revision below it.
-CLOCK_SHIFT_LIMIT ?= 3.0
+# comparison fails where the median moves by more than CLOCK_SHIFT_LIMIT ps from the revision below it,
+# any pin by more than CLOCK_PIN_SHIFT_LIMIT ps, or a clock pin is lost. A spare flop that the ECO
+# renamed keeps its pin under the new name.
+CLOCK_SHIFT_LIMIT     ?= 3.0
+CLOCK_PIN_SHIFT_LIMIT ?= 10.0
 
 define clock_arrivals
 $(1)/$(2)/checks/arrivals_$(3).txt: $(1)/$(2)/final.odb $(1)/$(2)/final/final.spef eco/clock_arrivals.tcl
@@ -164,17 +168,17 @@ endef
 $(foreach dir,$(BUILD_DIR) $(FIX_DIR) $(ECO_DIR),$(foreach level,$(FIX_LAYOUT_LEVELS),$(foreach corner,slow fast, \
   $(eval $(call clock_arrivals,$(dir),$(level),$(corner))))))
 
-# $(call clock_shift,BASE DIR,DIR,LEVEL,PENDING KEY) fails on a shift over the limit, unless the miss
-# stands in signoff/pending under the key, where it is printed and left open.
+# $(call clock_shift,BASE DIR,DIR,LEVEL,PENDING KEY) fails on a shift over the limits, unless the miss
+# stands in signoff/pending under the key and is no more than 0.5 ps worse than the figures listed there.
 define clock_shift
 	@status=0; for corner in slow fast; do \
-	  $(PYTHON) eco/route_diff.py --arrivals --limit $(CLOCK_SHIFT_LIMIT) --base $(1)/$(3)/checks/arrivals_$$corner.txt \
-	    --eco $(2)/$(3)/checks/arrivals_$$corner.txt > $(2)/$(3)/checks/clock_shift_$$corner.rpt || status=1; \
+	  $(PYTHON) eco/route_diff.py --arrivals --limit $(CLOCK_SHIFT_LIMIT) --pin-limit $(CLOCK_PIN_SHIFT_LIMIT) \
+	    --base $(1)/$(3)/checks/arrivals_$$corner.txt --eco $(2)/$(3)/checks/arrivals_$$corner.txt \
+	    --renamed $(wildcard $(2)/$(3)/eco/renamed_cells.txt) --pending-key $(4) --corner $$corner \
+	    > $(2)/$(3)/checks/clock_shift_$$corner.rpt || status=1; \
 	  sed "s/^/$(3) $$corner: /" $(2)/$(3)/checks/clock_shift_$$corner.rpt; \
 	  grep -q '^arrivals: \(PASS\|FAIL\)' $(2)/$(3)/checks/clock_shift_$$corner.rpt || status=2; \
 	done; \
-	if [ $$status -eq 1 ] && grep -q '^$(4)[[:space:]]' signoff/pending 2>/dev/null; then \
-	  echo "$(3): the clock shift is over $(CLOCK_SHIFT_LIMIT) ps and stands open in signoff/pending ($(4))"; status=0; fi; \
 	exit $$status
 endef
 
@@ -215,16 +219,51 @@ fix-own-checks: fix-flat-timing fix-clock-check fix-layout-check-final fix-four-
 .PHONY: fix-flat-timing fix-clock-check fix-layout-check-final fix-four-state fix-checks fix-own-checks
 
 # PLANTED FAULTS
-# The arrival comparison must fail on a list whose median is 4 ps late. The fix stage must stop when its
-# held route cannot route, here by allowing it no attempt, instead of routing freely.
-HELD_TEST_DIR := $(BUILD_DIR)/tests/held_route
+# The arrival comparison must fail on a list whose median is 4 ps late, on one whose worst pin is 10.6 ps
+# late, and on a lost clock pin, while a renamed spare flop passes with its record and fails without it.
+# An open miss must fail when it is worse by more than 0.5 ps than the figures of its pending row
+# (tests/cases/pending_planted.txt), or when the row gives none, and a flat summary must fail on any
+# fault beside the input hold credits. The fix stage must stop when its held route cannot route, here by
+# allowing it no attempt, instead of routing freely.
+HELD_TEST_DIR  := $(BUILD_DIR)/tests/held_route
+PLANTED_DIR    := $(BUILD_DIR)/tests/open_misses
+CLOCK_CASE     := tests/cases/clock_shift
+PENDING_CASE   := tests/cases/pending
+CLOCK_SHIFT     = $(PYTHON) eco/route_diff.py --arrivals --limit $(CLOCK_SHIFT_LIMIT) --pin-limit $(CLOCK_PIN_SHIFT_LIMIT)
 
-test-clock-shift:
-	@$(PYTHON) eco/route_diff.py --arrivals --limit $(CLOCK_SHIFT_LIMIT) --base tests/cases/clock_shift_base.txt \
-	  --eco tests/cases/clock_shift_base.txt > /dev/null || { echo "test-clock-shift: equal lists failed"; exit 1; }
-	@if $(PYTHON) eco/route_diff.py --arrivals --limit $(CLOCK_SHIFT_LIMIT) --base tests/cases/clock_shift_base.txt \
-	  --eco tests/cases/clock_shift_late.txt; then echo "test-clock-shift: a 4 ps shift passed"; exit 1; fi
-	@echo "test-clock-shift: the late list fails, as it must"
+# $(call planted_fails,TEST,CASE,COMMAND,EXPECTED LINE)
+define planted_fails
+	@mkdir -p $(PLANTED_DIR)
+	@if $(3) > $(PLANTED_DIR)/$(2).log 2>&1; then cat $(PLANTED_DIR)/$(2).log; echo "$(1): the $(2) case passed"; exit 1; fi
+	@sed "s/^/$(2): /" $(PLANTED_DIR)/$(2).log
+	@grep -q -- '$(4)' $(PLANTED_DIR)/$(2).log || { echo "$(1): the $(2) case failed for another reason"; exit 1; }
+endef
+
+test-clock-shift: test-pending-figure
+	@$(CLOCK_SHIFT) --base $(CLOCK_CASE)_base.txt --eco $(CLOCK_CASE)_base.txt > /dev/null \
+	  || { echo "test-clock-shift: equal lists failed"; exit 1; }
+	$(call planted_fails,test-clock-shift,late,$(CLOCK_SHIFT) --base $(CLOCK_CASE)_base.txt --eco $(CLOCK_CASE)_late.txt,late shift median +4.00)
+	$(call planted_fails,test-clock-shift,pin,$(CLOCK_SHIFT) --base $(CLOCK_CASE)_base.txt --eco $(CLOCK_CASE)_pin.txt,largest +10.60 +10.60 ps)
+	@$(CLOCK_SHIFT) --pin-limit 11 --base $(CLOCK_CASE)_base.txt --eco $(CLOCK_CASE)_pin.txt > /dev/null \
+	  || { echo "test-clock-shift: the pin case fails at a pin limit of 11 ps"; exit 1; }
+	@$(CLOCK_SHIFT) --base $(CLOCK_CASE)_spare_base.txt --eco $(CLOCK_CASE)_spare_renamed.txt \
+	  --renamed $(CLOCK_CASE)_renamed_cells.txt || { echo "test-clock-shift: the renamed spare flop failed"; exit 1; }
+	$(call planted_fails,test-clock-shift,unrecorded,$(CLOCK_SHIFT) --base $(CLOCK_CASE)_spare_base.txt --eco $(CLOCK_CASE)_spare_renamed.txt,missing spare_sdff_0/CLK)
+	$(call planted_fails,test-clock-shift,lost,$(CLOCK_SHIFT) --base $(CLOCK_CASE)_spare_base.txt --eco $(CLOCK_CASE)_spare_lost.txt --renamed $(CLOCK_CASE)_renamed_cells.txt,missing u_c/CLK$$)
+	@echo "test-clock-shift: the late list, the late pin and the lost clock pins fail, as they must"
+
+test-pending-figure:
+	$(call planted_fails,test-pending-figure,clock_worse,$(CLOCK_SHIFT) --base $(CLOCK_CASE)_base.txt --eco $(CLOCK_CASE)_late.txt --pending $(PENDING_CASE)_planted.txt --pending-key eco_clock_shift,FAIL eco_clock_shift slow_median now 4.00 ps)
+	@$(CLOCK_SHIFT) --base $(CLOCK_CASE)_base.txt --eco $(CLOCK_CASE)_late.txt --pending $(PENDING_CASE)_planted.txt \
+	  --pending-key eco_clock_shift_held --corner fast | grep '^arrivals: the shift' \
+	  || { echo "test-pending-figure: the late list failed against its own figures"; exit 1; }
+	$(call planted_fails,test-pending-figure,clock_bare,$(CLOCK_SHIFT) --base $(CLOCK_CASE)_base.txt --eco $(CLOCK_CASE)_late.txt --pending $(PENDING_CASE)_planted.txt --pending-key eco_clock_shift_bare,gives no figures)
+	$(call planted_fails,test-pending-figure,credit_worse,$(PYTHON) checks/pending.py --pending $(PENDING_CASE)_planted.txt --key eco_input_credit --flat-summary $(PENDING_CASE)_flat_worse.rpt,FAIL eco_input_credit shortfall now 0.80 ps)
+	@$(PYTHON) checks/pending.py --pending $(PENDING_CASE)_planted.txt --key eco_input_credit_held \
+	  --flat-summary $(PENDING_CASE)_flat_worse.rpt > /dev/null \
+	  || { echo "test-pending-figure: the credit shortfall failed against its own figure"; exit 1; }
+	$(call planted_fails,test-pending-figure,credit_other,$(PYTHON) checks/pending.py --pending $(PENDING_CASE)_planted.txt --key eco_input_credit --flat-summary $(PENDING_CASE)_flat_other.rpt,fails on more than input hold credits)
+	@echo "test-pending-figure: the worse figures, the bare row and the other fault fail, as they must"
 
 test-held-route: $(BUILD_DIR)/erc_bank/final.odb
 	@rm -rf $(HELD_TEST_DIR) && mkdir -p $(HELD_TEST_DIR)
@@ -236,7 +275,7 @@ test-held-route: $(BUILD_DIR)/erc_bank/final.odb
 	  || { echo "test-held-route: the stage routed freely"; exit 1; }
 	@echo "test-held-route: the fix stage stops when its held route fails, as it must"
 
-.PHONY: test-clock-shift test-held-route
+.PHONY: test-clock-shift test-pending-figure test-held-route
 
 # CELL COUNT OF EACH REVISION
 fix-cell-count: $(FIX_OWN_READY)
@@ -246,3 +285,11 @@ eco-cell-count: $(ECO_OWN_READY)
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) CHECK_RUN_DIR=$(ECO_DIR) cell-count
 
 .PHONY: fix-cell-count eco-cell-count
+
+# PICTURE OF THE FIX
+# The fixed layout with the spares that the patch used and the nets that the fix routed marked
+fix-picture-%: $(FIX_DIR)/%/final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FIX_DIR)/$*/final/final.def \
+	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(FIX_DIR)/$*/final/$*_fix.png IMAGE_WIDTH=1600 \
+	  USED_SPARES=$(FIX_DIR)/$*/fix/spares_used.txt PATCH_NETS=$(FIX_DIR)/$*/eco/fix_route_nets.txt \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FIX_DIR)/$*/logs/fix_picture.log 2>&1

@@ -50,11 +50,13 @@ test-fix-start:
 # PLANTED ROUTES
 # In the moved case the router shifted a wire of the clock net and of a signal net (n_a) that nothing
 # else changed, routed n_c again and freed n_d. The check must fail on both shifts and on n_a alone
-# with the clock net allowed, and pass on the base against itself.
+# with the clock net allowed, and pass on the base against itself. In the removed case the clock net and
+# n_b are gone, and the check must fail on both, and on the clock net alone with n_b in the patch's list.
 ROUTE_TEST_DIR := $(BUILD_DIR)/tests/route_check
 ROUTE_CASE     := tests/cases/route_check
 ROUTE_MOVED    := $(PYTHON) eco/route_diff.py --check --base $(ROUTE_CASE)_base.def --eco $(ROUTE_CASE)_moved.def \
                   --routed $(ROUTE_CASE)_routed.txt --freed $(ROUTE_CASE)_freed.txt
+ROUTE_REMOVED  := $(PYTHON) eco/route_diff.py --check --base $(ROUTE_CASE)_base.def --eco $(ROUTE_CASE)_removed.def
 
 test-route-check:
 	@rm -rf $(ROUTE_TEST_DIR) && mkdir -p $(ROUTE_TEST_DIR)
@@ -64,13 +66,24 @@ test-route-check:
 	@grep '^route_diff: PASS' $(ROUTE_TEST_DIR)/base.rpt || { echo "test-route-check: no verdict for the base"; exit 1; }
 	@if $(ROUTE_MOVED) --report $(ROUTE_TEST_DIR)/moved.rpt > $(ROUTE_TEST_DIR)/moved.log 2>&1; then \
 	  cat $(ROUTE_TEST_DIR)/moved.log; echo "test-route-check: the moved case passed"; exit 1; fi
-	@grep '^route_diff: FAIL clock nets changed 1, nets moved 1 .*: core_clk (clock, moved), n_a (moved)$$' $(ROUTE_TEST_DIR)/moved.rpt \
+	@grep '^route_diff: FAIL nets removed 0, clock nets changed 1, nets moved 1 .*: core_clk (clock, moved), n_a (moved)$$' $(ROUTE_TEST_DIR)/moved.rpt \
 	  || { cat $(ROUTE_TEST_DIR)/moved.log; echo "test-route-check: the moved case failed for other reasons"; exit 1; }
 	@if $(ROUTE_MOVED) --clock-allowed $(ROUTE_CASE)_clock_allowed.txt --report $(ROUTE_TEST_DIR)/allowed.rpt \
 	  > $(ROUTE_TEST_DIR)/allowed.log 2>&1; then \
 	  cat $(ROUTE_TEST_DIR)/allowed.log; echo "test-route-check: the moved case passed with the clock net allowed"; exit 1; fi
-	@grep '^route_diff: FAIL clock nets changed 0, nets moved 1 .*: n_a (moved)$$' $(ROUTE_TEST_DIR)/allowed.rpt \
+	@grep '^route_diff: FAIL nets removed 0, clock nets changed 0, nets moved 1 .*: n_a (moved)$$' $(ROUTE_TEST_DIR)/allowed.rpt \
 	  || { cat $(ROUTE_TEST_DIR)/allowed.log; echo "test-route-check: the allowed case failed for other reasons"; exit 1; }
-	@echo "test-route-check: the moved clock and signal wires fail as they must"
+	@if $(ROUTE_REMOVED) --report $(ROUTE_TEST_DIR)/removed.rpt > $(ROUTE_TEST_DIR)/removed.log 2>&1; then \
+	  cat $(ROUTE_TEST_DIR)/removed.log; echo "test-route-check: the removed case passed"; exit 1; fi
+	@grep '^route_diff: FAIL nets removed 2, clock nets changed 0, nets moved 0 .*: core_clk (clock, removed), n_b (removed)$$' \
+	  $(ROUTE_TEST_DIR)/removed.rpt \
+	  || { cat $(ROUTE_TEST_DIR)/removed.log; echo "test-route-check: the removed case failed for other reasons"; exit 1; }
+	@if $(ROUTE_REMOVED) --removed $(ROUTE_CASE)_removed.txt --report $(ROUTE_TEST_DIR)/listed.rpt \
+	  > $(ROUTE_TEST_DIR)/listed.log 2>&1; then \
+	  cat $(ROUTE_TEST_DIR)/listed.log; echo "test-route-check: the removed case passed with n_b listed"; exit 1; fi
+	@grep '^route_diff: FAIL nets removed 1, clock nets changed 0, nets moved 0 .*removed by the patch 1.*: core_clk (clock, removed)$$' \
+	  $(ROUTE_TEST_DIR)/listed.rpt \
+	  || { cat $(ROUTE_TEST_DIR)/listed.log; echo "test-route-check: the listed case failed for other reasons"; exit 1; }
+	@echo "test-route-check: the moved clock and signal wires and the removed nets fail as they must"
 
 .PHONY: test-route-check
