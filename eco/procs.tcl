@@ -677,7 +677,7 @@ proc touched_nets {before} {
 
 # A held route that fails stops the stage. ECO_FREE_ROUTE=1 asks for the free route by name, in which the
 # router may also move other nets' wires, the clock trunks among them.
-proc reroute {nets reports tag} {
+proc reroute {nets reports tag {branches {}}} {
   global signal_layers
   foreach net $nets {
     set wire [$net getWire]
@@ -686,12 +686,19 @@ proc reroute {nets reports tag} {
     }
   }
   global_route -end_incremental
+
+  # The incremental global route takes the wires off every net whose pins changed: the kept nets get
+  # theirs back
+  if {[llength $branches]} {
+    global results
+    read_net_wires $results/eco/${tag}_cut.def [lmap branch $branches {lindex $branch 0}]
+  }
   if {[info exists ::env(ECO_FREE_ROUTE)] && $::env(ECO_FREE_ROUTE)} {
     puts "eco: free route of $tag, asked for by ECO_FREE_ROUTE: the router may move other wires"
     lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -output_drc $reports/${tag}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
       -verbose 1
-  } elseif {![route_held [concat $nets [unwired_nets $nets]] $reports $tag]} {
+  } elseif {![route_held [concat $nets [unwired_nets $nets]] $reports $tag $branches]} {
     fail "the held route of $tag did not route clean; ECO_FREE_ROUTE=1 routes freely, moving other wires"
   }
   set markers [drc_markers $reports/${tag}_drc.rpt]
@@ -780,12 +787,19 @@ proc unwired_nets {nets} {
 # wiring is then read back. Where held wires shut in pins of the patch's cells or leave violations,
 # the nets over those cells or at those violations are routed too, and the session runs again.
 # Returns 0 if no attempt routed clean, and the caller then routes freely.
-proc route_held {nets reports tag} {
+proc route_held {nets reports tag {branches {}}} {
   global results eco_dir
   set prefix $results/eco/$tag
   set out [open ${prefix}_nets.txt w]
   puts $out [join [lmap net $nets {$net getName}] \n]
   close $out
+  set out [open ${prefix}_branches.txt w]
+  foreach branch $branches {
+    puts $out [join [list [lindex $branch 0] {*}[lindex $branch 1]]]
+  }
+  close $out
+  set ::env(HELD_BRANCHES) ${prefix}_branches.txt
+  set ::env(HELD_TAPS)     ${prefix}_taps.txt
   write_def ${prefix}_patched.def
   set ::env(HELD_DEF)    ${prefix}_patched.def
   set ::env(HELD_NETS)   ${prefix}_nets.txt
@@ -810,7 +824,7 @@ proc route_held {nets reports tag} {
     }
     close $in
     if {!$failed && [file exists ${prefix}_routed.def]} {
-      set markers [drc_markers $reports/${tag}_drc.rpt]
+      set markers [route_markers $reports/${tag}_drc.rpt ${prefix}_taps.txt]
       puts "eco: held route of $tag, attempt $attempt, $markers violations"
       puts [exec grep {^route_held:} $log]
       if {!$markers} {
@@ -844,7 +858,112 @@ proc route_held {nets reports tag} {
   }
   close $in
   read_net_wires ${prefix}_routed.def $names
+
+  # Each kept net gets back its wires with its branch joined, and is listed with the routed nets
+  if {[llength $branches]} {
+    puts [exec python3 $eco_dir/branch_wire.py join --kept ${prefix}_patched.def --routed ${prefix}_routed.def \
+      --branches ${prefix}_branches.txt --output ${prefix}_joined.def]
+    read_net_wires ${prefix}_joined.def [lmap branch $branches {lindex $branch 0}]
+    set out [open ${prefix}_nets.txt a]
+    puts $out [join [lmap branch $branches {lindex $branch 0}] \n]
+    close $out
+  }
   return 1
+}
+
+# Violations of a held route that stay in the layout: those at the joins of kept nets and their branches
+# and those against the scratch session's obstructions vanish. The report is rewritten with the rest.
+proc route_markers {report taps} {
+  global eco_dir
+  if {![file exists $report]} {
+    return 0
+  }
+  set options [expr {[file exists $taps] && [file size $taps] ? [list --taps $taps] : {}}]
+  set message [exec python3 $eco_dir/branch_wire.py markers --report $report {*}$options --output $report.kept]
+  puts $message
+  if {![regexp {, ([0-9]+) others$} $message -> count]} {
+    fail "violations of $report not read"
+  }
+  file rename -force $report $report.all
+  file rename -force $report.kept $report
+  return $count
+}
+
+# KEPT WIRES
+# A touched net with wires above the fix's top layer keeps them all: the stubs to the pins that it lost
+# are cut, and its new pins are routed to its kept wires as a branch. Returns the nets to route whole and
+# the kept ones, each with its gained and lost pins.
+proc split_branches {nets before top_layer} {
+  set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
+  set base_nets [lindex $before 1]
+  set whole {}
+  set branches {}
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  foreach net $nets {
+    set name [$net getName]
+    set wire [$net getWire]
+    set above 0
+    if {$wire ne "NULL" && [dict exists $base_nets $name]} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $top_level} {
+          set above 1
+          break
+        }
+      }
+    }
+    if {!$above} {
+      lappend whole $net
+      continue
+    }
+    set old [dict get $base_nets $name]
+    set new [net_pins $net]
+    set added [lmap pin $new {expr {$pin in $old ? [continue] : $pin}}]
+    set lost [lmap pin $old {expr {$pin in $new ? [continue] : $pin}}]
+    lappend branches [list $name $added $lost]
+    puts "eco: $name keeps its wires above $top_layer: [llength $added] pins gained, [llength $lost] lost"
+  }
+  odb::delete_dbShape $shape
+  odb::delete_dbWireShapeItr $shapes
+  return [list $whole $branches]
+}
+
+# The stubs of the kept nets to the pins that they lost are cut, through a DEF of the database, and
+# the kept wiring of every kept net is written for later
+proc cut_branch_stubs {branches prefix} {
+  global block eco_dir
+  set scale [expr {[$block getDbUnitsPerMicron] / [$block getDefUnits]}]
+  set out [open ${prefix}_stubs.txt w]
+  foreach branch $branches {
+    lassign $branch name added lost
+    foreach pin $lost {
+      set split [string last / $pin]
+      set inst [find_inst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "kept net $name lost pin $pin, whose cell is gone"
+      }
+      set box [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getBBox]
+      puts $out "$name $pin [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]"
+    }
+    if {![llength $lost]} {
+      puts $out $name
+    }
+  }
+  close $out
+  if {![llength $branches]} {
+    return
+  }
+  write_def ${prefix}_uncut.def
+  puts [exec python3 $eco_dir/branch_wire.py cut --def ${prefix}_uncut.def --stubs ${prefix}_stubs.txt \
+    --output ${prefix}_cut.def]
+  read_net_wires ${prefix}_cut.def [lmap branch $branches {lindex $branch 0}]
 }
 
 # The wiring of the given nets, read from a DEF that the scratch session wrote, is laid into the

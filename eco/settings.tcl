@@ -1,7 +1,7 @@
 # ROUTING
-# New wires beside the top's held clock wires made the ECO's clock 18 ps later at SS (run r16). The
-# top's ECO nets therefore run on M2 to M6 (the banks' epoch pins lie on M6, M7 keeps its bands) and
-# the global route leaves them no room in the tiles that a clock wire crosses on M4 to M6. The bank
-# keeps its signal layers, since its patch is on the hit path and its clock moved less than 3 ps.
+# New wires on the tracks beside the held clock wires made the ECO's clock late (run r18: +11.0 ps at
+# the top, +4.9 ps in the bank, at SS), so on M4 to M6, where the trunks run, the track beside each
+# clock wire is obstructed wherever it is free. The top's ECO nets run on M2 to M6 (the banks' epoch
+# pins lie on M6, M7 keeps its bands), and the bank's on its signal layers.
 set eco_layers       [dict get {erc_bank M2-M6 ozieri_erc M2-M6} $level]
-set eco_clock_layers [dict get {erc_bank {} ozieri_erc {M4 M5 M6}} $level]
+set eco_clock_layers [dict get {erc_bank {M4 M5 M6} ozieri_erc {M4 M5 M6}} $level]

@@ -46,7 +46,9 @@ def main():
     cells, drivers = read_netlist(args.netlist)
 
     lines = ["# Written by fix/bank_patch.py from the bank's release-1.1 netlist: every update also writes",
-             "# each free way, so the write enable of way W becomes enable | update_free[W]."]
+             "# each free way, so the write enable of way W becomes enable | update_free[W]. The enable",
+             "# gate's low-active output keeps its long wire to the SRAM pins; its input from an inverter",
+             "# is gated with update_free low instead, beside the gate."]
     for way in range(args.ways):
         sram = cells.get(f"\\g_way[{way}].u_sram.u_ram")
         if sram is None:
@@ -62,33 +64,46 @@ def main():
                 continue
             for enable_pin in ("A1", "A2"):
                 if enable_pins[enable_pin] == inverter_pins["A"]:
-                    shared.append((write_pin, enable_pin, inverter_pins["A"]))
+                    shared.append(inverter_pins["A"])
         if len(shared) != 1:
             sys.exit(f"bank_patch: way {way}: no single enable net shared by the write and enable terms")
-        write_pin, enable_pin, kept = shared[0]
+        kept = shared[0]
+
+        # The shared net is the low-active enable, an AND of two terms, and feeds only the two terms
+        gate = drivers.get(kept)
+        gate_master, gate_pins = cells[gate]
+        if not gate_master.startswith("AND2x"):
+            sys.exit(f"bank_patch: way {way}: {plain(kept)} is driven by {gate_master}, not an AND2")
+        loads = [name for name, (master, pins) in cells.items()
+                 for pin, net in pins.items() if net == kept and pin not in ("Y", "QN")]
+        if len(loads) != 2:
+            sys.exit(f"bank_patch: way {way}: {plain(kept)} has {len(loads)} loads, not the two enable terms")
+        inputs = [pin for pin in ("A", "B") if cells[drivers[gate_pins[pin]]][0].startswith("INVx")]
+        if not inputs:
+            sys.exit(f"bank_patch: way {way}: no input of {plain(gate)} comes from an inverter")
+        gated = inputs[-1]
+        term = gate_pins[gated]
+        term_loads = [name for name, (master, pins) in cells.items()
+                      for pin, net in pins.items() if net == term and pin not in ("Y", "QN")]
+        if len(term_loads) != 1:
+            sys.exit(f"bank_patch: way {way}: {plain(term)} has other loads than {plain(gate)}")
         free = cells.get(f"\\u_check.update_free[{way}]$_DFF_P_")
         if free is None:
             sys.exit(f"bank_patch: no register update_free[{way}]")
         free_low = free[1]["QN"]
-        # The old enable keeps its driver; the spares drive the enable term's inverter and the write
-        # term, which stand beside the SRAM pins. The gate and its inverter stand by update_free's
-        # register, whose scan flop drives weakly, and a buffer by the SRAM pins repeats the long wire.
         lines += [
-            f"# way {way}: {plain(kept)} is the old enable, low; {plain(free_low)} is update_free, low",
+            f"# way {way}: {plain(gate)} drives {plain(kept)}, the enable low; {plain(term)} is its input {gated};"
+            f" {plain(free_low)} is update_free, low",
             f"spare scrub_{way} nand2",
-            f"near scrub_{way} db:{plain(free_low)}",
-            f"pin scrub_{way} A db:{plain(kept)}",
+            f"near scrub_{way} db:{plain(kept)}",
+            f"pin scrub_{way} A db:{plain(term)}",
             f"pin scrub_{way} B db:{plain(free_low)}",
-            f"pin scrub_{way} Y new:fix_write_enable_{way}",
-            f"spare scrub_low_{way} inv",
-            f"near scrub_low_{way} scrub_{way}",
-            f"pin scrub_low_{way} A new:fix_write_enable_{way}",
-            f"pin scrub_low_{way} Y new:fix_write_enable_far_{way}",
-            f"spare scrub_drive_{way} buf",
-            f"pin scrub_drive_{way} A new:fix_write_enable_far_{way}",
-            f"pin scrub_drive_{way} Y new:fix_write_enable_low_{way}",
-            f"rewire {plain(drivers[write_pins[write_pin]])} A new:fix_write_enable_low_{way}",
-            f"rewire {plain(enable_cell)} {enable_pin} new:fix_write_enable_low_{way}",
+            f"pin scrub_{way} Y new:fix_enable_term_low_{way}",
+            f"spare scrub_term_{way} inv",
+            f"near scrub_term_{way} scrub_{way}",
+            f"pin scrub_term_{way} A new:fix_enable_term_low_{way}",
+            f"pin scrub_term_{way} Y new:fix_enable_term_{way}",
+            f"rewire {plain(gate)} {gated} new:fix_enable_term_{way}",
         ]
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")

@@ -52,13 +52,16 @@ write_chains $results/scan/chains.txt [read_chains $::env(BASE_DIR)/$level/final
 # The patch's nets get placement estimates, the others keep their extracted parasitics. The SRAM pins
 # are judged here, at the slow corner with the macro derates of the constraints.
 set patched [touched_nets $before]
+lassign [split_branches $patched $before [lindex [split $fix_layers -] end]] patched branches
+cut_branch_stubs $branches $results/eco/fix_route
 estimate_parasitics -placement
 report_patch_paths $spares $reports/fix_placed.rpt
 
 # ROUTING
-# Only the patch's nets are routed, on the fix's layers, around every other net's wires.
+# Only the patch's nets are routed, on the fix's layers, around every other net's wires. A touched net
+# with wires above them keeps its wires and gets a branch to its new pins.
 set ::env(HELD_LAYERS) $fix_layers
-reroute $patched $reports fix_route
+reroute $patched $reports fix_route $branches
 
 # TIMING ON THE ROUTES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -36,17 +36,38 @@ foreach inst [$block getInsts] {
   lappend labels [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns $y1]
 }
 
+# PATCH
+# A revision's picture marks the spares that its patch used and the nets that it routed, each listed one
+# a line in the files given.
+proc listed_names {variable} {
+  if {![info exists ::env($variable)]} {
+    return {}
+  }
+  set in [open $::env($variable)]
+  set names [lmap line [split [read $in] \n] {expr {$line eq "" ? [continue] : [lindex $line 0]}}]
+  close $in
+  return $names
+}
+set used_spares [listed_names USED_SPARES]
+set patch_nets  [listed_names PATCH_NETS]
+
 # The supply grid hides the channels' wiring, so it is left out. Highlights and labels exist only in
 # the GUI, so the picture is taken inside it, offscreen.
-proc draw_picture {image width labels} {
+proc draw_picture {image width labels used_spares patch_nets} {
   select -name spare_* -type Inst -highlight 4
   select -name tie_spare_* -type Inst -highlight 4
   foreach {x y} $labels {
     add_label -position [list $x $y] -anchor "bottom center" -color white -size 9 spare
   }
+  foreach name $patch_nets {
+    select -name $name -type Net -highlight 1
+  }
+  foreach name $used_spares {
+    select -name $name -type Inst -highlight 2
+  }
   save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
 }
-gui::show [list draw_picture $image $width $labels] false
+gui::show [list draw_picture $image $width $labels $used_spares $patch_nets] false
 if {![file exists $image]} {
   error "no picture written to $image"
 }

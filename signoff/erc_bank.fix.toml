@@ -55,13 +55,13 @@ inc = ["build/fix/tb"]
 plusargs = ["+test=fix_scrub +seed=30", "+test=fix_decode +seed=31"]
 
 # FROZEN
-# A metal-only fix: every cell, fill included, stays where release 1.1 placed it. The fix's nets are routed
-# on M2 to M4, but each net that the patch touches is laid again whole, and 10 of them ran on M5 or M6 in
-# release 1.1 (run r18), so every signal mask of the bank, M1 to M6 and V1 to V5, is cut again and no
-# layer is held here.
+# A metal-only fix: every cell, fill included, stays where release 1.1 placed it. The new nets are routed
+# on M2 to M4, and a touched net with wires on M5 or M6 keeps them, with only the stubs to its lost pins
+# cut and a branch routed to its new pins, so V4 and above stay as they were.
 [frozen]
 start = "$base/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V4", "M5", "V5", "M6"]
 reason = "metal-only fix of release 1.1 on spare cells: every update also writes the free ways of its set (bad-parity scrub)"
 
 # DISTURBANCE
