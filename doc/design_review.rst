@@ -10,8 +10,9 @@ that changed the interface (M1, M2). The specification, section Changes from
 the architecture plan, gives the resulting design. The cases of the flush-epoch
 change (E1 to E6) were worked through when its RTL was written. A review of the
 release-1.0 hand-off, read from the files of run r14, found six more (R1 to
-R6), which release 1.1 fixes, and a read-only review of release 1.1 five more
-(R7 to R11), which release 1.2 fixes.
+R6), which release 1.1 fixes, a read-only review of release 1.1 five more
+(R7 to R11), which release 1.2 fixes, and a read-only review of release 1.2
+five more (R12 to R16), which release 1.3 fixes.
 
 First review
 ============
@@ -425,14 +426,16 @@ build) and r19 (the release run) show the fixes.
        routed again.
      - high
      - The EPOCH flops take the places of spare flops, which hang on core
-       clock leaves already, so no clock net is routed again. The ECO top
-       routes its nets on M2 to M4, below the trunks, and the fix routes on
-       M2 to M4 too. The clock comparison fails where the median moves by
-       more than 3 ps at SS or FF, and the integration notes give the ECO
-       revision's own insertion delays.
-     - the clock comparisons of runs r18 and r19 (fixed base against
-       release 1.1, ECO top against the fixed base), ``make
-       test-clock-shift`` with a list 4 ps late
+       clock leaves already, so no clock net is routed again, and the fix
+       routes on M2 to M4. Release 1.2 left the case open: its ECO top routed
+       on M2 to M6 and its clock still came a median +11.0 ps late at SS
+       (run r19). Release 1.3 measures the cause and closes it (R13 to R15
+       and run r20): the held route obstructs the free track beside every
+       clock wire on M4 to M6. The clock comparison fails where the median
+       moves by more than 3 ps or any pin by more than 10 ps, at SS or FF.
+     - the clock comparisons of runs r18 to r21 (fixed base against
+       release 1.1, ECO bank and top against the fixed base), ``make
+       test-clock-shift``
    * - R9
      - The release-1.1 commit 79f46b1 carries the release-1.0 outline and
        figures in the README and integration notes. The corrected documents
@@ -472,4 +475,63 @@ build) and r19 (the release run) show the fixes.
        the integration notes for the next base.
      - flat timing of runs r18 and r19 (link-input hold table), ``make
        test-flat-timing`` (a cut and a missing listing fail)
-
+   * - R12
+     - Once ``signoff/pending`` has a row ``eco_clock_shift`` or
+       ``eco_input_credit``, the clock comparison and the ECO's flat timing
+       exit 0 on any failure, so a +50 ps shift passes as +11.0 ps does.
+     - high
+     - A pending row of our own checks ends with its figures, each of which
+       grows as the result gets worse. The check reads them with
+       ``checks/pending.py`` and fails when a new figure is more than 0.5 ps
+       worse, printing both, or when the row gives none. The flat timing
+       check also fails on any fault other than an input hold credit.
+     - ``make test-pending-figure`` (a worse shift, a worse credit, a row
+       without figures and another flat fault fail)
+   * - R13
+     - The bank's metal fix cuts every signal mask, M1 to M6 and V1 to V5:
+       the held route lays each touched net again whole, and 10 of them ran
+       on M5 or M6 (run r18). Its sign-off configuration holds no layer.
+     - medium
+     - The patch gates the enable term at the enable gate's input beside
+       it, so the long enable wires to the SRAM pins keep both ends and are
+       not touched. A touched net with wires above M4 keeps them: the stubs
+       to its lost pins are cut, and its new pins are routed as a branch to
+       its kept wire on M2 to M4 (``eco/branch_wire.py``). The fix cuts V1
+       to V3 and M2 to M4, and sign-off's frozen layers hold V4 to M6.
+     - sign-off of the fixed bank (frozen layers), mask table of run r20
+   * - R14
+     - Documents disagree with the runs: the README's open items give the
+       ECO top's shift as about 13 and 9 ps against +11.0 and +6.7 ps, R8
+       says the ECO top routes on M2 to M4 and calls the case fixed, the
+       ECO settings keep the bank's layers because its clock moved less
+       than 3 ps (it moved +4.9 ps), release 1.2 is named only as the
+       commit that adds r19, r19 has a garbled sentence, the run table has
+       no row for r19, and the README leaves out the ECO revision's
+       link-input endpoints that are more optimistic alone.
+     - low
+     - Every figure is taken from the release run's reports, one set in
+       every document. The README names each release by its commit hash,
+       and the run table has a row for every run record.
+     - run record r21 (release 1.3), README
+   * - R15
+     - ``eco/route_diff.py`` computes the nets removed from the base but
+       never judges them, drops a clock pin that is missing from the new
+       layout without a word, and bounds only the median shift.
+     - medium
+     - A removed net fails unless the ECO's record of removed nets lists
+       it, a missing clock pin fails unless the record of renamed spare
+       flops maps it, and the largest shift of any one pin is bounded by
+       10 ps at each corner beside the median's 3 ps.
+     - ``make test-route-check`` (case ``removed``), ``make
+       test-clock-shift`` (cases ``pin``, ``spare_lost``,
+       ``spare_renamed``)
+   * - R16
+     - The mutant rules of the fix and the ECO count a mutant caught when
+       any run fails, a compile error or the time-out included.
+     - medium
+     - A mutant is caught only by a run that compiled and ended with a
+       failed check of the bench, which its verdict names. A compile
+       error, a crash, a time-out or a run without the bench's verdict
+       fails the rule. Every mutant of both rules is still caught.
+     - ``make test-mutant-rule`` (a mutant that does not compile and one
+       that hangs are both refused), ``make fix-mutants eco-mutants``
