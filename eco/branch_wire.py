@@ -162,6 +162,50 @@ def cut(args):
     write_def(args.output, result)
 
 
+# The branch lands on its kept wire wherever the router chose, often inside a kept segment, and
+# extraction joins wires only at their points. Every segment is therefore split at each point of the
+# net that lies inside it, and shapes that then repeat are written once.
+def joined(net_pieces):
+    parts = [shape for piece in net_pieces for shape in shapes(piece) if shape[0] != "point"]
+    points = set()
+    for kind, layer, point, value in parts:
+        points.add((int(float(point[0])), int(float(point[1]))))
+        if kind == "segment":
+            points.add((int(float(value[0])), int(float(value[1]))))
+    split = []
+    for shape in parts:
+        kind, layer, point, value = shape
+        if kind != "segment":
+            split.append(shape)
+            continue
+        x0, y0, x1, y1 = (int(float(v)) for v in (point[0], point[1], value[0], value[1]))
+        inside = sorted(
+            (x, y) for x, y in points
+            if (x0 == x1 == x and min(y0, y1) < y < max(y0, y1)) or (y0 == y1 == y and min(x0, x1) < x < max(x0, x1)))
+        if not inside:
+            split.append(shape)
+            continue
+        if (x1, y1) < (x0, y0):
+            point, value = value, point
+        corners = [point] + [(str(x), str(y), None) for x, y in inside] + [value]
+        split += [("segment", layer, start, end) for start, end in zip(corners, corners[1:])]
+    # A branch often runs over its pin, the kept wire, and may carry TAPER where it does; a segment that
+    # repeats another on its layer was seen to leave the net in two parts at extraction
+    unique = []
+    seen = set()
+    for kind, layer, point, value in split:
+        place = (int(float(point[0])), int(float(point[1])))
+        if kind == "segment":
+            end = (int(float(value[0])), int(float(value[1])))
+            key = (kind, layer.split()[0]) + tuple(sorted([place, end]))
+        else:
+            key = (kind, layer.split()[0], place, tuple(value) if isinstance(value, list) else value)
+        if key not in seen:
+            seen.add(key)
+            unique.append(written((kind, layer, point, value)))
+    return unique
+
+
 def join(args):
     kept = read_nets(args.kept)
     routed = read_nets(args.routed)
@@ -174,10 +218,11 @@ def join(args):
             sys.exit(f"branch_wire: net {name} is not in {args.kept}")
         if branch not in routed or not pieces(routed[branch]):
             sys.exit(f"branch_wire: the branch {branch} of {name} was not routed")
-        wiring = [" ".join([piece[0]] + piece[1]) for piece in pieces(kept[name])]
-        added = [" ".join([piece[0]] + piece[1]) for piece in pieces(routed[branch])]
-        result[name] = wiring + added
-        print(f"branch_wire: {name} keeps {len(wiring)} pieces and gains {len(added)}")
+        wiring = pieces(kept[name])
+        added = pieces(routed[branch])
+        result[name] = joined(wiring + added)
+        print(f"branch_wire: {name} keeps {len(wiring)} pieces and gains {len(added)}, "
+              f"{len(result[name])} once joined")
     write_def(args.output, result)
 
 
