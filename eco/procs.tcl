@@ -562,9 +562,11 @@ proc hold_all_but {nets} {
       }
     }
   }
+  # Registers and clock gates stay as they are even where the ECO touched them: a resized register moves
+  # its clock pin, so its clock net would be routed again (release 1.3's first release run)
   set held {}
   foreach inst [$block getInsts] {
-    if {![dict exists $free inst:[$inst getName]] && ![$inst isDoNotTouch]} {
+    if {(![dict exists $free inst:[$inst getName]] || [[$inst getMaster] isSequential]) && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
