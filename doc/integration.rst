@@ -8,14 +8,17 @@ top (interface specification: bad-parity scrub on every update, and the ERROR
 response on words that the register map does not name), with release 1.1's
 sequencer. The ECO revision adds the EPOCH register at 0x00C and is laid on
 the fixed base. Both revisions have the same outline, pins and power grid, and
-the same clock tree with the same nets and sinks, but the ECO revision's top
-clock arrives later (section Clock insertion delay), so the chip's timing must
-take each revision's own views. Every figure below names the run it comes
-from. Run r14 is release 1.0 (commit f07deb0) and run r17 release 1.1 (commit
+the same clock tree with the same nets and sinks. From release 1.3 the ECO
+revision's clock also arrives with the fixed base's (section Clock insertion
+delay); the chip's timing still takes each revision's own views. Every figure
+below names the run it comes from. Run r14 is release 1.0 (commit f07deb0) and run r17 release 1.1 (commit
 79f46b1, documents 8234ace), each rebuilt from a clean checkout and signed off
 at sign-off's release bars. Run r16 is the working build of release 1.1, whose
 layouts r17 repeated exactly; the fixed base keeps every cell of them. Run r18
-is the working build of release 1.2, and run r19 its release run. Release 1.1
+is the working build of release 1.2 and run r19 its release run (commit
+cd0157e over the code of 219e6ac). Run r20 is the working build of release
+1.3, which lays the bank's fix on V1 to V3 and M2 to M4 and holds the ECO
+revision's clock to the fixed base, and run r21 its release run. Release 1.1
 added spare cells to every level, which widened the sequencer to 55.080 um and
 the top to 442.368 um.
 
@@ -122,20 +125,13 @@ SDC                  Meant for                                   Carries
   reaches ``u_bank2`` 23.7 ps after the mean clock of its registers at the fast
   corner (run r16, table INPUT HOLD CREDIT of
   ``build/ozieri_erc/flat/func_fast.rpt``), and in the fixed base of release
-  1.2 alike (run r18). Block timing of a partition used outside this top
-  needs a credit measured there.
+  1.2 and 1.3 alike (runs r18 and r20). Block timing of a partition used
+  outside this top needs a credit measured there.
 * Flat timing also compares each link-input endpoint's hold slack with the
-  partition timed alone at the fast corner (``link_hold.rpt``). In the fixed
-  base no endpoint is more optimistic alone; the closest is
-  ``u_bank2/lookup_data_q[40]``, 0.9 ps more pessimistic alone. In the ECO
-  revision, whose top clock is later (section Clock insertion delay), 16 are,
-  by up to 3.5 ps: ``u_bank2/lookup_data_q`` bits 37, 40 (3.5 ps), 34 (3.1),
-  26, 31 (1.8), 6, 46, 8, 9, 25, 43, 29 and ``u_bank0/lookup_data_q`` bits
-  29 and 33, all with flat hold of +11.8 ps or more, and the earliest link
-  input of ``u_bank2`` reaches it 19.9 ps after its mean clock, below the
-  20 ps credit (open in ``signoff/pending``). The credit cannot change on
-  these masks without hold cells; a next base should take these endpoints
-  into the partitions' constraints (run r18).
+  partition timed alone at the fast corner (``link_hold.rpt``). In neither
+  revision is an endpoint more optimistic alone (run r20). In the ECO
+  revision the closest is ``u_bank2/lookup_data_q[40]``, 0.7 ps more
+  pessimistic alone, and the smallest flat hold at a link input is +16.4 ps.
 
 The reference registers of run r17, the release run of release 1.1, are the
 following (named in each SDC, functional mode).
@@ -225,18 +221,10 @@ ozieri_erc    core_clk    281.8 (231.0 to 334.4)  188.6 (158.1 to 234.0)  220.7 
 ozieri_erc    fabric_clk  42.5 (38.4 to 46.5)     29.2 (26.3 to 32.1)     33.6 (30.4 to 36.9)
 ============  ==========  ======================  ======================  ======================
 
-The fixed base of release 1.2 has the same insertion delays to 0.1 ps (run
-r18; the top's ``core_clk`` reads 281.9 ps at the slow corner). The ECO
-revision has its own, later by 4 to 11 ps, because its new wires load the
-tree; its views carry them (run r18, means only):
-
-============  ==========  ======  ======  ========
-Level         Clock       Slow    Fast    Typical
-============  ==========  ======  ======  ========
-erc_bank      clk         188.5   124.7   146.9
-ozieri_erc    core_clk    292.3   195.1   228.5
-ozieri_erc    fabric_clk  42.6    29.3    33.7
-============  ==========  ======  ======  ========
+The fixed base has the same insertion delays to 0.1 ps (runs r18 and r20).
+The ECO revision's are within 0.6 ps of them (run r20, commit 37eaa69: bank
+184.6, 121.8 and 143.6 ps at the slow, fast and typical corners; top
+``core_clk`` 282.1 ps at the slow corner).
 
 In r16 the bank's earliest sink is an SRAM clock pin at every corner, and so
 is its latest at the fast and typical corners (a register at the slow corner).
@@ -454,15 +442,16 @@ procedure step by step and why a zero fill count is not enough.
 and this revision's under ``build/handoff/eco/``, with the same files. The ECO
 bank is signed off on its own, and the ECO top is timed on its views; the
 sequencer's files are release 1.1's. Releases 1.0 and 1.1 built both
-revisions' hand-off from a clean checkout (runs r14 and r17), and release 1.2
-builds the fixed base's and the ECO revision's (run r19).
+revisions' hand-off from a clean checkout (runs r14 and r17), and releases 1.2
+and 1.3 build the fixed base's and the ECO revision's (runs r19 and r21).
 
 The ECO's eight EPOCH flops take the places of spare flops of ``core_clk``,
 which hang on leaves of the tree already, so the tree keeps every net and sink
-of the fixed base but for their names. The ECO top's own registers are still
-clocked later than the fixed base's (section Clock insertion delay), because
-the ECO's new wires load the trunks; the chip's timing must use the ECO
-revision's own views for it.
+of the fixed base but for their names. The ECO's held route keeps the track
+beside every clock wire on M4 to M6 free, so the ECO top's and the ECO bank's
+registers are clocked within a fraction of a ps of the fixed base's (section
+Clock insertion delay). In release 1.2 new wires beside the trunks had made
+the ECO top's clock a median +11.0 ps late at SS (runs r19 and r20).
 
 Rules for the backend and software
 ==================================

@@ -878,17 +878,25 @@ fix starts from release 1.1's routed databases, held to a digest of run r17's
 layouts, and uses spare cells and existing logic alone.
 
 * Bank, bad-parity scrub: the write enable of way W becomes the old enable or
-  ``update_free[W]``. A NAND2 and an INV beside the ``update_free`` register,
-  whose scan flop drives weakly, form it from the old enable's low net and the
-  register's low output, and a BUF beside the SRAM pins repeats it into the
-  enable term's inverter and the write term's AOI21. That is 24 spares for
-  eight ways.
+  ``update_free[W]``. The enable's low net is an AND2 whose output runs on M5
+  or M6 to the SRAM pins of its way, and whose other input comes from an
+  inverter beside it. From release 1.3 a NAND2 and an INV from the nearest
+  spare group gate that input with ``update_free`` low, so the AND2 drives
+  the new enable on its old wire, which is not touched. That is 16 spares for
+  eight ways. Release 1.2 gated the enable net at its far end with 24 spares,
+  which laid the long nets again on M2 to M4 and cut V4 to M6 too.
 * Top, decode errors: a word above 12 or equal to 3 is refused in the data
   phase. Fifteen spares (NAND2, NOR2, OAI21, INV) decode the registered word
   and OR it into ``misaligned`` where the data-phase logic reads it.
 
-The fix's nets run on M2 to M4. A net that the patch touches is laid again
-whole, so where it ran higher in release 1.1 those masks are cut too.
+The fix's new nets run on M2 to M4, and so do the touched nets that ran no
+higher. A touched net with wires on M5 or M6 keeps all its wires: the stub to
+each pin that it lost is cut, and its new pin is routed as a branch to its
+nearest kept wire on M2 to M4. Both fixes therefore cut V1 to V3 and M2 to M4
+alone, and M1 only where a new V1 via lands on a cell pin. We chose the patch
+point over a branch on every long net because it leaves the SRAM end of each
+enable as it was, and the four nets that still need a branch are short ones
+beside the gate and the ``update_free`` registers (run r20).
 
 Timing budgets
 ==============

@@ -40,6 +40,7 @@ again. IR drop and power as in r18. The fixed levels add, remove, resize and mov
 Documents
 ---------
 
-The release is commit the commit after 219e6ac that adds this record, which holds the documents checked against this run's figures.
+The release is commit cd0157e, the commit after 219e6ac that adds this record and holds the
+documents checked against this run's figures.
 It differs from the built commit in documents alone (``git diff --stat 219e6ac`` lists only
 README.md and files under runs/ and doc/).

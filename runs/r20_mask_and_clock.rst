@@ -126,7 +126,13 @@ The clock nets now gain 20.3 fF at the top and 7.4 fF in the bank, mostly on lea
 +1.06 fF), where no obstruction is drawn; the trunks gain at most +0.34 fF. Flat timing of the ECO
 revision passes, the link-input credit included, so ``signoff/pending`` is empty.
 
-ECO figures from the stage: bank 173 cells added, 9 removed, 9 resized, 1 moved, 354 nets routed
+Commit 37eaa69 holds every register and clock gate during the ECO's repair (run r21, first
+attempt). On it the working build gives ECO bank 173 cells added, 9 removed, 8 resized, 0 moved,
+342 nets routed again, and ECO top 298, 104, 29 and 4, 612 nets; every route comparison passes, and
+the clock comparison reads medians of +0.52 and +0.37 ps (bank, SS and FF, largest pin +1.86 ps)
+and -0.12 and -0.11 ps (top, largest +0.86 ps).
+
+ECO figures of commit 5856f7a from the stage: bank 173 cells added, 9 removed, 9 resized, 1 moved, 354 nets routed
 again, setup +2.1 ps, hold +8.7 ps; top 299 added, 104 removed, 29 resized, 4 moved, 613 nets, setup
 +69.4 ps, hold +8.1 ps at FF. Sign-off's figures are in the release record.
 

@@ -19,66 +19,71 @@ are in `doc/images/` (`make final-picture-LEVEL`, run r16).
 
 ## Status
 
-Release 1.2 fixes two faults of release 1.1 in metal only, on the spare cells and existing logic of
-release 1.1's routed layouts, and lays the flush-epoch revision again on the fixed base:
+Release 1.3 keeps the function of release 1.2, two metal-only fixes of release 1.1 and the
+flush-epoch revision laid on the fixed base, and changes how both are laid:
 
-- Bad-parity scrub (bank): every install and invalidate also clears each valid way of its set
-  that has bad parity, so a soft error no longer makes PARITY_COUNT climb at the lookup rate.
+- Bad-parity scrub (bank): every install and invalidate also writes each free way of its set, so a
+  valid way with bad parity is cleared and a soft error no longer makes PARITY_COUNT climb at the
+  lookup rate.
 - Decode errors (top): an access to a word of the slave's window that the register map does not
   name gets the ERROR response and does nothing (0x00C is named in the ECO revision only).
 
-The fixes are `fix/rtl.patch` on the frozen `rtl/` (release 1.1), stated in
-doc/interface.rst. The fixed bank and top are laid by `fix/fix.tcl` on the release-1.1
-databases, which are first held to a digest of release 1.1's layouts, with no cell added,
-removed, resized or moved (Metal fix in the layout flow's README). The sequencer is release
-1.1's. Release 1.2 also corrects what a review of release 1.1 found (doc/design_review.rst,
-cases R7 to R11): a failed held route now stops the ECO, and route and clock comparisons check
-both revisions; the ECO's EPOCH flops take spare flops already on clock leaves; spare flops are
-exempt from scan only while their D is tied; flat timing compares every link-input endpoint with
-the partition timed alone.
+The fixes are `fix/rtl.patch` on the frozen `rtl/` (release 1.1), stated in doc/interface.rst.
+The fixed bank and top are laid by `fix/fix.tcl` on the release-1.1 databases, first held to a
+digest of release 1.1's layouts, with no cell added, removed, resized or moved (Metal fix in the
+layout flow's README). The sequencer is release 1.1's.
+
+What changed from release 1.2, and why:
+
+- The bank's fix now cuts V1 to V3 and M2 to M4 only, as the top's does, where release 1.2 cut
+  every signal mask of the bank: the scrub gates the enable gate's input beside it, so the long
+  enable wires to the SRAMs stay as they are, and a touched net with wires on M5 or M6 keeps them
+  and gets a branch to its new pin (run r20). Sign-off's frozen layers hold V4 to M6 of the bank
+  and V4 to M9 of the top.
+- The ECO revision's clock now arrives with the fixed base's: the ECO's held route keeps the track
+  beside every clock wire on M4 to M6 free, where release 1.2's new wires ran beside the trunks
+  and made the top's clock a median +11.0 ps late at SS (run r20 measures the load). With it the
+  input hold credit holds in flat timing, and `signoff/pending` is empty.
+- Corrections of a review of release 1.2 (doc/design_review.rst, R12 to R16): a pending row of our
+  own checks carries its figures and fails when a figure gets worse; the route and clock
+  comparisons judge removed nets, lost clock pins and every pin's shift; the mutant rules count
+  only a failed bench check as a catch; and the documents take one set of figures.
 
 | level | fixed base | ECO revision on the fixed base |
 |---|---|---|
-| bank | SIGNOFF PASS (frozen: no cell changed, clock tree kept) | SIGNOFF PASS |
+| bank | SIGNOFF PASS (frozen: no cell changed, clock tree and V4 to M6 kept) | SIGNOFF PASS |
 | sequencer | release 1.1's, SIGNOFF PASS | release 1.1's |
 | top | SIGNOFF PASS (frozen: no cell changed, V4 to M9 kept) | SIGNOFF PASS |
 
-Release 1.2 is the commit that adds run record r19, over the code of 219e6ac: its release run (r19),
-`make -j2 signoff RELEASE=1` and `make handoff` from a clean checkout, signed off every level of both
-revisions at sign-off's release bars with the same figures as the working build (r18) and built the
-hand-off of both. Two of our own checks stand open on the ECO revision
-(`signoff/pending`): its top's clock arrives a median +11.0 ps later at SS than the fixed base's,
-against a limit of 3 ps, and with it the bank's input hold credit reads 19.9 against 20 ps in flat
-timing. All our other checks pass on both revisions: the start digest, equivalence with its planted
-fault, route comparison, flat timing, scan shift, four-state simulation, final layout checks with
-the used spares, clock check and cell count.
+The verdicts are those of a release run from a clean checkout of 27253f2 (`make -j2 signoff
+RELEASE=1`, 05:40 to 07:50): every level of both revisions gave SIGNOFF PASS at the release bars, but
+our route comparison of the ECO bank failed on one clock leaf, routed again because the ECO's repair
+had resized a register (run record r21). Commit 37eaa69 holds registers during the repair; on it the
+working build passes every route and clock comparison (run r20), and the release run of 37eaa69 is
+under way. Until it ends, release 1.3 is not signed off from a clean build.
 
-Release 1.1 is commit `79f46b1` with its documents in `8234ace` (run r17); release 1.0 is
-`f07deb0` (run r14). RTL is frozen at commit `c0e17fb`; the fixes and the flush epoch are
+Releases, by commit: 1.0 is `f07deb0` (run r14); 1.1 is `79f46b1` with its documents in
+`8234ace` (run r17); 1.2 is `cd0157e`, documents over the code of `219e6ac` (run r19); 1.3 is
+to be named once its release run ends (run r21). RTL is frozen at commit `c0e17fb`; the fixes and the flush epoch are
 patches to it.
 
 ## Open items and known weaknesses
 
-- Open, in `signoff/pending`: the ECO top's clock arrives a median of about 13 ps later at SS and
-  9 ps at FF than the fixed base's (limit 3 ps, `make eco-clock-shift-ozieri_erc`, run r18). No
-  clock net is routed again any more (the EPOCH flops take spare flops on existing leaves), but the
-  ECO's new wires still load the trunks from the first stage on: `clkbuf_1_0_0_core_clk`'s input
-  slew rose from 62.1 to 73.0 ps at SS. Three attempts left it: routing the ECO's nets on M2 to M6
-  with M5 and M6 at a tenth of their room (+13.2 ps), keeping the global route out of every tile
-  that a clock wire crosses on M4 to M6 (+13.2 ps), and obstructing the tracks beside the trunks
-  (1,641 violations against held wires, no route). Sign-off's clocks and slack pass on the ECO top;
-  the integration notes give the ECO revision's own insertion delays.
-- The bank's metal fix cuts every signal mask (M1 to M6, V1 to V5), not only M1 to M4: the held
-  route lays each net that the patch touches again whole, and 10 of them ran on M5 or M6 in
-  release 1.1 (run r18). The top's fix cuts M1 to M4 and V1 to V3 only.
-- The partitions' 20 ps input hold credit holds in our top by a few ps. Flat timing now compares
-  every link-input endpoint with the partition timed alone at FF and finds none where alone is more
-  optimistic; the closest is `u_bank2/lookup_data_q[40]`, 0.9 ps more pessimistic alone (run r18).
+- Nothing stands in `signoff/pending`. The ECO revision's clock comparison against the fixed
+  base reads medians of +0.52 ps (bank) and -0.12 ps (top) at SS and +0.37 and -0.11 ps at FF, the largest pin +1.86 ps (run r20, commit 37eaa69) (limits 3 ps median and 10 ps a pin).
+- The clock leaves on M3 keep no free track beside them, and take most of the ECO's remaining
+  clock load (up to +1.1 fF a leaf net at the top, run r20).
+- The bank fix's new V1 vias take M1 only as their bottom enclosure on cell pins, which is the
+  pins' width; we did not compare each with its pin's shape (run r20).
+- The partitions' 20 ps input hold credit holds in our top by a few ps. Flat timing compares every
+  link-input endpoint with the partition timed alone at FF and finds none where alone is more
+  optimistic in either revision; in the ECO revision the closest is `u_bank2/lookup_data_q[40]`, 0.7 ps more pessimistic alone, and the smallest flat hold at a link input is +16.4 ps (run r20).
 - The ECO's EPOCH flops take spare flops up to 154 um from the register block, wherever the nearest
   free spare flop of the core clock stands, and the top's spare flops near its register block are
   used up by it.
-- Spare spread and density are judged on the base only; after the fix the bank's farthest point
-  from an unused BUF is 80.4 um and the top's from an unused NOR2 65.1 um (limit 50, reported).
+- Spare spread and density are judged on the base only; after the fix the bank's farthest point from an unused spare is 29.2 um (limit 50), but its fewest
+  unused gates within 50 um of a point are 16 (rule 20); the top's farthest from an unused NOR2 is
+  65.1 um and its fewest gates 12 (reported, first release run of r21).
 - The IR check judges the bank with the top's stacks over `u_bank0`, the copy with the fewest feed
   points. The check alone on `u_bank1`'s stacks reads 0.78% and 0.76%, 0.02% worse (run r13),
   still within 1.0%.
@@ -102,6 +107,14 @@ patches to it.
   off again.
 
 ## Targets and results
+
+Release 1.3 so far, from the first release run of 27253f2 (sign-off's `report.json`): fixed bank setup
++3.7 ps (release 1.2: +4.5), hold +8.1 ps, IR drop 0.78%, power 33.72 mW, 36 nets routed again and
+no cell changed; fixed top and sequencer as in release 1.2 (+93.3 and +11.6 ps, +8.3 and +6.0 ps).
+Masks of the fixes (run r20): bank V1, M2, V2, M3, V3 and M4 (release 1.2: M2 to M6 and V1 to V5),
+top the same six, as in release 1.2. The ECO layouts of 37eaa69 (run r20): bank 173 cells added,
+9 removed, 8 resized, 0 moved, 342 nets routed again; top 298 added, 104 removed, 29 resized,
+4 moved, 612 nets. The full table follows the release run.
 
 Release 1.2, run r18 (the working build; sign-off's `report.json` of each level, and our checks).
 The fixed base keeps every cell, the outline, pins, grid and clock tree of release 1.1, so the
@@ -193,7 +206,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 
 | command | what it does |
 |---|---|
-| `make ci` | the continuous-integration set: the bench, mutants and coverage on the RTL, the bank through placement with its equivalence proof, early sign-off of every level, the layout and coverage checks and their planted faults, and the fixed RTL's bench, its runs failing on `rtl/`, its mutants and the route and clock comparisons' planted cases |
+| `make ci` | the continuous-integration set: the bench, mutants and coverage on the RTL, the bank through placement with its equivalence proof, early sign-off of every level, the layout and coverage checks and their planted faults, and the fixed RTL's bench, its runs failing on `rtl/`, its mutants, and the planted cases of the mutant rules, the pending figures and the route and clock comparisons |
 | `make coverage` | line and branch coverage of the RTL by all bench runs, against 90% each, into `build/coverage/` (`summary.rpt`, `uncovered.txt`, `annotated/`) |
 | `make synth-LEVEL` | synthesis of `erc_bank`, `erc_seq` or `ozieri_erc` into `build/LEVEL/synth/` |
 | `make place-LEVEL`, `make final-LEVEL` | layout through placement, or to the final database, GDS and views |
@@ -201,10 +214,12 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make layout-check-final-LEVEL` | the same check on the final layout, and at the top on its LEF view's M7 bands; `CHECK_RUN_DIR=` reads another run's build folder |
 | `make cell-count` | placed cells of each final layout and the block's total against the planned 117,000, into `build/checks/cell_count.rpt` |
 | `make scan-shift-LEVEL` | our own scan shift simulation of every chain of `build/LEVEL/final/final.v` (or `NETLIST=`), report in `build/LEVEL/checks/scan_shift.rpt`; `make test-scan-shift` runs it on planted faults |
-| `make signoff` | the two revisions of release 1.2 (with `RELEASE=1`, at sign-off's release bars): every level of release 1.1 rebuilt to GDS and held to its digest, the fixed bank and top laid on it and signed off with the sequencer, our checks of the fixed base, then the ECO revision on the fixed base, its sign-off and its checks |
+| `make signoff` | the two revisions of release 1.3 (with `RELEASE=1`, at sign-off's release bars): every level of release 1.1 rebuilt to GDS and held to its digest, the fixed bank and top laid on it and signed off with the sequencer, our checks of the fixed base, then the ECO revision on the fixed base, its sign-off and its checks |
 | `make fix-rtl`, `make fix-bench`, `make fix-bench-old`, `make fix-mutants` | the fixed RTL (`rtl/` with `fix/rtl.patch` in `build/fix/rtl`), its bench with the runs of the two fixes, those runs failing on `rtl/`, and the patch's mutants |
 | `make fix-ozieri_erc`, `make fix-checks`, `make fix-own-checks` | the metal fix laid on release 1.1's databases into `build/fix/` (see Metal fix in the layout flow's README), its start digest, equivalence proofs with a planted fault, scan shift, route and clock comparisons, and our other checks on it; `make signoff-fix-ozieri_erc` signs it off |
 | `make test-fix-start`, `make test-route-check`, `make test-clock-shift`, `make test-held-route` | the start digest, route comparison and clock comparison failing on planted cases, and the fix stage stopping when its held route fails |
+| `make test-mutant-rule`, `make test-pending-figure` | a mutant that does not compile and one that hangs are refused by both mutant rules, and a pending row is held to its figures (worse figures and a row without figures fail) |
+| `make fix-picture-LEVEL` | the fixed layout with the spares that the patch used and the nets that the fix routed marked, into `build/fix/LEVEL/final/LEVEL_fix.png` |
 | `make clock-check` | our own check of the partitions' register arrivals against the top's at the slow corner; `make test-clock-check` shows it failing on partitions offset by 100 ps |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
 | `make macro-derate` | the kit's SS/TT and FF/TT ratios behind the derates of the typical-only SRAM views, into `build/derate/` |

@@ -109,8 +109,9 @@ under their RTL names.
   nets and hands their wires back. Where held wires shut in a new cell's pins or leave violations,
   the signal nets there are freed and the session runs again, four times at most, and clock nets
   are never freed. If no attempt routes clean, the stage stops; `ECO_FREE_ROUTE=1` asks for the free
-  route, in which the router may move any wire. The top's nets run on M2 to M4, with M5 and M6 held
-  to a tenth of their room (`eco/settings.tcl`), so that they stay off the clock trunks.
+  route, in which the router may move any wire. On M4 to M6 the scratch session obstructs the free
+  track beside every clock wire (`eco_clock_layers` in `eco/settings.tcl`), so that no new wire
+  loads a trunk; its marks against those obstructions vanish with them and are not counted.
 * extracts, reads the constraints again on the routes, and repairs whenever a setup or hold slack
   is under the level's `setup_margin` or `hold_margin`, or a slew or load limit is missed, to those
   margins, with every cell and net that the ECO did not touch held by dont_touch. The repaired
@@ -133,13 +134,15 @@ final DEFs by cause, and with `--arrivals` compares two lists of clock-pin arriv
 `eco/clock_arrivals.tcl`. `make eco-checks` proves each ECO netlist
 against the patched RTL, runs the scan shift simulation through the revised chains, shows the
 proof failing on a netlist with two rewired pins crossed, fails on a changed clock net or a net
-that the script neither routed nor freed (`make eco-route-check-LEVEL`), and fails where the top's
-clock arrivals move by a median of more than 3 ps at SS or FF against the fixed base
-(`make eco-clock-shift-ozieri_erc`).
+that the script neither routed nor freed or a removed net that the patch did not remove
+(`make eco-route-check-LEVEL`), and fails where a level's clock arrivals move by a median of more
+than 3 ps, or any pin by more than 10 ps, at SS or FF against the fixed base, or a clock pin is lost
+(`make eco-clock-shift-LEVEL`). `eco/clock_load.py` lists the clock nets whose capacitance rose
+against the fixed base and the new wires beside them.
 
 ## Metal fix
 
-Release 1.2 fixes release 1.1 in metal only. `fix/rtl.patch` is the change to the RTL, and
+Releases 1.2 and 1.3 fix release 1.1 in metal only. `fix/rtl.patch` is the change to the RTL, and
 `fix/fix.tcl` lays it on each changed level's release-1.1 database (`build/LEVEL/final.odb`) with
 the level's spare cells and its existing logic. `make fix-erc_bank` and `make fix-ozieri_erc` build
 `build/fix/LEVEL/`. The stage
@@ -153,10 +156,13 @@ the level's spare cells and its existing logic. `make fix-erc_bank` and `make fi
   that it joins, in the order of the patch, and its inputs leave the group's tie net,
 * writes the spares used to `fix/spares_used.txt`, which the layout check reads,
 * routes again only the nets whose pins changed, held as for the ECO, on `fix_layers` (M2 to M4,
-  `fix/settings.tcl`), and adds, removes, resizes and moves no cell.
+  `fix/settings.tcl`), and adds, removes, resizes and moves no cell. A touched net with wires above
+  M4 keeps them (`eco/branch_wire.py`): the stubs to the pins that it lost are cut, and the held
+  route routes its new pins as a branch whose other pin is its nearest kept wire on M2 to M4, which
+  is then joined to it.
 
 `make fix-checks` proves each fixed netlist against the fixed RTL with its planted fault, runs the
 scan shift, the route comparison against release 1.1 and the clock comparison, and checks the
 start of every level; `make test-held-route` shows the stage stopping when its held route fails.
-A net that the patch touches is laid again whole, so where it ran above M4 in release 1.1 those
-masks change too.
+`eco/mask_diff.py` reports the wiring shapes that a revision changes on each layer, and
+`make fix-picture-LEVEL` draws the fix with its spares and nets marked.
