@@ -37,4 +37,61 @@ Sign-off figures of this attempt: fixed bank setup +3.7 ps, hold +8.1 ps, IR dro
 Second attempt
 --------------
 
-The release run of 37eaa69 started at 07:55 and had not ended when this record was written.
+A clean checkout of 37eaa69, with an empty build folder, ran ``make -j2 signoff RELEASE=1`` (07:55
+to 09:58, exit 0) and then ``make handoff`` (exit 0), which built the hand-off of both revisions
+under ``build/handoff/fixed/`` and ``build/handoff/eco/``::
+
+  SIGNOFF PASS erc_bank-fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS erc_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ozieri_erc-fix: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS erc_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS ozieri_erc-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check of both revisions passed, with ``signoff/pending`` empty: start digests, equivalence
+with the planted crossed pins failing, scan shift, four-state simulation, final layout checks with
+the used spares, clock check, cell count, flat timing (``flat timing: PASS``, the input hold credit
+included), and the route and clock comparisons::
+
+  route_diff: PASS no clock net changed, no net moved and none removed unlisted (new 173, patched 144,
+  freed 19, removed by the patch 9, clock allowed 0)
+  route_diff: PASS no clock net changed, no net moved and none removed unlisted (new 298, patched 177,
+  freed 125, removed by the patch 96, clock allowed 0)
+  erc_bank slow: arrivals: PASS 2996 clock pins, 0 new, 0 missing; late shift median +0.52, early +0.47,
+  largest +1.86 +1.70 ps
+  erc_bank fast: arrivals: PASS ... late shift median +0.37, early +0.33, largest +1.27 +1.16 ps
+  ozieri_erc slow: arrivals: PASS 4514 clock pins, 0 new, 0 missing; late shift median -0.12, early
+  -0.11, largest +0.86 +0.81 ps
+  ozieri_erc fast: arrivals: PASS ... late shift median -0.11
+
+The fixed base's comparisons against release 1.1 read medians of 0.00 to 0.02 ps. The planted cases
+of the start digest, the route and clock comparisons and the pending figures failed, as they must.
+
+Figures
+-------
+
+Sign-off's ``report.json`` of each level; setup at SS in the functional mode, hold the worst corner.
+
+==========================  ===========  ===========  ===========  ===========  ===========
+figure                      fixed bank   sequencer    fixed top    ECO bank     ECO top
+==========================  ===========  ===========  ===========  ===========  ===========
+setup (ps)                  +3.7         +8.3         +93.3        +5.0         +93.9
+hold (ps)                   +8.1         +6.0         +11.6        +8.1         +11.6
+shift setup (ns)            +0.004       +0.008       +0.779       +0.005       +0.779
+IR drop                     0.78%        0.76%        1.40%        0.78%        1.40%
+power (mW)                  33.72        14.22        152.32       33.73        152.36
+cells added, removed,       0, 0, 0, 0                0, 0, 0, 0   173, 9,      298, 104,
+resized, moved                                                     8, 0         29, 4
+nets routed again           36                        33           345          696
+==========================  ===========  ===========  ===========  ===========  ===========
+
+Against release 1.2 (run r19): the fixed bank's setup is +3.7 ps (was +4.5 ps), since the enable
+term now passes two spare gates; the sequencer and the fixed top read as before. The ECO top's setup
+and hold are +93.9 and +11.6 ps (were +77.0 and +4.8 ps), the fixed base's, now that its clock
+arrives with the base's. The masks of the fixes are given in run r20: V1, M2, V2, M3, V3 and M4 at
+both levels.
+
+Documents
+---------
+
+The release is the documents commit that follows 37eaa69 and adds this record; it differs from the
+built commit in documents alone.

@@ -70,6 +70,8 @@ r20   5856f7a    top, ECO     final, GDS        +69.4     0          +8.1    0  
 r20   37eaa69    bank, ECO    final, GDS                                     0          0     clock +0.52 ps
 r20   37eaa69    top, ECO     final, GDS                                     0          0     clock -0.12 ps
 r21   27253f2    all five     sign-off PASS     as r20               as r20  0          0     ECO bank route check failed
+r21   37eaa69    all five     release PASS      +3.7 to              +6.0 to 0          0     release 1.3
+                                                +93.9                +11.6                    
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records

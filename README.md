@@ -55,16 +55,16 @@ What changed from release 1.2, and why:
 | sequencer | release 1.1's, SIGNOFF PASS | release 1.1's |
 | top | SIGNOFF PASS (frozen: no cell changed, V4 to M9 kept) | SIGNOFF PASS |
 
-The verdicts are those of a release run from a clean checkout of 27253f2 (`make -j2 signoff
-RELEASE=1`, 05:40 to 07:50): every level of both revisions gave SIGNOFF PASS at the release bars, but
-our route comparison of the ECO bank failed on one clock leaf, routed again because the ECO's repair
-had resized a register (run record r21). Commit 37eaa69 holds registers during the repair; on it the
-working build passes every route and clock comparison (run r20), and the release run of 37eaa69 is
-under way. Until it ends, release 1.3 is not signed off from a clean build.
+Release 1.3's release run (r21), `make -j2 signoff RELEASE=1` and `make handoff` from a clean
+checkout of 37eaa69, signed off every level of both revisions at sign-off's release bars, passed all
+our own checks of both with `signoff/pending` empty, and built the hand-off of both. A first release
+run, of 27253f2, had failed our route comparison of the ECO bank (a repaired register moved its
+clock pin); 37eaa69 holds registers during the ECO's repair.
 
 Releases, by commit: 1.0 is `f07deb0` (run r14); 1.1 is `79f46b1` with its documents in
 `8234ace` (run r17); 1.2 is `cd0157e`, documents over the code of `219e6ac` (run r19); 1.3 is
-to be named once its release run ends (run r21). RTL is frozen at commit `c0e17fb`; the fixes and the flush epoch are
+the documents commit after `37eaa69` that adds run record r21's second run, over the code of `37eaa69`
+(run r21). RTL is frozen at commit `c0e17fb`; the fixes and the flush epoch are
 patches to it.
 
 ## Open items and known weaknesses
@@ -83,7 +83,7 @@ patches to it.
   used up by it.
 - Spare spread and density are judged on the base only; after the fix the bank's farthest point from an unused spare is 29.2 um (limit 50), but its fewest
   unused gates within 50 um of a point are 16 (rule 20); the top's farthest from an unused NOR2 is
-  65.1 um and its fewest gates 12 (reported, first release run of r21).
+  65.1 um and its fewest gates 12 (reported, run r21).
 - The IR check judges the bank with the top's stacks over `u_bank0`, the copy with the fewest feed
   points. The check alone on `u_bank1`'s stacks reads 0.78% and 0.76%, 0.02% worse (run r13),
   still within 1.0%.
@@ -108,13 +108,23 @@ patches to it.
 
 ## Targets and results
 
-Release 1.3 so far, from the first release run of 27253f2 (sign-off's `report.json`): fixed bank setup
-+3.7 ps (release 1.2: +4.5), hold +8.1 ps, IR drop 0.78%, power 33.72 mW, 36 nets routed again and
-no cell changed; fixed top and sequencer as in release 1.2 (+93.3 and +11.6 ps, +8.3 and +6.0 ps).
-Masks of the fixes (run r20): bank V1, M2, V2, M3, V3 and M4 (release 1.2: M2 to M6 and V1 to V5),
-top the same six, as in release 1.2. The ECO layouts of 37eaa69 (run r20): bank 173 cells added,
-9 removed, 8 resized, 0 moved, 342 nets routed again; top 298 added, 104 removed, 29 resized,
-4 moved, 612 nets. The full table follows the release run.
+Release 1.3, run r21 (the release run of 37eaa69; sign-off's `report.json` of each level, and our
+checks). The fixed base keeps every cell, the outline, pins, grid and clock tree of release 1.1, so the
+release-1.1 table below still gives its outline, utilization, spares, layers, bands and cells.
+
+| target | fixed bank | fixed top | ECO bank | ECO top |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS (frozen, V4 to M6 held) | SIGNOFF PASS (frozen, V4 to M9 held) | SIGNOFF PASS | SIGNOFF PASS |
+| core clock at SS, setup slack >= 0 | +3.7 ps | +93.3 ps (shift +0.78 ns) | +5.0 ps | +93.9 ps (shift +0.78 ns) |
+| hold >= 0 at every corner | +8.1 ps | +11.6 ps | +8.1 ps | +11.6 ps |
+| static IR drop (1.0% a partition, 2.0% top) | 0.78% | 1.40% | 0.78% | 1.40% |
+| power (workload) | 33.7 mW | 152.3 mW | 33.7 mW | 152.4 mW |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 173, 9, 8, 0 | 298, 104, 29, 4 |
+| nets routed again (sign-off) | 36 (4 keep their wires) | 33 | 345 | 696 |
+| spares used | 16 (8 NAND2, 8 INV) | 15 (5 NAND2, 7 NOR2, 1 OAI21, 2 INV) | those of the fixed bank | 8 spare flops for EPOCH |
+| masks cut again (run r20) | V1, M2, V2, M3, V3, M4 | V1, M2, V2, M3, V3, M4 | every layer (new cells) | every layer (new cells) |
+| clock arrivals against the revision below, median at SS and FF, largest pin | +0.02, +0.01, +0.11 ps | 0.00, 0.00, +0.26 ps | +0.52, +0.37, +1.86 ps | -0.12, -0.11, +0.86 ps |
+| equivalence to its RTL, with a planted fault | proved | proved | proved | proved |
 
 Release 1.2, run r18 (the working build; sign-off's `report.json` of each level, and our checks).
 The fixed base keeps every cell, the outline, pins, grid and clock tree of release 1.1, so the
