@@ -51,12 +51,12 @@ scan-shift-%: $(CELL_MODELS)
 # The placed netlist, built first where it is missing, as continuous integration has no final one
 scan-shift-%-placed: $(BUILD_DIR)/%/place.odb $(CELL_MODELS)
 	@mkdir -p $(BUILD_DIR)/$*/checks
-	@$(call scan_shift,$*,$(BUILD_DIR)/$*/place/placed.v,$(BUILD_DIR)/$*/scan/chains.txt,$(BUILD_DIR)/$*/checks/scan_shift_placed,$(BUILD_DIR)/$*/checks/scan_shift_placed.rpt)
+	@$(call scan_shift,$*,$(BUILD_DIR)/$*/place/placed.v,$(BUILD_DIR)/$*/place/chains.txt,$(BUILD_DIR)/$*/checks/scan_shift_placed,$(BUILD_DIR)/$*/checks/scan_shift_placed.rpt)
 
 # PLANTED FAULTS
 # The check must pass on the good case and fail on each fault: two chains' links swapped, a chain
 # stuck at 0 halfway, a clock gate's test enable tied off, two members listed in the wrong order, and
-# a spare flop's D moved from its tie net onto a register's output. test-scan-shift runs the small
+# a spare flop taken off its chain (what it fed takes its scan input). test-scan-shift runs the small
 # case in tests/cases, test-scan-shift-LEVEL the level's netlist.
 SCAN_FAULTS         := swap stuck gate order spare
 SCAN_CASE_NETLIST   := tests/cases/scan_case.v
@@ -101,7 +101,7 @@ run_layout_check = $(OPENROAD) -python -exit checks/layout_check.py --level $1 -
 layout-check-%: $(if $(filter $(BUILD_DIR),$(CHECK_RUN_DIR)),$(BUILD_DIR)/%/place.odb)
 	@mkdir -p $(BUILD_DIR)/checks
 	$(call run_layout_check,$*,$(CHECK_RUN_DIR)/$*/place/placed.def,$(addprefix --lef ,$(call check_lefs,$*)) \
-	  --chains $(CHECK_RUN_DIR)/$*/scan/chains.txt --pending tb/pending --report $(BUILD_DIR)/checks/layout_check_placed_$*.rpt)
+	  --chains $(CHECK_RUN_DIR)/$*/place/chains.txt --pending tb/pending --report $(BUILD_DIR)/checks/layout_check_placed_$*.rpt)
 
 # The final layouts are read as they stand, so a missing one fails the check instead of starting the
 # layout. The top's own LEF view must leave the reserved M7 bands open. A metal fix names the spares it
@@ -132,11 +132,13 @@ cell-count:
 # outlines lie half a row inside and one and a half rows outside the sequencer's limit, and the top has a
 # route over a reserved band and a view with a band open and one with a band closed. The spare cases are
 # a few spares on a tie-high cell, one of them on the wrong master, and the bank's placed layout of the
-# run with the spares of the west third of its rows taken out. The used-spare cases are one group
-# before and after a planted fix that takes an inverter and a flop, read with the fix's list, without
-# it and with a bad list. The used flop's D is on logic off the chains, so the scan item misses.
+# run with the spare gates of the west third of its rows taken out. The other spare cases are one
+# group whose two spare flops stand on the chain, before and after a planted fix that takes an inverter
+# and a flop, read with the fix's list, without it and with a bad list; the same group with an unused
+# flop's scan output feeding a port as well; and the group with its flops off the chain, unused and used.
 LAYOUT_CASES         := bad outline_fit outline_tall outline_short outline_listed bands_open bands_blocked spares_bad spares_west \
-                        spares_tied spares_used spares_unlisted spares_tied_used spares_list_bad
+                        spares_tied spares_used spares_unlisted spares_tied_used spares_list_bad spares_logic \
+                        spares_off_chain spares_used_off_chain
 CASE_DIR             := tests/cases
 bad_CASE             := erc_bank $(CASE_DIR)/layout_check_bad.def --chains $(CASE_DIR)/layout_check_bad_chains.txt
 bad_EXPECT           := MISS:utilization MISS:keep-outs MISS:SLVT_share MISS:taps MISS:macro_orientation \
@@ -157,22 +159,31 @@ bands_blocked_CASE   := ozieri_erc $(CASE_DIR)/layout_check_bands.def --view-lef
 bands_blocked_EXPECT := MISS:view_M7_bands
 spares_bad_CASE      := erc_bank $(CASE_DIR)/layout_check_spares_bad.def
 spares_bad_EXPECT    := MISS:spare_cells MISS:spare_pins MISS:spare_flop_clocks MISS:spare_spread
-spares_west_CASE     := erc_bank $(BUILD_DIR)/tests/layout_check_spares_west.def --chains $(CHECK_RUN_DIR)/erc_bank/scan/chains.txt
+spares_west_CASE     := erc_bank $(BUILD_DIR)/tests/layout_check_spares_west.def --chains $(CHECK_RUN_DIR)/erc_bank/place/chains.txt
 spares_west_EXPECT   := MISS:spare_spread pass:spare_cells pass:spare_pins pass:spare_flop_clocks pass:scan_chains
-SPARE_CHAINS         := --chains $(CASE_DIR)/layout_check_spares_chains.txt
-spares_tied_CASE          := erc_bank $(CASE_DIR)/layout_check_spares_tied.def $(SPARE_CHAINS)
+SPARE_CHAINS         := --chains $(CASE_DIR)/layout_check_spares_chained_chains.txt
+SPARE_CASE           := $(CASE_DIR)/layout_check_spares_chained
+spares_tied_CASE          := erc_bank $(SPARE_CASE).def $(SPARE_CHAINS)
 spares_tied_EXPECT        := pass:scan_chains pass:spare_pins pass:spare_flop_clocks
-spares_used_CASE          := erc_bank $(CASE_DIR)/layout_check_spares_used.def $(SPARE_CHAINS) \
+spares_used_CASE          := erc_bank $(SPARE_CASE)_used.def $(SPARE_CHAINS) \
                              --used-spares $(CASE_DIR)/layout_check_used_spares.txt
-spares_used_EXPECT        := MISS:scan_chains pass:spare_pins pass:used_spares pass:spare_flop_clocks
-spares_unlisted_CASE      := erc_bank $(CASE_DIR)/layout_check_spares_used.def $(SPARE_CHAINS)
-spares_unlisted_EXPECT    := MISS:spare_pins MISS:scan_chains
-spares_tied_used_CASE     := erc_bank $(CASE_DIR)/layout_check_spares_tied.def $(SPARE_CHAINS) \
+spares_used_EXPECT        := pass:scan_chains pass:spare_pins pass:used_spares pass:spare_flop_clocks
+spares_unlisted_CASE      := erc_bank $(SPARE_CASE)_used.def $(SPARE_CHAINS)
+spares_unlisted_EXPECT    := MISS:spare_pins pass:scan_chains
+spares_tied_used_CASE     := erc_bank $(SPARE_CASE).def $(SPARE_CHAINS) \
                              --used-spares $(CASE_DIR)/layout_check_used_spares.txt
 spares_tied_used_EXPECT   := MISS:spare_pins pass:used_spares pass:scan_chains
-spares_list_bad_CASE      := erc_bank $(CASE_DIR)/layout_check_spares_used.def $(SPARE_CHAINS) \
+spares_list_bad_CASE      := erc_bank $(SPARE_CASE)_used.def $(SPARE_CHAINS) \
                              --used-spares $(CASE_DIR)/layout_check_used_spares_bad.txt
 spares_list_bad_EXPECT    := MISS:used_spares pass:spare_pins
+spares_logic_CASE         := erc_bank $(SPARE_CASE)_logic.def $(SPARE_CHAINS)
+spares_logic_EXPECT       := MISS:spare_pins pass:scan_chains
+OFF_CHAIN            := --chains $(CASE_DIR)/layout_check_spares_chains.txt
+spares_off_chain_CASE     := erc_bank $(CASE_DIR)/layout_check_spares_tied.def $(OFF_CHAIN)
+spares_off_chain_EXPECT   := MISS:scan_chains pass:spare_pins pass:spare_flop_clocks
+spares_used_off_chain_CASE   := erc_bank $(CASE_DIR)/layout_check_spares_used.def $(OFF_CHAIN) \
+                                --used-spares $(CASE_DIR)/layout_check_used_spares.txt
+spares_used_off_chain_EXPECT := MISS:scan_chains pass:used_spares
 
 # Every case has misses, so the check must exit 1 on it and give each named item its result
 test-layout-check: $(addprefix test-layout-check-,$(LAYOUT_CASES))

@@ -437,30 +437,29 @@ def check_scan(report, block, target, chains_path, settings):
             faults.append(f"chain {chain['bit']} holds {chain['count']} flops")
         domains.setdefault(chain["clock"], []).append(chain["count"])
 
-    # A spare flop stays out of the chains only while its D is tied low. Once a fix drives D it holds
-    # state, so it must be scanned like any other register.
-    spares, unchained, working = [], [], []
+    # Every scan flop is on a chain, the spare flops too: a spare flop has only its D tied, so that a
+    # fix that gives it a D has a register that scan already reaches.
+    spares, unchained = 0, []
     for inst in block.getInsts():
         name = inst.getName()
-        if not inst.getMaster().getName().startswith("SDFH") or name in listed:
+        if not inst.getMaster().getName().startswith("SDFH"):
             continue
-        if not name.startswith("spare_"):
+        spares += name.startswith("spare_")
+        if name not in listed:
             unchained.append(name)
-        elif tied_low(inst.findITerm("D")):
-            spares.append(name)
-        else:
-            working.append(name)
-    if unchained:
-        faults.append(f"{len(unchained)} scan flops in no chain, e.g. {unchained[0]}")
-    if working:
-        faults.append(f"{len(working)} spare flops with D off the tie net in no chain, e.g. {working[0]}")
+    unchained_spares = [name for name in unchained if name.startswith("spare_")]
+    if len(unchained) > len(unchained_spares):
+        faults.append(f"{len(unchained) - len(unchained_spares)} scan flops in no chain, "
+                      f"e.g. {next(n for n in unchained if not n.startswith('spare_'))}")
+    if unchained_spares:
+        faults.append(f"{len(unchained_spares)} spare flops in no chain, e.g. {unchained_spares[0]}")
     for clock, counts in domains.items():
         spread = (max(counts) - min(counts)) / max(counts) if max(counts) else 0.0
         if spread > CHAIN_BALANCE:
             faults.append(f"{clock} chains differ by {100 * spread:.0f}%")
     summary = ", ".join(f"{clock}: {len(c)} chains of {min(c)} to {max(c)}" for clock, c in domains.items())
     detail = summary if not faults else f"{len(faults)} faults: {faults[:3]}"
-    report.item("scan chains", not faults and bool(chains), f"{detail}, {len(spares)} spare flops left out")
+    report.item("scan chains", not faults and bool(chains), f"{detail}, {spares} spare flops among them")
 
 
 # SPARE CELLS
@@ -490,6 +489,32 @@ def driven(net):
 def loaded(net, inst):
     return bool(net.getBTerms()) or any(term.isInputSignal() and term.getInst().getId() != inst.getId()
                                         for term in net.getITerms())
+
+
+def load_kinds(net, depth=0):
+    """(scan, logic): whether net feeds a scan path (a scan flop's SI or a scan-out port, through buffers
+    and inverters) and whether it feeds anything else."""
+    scan = logic = False
+    if net is None or depth > 32:
+        return scan, logic
+    for term in net.getBTerms():
+        if term.getName().startswith("scan_out"):
+            scan = True
+        else:
+            logic = True
+    for term in net.getITerms():
+        if not term.isInputSignal():
+            continue
+        inst, pin = term.getInst(), term.getMTerm().getName()
+        master = inst.getMaster().getName()
+        if master.startswith("SDFH") and pin == "SI":
+            scan = True
+        elif master.startswith(("BUF", "HB", "INV", "CKINV")) and inst.findITerm("Y") is not None:
+            onward = load_kinds(inst.findITerm("Y").getNet(), depth + 1)
+            scan, logic = scan or onward[0], logic or onward[1]
+        else:
+            logic = True
+    return scan, logic
 
 
 def centre(block, inst):
@@ -561,12 +586,15 @@ def check_spares(report, block, target, cells, used):
     report.item("spare cells", not faults, detail if not faults else f"{len(faults)} faults: {faults[:3]}; {detail}")
 
     # Inputs held low and outputs open, the clock pin of a flop apart. A used spare takes its inputs
-    # from logic and drives a load, but a used flop keeps SE and SI tied, as it stays off the chains.
+    # from logic and drives a load. A spare flop's SE, SI and QN belong to its chain, which the scan item
+    # judges: its D is tied while it is unused, and its QN feeds the scan path alone; once used, its D
+    # is on logic and its QN feeds logic besides the chain.
     loose, driving, tied, clocks = [], [], 0, {}
     held, floating, unloaded, wired, taken = [], [], [], 0, 0
     for insts in spares.values():
         for inst in insts:
             in_use = inst.getName() in used
+            is_flop = inst.getMaster().getName().startswith("SDFH")
             taken += in_use
             for term in inst.getITerms():
                 mterm = term.getMTerm()
@@ -577,11 +605,14 @@ def check_spares(report, block, target, cells, used):
                 if mterm.getIoType() == "INPUT" and mterm.getSigType() == "CLOCK":
                     port = clock_root(term)
                     clocks.setdefault(target["clock_ports"].get(port, f"{port or 'no port'} (not a clock port)"), []).append(inst.getName())
-                elif in_use and mterm.getIoType() == "INPUT" and mterm.getName() in ("SE", "SI"):
-                    if tied_low(term):
-                        tied += 1
-                    else:
-                        loose.append(pin)
+                elif is_flop and mterm.getIoType() == "INPUT" and mterm.getName() in ("SE", "SI"):
+                    continue
+                elif is_flop and mterm.getIoType() != "INPUT":
+                    scan, logic = load_kinds(net)
+                    if in_use and not logic:
+                        unloaded.append(pin)
+                    elif not in_use and logic:
+                        driving.append(f"{pin} on {net.getName()}")
                 elif in_use and mterm.getIoType() == "INPUT":
                     if net is None or not driven(net):
                         floating.append(pin)
@@ -610,9 +641,10 @@ def check_spares(report, block, target, cells, used):
         faults.append(f"{len(unloaded)} outputs of used spares without a load, e.g. {unloaded[0]}")
     if not count:
         faults.append("no spares")
-    detail = f"{tied} inputs on tie-low nets, every output open"
+    detail = f"{tied} inputs on tie-low nets, every output open but the flops' scan outputs"
     if used:
-        detail = f"{tied} inputs on tie-low nets, unused outputs open; {taken} used spares with {wired} inputs on logic, outputs loaded"
+        detail = (f"{tied} inputs on tie-low nets, unused outputs open but the flops' scan outputs; {taken} used spares "
+                  f"with {wired} inputs on logic, outputs loaded")
     report.item("spare pins", not faults, detail if not faults else f"{'; '.join(faults)}; {tied} inputs tied low")
 
     flops = len(spares.get(SPARE_FLOP, []))

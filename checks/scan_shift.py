@@ -176,21 +176,15 @@ def check_members(module, chains, scope, problems, label):
             problems.append(f"{label} chain {chain['bit']}: {len(chain['members'])} members listed for {chain['count']}")
         chain["references"] = found if len(found) == len(chain["members"]) == chain["count"] else None
         chain["unchecked"] = "not checked"
-    # A spare flop stays off the chains only while its D is tied low, and the layout check counts it.
-    # Once a fix drives D it holds state that shift would never reach.
-    ties = {pins.get("L") for cell, _, pins in module.instances.values() if cell.startswith("TIELO")}
-    loose, working = [], []
-    for name, (cell, _, pins) in sorted(module.instances.items()):
-        if not cell.startswith("SDF") or name in by_member:
-            continue
-        if not name.startswith("spare_"):
-            loose.append(name)
-        elif pins.get("D") not in ties and pins.get("D") != "1'b0":
-            working.append(name)
-    if loose:
-        problems.append(f"{label}: {len(loose)} scan flops on no chain, first {loose[0]}")
-    if working:
-        problems.append(f"{label}: {len(working)} spare flops with D off the tie net on no chain, first {working[0]}")
+    # Every scan flop is on a chain, the spare flops too: their D is tied until a fix takes one, and
+    # scan must reach it then as any other register.
+    loose = sorted(name for name, (cell, _, _) in module.instances.items() if cell.startswith("SDF") and name not in by_member)
+    spares = [name for name in loose if name.startswith("spare_")]
+    if len(loose) > len(spares):
+        problems.append(f"{label}: {len(loose) - len(spares)} scan flops on no chain, "
+                        f"first {next(n for n in loose if not n.startswith('spare_'))}")
+    if spares:
+        problems.append(f"{label}: {len(spares)} spare flops on no chain, first {spares[0]}")
 
 
 def build_plan(args):
@@ -587,13 +581,26 @@ def plant(args):
         text = connection(text, victim, "SI", "1'b0")
         detail = f"SI of {victim} (chain {chains[0]['bit']}) tied to 0"
     elif args.fault == "spare":
-        match = re.search(r"\sSDF\w*\s+(spare_\w+)\s*\(", text)
-        if not match:
-            raise CheckError("no spare flop in the netlist")
-        spare = match.group(1)
-        logic = connection(text, victim, "QN")
-        text = connection(text, spare, "D", logic)
-        detail = f"D of spare flop {spare} moved onto {logic}, the output of {victim}"
+        # A spare flop taken off its chain: what it fed takes its scan input, its SI is tied low, and
+        # the listing drops it, so that the chain still shifts and only the membership shows the fault.
+        listed = [(chain, name) for chain in chains for name in chain["members"] if name.startswith("spare_")]
+        if not listed:
+            raise CheckError("no spare flop on a chain")
+        chain, spare = listed[0]
+        position = chain["members"].index(spare)
+        if position == len(chain["members"]) - 1:
+            raise CheckError(f"{spare} ends chain {chain['bit']}")
+        following = chain["members"][position + 1]
+        before = connection(text, spare, "SI")
+        text = connection(text, following, "SI", before)
+        text = connection(text, spare, "SI", "1'b0")
+        bit = chain["bit"]
+        old_head = f"chain {bit} {chain['clock']} scan_in[{bit}] scan_out[{bit}] {chain['count']}\n"
+        if old_head not in chains_text or f"  {spare}\n" not in chains_text:
+            raise CheckError(f"chain {chain['bit']} or {spare} not found in the listing")
+        chains_text = chains_text.replace(old_head, old_head.replace(f" {chain['count']}\n", f" {chain['count'] - 1}\n"), 1)
+        chains_text = chains_text.replace(f"  {spare}\n", "", 1)
+        detail = f"spare flop {spare} taken off chain {chain['bit']}: {following} takes its scan input {before}"
     else:
         following = first[len(first) // 2 + 1]
         pair = f"  {victim}\n  {following}\n"

@@ -3,7 +3,7 @@ import re
 import sys
 
 ROW = re.compile(r"^ROW \S+ \S+ (-?\d+) -?\d+ \S+ DO (\d+) BY \d+ STEP (\d+) ", re.M)
-SPARE = re.compile(r"^\s*- (spare_\w+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \)")
+SPARE = re.compile(r"^\s*- (spare_(?!sdff_)\w+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \)")
 PIN = re.compile(r"\( (\S+) \S+ \) ?")
 
 
@@ -24,8 +24,8 @@ def main():
     west = min(r[0] for r in rows)
     limit = west + (max(r[1] for r in rows) - west) / 3
 
-    # Spares west of the limit go, and their pins with them. The tie cells stay, so that every
-    # remaining spare is still tied low.
+    # Spare gates west of the limit go, and their pins with them. The spare flops stay, since they are
+    # members of the scan chains, and so do the tie cells, so that every remaining spare is still tied low.
     removed, lines, section = set(), [], None
     for line in text.splitlines():
         if re.match(r"(COMPONENTS|NETS) ", line):
@@ -40,14 +40,14 @@ def main():
         else:
             lines.append(line)
     if not removed:
-        sys.exit(f"no spares west of {limit / int(units.group(1)):.1f} um in {args.layout}")
+        sys.exit(f"no spare gates west of {limit / int(units.group(1)):.1f} um in {args.layout}")
 
     text = "\n".join(line for line in lines if line.strip() or not line) + "\n"
     text = re.sub(r"^COMPONENTS (\d+) ;", lambda count: f"COMPONENTS {int(count.group(1)) - len(removed)} ;",
                   text, count=1, flags=re.M)
     with open(args.output, "w") as handle:
         handle.write(text)
-    print(f"removed {len(removed)} spares west of {limit / int(units.group(1)):.1f} um from {args.layout}")
+    print(f"removed {len(removed)} spare gates west of {limit / int(units.group(1)):.1f} um from {args.layout}")
 
 
 main()

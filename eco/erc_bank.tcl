@@ -37,7 +37,7 @@ close $out
 if {[llength $registers]} {
   fail "the bank's patch adds registers, which this script does not clock or stitch"
 }
-write_chains $results/scan/chains.txt [read_chains $::env(BASE_DIR)/$level/final/chains.txt]
+write_chains $results/place/chains.txt [read_chains $::env(BASE_DIR)/$level/final/chains.txt]
 
 # PLACEMENT
 # The new cells stand between the SRAM outputs and the hit registers that they join.

@@ -56,7 +56,7 @@ $(ECO_DIR)/$1/final.odb: $(ECO_DIR)/$1/eco.odb flow/final.tcl
 	$$(call run_eco_stage,flow/final.tcl,final)
 
 $(ECO_DIR)/$1/final/final.def $(ECO_DIR)/$1/final/final.v $(ECO_DIR)/$1/final/final.spef: $(ECO_DIR)/$1/final.odb ;
-$(ECO_DIR)/$1/scan/chains.txt: $(ECO_DIR)/$1/eco.odb ;
+$(ECO_DIR)/$1/place/chains.txt: $(ECO_DIR)/$1/eco.odb ;
 
 $(ECO_DIR)/$1/final/final.gds: $(ECO_DIR)/$1/final.odb flow/gds.py \
   $(if $(filter ozieri_erc,$1),$(foreach part,$(PARTITIONS),$(ECO_DIR)/$(part)/final/final.gds))
@@ -131,7 +131,7 @@ $(foreach level,$(ECO_LAYOUT_LEVELS),$(eval $(call eco_equiv_fault,$(level))))
 # SCAN SHIFT
 # The scan shift simulation of the patched levels, through the chains that the ECO wrote (the new
 # registers in theirs) and, at the top, the patched bank's netlist.
-eco-scan-shift-%: $(ECO_DIR)/%/final/final.v $(ECO_DIR)/%/scan/chains.txt | $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
+eco-scan-shift-%: $(ECO_DIR)/%/final/final.v $(ECO_DIR)/%/place/chains.txt | $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) scan-shift-$*
 
 # SIGN-OFF

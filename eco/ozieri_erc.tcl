@@ -56,11 +56,12 @@ dict for {old new} $eco_renamed {
 close $out
 
 place_beside $logic
-set chains [read_chains $::env(BASE_DIR)/$level/final/chains.txt]
-if {[llength $registers]} {
-  set chains [splice_scan $registers core_clk $chains]
+set chains [rename_members [read_chains $::env(BASE_DIR)/$level/final/chains.txt] $eco_renamed]
+set unchained [lmap inst $registers {expr {[$inst getName] in $eco_chained ? [continue] : $inst}}]
+if {[llength $unchained]} {
+  set chains [splice_scan $unchained core_clk $chains]
 }
-write_chains $results/scan/chains.txt $chains
+write_chains $results/place/chains.txt $chains
 
 legalize_only $logic
 global_connect

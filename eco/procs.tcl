@@ -351,10 +351,14 @@ proc free_leaf_near {inst clock_port} {
 
 # A new register takes the place of the nearest spare flop that is clocked from the same clock port,
 # under the register's name: its clock pin is already on a leaf, so no clock net is routed again. The
-# spare's tied inputs leave its tie net, and the new instance goes.
+# spare's tied inputs leave its tie net, and the new instance goes. A spare that stands on a scan chain
+# (the 900 MHz grade's spares do) keeps its SE, SI and scan output: only D leaves the tie net, and the
+# register's loads join the spare's QN net beside the next stage's scan input. Such registers are listed
+# in eco_chained and need no splice.
 set eco_renamed {}
+set eco_chained {}
 proc registers_on_spares {registers clock_port} {
-  global block eco_renamed
+  global block eco_renamed eco_chained
   set root [[$block findBTerm $clock_port] getNet]
   set free {}
   foreach inst [$block getInsts] {
@@ -385,7 +389,44 @@ proc registers_on_spares {registers clock_port} {
       fail "spare [$best getName] is a [[$best getMaster] getName], [$inst getName] a [[$inst getMaster] getName]"
     }
     set free [lsearch -all -inline -not -exact $free $best]
-    foreach pin {D SE SI QN} {
+    set si_net [[$best findITerm SI] getNet]
+    set chained [expr {$si_net ne "NULL" && ![$si_net isDoNotTouch]}]
+    if {$chained} {
+      set term [$best findITerm D]
+      set tie [$term getNet]
+      if {$tie ne "NULL"} {
+        set held [$tie isDoNotTouch]
+        $tie setDoNotTouch 0
+        $term disconnect
+        $tie setDoNotTouch $held
+      }
+      set net [[$inst findITerm D] getNet]
+      if {$net ne "NULL"} {
+        [$inst findITerm D] disconnect
+        $term connect $net
+      }
+      set scan_net [[$best findITerm QN] getNet]
+      set net [[$inst findITerm QN] getNet]
+      if {$net ne "NULL"} {
+        [$inst findITerm QN] disconnect
+        foreach load [$net getITerms] {
+          $load disconnect
+          $load connect $scan_net
+        }
+        foreach port [$net getBTerms] {
+          $port disconnect
+          $port connect $scan_net
+        }
+        odb::dbNet_destroy $net
+      }
+      foreach pin {SE SI} {
+        if {[[$inst findITerm $pin] getNet] ne "NULL"} {
+          [$inst findITerm $pin] disconnect
+        }
+      }
+      lappend eco_chained [$inst getName]
+    }
+    foreach pin [expr {$chained ? {} : {D SE SI QN}}] {
       set term [$best findITerm $pin]
       set tie [$term getNet]
       if {$tie ne "NULL"} {
@@ -460,6 +501,18 @@ proc write_chains {path chains} {
     }
   }
   close $out
+}
+
+# A chain listing with the spare flops that registers took under the registers' names
+proc rename_members {chains renamed} {
+  set result {}
+  foreach chain $chains {
+    dict set chain members [lmap member [dict get $chain members] {
+      expr {[dict exists $renamed $member] ? [string map {\\ {}} [dict get $renamed $member]] : $member}
+    }]
+    lappend result $chain
+  }
+  return $result
 }
 
 # The new registers go into the chain of the nearest scan flop of their clock, right after it: they take

@@ -162,7 +162,7 @@ detailed_placement
 # SCAN ORDER
 # Chains placed by location crossed between gated and free leaves at every few members, and each such
 # shift path took hold cells (about 1,100 at the top).
-restitch_by_leaf [trace_chains $results/scan/chains.txt] $scan_band
+restitch_by_leaf [trace_chains $results/place/chains.txt] $scan_band
 puts "scan: [remove_dangling_buffers] buffers left without loads removed"
 
 # TIMING AGAINST THE TREE

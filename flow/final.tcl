@@ -22,7 +22,7 @@ save_stage final
 write_db $final/final.odb
 write_def $final/final.def
 write_verilog -remove_cells $physical_cells $final/final.v
-write_chains [trace_chains $results/scan/chains.txt] $final/chains.txt
+write_chains [trace_chains $results/place/chains.txt] $final/chains.txt
 
 # SIGN-OFF TIMING
 # The kit has one set of extraction rules, so both corners read the same parasitics.

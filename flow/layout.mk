@@ -72,7 +72,7 @@ $(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/eco.odb flow/final.tcl
 
 $(BUILD_DIR)/%/final/final.def $(BUILD_DIR)/%/final/final.v $(BUILD_DIR)/%/final/final.spef $(BUILD_DIR)/%/final/chains.txt: $(BUILD_DIR)/%/final.odb ;
 
-$(BUILD_DIR)/%/place/placed.v $(BUILD_DIR)/%/place/placed.def $(BUILD_DIR)/%/scan/chains.txt: $(BUILD_DIR)/%/place.odb ;
+$(BUILD_DIR)/%/place/placed.v $(BUILD_DIR)/%/place/placed.def $(BUILD_DIR)/%/place/chains.txt: $(BUILD_DIR)/%/place.odb ;
 
 # Netlist and constraints of each level
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD_DIR)/$(level)/floorplan.odb: $(call netlist_of,$(level)) $(call sdc_of,$(level))))

@@ -1,7 +1,8 @@
 # Spare cells for metal-only fixes, placed after global placement in groups spread over the standard-cell
 # area. Every input of a group is tied low by one tie cell of its own, outputs stay open, and the gates and
 # tie nets are kept from optimization. The flops stay free of dont_touch, so that the tree builder takes
-# them as sinks of the nearest register's clock.
+# them as sinks of the nearest register's clock. A spare flop has only its D tied: it stands on a scan
+# chain of its clock, so that a fix that gives it a D has a register that scan already reaches.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set halo  [um_to_dbu 1.0]
@@ -213,6 +214,7 @@ if {![llength $clocked]} {
 
 # CELLS
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set spare_flops {}
 set counts [dict create]
 set created 0
 set group 0
@@ -266,7 +268,7 @@ foreach centre $centres {
         if {[$mterm getSigType] eq "CLOCK"} {
           $term connect [lindex $clock_nets [expr {$flops % [llength $clock_nets]}]]
           incr flops
-        } elseif {[$mterm getSigType] eq "SIGNAL"} {
+        } elseif {[$mterm getSigType] eq "SIGNAL" && ($kind ne "sdff" || [$mterm getName] eq "D")} {
           $term connect $low
         }
       }
@@ -280,6 +282,9 @@ foreach centre $centres {
         $cell setDoNotTouch 1
       }
       set offset [expr {$offset + [[$cell getMaster] getWidth]}]
+      if {$kind eq "sdff"} {
+        lappend spare_flops $cell
+      }
       incr created
     }
   }
@@ -288,5 +293,59 @@ foreach centre $centres {
     [expr {$channel ne "" ? ", in a pin channel" : ""}] [join [lmap net [lrange $clock_nets 0 [expr {$flops - 1}]] {$net getName}] ", "]]
   incr group
 }
+# SPARE FLOPS ON THE CHAINS
+# Each spare flop goes into the chain of its clock just ahead of the nearest member: it takes that
+# member's scan input and SE, and hands its QN on to the member's SI. A chain's last member stays last,
+# so no chain comes to end on a spare or to change the stage that drives its scan-out port.
+set traced [trace_chains $results/scan/chains.txt]
+set chain_of {}
+set index 0
+foreach chain $traced {
+  set clock_net [port_net [get_full_name [lindex [get_property [get_clocks [lindex $chain 1]] sources] 0]]]
+  foreach inst [lindex $chain 4] {
+    dict set chain_of $inst [list $index $clock_net]
+  }
+  incr index
+}
+foreach spare $spare_flops {
+  set clock_net [[$spare findITerm CLK] getNet]
+  lassign [$spare getLocation] x y
+  set best ""
+  set best_d 0
+  dict for {inst entry} $chain_of {
+    if {[lindex $entry 1] ne $clock_net} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set d [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $d < $best_d} {
+      set best $inst
+      set best_d $d
+    }
+  }
+  if {$best eq ""} {
+    fail "no scan chain of [$clock_net getName] for [$spare getName]"
+  }
+  set chain_index [lindex [dict get $chain_of $best] 0]
+  set chain [lindex $traced $chain_index]
+  set members [lindex $chain 4]
+  set position [lsearch -exact $members $best]
+  set si [$best findITerm SI]
+  set previous [$si getNet]
+  $si disconnect
+  [$spare findITerm SI] connect $previous
+  [$spare findITerm SE] connect [[$best findITerm SE] getNet]
+  set qn [odb::dbNet_create $block [$spare getName]_scan]
+  [$spare findITerm QN] connect $qn
+  $si connect $qn
+  lset chain 4 [linsert $members $position $spare]
+  lset traced $chain_index $chain
+  dict set chain_of $spare [list $chain_index $clock_net]
+  puts [format "spare flop %s joins chain %s ahead of %s, %.1f um away" [$spare getName] [lindex $chain 0] \
+    [$best getName] [dbu_to_um $best_d]]
+}
+file mkdir $results/place
+write_chains $traced $results/place/chains.txt
+
 global_connect
 puts "spare cells: $created in $group groups, [llength $samples] samples of the standard-cell area, [llength $channels] pin channels"

@@ -1,7 +1,10 @@
 # FLOORPLAN
 set target_utilization 0.50
-# Standard-cell area at placement, taps included (layout check, run r11)
-set placed_cell_area   2449.0
+# Standard-cell area at placement, taps included: the specification's 2,469 um2 of the frozen bank,
+# which gives its outline of 347 rows (181.764 x 93.69 um). Run r25 placed 2,509 um2 with the spare
+# groups' strong buffers, 0.8 rows above that height and so within the layout check's row; 348 rows
+# would pass the specification's 17,030 um2.
+set placed_cell_area   2469.0
 set macro_master       fakeram_256x128
 set macro_halo         1.0
 set pin_channel        12.0

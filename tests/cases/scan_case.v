@@ -31,6 +31,7 @@ module scan_case (clk,
  wire count_d1;
  wire count_d2;
  wire spare_low_0;
+ wire spare_qn0;
 
  TIELOx1_ASAP7_75t_R tie_enable (.L(enable));
  BUFx4_ASAP7_75t_SL clkbuf_0_clk (.A(clk),
@@ -82,7 +83,7 @@ module scan_case (clk,
     .D(count_d2),
     .QN(count_qn2),
     .SE(shift),
-    .SI(count_qn1));
+    .SI(spare_qn0));
  SDFHx1_ASAP7_75t_L \count_q[3]$_SDFF_PP0_  (.CLK(clk_leaf),
     .D(count_qn2),
     .QN(count_qn3),
@@ -95,6 +96,7 @@ module scan_case (clk,
  TIELOx1_ASAP7_75t_R tie_spare_0 (.L(spare_low_0));
  SDFHx1_ASAP7_75t_R spare_sdff_0 (.CLK(clk_leaf),
     .D(spare_low_0),
-    .SE(spare_low_0),
-    .SI(spare_low_0));
+    .QN(spare_qn0),
+    .SE(shift),
+    .SI(count_qn1));
 endmodule

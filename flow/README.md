@@ -33,8 +33,11 @@ places are reported only.
 ## Spare cells
 
 The spares for metal-only fixes stand in groups of 21 gates and 2 flops, with one tie cell holding
-every input low, at about 1% of a level's cells. The flops are scan flops that stay off the chains
-while their D is tied low. A group holds 4 INVx2, 2 BUFx2, 1 BUFx12f, 4 NAND2x1, 4 NOR2x1, 2
+every input low, at about 1% of a level's cells. The flops are scan flops with only D tied low: each
+stands on a scan chain of its clock, spliced in at placement just ahead of the nearest member (never
+last, so a chain's scan-out stage stays), and the place stage writes the chains anew to
+`place/chains.txt`, which the tree and final stages trace. A fix that gives a spare flop a D thus
+takes a register that scan already reaches. A group holds 4 INVx2, 2 BUFx2, 1 BUFx12f, 4 NAND2x1, 4 NOR2x1, 2
 AOI21x1, 2 OAI21x1, 1 XOR2x1, 1 AO22x1 and 2 SDFHx1, all of the R flavour. The strong buffer
 repowers a net that a fix lengthens or loads. BUFx12f drives 60 fF in 65 ps at SS where BUFx8 takes
 92 ps, for 1.4 fF more on the net that it taps. The groups are spread over the standard-cell area so
@@ -141,8 +144,11 @@ under their RTL names.
 * places each new cell at the middle of the pins that it joins, and a new register by the logic
   of its inputs, then legalizes the new cells alone,
 * puts a new register in the place of the nearest spare flop of its clock, under the register's
-  name, so that its clock pin is on a leaf already and no clock net is routed again, and splices it
-  into the nearest chain of that clock, after one member, writing `scan/chains.txt` anew,
+  name, so that its clock pin is on a leaf already and no clock net is routed again. A spare on a
+  chain (the 900 MHz grade's) keeps its SE, SI and scan output, and the register's loads join its QN
+  net; a spare off the chains (releases 1.0 to 1.3) takes the register's pins, and the register is
+  spliced into the nearest chain of that clock, after one member. The chains go to `place/chains.txt`
+  with the renamed spares under the registers' names,
 * routes again only the nets whose pins changed, with the wires of every other net held: a scratch
   session reads the patched layout as DEF, makes every other wired net special, routes the patch's
   nets and hands their wires back. Where held wires shut in a new cell's pins or leave violations,
