@@ -20,6 +20,9 @@ SPARE_MASTERS = {
     "aoi21": "AOI21x1", "oai21": "OAI21x1", "xor2": "XOR2x1", "ao22": "AO22x1", "sdff": "SDFHx1",
 }
 SPARE_FLOP = "sdff"
+# A spare flop is a stage of its scan chain, which the flow's repair may size like any other, so it
+# may stand at any drive of its master.
+SPARE_FLOP_SIZES = r"SDFHx[1-4]"
 SPARE_REACH = 50.0
 SPARE_GATES = 20        # within the reach of every sample point
 SPARE_FLOPS = 2
@@ -566,7 +569,8 @@ def check_spares(report, block, target, cells, used):
             kind = spare_type(name)
             if kind not in SPARE_MASTERS:
                 faults.append(f"{name} is of no spare type")
-            elif cell_name(inst.getMaster()) != SPARE_MASTERS[kind]:
+            elif cell_name(inst.getMaster()) != SPARE_MASTERS[kind] and not (
+                    kind == SPARE_FLOP and re.fullmatch(SPARE_FLOP_SIZES, cell_name(inst.getMaster()))):
                 faults.append(f"{name} is {inst.getMaster().getName()}")
             spares.setdefault(kind, []).append(inst)
     missing = [kind for kind in SPARE_MASTERS if kind not in spares]

@@ -385,7 +385,8 @@ proc registers_on_spares {registers clock_port} {
     if {$best eq ""} {
       fail "no spare flop of $clock_port left for [$inst getName]"
     }
-    if {[[$best getMaster] getName] ne [[$inst getMaster] getName]} {
+    # A spare flop on a chain may have been sized as a chain stage: the drive may differ, not the cell.
+    if {[regsub {x[0-9]+_} [[$best getMaster] getName] {_}] ne [regsub {x[0-9]+_} [[$inst getMaster] getName] {_}]} {
       fail "spare [$best getName] is a [[$best getMaster] getName], [$inst getName] a [[$inst getMaster] getName]"
     }
     set free [lsearch -all -inline -not -exact $free $best]

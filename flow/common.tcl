@@ -580,6 +580,93 @@ proc partition_clocks_to_mean {} {
   return $added
 }
 
+# LINK INPUT HOLD CREDIT
+# A partition times its link inputs' hold from a minimum input delay (its credit) after the mean clock of
+# its own registers, and flat timing fails where the top brings one earlier. At the fast corner the mean is
+# the top's earliest clock at the partition's clock pin plus the mean register arrival of its fast view.
+# Where a link input's driver switches less than the credit and MARGIN after it, a hold cell goes in front
+# of the pin, up to three, so the pin meets the credit that the partition signed off with.
+proc partition_credit {part} {
+  set path [file normalize $::flow_dir/../constraints/$part.sdc]
+  set in [open $path]
+  set claims [regexp -all -inline -line {^set_input_delay \{\*\}\$outside -min (\S+) \$link_inputs$} [read $in]]
+  close $in
+  if {[llength $claims] != 2 || ![string is double -strict [lindex $claims 1]]} {
+    fail "$path gives no single minimum input delay of its link inputs"
+  }
+  return [lindex $claims 1]
+}
+
+# Earliest data arrival at a partition's input pin at the fast corner, and the clock's at the partition's
+# clock pin on the same path, in ps; empty where no hold path ends at the pin.
+proc fast_hold_arrivals {pin} {
+  set ends [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set clock_path [$end target_clk_path]
+  if {$clock_path eq "NULL" || $clock_path eq ""} {
+    return {}
+  }
+  # A hold check takes the late clock; the partition's mean is of the early one, as flat timing reads it.
+  return [list [expr {[$end data_arrival_time] * 1e12}] [expr {[$clock_path arrival] * 1e12 / $::late_derate * $::early_derate}]]
+}
+
+proc link_credit_hold {margin cell} {
+  global partitions
+  set block [ord::get_db_block]
+  set added 0
+  unset_dont_use $::hold_cells
+  foreach inst [$block getInsts] {
+    set part [[$inst getMaster] getName]
+    if {$part ni $partitions} {
+      continue
+    }
+    set name [$inst getName]
+    set claim [partition_credit $part]
+    # The view's mean register arrival lies midway between early and late; flat timing reads it early.
+    set insertion [expr {[partition_insertion $part fast] * $::early_derate}]
+    set short 0
+    set worst ""
+    set worst_mean ""
+    foreach pin [get_pins $name/* -filter "direction == input"] {
+      set port [string range [get_full_name $pin] [string length $name/] end]
+      if {[string match scan_* $port] || $port in {clk test_mode}} {
+        continue
+      }
+      set credit ""
+      for {set round 0} {$round < 4} {incr round} {
+        set arrivals [fast_hold_arrivals $pin]
+        if {![llength $arrivals]} {
+          break
+        }
+        lassign $arrivals arrival clock
+        set credit [expr {$arrival - $clock - $insertion}]
+        if {$credit >= $claim + $margin || $round == 3} {
+          break
+        }
+        if {$round == 0} {
+          incr short
+        }
+        set term [$inst findITerm $port]
+        lassign [$term getAvgXY] - x y
+        insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $pin]] -location [list [dbu_to_um $x] [dbu_to_um $y]]
+        incr added
+      }
+      if {$credit ne "" && ($worst eq "" || $credit < $worst)} {
+        set worst $credit
+        set worst_mean [expr {$clock + $insertion}]
+      }
+    }
+    puts [format "eco: %s link inputs: %d short of %.1f + %.1f ps at the fast corner, earliest now %s ps after a mean clock of %s" \
+      $name $short $claim $margin [expr {$worst eq "" ? "none" : [format %.1f $worst]}] \
+      [expr {$worst_mean eq "" ? "none" : [format %.1f $worst_mean]}]]
+  }
+  set_dont_use $::hold_cells
+  return $added
+}
+
 # REPORTS
 
 proc report_timing_summary {path} {

@@ -60,6 +60,9 @@ puts "eco: $stepped hold cells stepped down"
 partition_clocks_to_mean
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+if {[llength $partitions] && [info exists link_credit_margin]} {
+  puts "eco: [link_credit_hold $link_credit_margin $link_credit_cell] hold cells in front of link inputs"
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]

@@ -50,6 +50,7 @@ set partition_clock_buffer BUFx8_ASAP7_75t_SL
 set partition_buffer_delay 25.0
 set partition_wire_delay   0.3
 set late_derate            1.05
+set early_derate           0.95
 
 # FILL
 # Each threshold flavour has its own implant, so rows take fill of the flavour beside them.

@@ -106,3 +106,11 @@ set channel_budget {
   "central west" 272
   "central east" 125
 }
+
+# LINK INPUT HOLD CREDIT
+# The partitions take 20 ps of hold credit at their link inputs. Run r26's top brought one bank input
+# 19.6 ps after that bank's mean clock in flat timing, while the views' hold arcs were met. The ECO stage
+# puts a hold cell in front of every link input that its own estimate brings earlier than the credit and
+# this margin, which covers the difference between that estimate and flat timing.
+set link_credit_margin 2.0
+set link_credit_cell   HB1xp67_ASAP7_75t_R
