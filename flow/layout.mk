@@ -178,3 +178,16 @@ grt-picture-%: $(BUILD_DIR)/%/grt.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/$*/route/grt.def \
 	  EXTRA_LEFS="$(filter-out $(KIT_LEFS),$(call level_lefs,$*))" IMAGE_FILE=$(BUILD_DIR)/$*/route/grt.png IMAGE_WIDTH=1600 \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/logs/grt_picture.log 2>&1
+
+# LEAKAGE AT SS
+# Read from the final layouts as they stand, never rebuilt: make leakage BUILD_DIR=FOLDER reports
+# another build, such as a release's.
+.PHONY: leakage $(addprefix leakage-,$(LAYOUT_LEVELS))
+$(addprefix leakage-,$(LAYOUT_LEVELS)): leakage-%:
+	@test -f $(BUILD_DIR)/$*/final.odb || { echo "leakage: no $(BUILD_DIR)/$*/final.odb"; exit 1; }
+	$(call run_stage,leakage,LEVEL=$* CORNERS=slow)
+leakage-ozieri_erc: LEVEL = ozieri_erc
+leakage-erc_bank: LEVEL = erc_bank
+leakage-erc_seq: LEVEL = erc_seq
+leakage: $(addprefix leakage-,$(LAYOUT_LEVELS))
+	@cat $(foreach level,$(LAYOUT_LEVELS),$(BUILD_DIR)/$(level)/reports/leakage_ss.rpt)

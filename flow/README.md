@@ -69,6 +69,16 @@ placement), and the reports name the stage. `make test-flat-timing` runs the che
 planted faults (a core clock cut to 1100 ps, a missing sequencer SPEF and 20 of its nets
 renamed) and passes only if each one is reported as FAIL.
 
+The partitions take 20 ps of hold credit at their link inputs, after the mean clock of their
+own registers, and flat timing fails where the top brings one earlier. The top's ECO stage
+keeps that credit: at the fast corner it takes each partition's mean as the top's clock at the
+partition's clock pin (the hold check's late clock brought back to the early one by the
+constraints' derates) plus the mean register arrival of the partition's fast view (midway
+between early and late, so taken early as well), and puts a hold cell (HB1xp67) in front of
+every link input whose earliest arrival is less than the credit and `link_credit_margin`
+(2 ps) after it, up to three a pin. That estimate lies 2 to 3.4 ps later than flat timing's
+mean (run r26), so it errs towards more cells.
+
 Note that the SDC counts port budgets from the register nearest the mean clock arrival.
 Flat, that mean is taken over the partitions' registers as well, so port paths are timed
 against another reference than in the top's own runs on the views.
