@@ -462,9 +462,13 @@ build) and r19 (the release run) show the fixes.
        a used spare flop stays out of scan, and the plan (section Spare
        cells) says that a new base should stitch the spare flops into the
        chains with D tied. The metal fix uses no spare flop. The ECO's EPOCH
-       flops, which take spare flops, join the chains.
-     - ``make test-layout-check`` (case ``spares_used``: a used spare flop
-       fails the scan item) and ``make test-scan-shift`` (fault ``spare``)
+       flops, which take spare flops, join the chains. On the 900 MHz grade
+       every spare flop stands on a chain with only D tied, and both checks
+       hold every spare flop, used or not, to a chain.
+     - ``make test-layout-check`` (cases ``spares_off_chain`` and
+       ``spares_used_off_chain``: spare flops off the chain fail the scan
+       item) and ``make test-scan-shift`` (fault ``spare``: a spare flop
+       taken off its chain); run r26 for the grade's layouts
    * - R11
      - Flat timing compares the earliest link input with the mean early
        clock arrival over every register of the instance, while the

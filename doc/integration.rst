@@ -4,7 +4,8 @@ Ozieri-ERC integration
 
 These notes describe release 1.3, the signed-off release at 800 MHz. The
 900 MHz grade on main is not handed off yet: its outline is 445.176 x
-198.72 um (the sequencer column 2.808 um wider), its core clock 1.111 ns, and
+199.26 um (the sequencer column 2.808 um wider, each bank a row taller), its
+core clock 1.111 ns, every spare flop on a scan chain with D tied, and
 its partitions keep 200 ps of each port path inside (871 ps outside). The
 figures below are release 1.3's until the grade's hand-off replaces them.
 

@@ -830,7 +830,7 @@ aoi21  AOI21x1     2           logic
 oai21  OAI21x1     2           logic
 xor2   XOR2x1      1           compare, parity
 ao22   AO22x1      1           2:1 multiplexer with one inverter
-sdff   SDFHx1      2           register (scan flop, off the chains)
+sdff   SDFHx1      2           register (scan flop; on a chain at the grade)
 =====  ==========  ==========  =================================================
 
 All are RVT cells. A tie-low cell of the group (``tie_spare_G``, net
@@ -881,12 +881,20 @@ spare to inputs on logic and a loaded output, and keeps the others tied and
 open. Spread and density are judged on the base and only reported for the
 spares that a revision leaves.
 
-On these masks a used spare flop stays out of scan. Its SE and SI stay tied to
-the group's tie net and only D and QN are wired, so shift neither loads nor
-observes it, and both the layout check and the scan shift check report it as a
-flop on no chain. A spare flop is exempt from the chains only while its D is
-tied. A new base should stitch the spare flops into the chains with D tied, so
-that a fix rewires D alone and the flop stays scanned.
+On the masks of releases 1.0 to 1.3 a used spare flop stays out of scan. Its
+SE and SI stay tied to the group's tie net and only D and QN are wired, so
+shift neither loads nor observes it.
+
+At the 900 MHz grade, a new mask set, every spare flop stands on a scan chain
+of its clock with only D tied. The place stage splices each one in just ahead
+of the nearest chain member of its clock, never last, so the stage that drives
+a chain's scan-out port stays, and writes the chains anew; the tree stage then
+orders each chain by leaf with the spares as members. A fix rewires D and adds
+its loads to QN, and the flop stays scanned. The layout check and the scan
+shift check hold every spare flop, used or not, to a chain, and the layout
+check holds an unused spare flop's QN to scan loads alone. The bank's eight
+groups put two spare flops each into its ten core chains, the sequencer's 26
+into fourteen, and the top's 22 into its core and fabric chains.
 
 Metal fix of release 1.1
 ------------------------
@@ -1112,15 +1120,20 @@ cells fit them at the utilization targets within a row (section Outlines at RTL
 freeze). The layout check measures that at every placement.
 
 * The bank placed 2,480 um2 of cells at 1.111 ns (run r23), 50.3% of its
-  free core, -0.6 rows from the target, so it keeps 181.764 x 93.42 um.
+  free core, -0.6 rows from the target on release 1.3's 346 rows. The spare
+  groups' strong buffers took it to 2,509 um2 (run r25), 1.8 rows over. The
+  specification's outline at RTL freeze is 347 rows, 181.764 x 93.69 um
+  (17,029 um2, within its 17,030), which holds that area within a row; the bank
+  is laid out on it from run r26.
 * The sequencer placed 4,336 um2 with release 1.3's RTL (run r23) and
   4,525 um2 with the loop ending at register inputs (section Sequencer), 5.8
   and 29.3 rows over the target on its 55.080 um outline. Its column keeps its
   580 rows (156.6 um), and the width follows from 4,525 / 0.54 + 682 um2 of
   lanes and keep-outs: 57.888 um on the site grid, 9,065 um2 against the
   specification's 8,760.
-* The top grows by the sequencer's 2.808 um to 445.176 x 198.72 um, 88,465 um2
-  against 88,410. Its channels, pins and bands are unchanged.
+* The top grows by the sequencer's 2.808 um to 445.176 um, and with the bank's
+  row by 0.54 um to 199.26 um: 88,706 um2 against 88,410. Its channels, pins
+  and bands are unchanged.
 
 ECO revision
 ============

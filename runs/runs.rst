@@ -87,6 +87,9 @@ r24   9c3300c    ozieri_erc   sign-off OPEN     +55.4                +8.0    0  
 r25   7c8ab66    erc_bank     final, GDS        +14.1     0          +8.7    0          0     trunk rule 33/33
 r25   7c8ab66    erc_seq      final, GDS        +32.6     0          +6.2    0          0     trunk rule 125/125
 r25   7c8ab66    ozieri_erc   final, GDS        +66.8     0          +8.3    0          0     trunk rule 36/36
+r26   b573e4e    erc_bank     sign-off PASS     +13.3                +7.4    0          0     347 rows
+r26   b573e4e    erc_seq      sign-off OPEN     +31.9                +6.2    0          0     9,065 um2 die
+r26   0b0ca59    ozieri_erc   sign-off OPEN     +68.9                +8.5    0          0     88,706 um2 die
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -136,3 +139,5 @@ Records
 * ``r22_cycle_at_1111.rst``: release 1.3's layouts timed at 1.111 ns, where the cycle goes.
 * ``r23_first_pass_1111.rst``: the grade's first full pass at 1.111 ns.
 * ``r24_second_pass_1111.rst``: the grade's second pass, its RTL freeze, and run r25 with the trunk rule.
+* ``r26_third_pass_1111.rst``: the grade's third pass, spare flops on the chains, the bank at 347
+  rows, the link inputs' hold credit kept by the top's ECO stage, the record renewed.

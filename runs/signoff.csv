@@ -1,21 +1,21 @@
 name,figure,value
-erc_bank,bench_cycles,3230
+erc_bank,bench_cycles,3256
 erc_bank,bench_first_descriptor_cycles,13
 erc_bank,bench_requests_per_kcycle,1000
-erc_bank,bench_workload_end_ns,3334
-erc_bank,bench_workload_start_ns,773
-erc_bank,cell_area_um2,2508.1
-erc_bank,core_area_um2,16980.4
-erc_bank,die_area_um2,16980.4
+erc_bank,bench_workload_end_ns,2966
+erc_bank,bench_workload_start_ns,688
+erc_bank,cell_area_um2,2557.22
+erc_bank,core_area_um2,17029.5
+erc_bank,die_area_um2,17029.5
 erc_bank,excepted_endpoints,0
 erc_bank,exceptions,2
-erc_bank,hold_slack_ns,0.008067
-erc_bank,period_ns,1.25
-erc_bank,power_mw,33.7167
-erc_bank,setup_slack_ns,0.003759
-erc_bank,synth_cells,12242
-erc_bank,timed_endpoints,17274
-erc_bank,wire_length_um,205310
+erc_bank,hold_slack_ns,0.007435
+erc_bank,period_ns,1.111
+erc_bank,power_mw,36.2704
+erc_bank,setup_slack_ns,0.013251
+erc_bank,synth_cells,12297
+erc_bank,timed_endpoints,17322
+erc_bank,wire_length_um,200576
 erc_bank-eco,bench_cycles,3246
 erc_bank-eco,bench_first_descriptor_cycles,13
 erc_bank-eco,bench_requests_per_kcycle,1000
@@ -51,41 +51,41 @@ erc_bank-fix,setup_slack_ns,0.004495
 erc_bank-fix,synth_cells,12725
 erc_bank-fix,timed_endpoints,17274
 erc_bank-fix,wire_length_um,206042
-erc_seq,bench_cycles,3230
+erc_seq,bench_cycles,3256
 erc_seq,bench_first_descriptor_cycles,13
 erc_seq,bench_requests_per_kcycle,1000
-erc_seq,bench_workload_end_ns,3334
-erc_seq,bench_workload_start_ns,773
-erc_seq,cell_area_um2,4316.31
-erc_seq,core_area_um2,8625.53
-erc_seq,die_area_um2,8625.53
+erc_seq,bench_workload_end_ns,2966
+erc_seq,bench_workload_start_ns,688
+erc_seq,cell_area_um2,4643.64
+erc_seq,core_area_um2,9065.26
+erc_seq,die_area_um2,9065.26
 erc_seq,excepted_endpoints,0
 erc_seq,exceptions,2
-erc_seq,hold_slack_ns,0.006022
-erc_seq,period_ns,1.25
-erc_seq,power_mw,14.2234
-erc_seq,setup_slack_ns,0.008283
-erc_seq,synth_cells,24715
-erc_seq,timed_endpoints,25105
-erc_seq,wire_length_um,213079
-ozieri_erc,bench_cycles,3230
+erc_seq,hold_slack_ns,0.006218
+erc_seq,period_ns,1.111
+erc_seq,power_mw,16.573
+erc_seq,setup_slack_ns,0.031906
+erc_seq,synth_cells,25826
+erc_seq,timed_endpoints,26097
+erc_seq,wire_length_um,236925
+ozieri_erc,bench_cycles,3256
 ozieri_erc,bench_first_descriptor_cycles,13
 ozieri_erc,bench_requests_per_kcycle,1000
-ozieri_erc,bench_workload_end_ns,3334
-ozieri_erc,bench_workload_start_ns,773
-ozieri_erc,cell_area_um2,2849.46
-ozieri_erc,core_area_um2,87907.4
-ozieri_erc,die_area_um2,87907.4
+ozieri_erc,bench_workload_end_ns,2966
+ozieri_erc,bench_workload_start_ns,688
+ozieri_erc,cell_area_um2,2854.25
+ozieri_erc,core_area_um2,88705.8
+ozieri_erc,die_area_um2,88705.8
 ozieri_erc,excepted_endpoints,352
 ozieri_erc,exceptions,8
-ozieri_erc,hold_slack_ns,0.011597
-ozieri_erc,max_delays_ns,1.25
-ozieri_erc,period_ns,1.25
-ozieri_erc,power_mw,152.292
-ozieri_erc,setup_slack_ns,0.09446
-ozieri_erc,synth_cells,12597
-ozieri_erc,timed_endpoints,25416
-ozieri_erc,wire_length_um,252712
+ozieri_erc,hold_slack_ns,0.008469
+ozieri_erc,max_delays_ns,1.111
+ozieri_erc,period_ns,1.111
+ozieri_erc,power_mw,165.17
+ozieri_erc,setup_slack_ns,0.068943
+ozieri_erc,synth_cells,12477
+ozieri_erc,timed_endpoints,25482
+ozieri_erc,wire_length_um,255482
 ozieri_erc-eco,bench_cycles,3246
 ozieri_erc-eco,bench_first_descriptor_cycles,13
 ozieri_erc-eco,bench_requests_per_kcycle,1000

@@ -12,18 +12,20 @@ at 800 MHz.
 
 ![top layout](doc/images/ozieri_erc_small.png)
 
-The top (`ozieri_erc`, 445.176 x 198.72 um at the grade), supply grid left out: the sequencer at the
-west edge, the four banks (181.764 x 93.42 um, eight SRAMs each) mirrored about the central channel
+The top (`ozieri_erc`, 445.176 x 199.26 um at the grade), supply grid left out: the sequencer at the
+west edge, the four banks (181.764 x 93.69 um, eight SRAMs each) mirrored about the central channel
 and the column channel, the hub where the two channels cross, and the bands of M7 kept for chip
 buses over the bank columns. The spare cell groups are labelled. Pictures of every level are in
-`doc/images/` (`make final-picture-LEVEL`, layouts of run r24).
+`doc/images/` (`make final-picture-LEVEL`, layouts of run r26).
 
 ## Status
 
 Main carries the 900 MHz speed grade: release 1.3's fixed revision (the bad-parity scrub and the
 decode error, laid in metal by releases 1.2 and 1.3, now part of `rtl/`) with the core clock at
-1.111 ns at SS, and release 1.3's behaviour at every port cycle for cycle. It is not signed off.
-Release 1.3 is the signed-off release, at 800 MHz.
+1.111 ns at SS, and release 1.3's behaviour at every port cycle for cycle. Its bank is signed off
+(SIGNOFF PASS, run r26); the sequencer and the top are SIGNOFF OPEN on their die-area goals, which
+the grade's wider sequencer column exceeds, and the top also on `levels`, which the sequencer's open
+verdict leaves open. Release 1.3 is the signed-off release, at 800 MHz.
 
 **RTL freeze of the grade: commit `9c3300c`.** Its RTL is the folded RTL with one cycle-neutral
 change, the sequencer's trim-and-allocate loop ending at register inputs.
@@ -46,17 +48,20 @@ What stands at the grade:
 - Second pass (run r24, layouts of `b9fca14` and `9c3300c`): sign-off setup +36.2 ps (bank),
   +17.4 ps (sequencer) and +55.4 ps (top) at SS, hold positive everywhere, DRC and LVS clean, flat
   timing passes. What stays open is in `tb/pending` and below.
-- The clock trunks' spacing rule and the spare groups with a strong buffer are in the flow from
-  `7c8ab66`, laid out at every level (run r25: every trunk routed with its rule, router DRC 0) but not
-  signed off.
+- Third pass (run r26, layouts of `b573e4e`, the top's ECO stage of `0b0ca59`): the clock trunks
+  on M5 and M6 under their spacing rule, spare groups of about 1% with a strong buffer, every spare
+  flop on a scan chain with only D tied, and the bank at the specification's 347 rows. Sign-off
+  setup +13.3 ps (bank), +31.9 ps (sequencer) and +68.9 ps (top) at SS, hold +7.4, +6.2 and +8.5 ps,
+  DRC and LVS clean, every trunk routed with its rule. Flat timing passes, with the partitions' link
+  input hold credit now kept by the top's ECO stage. `runs/signoff.csv` holds this run's figures.
 - The corrections of the review of release 1.3 (R17 to R21 and the lesser items) are in, each with
   its planted case.
 
-| level | run r24 verdict | open |
+| level | run r26 verdict | open |
 |---|---|---|
-| bank | SIGNOFF FAIL, only on two pending rows of the r23 miss that no longer fails (removed) | `record` (release 1.3's figures); the placement check's utilization, 1.8 rows with the flow of `7c8ab66` |
-| sequencer | SIGNOFF OPEN | `goals` (die area 9,065 um2 against 8,760), `record` |
-| top | SIGNOFF OPEN | `goals` (die area 88,465 um2 against 88,410), `levels` (the partitions), `record` |
+| bank | SIGNOFF PASS | nothing |
+| sequencer | SIGNOFF OPEN | `goals` (die area 9,065 um2 against 8,760) |
+| top | SIGNOFF OPEN | `goals` (die area 88,706 um2 against 88,410), `levels` (the sequencer's open verdict) |
 
 ## Releases
 
@@ -79,22 +84,24 @@ release 1.3 are in run record r21's section Further figures.
 
 - `tb/pending` lists every open sign-off item and our own checks' misses, each with its figure.
 - Outlines: at 1.111 ns with the loop change the sequencer places 4,525 um2 of cells, so its column
-  is 57.888 um wide (9,065 um2 against the specification's 8,760) and the top 445.176 um (88,465 um2
-  against 88,410). The bank places 2,509 um2 with the strong-buffer spares (run r25), 1.8 rows over
-  its 346-row outline; 347 rows would hold it within 17,030 um2 and have not been laid out.
+  is 57.888 um wide (9,065 um2 against the specification's 8,760), and the top is 445.176 um wide
+  and, with the banks' 347 rows, 199.26 um tall (88,706 um2 against 88,410).
 - Sequencer mutants: the design's own bench catches 23 of 30 of the sequencer's draw, which is
   what binds at a release (85% needed); the sequencer benches in `tests/bench/` bring it to the bar
   as extra benches, which count only outside a release. The locked bench holds no test of those
   cases.
 - The layout flow does not hold the top's link-launch registers, the partitions' port registers or
-  the registers that drive SRAM inputs out of SLVT (review R27); the earliest link input comes
-  24.0 ps after its mean clock against the 20 ps credit (run r24).
-- The trunk rule and the new spare groups are not signed off (run r25 laid them out only), and on
-  the partitions the layout tool's results moved by a few ps from one placement seed to another
-  (bank hold at FF 0.8 to 4.8 ps in the flow, before this pass's budgets).
-- Spare flops stay off the scan chains while their D is tied low, as in release 1.3, and an ECO
-  splices a used one into a chain; the plan's spare flops on the chains need the scan stage and the
-  ECO scripts changed, which is not done.
+  the registers that drive SRAM inputs out of SLVT (review R27). The link inputs' hold credit is
+  kept by hold cells that the top's ECO stage puts in front of the partitions' pins (97 in run r26),
+  from an estimate of the partitions' mean clock that lies up to 3.4 ps later than flat timing's;
+  the earliest link input then comes 25.5 ps after its mean clock against the 20 ps credit.
+- On the partitions the layout tool's results moved by a few ps from one placement seed to another
+  (bank hold at FF 0.8 to 4.8 ps in the flow, before the grade's budgets); one seed is laid out.
+- The ECO scripts keep a chained spare flop's scan pins when a new register takes it, and rename it
+  in the chain listing; no layout has exercised that path yet, since the flush-epoch revision waits
+  for the grade's routed base. Repair may size a spare flop as a chain stage (SDFHx2 at four of
+  them in run r26), which the layout check accepts for spare flops.
+- The block has 129,117 placed cells with taps (run r26), 10.4% over the plan's 117,000.
 - The sequencer benches in `tests/bench/` repeat about 90 lines of the locked bench's drivers and
   monitors, because the locked bench's tasks live inside its top module and cannot be reused.
 - Release 1.3's fixed bank carries two dead-end wires, 34.3 um with 24 vias in all (nets `_04015_`
@@ -112,26 +119,29 @@ release 1.3 are in run record r21's section Further figures.
 
 ## Targets and results
 
-The grade's second pass, run r24 (layouts of `b9fca14` for the bank and `9c3300c` for the sequencer
-and the top; sign-off's `report.json` of each level and our checks). Slack is sign-off's at SS in the
-functional mode, hold the worst over both modes and three corners. Run r23 has the first pass's
-figures, and run r25 the layouts with the trunk rule.
+The grade's third pass, run r26 (layouts of `b573e4e`, the top's ECO and final stages of `0b0ca59`;
+sign-off's `report.json` of each level and our checks). Slack is sign-off's at SS in the functional
+mode, hold the worst over both modes and three corners. Runs r23 and r24 have the first and second
+passes' figures.
 
 | target | specification | bank | sequencer | top |
 |---|---|---|---|---|
-| core clock | 900 MHz at SS, setup slack >= 0 | +36.2 ps | +17.4 ps | +55.4 ps (shift +632 ps) |
-| hold | >= 0 at every corner | +7.0 ps | +6.3 ps | +8.0 ps |
-| placement timing | within 5% of the period (-56 ps) | +63.3 ps | +68.1 ps | +106.3 ps |
-| outline | bank 17,030, sequencer 8,760, top 88,410 um2 | 181.764 x 93.42 um, 16,980 um2 | 57.888 x 156.6 um, 9,065 um2 (open) | 445.176 x 198.72 um, 88,465 um2 (open) |
-| utilization at placement | bank 50%, sequencer 54%, within a row | 50.7% (-1.3 rows, open) | 54.1% (-1.4 rows; -0.4 in run r25) | channels 11.88 um |
-| SLVT share at the final layout | at most 35% | 14.2% | 17.8% | 6.6% |
-| static IR drop | 1.0% a partition, 2.0% top | 0.83% | 0.84% | 1.54% |
-| power (workload) | reported (release 1.3 in brackets) | 36.3 mW (33.7) | 16.6 mW (14.2) | 165.3 mW with the partitions (152.3) |
+| core clock | 900 MHz at SS, setup slack >= 0 | +13.3 ps | +31.9 ps | +68.9 ps (shift +601 ps) |
+| hold | >= 0 at every corner | +7.4 ps | +6.2 ps | +8.5 ps |
+| placement timing | within 5% of the period (-56 ps) | +64.9 ps | +52.0 ps | +92.0 ps |
+| outline | bank 17,030, sequencer 8,760, top 88,410 um2 | 181.764 x 93.69 um, 17,029 um2 | 57.888 x 156.6 um, 9,065 um2 (open) | 445.176 x 199.26 um, 88,706 um2 (open) |
+| utilization at placement | bank 50%, sequencer 54%, within a row | 50.4% (-0.8 rows) | 54.0% (+0.1 rows) | channels 11.90 um |
+| SLVT share at the final layout | at most 35% | 9.1% | 19.9% | 6.7% |
+| static IR drop | 1.0% a partition, 2.0% top | 0.84% | 0.67% | 1.54% |
+| power (workload) | reported (release 1.3 in brackets) | 36.3 mW (33.7) | 16.6 mW (14.2) | 165.2 mW with the partitions (152.3) |
+| leakage at SS | reported (release 1.3's build in brackets, `make leakage`) | 1.194 mW (1.222) | 0.818 mW (0.686) | 0.229 mW own cells (0.175); block 5.823 mW (5.749) |
 | router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| clock trunks | M5 and M6, the track beside them free | 28 of 28 ruled | 117 of 117 | 33 of 33 |
+| spare cells | about 1%, spare flops on the chains with D tied | 1.12%, 16 flops on chains | 0.98%, 26 | 1.52%, 22 |
 | throughput, latency | 1,000 per 1,000, 13 cycles | | | 1,000 per 1,000, 13 |
-| placed cells | about 117,000, 34 SRAMs | 15,118 x 4 | 29,823 | 16,431; block 122,758 with taps (`make cell-count`) |
+| placed cells | about 117,000, 34 SRAMs | 16,431 x 4 | 30,635 | 16,691; block 129,117 with taps (`make cell-count`) |
 | scan | every chain shifts | 10 of 10 | 14 of 14 | 69 of 69 |
-| flat timing | every mode and corner | | | pass; earliest link input 24.0 ps after its mean clock (credit 20) |
+| flat timing | every mode and corner | | | pass (hold +3.6 ps at FF); earliest link input 25.5 ps after its mean clock (credit 20) |
 
 ## Building
 
@@ -158,6 +168,7 @@ OpenROAD, KLayout, Yosys and Verilator. Everything else is built from this check
 | `make test-mutant-rule` | a mutant that does not compile and one that hangs are refused by both mutant rules, and the unmutated runs end inside the same time-out |
 | `make clock-check` | our own check of the partitions' register arrivals against the top's at the slow corner; `make test-clock-check` shows it failing on partitions offset by 100 ps |
 | `make four-state`, `make four-state-rtl` | our own four-state simulation of the control outputs after reset, at gate level and on the RTL; `make test-four-state` shows it failing on a planted fault |
+| `make leakage` | each level's leakage at SS from its final layout as it stands, into `build/LEVEL/reports/leakage_ss.rpt`; `BUILD_DIR=` reads another build, such as a release's |
 | `make macro-derate` | the kit's SS/TT and FF/TT ratios behind the derates of the typical-only SRAM views, into `build/derate/` |
 | `make flat-timing` | the top timed flat on the partitions' routed netlists and SPEF, every mode and corner (see Flat timing in the layout flow's README); `make test-flat-timing` shows it failing on planted faults |
 | `make eco-rtl`, `make synth-eco-LEVEL`, `make eco-bench`, `make eco-mutants` | the flush-epoch revision: `rtl/` with `eco/rtl.patch` applied in `build/eco/rtl`, its synthesis into `build/eco/LEVEL/synth/` for the levels the patch touches, its bench and its mutants; `make eco-ports` holds the partitions' ports to the base's, `make test-eco` shows the checks failing on planted patches |
