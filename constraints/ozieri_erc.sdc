@@ -20,8 +20,9 @@ set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 
 # CLOCK CROSSINGS
 # The clocks are asynchronous. Their only register-to-register paths are the bridge's request,
-# acknowledge and held words and the core-state level, all synchronized or held until acknowledged, so
-# each gets one core period and no hold check, in place of a false path. The bound names the registers
+# acknowledge and held words, and the fabric reset synchronizer's output that lowers the request, all
+# synchronized or held until acknowledged, so each gets one core period and no hold check, in place of
+# a false path. The bound names the registers
 # of each clock rather than the clocks: in shift the tester pulses both clocks at one 10 ns edge and
 # drives scan_en from that edge, so the enable is timed into each clock's registers at that edge.
 set core_registers [all_registers -clock core_clk]

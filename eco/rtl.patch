@@ -70,7 +70,7 @@ index 9b9e1cc..ff08466 100644
    assign free  = !entry.valid || !parity_good;
    assign bad   = entry.valid && !parity_good;
 diff --git a/rtl/ozieri_erc.sv b/rtl/ozieri_erc.sv
-index e1fbc72..2d1c20d 100644
+index 893ec7d..1b3a98a 100644
 --- a/rtl/ozieri_erc.sv
 +++ b/rtl/ozieri_erc.sv
 @@ -140,6 +140,7 @@ module ozieri_erc
@@ -128,10 +128,10 @@ index e1fbc72..2d1c20d 100644
      .ready             (bank_ready[3]),
      .parity_error      (bank_parity_error[3])
 diff --git a/rtl/top/erc_ahb_slave.sv b/rtl/top/erc_ahb_slave.sv
-index 0d37a74..a3d8527 100644
+index 416c8cf..84bb750 100644
 --- a/rtl/top/erc_ahb_slave.sv
 +++ b/rtl/top/erc_ahb_slave.sv
-@@ -62,8 +62,8 @@ module erc_ahb_slave (
+@@ -67,8 +67,8 @@ module erc_ahb_slave (
  
    // REGISTER MAP
    // A word that the map does not name is refused in the data phase, as a

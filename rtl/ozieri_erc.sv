@@ -436,6 +436,7 @@ module ozieri_erc
   erc_ahb_slave u_ahb_slave (
     .clk            (fabric_clk),
     .rst            (fabric_rst),
+    .rst_early      (fabric_reset_sync),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -452,8 +453,7 @@ module ozieri_erc
     .request_data   (bridge_request_data),
     .acknowledge    (bridge_acknowledge),
     .response_error (bridge_response_error),
-    .response_data  (bridge_response_data),
-    .core_ready     (core_ready)
+    .response_data  (bridge_response_data)
   );
 
   erc_bridge_core u_bridge_core (

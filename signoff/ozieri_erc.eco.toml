@@ -165,8 +165,8 @@ reason = "A transfer starts on htrans[1]; NONSEQ and SEQ are served alike (inter
 # held until the other side answers.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.request", "u_bridge_core.acknowledge", "u_core_state.core_ready"]
-reason = "request and acknowledge levels of the bridge's handshake, and the core-ready level, each into a two-flop synchronizer"
+from = ["u_ahb_slave.request_raised", "u_bridge_core.acknowledge"]
+reason = "request and acknowledge levels of the bridge's handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -191,6 +191,14 @@ modes = ["func"]
 from = ["fabric_rst_n"]
 to = ["u_fabric_reset_sync.held", "u_fabric_reset_sync.meta"]
 reason = "fabric reset: asynchronous assertion, two-flop release"
+
+# The fabric reset synchronizer's output lowers the bridge request from the pin's fall, so its
+# asynchronous assertion reaches the core's request synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n", "u_fabric_reset_sync.held"]
+to = ["u_bridge_core.u_request_sync.meta"]
+reason = "the fabric reset lowers the bridge request at once; the core takes the request only through its two-flop synchronizer"
 
 # In shift the pins still reach the synchronizers' first stages as in the functional mode, now that
 # scan_en is left free there and the search reaches them.

@@ -2,6 +2,7 @@
 module erc_ahb_slave (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,         // reset synchronizer output, asserted with the pin
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -22,8 +23,7 @@ module erc_ahb_slave (
   output logic [31:0] request_data,
   input  logic        acknowledge,       // core domain
   input  logic        response_error,    // core domain, held with acknowledge
-  input  logic [31:0] response_data,     // core domain, held with acknowledge
-  input  logic        core_ready         // core domain level
+  input  logic [31:0] response_data      // core domain, held with acknowledge
 );
 
   typedef enum logic [2:0] {
@@ -36,16 +36,21 @@ module erc_ahb_slave (
 
   state_t state;
   logic   acknowledge_sync;
-  logic   core_ready_sync;
+  logic   request_raised;
   logic   selected;
   logic   misaligned;
   logic   unmapped;
 
-  erc_sync #(.WIDTH(2)) u_sync (
+  erc_sync #(.WIDTH(1)) u_sync (
     .clk (clk),
-    .d   ({acknowledge, core_ready}),
-    .q   ({acknowledge_sync, core_ready_sync})
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
   );
+
+  // REQUEST
+  // A master reset by the same pin stops driving the bus at its fall, two edges before rst,
+  // so the request to the core is lowered from the fall and no later write data reaches it.
+  assign request = request_raised && !rst_early;
 
   assign selected = ahb_hsel && ahb_hready && ahb_htrans[1];
 
@@ -68,11 +73,11 @@ module erc_ahb_slave (
   // DATA PHASE
   always_ff @(posedge clk) begin
     if (rst) begin
-      state         <= IDLE;
-      request       <= 1'b0;
-      misaligned    <= 1'b0;
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp     <= 1'b0;
+      state          <= IDLE;
+      request_raised <= 1'b0;
+      misaligned     <= 1'b0;
+      ahb_hreadyout  <= 1'b0;
+      ahb_hresp      <= 1'b0;
     end else begin
       if (ahb_hreadyout) begin
         ahb_hresp <= 1'b0;
@@ -94,21 +99,21 @@ module erc_ahb_slave (
               ahb_hresp <= 1'b1;
               state     <= ERROR;
             end else if (!acknowledge_sync) begin
-              request <= 1'b1;
-              state   <= WAIT;
+              request_raised <= 1'b1;
+              state          <= WAIT;
             end else begin
               state <= HOLD;
             end
           end
           HOLD: begin
             if (!acknowledge_sync) begin
-              request <= 1'b1;
-              state   <= WAIT;
+              request_raised <= 1'b1;
+              state          <= WAIT;
             end
           end
           WAIT: begin
             if (acknowledge_sync) begin
-              request <= 1'b0;
+              request_raised <= 1'b0;
               if (response_error) begin
                 ahb_hresp <= 1'b1;
                 state     <= ERROR;
@@ -130,13 +135,9 @@ module erc_ahb_slave (
   end
 
   // READ DATA
-  // STATUS bit 0 is taken from the synchronized core state, the rest from the core.
   always_ff @(posedge clk) begin
     if (state == WAIT && acknowledge_sync) begin
       ahb_hrdata <= response_data;
-      if (request_word == 10'h002) begin
-        ahb_hrdata[0] <= core_ready_sync && !response_error;
-      end
     end
   end
 
