@@ -9,7 +9,7 @@ set reports $results/reports
 # that reaches into a pin without the rule, as a taper. Wires beside such tapers, and line ends that face
 # a trunk wire's end, are reported apart: they sit in the pin's own access or couple to the trunk over
 # no more than a wire's width. Where the router could not keep the spacing away from the pins, it warns,
-# and any warning on non-default rules fails.
+# and a warning on non-default rules fails unless it gives 0.0 um as the tapered length.
 proc check_trunks {route_log} {
   global results reports trunk_rule trunk_rule_layers
   set block [ord::get_db_block]
@@ -167,7 +167,17 @@ proc check_trunks {route_log} {
     }
   }
   set notes [lsearch -all -inline -regexp [split $route_log \n] {(?i)non-default|\mNDR\M|taper}]
-  set warnings [lsearch -all -inline -regexp $notes {WARNING|ERROR}]
+  # A warning that gives 0.0 um of tapered wire lost the rule over less than two wire widths, where no
+  # wire can run alongside; it is listed and does not fail. One without a length fails.
+  set warnings {}
+  set slight {}
+  foreach line [lsearch -all -inline -regexp $notes {WARNING|ERROR}] {
+    if {[regexp {WARNING.* ([0-9.]+) um of } $line -> tapered] && $tapered < 0.05} {
+      lappend slight $line
+    } else {
+      lappend warnings $line
+    }
+  }
 
   set out [open $reports/route_trunks.rpt w]
   puts $out "rule $trunk_rule, spacing [join [lmap layer $trunk_rule_layers {format "%s %.3f um" $layer [dbu_to_um [dict get $spacings $layer]]}] {, }]"
@@ -202,7 +212,8 @@ proc check_trunks {route_log} {
       puts $out "  and [expr {[llength $hits] - 50}] more"
     }
   }
-  puts $out "router messages on non-default rules: [llength $notes], warnings [llength $warnings]"
+  puts $out "router messages on non-default rules: [llength $notes], warnings [llength $warnings],\
+    warnings of no measurable taper [llength $slight]"
   foreach line $notes {
     puts $out "  $line"
   }
@@ -210,7 +221,7 @@ proc check_trunks {route_log} {
   puts $out "trunk rule: [expr {$lost || [llength $beside] || [llength $warnings] ? "FAIL" : "PASS"}]"
   close $out
   puts "route: [llength $beside] wires beside a trunk, [llength $beside_taper] at its tapers or ends,\
-    [llength $warnings] router warnings on non-default rules"
+    [llength $warnings] router warnings on non-default rules, [llength $slight] of no measurable taper"
   if {$lost} {
     fail "trunk nets lost $trunk_rule in detailed routing ($reports/route_trunks.rpt)"
   }

@@ -125,3 +125,27 @@ for {set y [lindex [strap_offset $strap_reference] 0]} {$y < $die_h} {set y [exp
   lappend excludes -exclude left:$y0-$y1 -exclude right:$y0-$y1
 }
 place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks {*}$excludes
+
+# CLOCK PINS
+# Each clock pin is fixed where it was placed and the other pins are placed again 1 um clear of it, so
+# that no other net's wire runs beside the trunk's tapered piece at the pin. An address pin two tracks
+# from fabric_clk left its wire 0.024 um from the trunk.
+set clock_pin_clearance 1.0
+set clock_excludes {}
+foreach port {core_clk fabric_clk} {
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x0 [dbu_to_um [$box xMin]]
+  set y0 [dbu_to_um [$box yMin]]
+  set x1 [dbu_to_um [$box xMax]]
+  set y1 [dbu_to_um [$box yMax]]
+  place_pin -pin_name $port -layer [[$box getTechLayer] getName] -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  if {$y1 >= $die_h || $y0 <= 0.0} {
+    set edge [expr {$y1 >= $die_h ? "top" : "bottom"}]
+    lappend clock_excludes -exclude $edge:[expr {$x0 - $clock_pin_clearance}]-[expr {$x1 + $clock_pin_clearance}]
+  } else {
+    set edge [expr {$x0 <= 0.0 ? "left" : "right"}]
+    lappend clock_excludes -exclude $edge:[expr {$y0 - $clock_pin_clearance}]-[expr {$y1 + $clock_pin_clearance}]
+  }
+}
+place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks {*}$excludes {*}$clock_excludes
