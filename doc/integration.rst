@@ -501,8 +501,9 @@ Offset   Name    Access  Reset  Fields
 Every install writes the current EPOCH into its entry, and a way hits only
 while its epoch equals EPOCH, so a change of EPOCH makes every entry written
 before it miss. A core reset returns EPOCH to 0. In the base revision an
-access to 0x00C gets the ERROR response and does nothing (from release 1.2;
-in releases 1.0 and 1.1 it read 0 and ignored writes with OKAY).
+access to 0x00C gets one wait state and then the two-cycle ERROR response, and
+does nothing (from release 1.2; in releases 1.0 and 1.1 it read 0 and ignored
+writes with OKAY).
 
 Software changes EPOCH only once commands have stopped and drained and the
 backend has delivered every install it owes, with 256 ``core_clk`` cycles to
@@ -547,9 +548,9 @@ Rules for the backend and software
 The block's correctness depends on rules kept outside it. The interface
 specification states them.
 
-* The backend answers every tagged miss with an exactly matching install and
-  never installs data of untagged misses or of misses from before the end of a
-  core reset (section Rules for the backend).
+* The backend answers every tagged miss with exactly one exactly matching
+  install, never repeats it, and never installs data of untagged misses or of
+  misses from before the end of a core reset (section Rules for the backend).
 * The block gives no completion for an invalidate, so the host completes a
   storage write only after a fixed window from the invalidate's transfer
   (section Rules for the host).
@@ -558,5 +559,6 @@ specification states them.
   Rules for the descriptor user).
 * Software gets ERROR on every register access during a core reset and the
   clear after it, and polls until an access answers OKAY (section Registers).
+  The clear ends at the edge where ``cmd_ready`` and ``bk_ready`` rise.
 * In the ECO revision, software changes EPOCH only by the procedure in section
   Flush epoch (ECO revision).

@@ -77,8 +77,9 @@ The command, descriptor and backend ports use valid and ready.
 * A transfer happens at a ``core_clk`` rising edge where valid and ready are
   both 1.
 * Once valid is raised, it stays 1 and its data stays unchanged until the
-  transfer. The block keeps this on ``desc_valid`` and ``desc_data``, and the
-  command and backend sources must keep it.
+  transfer. The command and backend sources must keep this. The block keeps
+  both lanes of ``desc_valid`` and ``desc_data`` unchanged until the transfer,
+  so lane 1 is never added while ``desc_ready`` is 0.
 * ``cmd_ready`` and ``bk_ready`` come from registers. They may be 1 without a
   valid and may fall without a transfer.
 * ``desc_valid`` and ``desc_data`` come from registers. ``desc_ready`` may change
@@ -229,9 +230,7 @@ is freed once every lookup of its bank that read the SRAM before the install's
 write has passed the trim stage. Until then, later misses on its blocks still
 become pending descriptors with its tag, so a pending descriptor can leave
 after its install was accepted. A fill tag appears in a new miss descriptor
-only after the previous fill with that tag was freed. A second matching
-install before the fill is freed is handled like the first but releases
-nothing more.
+only after the previous fill with that tag was freed.
 
 A released fill is certainly free for a command accepted 32 or more cycles
 after a cycle in which no command was outstanding, when that cycle came 256 or
@@ -438,11 +437,22 @@ Offset   Name              Access    Reset       Fields
   In releases 1.0 and 1.1 it read 0 and ignored writes with OKAY.
 * Configuration and counters return to their reset values at a core reset.
 
-Counters count events as they pass the ports, and PARITY_COUNT as lookups are
-checked. A read returns the count at the moment the core
-serves it, so events within a few cycles of the read may or may not be
-included, and an event in the cycle of a clearing write may or may not be
-counted. Once traffic has stopped, the counters are exact.
+CMD_COUNT and the descriptor counters count transfers as they pass the ports.
+INSTALL_COUNT, INVALIDATE_COUNT and BK_DROP_COUNT count a backend transfer
+when it leaves the backend port's two-entry buffer, two registers later, and
+PARITY_COUNT counts lookups as they are checked. A read returns the counts at
+the moment the core serves it. Every event that passed the ports 11 or more
+``core_clk`` cycles before the read's address phase is counted, and no event
+after the read's response is. Events in between may or may not be included,
+and an event in the cycle of a clearing write may or may not be counted. Once
+traffic has stopped, the counters are exact.
+
+The 11 cycles cover the longest wait in the backend buffer. While updates are
+held, a transfer waits there behind at most one other, and each leaves when
+the hub has room. With every update going to one bank, room comes once in
+three cycles (the bank's read, check and write) and is seen one cycle later,
+so a transfer leaves within eight cycles and is counted three edges after
+that.
 
 AHB-Lite behaviour
 ------------------
@@ -451,9 +461,10 @@ A transfer starts when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1
 at a ``fabric_clk`` rising edge. IDLE and BUSY get a zero-wait OKAY.
 
 * A transfer with ``ahb_hsize`` other than 3'b010 or with ``ahb_haddr[1:0]``
-  other than 0 gets the two-cycle ERROR response and does nothing.
-* A transfer to a word that the register map does not name gets the same
-  two-cycle ERROR response and does nothing. It never reaches the core, so it
+  other than 0 gets one wait state and then the two-cycle ERROR response, and
+  does nothing.
+* A transfer to a word that the register map does not name gets one wait state
+  and then the two-cycle ERROR response, and does nothing. It never reaches the core, so it
   is refused in reset and clearing too.
 * Every other transfer holds ``ahb_hreadyout`` at 0 until the core has
   answered. The number of wait states is not fixed.
@@ -494,6 +505,9 @@ Core reset alone
 * Every register access while the core is in reset or clearing gets ERROR and
   has no effect. An access that overlaps the start of a core reset gets OKAY
   only if it took effect before the reset.
+* Clearing ends at the edge where ``cmd_ready`` and ``bk_ready`` rise. An
+  access whose address phase follows that edge gets OKAY, and one answered
+  before it gets ERROR.
 * Fill tags restart. Installs that carry tags issued before the reset are
   handled as in Requests that meet.
 * An install or invalidate in flight is dropped with the rest. A dropped
@@ -514,7 +528,8 @@ Fabric reset alone
   reset.
 * An access in flight when the fabric reset starts is abandoned. The core
   completes a register access it had already started, so an abandoned write
-  may or may not have taken effect.
+  may or may not have taken effect. An abandoned write takes effect before the
+  next access is served, or not at all.
 
 
 Requests that meet
@@ -572,9 +587,9 @@ Malformed and dropped transfers
 Rules for the backend
 =====================
 
-* The backend answers every miss descriptor that carries a fill tag with an
-  install that carries that fill tag and exactly its volume, region, start and
-  length. With b the command's offset plus the descriptor's offset, the region
+* The backend sends exactly one install for each miss descriptor that carries
+  a fill tag, and never repeats it. The install carries that fill tag and
+  exactly the descriptor's volume, region, start and length. With b the command's offset plus the descriptor's offset, the region
   is the command's region and the start is b when b is at most 255, and they
   are region + 1 and b - 256 otherwise. The install may carry any slot.
 * The backend never installs data fetched for a miss descriptor with slot
