@@ -108,7 +108,7 @@ First review
      - medium
      - The core half of the bridge answers every request seen in reset or
        clearing with an error and no access. The fabric half holds its request
-       until the acknowledge, and the core-ready level is a listed crossing.
+       until the acknowledge.
      - bench runs test=core_reset and test=fabric_reset
    * - D10
      - Count 0 yields no last descriptor and the order queue waits forever.

@@ -255,6 +255,10 @@ Clocks and resets
   assertion and are synchronized inside. They need no order, and either may be
   asserted alone at any time. The interface specification, section Resets,
   gives what each does. In test mode the synchronizers pass the pins through.
+* The chip's AHB-Lite master may share ``fabric_rst_n`` with the block. From
+  the pin's fall the slave sends no request to the core, so a write cut by the
+  reset reaches the core only with write data driven before the fall, and
+  takes effect before the next access or not at all.
 * The chip drives ``core_rst_n`` to the backend as well, because the backend
   must know of every core reset (interface specification, section Rules for
   the backend).

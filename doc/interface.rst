@@ -526,6 +526,10 @@ Fabric reset alone
   reset, and an access in the first cycle after the reset is served. Behind an
   interconnect, the slave must not be selected while its fabric side is in
   reset.
+* From the fall of ``fabric_rst_n`` the slave sends no request to the core, so
+  a master reset by the same pin may stop driving the bus at that fall. A
+  write reaches the core only with write data that the master drove before the
+  fall.
 * An access in flight when the fabric reset starts is abandoned. The core
   completes a register access it had already started, so an abandoned write
   may or may not have taken effect. An abandoned write takes effect before the

@@ -305,7 +305,10 @@ The design departs from the architecture plan in the following points.
 * Reset flops. A reset synchronizer asserts its output asynchronously, so a
   synchronous reset fed straight from it would change at an untimed moment.
   Two plain flops follow each synchronizer and drive every synchronous reset,
-  so both assertion and release are timed paths.
+  so both assertion and release are timed paths. The AHB-Lite slave alone also
+  takes the fabric synchronizer's output, to lower the bridge request at the
+  pin's fall. A master reset by the same pin stops driving the bus then, two
+  edges before the staged reset reaches the slave.
 * Flush epoch. The architecture plan (R7) lets software change the epoch when
   the fill count is zero. That is not enough, and the interface specification
   gives the procedure.
@@ -328,9 +331,10 @@ fabric_clk   2.5 ns       75 ps         10 ps           10 ns          AHB-Lite 
 
 * The clocks are asynchronous. The only crossings are at the top: the bridge's
   request and acknowledge (two-flop ``erc_sync``, address, data and response
-  held with them), the core-ready level into the fabric domain, and the reset
-  inputs. Crossing paths carry a maximum delay of one core period instead of a
-  false path.
+  held with them), and the reset inputs. A STATUS read takes ``core_ready``
+  from the core's response word like every other bit, so no core-domain level
+  crosses on its own. Crossing paths carry a maximum delay of one core period
+  instead of a false path.
 * Each reset pin enters ``erc_reset_sync`` (asynchronous assertion,
   synchronous release, bypassed by ``test_mode``), followed by two plain
   flops. Each partition registers ``rst`` once more at its pin. Datapath flops
