@@ -60,9 +60,10 @@ files = ["tests/bench/erc_seq_forward_tb.sv"]
 plusargs = ["+test=forward", "+test=error_pairs"]
 
 # DIRECTED RUNS ON THE PATCHED BENCH
-# The key match after a split command, fill ends with bit 6 set, a core reset under an update and
-# lookups with eight hits run on the copy of the bench in build/bench/grade_tb, which make grade-bench
-# patches with their names.
+# The key match after a split command, fill ends with bit 6 set, a core reset under an update,
+# lookups with eight hits, a STATUS read across the start of a core reset and a CTRL write cut by a
+# fabric reset run on the copy of the bench in build/bench/grade_tb, which make grade-bench patches
+# with their names.
 [[extra_bench]]
 top = "erc_tb"
 files = ["rtl/common/erc_sync.sv", "rtl/common/erc_reset_sync.sv", "rtl/common/erc_sram_way.sv",
@@ -77,7 +78,7 @@ files = ["rtl/common/erc_sync.sv", "rtl/common/erc_reset_sync.sv", "rtl/common/e
          "build/bench/grade_tb/tb/erc_tb.sv"]
 inc = ["build/bench/grade_tb/tb"]
 plusargs = ["+test=split_keys +seed=41", "+test=fill_end +seed=42", "+test=reset_update +seed=43",
-            "+test=full_sets +seed=44"]
+            "+test=full_sets +seed=44", "+test=status_core_reset +seed=45", "+test=ctrl_fabric_cut +seed=46"]
 
 # PORT BUDGETS
 # Every partition port is registered next to its pin, so the partition keeps 200 ps of the usable

@@ -335,6 +335,197 @@
     for (int shift = 0; shift <= 2; shift++) reset_under_update(shift);
   endtask
 
+  // STATUS READ ACROSS THE START OF A CORE RESET
+  // core_rst_n falls while a STATUS read waits for the core, at a point swept in fifths of a core
+  // period from before the read's address phase to beyond its last data-phase cycle, so that the
+  // fall meets every core and fabric edge of the data phase from either side. Each read must end
+  // with ERROR, or with OKAY and core_ready 1. The core is up again before the next read.
+  localparam int STATUS_EDGES_FIRST = 2;    // core edges after the fabric edge that opens the read
+  localparam int STATUS_EDGES_LAST  = 22;
+  localparam int STATUS_RESET_HOLD  = 3;
+
+  real status_fractions [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+  int  status_okay          = 0;
+  int  status_okay_across   = 0;    // OKAY with the reset seen before the response
+  int  status_error         = 0;
+  int  status_first_cycle   = 0;    // earliest and latest fall, in core cycles from the address phase
+  int  status_last_cycle    = 0;
+
+  function automatic string cycle_text(int shift);
+    return (shift < 0) ? $sformatf("X-%0d", -shift) : $sformatf("X+%0d", shift);
+  endfunction
+
+  // The fall stays a tenth of a period clear of the core edges, so that no point depends on the
+  // order of a clock edge and the reset at one instant
+  task automatic status_read_across_reset(int edges, real phase);
+    ahb_op_t ops[$];
+    bit      abandoned;
+    realtime address_time;
+    int      edges_before;
+    int      shift;
+    ops.push_back(ahb_op(1'b0, REG_STATUS));
+    @(posedge fabric_clk);
+    address_time = $realtime + 2.0 * fabric_ns;
+    edges_before = 0;
+
+    // Read, reset pulse, core edges up to the address phase
+    fork
+      ahb_run(ops, abandoned);
+      begin
+        cycles(edges);
+        #(period_ns * phase);
+        core_rst_n = 1'b0;
+        cycles(STATUS_RESET_HOLD);
+        #(period_ns * fraction());
+        core_rst_n = 1'b1;
+      end
+      begin
+        @(posedge core_clk);
+        while ($realtime <= address_time) begin
+          edges_before++;
+          @(posedge core_clk);
+        end
+      end
+    join
+
+    // Core cycle X holds the address phase
+    shift = edges - edges_before;
+    if (shift < status_first_cycle) status_first_cycle = shift;
+    if (shift > status_last_cycle) status_last_cycle = shift;
+    if (abandoned) begin
+      fail($sformatf("STATUS read with core_rst_n falling %0d%% into core cycle %s was abandoned", int'(100.0 * phase),
+                     cycle_text(shift)));
+    end else if (!ops[0].error && ops[0].rdata[0] !== 1'b1) begin
+      fail($sformatf("STATUS read with its address phase in core cycle X and core_rst_n falling %0d%% into cycle %s got OKAY with core_ready 0 (0x%08h, cycles %0d to %0d, reset seen at %0d)",
+                     int'(100.0 * phase), cycle_text(shift), ops[0].rdata, ops[0].start, ops[0].stop, down_edge));
+    end else begin
+      check_read(ops[0], 1'b0);
+      if (ops[0].error) status_error++;
+      else status_okay++;
+      if (!ops[0].error && across_reset(ops[0])) status_okay_across++;
+    end
+    if (trace)
+      $display("cycle %0d: STATUS read, fall %0d%% into core cycle %s: %s 0x%08h", now_cycle, int'(100.0 * phase),
+               cycle_text(shift), ops[0].error ? "ERROR" : "OKAY", ops[0].rdata);
+    wait_core_up();
+  endtask
+
+  // The sweep must reach both answers and reads that the core served just before its reset
+  task automatic status_sweep();
+    for (int edges = STATUS_EDGES_FIRST; edges <= STATUS_EDGES_LAST; edges++)
+      foreach (status_fractions[i]) status_read_across_reset(edges, status_fractions[i]);
+    $display("STATUS sweep: falls from core cycle %s to %s, %0d OKAY (%0d served before a reset seen in their data phase), %0d ERROR",
+             cycle_text(status_first_cycle), cycle_text(status_last_cycle), status_okay, status_okay_across,
+             status_error);
+    if (status_first_cycle >= 0 || status_okay_across == 0 || status_error == 0)
+      fail("STATUS sweep: no fall before the address phase, no OKAY across the start of a reset or no ERROR");
+  endtask
+
+  // REGISTER WRITE CUT BY A FABRIC RESET
+  // The master shares fabric_rst_n, so from the fall of the pin it drives other write data and IDLE.
+  // The fall is swept over the data phase of a write, and once the slave is out of reset the
+  // register must read the old or the written value. Old and written differ in every readable bit,
+  // and the other data differs from both, so a mixture or a write of the other data shows.
+  real cut_offsets [10] = '{0.02, 0.06, 0.104, 0.2, 0.35, 0.5, 0.65, 0.8, 0.94, 0.98};   // fabric periods after an edge
+  int  cut_old          = 0;    // reads that found the old value, and the written one
+  int  cut_written      = 0;
+
+  // The write's address phase is at edge F, and the pin falls offset fabric periods after F
+  task automatic cut_write(bit [11:0] address, bit [31:0] written, bit [31:0] other, real offset);
+    ahb_op_t op;
+    int      waited;
+    op = ahb_op(1'b1, address, written);
+    @(posedge fabric_clk);
+    #(fabric_ns / 10.0);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    op.start   = now_cycle;
+    write_started(op);
+
+    // Master, then the reset it shares
+    fork
+      begin
+        @(posedge fabric_clk);
+        if (fabric_rst_n && ahb_hready !== 1'b1) fail("bench: the cut write's address phase was not taken");
+        #(fabric_ns / 10.0);
+        if (fabric_rst_n) begin
+          ahb_hwdata = written;
+          ahb_hsel   = 1'b0;
+          ahb_htrans = 2'b00;
+        end
+      end
+      begin
+        #(fabric_ns * (0.9 + offset));
+        fabric_rst_n = 1'b0;
+        ahb_hwdata   = other;
+        ahb_htrans   = 2'b00;
+        #(3.0 * fabric_ns);
+        fabric_rst_n = 1'b1;
+      end
+    join
+    ahb_hsel = 1'b0;
+    op.stop  = now_cycle;
+    write_done(op, 1'b1);
+
+    // Slave out of reset
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      waited++;
+    end while (ahb_hreadyout !== 1'b1 && waited < 8);
+    if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout still 0 eight fabric edges after the cut write's reset");
+  endtask
+
+  task automatic cut_point(bit [11:0] address, string name, bit [31:0] mask, bit [31:0] old, bit [31:0] written,
+                           bit [31:0] other, real offset);
+    ahb_op_t   ops[$];
+    bit        abandoned;
+    bit [31:0] value;
+    reg_write_read(address, old);
+    cut_write(address, written, other, offset);
+
+    // Old or written
+    ops.push_back(ahb_op(1'b0, address));
+    ahb_run(ops, abandoned);
+    value = ops[0].rdata;
+    if (abandoned || ops[0].error) begin
+      fail($sformatf("%s read after a fabric reset %0.3f fabric periods after the write's address phase got %s", name,
+                     offset, abandoned ? "no answer" : "ERROR"));
+    end else if (value != (old & mask) && value != (written & mask)) begin
+      fail($sformatf("%s reads 0x%08h after a write of 0x%08h cut by a fabric reset %0.3f fabric periods after its address phase, expected the old 0x%08h or the written 0x%08h (the master drove 0x%08h from the reset)",
+                     name, value, written, offset, old & mask, written & mask, other));
+    end else begin
+      check_read(ops[0], 1'b0);
+      if (value == (old & mask)) cut_old++;
+      else cut_written++;
+    end
+    if (trace)
+      $display("cycle %0d: %s cut %0.3f fabric periods after F: old 0x%08h written 0x%08h other 0x%08h read 0x%08h",
+               now_cycle, name, offset, old, written, other, value);
+  endtask
+
+  // Offsets just before F, then through the cycles that follow F, F+1, F+2 and F+3
+  task automatic cut_sweep(bit [11:0] address, string name, bit [31:0] mask);
+    real offsets[$];
+    offsets.push_back(-0.1);
+    offsets.push_back(-0.02);
+    for (int e = 0; e < 4; e++) foreach (cut_offsets[i]) offsets.push_back(real'(e) + cut_offsets[i]);
+    foreach (offsets[i]) begin
+      bit [31:0] old;
+      bit [31:0] other;
+      old   = random_word() & mask;
+      other = random_word();
+      while (((other ^ old) & mask) == '0 || ((other ^ ~old) & mask) == '0) other = random_word();
+      cut_point(address, name, mask, old, (random_word() & ~mask) | (~old & mask), other, offsets[i]);
+    end
+    $display("%s cut sweep: %0d falls from %0.2f to %0.2f fabric periods after the address phase, old value %0d times, written %0d times",
+             name, offsets.size(), offsets[0], offsets[offsets.size() - 1], cut_old, cut_written);
+    if (cut_old == 0 || cut_written == 0) fail($sformatf("%s cut sweep: the write never or always took effect", name));
+  endtask
+
   // RUNS
   task automatic test_split_keys();
     max_cycles = 12000;
@@ -365,6 +556,21 @@
     power_up();
     directed_setup();
     resets_under_update();
+    final_checks();
+  endtask
+
+  task automatic test_status_core_reset();
+    max_cycles = 40000;
+    power_up();
+    status_sweep();
+    final_checks();
+  endtask
+
+  task automatic test_ctrl_fabric_cut();
+    max_cycles = 12000;
+    power_up();
+    cut_sweep(REG_CTRL, "CTRL", 32'h0000_0003);
+    reg_write_read(REG_CTRL, 32'h1);
     final_checks();
   endtask
 
