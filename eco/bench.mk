@@ -20,7 +20,7 @@ ECO_EPOCH_RUNS := eco_registers|+test=eco_registers,+seed=20 eco_hit|+test=eco_h
                   eco_stale|+test=eco_stale,+seed=22 eco_install|+test=eco_install,+seed=23 \
                   eco_core_reset|+test=eco_core_reset,+seed=24 eco_fabric_reset|+test=eco_fabric_reset,+seed=25 \
                   eco_procedure|+test=eco_procedure,+seed=26 eco_d11|+test=eco_d11,+seed=27 \
-                  eco_s4|+test=eco_s4,+seed=28
+                  eco_s4|+test=eco_s4,+seed=28 eco_epoch_cut|+test=eco_epoch_cut,+seed=29
 ECO_PERIOD     := $(shell $(PYTHON) -c "import json; print(json.load(open('$(ECO_DESIGN)'))['clocks'][0]['period_ns'])")
 
 comma     := ,

@@ -65,7 +65,7 @@ inc = ["build/eco/tb"]
 plusargs = ["+test=eco_registers +seed=20", "+test=eco_hit +seed=21", "+test=eco_stale +seed=22",
             "+test=eco_install +seed=23", "+test=eco_core_reset +seed=24", "+test=eco_fabric_reset +seed=25",
             "+test=eco_procedure +seed=26", "+test=eco_d11 +seed=27", "+test=eco_s4 +seed=28",
-            "+test=fix_scrub +seed=30", "+test=fix_decode +seed=31"]
+            "+test=eco_epoch_cut +seed=29", "+test=fix_scrub +seed=30", "+test=fix_decode +seed=31"]
 
 # FROZEN
 # Pins, pin order, outline and clock tree are the routed base's. The EPOCH flops take the places of
