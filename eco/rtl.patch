@@ -128,10 +128,10 @@ index 893ec7d..1b3a98a 100644
      .ready             (bank_ready[3]),
      .parity_error      (bank_parity_error[3])
 diff --git a/rtl/top/erc_ahb_slave.sv b/rtl/top/erc_ahb_slave.sv
-index 416c8cf..84bb750 100644
+index 1db3565..4e5bf35 100644
 --- a/rtl/top/erc_ahb_slave.sv
 +++ b/rtl/top/erc_ahb_slave.sv
-@@ -67,8 +67,8 @@ module erc_ahb_slave (
+@@ -62,8 +62,8 @@ module erc_ahb_slave (
  
    // REGISTER MAP
    // A word that the map does not name is refused in the data phase, as a

@@ -47,11 +47,6 @@ module erc_ahb_slave (
     .q   (acknowledge_sync)
   );
 
-  // REQUEST
-  // A master reset by the same pin stops driving the bus at its fall, two edges before rst,
-  // so the request to the core is lowered from the fall and no later write data reaches it.
-  assign request = request_raised && !rst_early;
-
   assign selected = ahb_hsel && ahb_hready && ahb_htrans[1];
 
   // ADDRESS PHASE
@@ -133,6 +128,11 @@ module erc_ahb_slave (
       end
     end
   end
+
+  // REQUEST
+  // A master reset by the same pin stops driving the bus at its fall, two edges before rst,
+  // so the request to the core is lowered from the fall and no later write data reaches it.
+  assign request = request_raised && !rst_early;
 
   // READ DATA
   always_ff @(posedge clk) begin
