@@ -851,10 +851,12 @@ specification. It found no behavioural fault in the sequencer's loop change.
        M4.
      - high
      - The route stage fails on any wire of another net within the rule's
-       spacing of ruled trunk wire, on any router warning about the rule, and
-       on a rule that no longer keeps the next track free. The top's rule
-       covers M4 to M7. Clock buffers and gates at the top keep a site free on
-       each side, since a trunk into a hub clock gate tapered beyond its pin.
+       spacing of ruled trunk wire, on a router warning about the rule unless
+       it gives 0.0 um of taper, and on a rule that no longer keeps the next
+       track free. The top's rule covers M4 to M7. Clock buffers and gates at
+       the top keep three sites free on each side, since a trunk into a hub
+       clock gate tapered beyond its pin, and the top's clock pins keep 1 um
+       free of other pins.
      - ``make test-trunk-rule`` (in CI), run r28 (``route_trunks.rpt`` of every level)
    * - R35
      - The link ports' comments justified the 20 ps credit with a link input

@@ -31,12 +31,14 @@ wires of other nets nearer to a trunk wire than the rule's spacing, and every ro
 non-default rules in `reports/route_trunks.rpt`. Either stage fails when a trunk has lost the rule or
 its wires, and the grt stage also when the global router warns about a non-default rule. The route
 stage also fails on any wire of another net within the rule's spacing of ruled trunk wire on the
-rule's layers, on any router warning about a non-default rule (a taper it could not avoid) and on a
-rule that no longer keeps the next track free. Two kinds of neighbour are reported and not failed: a
-wire beside the short tapered piece that the router draws without the rule where a trunk enters a
-pin, and a wire whose end faces the end of a trunk wire. `make test-trunk-rule` runs the check alone
-on drawn layouts: wires beside a trunk, a planted taper warning and a rule at the layer's own
-spacing each fail it, and the clear layout passes.
+rule's layers, on a router warning about a non-default rule (a taper it could not avoid) that gives
+a tapered length of 0.1 um or more or none at all, and on a rule that no longer keeps the next track
+free. A warning of 0.0 um is listed and not failed: it lost the rule over less than two wire widths.
+Two kinds of neighbour are reported and not failed: a wire beside the short tapered piece that the
+router draws without the rule where a trunk enters a pin, and a wire whose end faces the end of a
+trunk wire. `make test-trunk-rule` runs the check alone on drawn layouts: wires beside a trunk, a
+planted taper warning of 0.4 um, one without a length and a rule at the layer's own spacing each
+fail it, and the clear layout passes, also with a warning of 0.0 um.
 
 ## Spare cells
 
