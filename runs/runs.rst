@@ -105,6 +105,11 @@ r30   300d9be    erc_seq      release FAIL      +36.9                +7.2    0  
 r30   300d9be    ozieri_erc   release FAIL      +70.8                +8.3    0          0     levels only
 r30   300d9be    erc_bank     ECO release FAIL  +26.1                +9.2    0          0     record only
 r30   300d9be    ozieri_erc   ECO release FAIL  +68.3                +8.3    0          0     levels, record
+r31   47c299e    erc_bank     sign-off PASS     +26.1                +9.2    0          0     as r28
+r31   47c299e    erc_seq      sign-off PASS     +36.9                +7.2    0          0     as r28
+r31   47c299e    ozieri_erc   sign-off PASS     +54.0                +8.6    0          0     bridge repairs
+r31   47c299e    erc_bank     ECO sign-off PASS +26.1                +9.2    0          0     137 added
+r31   47c299e    ozieri_erc   ECO sign-off PASS +53.4                +8.6    0          0     278 added
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -162,3 +167,5 @@ Records
 * ``r29_eco_and_own_bench_1111.rst``: the design's own bench at the release bars before and after the
   bench patch, and the flush epoch laid on run r28's base and signed off in the working build.
 * ``r30_release_rehearsal_1111.rst``: the grade's release rehearsal from a clean checkout.
+* ``r31_bridge_reset_1111.rst``: the register bridge's repairs at a core and a fabric reset, laid
+  out in both revisions and signed off in the working build.

@@ -78,11 +78,11 @@ ozieri_erc,core_area_um2,88705.8
 ozieri_erc,die_area_um2,88705.8
 ozieri_erc,excepted_endpoints,352
 ozieri_erc,exceptions,8
-ozieri_erc,hold_slack_ns,0.008469
+ozieri_erc,hold_slack_ns,0.008625
 ozieri_erc,max_delays_ns,1.111
 ozieri_erc,period_ns,1.111
 ozieri_erc,power_mw,165.17
-ozieri_erc,setup_slack_ns,0.068943
+ozieri_erc,setup_slack_ns,0.053999
 ozieri_erc,synth_cells,12477
 ozieri_erc,timed_endpoints,25482
 ozieri_erc,wire_length_um,255482

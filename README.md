@@ -16,7 +16,7 @@ The top (`ozieri_erc`, 445.176 x 199.26 um at the grade), supply grid left out: 
 west edge, the four banks (181.764 x 93.69 um, eight SRAMs each) mirrored about the central channel
 and the column channel, the hub where the two channels cross, and the bands of M7 kept for chip
 buses over the bank columns. The spare cell groups are labelled. Pictures of every level are in
-`doc/images/` (`make final-picture-LEVEL`, layouts of run r28).
+`doc/images/` (`make final-picture-LEVEL`, layouts of run r31; the partitions' are those of run r28 too).
 
 ## Status
 
@@ -27,47 +27,55 @@ signed-off release, at 800 MHz. No clean `make signoff` has passed at the grade 
 of the grade is signed off.
 
 **RTL freeze of the grade: commit `9c3300c`.** Its RTL is the folded RTL with one cycle-neutral
-change, the sequencer's trim-and-allocate loop ending at register inputs.
+change, the sequencer's trim-and-allocate loop ending at register inputs. Since then the register
+bridge's fabric half has two repairs (commits `634bb00` and `47c299e`): a STATUS read takes
+`core_ready` from the core's response word, and the request to the core falls with `fabric_rst_n`.
 
-| level | working build, runs r28 (base) and r29 (flush epoch) | release rehearsal, run r30 |
+| level | working build, run r31 (both revisions) | release rehearsal, run r30 (before the repairs) |
 |---|---|---|
-| bank | SIGNOFF PASS in the working build of run r28 | SIGNOFF PASS |
-| sequencer | SIGNOFF PASS in the working build of run r28 | SIGNOFF FAIL on `mutants` (23 of 30 by the locked bench) |
-| top | SIGNOFF PASS in the working build of run r28 | SIGNOFF FAIL on `levels` (the sequencer's verdict) alone |
-| bank, flush epoch | SIGNOFF PASS in the working build of run r29 | SIGNOFF FAIL on `record` alone (the ECO rows at 1.25 ns in that commit) |
-| top, flush epoch | SIGNOFF PASS in the working build of run r29 | SIGNOFF FAIL on `levels` (the sequencer) and `record` |
+| bank | SIGNOFF PASS | SIGNOFF PASS |
+| sequencer | SIGNOFF PASS | SIGNOFF FAIL on `mutants` (23 of 30 by the locked bench) |
+| top | SIGNOFF PASS | SIGNOFF FAIL on `levels` (the sequencer's verdict) alone |
+| bank, flush epoch | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (the ECO rows at 1.25 ns in that commit) |
+| top, flush epoch | SIGNOFF PASS | SIGNOFF FAIL on `levels` (the sequencer) and `record` |
 
-Every level of both revisions is SIGNOFF PASS in the working builds of runs r28 and r29, with our
-own checks passing and nothing in `tb/pending`. The release rehearsal (run r30, a clean checkout of
-`300d9be` with `make -j2 signoff RELEASE=1`) laid out every level byte for byte as run r28 did; at
-the release bars it fails the sequencer's mutants, as expected until the lock takes the bench patch,
-and with them the top's `levels`. Figures below name their run; runs r28 and r29 are the working
-build of commits `d934fee` and `300d9be`.
+Run r31 is the working build of commit `47c299e` (`make -j2 signoff`): every level laid out again
+from synthesis with the bridge repairs, the flush epoch laid on its routed bank and top, and every
+level of both revisions signed off, with our own checks passing and nothing in `tb/pending`. It is
+not a clean checkout, so the grade is not signed off; the release rehearsal of run r30 ran before
+the repairs. At the release bars a clean run still fails the sequencer's mutants, as expected until
+the lock takes the bench patch, and with them the top's `levels`. Figures below are run r31's unless
+they name another run.
 
 What stands at the grade:
 
 - Limits: the locked limits hold the grade's outlines (sequencer 9,070 um2, top 88,810 um2), and
   `tb/pending` is empty.
-- Fourth pass (run r28, layouts of `4ba4aa6` and the top of `d934fee`): the port, link-launch and
-  SRAM-input registers stay out of SLVT (the final layout check fails on one), the top's link hold
-  cells come from a credit stage of the fast corner alone that takes the partitions' mean clock as
-  flat timing does (within 0.1 ps of it), and the route stage fails on any break of the clock trunk
-  rule, which at the top covers M4 to M7. Sign-off setup +26.1 ps (bank), +36.9 ps (sequencer) and
-  +70.8 ps (top) at SS, hold +9.2, +7.2 and +8.3 ps, DRC and LVS clean; flat timing, scan shift, the
-  four-state simulation, the clock check and the final layout checks pass.
+- The register bridge (run r31): the directed runs `status_core_reset` and `ctrl_fabric_cut` of
+  `tb/erc_tb_grade_tests.svh`, and `eco_epoch_cut` of the flush-epoch bench, fail on the RTL before
+  the repairs and pass after them. A master reset by `fabric_rst_n` may stop driving the bus at the
+  pin's fall (interface specification, Fabric reset alone).
+- Layout (run r31): the partitions came out as in run r28, the top was laid out again. The port,
+  link-launch and SRAM-input registers stay out of SLVT, the top's link hold cells come from a
+  credit stage of the fast corner alone (none needed, earliest link input 29.7 ps after its mean
+  clock), and the route stage fails on any break of the clock trunk rule (M4 to M7 at the top),
+  listing a router warning of 0.0 um of taper. The top's clock pins keep 1 um free of other pins.
+  Sign-off setup +26.1 ps (bank), +36.9 ps (sequencer) and +54.0 ps (top) at SS, hold +9.2, +7.2
+  and +8.6 ps, DRC and LVS clean; flat timing, scan shift, the four-state simulation, the clock
+  check and the final layout checks pass.
 - The design's own bench at the release bars (run r29): the sequencer's draw is 23 of 30 with the
   locked bench, below the bar, and 26 of 30 and 20 of 20 with the bench patch
   (`tests/bench/locked_bench.patch`, which adds test names and one include of
   `tb/erc_tb_grade_tests.svh` to the locked bench). Every other level passes with the locked bench
   alone. A release counts the locked bench until the lock takes the patch.
-- The flush epoch laid on run r28's routed bank and top (run r29): both levels SIGNOFF PASS in the working build (ECO bank +26.1 ps, ECO
-  top +68.3 ps setup at SS), proved equal to the patched RTL, 137 and 278 cells added or moved, the
-  clock within +0.37 ps median and 1.12 ps at any pin of the base at SS and FF, the EPOCH registers
-  on spare flops that stand on the scan chains, and the way checks at +28.6 ps (+119.6 ps before).
-  The hand-off of both revisions is built from runs r28 and r29 (`make handoff`), and the
-  integration notes give the grade's figures.
-- Earlier passes: runs r23 (first pass), r24 (second), r26 (third, spare flops on the chains) and
-  the review corrections R17 to R36, each with its test or run in the design review.
+- The flush epoch laid on run r31's routed bank and top (run r31): both levels SIGNOFF PASS (ECO bank
+  +26.1 ps, ECO top +53.4 ps setup at SS, hold +9.2 and +8.6 ps), proved equal to the patched RTL,
+  137 and 278 cells added (the top also 23 resized), the clock within +0.20 ps median and 0.93 ps at any
+  pin of the base at SS and FF, the EPOCH registers on spare flops that stand on the scan chains,
+  and the way checks at +28.6 ps (+119.6 ps before). The hand-off of both revisions is built from
+  run r31 (`make handoff`), and the integration notes give the grade's figures.
+- Earlier passes: runs r23 (first pass), r24 (second), r26 (third, spare flops on the chains), r28
+  (fourth) and the review corrections R17 to R36, each with its test or run in the design review.
 
 ## Releases
 
@@ -91,8 +99,8 @@ release 1.3 are in run record r21's section Further figures.
 - `tb/pending` lists every open sign-off item and our own checks' misses, each with its figure; it
   is empty.
 - No clean `make signoff` has passed at the grade. The release rehearsal (run r30, 2 h 34 min to its
-  verdicts) is the clean run, and fails at the release bars where this section says; a rehearsal of
-  the head, with the renewed ECO rows and the ECO hand-off, has not run.
+  verdicts) is the clean run, of the RTL before the bridge repairs, and fails at the release bars
+  where this section says; a rehearsal of the head has not run.
 - Sequencer mutants at a release: the locked bench catches 23 of 30 of the sequencer's draw (run
   r29), below the 85% bar, so a release run fails the sequencer and, through `levels`, the top and
   the ECO top. The bench patch and `tb/erc_tb_grade_tests.svh` bring it to 26 of 30 once the lock
@@ -107,17 +115,19 @@ release 1.3 are in run record r21's section Further figures.
   site left one taper at the command port's head gate (run r28). The partitions' trunks keep M4
   unprotected (28 um at the bank, 175 um at the sequencer), which the partitions' ECO does not use.
 - The trunk check reports, and does not fail, a wire beside a trunk's tapered piece at a pin or
-  facing the end of a trunk wire (two such wires, 0.4 um, on run r26's top; one on run r28's).
+  facing the end of a trunk wire (one on run r31's top, 0.024 um alongside), and a router warning
+  that gives 0.0 um of taper (one on run r31's top, a 0.004 um piece at an M6/M7 via).
 - On the partitions the layout tool's results moved by a few ps from one placement seed to another;
   one seed is laid out.
-- The block has 125,515 placed cells with taps (run r28), 7.3% over the plan's 117,000.
+- The block has 125,640 placed cells with taps (run r31), 7.4% over the plan's 117,000.
 - Release 1.3's fixed bank carries two dead-end wires, 34.3 um with 24 vias in all (nets `_04015_`
   and `_04304_`), left by the branch join before R18 was fixed.
-- The bench's AHB-Lite master leaves an address phase without driving its write data when the
-  fabric reset pin falls right at that edge; the slave then writes the stale bus, which AHB-Lite
-  allows. The flush-epoch bench pulses the reset for two to six edges; the base bench in `tb/`
-  (locked) still pulses from one edge. The interface does not say what happens when the chip's
-  master is itself reset by `fabric_rst_n` in the cycles before the slave's own reset.
+- The slave's request to the core is the AND of its data-phase request and the fabric reset
+  synchronizer's output. Where `fabric_rst_n` falls within a few ps of the `fabric_clk` edge that
+  raises the request, the gate can pass a pulse of a few ps before the synchronizer's output
+  rises; the core's synchronizer may take it, with write data sampled at that edge. No bench or
+  timing check can show this window; it is the usual metastability window of an asynchronous
+  assertion, and is not measured.
 - Carried from release 1.3: the SRAM views are typical only (figures on SRAM paths are estimates),
   the descriptor region is clocked late, shift assumes both clocks on one tester edge, the pin resets
   reach the first reset stage through the synchronizers' scan bypass (crossing scheme "other"),
@@ -126,30 +136,30 @@ release 1.3 are in run record r21's section Further figures.
 
 ## Targets and results
 
-The grade's fourth pass, run r28 (layouts of `4ba4aa6`, the top of `d934fee`; sign-off's
-`report.json` of each level in that working build, and our checks). Slack is sign-off's at SS in
-the functional mode, hold the worst over both modes and three corners. Runs r23, r24 and r26 have
-the earlier passes' figures, and run r29 the flush-epoch revision's.
+Run r31, the working build of commit `47c299e` (sign-off's `report.json` of each level, and our
+checks). Slack is sign-off's at SS in the functional mode, hold the worst over both modes and three
+corners. Runs r23, r24, r26 and r28 have the earlier passes' figures, and run r31's record the
+flush-epoch revision's.
 
 | target | specification | bank | sequencer | top |
 |---|---|---|---|---|
-| core clock | 900 MHz at SS, setup slack >= 0 | +26.1 ps | +36.9 ps | +70.8 ps (shift +585.8 ps) |
-| hold | >= 0 at every corner | +9.2 ps | +7.2 ps | +8.3 ps |
-| placement timing | within 5% of the period (-56 ps) | +52.9 ps | +58.9 ps | +106.3 ps |
+| core clock | 900 MHz at SS, setup slack >= 0 | +26.1 ps | +36.9 ps | +54.0 ps (shift +646.4 ps) |
+| hold | >= 0 at every corner | +9.2 ps | +7.2 ps | +8.6 ps |
+| placement timing | within 5% of the period (-56 ps) | +52.9 ps | +58.9 ps | +106.8 ps |
 | outline | bank 17,030, sequencer 9,070, top 88,810 um2 | 181.764 x 93.69 um, 17,029 um2 | 57.888 x 156.6 um, 9,065 um2 | 445.176 x 199.26 um, 88,706 um2 |
 | utilization at placement | bank 50%, sequencer 54%, within a row | 50.3% (-0.5 rows) | 53.9% (+1.0 rows) | channels 11.90 um |
-| SLVT share at the final layout | at most 35% | 12.5% | 18.5% | 4.8% |
+| SLVT share at the final layout | at most 35% | 12.5% | 18.5% | 4.0% |
 | port, link-launch and SRAM-input registers | out of SLVT | 531, none in SLVT | 580, none | 675, none |
 | static IR drop | 1.0% a partition, 2.0% top | 0.84% | 0.62% | 1.55% |
 | power (workload) | reported | 36.4 mW | 16.5 mW | 165.8 mW with the partitions |
 | router DRC, deck DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | clock trunks | the track beside them free (M5/M6; top M4 to M7) | 29 of 29 ruled, 0 beside | 116 of 116, 0 beside | 40 of 40, 0 beside |
-| spare cells | about 1%, spare flops on the chains with D tied | 1.19%, 16 flops on chains | 0.97%, 26 | 1.53%, 22 |
+| spare cells | about 1%, spare flops on the chains with D tied | 1.19%, 16 flops on chains | 0.97%, 26 | 1.52%, 22 |
 | throughput, latency | 1,000 per 1,000, 13 cycles | | | 1,000 per 1,000, 13 |
-| placed cells | about 117,000, 34 SRAMs | | | block 125,515 with taps, +7.3% (`make cell-count`) |
+| placed cells | about 117,000, 34 SRAMs | | | block 125,640 with taps, +7.4% (`make cell-count`) |
 | scan | every chain shifts | 10 of 10 | 14 of 14 | 69 of 69 |
-| flat timing | every mode and corner | | | pass (setup +35.6 ps, hold +6.7 ps at FF); earliest link input 22.2 ps after its mean clock (credit 20), no hold cell needed |
-| mutants, design's own bench | 26 of 30 and 14 of 20 at a release | 30 of 30, 20 of 20 | 23 of 30 (26 with the bench patch), 20 of 20 | 29 of 30 (30 with the patch), 20 of 20 |
+| flat timing | every mode and corner | | | pass (setup +35.6 ps, hold +7.3 ps at FF); earliest link input 29.7 ps after its mean clock (credit 20), no hold cell needed |
+| mutants, design's own bench | 26 of 30 and 14 of 20 at a release | 30 of 30, 20 of 20 (run r29) | 23 of 30 (26 with the bench patch), 20 of 20 (run r29) | 29 of 30 (30 with the patch), 20 of 20 (run r29) |
 
 Leakage at SS (`make leakage`) was last measured on run r26 (block 5.823 mW against 5.749 mW for
 release 1.3's build).
