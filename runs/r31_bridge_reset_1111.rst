@@ -128,6 +128,11 @@ flush-epoch mutants and 8 of 8 scrub and decode mutants are caught. The ECO bloc
 placed cells with taps. The hand-off of both revisions was built from run r31 (``make handoff``,
 both SDC checks pass).
 
+The top's ``core_clk`` tree came out shorter than in run r28: a mean register arrival of 287.6 ps
+at SS (run r28: 341.6 ps), with the partitions' clock pins reached at 125 to 137 ps (run r28: 187
+ps), and the clock check finds the partitions' registers within 2.1 ps of the top's mean. The cause
+was not studied; flat timing and the clock check pass.
+
 What was not run
 ----------------
 
