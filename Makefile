@@ -78,7 +78,7 @@ signoff-verdicts:
 	done; exit $$failed
 
 # Our own checks on the final netlists and layouts, which the command does not make
-own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-check layout-check-final cell-count
+own-checks: flat-timing $(addprefix scan-shift-,$(LEVELS)) four-state clock-check layout-check-final cell-count metal-gaps
 
 # Planted cases that need the routed layouts
 release-checks: eco-cell-count test-clock-check test-link-credit
@@ -96,11 +96,12 @@ signoff: signoff-ozieri_erc views-ozieri_erc own-checks signoff-eco-ozieri_erc e
 # with its equivalence proof, early sign-off of every level, and the layout check, scan shift
 # simulation and coverage check with their planted faults; the mutants of the scrub and decode rules
 # and of the flush epoch, and the planted cases of the mutant rules, the pending figures, the route
-# and clock comparisons, the branch wires, the held route, the trunk rule and the bench patch.
+# and clock comparisons, the branch wires, the held route, the trunk rule, the bench patch and the
+# metal gaps.
 ci: signoff-function bench-coverage four-state-rtl layout-ci layout-check-erc_bank equiv-erc_bank-placed \
 	signoff-early test-layout-check scan-shift-erc_bank-placed test-scan-shift test-coverage \
 	fix-mutants eco-mutants test-mutant-rule test-route-check test-clock-shift test-branch-wire test-held-kept \
-	test-trunk-rule test-grade-bench
+	test-trunk-rule test-grade-bench test-metal-gaps
 
 # DOCUMENTS
 docs:

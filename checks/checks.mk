@@ -121,6 +121,66 @@ layout-check-final-%:
 
 layout-check-final: $(addprefix layout-check-final-,$(LAYOUT_LEVELS))
 
+# METAL GAPS
+# Every gap between metal shapes of a level's final GDS, over the whole layout and whatever the lengths
+# of its edges (metal_gaps.py). The GDS is read as it stands, so a missing one fails the check instead
+# of starting the layout. The short-edge gaps stay open under the level's row in tb/pending,
+# metal_gaps_LEVEL (the flush-epoch revision's metal_gaps_eco_LEVEL), up to the count that it lists.
+METAL_GAP_KEY ?= metal_gaps
+
+metal-gaps-%:
+	@mkdir -p $(BUILD_DIR)/checks
+	@$(PYTHON_KLAYOUT) checks/metal_gaps.py run --gds $(CHECK_RUN_DIR)/$*/final/final.gds --threads $(TOOL_THREADS) \
+	  --pending tb/pending --key $(METAL_GAP_KEY)_$* \
+	  --report $(BUILD_DIR)/checks/metal_gaps_$*.rpt > $(BUILD_DIR)/checks/metal_gaps_$*.log 2>&1; status=$$?; \
+	  grep -v '^        ' $(BUILD_DIR)/checks/metal_gaps_$*.rpt 2>/dev/null | grep -v '^pass\|^none' \
+	    || tail -n 20 $(BUILD_DIR)/checks/metal_gaps_$*.log; \
+	  exit $$status
+
+metal-gaps: $(addprefix metal-gaps-,$(LAYOUT_LEVELS))
+
+# Planted layouts: a partition's via pad below its outline with the top's wire end 16 nm from it (the
+# shape of the fault that the check was written for) and 18 nm from it, a wire end 19 nm from the pad's
+# corner, a pin shape 16 nm beside it, a 16 nm notch in one polygon, two M5 wires 23 nm apart, and a
+# 30 nm edge 21 nm beside a long wire; then a GDS that is not there and a pending row that does not
+# read. CASE:LIST:EXIT:ITEM, with the item's spaces written as underscores: LIST is none (no row), one
+# or zero (a row that lists one short-edge gap, or none), and the item's line must read MISS for exit 1
+# and open for exit 0.
+METAL_GAP_DIR   := $(BUILD_DIR)/tests/metal_gaps
+METAL_GAP_CASES := tip_to_pad:one:1:M3_least_spacing_18_nm tip_clear:none:1:M3_short_edges_S.2_25_nm \
+                   tip_clear:one:0:short_edges_listed tip_clear:zero:1:short_edges_listed \
+                   corner:one:1:M3_corner_to_corner_20_nm pin:one:1:M3_least_spacing_18_nm \
+                   notch:one:1:M3_least_spacing_18_nm m5:one:1:M5_least_spacing_24_nm \
+                   short_side:none:1:M3_short_edges_S.2_25_nm short_side:one:0:M3_short_edges_S.2_25_nm
+
+test-metal-gaps:
+	@rm -rf $(METAL_GAP_DIR) && mkdir -p $(METAL_GAP_DIR)
+	@echo "metal_gaps_case  planted (short-edge gaps: 1)" > $(METAL_GAP_DIR)/one.txt
+	@echo "metal_gaps_case  planted (short-edge gaps: 0)" > $(METAL_GAP_DIR)/zero.txt
+	@echo "metal_gaps_case  planted, with no count" > $(METAL_GAP_DIR)/bad.txt
+	@for entry in $(METAL_GAP_CASES); do \
+	  IFS=: read -r case list expect item <<< "$$entry"; name=$$case.$$list; \
+	  option=$$(test $$list = none || echo "--pending $(METAL_GAP_DIR)/$$list.txt --key metal_gaps_case"); \
+	  $(PYTHON_KLAYOUT) checks/metal_gaps.py plant --case $$case --output $(METAL_GAP_DIR)/$$case.gds || exit 1; \
+	  $(PYTHON_KLAYOUT) checks/metal_gaps.py run --gds $(METAL_GAP_DIR)/$$case.gds $$option --threads 1 \
+	    --report $(METAL_GAP_DIR)/$$name.rpt > $(METAL_GAP_DIR)/$$name.log 2>&1; status=$$?; \
+	  word=$$(test $$expect = 1 && echo MISS || echo open); \
+	  if [ $$status -ne $$expect ] || ! grep -q "^$$word  *$${item//_/ } " $(METAL_GAP_DIR)/$$name.rpt; then \
+	    cat $(METAL_GAP_DIR)/$$name.log; echo "test-metal-gaps: $$case, row $$list, gave exit $$status, not $$expect with $$word $$item"; exit 1; \
+	  fi; \
+	  echo "test-metal-gaps: $$case, row $$list, exits $$status: $$(grep "^$$word  *$${item//_/ } " $(METAL_GAP_DIR)/$$name.rpt)"; \
+	done
+	@for bad in absent:none tip_clear:bad; do \
+	  IFS=: read -r gds list <<< "$$bad"; \
+	  option=$$(test $$list = none || echo "--pending $(METAL_GAP_DIR)/$$list.txt --key metal_gaps_case"); \
+	  $(PYTHON_KLAYOUT) checks/metal_gaps.py run --gds $(METAL_GAP_DIR)/$$gds.gds $$option --report $(METAL_GAP_DIR)/$$gds.$$list.rpt \
+	    > $(METAL_GAP_DIR)/$$gds.$$list.log 2>&1; status=$$?; \
+	  test $$status -eq 2 || { cat $(METAL_GAP_DIR)/$$gds.$$list.log; echo "test-metal-gaps: $$gds, row $$list, gave exit $$status, not 2"; exit 1; }; \
+	  echo "test-metal-gaps: $$gds, row $$list, exits 2: $$(tail -1 $(METAL_GAP_DIR)/$$gds.$$list.rpt)"; \
+	done
+
+.PHONY: metal-gaps test-metal-gaps
+
 # CELL COUNT
 cell-count:
 	@mkdir -p $(BUILD_DIR)/checks

@@ -161,8 +161,8 @@ eco-checks: $(addprefix eco-equiv-,$(ECO_LAYOUT_LEVELS)) $(addprefix eco-scan-sh
 .PHONY: $(addprefix eco-,$(ECO_LAYOUT_LEVELS)) $(addprefix signoff-eco-,$(ECO_LAYOUT_LEVELS)) eco-checks
 
 # OUR OWN CHECKS OF THE REVISION
-# Flat timing, the clock check, the final layout check and the four-state simulation, each on the
-# revision's databases, which these sub-makes take as they stand (-o) rather than rebuild.
+# Flat timing, the clock check, the final layout check, the four-state simulation and the metal gaps,
+# each on the revision's databases, which these sub-makes take as they stand (-o) rather than rebuild.
 ECO_FINALS := $(foreach level,$(ECO_LAYOUT_LEVELS),$(ECO_DIR)/$(level)/final.odb \
   $(addprefix $(ECO_DIR)/$(level)/final/final,.v .def .spef))
 
@@ -192,9 +192,13 @@ eco-four-state: $(ECO_OWN_READY)
 	  FOUR_STATE_NETLIST_erc_bank=$(ECO_DIR)/erc_bank/final/final.v \
 	  FOUR_STATE_NETLIST_ozieri_erc=$(ECO_DIR)/ozieri_erc/final/final.v four-state-erc_bank four-state-ozieri_erc
 
-eco-own-checks: eco-flat-timing eco-clock-check eco-layout-check-final eco-four-state
+eco-metal-gaps: $(ECO_OWN_READY)
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) CHECK_RUN_DIR=$(ECO_DIR) METAL_GAP_KEY=metal_gaps_eco \
+	  $(addprefix metal-gaps-,$(ECO_LAYOUT_LEVELS))
 
-.PHONY: eco-flat-timing eco-clock-check eco-layout-check-final eco-four-state
+eco-own-checks: eco-flat-timing eco-clock-check eco-layout-check-final eco-four-state eco-metal-gaps
+
+.PHONY: eco-flat-timing eco-clock-check eco-layout-check-final eco-four-state eco-metal-gaps
 .PHONY: eco-own-checks
 
 # WAY CHECK SLACK

@@ -220,13 +220,15 @@ leakage: $(addprefix leakage-,$(LAYOUT_LEVELS))
 # must fail. trunk_rule_clear.def has it three tracks off, another net at exactly the rule's spacing, one
 # beside the trunk on M4, below the rule's layers, and one beside a tapered end of the trunk and one in
 # line with its M5 end, which are reported only. It must pass, but fail with the router's taper warning
-# planted in its log and with a taper warning that gives no length, pass with one that gives 0.0 um, and
-# fail again where its rule keeps only the layer's own spacing on M5.
+# planted in its log and with a taper warning that gives no length, pass with one that gives 0.0 um, pass
+# with the warning in an earlier call of the router and none in the last (FINAL_LOG), fail with it in the
+# last call alone, and fail again where its rule keeps only the layer's own spacing on M5.
 TRUNK_TEST_DIR := $(BUILD_DIR)/tests/trunk_rule
 TRUNK_CASE     := tests/cases/trunk_rule
 TRUNK_REPORT   := $(TRUNK_TEST_DIR)/erc_bank/reports/route_trunks.rpt
 trunk_check     = LEVEL=erc_bank BUILD_DIR=$(TRUNK_TEST_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-                  ROUTED_DEF=$1 ROUTE_LOG=$(TRUNK_CASE)_$2.log $(PNR) flow/route.tcl > $(TRUNK_TEST_DIR)/$3.log 2>&1; \
+                  ROUTED_DEF=$1 ROUTE_LOG=$(TRUNK_CASE)_$2.log $(if $4,FINAL_LOG=$(TRUNK_CASE)_$4.log) \
+                  $(PNR) flow/route.tcl > $(TRUNK_TEST_DIR)/$3.log 2>&1; \
                   status=$$?; test ! -f $(TRUNK_REPORT) || mv $(TRUNK_REPORT) $(TRUNK_TEST_DIR)/$3.rpt
 
 .PHONY: test-trunk-rule
@@ -244,21 +246,31 @@ test-trunk-rule:
 	  && grep -qx 'trunk rule: FAIL' $(TRUNK_TEST_DIR)/beside.rpt \
 	  || { tail -n 20 $(TRUNK_TEST_DIR)/beside.log; echo "test-trunk-rule: the wires beside the trunk did not fail as planted"; exit 1; }
 	@$(call trunk_check,$(TRUNK_CASE)_clear.def,taper,taper); test $$status -eq 1 \
-	  && grep -qx 'router messages on non-default rules: 1, warnings 1, warnings of no measurable taper 0' $(TRUNK_TEST_DIR)/taper.rpt \
+	  && grep -qx 'router messages on non-default rules, last call: 1, warnings 1, warnings of no measurable taper 0' $(TRUNK_TEST_DIR)/taper.rpt \
 	  && grep -qx "wires of other nets within the rule's spacing of a trunk wire: 0, 0.0 um alongside" $(TRUNK_TEST_DIR)/taper.rpt \
 	  && grep -qx 'trunk rule: FAIL' $(TRUNK_TEST_DIR)/taper.rpt \
 	  || { tail -n 20 $(TRUNK_TEST_DIR)/taper.log; echo "test-trunk-rule: the taper warning did not fail"; exit 1; }
 	@$(call trunk_check,$(TRUNK_CASE)_clear.def,slight,slight); test $$status -eq 0 \
-	  && grep -qx 'router messages on non-default rules: 2, warnings 0, warnings of no measurable taper 1' $(TRUNK_TEST_DIR)/slight.rpt \
+	  && grep -qx 'router messages on non-default rules, last call: 2, warnings 0, warnings of no measurable taper 1' $(TRUNK_TEST_DIR)/slight.rpt \
 	  && grep -qx 'trunk rule: PASS' $(TRUNK_TEST_DIR)/slight.rpt \
 	  || { tail -n 20 $(TRUNK_TEST_DIR)/slight.log; echo "test-trunk-rule: the warning of 0.0 um of taper was not passed and listed"; exit 1; }
 	@$(call trunk_check,$(TRUNK_CASE)_clear.def,unmeasured,unmeasured); test $$status -eq 1 \
-	  && grep -qx 'router messages on non-default rules: 1, warnings 1, warnings of no measurable taper 0' $(TRUNK_TEST_DIR)/unmeasured.rpt \
+	  && grep -qx 'router messages on non-default rules, last call: 1, warnings 1, warnings of no measurable taper 0' $(TRUNK_TEST_DIR)/unmeasured.rpt \
 	  && grep -qx 'trunk rule: FAIL' $(TRUNK_TEST_DIR)/unmeasured.rpt \
 	  || { tail -n 20 $(TRUNK_TEST_DIR)/unmeasured.log; echo "test-trunk-rule: a taper warning without a length did not fail"; exit 1; }
+	@$(call trunk_check,$(TRUNK_CASE)_clear.def,taper,repaired,clean); test $$status -eq 0 \
+	  && grep -qx 'router messages on non-default rules, every call: 1' $(TRUNK_TEST_DIR)/repaired.rpt \
+	  && grep -qx 'router messages on non-default rules, last call: 0, warnings 0, warnings of no measurable taper 0' $(TRUNK_TEST_DIR)/repaired.rpt \
+	  && grep -qx 'trunk rule: PASS' $(TRUNK_TEST_DIR)/repaired.rpt \
+	  || { tail -n 20 $(TRUNK_TEST_DIR)/repaired.log; echo "test-trunk-rule: a taper warning of an earlier call, gone in the last, was not passed"; exit 1; }
+	@$(call trunk_check,$(TRUNK_CASE)_clear.def,clean,unrepaired,taper); test $$status -eq 1 \
+	  && grep -qx 'router messages on non-default rules, last call: 1, warnings 1, warnings of no measurable taper 0' $(TRUNK_TEST_DIR)/unrepaired.rpt \
+	  && grep -qx 'trunk rule: FAIL' $(TRUNK_TEST_DIR)/unrepaired.rpt \
+	  || { tail -n 20 $(TRUNK_TEST_DIR)/unrepaired.log; echo "test-trunk-rule: a taper warning in the last call did not fail"; exit 1; }
 	@sed 's/LAYER M5 WIDTH 24 SPACING 72/LAYER M5 WIDTH 24 SPACING 24/' $(TRUNK_CASE)_clear.def > $(TRUNK_TEST_DIR)/narrow.def
 	@$(call trunk_check,$(TRUNK_TEST_DIR)/narrow.def,clean,narrow); test $$status -eq 1 \
 	  && grep -qx 'FAIL: clock_trunk does not keep the track beside a trunk free on M5' $(TRUNK_TEST_DIR)/narrow.log \
 	  || { tail -n 20 $(TRUNK_TEST_DIR)/narrow.log; echo "test-trunk-rule: the narrow rule was not refused"; exit 1; }
-	@grep -h '^FAIL' $(TRUNK_TEST_DIR)/beside.log $(TRUNK_TEST_DIR)/taper.log $(TRUNK_TEST_DIR)/unmeasured.log $(TRUNK_TEST_DIR)/narrow.log
-	@echo "test-trunk-rule: wires beside a trunk, a tapered trunk, a taper warning without a length and a narrow rule fail, as they must"
+	@grep -h '^FAIL' $(TRUNK_TEST_DIR)/beside.log $(TRUNK_TEST_DIR)/taper.log $(TRUNK_TEST_DIR)/unmeasured.log \
+	  $(TRUNK_TEST_DIR)/unrepaired.log $(TRUNK_TEST_DIR)/narrow.log
+	@echo "test-trunk-rule: wires beside a trunk, a tapered trunk, a taper warning without a length or in the last call, and a narrow rule fail, as they must"

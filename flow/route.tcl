@@ -9,8 +9,16 @@ set reports $results/reports
 # that reaches into a pin without the rule, as a taper. Wires beside such tapers, and line ends that face
 # a trunk wire's end, are reported apart: they sit in the pin's own access or couple to the trunk over
 # no more than a wire's width. Where the router could not keep the spacing away from the pins, it warns,
-# and a warning on non-default rules fails unless it gives 0.0 um as the tapered length.
-proc check_trunks {route_log} {
+# and a warning on non-default rules fails unless it gives 0.0 um as the tapered length. The router
+# reports at the end of each call the taper of every ruled net as the wires then stand, so the warnings
+# are judged in the log of the last call (FINAL_LOG), and the report lists the messages of every call.
+# With FIND set the check reports nothing: it returns the nets within the rule's spacing of a trunk
+# wire, the trunk nets with 0.1 um or more of taper on the rule's layers, and the count of failing
+# warnings.
+proc check_trunks {route_log {final_log ""} {find 0}} {
+  if {$final_log eq ""} {
+    set final_log $route_log
+  }
   global results reports trunk_rule trunk_rule_layers
   set block [ord::get_db_block]
   set in [open $results/route/trunks.txt]
@@ -57,6 +65,7 @@ proc check_trunks {route_log} {
   set bucket [um_to_dbu 2.0]
   set lengths {}
   set taper_lengths {}
+  set net_tapers {}
   set near {}
   set shape [odb::dbShape]
   foreach net $trunks {
@@ -98,6 +107,9 @@ proc check_trunks {route_log} {
       dict incr lengths $layer $length
       if {$taper} {
         dict incr taper_lengths $layer $length
+        if {$layer in $trunk_rule_layers} {
+          dict incr net_tapers [$net getName] $length
+        }
       }
       if {$layer ni $trunk_rule_layers} {
         continue
@@ -166,17 +178,24 @@ proc check_trunks {route_log} {
       incr upper $length
     }
   }
-  set notes [lsearch -all -inline -regexp [split $route_log \n] {(?i)non-default|\mNDR\M|taper}]
+  set pattern {(?i)non-default|\mNDR\M|taper}
+  set notes [lsearch -all -inline -regexp [split $route_log \n] $pattern]
+  set final_notes [lsearch -all -inline -regexp [split $final_log \n] $pattern]
   # A warning that gives 0.0 um of tapered wire lost the rule over less than two wire widths, where no
   # wire can run alongside; it is listed and does not fail. One without a length fails.
   set warnings {}
   set slight {}
-  foreach line [lsearch -all -inline -regexp $notes {WARNING|ERROR}] {
+  foreach line [lsearch -all -inline -regexp $final_notes {WARNING|ERROR}] {
     if {[regexp {WARNING.* ([0-9.]+) um of } $line -> tapered] && $tapered < 0.05} {
       lappend slight $line
     } else {
       lappend warnings $line
     }
+  }
+
+  if {$find} {
+    set tapered [lsort [dict keys [dict filter $net_tapers script {name length} {expr {$length >= [um_to_dbu 0.1]}}]]]
+    return [dict create beside [lsort -unique [lmap hit $beside {lindex $hit 0}]] tapered $tapered warnings [llength $warnings]]
   }
 
   set out [open $reports/route_trunks.rpt w]
@@ -212,9 +231,13 @@ proc check_trunks {route_log} {
       puts $out "  and [expr {[llength $hits] - 50}] more"
     }
   }
-  puts $out "router messages on non-default rules: [llength $notes], warnings [llength $warnings],\
-    warnings of no measurable taper [llength $slight]"
+  puts $out "router messages on non-default rules, every call: [llength $notes]"
   foreach line $notes {
+    puts $out "  $line"
+  }
+  puts $out "router messages on non-default rules, last call: [llength $final_notes], warnings [llength $warnings],\
+    warnings of no measurable taper [llength $slight]"
+  foreach line $final_notes {
     puts $out "  $line"
   }
   set lost [expr {[llength $unruled] + [llength $unrouted] + [llength $missing]}]
@@ -232,21 +255,28 @@ proc check_trunks {route_log} {
 }
 
 # PLANTED LAYOUTS
-# A routed layout in ROUTED_DEF, with the log of its route in ROUTE_LOG, is checked as it stands:
-# nothing is routed or saved.
+# A routed layout in ROUTED_DEF, with the log of its route in ROUTE_LOG (and of its last call in
+# FINAL_LOG, the whole log without it), is checked as it stands: nothing is routed or saved.
 if {[info exists ::env(ROUTED_DEF)]} {
   read_lefs
   read_def $::env(ROUTED_DEF)
   set in [open $::env(ROUTE_LOG)]
   set route_log [read $in]
   close $in
-  check_trunks $route_log
+  set final_log $route_log
+  if {[info exists ::env(FINAL_LOG)]} {
+    set in [open $::env(FINAL_LOG)]
+    set final_log [read $in]
+    close $in
+  }
+  check_trunks $route_log $final_log
   exit
 }
 
 set ::clock_tree_built 1
 load_stage grt
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # GLOBAL ROUTE
 # The guides are made again from the repaired placement, as at the end of the last stage.
@@ -269,8 +299,9 @@ tee -variable route_log {global_route -verbose}
 # rests once two calls end alike, so each call after the first draws its choices from another seed.
 lassign [split $signal_layers -] bottom_layer top_layer
 for {set round 1} {$round <= $route_rounds} {incr round} {
-  tee -append -variable route_log [list detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
+  tee -variable call_log [list detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1 -or_seed [expr {$round - 1}] {*}$route_options]
+  append route_log $call_log
   set markers [drc_markers $reports/route_drc.rpt]
   puts "route: round $round leaves $markers violations"
   if {$markers == 0} {
@@ -286,11 +317,44 @@ set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "route: $antennas antenna violations"
 if {$antennas > 0} {
   repair_antennas
-  tee -append -variable route_log [list detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
+  tee -variable call_log [list detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1]
+  append route_log $call_log
   puts "route: [drc_markers $reports/route_drc.rpt] violations after antenna repair"
 }
 
-check_trunks $route_log
+# TRUNK REPAIR
+# Where the router tapered a trunk on the rule's layers away from its pins, or left another net's wire
+# within the rule's spacing of a trunk wire, those nets lose their wires and are routed again from the
+# next seed, every other wire kept, up to trunk_repair_rounds times. A trunk net of the top tapered 2.1 um
+# beside its driver's output pin in an empty stretch of rows; routed again alone from seed 1 it kept
+# the rule. The check then judges what the last call leaves.
+set trunk_repair_rounds 3
+for {set repair 1} {$repair <= $trunk_repair_rounds} {incr repair} {
+  set found [check_trunks $route_log $call_log 1]
+  set nets [lsort -unique [concat [dict get $found beside] [dict get $found tapered]]]
+  if {([dict get $found warnings] == 0 && [llength [dict get $found beside]] == 0) || [llength $nets] == 0} {
+    break
+  }
+  puts "route: trunk repair $repair routes again [llength $nets] nets: [join $nets { }]"
+  global_route -start_incremental
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  tee -variable call_log [list detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1 -or_seed $repair {*}$route_options]
+  append route_log $call_log
+  set markers [drc_markers $reports/route_drc.rpt]
+  puts "route: trunk repair $repair leaves $markers violations"
+  if {$markers > 0} {
+    fail "$markers router violations are left after trunk repair $repair"
+  }
+}
+
+check_trunks $route_log $call_log
 
 save_stage route

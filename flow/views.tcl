@@ -67,10 +67,72 @@ proc rect_minus {rect cut} {
   return $pieces
 }
 
-# The abstract's obstructions reach 23 nm beyond the outline in y, over the pins' ends, so the top's
-# router could only reach a south pin through a via on the pin, inside the block: 1,063 shorts. They
-# are cut back to the outline. The abstract also blocks every occupied layer whole, M7 included, so the
-# reserved M7 bands (the level's own M7 obstructions) are cut out of it again for the chip's buses.
+# Parts of the level's power grid outside its outline, as a dict from layer name to {x0 y0 x1 y1} lists
+# in um: the rails on the outline's row boundaries and the via stacks on them reach up to half a pad
+# beyond it (M1, M2 and V1 9 nm, M3 17 nm, M4, V3 and V4 12 nm, M5 23 nm). A part within one of the
+# level's own pins on its layer (the top's M9 supply pins reach 9 nm beyond the die) is the pin's, and
+# the view gives it as such.
+proc grid_beyond_outline {block} {
+  set die [$block getDieArea]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend pins [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set beyond {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set shapes {}
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$sbox getTechVia]
+          }
+          lassign [$sbox getViaXY] vx vy
+          foreach box [$via getBoxes] {
+            lappend shapes [[$box getTechLayer] getName] \
+              [list [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
+          }
+        } else {
+          lappend shapes [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        foreach {layer rect} $shapes {
+          foreach piece [rect_minus $rect $outline] {
+            lassign $piece x0 y0 x1 y1
+            set pinned 0
+            if {[dict exists $pins $layer]} {
+              foreach pin [dict get $pins $layer] {
+                lassign $pin px0 py0 px1 py1
+                if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+                  set pinned 1
+                  break
+                }
+              }
+            }
+            if {!$pinned} {
+              dict set beyond $layer [lmap value $piece {dbu_to_um $value}] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict map {layer rects} $beyond {dict keys $rects}]
+}
+
+# The abstract's obstructions reach 23 nm beyond the outline in y, over the pins' ends, so they are cut
+# back to the outline, and the power grid's own shapes beyond it are added on their layers, so that
+# the top's router keeps its spacing from the metal that is there and can still reach every pin. The
+# abstract also blocks every occupied layer whole, M7 included, so the reserved M7 bands (the level's
+# own M7 obstructions) are cut out of it again for the chip's buses.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   set block  [ord::get_db_block]
@@ -84,6 +146,10 @@ if {$corner eq "slow"} {
     }
   }
   puts "views: [llength $bands] reserved M7 bands left open"
+  set beyond [grid_beyond_outline $block]
+  dict for {layer rects} $beyond {
+    puts [format "views: %d power grid shapes on %s beyond the outline" [llength $rects] $layer]
+  }
 
   set in [open $views/$level.lef]
   set lines [split [read $in] \n]
@@ -102,8 +168,14 @@ if {$corner eq "slow"} {
         }
       }
       set line [join [lmap piece $pieces {format "%sRECT  %g %g %g %g ;" $indent {*}$piece}] \n]
-    } elseif {[regexp {^\s*END\s*$} $line]} {
+    } elseif {$obstruction && [regexp {^(\s*)END\s*$} $line -> indent]} {
       set obstruction 0
+      dict for {layer rects} $beyond {
+        puts $out "$indent  LAYER $layer ;"
+        foreach rect $rects {
+          puts $out [format "%s   RECT  %g %g %g %g ;" $indent {*}$rect]
+        }
+      }
     }
     puts $out $line
   }

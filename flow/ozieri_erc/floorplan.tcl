@@ -149,3 +149,64 @@ foreach port {core_clk fabric_clk} {
   }
 }
 place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks {*}$excludes {*}$clock_excludes
+
+# No cell within 2 um of the die's edge beside each clock pin, so that the tree's root buffer sits
+# inward and its trunk leaves the pin straight in, not along the edge. The router keeps wires half a
+# spacing off the die's edge, which leaves no room for the trunk rule's spacing there: a root buffer
+# placed in the outermost row took its trunk 0.48 um along the north edge on M4, and the router tapered it.
+set clock_root_keepoff 2.0
+set clock_root_reach 4.0
+foreach port {core_clk fabric_clk} {
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [um_to_dbu $clock_root_reach]
+  set depth [um_to_dbu $clock_root_keepoff]
+  set die [$block getDieArea]
+  if {[$box yMax] >= [$die yMax]} {
+    set rect [list [expr {$x - $reach}] [expr {[$die yMax] - $depth}] [expr {$x + $reach}] [$die yMax]]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set rect [list [expr {$x - $reach}] [$die yMin] [expr {$x + $reach}] [expr {[$die yMin] + $depth}]]
+  } elseif {[$box xMin] <= [$die xMin]} {
+    set rect [list [$die xMin] [expr {$y - $reach}] [expr {[$die xMin] + $depth}] [expr {$y + $reach}]]
+  } else {
+    set rect [list [expr {[$die xMax] - $depth}] [expr {$y - $reach}] [$die xMax] [expr {$y + $reach}]]
+  }
+  lassign $rect x0 y0 x1 y1
+  set x0 [expr {max($x0, [$die xMin])}]
+  set x1 [expr {min($x1, [$die xMax])}]
+  # The taps and end caps stay: the keep-off leaves out their sites, row by row.
+  set pieces 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set ry0 [$box yMin]
+    set ry1 [$box yMax]
+    if {$ry1 <= $y0 || $ry0 >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set free [list [list [expr {max($x0, [$box xMin])}] [expr {min($x1, [$box xMax])}]]]
+    foreach inst [$block getInsts] {
+      set ibox [$inst getBBox]
+      if {![$inst isFixed] || [$ibox yMax] <= $ry0 || [$ibox yMin] >= $ry1 || [$ibox xMax] <= $x0 || [$ibox xMin] >= $x1} {
+        continue
+      }
+      set cut {}
+      foreach span $free {
+        lassign $span a b
+        if {[$ibox xMax] <= $a || [$ibox xMin] >= $b} {
+          lappend cut $span
+          continue
+        }
+        if {[$ibox xMin] > $a} { lappend cut [list $a [$ibox xMin]] }
+        if {[$ibox xMax] < $b} { lappend cut [list [$ibox xMax] $b] }
+      }
+      set free $cut
+    }
+    foreach span $free {
+      odb::dbBlockage_create $block [lindex $span 0] $ry0 [lindex $span 1] $ry1
+      incr pieces
+    }
+  }
+  puts [format "clock root keep-off at %s: %.3f %.3f %.3f %.3f um, %d pieces" $port \
+    [dbu_to_um $x0] [dbu_to_um $y0] [dbu_to_um $x1] [dbu_to_um $y1] $pieces]
+}
