@@ -6,13 +6,13 @@ These notes describe the 900 MHz grade of Ozieri-ERC and its hand-off in both
 revisions. The grade runs ``core_clk`` at 1.111 ns at the slow corner in an
 outline of 445.176 x 199.26 um, with each bank 181.764 x 93.69 um and the
 sequencer 57.888 x 156.6 um, and every spare flop sits on a scan chain with D
-tied. Run r31 lays out the base revision from commit ``47c299e``, the grade's
-RTL freeze (commit ``9c3300c``) with the repairs of the AHB-Lite slave since
-then, and signs off every level. Its partitions came out as in run r28. It then
-lays the ECO revision on run r31's routed bank and top. Run r31 is a working
-build, not a release run from a clean checkout. Release 1.3 (run r21) remains
-the signed-off release, at 800 MHz, and section Release 1.3 keeps what the
-grade does not supersede.
+tied. Run r32 lays out the base revision from commit ``a5c92d7``, whose RTL is
+the grade's RTL freeze (commit ``9c3300c``) with the repairs of the AHB-Lite
+slave since then, and signs off every level. Its partitions came out as in run
+r31. It then lays the ECO revision on run r32's routed bank and top. Run r32 is
+a working build, not a release run from a clean checkout. Release 1.3 (run
+r21) remains the signed-off release, at 800 MHz, and section Release 1.3 keeps
+what the grade does not supersede.
 
 Ozieri-ERC is delivered as one hard block in ASAP7, in two revisions. The base
 carries release 1.2's scrub and decode rules in its RTL (interface
@@ -32,15 +32,18 @@ and the ECO revision's into ``build/handoff/eco/LEVEL/`` (``make handoff-base``
 and ``make handoff-eco`` build one), for the top (``ozieri_erc``) and for each partition (``erc_bank``,
 ``erc_seq``). Each folder has a ``manifest.tsv`` with the name, size and sha256
 of every file in it. The hand-off of both revisions is built from the working
-build of run r31.
+build of run r32.
 
 =====================  ============================================================
 File                   Content
 =====================  ============================================================
 LEVEL.gds              layout; the top's has its banks and sequencer merged in, with
                        the SRAMs and register files as empty cells
-LEVEL.lef              outline, signal pins, power pins and routing obstructions;
-                       the top's leaves the reserved M7 bands open
+LEVEL.lef              outline, signal pins, power pins and routing obstructions:
+                       the outline on every occupied layer, and each shape of the
+                       supply grid that reaches beyond it (up to 23 nm, on M1 to
+                       M5 and their cuts); the top's leaves the reserved M7 bands
+                       open
 LEVEL_CORNER.lib       timing model at each corner, with the level's own clock
                        insertion delay in every arc
 LEVEL.v                gate-level netlist; the top's instantiates the partitions
@@ -55,16 +58,16 @@ Corners
 =======  =================  =========  ========  =========  ========
 Corner   Library set        Top setup  Top hold  ECO setup  ECO hold
 =======  =================  =========  ========  =========  ========
-slow     SS, 0.63 V, 100 C  +54.0 ps   +25.5 ps  +53.4 ps   +25.5 ps
-fast     FF, 0.77 V, 0 C    +240.7 ps  +8.6 ps   +239.9 ps  +8.6 ps
-typical  TT, 0.70 V, 25 C   +176.3 ps  +13.6 ps  +176.4 ps  +13.6 ps
+slow     SS, 0.63 V, 100 C  +43.9 ps   +24.5 ps  +43.8 ps   +24.5 ps
+fast     FF, 0.77 V, 0 C    +233.6 ps  +8.8 ps   +233.5 ps  +8.8 ps
+typical  TT, 0.70 V, 25 C   +168.9 ps  +15.1 ps  +168.8 ps  +15.1 ps
 =======  =================  =========  ========  =========  ========
 
 Slack is that of sign-off in the functional mode, for the base revision (run
-r31, ``build/signoff/ozieri_erc/report.json``) and the ECO revision (run r31,
-``build/signoff/ozieri_erc.eco/report.json``). The partitions of run r31 sign
+r32, ``build/signoff/ozieri_erc/report.json``) and the ECO revision (run r32,
+``build/signoff/ozieri_erc.eco/report.json``). The partitions of run r32 sign
 off with +26.1 ps of setup at the slow corner and +9.2 ps of hold at the fast
-corner (bank) and +36.9 and +7.2 ps (sequencer). The ECO bank of run r31 signs
+corner (bank) and +36.9 and +7.2 ps (sequencer). The ECO bank of run r32 signs
 off with +26.1 and +9.2 ps (``build/signoff/erc_bank.eco/report.json``).
 
 Each timing model is written in a session of its own corner, because with
@@ -127,22 +130,23 @@ SDC                  Meant for                                   Carries
   from its own netlist and SPEF. Section Port timing gives them.
 
 The reference registers of the hand-off are the following, named in both
-modes' SDC (both revisions of run r31). The partitions' are the same in both
-revisions, and so is the top's for ``core_clk``.
+modes' SDC (both revisions of run r32). The partitions' are the same in both
+revisions.
 
 ==========  ===========  ===========================================================
 Level       Clock        Reference register
 ==========  ===========  ===========================================================
 erc_bank    core_clk     ``u_rank.out_slot[30]``
 erc_seq     core_clk     ``u_fill_table.g_entry[2].region[15]``
-ozieri_erc  core_clk     ``u_beat_buffer0.g_entry[0].entry[84]``
-ozieri_erc  fabric_clk   ``u_ahb_slave.ahb_hrdata[3]`` (ECO revision
-                         ``u_ahb_slave.ahb_hrdata[4]``)
+ozieri_erc  core_clk     ``u_merge.beat_data[5]`` (ECO revision
+                         ``u_merge.beat_data[28]``)
+ozieri_erc  fabric_clk   ``u_ahb_slave.request_word[6]`` (ECO revision
+                         ``u_ahb_slave.ahb_hrdata[8]``)
 ==========  ===========  ===========================================================
 
 A fresh session that reads the file alone gives every endpoint the same slack
 at every corner as the session that wrote it, in both modes of all three levels
-and in both revisions (run r31,
+and in both revisions (run r32,
 ``build/handoff/REVISION/checks/LEVEL_MODE.rpt``). Sign-off picks its
 reference register on its own and extracts on its own, so port paths read a few
 ps apart between the hand-off SDC and sign-off.
@@ -161,23 +165,23 @@ minimum delay is 0 but on the partitions' link inputs (section Link input hold
 credit). The specification, section Timing budgets, gives the figures.
 
 Sign-off gives these worst slacks per port group in the functional mode (run
-r31, over the endpoints of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``
+r32, over the endpoints of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``
 whose worst path starts or ends at a port of the group, and the worst of all in
 ``report.json``). Setup is worst at the slow corner and hold at the fast corner
 in every group. A partition's input hold includes its 20 ps of credit. The ECO
-bank's rows are those of run r31 (``build/signoff/erc_bank.eco/``). The ECO
-top's port slacks are within 3.1 ps of the base's (``ahb_*`` output setup), but
-for the scan inputs' setup, +158.3 ps (run r31,
+bank's rows are those of run r32 (``build/signoff/erc_bank.eco/``). The ECO
+top's port slacks are within 3.3 ps of the base's (``ahb_*`` input setup), but
+for the scan inputs' setup, +163.2 ps (run r32,
 ``build/signoff/ozieri_erc.eco/``).
 
 ==========  =====================  ===========  ==========  ============  ===========
 Level       Ports                  Input setup  Input hold  Output setup  Output hold
 ==========  =====================  ===========  ==========  ============  ===========
-ozieri_erc  ``cmd_*``              +56.7        +20.2       +414.4        +54.2
-ozieri_erc  ``desc_*``             +109.9       +26.8       +313.1        +51.2
-ozieri_erc  ``bk_*``               +54.0        +18.7       +270.7        +61.1
-ozieri_erc  ``ahb_*``              +1,003.1     +11.9       +1,129.7      +46.4
-ozieri_erc  scan                   +166.2       +27.1       +102.7        +62.2
+ozieri_erc  ``cmd_*``              +43.9        +11.8       +377.3        +82.0
+ozieri_erc  ``desc_*``             +109.9       +22.4       +276.8        +55.4
+ozieri_erc  ``bk_*``               +48.4        +11.4       +275.3        +55.3
+ozieri_erc  ``ahb_*``              +1,015.5     +13.1       +1,139.1      +46.5
+ozieri_erc  scan                   +169.9       +22.5       +132.4        +61.2
 erc_bank    link                   +26.1        +14.7       +48.0         +34.3
 erc_bank    scan                   +293.2       +16.7       +280.5        +59.6
 ECO bank    link                   +26.1        +15.0       +29.2         +34.1
@@ -198,31 +202,31 @@ The partitions' SDC gives their link inputs a minimum input delay of 20 ps, a
 hold credit that rests on flat timing of this top at the fast corner. The top's
 credit stage runs in a session of the fast corner alone and puts hold cells in
 front of any link input that comes earlier than the credit and 2 ps, and flat
-timing fails where one comes earlier than the credit. In run r31 the stage
+timing fails where one comes earlier than the credit. In run r32 the stage
 added no hold cell, and flat timing measures the earliest link input of each
 instance after the mean clock of its registers as follows (table INPUT HOLD
 CREDIT of ``build/ozieri_erc/flat/func_fast.rpt``, and of
-``build/eco/ozieri_erc/flat/func_fast.rpt`` for the ECO revision of run r31,
+``build/eco/ozieri_erc/flat/func_fast.rpt`` for the ECO revision of run r32,
 which keeps the base's link cells).
 
 =========  ===========================  ===========================
-Instance   Base (run r31)               ECO revision (run r31)
+Instance   Base (run r32)               ECO revision (run r32)
 =========  ===========================  ===========================
-u_bank0    38.7 ps after 187.7 ps       38.9 ps after 187.9 ps
-u_bank1    37.2 ps after 188.0 ps       37.3 ps after 188.2 ps
-u_bank2    39.2 ps after 188.2 ps       39.1 ps after 188.4 ps
-u_bank3    29.7 ps after 188.3 ps       29.6 ps after 188.4 ps
-u_seq      42.4 ps after 189.9 ps       42.3 ps after 190.0 ps
+u_bank0    38.7 ps after 187.9 ps       38.7 ps after 188.1 ps
+u_bank1    40.1 ps after 187.9 ps       40.1 ps after 188.1 ps
+u_bank2    36.8 ps after 189.1 ps       36.7 ps after 189.3 ps
+u_bank3    32.9 ps after 189.1 ps       32.8 ps after 189.3 ps
+u_seq      54.2 ps after 189.4 ps       54.2 ps after 189.5 ps
 =========  ===========================  ===========================
 
 Flat timing also compares each link-input endpoint's hold slack with the
-partition timed alone at the fast corner (run r31, ``link_hold.rpt`` in the
+partition timed alone at the fast corner (run r32, ``link_hold.rpt`` in the
 same folders). None of the base's 1,149 endpoints and none of the ECO
-revision's 1,181 is more optimistic alone. Alone, each has at least 8.1 ps less
-hold slack than flat in the base and 8.4 ps less in the ECO revision, both at
-``u_bank3/lookup_data_q[11]``. The smallest flat hold at a link input is
-+25.6 ps in the base and +25.5 ps in the ECO revision, both at
-``u_bank3/lookup_data_q[26]``. Block timing of a partition used outside this
+revision's 1,181 is more optimistic alone. Alone, each has at least 10.2 ps
+less hold slack than flat in the base and 10.5 ps less in the ECO revision,
+both at ``u_bank3/lookup_data_q[40]``. The smallest flat hold at a link input
+is +32.1 ps in the base and +31.9 ps in the ECO revision, both at
+``u_bank2/lookup_data_q[34]``. Block timing of a partition used outside this
 top needs a credit measured there.
 
 Estimates from the SRAM models
@@ -239,7 +243,7 @@ figures rest on those views and are estimates:
 * the slack of paths into and out of the SRAMs and register files at the slow
   and fast corners,
 * the macros' power, 32.4 mW of the bank's 36.4 mW and 11.5 mW of the
-  sequencer's 16.5 mW, about 141 mW of the block's 165.8 mW (run r31),
+  sequencer's 16.5 mW, about 141 mW of the block's 165.8 mW (run r32),
 * the IR drop that follows from that power,
 * the clock sinks of the bank and the sequencer below that are SRAM or
   register file clock pins.
@@ -273,7 +277,7 @@ level's own registers from its clock pin, each register taken midway between
 its early and late arrival, with macros, clock gates and (at the top) the
 partitions left out. The table gives it on the final layout with the
 constraints' BUFx2 driving the clock pin, at the slow and fast corners
-(``build/LEVEL/reports/final_clock.rpt``, run r31). The earliest and latest
+(``build/LEVEL/reports/final_clock.rpt``, run r32). The earliest and latest
 clock sinks of the rising edge follow in brackets, the earliest with the early
 derate (0.95) and the latest with the late one (1.05), and these include the
 SRAM and register file clock pins. For the top's ``core_clk`` the range
@@ -289,11 +293,11 @@ Level         Clock       Slow                    Fast                    Timing
 ============  ==========  ======================  ======================  ===================
 erc_bank      clk         191.0 (167.2 to 240.1)  123.6 (107.4 to 154.3)  171.1, 114.3, 133.9
 erc_seq       clk         169.8 (141.3 to 199.9)  111.6 (92.5 to 132.4)   157.5, 105.5, 123.3
-ozieri_erc    core_clk    287.6 (257.5 to 344.1)  195.2 (174.0 to 231.5)  274.8, 188.9, 218.4
-ozieri_erc    fabric_clk  52.5 (47.0 to 58.6)     34.3 (30.6 to 38.1)     41.8, 28.8, 33.2
+ozieri_erc    core_clk    298.3 (261.9 to 352.3)  203.1 (175.3 to 251.4)  287.1, 197.4, 228.0
+ozieri_erc    fabric_clk  53.6 (47.9 to 59.6)     34.8 (31.0 to 38.7)     41.8, 28.8, 33.1
 ============  ==========  ======================  ======================  ===================
 
-The ECO revision's insertion delays are within 0.3 ps of the base's (run r31,
+The ECO revision's insertion delays are within 0.3 ps of the base's (run r32,
 ``build/eco/LEVEL/reports/final_clock.rpt`` and ``views_CORNER_clock.rpt``).
 Its sequencer is the base's.
 
@@ -301,41 +305,41 @@ Its sequencer is the base's.
 Level       Clock       Slow          Fast          Timing model
 ==========  ==========  ============  ============  ===================
 erc_bank    clk         191.3         123.7         171.3, 114.4, 134.0
-ozieri_erc  core_clk    287.7         195.3         274.9, 189.0, 218.5
-ozieri_erc  fabric_clk  52.6          34.3          41.9, 28.8, 33.2
+ozieri_erc  core_clk    298.6         203.2         287.3, 197.5, 228.1
+ozieri_erc  fabric_clk  53.6          34.8          41.8, 28.9, 33.2
 ==========  ==========  ============  ============  ===================
 
-In run r31 the bank's earliest sink is a register and its latest an SRAM clock
+In run r32 the bank's earliest sink is a register and its latest an SRAM clock
 pin at both corners. The sequencer's latest is a register file clock pin at
-the slow corner. The top's latest is inside ``u_bank2`` at the slow corner and
-inside ``u_bank3`` at the fast corner.
+the slow corner. The top's latest is one of its spare flops (``spare_sdff_6``)
+at both corners.
 
 Two other means of the top's ``core_clk`` at the slow corner are used
 elsewhere, both taken with the constraints' BUFx2 driving the clock pin and
 both over the top's own 4,417 ``core_clk`` registers.
 
-* Our clock check takes 295.0 ps in the ECO revision (run r31), the mean late
+* Our clock check takes 305.6 ps in the ECO revision (run r32), the mean late
   arrival with the late derate divided out, on the layout flow's SPEF
   (``build/eco/ozieri_erc/checks/clock_check.rpt``).
-* Sign-off takes 298.5 ps in the base (run r31), the mean of the midpoints
+* Sign-off takes 309.0 ps in the base (run r32), the mean of the midpoints
   between early and late arrival, on its own extraction (figure
   ``clock_arrival_core_clk_func_SS_ns`` of
-  ``build/signoff/ozieri_erc/report.json``, and 205.5 ps at the fast corner).
+  ``build/signoff/ozieri_erc/report.json``, and 212.8 ps at the fast corner).
   Sign-off's port budgets count from the register nearest this mean.
 
-The clock check on the routed ECO top of run r31 finds each bank's clock pin
-reached at 125.1 to 125.7 ps and the sequencer's at 137.2 ps. With the
+The clock check on the routed ECO top of run r32 finds each bank's clock pin
+reached at 126.1 to 127.4 ps and the sequencer's at 137.0 ps. With the
 insertion delays of the partitions' timing models added, the banks' registers
-are clocked 1.5 to 2.1 ps after the check's mean of 295.0 ps and the
-sequencer's 0.3 ps before it, within the 40 ps of setup uncertainty. The base
-passes the same check in run r31.
+are clocked 6.9 to 8.2 ps before the check's mean of 305.6 ps and the
+sequencer's 11.1 ps before it, within the 40 ps of setup uncertainty. The base
+passes the same check in run r32.
 
 Pins
 ====
 
 The outline is rectangular, 445.176 x 199.26 um, 2.808 um wider than release
 1.3's (the sequencer column) and 0.54 um taller (a row in each bank). Positions
-are the pins' centres along their edge in run r31, from the south-west corner.
+are the pins' centres along their edge in run r32, from the south-west corner.
 
 =================================  =====  ===========================  ========  ==============
 Ports                              Edge   Position (um)                Layers    Outside budget
@@ -360,7 +364,7 @@ on every port. Every port is registered at its pins.
 
 VDD and VSS are the block's power pins, M9 straps 1.6 um wide over the full
 height, each net's 10.8 um apart, with the first VSS strap centred at x 1.0 and
-the first VDD strap at x 6.4 (41 VDD and 42 VSS straps in run r31). The chip's
+the first VDD strap at x 6.4 (41 VDD and 42 VSS straps in run r32). The chip's
 grid connects to them.
 
 The AHB-Lite slave has no ``hburst``, ``hprot`` or ``hmastlock`` input. When
@@ -373,7 +377,7 @@ Reserved M7 bands
 A third of the M7 width is left free for chip buses crossing the block north to
 south, in four bands over the bank columns, one at a quarter and one at three
 quarters of each column's width. Each band is a whole number of M7 tracks wide
-(580 at the 64 nm pitch in run r31) and spans the full height.
+(580 at the 64 nm pitch in run r32) and spans the full height.
 
 ======  ==================  ===========  ==================
 Band    x (um)              Width (um)   Over
@@ -384,7 +388,7 @@ Band    x (um)              Width (um)   Over
 4       381.184 to 418.304  37.120       east bank column
 ======  ==================  ===========  ==================
 
-The bands take 148.48 um of the 445.176 um width (33.4%) in run r31, and our
+The bands take 148.48 um of the 445.176 um width (33.4%) in run r32, and our
 final layout check finds all of it open in the layout and in the top's LEF. The
 top's M8 and M9 straps pass above them. Its M7 supply straps stand only between
 the bands, with the outermost strap of each segment 0.5 um from the band or the
@@ -418,7 +422,7 @@ partition  1.0%   the top's M6-M7 via stacks on its strap pins, to its cells
 block      3.0%   the bumps, to any cell of a partition
 =========  =====  ============================================================
 
-The sign-off runs of run r31 measure these worst static drops
+The sign-off runs of run r32 measure these worst static drops
 (``build/signoff/LEVEL/report.json``).
 
 ==========  ================  ================  =====
@@ -452,8 +456,8 @@ tester together, at one edge every 10 ns, and ``scan_en`` as driven from that
 edge. ``scan_en`` is timed as an input of ``core_clk`` into the registers of
 both clocks at that common edge. Its delays count from the clock pin of the
 top's reference register, the one nearest sign-off's mean ``core_clk`` arrival
-(298.5 ps at the slow corner and 205.5 ps at the fast corner after the edge at
-the pin, run r31, ``build/signoff/ozieri_erc/report.json``). The chip's
+(309.0 ps at the slow corner and 212.8 ps at the fast corner after the edge at
+the pin, run r32, ``build/signoff/ozieri_erc/report.json``). The chip's
 ``scan_en`` driver must keep the following rules.
 
 * Both clocks' shift edges reach the block's pins at the same time.
@@ -464,35 +468,35 @@ the pin, run r31, ``build/signoff/ozieri_erc/report.json``). The chip's
   reached the registers.
 
 Sign-off's shift timing of the top gives these margins on the paths from
-``scan_en`` (run r31, worst slack over the endpoints of each group in
+``scan_en`` (run r32, worst slack over the endpoints of each group in
 ``build/signoff/ozieri_erc/timing/shift/CORNER/sta.tsv``, with the worst paths
 in ``setup.rpt`` of the same folder). The ECO revision's figures differ by at
-most 5.1 ps (the partitions' ``scan_en`` pins' setup at the slow corner, run
-r31).
+most 6.2 ps (the ``fabric_clk`` registers' setup at the slow corner, run
+r32).
 
 ===============================  ==========  ==========  ========  ========
 ``scan_en`` into                 Setup SS    Setup FF    Hold SS   Hold FF
 ===============================  ==========  ==========  ========  ========
-top's ``core_clk`` registers     +5,170.1    +5,517.0    +68.0     +46.5
-partitions' ``scan_en`` pins     +5,137.0    +5,448.9    +271.6    +166.4
-``fabric_clk`` registers         +4,933.7    +5,319.2    +530.2    +351.9
+top's ``core_clk`` registers     +5,155.1    +5,534.6    +92.0     +46.1
+partitions' ``scan_en`` pins     +5,099.2    +5,455.9    +344.5    +188.5
+``fabric_clk`` registers         +5,038.4    +5,378.4    +549.5    +353.4
 ===============================  ==========  ==========  ========  ========
 
 All figures are in ps. At the partitions' pins sign-off times the partitions
-by their timing models. Our flat timing of run r31, on the partitions'
-netlists and SPEF, gives +5,133.4 ps of setup from ``scan_en`` into a
-sequencer register at the slow corner and +5,449.2 ps at the fast corner
+by their timing models. Our flat timing of run r32, on the partitions'
+netlists and SPEF, gives +5,095.6 ps of setup from ``scan_en`` into a bank
+register at the slow corner and +5,461.9 ps at the fast corner
 (``build/ozieri_erc/flat/summary.rpt``). It lists no hold figure for
 ``scan_en`` alone, but every path across a partition boundary keeps at least
-+25.6 ps of hold at the fast corner.
++32.1 ps of hold at the fast corner.
 
 The hold slack is what a tester that does not pulse the clocks together has to
 spend. A ``fabric_clk`` edge that reaches the pin after the ``core_clk`` edge
-takes its lag from the hold of the ``fabric_clk`` registers (+351.9 ps at the
+takes its lag from the hold of the ``fabric_clk`` registers (+353.4 ps at the
 fast corner), and a ``scan_en`` change ahead of the reference register's clock
-takes its lead from the hold of the top's registers (+46.5 ps at the fast
+takes its lead from the hold of the top's registers (+46.1 ps at the fast
 corner). A ``fabric_clk`` edge ahead of the ``core_clk`` edge takes its lead
-from the setup of the ``fabric_clk`` registers at the next edge (+4,933.7 ps at
+from the setup of the ``fabric_clk`` registers at the next edge (+5,038.4 ps at
 the slow corner).
 
 ECO revision
@@ -529,9 +533,9 @@ of the base but for their names, and the ECO's hold repair keeps every
 register on its cell. The ECO's held route obstructs the track next to each
 side of every clock wire on M4, M5 and M6 wherever at least two pitches of it
 are free, so the ECO top's and the ECO bank's registers are clocked within
-0.3 ps of the base's (section Clock insertion delay, run r31). The epoch
-compare costs the bank setup slack. Flat timing of run r31 gives +14.3 ps at
-the slow corner inside the ECO bank, where the base has +59.2 ps, and +49.6 ps
+0.3 ps of the base's (section Clock insertion delay, run r32). The epoch
+compare costs the bank setup slack. Flat timing of run r32 gives +14.3 ps at
+the slow corner inside the ECO bank, where the base has +59.2 ps, and +32.0 ps
 on the paths from the top's ``cfg_epoch`` registers into the banks
 (``build/eco/ozieri_erc/flat/summary.rpt``).
 

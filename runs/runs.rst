@@ -110,6 +110,11 @@ r31   47c299e    erc_seq      sign-off PASS     +36.9                +7.2    0  
 r31   47c299e    ozieri_erc   sign-off PASS     +54.0                +8.6    0          0     bridge repairs
 r31   47c299e    erc_bank     ECO sign-off PASS +26.1                +9.2    0          0     137 added
 r31   47c299e    ozieri_erc   ECO sign-off PASS +53.4                +8.6    0          0     278 added
+r32   a5c92d7    erc_bank     sign-off PASS     +26.1                +9.2    0          0     as r31
+r32   a5c92d7    erc_seq      sign-off PASS     +36.9                +7.2    0          0     as r31
+r32   a5c92d7    ozieri_erc   sign-off PASS     +43.9                +8.8    0          0     full views
+r32   a5c92d7    erc_bank     ECO sign-off PASS +26.1                +9.2    0          0     137 added
+r32   a5c92d7    ozieri_erc   ECO sign-off PASS +43.8                +8.8    0          0     281 added
 ===== ========== ============ ================= ========= ========== ======= ========== ===== ==============
 
 Records
@@ -169,3 +174,6 @@ Records
 * ``r30_release_rehearsal_1111.rst``: the grade's release rehearsal from a clean checkout.
 * ``r31_bridge_reset_1111.rst``: the register bridge's repairs at a core and a fabric reset, laid
   out in both revisions and signed off in the working build.
+* ``r32_metal_gaps_1111.rst``: a top wire 16 nm from a bank's supply pad, the partitions' views with
+  their supply grid beyond the outline, the top laid out again with the trunk repair, and the metal
+  gaps of every level measured.

@@ -73,38 +73,38 @@ ozieri_erc,bench_first_descriptor_cycles,13
 ozieri_erc,bench_requests_per_kcycle,1000
 ozieri_erc,bench_workload_end_ns,2966
 ozieri_erc,bench_workload_start_ns,688
-ozieri_erc,cell_area_um2,2854.25
+ozieri_erc,cell_area_um2,2868.27
 ozieri_erc,core_area_um2,88705.8
 ozieri_erc,die_area_um2,88705.8
 ozieri_erc,excepted_endpoints,352
 ozieri_erc,exceptions,8
-ozieri_erc,hold_slack_ns,0.008625
+ozieri_erc,hold_slack_ns,0.008757
 ozieri_erc,max_delays_ns,1.111
 ozieri_erc,period_ns,1.111
-ozieri_erc,power_mw,165.17
-ozieri_erc,setup_slack_ns,0.053999
-ozieri_erc,synth_cells,12477
-ozieri_erc,timed_endpoints,25482
-ozieri_erc,wire_length_um,255482
+ozieri_erc,power_mw,165.82
+ozieri_erc,setup_slack_ns,0.043908
+ozieri_erc,synth_cells,12645
+ozieri_erc,timed_endpoints,25472
+ozieri_erc,wire_length_um,258067
 ozieri_erc-eco,bench_cycles,3274
 ozieri_erc-eco,bench_first_descriptor_cycles,13
 ozieri_erc-eco,bench_requests_per_kcycle,1000
 ozieri_erc-eco,bench_workload_end_ns,2966
 ozieri_erc-eco,bench_workload_start_ns,688
-ozieri_erc-eco,cell_area_um2,2879.51
-ozieri_erc-eco,cells_added_or_moved,278
+ozieri_erc-eco,cell_area_um2,2885.19
+ozieri_erc-eco,cells_added_or_moved,287
 ozieri_erc-eco,core_area_um2,88705.8
 ozieri_erc-eco,die_area_um2,88705.8
 ozieri_erc-eco,excepted_endpoints,352
 ozieri_erc-eco,exceptions,8
-ozieri_erc-eco,hold_slack_ns,0.008276
+ozieri_erc-eco,hold_slack_ns,0.008757
 ozieri_erc-eco,max_delays_ns,1.111
 ozieri_erc-eco,period_ns,1.111
-ozieri_erc-eco,power_mw,165.846
-ozieri_erc-eco,setup_slack_ns,0.06832
-ozieri_erc-eco,synth_cells,12628
-ozieri_erc-eco,timed_endpoints,25562
-ozieri_erc-eco,wire_length_um,266519
+ozieri_erc-eco,power_mw,165.843
+ozieri_erc-eco,setup_slack_ns,0.043784
+ozieri_erc-eco,synth_cells,12642
+ozieri_erc-eco,timed_endpoints,25552
+ozieri_erc-eco,wire_length_um,266564
 ozieri_erc-fix,bench_cycles,3230
 ozieri_erc-fix,bench_first_descriptor_cycles,13
 ozieri_erc-fix,bench_requests_per_kcycle,1000

@@ -34,11 +34,25 @@ stage also fails on any wire of another net within the rule's spacing of ruled t
 rule's layers, on a router warning about a non-default rule (a taper it could not avoid) that gives
 a tapered length of 0.1 um or more or none at all, and on a rule that no longer keeps the next track
 free. A warning of 0.0 um is listed and not failed: it lost the rule over less than two wire widths.
+Before the check, the route stage takes the wires off the nets where a trunk lost its rule (trunk
+nets with 0.1 um or more of taper on the rule's layers, and nets within the rule's spacing of a trunk
+wire) and routes them again from the next seed, every other wire kept, up to three calls of the
+router, as long as the router warns or a wire lies beside a trunk. The router reports at the end of
+each call the taper of every ruled net as the wires then stand, so the check judges the warnings of
+the last call; the report lists the messages of every call. Run r32's top needed one call (four nets),
+after its first route tapered one trunk 2.1 um at its driver's output pin.
 Two kinds of neighbour are reported and not failed: a wire beside the short tapered piece that the
 router draws without the rule where a trunk enters a pin, and a wire whose end faces the end of a
 trunk wire. `make test-trunk-rule` runs the check alone on drawn layouts: wires beside a trunk, a
 planted taper warning of 0.4 um, one without a length and a rule at the layer's own spacing each
-fail it, and the clear layout passes, also with a warning of 0.0 um.
+fail it, and the clear layout passes, also with a warning of 0.0 um; a warning in an earlier call and
+none in the last passes, and one in the last call alone fails.
+
+At the top no cell stands within 2 um of the die's edge over 4 um to each side of a clock pin, so that
+the tree's root buffer sits inward and its trunk leaves the pin straight in. The router keeps wires
+half a spacing off the die's edge, which leaves no room for the rule's spacing along it: a root buffer
+placed in the outermost row ran its trunk 0.48 um along the north edge on M4, and the router tapered
+it. The keep-off leaves out the sites of the taps and end caps.
 
 ## Spare cells
 
@@ -101,6 +115,22 @@ stage lists them (`final/slvt_barred.txt`), and the final layout check fails on 
 Note that the SDC counts port budgets from the register nearest the mean clock arrival.
 Flat, that mean is taken over the partitions' registers as well, so port paths are timed
 against another reference than in the top's own runs on the views.
+
+## Abstract views
+
+A level's LEF view (`views.tcl`) holds its outline, its pins and one obstruction over the outline on
+every layer that the level occupies, with the reserved M7 bands left open at the top. The supply
+grid of a level reaches beyond its outline: the rails on the first and last row boundaries lie half
+on the outline (M1, M2 and their V1 cuts, 9 nm out), and the via stacks on them reach further, up to
+half a pad (M3 17 nm, M4, V3 and V4 12 nm, M5 23 nm). The writer's own obstructions reach 23 nm
+beyond the outline on every layer, over the pins' ends, so they are cut back to the outline, and each
+shape of the supply grid that lies beyond it is added on its own layer as an obstruction of exactly
+that shape, unless it lies within one of the level's own pins. The top's router then keeps its
+spacing from the metal that is there and still reaches every pin. With the outline alone, a top wire
+ended 16 nm below a bank's M3 pad (run r31), where the kit asks 18 nm. The top's own view carries its
+grid beyond the die the same way, for the chip's integration; the ends of its M9 supply straps, 9 nm
+beyond the die, stay part of its supply pins. `make metal-gaps` measures every gap of the final
+layouts (checks README, Metal gaps).
 
 ## Hand-off
 
